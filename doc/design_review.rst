@@ -1,0 +1,159 @@
+Design review table
+===================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: rates, buffer depths, clock crossings, resources and pins. Each
+row below is a fault that a case showed, with its severity, the change made
+and the test or run that covers it. A test named here that does not exist yet
+is listed in the README's known issues until it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The frame budget ran from batch arrival. With 9 QR lanes and 4 update
+       lanes the engine needed 26.3 ms after the batch, so a host that takes
+       12 ms from strobe to batch lands every update 5 ms into the next frame.
+     - high
+     - The deadline runs from the strobe, with 10 ms for the host (assumed)
+       and 23.3 ms for the engine. Grade 8 uses 12 QR lanes and 6 update
+       lanes, grade 7 14 and 8.
+     - Top-level full-load run, strobe to applied update with the host at
+       10 ms, at 90 MHz and at 75 MHz (``full_load_frame``)
+   * - 2
+     - A single Φ/Q accumulator pair cannot be cut at the strobe. With a late
+       batch, clone k got the covariance of a pose 5 ms later than its mean,
+       and the sync read the pair while it was being rewritten.
+     - high
+     - A running pair is closed at the frame event with a partial step and
+       moved to a held pair, and the sync reads only the held pair.
+     - Top-level case ``batch_30ms_after_strobe``, checked bit-exactly
+   * - 3
+     - The update's IMU correction refers to the strobe time but was injected
+       later without propagation, and a clone taken after that strobe never
+       received it.
+     - high
+     - The correction is propagated (Φ_run Φ_held δx_I or Φ_run δx_I) and
+       the pending clone is corrected by the pose rows of Φ_held δx_I. The
+       accuracy reference applies each update at its strobe, with a float64
+       model of the engine schedule beside it.
+     - ``make accuracy`` on ten trajectories, and ``batch_30ms_after_strobe``
+   * - 4
+     - One finished-track buffer is overrun by legal batches (batch k at
+       strobe + 29 ms, batch k + 1 at strobe + 38.3 ms, about 48 tracks of
+       frame k still unread while the host reuses their slots).
+     - high
+     - Two finished-track buffers and one queued batch.
+     - Top-level cases ``batches_0p5ms_apart`` and ``late_batch_after_relock``
+   * - 5
+     - A lost, cut or late batch never frees its slots, so a reused slot
+       appends a new feature to the old one and triangulates a mixture.
+     - high
+     - A 4-bit slot generation in every observation and batch entry. A new
+       generation clears the slot, a mismatched batch entry is dropped, the
+       slots of cut tracks are cleared.
+     - Murphi model of the link rules, and top-level case
+       ``crc_dropped_batch_slot_reuse``
+   * - 6
+     - A lone core reset cleared only the core's Gray read pointer, so the rx
+       side saw stale entries as valid, replayed old observations and the
+       reset request, and the reset's response was lost.
+     - high
+     - A lone reset flushes both sides of every FIFO and handshake on its
+       boundary, left by handshake. The reset response is queued before the
+       reset, and a repeated tag is answered without being executed.
+     - FIFO testbench resets in mid-traffic, top-level cases
+       ``lone_reset_<domain>`` and ``repeated_reset_request``
+   * - 7
+     - The rx clock monitor was held in reset by its own verdict and never saw
+       the clock return, and a 50 MHz toggle sampled at 50 MHz aliases.
+     - medium
+     - A divide-by-16 of the raw rx divided clock, outside every reset,
+       counted in the control domain.
+     - Top-level case ``rx_clock_stop_relock`` at ±200 ppm
+   * - 8
+     - A strobe 5 µs after data-ready was queued before the sample stamped at
+       0 µs, so the core cut the propagation on stale rates and integrated a
+       negative interval.
+     - medium
+     - Samples and frame events are merged in timestamp order in the control
+       domain, and a frame event inside a burst waits for its sample.
+     - Control testbench and top-level case ``strobe_1us_after_drdy``
+   * - 9
+     - The log snapshot and the next covariance pass both read the finished
+       bank through one read port.
+     - medium
+     - The pass has priority and the snapshot waits.
+     - Covariance unit testbench, top-level case ``snapshot_during_sync``
+   * - 10
+     - On the left side CLKDIV_L0 takes only edge clock 0 of banks 6 and 7,
+       and CLKDIV_L1 only edge clock 1.
+     - medium
+     - TX data on edge clock 0 of bank 7 with CLKDIV_L0, the shifted TX clock
+       on edge clock 1 of bank 7, RX on edge clock 1 of bank 6 with CLKDIV_L1.
+     - First place and route of the top level
+   * - 11
+     - Every frame starts with d = 0, so the first row of a pivot sets the
+       column scale. With x_k = 0.00001 then x_k = 3 the two-product update
+       gives r̄' = 0.31 instead of 0.50, and the bit-exact model agrees with
+       the RTL, so comparison cannot see it.
+     - high
+     - The fold uses r̄' = c̄ r̄ + s̄ x (three products, one more lane cycle)
+       whenever c̄ < 1/2, decided from c̄'s exponent.
+     - Model test ``small_first_pivot`` against float64, and the QR array
+       testbench case of the same rows
+   * - 12
+     - Absolute position variance grows without bound. After about a
+       kilometre every clone position variance is near 64 m², where a 27-bit
+       fraction steps by 4.8e-7 m², while relative clone variances are near
+       1e-8 m², so S can get a negative pivot.
+     - high
+     - Positions are held relative to an anchor clone, the oldest live one,
+       which keeps its absolute error and is re-anchored at marginalization.
+       Measurement columns of the anchor position are zero.
+     - Kilometre model run of the absolute and the anchored forms, and the
+       anchor-equivalence test of the float64 schedule model
+   * - 13
+     - A lone reset flushes a FIFO in mid-message. TX then waits inside a
+       log frame for bytes that never come and every pose waits behind it,
+       and on receive the core takes new messages as the rest of an old batch.
+     - high
+     - Every flush aborts the partner's partial message. TX ends the frame
+       with zero bytes and an inverted CRC, and the core and log parsers
+       discard the fragment and wait for a message start.
+     - FIFO testbench flush cases, link testbench ``tx_flush_mid_frame``,
+       top-level ``lone_reset_hram_during_dump``
+   * - 14
+     - Crossings checked against the destination period pass paths that
+       fail. At grade 7 a Gray bit of the rx to core pointer can take 13 ns
+       against a 10 ns source period, so the core reads an unwritten entry.
+       The CK enable from hram to hram_q was not listed and has 2.5 ns.
+     - high
+     - Gray-bit skew is bounded below the source period. The hram to hram_q
+       enable is launched on hram's falling edge and checked against 7.5 ns
+       with hold.
+     - Crossing check of the routed delays in ``make pnr``
+   * - 15
+     - The plan did not say how four camera strobes form one frame, so a
+       second strobe could overwrite the held pair or close the frame, and a
+       count of four regroups every later frame after one missed exposure.
+     - high
+     - The first strobe after a quiet window defines the frame and its time,
+       others join within the window, missing cameras are flagged, and only
+       the frame event closes pairs and frames.
+     - Control testbench cases ``strobe_group`` and ``strobe_missing_camera``
+   * - 16
+     - After a late batch (applied at about 44 ms) the next frame's clone is
+       still pending, so its observations, which reach the engine by 43.3 ms,
+       were dropped as having no live clone.
+     - high
+     - A frame is live from its frame event. Observations are stored by frame
+       id and translated to clone slots when the batch starts processing.
+     - Murphi model of the track-store pipeline and top-level case
+       ``late_batch_next_frame_observations``

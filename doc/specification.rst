@@ -1,0 +1,255 @@
+Tracking engine specification
+=============================
+
+The engine is a multi-state constraint Kalman filter on an LFE5U-85F in
+CABGA381. Its error state has 15 IMU terms and 16 clone slots of 6 terms,
+111 in all. Every IMU sample at 1 kHz propagates the mean and produces a pose
+for the display. Once a frame (30 Hz) the four camera strobes add a clone of
+the IMU pose, the host sends the finished feature tracks, and the engine
+triangulates them, builds and projects their residuals, folds the projected
+rows into a QR factor and updates the state and covariance. The oldest clone
+is then marginalized.
+
+This document gives the filter, its schedule, the number format and the
+interfaces between units. The ports, link messages and registers seen from
+outside are in the interface specification (doc/interface.rst), the clocks
+and resets in the clock and reset plan (doc/clock_reset.rst) and the pins in
+the pin and bank plan (doc/pinout.rst). Each unit has a section of its own
+under doc/units/.
+
+State and conventions
+---------------------
+
+Orientation is a Hamilton quaternion q = [w, x, y, z] that rotates the body
+frame into the world frame. Gravity in the world frame is (0, 0, -9.81) m/s².
+The IMU measures w_m = w + b_g + n_g and a_m = R_wbᵀ(a_w − g) + b_a + n_a.
+The orientation error is a small rotation in the world frame,
+R_true = Exp(δθ) R_est. Positions and velocities are in the world frame and
+their errors are additive.
+
+.. table:: Error state layout
+
+   =========  ==========================================  ==================
+   Index      Term                                        Size
+   =========  ==========================================  ==================
+   0-2        orientation δθ                              3
+   3-5        gyro bias δb_g                              3
+   6-8        velocity δv                                 3
+   9-11       accelerometer bias δb_a                     3
+   12-14      IMU position δp (anchor-relative)           3
+   15+6s      clone slot s orientation δθ_s, s = 0..15    3
+   18+6s      clone slot s position δp_s (anchor-rel.)    3
+   =========  ==========================================  ==================
+
+Clone slots are physical slots. A new clone takes the slot that the last
+marginalization freed, so slot numbers rotate and the oldest clone is found by
+frame id, not by slot number. Timestamps are 48-bit counts of the 50 MHz
+control clock (20 ns), which wrap after 65 days.
+
+Anchor-relative positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Absolute position is unobservable, so its variance grows without bound while
+the clones stay well known relative to each other. After a long walk every
+position variance is near the same large value, and a 27-bit fraction can no
+longer hold their differences. We therefore hold every position error relative
+to the anchor, which is the oldest live clone. The anchor's own position error
+stays absolute. With x̃ the stored error and a the anchor slot,
+
+* x̃_p = δp_p − δp_a for the IMU position and every clone position except the
+  anchor's, and x̃_a = δp_a;
+* every other term is unchanged.
+
+The measurement does not depend on a common translation, so the anchor's
+three position columns of the measurement Jacobian are zero and the builder
+writes them as zero. The IMU transition is unchanged by the transform because
+the clone positions do not move between samples. A correction is turned back
+into absolute terms by adding the anchor's δp to every other position
+correction before injection.
+
+When the anchor is marginalized, the covariance is re-anchored to the next
+oldest clone b in the same pass. For each axis, every relative position
+x̃_p (p ≠ a, b) becomes x̃_p − x̃_b, and x̃_b becomes x̃_b + x̃_a. The anchor
+slot is then freed. The first clone after a reset becomes the anchor, and the
+IMU position is made relative to it in the augmentation pass. The exact
+operation order is in the covariance unit section.
+
+Number format
+-------------
+
+Covariance, state, Jacobian, residual and factor words use one 36-bit
+floating format (fp36).
+
+=========  ========  =============================================
+Bits       Field     Meaning
+=========  ========  =============================================
+35         s         sign
+34:27      e         exponent, bias 127
+26:0       f         fraction, hidden leading one
+=========  ========  =============================================
+
+A word with 1 ≤ e ≤ 254 has the value (−1)^s (1 + f·2⁻²⁷) 2^(e−127). A word
+with e = 0 is zero whatever its other bits, and every zero that an operation
+produces is written as all zeros (there is no negative zero). The exponent
+255 is never produced. A unit that reads it treats it as the largest finite
+magnitude of that sign.
+
+Every operation computes its exact result and rounds it once to a 28-bit
+significand, to nearest with ties to even. The exponent range is applied after
+rounding:
+
+* a rounded magnitude of 2¹²⁸ or more saturates to the largest finite
+  magnitude (e = 254, f all ones) with the exact result's sign, and sets the
+  unit's sticky saturation flag;
+* a rounded magnitude below 2⁻¹²⁶ flushes to zero and sets no flag.
+
+.. table:: Operations
+
+   ============  ===========================================================
+   Operation     Result
+   ============  ===========================================================
+   add(a, b)     round(a + b); an exact zero sum is +0
+   sub(a, b)     add(a, neg(b)), where neg flips the sign of a non-zero word
+   mul(a, b)     round(a × b)
+   rmul(c, a)    round(c × a), where c is a rotation coefficient
+   recip(a)      round(1 / a); recip(0) saturates to +max and sets the flag
+   coef(a)       the rotation coefficient nearest to a (below)
+   ============  ===========================================================
+
+There is no fused multiply-add. A dot product is a chain of mul and add in the
+order that the unit's section gives, starting from the first product, so the
+bit-exact model can follow it.
+
+Rotation coefficients are 26-bit words with a sign, the same 8-bit exponent and
+a 17-bit fraction (an 18-bit significand). coef(a) rounds the 28-bit
+significand of a to 18 bits, to nearest with ties to even, with the same
+saturation rule. An rmul therefore multiplies an 18-bit significand by a
+28-bit one, which takes two MULT18X18D, and a mul takes four.
+
+Integer inputs (IMU counts, link coordinates) are converted with the exact
+value rounded once in the same way. Conversions from fp36 to a fixed-point
+field round to nearest with ties to even and saturate to the field's range,
+setting the flag.
+
+Givens arithmetic
+-----------------
+
+The null-space projection and the QR array use the same square-root-free
+Givens fold. A row carries a weight δ and elements x_0 .. x_{n−1}. The factor
+holds, for every pivot column k, a weight d_k and the elements r̄_kj (j > k) of
+a unit upper-triangular row. A frame starts with every d_k = 0 and every
+r̄_kj = 0.
+
+A row is folded by running through the pivot columns in ascending order. At
+pivot k, with the row's current x_k:
+
+1. If x_k = 0 or δ = 0, the row passes the pivot unchanged.
+2. Vectoring:
+
+   * c_x = coef(x_k)
+   * d' = add(d_k, mul(δ, rmul(c_x, x_k)))
+   * g = recip(d')
+   * c̄ = mul(d_k, g)
+   * s̄ = coef(mul(mul(δ, x_k), g))
+   * δ' = mul(δ, c̄)
+
+3. Rotation, for every column j > k of the row:
+
+   * x_j' = sub(x_j, rmul(c_x, r̄_kj))
+   * if c̄ ≥ 1/2: r̄_kj' = add(r̄_kj, rmul(s̄, x_j'))
+   * if c̄ < 1/2: r̄_kj' = add(rmul(coef(c̄), r̄_kj), rmul(s̄, x_j))
+
+4. d_k ← d', δ ← δ', and the row goes on to pivot k + 1 with the x_j'.
+
+The two forms of r̄' are equal in exact arithmetic. The first takes two
+products a pair, but when c̄ is small it subtracts two nearly equal terms and
+loses the new row's information. The second takes a third product and is used
+whenever c̄ < 1/2, which is decided from the exponent of c̄ alone (e < 126).
+The first row of every pivot in a frame meets d_k = 0 and so always takes the
+second form, and its weight δ' becomes zero: the row is absorbed into the
+factor and leaves no output.
+
+The recurrence d_k ← add(d_k, …) is the loop that bounds the array's clock.
+A row can start its vectoring at pivot k only after the previous row's d_k has
+been written back.
+
+The projection folds the three feature columns of a track's stacked rows as
+pivots 0, 1 and 2 of a small factor of its own, which is cleared for every
+track. The three rows that are absorbed carry the feature and are dropped. The
+other 2n − 3 rows leave with their weights and zero feature columns, and go on
+to the QR array. A track whose feature columns have rank below 3 loses fewer
+rows and is counted as rejected.
+
+Compressed measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the last row the factor holds R̄ over the 96 clone columns, the residual
+column r̄ (column 96) and D. The compressed measurement is R̄ δx_C = r̄ with
+noise covariance D⁻¹. A pivot whose d_k is zero or below the uninformed-row
+threshold (register ``UPDATE_DMIN``) carries no information and its row is left
+out of the update.
+
+Unit streams
+------------
+
+Units in the core domain pass rows, tracks and corrections as streams with a
+valid and ready pair. A word moves in a cycle in which both are high. A stream
+that carries records also has ``last`` on the final word of each record. A
+receiving unit may hold ``ready`` low for any number of cycles, and a sender may
+drop ``valid`` between words, so every unit testbench applies random stalls on
+both sides.
+
+.. table:: Row record
+
+   ========  =====================================================
+   Word      Content
+   ========  =====================================================
+   0         weight δ
+   1..3      feature columns f0, f1, f2 (builder to projection only)
+   next 96   clone columns in slot order, slot s at 6s..6s+5
+             (δθ_s then δp_s)
+   last      residual
+   ========  =====================================================
+
+A builder row therefore has 101 words and a projected row 98. The builder
+writes each observation's two rows unwhitened, with δ = 1/σ² from the register
+``PIXEL_WEIGHT``, so no division by the pixel noise is needed. Columns of clone
+slots that the track does not observe, and the anchor's three position
+columns, are zero.
+
+Frame schedule
+--------------
+
+The frame rules are collected here. Their message formats are in the interface
+specification.
+
+Camera strobes and frame events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is defined by its first strobe. A strobe that arrives when no frame
+has started within the grouping window (register ``STROBE_WINDOW``, default
+2 ms) starts a new frame, and the frame time is that strobe's timestamp. A
+strobe of another camera inside the window joins the frame. A second strobe of
+the same camera inside the window is counted and ignored. When the window
+closes, the frame announcement lists which cameras strobed and their
+timestamps, and flags the missing ones. Only the frame event, stamped with the
+first strobe's time, enters the core. It is the one event that closes the
+running Φ/Q pair and the previous frame.
+
+Samples and frame events enter the core through one crossing, merged in
+timestamp order in the control domain. A frame event whose time falls inside
+a sample's SPI burst waits until that sample has been queued.
+
+Live frames and observations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is live from its frame event until its clone is marginalized.
+Observations are stored with their frame id, not their clone slot.
+Observations whose frame id is not live are dropped and counted. The frame ids
+are translated to clone slots only when a batch starts its processing, after
+the pending clone has been added. This lets the observations of frame k + 1
+arrive while frame k is still being updated.
+
+The remaining rules (slot generations, the two finished-track buffers, cut,
+late and missing batches, link loss) are in the frame path section and the
+link message rules of the interface specification.
