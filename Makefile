@@ -1,0 +1,194 @@
+# Build and check flow of msckf_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+MAKEFLAGS += --no-builtin-rules
+
+PYTHON := python3
+BUILD := build
+TOP := msckf_top
+GRADE := 8
+
+# rtl/files.f: one source a line, or +incdir+FOLDER for `include headers
+RTL_LINES := $(shell grep -v '^[[:space:]]*\#' rtl/files.f 2>/dev/null | sed -e 's/\#.*//')
+RTL_FILES := $(filter-out +incdir+%,$(RTL_LINES))
+RTL_INCLUDES := $(patsubst +incdir+%,-I%,$(filter +incdir+%,$(RTL_LINES)))
+RTL_HEADERS := $(wildcard $(patsubst -I%,%/*.vh,$(RTL_INCLUDES)))
+UNITS := $(shell awk -F'\t' '!/^\#/ && $$1 != "unit" && NF {print $$1}' flow/units.tsv 2>/dev/null)
+unit_field = $(shell awk -F'\t' -v unit='$(1)' '$$1 == unit {print $$$(2)}' flow/units.tsv)
+
+# Testbench fragments: tb/NAME.mk defines tb-NAME and adds it to TESTBENCHES,
+# and a full-length run adds itself to RELEASE_RUNS the same way.
+TESTBENCHES :=
+RELEASE_RUNS :=
+-include $(sort $(wildcard tb/*.mk))
+
+.PHONY: all lint synth pack ooc pnr bit test accuracy model release record clean FORCE
+.PHONY: testbenches testbench-missing release-runs-missing model-tests flow-tests mutants clean-checkout
+
+all: test
+
+FORCE:
+
+# Step runner for test and release
+run_steps = passed=0; failed=0; failures=""; \
+	for step in $(1); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "=== failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lint
+LINT_CONFIG := flow/lint.vlt
+ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+LINT_TOPS := $(TOP) $(foreach unit,$(UNITS),$(call unit_field,$(unit),2))
+
+lint: $(LINT_TOPS:%=$(BUILD)/lint/%.log)
+
+$(BUILD)/lint/inputs.sha256: FORCE
+	test -n "$(RTL_FILES)" || { echo "rtl/files.f lists no source file"; exit 1; }
+	$(PYTHON) flow/stamp.py $@ Makefile $(LINT_CONFIG) rtl/files.f flow/units.tsv $(RTL_FILES) $(RTL_HEADERS) $(ECP5_CELLS) \
+	  --tool "verilator --version"
+
+$(BUILD)/lint/%.log: $(BUILD)/lint/inputs.sha256
+	verilator --lint-only -Wall --top-module $* $(RTL_INCLUDES) $(LINT_CONFIG) -v $(ECP5_CELLS) $(RTL_FILES) 2>&1 | tee $@
+
+# Synthesis
+YOSYS := TMPDIR=/tmp TERM=xterm yosys
+
+synth: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) flow/report.py synth $(BUILD)/synth/yosys.log | tee $(BUILD)/synth/utilisation.txt
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	test -n "$(RTL_FILES)" || { echo "rtl/files.f lists no source file"; exit 1; }
+	$(PYTHON) flow/stamp.py $@ Makefile rtl/files.f $(RTL_FILES) $(RTL_HEADERS) --tool "yosys -V"
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha256
+	$(YOSYS) -q -l $(BUILD)/synth/yosys.log \
+	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); synth_ecp5 -top $(TOP) -json $@; check -assert"
+
+# Packing and pin check
+LPF := constraints/$(TOP).lpf
+
+pack: $(BUILD)/pack/$(TOP).json
+	$(PYTHON) flow/report.py pack $(BUILD)/pack/nextpnr.log $< --grade $(GRADE) | tee $(BUILD)/pack/utilisation.txt
+	$(PYTHON) flow/pins.py --lpf $(LPF) --netlist $(BUILD)/synth/$(TOP).json --top $(TOP) --grade $(GRADE) \
+	  | tee $(BUILD)/pack/pins.txt
+	$(PYTHON) flow/pinplan.py --lpf $(LPF) | tee $(BUILD)/pack/pinplan.txt
+
+$(BUILD)/pack/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE
+	$(PYTHON) flow/stamp.py $@ Makefile $(BUILD)/synth/$(TOP).json $(LPF) --tool "nextpnr-ecp5 --version"
+
+$(BUILD)/pack/$(TOP).json: $(BUILD)/pack/inputs.sha256
+	rm -f $(BUILD)/pack/nextpnr.log
+	nextpnr-ecp5 --pack-only --85k --package CABGA381 --speed $(GRADE) --lpf $(LPF) \
+	  --json $(BUILD)/synth/$(TOP).json --write $@ --log $(BUILD)/pack/nextpnr.log --quiet
+
+# Out-of-context unit runs
+ooc:
+	test -n "$(UNIT)" -a -n "$(call unit_field,$(UNIT),2)" || { echo "ooc: UNIT= must name a row of flow/units.tsv"; exit 1; }
+	$(MAKE) --no-print-directory $(BUILD)/ooc/$(UNIT)/exit-status
+	$(PYTHON) flow/report.py ooc $(BUILD)/ooc/$(UNIT) --unit $(UNIT) --clock $(call unit_field,$(UNIT),3) \
+	  --target $(call unit_field,$(UNIT),4) --grade $(GRADE) | tee $(BUILD)/ooc/$(UNIT)/summary.txt
+
+$(BUILD)/ooc/%/inputs.sha256: FORCE
+	test -n "$(RTL_FILES)" || { echo "rtl/files.f lists no source file"; exit 1; }
+	$(PYTHON) flow/stamp.py $@ Makefile rtl/files.f $(RTL_FILES) $(RTL_HEADERS) \
+	  --text "$(call unit_field,$*,2) $(call unit_field,$*,3) $(call unit_field,$*,4)" \
+	  --tool "yosys -V" --tool "nextpnr-ecp5 --version"
+
+$(BUILD)/ooc/%/exit-status: $(BUILD)/ooc/%/inputs.sha256
+	rm -f $(@D)/unit.json $(@D)/nextpnr.log $(@D)/report.json $(@D)/routed.json
+	$(YOSYS) -q -l $(@D)/yosys.log -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); \
+	  synth_ecp5 -top $(call unit_field,$*,2) -json $(@D)/unit.json; check -assert"
+	status=0; \
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --out-of-context --freq $(call unit_field,$*,4) \
+	  --json $(@D)/unit.json --placer static --threads 1 --seed $(PNR_SEED) --write $(@D)/routed.json \
+	  --report $(@D)/report.json --log $(@D)/nextpnr.log --quiet || status=$$?; \
+	echo $$status > $@
+
+# Place and route, committed seed first
+PNR_SEED := 1
+PNR_SEEDS := $(PNR_SEED) 2 3 4
+
+pnr: $(BUILD)/synth/$(TOP).json
+	$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/exit-status)
+	$(PYTHON) flow/report.py seeds --committed $(PNR_SEED) --grade $(GRADE) \
+	  $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%) | tee $(BUILD)/pnr/summary.txt
+
+$(BUILD)/pnr/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE
+	$(PYTHON) flow/stamp.py $@ Makefile $(BUILD)/synth/$(TOP).json $(LPF) --tool "nextpnr-ecp5 --version"
+
+$(BUILD)/pnr/seed-%/exit-status: $(BUILD)/pnr/inputs.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	status=0; \
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --lpf $(LPF) --json $(BUILD)/synth/$(TOP).json \
+	  --placer static --threads 1 --seed $* --write $(@D)/routed.json \
+	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log --quiet || status=$$?; \
+	echo $$status > $@
+
+# Bitstream of the committed seed
+bit: $(BUILD)/$(TOP).bit
+
+$(BUILD)/$(TOP).bit: $(BUILD)/pnr/seed-$(PNR_SEED)/exit-status
+	$(PYTHON) flow/report.py pnr $(BUILD)/pnr/seed-$(PNR_SEED) --grade $(GRADE)
+	ecppack --compress $(BUILD)/pnr/seed-$(PNR_SEED)/$(TOP).config $@
+
+# Run record of the last pnr
+record:
+	test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
+	$(PYTHON) flow/record.py $(BUILD)/pnr runs/$(RUN) --committed $(PNR_SEED)
+
+# Continuous integration
+TEST_STEPS = lint $(if $(TESTBENCHES),testbenches,testbench-missing) \
+	$(if $(wildcard tests/model/run.py),model-tests) flow-tests synth pack mutants
+
+test:
+	$(if $(wildcard tests/model/run.py),,@echo "tests/model/run.py is not there, so no model test is run")
+	@$(call run_steps,$(TEST_STEPS))
+
+testbenches: $(TESTBENCHES)
+
+testbench-missing:
+	echo "no testbench is registered: tb/NAME.mk must define tb-NAME and add it to TESTBENCHES"
+	exit 1
+
+model-tests:
+	$(PYTHON) -m tests.model.run
+
+flow-tests:
+	$(PYTHON) -m tests.flow.run
+
+mutants:
+	$(PYTHON) flow/mutate.py run
+
+# Runs outside CI
+accuracy:
+	test -f model/accuracy.py || { echo "accuracy: model/accuracy.py is not there yet"; exit 1; }
+	$(PYTHON) -m model.accuracy
+
+model:
+	if [ -f murphi/Makefile ]; then $(MAKE) -C murphi; \
+	elif [ -x murphi/run ]; then murphi/run; \
+	else echo "model: neither murphi/Makefile nor murphi/run is there yet"; exit 1; fi
+
+release:
+	@$(call run_steps,clean-checkout pnr bit $(if $(RELEASE_RUNS),$(RELEASE_RUNS),release-runs-missing))
+
+clean-checkout:
+	git rev-parse --verify --quiet HEAD > /dev/null || { echo "release: not a git checkout with a commit"; exit 1; }
+	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the checkout has changes"; exit 1; }
+
+release-runs-missing:
+	echo "no full-length run is registered (full-load frames, netlist smoke test, four-state run, line coverage)"
+	exit 1
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/ooc $(BUILD)/pnr $(BUILD)/mutants $(BUILD)/$(TOP).bit
