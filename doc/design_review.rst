@@ -95,9 +95,13 @@ is listed in the README's known issues until it does.
      - On the left side CLKDIV_L0 takes only edge clock 0 of banks 6 and 7,
        and CLKDIV_L1 only edge clock 1.
      - medium
-     - TX data on edge clock 0 of bank 7 with CLKDIV_L0, the shifted TX clock
-       on edge clock 1 of bank 7, RX on edge clock 1 of bank 6 with CLKDIV_L1.
-     - First place and route of the top level
+     - The plan put RX on edge clock 1 of bank 6, but nextpnr gives a bank
+       its edge clocks in order of first use, so RX, alone in bank 6, always
+       gets edge clock 0. The assignment is mirrored: RX on edge clock 0 of
+       bank 6 with CLKDIV_L0, TX data on edge clock 1 of bank 7 with
+       CLKDIV_L1, and the shifted TX clock on edge clock 0 of bank 7.
+     - Place and route of the top level, checked on the promotion lines of
+       the nextpnr log
    * - 11
      - Every frame starts with d = 0, so the first row of a pivot sets the
        column scale. With x_k = 0.00001 then x_k = 3 the two-product update

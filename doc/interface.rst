@@ -19,23 +19,23 @@ plan.
    ==================  =====  ====  =====  ===========  =========================
    Port                Dir    Bits  Bank   Standard     Use
    ==================  =====  ====  =====  ===========  =========================
-   osc_clk             in     1     top    LVCMOS33     25 MHz oscillator
-   reset_n             in     1     top    LVCMOS33     board reset, active low
-   imu_sclk            out    1     top    LVCMOS33     SPI clock, 50 MHz / 6
-   imu_cs_n            out    1     top    LVCMOS33     SPI chip select
-   imu_mosi            out    1     top    LVCMOS33     SPI data to the IMU
-   imu_miso            in     1     top    LVCMOS33     SPI data from the IMU
-   imu_drdy            in     1     top    LVCMOS33     data ready, rising edge
-   cam_strobe          in     4     top    LVCMOS33     exposure strobes
+   osc_clk             in     1     0      LVCMOS33     25 MHz oscillator
+   reset_n             in     1     0      LVCMOS33     board reset, active low
+   imu_sclk            out    1     1      LVCMOS33     SPI clock, 50 MHz / 6
+   imu_cs_n            out    1     1      LVCMOS33     SPI chip select
+   imu_mosi            out    1     1      LVCMOS33     SPI data to the IMU
+   imu_miso            in     1     1      LVCMOS33     SPI data from the IMU
+   imu_drdy            in     1     1      LVCMOS33     data ready, rising edge
+   cam_strobe          in     4     1      LVCMOS33     exposure strobes
    link_rx_clk         in     1     6      LVDS25       host forwarded clock
    link_rx_data        in     2     6      LVDS25       host data pairs
    link_tx_clk         out    1     7      LVDS25       engine forwarded clock
    link_tx_data        out    2     7      LVDS25       engine data pairs
-   hram_ck             out    1     right  1.8 V diff.  HyperRAM clock CK/CK#
-   hram_cs_n           out    1     right  LVCMOS18     HyperRAM chip select
-   hram_reset_n        out    1     right  LVCMOS18     HyperRAM reset
-   hram_rwds           inout  1     right  LVCMOS18     read/write data strobe
-   hram_dq             inout  8     right  LVCMOS18     HyperRAM data
+   hram_ck             out    1     2      LVCMOS18D    HyperRAM clock CK/CK#
+   hram_cs_n           out    1     2      LVCMOS18     HyperRAM chip select
+   hram_reset_n        out    1     2      LVCMOS18     HyperRAM reset
+   hram_rwds           inout  1     2      LVCMOS18     read/write data strobe
+   hram_dq             inout  8     2      LVCMOS18     HyperRAM data
    ==================  =====  ====  =====  ===========  =========================
 
 Link framing
