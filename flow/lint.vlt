@@ -1,3 +1,5 @@
 `verilator_config
 // ECP5 primitive models from the Yosys library are not ours to lint
 lint_off -file "*/share/yosys/ecp5/*"
+// Unused PLL outputs are left open on purpose
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/msckf_top.v"
