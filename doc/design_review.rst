@@ -161,3 +161,33 @@ is listed in the README's known issues until it does.
        id and translated to clone slots when the batch starts processing.
      - Murphi model of the track-store pipeline and top-level case
        ``late_batch_next_frame_observations``
+   * - 17
+     - The protocol model of the link rules wrapped a 4-bit generation: a
+       stale observation of a slot survives while its frame is live, and up
+       to 17 frames are live, so an old feature's observation joined a new
+       track of the same generation value.
+     - high
+     - The slot generation has 5 bits, carried in the low bits of the
+       generation byte, and the host starts at most one new track in a slot
+       in one frame.
+     - ``make model`` (link_rules), top-level case ``generation_wrap``
+   * - 18
+     - The protocol model showed that a core reset flushes the core-to-TX
+       FIFO and with it the reset request's own response.
+     - medium
+     - A core reset asserts only after the TX unit has taken the response out
+       of the FIFO. The control unit now waits a fixed 20.48 µs instead,
+       which is listed as a known issue.
+     - ``make model`` (link_rules), control testbench
+       ``repeated_reset_request``
+   * - 19
+     - The track-store pipeline model found that an append that reads the
+       slot state while an earlier append or the batch copy of the same slot
+       is in flight stores against stale state, and that the copy's slot
+       clear can be lost against an append's write.
+     - high
+     - The stalls of the track store pipeline section of the engine
+       specification, with a pending bit per slot and a slot walk that clears
+       the slots of a freed frame.
+     - ``make model`` (track_pipeline), top-level cases of the protocol
+       models document

@@ -90,10 +90,11 @@ as signed 24-bit fixed point with 21 fraction bits.
    ======  ===========  ======================================================
    Type    Name         Payload
    ======  ===========  ======================================================
-   0x01    observation  slot (2), generation (1, low 4 bits), frame id (1),
+   0x01    observation  slot (2), generation (1, low 5 bits), frame id (1),
                         camera (1), x (3), y (3). 11 bytes.
    0x02    batch        frame id (1), count (1), then count entries of
-                        slot (2) and generation (1). At most 4 + 3·255 bytes.
+                        slot (2) and generation (1, low 5 bits). At most
+                        2 + 3·255 bytes.
    0x03    register     tag (1), operation (1: 0 read, 1 write),
                         address (2), data (4). 8 bytes.
    ======  ===========  ======================================================
@@ -173,4 +174,14 @@ rule is checked by a named testbench case.
 * A repeated register request tag: the control domain keeps the last tag and
   its response. A request with the same tag is answered with the kept
   response and not executed again.
-* A reset request: its response is queued before the reset asserts.
+* A reset request: its response is queued before the reset asserts, and a
+  core reset asserts only after the TX unit has taken the response out of the
+  core-to-TX FIFO, because the reset's flush would otherwise discard it.
+* A batch that entered the RX message FIFO before the frame event that ends
+  its frame is accepted. It is dropped as missed only if it is still waiting
+  at the following frame event.
+* A batch arriving while the previous batch is still being copied waits, with
+  the messages behind it, until the copy has finished and a buffer is free.
+* A batch entry for an empty slot is dropped and counted like one with the
+  wrong generation.
+* The host starts at most one new track in a slot in one frame.

@@ -251,5 +251,210 @@ the pending clone has been added. This lets the observations of frame k + 1
 arrive while frame k is still being updated.
 
 The remaining rules (slot generations, the two finished-track buffers, cut,
-late and missing batches, link loss) are in the frame path section and the
-link message rules of the interface specification.
+late and missing batches, link loss) are in the frame path section below and
+the message rules of the interface specification.
+
+Sample path
+-----------
+
+Each IMU sample is read over SPI when data-ready rises and is stamped with the
+rising edge's time. In the core it is used in a fixed order. The mean
+(quaternion, velocity, position) is integrated first and the pose is queued
+for the link, and only then are the transition Φ and the discrete noise Q_d of
+the sample formed and folded into the running pair:
+
+    Φ_run ← Φ Φ_run,  Q_run ← Φ Q_run Φᵀ + Q_d
+
+At a frame event the running pair is closed with a partial step from the last
+sample to the frame time, moved into the held pair, and a fresh running pair
+starts from the frame time with the rest of the interval. The covariance unit
+reads only the held pair, through its own read port, so it never sees a pair
+being rewritten. The sync applies the held pair once, after the previous
+frame has been closed. This equals the per-sample propagation up to the frame
+time, because the clone block does not change between frames.
+
+The clone pose of frame k is the mean propagated to the frame time. It is
+held as the pending clone until the covariance unit has augmented it.
+
+Correction
+~~~~~~~~~~
+
+An update of frame k refers to frame time t_k. Its IMU correction δx_I is
+therefore propagated to the present before it is injected between two
+samples:
+
+* if frame event k + 1 has not yet come, the injected correction is
+  Φ_run δx_I;
+* if it has, the injected correction is Φ_run Φ_held δx_I, and the pending
+  clone of frame k + 1 is corrected by the pose rows of Φ_held δx_I before it
+  is augmented.
+
+Clone corrections are added to the clone poses directly. The correction
+arrives in absolute form, so the anchor plays no part in injection.
+
+Frame path
+----------
+
+A frame event starts frame k. Control assigns the 8-bit frame id and sends
+the frame announcement when the grouping window closes. The core takes the
+clone pose, and the covariance unit runs the sync and augmentation as soon as
+the previous frame has been closed.
+
+The host then sends the observations of frame k and a batch message that
+lists up to 96 finished tracks. At the batch message the observations of the
+listed tracks are copied into one of two finished-track buffers, so the host
+may reuse those slots in any message after the batch. The second buffer takes
+a batch that arrives while the previous frame is still being processed. A
+batch that lists more than 96 tracks is cut to its first 96, and the slots of
+the cut tracks are cleared and counted.
+
+Slot generations
+~~~~~~~~~~~~~~~~
+
+Every observation and batch entry carries a 5-bit slot generation, which the
+host advances each time it starts a new track in a slot. The host starts at
+most one new track in a slot in one frame, so the first observation of a track
+is of a later frame than the last observation of the slot's previous track.
+Five bits are needed because a stale observation survives while its frame is
+live, and up to 17 frames are live (16 clones and the frame being started).
+
+* An observation with a generation other than the slot's clears the slot
+  before it is stored, and the slot takes the new generation.
+* A batch entry whose generation does not match the slot is dropped and
+  counted.
+* A slot that reaches 16 observations keeps the first 16 and counts the rest.
+
+* A batch entry for an empty slot is dropped and counted like one with the
+  wrong generation.
+* When a frame's clone is freed, by its update or by closing the frame
+  without one, every slot whose first stored observation is of that frame is
+  cleared. The track store walks its slot table to do so.
+
+A lost, cut or late batch therefore never joins two features in one slot.
+
+Track store pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+An observation is appended in three stages: R reads the slot state, D holds
+it and W writes the observation and the new slot state. The batch copy moves
+the listed slots into a finished-track buffer. The protocol models found that
+these stalls are needed, and no others are assumed:
+
+* Stage R waits while an observation of the same slot is in stage D or W
+  (two cycles at most).
+* The copy reads a slot only when no observation of that slot is in stage D
+  or W, and clears the slot in a cycle in which stage W writes nothing,
+  because the slot table has one write port.
+* A slot's pending bit is set when its batch is accepted and cleared in the
+  cycle of the copy's slot clear. Stage R waits while the bit is set.
+* A batch is accepted when the copy of the previous batch has finished and a
+  buffer is free. Until then the message stream behind it waits.
+
+One observation takes 21 link cycles, so a two-cycle stall costs nothing at
+the observation rate.
+
+Per-track pipeline
+~~~~~~~~~~~~~~~~~~
+
+Each finished track flows through its own pipeline of units:
+
+1. Triangulation. Inverse-depth Gauss-Newton over the track's observations,
+   with a fixed number of iterations. A track with a non-positive depth, a
+   large reprojection error or a singular normal matrix is rejected and
+   counted.
+2. Residual and Jacobian builder. Two rows an observation, with the 2 × 6
+   clone Jacobian and the 2 × 3 feature Jacobian, unwhitened, with the weight
+   PIXEL_WEIGHT.
+3. Null-space projection. The three feature pivots of the Givens fold, which
+   leave 2n − 3 rows over the clone columns and the residual.
+4. QR compression. The array folds every projected row into the factor.
+
+When the last row has been folded, the covariance unit runs the update, the
+correction is injected, the oldest clone is marginalized and re-anchored, and
+its slot is freed.
+
+Deadlines and missing batches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame deadline runs from the frame event. Every update must be applied
+within 33.3 ms of it at full load. The host's share is at most 10 ms from the
+frame event to the last byte of the batch, which is an assumed figure, and the
+engine has the remaining 23.3 ms. A batch is accepted until the next frame
+event, and a batch that entered the RX message FIFO before that frame event
+is accepted too. It is dropped as missed only if it is still waiting at the
+following frame event. A batch that arrives after its 10 ms is still processed and the late
+update is counted. A frame whose batch has not arrived by the next frame event
+is closed without an update, so the window keeps sliding while the link is
+down.
+
+Link loss
+~~~~~~~~~
+
+Loss of the rx clock or of word alignment marks the link down. The filter
+keeps propagating, every pose is flagged inertial-only, and frames close
+without updates. After relock the host resumes sending, and the first batch
+after relock is updated normally, which is within two frames. No reset is
+needed.
+
+Budgets
+-------
+
+Frame budget
+~~~~~~~~~~~~
+
+At full load 96 tracks of 16 observations give 96 × (2 · 16 − 3) = 2,784
+projected rows of 97 columns. Folding one row visits Σ_{k=0}^{95} (96 − k) =
+4,656 element pairs, so a frame is 12.96 M pairs. At two products a pair this
+is 25.9 M rotation products, and with an rmul taking two MULT18X18D, 51.9 M
+multiplier operations, about 1.56 G a second at 30 Hz. The three-product form
+adds a lane cycle to each pair of a pivot with c̄ < 1/2. It is budgeted at
+2 % of the array time, and the share must be measured on full-load frames of
+the model.
+
+.. table:: Frame budget at full load
+
+   ===============================  ====================  =====================
+   Stage                            Grade 8, 90 MHz       Grade 7, 75 MHz
+   ===============================  ====================  =====================
+   QR array                         12 lanes: 1.08 M      14 lanes: 0.93 M
+                                    cycles, 14.1 ms at    cycles, 14.5 ms at
+                                    85 % use              85 % use
+   Second-form pivots               0.3 ms                0.3 ms
+   Update, 2.23 M multiply-adds     6 lanes: 4.9 ms at    8 lanes: 4.4 ms at
+                                    85 % use              85 % use
+   Inject, marginalize, re-anchor   0.2 ms                0.3 ms
+   Batch to applied update          19.5 ms of 23.3 ms    19.5 ms of 23.3 ms
+   Frame event to applied update,   29.5 ms of 33.3 ms    29.5 ms of 33.3 ms
+   host at 10 ms (assumed)
+   ===============================  ====================  =====================
+
+Triangulation, the builders and the projection overlap the array, which
+waits only for the first track, about 30 µs. The first full-load run in
+Verilator must confirm the array use of 85 %.
+
+Pose latency budget
+~~~~~~~~~~~~~~~~~~~
+
+Measured from the data-ready edge to the last bit of the pose frame:
+
+.. table:: Pose latency
+
+   ================================================  ========
+   Step                                              Time
+   ================================================  ========
+   SPI burst, 14 bytes at 8.33 MHz                   14.5 µs
+   Merge crossing into the core, mean integration    5 µs
+   (at most 400 cycles at 90 MHz, 480 at 75 MHz)
+   Crossing to TX, wait behind one frame of 510 B    5.2 µs
+   Pose frame, 72 bytes at 100 MB/s                  0.7 µs
+   Total                                             about 26 µs of 200 µs
+   ================================================  ========
+
+Resets
+------
+
+Power-on, PLL lock and reset_n reset every domain. Each domain also has a
+reset of its own, whose effects on the other domains are given in the clock
+and reset plan. While any domain is in reset, the FIFOs and handshakes on its
+boundary accept nothing, the partner side sees an empty or not-ready port, and
+the partner's partial message is aborted.

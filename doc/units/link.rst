@@ -139,7 +139,7 @@ Dispatcher
 The dispatcher handles one message at a time. It starts a message only at a
 start word. A word without the start flag while it is idle, and a message cut
 short by a start word or a flush, is a fragment: it is dropped and counted
-once per run. The generation field of every stream carries the low four bits
+once per run. The generation field of every stream carries the low five bits
 of the generation byte.
 
 An observation is collected in full (three words) and then offered on the
@@ -300,7 +300,7 @@ Ports
    obs_valid          out   1     observation stream, one transfer a message
    obs_ready          in    1
    obs_slot           out   16
-   obs_generation     out   4
+   obs_generation     out   5
    obs_frame          out   8
    obs_camera         out   8
    obs_x              out   24    signed, 21 fraction bits
@@ -311,7 +311,7 @@ Ports
    batch_frame        out   8     frame id, valid on the header
    batch_count        out   8     entry count, valid on the header
    batch_slot         out   16    entry slot
-   batch_generation   out   4     entry generation
+   batch_generation   out   5     entry generation
    batch_last         out   1     final transfer of the batch
    batch_cut          out   1     the batch was cut, drop it
    reg_req            out   1     register exchange request

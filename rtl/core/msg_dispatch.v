@@ -18,7 +18,7 @@ module msg_dispatch (
     output reg         obs_valid,
     input              obs_ready,
     output reg [15:0]  obs_slot,
-    output reg [3:0]   obs_generation,
+    output reg [4:0]   obs_generation,
     output reg [7:0]   obs_frame,
     output reg [7:0]   obs_camera,
     output reg [23:0]  obs_x,
@@ -31,7 +31,7 @@ module msg_dispatch (
     output reg [7:0]   batch_frame,
     output reg [7:0]   batch_count,
     output reg [15:0]  batch_slot,
-    output reg [3:0]   batch_generation,
+    output reg [4:0]   batch_generation,
     output reg         batch_last,
     output reg         batch_cut,
 
@@ -111,7 +111,7 @@ module msg_dispatch (
             case (word_kind)
                 KIND_OBSERVATION: begin
                     obs_slot       <= word_data[31:16];
-                    obs_generation <= word_data[11:8];
+                    obs_generation <= word_data[12:8];
                     obs_frame      <= word_data[7:0];
                     state          <= word_last ? S_IDLE : S_OBSERVATION;
                 end
@@ -121,7 +121,7 @@ module msg_dispatch (
                     batch_frame      <= word_data[31:24];
                     batch_count      <= word_data[23:16];
                     batch_slot       <= 16'd0;
-                    batch_generation <= 4'd0;
+                    batch_generation <= 5'd0;
                     batch_last       <= word_last;
                     batch_cut        <= 1'b0;
                     state            <= word_last ? S_BATCH_END : S_BATCH_ENTRY;
@@ -199,7 +199,7 @@ module msg_dispatch (
                         batch_valid      <= 1'b1;
                         batch_header     <= 1'b0;
                         batch_slot       <= word_data[31:16];
-                        batch_generation <= word_data[11:8];
+                        batch_generation <= word_data[12:8];
                         batch_last       <= word_last;
                         if (word_last)
                             state <= S_BATCH_END;
@@ -213,7 +213,7 @@ module msg_dispatch (
                         batch_valid      <= 1'b1;
                         batch_header     <= 1'b0;
                         batch_slot       <= 16'd0;
-                        batch_generation <= 4'd0;
+                        batch_generation <= 5'd0;
                         batch_last       <= 1'b1;
                         batch_cut        <= 1'b1;
                         state            <= S_BATCH_END;

@@ -275,7 +275,7 @@ module msckf_top #(
     wire        observation_valid;
     wire        observation_ready;
     wire [15:0] observation_slot;
-    wire [3:0]  observation_generation;
+    wire [4:0]  observation_generation;
     wire [7:0]  observation_frame;
     wire [7:0]  observation_camera;
     wire [23:0] observation_x;
@@ -286,7 +286,7 @@ module msckf_top #(
     wire [7:0]  batch_frame;
     wire [7:0]  batch_count;
     wire [15:0] batch_slot;
-    wire [3:0]  batch_generation;
+    wire [4:0]  batch_generation;
     wire        batch_last;
     wire        batch_cut;
     wire [2:0]  core_status;
