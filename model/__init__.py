@@ -1,0 +1,1 @@
+"""Reference and bit-exact models of the tracking engine."""
