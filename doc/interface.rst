@@ -143,8 +143,10 @@ and takes effect when its high word is written.
                                     bit 2 saturation, bit 3 filter running
    0x0010   STROBE_WINDOW     RW    strobe grouping window in 20 ns ticks,
                                     default 100000 (2 ms)
-   0x0020   PIXEL_WEIGHT      RW    fp36 1/σ² of a coordinate, two words
-   0x0028   UPDATE_DMIN       RW    fp36 uninformed-row threshold, two words
+   0x0020   PIXEL_WEIGHT      RW    fp36 1/σ² of a coordinate, two words,
+                                    default 250,000 (σ = 0.002)
+   0x0028   UPDATE_DMIN       RW    fp36 uninformed-row threshold, two words,
+                                    default 1e-3
    0x0100+  counters          R     listed in the control unit section
    =======  ================  ====  ============================================
 

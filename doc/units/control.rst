@@ -60,9 +60,9 @@ Writing the low word (0x0020, 0x0028) only stages it. Writing the high word
 (0x0024, 0x002C, bits 3:0) makes the staged low word and the new high bits
 the value. Reads return the value in use, never a staged low word. Both values
 travel to the core inside every frame event, so a write takes effect at the
-next frame event. After a control reset ``PIXEL_WEIGHT`` is 1.0
-(0x3_F800_0000) and ``UPDATE_DMIN`` is zero. The engine specification gives
-no defaults, so the host sets both.
+next frame event. After a control reset ``PIXEL_WEIGHT`` is 250,000
+(0x4_8742_4000, a pixel noise of 0.002 in normalized coordinates) and
+``UPDATE_DMIN`` is 1e-3 (0x3_A831_26E9), the defaults of the register map.
 
 Reset requests
 ~~~~~~~~~~~~~~

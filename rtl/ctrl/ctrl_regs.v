@@ -137,8 +137,8 @@ module ctrl_regs #(
             tag_valid     <= 1'b0;
             repeated      <= 1'b0;
             strobe_window <= 32'd100000;
-            pixel_weight  <= 36'h3F8000000;
-            update_dmin   <= 36'd0;
+            pixel_weight  <= 36'h487424000;
+            update_dmin   <= 36'h3A83126E9;
             log_enable    <= 1'b0;
             dump_toggle   <= 1'b0;
             reset_pending <= 3'd0;

@@ -541,6 +541,61 @@ module msckf_top #(
         .pad_rwds_in(hram_pad_rwds_in)
     );
 
+    // Log records from the core. The core's record source is not built yet,
+    // so the write side is held idle.
+    wire        record_valid;
+    wire        record_ready;
+    wire [35:0] record_data;
+    wire        record_flush;
+    wire        core_record_ready;
+    wire        core_record_flush;
+
+    async_fifo #(.WIDTH(36), .ADDR_BITS(5)) core_to_hram_fifo (
+        .wr_clk(clk_core), .wr_rst(core_reset),
+        .wr_valid(1'b0), .wr_ready(core_record_ready), .wr_data(36'd0), .wr_flush(core_record_flush),
+        .rd_clk(clk_hram), .rd_rst(hram_reset),
+        .rd_valid(record_valid), .rd_ready(record_ready), .rd_data(record_data), .rd_flush(record_flush)
+    );
+
+    wire        hram_dump_open;
+    wire [15:0] hram_dropped;
+    wire        hram_initialized;
+    wire [6:0]  hram_delay_tap;
+    wire        hram_calibration_failed;
+
+    hram_unit hram (
+        .clk(clk_hram),
+        .rst(hram_reset),
+        .log_enable_async(log_enable),
+        .dump_toggle_async(dump_toggle),
+        .rec_valid(record_valid),
+        .rec_ready(record_ready),
+        .rec_data(record_data),
+        .rec_flush(record_flush),
+        .log_valid(log_valid),
+        .log_ready(log_ready),
+        .log_data(log_data),
+        .log_flush(log_flush),
+        .dump_open(hram_dump_open),
+        .dropped(hram_dropped),
+        .initialized(hram_initialized),
+        .delay_tap(hram_delay_tap),
+        .calibration_failed(hram_calibration_failed),
+        .ck_enable(hram_ck_enable),
+        .cs_n(hram_cs_n_out),
+        .device_reset_n(hram_device_reset_n),
+        .dq_out(hram_dq_out),
+        .dq_drive(hram_dq_drive),
+        .rwds_out(hram_rwds_out),
+        .rwds_drive(hram_rwds_drive),
+        .dq_in(hram_dq_in),
+        .rwds_in(hram_rwds_in),
+        .delay_load_n(hram_delay_load_n),
+        .delay_move(hram_delay_move),
+        .delay_down(hram_delay_down),
+        .delay_limit(hram_delay_limit)
+    );
+
     // the pads become BIDIR I/O cells, so ODDRX1F and DELAYF pack beside them
     assign hram_rwds = hram_pad_rwds_tristate ? 1'bz : hram_pad_rwds_out;
     assign hram_pad_rwds_in = hram_rwds;
