@@ -191,3 +191,24 @@ is listed in the README's known issues until it does.
        the slots of a freed frame.
      - ``make model`` (track_pipeline), top-level cases of the protocol
        models document
+   * - 20
+     - On a full-size model frame a row that had passed a pivot of rounding
+       size carried δ ≈ 5e-38 and x_k ≈ 5e20. The fold formed x_k² first,
+       which saturated, although δx_k² was only 1.3e4.
+     - high
+     - The vectoring forms t = δ x_k first, and takes d' from rmul(c_x, t)
+       and s̄ from mul(t, g). The latency is unchanged.
+     - Model test and QR array testbench frame with a small-δ row
+   * - 21
+     - The measurement cannot see a common rotation of all clones. With the
+       clone columns in state order (orientation first) the three dependent
+       pivots fell in mid-row, rows were absorbed into pivots of rounding
+       size, and the float64 model of the scaled fold moved the correction by
+       up to 4.6 % on a full-load frame and by more on sparse start-up frames.
+     - high
+     - A row record puts each clone's position columns before its orientation
+       columns, so the dependent pivots are the orientation columns of the
+       last observed slot, after which nothing informative follows. The
+       covariance unit maps factor column k to its state index.
+     - Float64 scaled-fold comparison on full-load and start-up frames, and
+       ``make accuracy``

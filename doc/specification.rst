@@ -147,11 +147,16 @@ pivot k, with the row's current x_k:
 2. Vectoring:
 
    * c_x = coef(x_k)
-   * d' = add(d_k, mul(δ, rmul(c_x, x_k)))
+   * t = mul(δ, x_k)
+   * d' = add(d_k, rmul(c_x, t))
    * g = recip(d')
    * c̄ = mul(d_k, g)
-   * s̄ = coef(mul(mul(δ, x_k), g))
+   * s̄ = coef(mul(t, g))
    * δ' = mul(δ, c̄)
+
+   The weighted element t is formed first because a row that has passed a
+   nearly uninformed pivot can carry a very small δ and a very large x_k.
+   Forming x_k² first then overflows although δx_k² is moderate.
 
 3. Rotation, for every column j > k of the row:
 
@@ -207,11 +212,22 @@ both sides.
    0         weight δ
    1..3      feature columns f0, f1, f2 (builder to projection only)
    next 96   clone columns in slot order, slot s at 6s..6s+5
-             (δθ_s then δp_s)
+             (δp_s then δθ_s)
    last      residual
    ========  =====================================================
 
-A builder row therefore has 101 words and a projected row 98. The builder
+A builder row therefore has 101 words and a projected row 98. Note that the
+row puts a clone's position before its orientation, the reverse of the state
+layout. The measurement cannot see a common rotation of all clones, so the
+clone columns have three dependent directions, and in exact arithmetic the
+fold finds them at the last three columns in which every null direction has an
+invertible block. Those are the orientation columns of the last observed
+slot, and with positions first nothing informative follows them. The three
+pivots then come out with a d_k of rounding size and are left out of the
+update. With orientation first, rows would be absorbed into such a pivot in
+mid-row and take the information of the following position columns with them.
+Factor column k therefore stands for state index C + k + 3 when k mod 6 < 3
+and C + k − 3 otherwise, with C = 15. The builder
 writes each observation's two rows unwhitened, with δ = 1/σ² from the register
 ``PIXEL_WEIGHT``, so no division by the pixel noise is needed. Columns of clone
 slots that the track does not observe, and the anchor's three position

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fnmatch
 import json
 import os
 import random
@@ -293,6 +294,8 @@ def command_draw(args):
         files = [LPF]
     else:
         files = [MAKEFILE]
+    if args.files:
+        files = [path for path in files if fnmatch.fnmatch(path, args.files)]
     files = [path for path in files if os.path.isfile(path)]
     if not files:
         print(f"mutate: no {args.kind} file to draw from")
@@ -473,6 +476,7 @@ def main():
     draw.add_argument("--count", type=int, default=1)
     draw.add_argument("--kind", choices=["rtl", "constraints", "flow"], required=True)
     draw.add_argument("--check", help="make target expected to catch the faults")
+    draw.add_argument("--files", help="draw only from files matching this pattern, such as 'rtl/link/*.v'")
     run = commands.add_parser("run")
     run.add_argument("--jobs", type=int, default=4)
     run.add_argument("--timeout", type=int, default=1500)

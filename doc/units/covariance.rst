@@ -57,7 +57,9 @@ sequence of rounded operations for every element. The lanes may work on
 different elements in any order, but the chain of one element is fixed.
 Products with an exact zero factor may be skipped, because adding +0 leaves a
 value unchanged. P(i, j) reads the stored element (min(i, j), max(i, j)).
-C = 15 is the first clone index.
+Factor column k belongs to state index σ(k) = 15 + k + 3 when k mod 6 < 3 and
+15 + k − 3 otherwise, because a row record puts each clone's position columns
+before its orientation columns.
 
 Update
 ~~~~~~
@@ -66,10 +68,10 @@ The informed pivots K are the k in 0..95 with d_k ≠ 0 and d_k ≥ UPDATE_DMIN,
 in ascending order, and m = |K|. With m = 0 the update does nothing. Index q
 runs over positions in K.
 
-1. A = P Hᵀ, 111 × m. For k = K[q]: acc = P(i, C + k), then for j = k + 1 .. 95
-   acc = add(acc, mul(P(i, C + j), r̄_kj)). A[i][q] = acc.
-2. S, upper triangle q ≤ q'. For k = K[q]: acc = A[C + k][q'], then for
-   j = k + 1 .. 95 acc = add(acc, mul(r̄_kj, A[C + j][q'])). If q = q',
+1. A = P Hᵀ, 111 × m. For k = K[q]: acc = P(i, σ(k)), then for j = k + 1 .. 95
+   acc = add(acc, mul(P(i, σ(j)), r̄_kj)). A[i][q] = acc.
+2. S, upper triangle q ≤ q'. For k = K[q]: acc = A[σ(k)][q'], then for
+   j = k + 1 .. 95 acc = add(acc, mul(r̄_kj, A[σ(j)][q'])). If q = q',
    acc = add(acc, recip(d_k)). S[q][q'] = acc.
 3. S = L D Lᵀ, left-looking. For q = 0 .. m − 1 and q' = q .. m − 1:
    t = S[q][q'], then for p = 0 .. q − 1 t = sub(t, mul(U[q'][p], L[q][p])).
@@ -127,3 +129,334 @@ than a and b.
 With b = a the last clone goes and the IMU position returns to absolute form:
 R(u, y) = add(P(u, y), P(a_α, y)) and P'(u, v) = add(R(u, v), R(u, a_α)) for u
 and v in Pos_α, then slot a is zeroed.
+
+Operation
+---------
+
+The unit runs one pass at a time. A pass reads the last finished bank and
+writes the other one, and the bank pointer changes when the pass ends, so a
+pass never reads an element that it has already rewritten. Between passes the
+unit is idle and cmd_ready is high. A command is taken in a cycle in which
+cmd_valid and cmd_ready are both high, and done pulses once when its pass has
+finished, after the last correction word of an update has been taken.
+
+The arithmetic runs on ``LANES`` multiply-add lanes (6 at grade 8, 8 at
+grade 7). Every lane has its own fp36 multiplier and adder, and every
+operation of a lane forms a + x · y, where x and y go through the multiplier
+and a is zero, the running sum of a chain or a side operand. A chain is the
+rounded sequence of one element in the order of arithmetic. A start value s
+enters a chain as add(0, mul(s, 1)) and a final term t as add(sum, mul(1, t)),
+both exact, so every chain is a plain run of multiply-adds.
+
+The adder has a latency of ``FP36_ADD_LAT`` cycles, so a chain can take one
+add only every ``FP36_ADD_LAT`` + 2 cycles (the sum is written back to the
+lane's slot store and read again). Each lane therefore works on a group of N
+slots, one chain a slot, and issues slot 0, 1, .. N − 1 of the group and then
+starts again at slot 0 with the next term. One round over the slots is a
+sweep. N is never below 9. All lanes run in lock step: in one cycle every
+lane works on the same slot and the same sweep of its own chain, and a lane
+without a chain in that slot is idle.
+
+Within a sweep, the term that every chain of the group shares (an element of
+R̄, of L, of Φ or of the W row) is the broadcast operand. It is fetched once,
+at the start of the previous sweep, from the QR array's port, the IMU unit's
+port or the bank that is being written. The term that differs between
+chains is the lane operand, read from the workspace.
+
+As an example, step 1 of the update forms the column q of A for pivot
+k = K[q]. Lane l takes the rows i = 6s + l for slots s = 0 .. 18, which
+covers the 111 rows. Sweep 0 starts every chain with P(i, C + k), and sweep p
+adds mul(P(i, C + k + p), r̄_{k,k+p}), with r̄_{k,k+p} as the broadcast
+operand. The group takes 19 · (96 − k) cycles, and each chain is written back
+to the workspace in its last sweep.
+
+Update
+~~~~~~
+
+The update passes through the following phases. The column and row
+references are those of the order of arithmetic.
+
+.. table:: Update phases
+
+   =================  ==========================================================
+   Phase              Work
+   =================  ==========================================================
+   scan               reads every d_k through the factor port, lists the
+                      informed pivots K and counts m, forms recip(d_k), reads
+                      r̄_{K[q],96}. With m = 0 the pass ends here.
+   copy               copies P(i, C + j) for every row i and column j of the
+                      clone block into the A region of the workspace
+   step 1             one group for each q: lanes over rows, sweeps over j
+   step 2             one group for each q: lanes over q', sweeps over j, then
+                      a sweep that adds recip(d_k) to the diagonal chain
+   step 3             one group for each column q: lanes over q', sweeps over
+                      p. D_q is read back, checked and inverted, and L[q'][q]
+                      is formed on lane 0 and written to the bank.
+   residual row       copies r̄_{K[q],96} into row 111 of A
+   step 4             one group for each q ≥ 1: lanes over rows 0 .. 111.
+                      Row 111 carries y, because y_q has the form of a row of B.
+   step 6             z_q on lane 0, then one group for δx̃: lanes over rows,
+                      sweeps over q with z_q as the broadcast operand
+   step 7             adds the anchor terms to the position terms on lane 0
+   step 5             one group for each row i of P′, lanes over j ≥ i. W[i][·]
+                      is formed first, 6 words a cycle, into a small store.
+   correction         streams the 111 words of δx on the dx port
+   =================  ==========================================================
+
+Step 3 rejects the update when D_q has its sign bit set or a zero exponent.
+update_rejected then pulses with done, no correction is sent and the bank
+pointer is left unchanged. The bank then holds P exactly as before, which is
+what a copy to the other bank would give. The same holds for m = 0, which
+pulses done only.
+
+The step 1 result A[i][q] is written over the copy of P(i, C + q). This is
+safe because K[q] ≥ q, so no later group reads column q again. B is written
+over A in place in the same way, and U[q'][q] is written over S[q][q'].
+
+In step 5 a row i of P′ needs P(i, j) for its final subtraction and leaves
+P′(i, j) for the bank. A mover in the background fetches row i + 1 of P into
+the row buffer while row i is being summed, and writes row i − 1 of P′ from
+its buffer to the bank. The lanes read P(i, j) from the buffer in the last
+sweep of the row and write P′(i, j) back into the same place.
+
+Sync and augmentation
+~~~~~~~~~~~~~~~~~~~~~
+
+Rows 0 .. 14 of P, in full, and Q_held are first copied into the workspace.
+One group for each IMU row i then forms (Φ P)[i][y] for every column y, with
+Φ[i][k] as the broadcast operand, which gives T and P′_IC at once. One group
+for each j forms P′_II(i, j) for i ≤ j with Φ[j][k] as the broadcast operand,
+and a last sweep adds Q[i][j]. The bank is then written in packed order, one
+word a cycle. Each word comes from P′_II, from Φ P or from the old bank,
+after mapping the indices of slot s to the IMU terms that it copies, and the
+first clone writes zero in rows and columns 12 .. 14. live[s] is set, and
+slot s becomes the anchor when cmd_first is set.
+
+Marginalization
+~~~~~~~~~~~~~~~
+
+Rows b_0 .. b_2 and a_0 .. a_2 of P are first copied, in full, into the
+workspace. The bank is then written in packed order on two adders in series:
+lane 0 forms the row value R(u, v) = P(u, v) ± P(r, v), with the sign and
+row r of the row operation of u, and lane 1 adds the column term
+± R(u, b_β) or R(u, a_β) of v. A row without a row operation multiplies by
+zero, and a column without a column operation adds zero, both exact. Before
+the elements of row u, lane 0 forms the six column terms R(u, b_β) and
+R(u, a_β) into registers. Elements of slot a are written as zero. live[a] is
+cleared, and b becomes the anchor (with b = a no anchor is left).
+
+Initialization
+~~~~~~~~~~~~~~
+
+The bank is written in packed order, with the 15 diagonal words of the IMU
+block taken from the init port (init_ready is high while the pass waits for
+one) and zero elsewhere. Init clears sat_flag, the live slots and the anchor.
+
+Snapshot
+~~~~~~~~
+
+A snap_request pulse asks for a snapshot of the last finished bank. It starts
+when no other snapshot is running, and a request that arrives during one is
+kept and served afterwards. A pass that reads the same bank has that bank's
+read port in every cycle it needs it, and the snapshot reads in the other
+cycles, so it waits but never delays the pass. A pass ends by making the
+snapshot's bank the one that the next pass will write, so while that
+snapshot is still running, cmd_ready stays low.
+
+Interface notes
+~~~~~~~~~~~~~~~
+
+* The factor is read in the scan and in steps 1 and 2 only. The pass waits in
+  the scan until factor_ready is high, and the QR array must not start a new
+  frame before done, because no port tells when step 2 has ended.
+* The uninformed-row threshold has no port in the table above, so the unit
+  takes it as the parameter ``UPDATE_DMIN`` (default 0, which keeps every
+  non-zero d_k). The register of the same name cannot reach the unit until a
+  port is added.
+* The unit keeps the live slots and the anchor itself, from the sync
+  commands (cmd_slot, cmd_first) and the marginalization commands (cmd_slot,
+  cmd_anchor). An update uses them for step 7.
+* sat_flag collects the flags of every lane and of the reciprocal for
+  operations that belong to a pass.
+
+Memory map
+----------
+
+Banks
+~~~~~
+
+Each bank is 13 blocks of 512 × 36 and holds the packed upper triangle at its
+packed index z, in block ⌊z / 512⌋ and word z mod 512. A bank block has one
+read port and one write port, and the read data passes two registers (the
+block output and a 13-to-1 select), so a bank read takes three cycles.
+
+During an update the bank that is being written is free until step 5, and it
+holds the update vectors:
+
+.. table:: Vectors in the bank being written (update, 96 columns)
+
+   ============  ===========  ==============================================
+   Words         Content      Index
+   ============  ===========  ==============================================
+   0-4559        L[q][p]      q(q − 1)/2 + p, p < q
+   4560-4655     recip(d_k)   4560 + q, for k = K[q]
+   4656-4751     r̄_{k,96}     4656 + q
+   4752-4847     z_q          4752 + q
+   ============  ===========  ==============================================
+
+Workspace
+~~~~~~~~~
+
+The workspace is ``LANES`` memories of 5 blocks (4 at 8 lanes). Lane l reads
+memory (l + rot) mod ``LANES``, where the rotation rot is set for each
+cycle, so the lanes of one cycle always read different memories. Each memory
+has a lane port, at which every memory gets its own address, and a serial
+port for the copies and the movers, which reads or writes one word of one
+memory. Every block serves whichever port addresses it, and the schedule
+never lets both ports use one block in the same cycle.
+
+A matrix whose rows and columns are both walked by the lanes is stored
+skewed: element (r, c) of A (111 + 1 rows, 96 columns) lies in memory
+(r + c) mod 6 at word 16 r + ⌊c / 6⌋. Six lanes on rows r .. r + 5 of one
+column, or on columns c .. c + 5 of one row, then meet six different memories.
+For example A[14][3] lies in memory 5, word 224, and A[15][3] in memory 0,
+word 240.
+
+S (becoming U) is only walked along its rows, so it is stored folded and
+striped: row a and row 95 − a of the upper triangle (a < 48) share one line
+of 97 words, which packs the 4,656 words of the triangle without a gap. With
+zz(a) = 96 a for a < 48 and 97 (95 − a) + 1 otherwise, element (a, b) has
+the line index z = zz(a) + b and lies in memory z mod 6 at word
+1776 + ⌊z / 6⌋. Each memory then holds exactly 776 words of S.
+
+.. table:: Workspace regions, words of each memory (6 lanes)
+
+   ===========  ======================================  ====================
+   Words        Content                                 Used by
+   ===========  ======================================  ====================
+   0-1775       A, then B, rows 0-110                   update
+   1776-1791    row 111 of A and B (r̄, then y)          update steps 4, 6
+   1776-2551    S, then U                               update steps 2, 3
+   1792-1810    δx, element i in memory i mod 6         update steps 6, 7
+   2048-2111    row buffers of step 5, two rows         update step 5
+   0-284        rows 0-14 of P, 19 words a row          sync
+   285-569      Φ P, rows 0-14                          sync
+   570-614      Q_held, 3 words a row                   sync
+   615-659      P′_II, 3 words a row                    sync
+   0-113        rows b_0 .. a_2 of P                    marginalization
+   ===========  ======================================  ====================
+
+Regions that overlap are never live at the same time: row 111 is written
+after step 3 has finished with S, δx after step 4, and the row buffers in
+step 5. The row buffers sit in the last block so that the mover's serial port
+never meets the lanes, which read B from blocks 0 to 3.
+
+Small stores in distributed RAM hold the rest: the list K (96 × 7 bits), g_q
+= recip(D_q) in one store a lane (g_q in the store of lane q mod 6), the W row
+of step 5 in the same arrangement for two rows, and the slot store of every
+lane (32 words, slot 31 for operations outside a chain).
+
+.. table:: Block RAM budget
+
+   ==========================  ==========  ==========
+   Memory                      6 lanes     8 lanes
+   ==========================  ==========  ==========
+   Banks                       26          26
+   Workspace                   30          32
+   Total (plan: 56)            56          58
+   ==========================  ==========  ==========
+
+With 6 lanes the 30 workspace blocks are just enough, because A (1,776 words
+a memory) and S (776) together fill 2,552 of the 2,560 words. With 8 lanes a
+memory holds 1,344 + 582 words and needs 4 blocks, so the grade 7 unit uses
+two blocks more than the plan.
+
+Lane schedule
+-------------
+
+.. table:: Lane pipeline, cycles after an operation is issued
+
+   =======  ==============================================================
+   Cycle    Stage
+   =======  ==============================================================
+   0        issue register: rotation, base address, stride, slot, sources
+   1        one address for each memory, registered
+   2        block read
+   3        block output register
+   4        block select of each memory, registered
+   5        rotation to the lanes, multiplier operands registered
+   10       adder operands registered (sum read from the slot store)
+   18       sum ready, written to the slot store
+   19       result rotated to its memory and written
+   =======  ==============================================================
+
+A result can be read by an operation issued 19 cycles later, and a bank word
+written from a lane by a read issued 20 cycles later. The sequencer waits
+these distances between dependent phases.
+
+.. table:: Groups of each pass (6 lanes, 96 columns, m = 96)
+
+   ===========  =================  =========  =====================  =============
+   Phase        Group              Slots      Sweeps                 Broadcast
+   ===========  =================  =========  =====================  =============
+   step 1       q                  19         96 − k                 r̄_kj
+   step 2       q                  9-16       97 − k                 r̄_kj, 1/d_k
+   step 3       column q           9-16       q + 1                  L[q][p]
+   step 4       q ≥ 1              19         q + 1                  L[q][p]
+   step 6       one                19         m                      z_q
+   step 5       row i              9-19       m + 1                  W[i][q]
+   sync Φ P     i                  19         15                     Φ[i][k]
+   sync P′_II   j                  9          16                     Φ[j][k]
+   ===========  =================  =========  =====================  =============
+
+Step 3 cannot overlap its columns, because column q + 1 needs L[q + 1][q].
+Each column therefore waits for its last chain (19 cycles), reads D_q back,
+waits for the reciprocal (30 cycles) and forms its column of L on lane 0,
+about 75 cycles a column beyond the multiply-adds.
+
+Cycle budget
+------------
+
+The counts below follow the loops of the sequencer, with m = 96 informed
+pivots, every clone slot live and the snapshot idle. The multiply-adds of the
+update, counted from the order of arithmetic, are 506,160 for A, 294,880
+for S, 152,000 for the factorization with its scaling, 510,720 for B and y,
+10,656 for W, 596,736 for P′ and 10,752 for the correction, 2.08 M in all.
+The plan's figure of 2.23 M counts S as a full square.
+
+.. table:: Cycles of each pass
+
+   ====================  ==========  ==========  ==========
+   Pass                  Cycles      90 MHz      75 MHz
+   ====================  ==========  ==========  ==========
+   update, 6 lanes       433,592     4.82 ms
+   update, 8 lanes       356,408                 4.75 ms
+   sync and augment      14,786      0.16 ms     0.20 ms
+   marginalize           7,809       0.09 ms     0.10 ms
+   ====================  ==========  ==========  ==========
+
+.. table:: Update at 6 lanes by phase
+
+   =================  ==========
+   Phase              Cycles
+   =================  ==========
+   scan               238
+   copy               10,676
+   step 1             88,964
+   step 2             57,128
+   step 3             44,988
+   step 3 pivots      12,144
+   step 4             88,940
+   step 6             1,966
+   step 7             141
+   step 5             128,172
+   others             235
+   =================  ==========
+
+The lanes are busy for 80 % of the update (2.08 M multiply-adds in
+433,592 cycles of 6 lanes). The losses are the copy of the clone block, the
+pivot work of step 3, and the groups of steps 2, 3 and 5 that have fewer
+chains than lanes times 9 slots. The update fits the plan's 4.9 ms at
+90 MHz. At grade 7 the 8 lanes take 4.75 ms against the plan's 4.4 ms, which
+is within the frame slack of the plan but should be rechecked at the first
+full-load measurement. A snapshot that runs during a pass delays nothing.
