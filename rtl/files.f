@@ -20,3 +20,27 @@ rtl/ctrl/event_merge.v
 rtl/ctrl/imu_spi.v
 rtl/ctrl/strobe_group.v
 rtl/ctrl/ctrl_top.v
+rtl/hram/hram_ctrl.v
+rtl/hram/log_writer.v
+rtl/hram/log_dump.v
+rtl/hram/hram_unit.v
++incdir+rtl/arith
+rtl/arith/fp36_add.v
+rtl/arith/fp36_sub.v
+rtl/arith/fp36_mul.v
+rtl/arith/fp36_rmul.v
+rtl/arith/fp36_recip.v
+rtl/arith/fp36_coef.v
+rtl/qr/qr_delay.v
+rtl/qr/qr_lane.v
+rtl/qr/qr_vector.v
+rtl/qr/qr_array.v
+rtl/track/track_store.v
+rtl/cov/cov_ram.v
+rtl/cov/cov_delay.v
+rtl/cov/cov_lane.v
+rtl/cov/cov_unit.v
+rtl/track/track_counter.v
+rtl/proj/proj_delay.v
+rtl/proj/proj_ram.v
+rtl/proj/null_proj.v

@@ -293,6 +293,13 @@ module msckf_top #(
     wire [95:0] core_count_gray;
     wire [31:0] dispatch_count_gray;
 
+    // The filter units are not connected yet. Their ports are held idle so
+    // that no output and no register read depends on an undriven net.
+    assign observation_ready = 1'b0;
+    assign batch_ready = 1'b0;
+    assign core_status = 3'd0;
+    assign core_count_gray = 96'd0;
+
     wire        register_request;
     wire [7:0]  register_tag;
     wire [7:0]  register_operation;
@@ -360,6 +367,11 @@ module msckf_top #(
     wire        frame_ready;
     wire [35:0] frame_data;
     wire        frame_flush;
+
+    assign pose_valid = 1'b0;
+    assign pose_data = 36'd0;
+    assign frame_valid = 1'b0;
+    assign frame_data = 36'd0;
     wire        log_valid;
     wire        log_ready;
     wire [35:0] log_data;
@@ -424,7 +436,7 @@ module msckf_top #(
         .edge_stop(tx_edge_stop),
         .divider_reset(tx_divider_reset),
         .clk_tx(clk_tx),
-        .tx_byte(tx_byte),
+        .tx_byte(tx_reset ? 8'hC5 : tx_byte),
         .pad_data(link_tx_data),
         .pad_clk(link_tx_clk)
     );
@@ -440,6 +452,8 @@ module msckf_top #(
     wire        core_event_ready;
     wire [35:0] core_event_data;
     wire        core_event_flush;
+
+    assign core_event_ready = 1'b0;
     wire        link_up;
     wire        log_enable;
     wire        dump_toggle;

@@ -1,0 +1,612 @@
+`timescale 1ns / 1ps
+// Top-level testbench of msckf_top, driven and observed at its ports only
+module tb_top;
+
+    // run options
+    integer seed = 1;
+    integer drdy_period_ns = 50000;
+    integer frame_period_ns = 330000;
+    integer four_state = 0;
+    real    first_unknown_time = 0.0;
+    integer long_run = 0;
+
+    // ports
+    reg        osc_clk = 1'b0;
+    reg        reset_n = 1'b0;
+    wire       imu_sclk;
+    wire       imu_cs_n;
+    wire       imu_mosi;
+    wire       imu_miso;
+    reg        imu_drdy = 1'b0;
+    reg  [3:0] cam_strobe = 4'd0;
+    reg        link_rx_clk = 1'b0;
+    reg  [1:0] link_rx_data = 2'd0;
+    wire       link_tx_clk;
+    wire [1:0] link_tx_data;
+    wire       hram_ck;
+    wire       hram_cs_n;
+    wire       hram_reset_n;
+    wire       hram_rwds;
+    wire [7:0] hram_dq;
+
+    msckf_top dut (
+        .osc_clk(osc_clk),
+        .reset_n(reset_n),
+        .imu_sclk(imu_sclk),
+        .imu_cs_n(imu_cs_n),
+        .imu_mosi(imu_mosi),
+        .imu_miso(imu_miso),
+        .imu_drdy(imu_drdy),
+        .cam_strobe(cam_strobe),
+        .link_rx_clk(link_rx_clk),
+        .link_rx_data(link_rx_data),
+        .link_tx_clk(link_tx_clk),
+        .link_tx_data(link_tx_data),
+        .hram_ck(hram_ck),
+        .hram_cs_n(hram_cs_n),
+        .hram_reset_n(hram_reset_n),
+        .hram_rwds(hram_rwds),
+        .hram_dq(hram_dq)
+    );
+
+    tb_imu_slave imu (
+        .sclk(imu_sclk),
+        .cs_n(imu_cs_n),
+        .mosi(imu_mosi),
+        .miso(imu_miso)
+    );
+
+    hyperram_model ram (
+        .ck(hram_ck),
+        .cs_n(hram_cs_n),
+        .reset_n(hram_reset_n),
+        .dq(hram_dq),
+        .rwds(hram_rwds)
+    );
+
+    // 25 MHz oscillator
+    always #20.0 osc_clk = !osc_clk;
+
+    // results
+    integer passed = 0;
+    integer failed = 0;
+    integer case_errors = 0;
+    reg [8*160-1:0] text;
+
+    task check(input ok, input [8*160-1:0] what);
+        if (!ok) begin
+            case_errors = case_errors + 1;
+            $display("  mismatch at %0.3f us: %0s", $realtime / 1000.0, what);
+        end
+    endtask
+
+    task end_case(input [8*48-1:0] name);
+        begin
+            if (case_errors == 0) begin
+                passed = passed + 1;
+                $display("PASS %0s", name);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s (%0d mismatches)", name, case_errors);
+            end
+            case_errors = 0;
+        end
+    endtask
+
+    function [31:0] crc_step(input [31:0] crc, input [7:0] data);
+        integer bit_index;
+        begin
+            crc_step = crc ^ {24'd0, data};
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                crc_step = crc_step[0] ? (crc_step >> 1) ^ 32'hEDB88320 : crc_step >> 1;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Host transmitter: a byte queue sent on two pairs at 400 Mb/s with a
+    // forwarded 200 MHz clock centred in each bit. The bit period follows
+    // host_ppm, and edges are placed on an accumulated real time so that
+    // offsets below the 1 ps resolution still add up.
+
+    reg  [7:0] host_queue [0:65535];
+    real       host_byte_time [0:65535];
+    integer    host_head = 0;
+    integer    host_tail = 0;
+    real       host_ppm = 0.0;
+    reg        host_clock_stopped = 1'b0;
+    reg        host_drop_queue = 1'b0;
+    reg        host_drift = 1'b1;
+    reg  [7:0] host_byte = 8'hC5;
+    reg  [7:0] host_sequence = 8'd0;
+    integer    host_frames_sent = 0;
+
+    initial begin : host_transmit
+        real    edge_time;
+        real    period;
+        integer bit_slot;
+        integer start_delay_ps;
+
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        $display("host link: seed %0d", seed);
+        start_delay_ps = {$random(seed)} % 5000;
+        bit_slot = {$random(seed)} % 4;
+        link_rx_clk = $random(seed);
+        host_ppm = ($random(seed) % 200);
+        $display("host link: first bit slot %0d, start %0d ps, %0.0f ppm", bit_slot, start_delay_ps, host_ppm);
+        #(start_delay_ps / 1000.0);
+        edge_time = $realtime;
+        forever begin
+            if (bit_slot == 0) begin
+                if (host_drop_queue) begin
+                    host_head = host_tail;
+                    host_drop_queue = 1'b0;
+                end
+                if (host_head != host_tail) begin
+                    host_byte = host_queue[host_head[15:0]];
+                    host_byte_time[host_head[15:0]] = $realtime;
+                    host_head = host_head + 1;
+                end else
+                    host_byte = 8'hC5;
+            end
+            link_rx_data[0] = host_byte[7 - bit_slot];
+            link_rx_data[1] = host_byte[3 - bit_slot];
+            period = 2.5 / (1.0 + host_ppm * 1.0e-6);
+            #(edge_time + period / 2.0 - $realtime);
+            if (!host_clock_stopped)
+                link_rx_clk = !link_rx_clk;
+            edge_time = edge_time + period;
+            #(edge_time - $realtime);
+            bit_slot = (bit_slot + 1) % 4;
+        end
+    end
+
+    // frequency wander between -250 and +250 ppm, 10 ppm a microsecond
+    initial begin : host_wander
+        real step;
+        step = 1.0;
+        forever begin
+            #100.0;
+            if (host_drift) begin
+                host_ppm = host_ppm + step;
+                if (host_ppm > 250.0) step = -1.0;
+                if (host_ppm < -250.0) step = 1.0;
+            end
+        end
+    end
+
+    // queue one frame, the CRC optionally corrupted
+    reg [7:0] frame_payload [0:1023];
+
+    task host_send(input [7:0] frame_type, input integer length, input corrupt, output integer end_index);
+        reg [31:0] crc;
+        integer    index;
+        begin
+            crc = 32'hFFFFFFFF;
+            host_queue[host_tail[15:0]] = 8'hD5;
+            host_queue[host_tail[15:0] + 16'd1] = 8'h3C;
+            host_queue[host_tail[15:0] + 16'd2] = frame_type;
+            host_queue[host_tail[15:0] + 16'd3] = length[15:8];
+            host_queue[host_tail[15:0] + 16'd4] = length[7:0];
+            host_queue[host_tail[15:0] + 16'd5] = host_sequence;
+            crc = crc_step(crc, frame_type);
+            crc = crc_step(crc, length[15:8]);
+            crc = crc_step(crc, length[7:0]);
+            crc = crc_step(crc, host_sequence);
+            for (index = 0; index < length; index = index + 1) begin
+                host_queue[host_tail[15:0] + 16'd6 + index[15:0]] = frame_payload[index];
+                crc = crc_step(crc, frame_payload[index]);
+            end
+            crc = ~crc;
+            if (corrupt) crc = crc ^ 32'h0000_0100;
+            for (index = 0; index < 4; index = index + 1)
+                host_queue[host_tail[15:0] + 16'd6 + length[15:0] + index[15:0]] = crc[8 * index +: 8];
+            end_index = host_tail + 9 + length;
+            // one idle byte at least between frames
+            host_queue[host_tail[15:0] + 16'd10 + length[15:0]] = 8'hC5;
+            host_tail = host_tail + 11 + length;
+            host_sequence = host_sequence + 8'd1;
+            host_frames_sent = host_frames_sent + 1;
+        end
+    endtask
+
+    task wait_host_idle;
+        while (host_head != host_tail) #10.0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Engine transmitter: sample both pairs on both forwarded clock edges,
+    // find the byte boundary from the idle byte, then parse frames.
+
+    reg  [3:0] engine_shift0 = 4'd0;
+    reg  [3:0] engine_shift1 = 4'd0;
+    integer    engine_phase = 0;
+    integer    engine_idle_run [0:3];
+    integer    engine_lock_phase = -1;
+    integer    engine_locks = 0;
+    integer    engine_unknown_bits = 0;
+    integer    engine_bytes = 0;
+
+    integer    parse_state = 0;
+    integer    parse_length = 0;
+    integer    parse_count = 0;
+    reg  [7:0] parse_type = 8'd0;
+    reg  [7:0] parse_sequence = 8'd0;
+    reg [31:0] parse_crc = 32'd0;
+    reg [31:0] parse_received_crc = 32'd0;
+    reg  [7:0] parse_payload [0:1023];
+
+    integer    frames_good = 0;
+    integer    frames_bad_crc = 0;
+    integer    frames_unknown = 0;
+    integer    frames_bad_length = 0;
+    integer    sequence_errors = 0;
+    integer    sequence_restarts = 0;
+    reg  [7:0] last_sequence = 8'd0;
+    reg        have_sequence = 1'b0;
+    integer    allow_sequence_restart = 0;
+    integer    responses = 0;
+    integer    unexpected_types = 0;
+    real       last_frame_time = 0.0;
+    real       first_restart_time = 0.0;
+
+    // register responses by tag
+    integer    response_count [0:255];
+    reg  [7:0] response_status [0:255];
+    reg [15:0] response_address [0:255];
+    reg [31:0] response_data [0:255];
+    reg  [7:0] response_sequence [0:255];
+    real       response_time [0:255];
+
+    // log messages
+    integer    log_data_messages = 0;
+    integer    log_data_bytes = 0;
+    integer    log_status_messages = 0;
+    reg  [7:0] log_last_status = 8'hFF;
+    reg [31:0] log_last_offset = 32'd0;
+
+    integer init_index;
+    initial begin
+        for (init_index = 0; init_index < 4; init_index = init_index + 1)
+            engine_idle_run[init_index] = 0;
+        for (init_index = 0; init_index < 256; init_index = init_index + 1)
+            response_count[init_index] = 0;
+    end
+
+    task frame_done;
+        reg ok;
+        begin
+            ok = (~parse_crc) === parse_received_crc;
+            if (^{parse_crc, parse_received_crc} === 1'bx) begin
+                frames_unknown = frames_unknown + 1;
+                ok = 1'b0;
+                $display("  engine frame at %0.3f us: type %h with unknown bits", $realtime / 1000.0, parse_type);
+            end
+            last_frame_time = $realtime;
+            if (have_sequence && parse_sequence != last_sequence + 8'd1) begin
+                if (parse_sequence == 8'd0 && allow_sequence_restart > 0) begin
+                    sequence_restarts = sequence_restarts + 1;
+                    allow_sequence_restart = allow_sequence_restart - 1;
+                    first_restart_time = $realtime;
+                end else begin
+                    sequence_errors = sequence_errors + 1;
+                    $display("  engine frame at %0.3f us: sequence %0d after %0d", $realtime / 1000.0,
+                             parse_sequence, last_sequence);
+                end
+            end
+            have_sequence = 1'b1;
+            last_sequence = parse_sequence;
+            if (!ok) begin
+                if (frames_unknown == 0 || ^{parse_crc, parse_received_crc} !== 1'bx)
+                    frames_bad_crc = frames_bad_crc + 1;
+                $display("  engine frame at %0.3f us: type %h length %0d CRC %h, expected %h",
+                         $realtime / 1000.0, parse_type, parse_length, parse_received_crc, ~parse_crc);
+            end else begin
+                frames_good = frames_good + 1;
+                case (parse_type)
+                    8'h83: begin
+                        responses = responses + 1;
+                        response_count[parse_payload[0]] = response_count[parse_payload[0]] + 1;
+                        response_status[parse_payload[0]] = parse_payload[1];
+                        response_address[parse_payload[0]] = {parse_payload[2], parse_payload[3]};
+                        response_data[parse_payload[0]] = {parse_payload[4], parse_payload[5],
+                                                           parse_payload[6], parse_payload[7]};
+                        response_sequence[parse_payload[0]] = parse_sequence;
+                        response_time[parse_payload[0]] = $realtime;
+                        if (parse_length != 8) unexpected_types = unexpected_types + 1;
+                    end
+                    8'h84: begin
+                        log_data_messages = log_data_messages + 1;
+                        log_data_bytes = log_data_bytes + parse_length - 4;
+                    end
+                    8'h85: begin
+                        log_status_messages = log_status_messages + 1;
+                        log_last_status = parse_payload[0];
+                        log_last_offset = {parse_payload[1], parse_payload[2], parse_payload[3], parse_payload[4]};
+                        if (parse_length != 5) unexpected_types = unexpected_types + 1;
+                        $display("  log status %0d, ring offset %0d at %0.3f us", log_last_status,
+                                 log_last_offset, $realtime / 1000.0);
+                    end
+                    default: begin
+                        unexpected_types = unexpected_types + 1;
+                        $display("  engine frame of unexpected type %h at %0.3f us", parse_type,
+                                 $realtime / 1000.0);
+                    end
+                endcase
+            end
+        end
+    endtask
+
+    task engine_byte(input [7:0] data);
+        begin
+            engine_bytes = engine_bytes + 1;
+            case (parse_state)
+                0: if (data == 8'hD5) parse_state = 1;
+                1: parse_state = data == 8'h3C ? 2 : (data == 8'hD5 ? 1 : 0);
+                2: begin
+                    parse_type = data;
+                    parse_crc = crc_step(32'hFFFFFFFF, data);
+                    parse_state = 3;
+                end
+                3: begin
+                    parse_length[15:8] = data;
+                    parse_crc = crc_step(parse_crc, data);
+                    parse_state = 4;
+                end
+                4: begin
+                    parse_length = {16'd0, parse_length[15:8], data};
+                    parse_crc = crc_step(parse_crc, data);
+                    parse_state = 5;
+                end
+                5: begin
+                    parse_sequence = data;
+                    parse_crc = crc_step(parse_crc, data);
+                    parse_count = 0;
+                    if (parse_length > 500) begin
+                        frames_bad_length = frames_bad_length + 1;
+                        $display("  engine frame at %0.3f us: length %0d", $realtime / 1000.0, parse_length);
+                        parse_state = 0;
+                    end else
+                        parse_state = parse_length == 0 ? 7 : 6;
+                end
+                6: begin
+                    parse_payload[parse_count] = data;
+                    parse_crc = crc_step(parse_crc, data);
+                    parse_count = parse_count + 1;
+                    if (parse_count == parse_length) begin
+                        parse_count = 0;
+                        parse_state = 7;
+                    end
+                end
+                default: begin
+                    parse_received_crc[8 * parse_count +: 8] = data;
+                    parse_count = parse_count + 1;
+                    if (parse_count == 4) begin
+                        frame_done;
+                        parse_state = 0;
+                    end
+                end
+            endcase
+        end
+    endtask
+
+    always @(link_tx_clk) begin : engine_receive
+        reg [7:0] candidate;
+        if (link_tx_clk === 1'b0 || link_tx_clk === 1'b1) begin
+            if (^link_tx_data === 1'bx) begin
+                engine_unknown_bits = engine_unknown_bits + 1;
+                if (engine_unknown_bits < 4)
+                    $display("  engine TX data unknown at %0.3f us", $realtime / 1000.0);
+            end
+            engine_shift0 = {engine_shift0[2:0], link_tx_data[0]};
+            engine_shift1 = {engine_shift1[2:0], link_tx_data[1]};
+            engine_phase = (engine_phase + 1) % 4;
+            candidate = {engine_shift0, engine_shift1};
+            if (engine_lock_phase < 0) begin
+                if (candidate === 8'hC5)
+                    engine_idle_run[engine_phase] = engine_idle_run[engine_phase] + 1;
+                else
+                    engine_idle_run[engine_phase] = 0;
+                if (engine_idle_run[engine_phase] == 16) begin
+                    engine_lock_phase = engine_phase;
+                    engine_locks = engine_locks + 1;
+                end
+            end else if (engine_phase == engine_lock_phase)
+                engine_byte(candidate);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Register access over the link
+
+    reg  [7:0] next_tag = 8'd1;
+    reg  [7:0] last_status;
+    reg [31:0] last_data;
+    reg [15:0] last_address;
+    reg  [7:0] last_response_sequence;
+    reg        last_answered;
+    integer    sent_end [0:255];
+
+    function [7:0] new_tag(input integer dummy);
+        begin
+            new_tag = next_tag;
+            next_tag = next_tag == 8'd255 ? 8'd1 : next_tag + 8'd1;
+            response_count[new_tag] = 0;
+        end
+    endfunction
+
+    // queue a register request without waiting
+    task register_post(input [7:0] tag, input [7:0] operation, input [15:0] address, input [31:0] data,
+                       input corrupt);
+        integer end_index;
+        begin
+            frame_payload[0] = tag;
+            frame_payload[1] = operation;
+            frame_payload[2] = address[15:8];
+            frame_payload[3] = address[7:0];
+            frame_payload[4] = data[31:24];
+            frame_payload[5] = data[23:16];
+            frame_payload[6] = data[15:8];
+            frame_payload[7] = data[7:0];
+            host_send(8'h03, 8, corrupt, end_index);
+            sent_end[tag] = end_index;
+        end
+    endtask
+
+    task wait_response(input [7:0] tag, input integer limit_ns);
+        integer waited;
+        begin
+            waited = 0;
+            while (response_count[tag] == 0 && waited < limit_ns) begin
+                #20.0;
+                waited = waited + 20;
+            end
+            last_answered = response_count[tag] != 0;
+            last_status = response_status[tag];
+            last_address = response_address[tag];
+            last_data = response_data[tag];
+            last_response_sequence = response_sequence[tag];
+        end
+    endtask
+
+    task register_tagged(input [7:0] tag, input [7:0] operation, input [15:0] address, input [31:0] data);
+        begin
+            response_count[tag] = 0;
+            register_post(tag, operation, address, data, 1'b0);
+            wait_response(tag, 100000);
+            if (!last_answered) begin
+                $sformat(text, "no response to tag %0d (operation %0d, address %h)", tag, operation, address);
+                check(0, text);
+            end
+        end
+    endtask
+
+    task register_read(input [15:0] address, output [31:0] data);
+        begin
+            register_tagged(new_tag(0), 8'd0, address, 32'd0);
+            if (last_answered) begin
+                $sformat(text, "read %h: status %0d, address %h", address, last_status, last_address);
+                check(last_status == 8'd0 && last_address == address, text);
+            end
+            data = last_data;
+        end
+    endtask
+
+    task register_write(input [15:0] address, input [31:0] data);
+        begin
+            register_tagged(new_tag(0), 8'd1, address, data);
+            if (last_answered) begin
+                $sformat(text, "write %h: status %0d, address %h", address, last_status, last_address);
+                check(last_status == 8'd0 && last_address == address, text);
+            end
+        end
+    endtask
+
+    task expect_read(input [15:0] address, input [31:0] expected, input [8*48-1:0] what);
+        reg [31:0] value;
+        begin
+            register_read(address, value);
+            $sformat(text, "%0s (%h) reads %h, expected %h", what, address, value, expected);
+            check(value == expected, text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Sensors: IMU data-ready, camera strobes
+
+    integer drdy_edges = 0;
+    integer drdy_enable = 0;
+    integer strobe_enable = 0;
+    integer strobe_groups = 0;
+    integer strobe_duplicates = 0;
+
+    initial begin : data_ready
+        #1000.0;
+        forever begin
+            #(drdy_period_ns - 2000.0);
+            if (drdy_enable) begin
+                imu.data = {$random(seed), $random(seed), $random(seed), $random(seed)};
+                imu_drdy = 1'b1;
+                drdy_edges = drdy_edges + 1;
+            end
+            #2000.0;
+            imu_drdy = 1'b0;
+        end
+    end
+
+    // Four cameras a few microseconds apart, and every third frame a
+    // duplicate of camera 2 inside the window
+    initial begin : strobes
+        integer camera;
+        integer frame;
+        frame = 0;
+        #7000.0;
+        forever begin
+            if (strobe_enable) begin
+                for (camera = 0; camera < 4; camera = camera + 1) begin
+                    cam_strobe[camera] = 1'b1;
+                    #500.0;
+                    cam_strobe[camera] = 1'b0;
+                    #(1000.0 + {$random(seed)} % 3000);
+                end
+                if (frame % 3 == 2) begin
+                    cam_strobe[2] = 1'b1;
+                    #500.0;
+                    cam_strobe[2] = 1'b0;
+                    strobe_duplicates = strobe_duplicates + 1;
+                end
+                strobe_groups = strobe_groups + 1;
+                frame = frame + 1;
+            end
+            #(frame_period_ns - 20000.0);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // HyperRAM pins
+
+    integer hram_transactions = 0;
+    integer hram_reset_pulses = 0;
+    real    hram_reset_fall_time = 0.0;
+    real    hram_reset_rise_time = 0.0;
+
+    always @(negedge hram_cs_n) hram_transactions = hram_transactions + 1;
+    always @(negedge hram_reset_n) begin
+        hram_reset_pulses = hram_reset_pulses + 1;
+        hram_reset_fall_time = $realtime;
+    end
+    always @(posedge hram_reset_n) hram_reset_rise_time = $realtime;
+
+    // ------------------------------------------------------------------
+    // Four-state check of the control outputs once reset_n is high and both
+    // PLL models have locked. Every domain leaves reset within three of its
+    // own cycles, so the check starts 200 ns after the later of the two.
+
+    reg     four_state_armed = 1'b0;
+    integer unknown_outputs = 0;
+    wire    plls_locked = dut.pll_a_lock === 1'b1 && dut.pll_b_lock === 1'b1;
+
+    always @(posedge plls_locked or posedge reset_n)
+        if (plls_locked && reset_n === 1'b1) begin
+            #200.0;
+            four_state_armed = 1'b1;
+        end
+
+    wire [10:0] control_outputs = {imu_sclk, imu_cs_n, imu_mosi, link_tx_clk, link_tx_data,
+                                   hram_ck, hram_cs_n, hram_reset_n, 2'b00};
+
+    always @(control_outputs or four_state_armed)
+        if (four_state_armed && (^control_outputs === 1'bx)) begin
+            if (unknown_outputs == 0) first_unknown_time = $realtime;
+            unknown_outputs = unknown_outputs + 1;
+            if (unknown_outputs < 6)
+                $display("  unknown control output at %0.3f us: imu_sclk %b imu_cs_n %b imu_mosi %b link_tx_clk %b link_tx_data %b hram_ck %b hram_cs_n %b hram_reset_n %b",
+                         $realtime / 1000.0, imu_sclk, imu_cs_n, imu_mosi, link_tx_clk, link_tx_data,
+                         hram_ck, hram_cs_n, hram_reset_n);
+        end
+
+    // ------------------------------------------------------------------
+    // Cases
+
+    `include "tb_top_cases.vh"
+
+endmodule

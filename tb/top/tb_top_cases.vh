@@ -1,0 +1,481 @@
+// Cases of tb_top, included into the module body
+
+    localparam [31:0] ID_VALUE = 32'h4D53434B;
+    localparam [15:0] CONTROL = 16'h0004;
+    localparam [15:0] STATUS = 16'h0008;
+    localparam [15:0] STROBE_WINDOW = 16'h0010;
+    localparam [15:0] PIXEL_WEIGHT = 16'h0020;
+    localparam [15:0] UPDATE_DMIN = 16'h0028;
+    localparam [15:0] RX_FRAMES = 16'h0100;
+    localparam [15:0] RX_CRC_ERRORS = 16'h0104;
+    localparam [15:0] RX_SEQUENCE_GAPS = 16'h0114;
+    localparam [15:0] RX_LOCK_LOSSES = 16'h0118;
+    localparam [15:0] TX_FRAMES = 16'h0124;
+    localparam [15:0] TX_ABORTS = 16'h0128;
+    localparam [15:0] IMU_SAMPLES = 16'h0144;
+    localparam [15:0] IMU_OVERRUNS = 16'h0148;
+    localparam [15:0] FRAMES = 16'h014C;
+    localparam [15:0] STROBE_DUPLICATES = 16'h0150;
+    localparam [15:0] RX_CLOCK_LOSSES = 16'h0158;
+    localparam [15:0] REPEATED_TAGS = 16'h015C;
+
+    // strobe window in 20 ns ticks: 50 us with the shortened frames of CI,
+    // the 2 ms default in the long run
+    reg [31:0] TEST_WINDOW = 32'd2500;
+
+    reg [31:0] value;
+    reg [31:0] count_before;
+    reg [31:0] other_before;
+    real       time_mark;
+    real       reset_response_time;
+    integer    status_before;
+    integer    pulses_before;
+    integer    transactions_before;
+    integer    restarts_before;
+    integer    bad_before;
+    integer    index;
+    reg  [7:0] tag;
+    reg  [7:0] kept_status;
+    reg [15:0] kept_address;
+    reg [31:0] kept_data;
+
+    // ------------------------------------------------------------------
+    // Read streams across a lone reset
+
+    reg  [7:0] stream_tag [0:255];
+    integer    stream_length = 0;
+
+    // Reads of ID from now for total_ns, back to back between dense_from and
+    // dense_to and one a microsecond elsewhere
+    task stream_reads(input real total_ns, input real dense_from, input real dense_to);
+        real start;
+        begin
+            start = $realtime;
+            stream_length = 0;
+            while ($realtime - start < total_ns && stream_length < 200) begin
+                stream_tag[stream_length] = new_tag(0);
+                register_post(stream_tag[stream_length], 8'd0, 16'h0000, 32'd0, 1'b0);
+                stream_length = stream_length + 1;
+                if ($realtime - start >= dense_from && $realtime - start < dense_to)
+                    while (host_tail - host_head > 2) #5.0;
+                else
+                    #1000.0;
+            end
+        end
+    endtask
+
+    function real stream_end(input integer position);
+        stream_end = host_byte_time[sent_end[stream_tag[position]] % 65536] + 10.0;
+    endfunction
+
+    // every read answered at most once and with the ID; with all_answered
+    // every one, otherwise the answered ones form a suffix that holds every
+    // read ending after answered_after and none ending before lost_before
+    task stream_check(input all_answered, input real lost_before, input real answered_after,
+                      output integer unanswered);
+        integer position;
+        integer first_answered;
+        begin
+            unanswered = 0;
+            first_answered = -1;
+            for (position = 0; position < stream_length; position = position + 1) begin
+                tag = stream_tag[position];
+                $sformat(text, "stream read %0d (tag %0d) answered %0d times", position, tag, response_count[tag]);
+                check(response_count[tag] <= 1, text);
+                if (response_count[tag] != 0) begin
+                    $sformat(text, "stream read %0d: status %0d data %h", position, response_status[tag],
+                             response_data[tag]);
+                    check(response_status[tag] == 8'd0 && response_data[tag] == ID_VALUE, text);
+                    if (first_answered < 0) first_answered = position;
+                end else begin
+                    unanswered = unanswered + 1;
+                    if (all_answered) begin
+                        $sformat(text, "stream read %0d (tag %0d, sent by %0.3f us) not answered", position,
+                                 tag, stream_end(position) / 1000.0);
+                        check(0, text);
+                    end else if (first_answered >= 0) begin
+                        $sformat(text, "stream read %0d unanswered after read %0d was answered", position,
+                                 first_answered);
+                        check(0, text);
+                    end else if (stream_end(position) > answered_after) begin
+                        $sformat(text, "stream read %0d sent by %0.3f us, after %0.3f us, not answered",
+                                 position, stream_end(position) / 1000.0, answered_after / 1000.0);
+                        check(0, text);
+                    end
+                end
+                if (!all_answered && response_count[tag] != 0 && stream_end(position) < lost_before) begin
+                    $sformat(text, "stream read %0d sent by %0.3f us, before %0.3f us, was answered", position,
+                             stream_end(position) / 1000.0, lost_before / 1000.0);
+                    check(0, text);
+                end
+            end
+            if (first_answered >= 0)
+                $display("  %0d reads, %0d lost, first kept read sent by %0.3f us, reset response at %0.3f us",
+                     stream_length, unanswered, stream_end(first_answered) / 1000.0, reset_response_time / 1000.0);
+            else
+                $display("  %0d reads, all lost", stream_length);
+            check(first_answered >= 0, "no read of the stream was answered");
+        end
+    endtask
+
+    // the host repeats every unanswered tag
+    task stream_repeat;
+        integer position;
+        begin
+            for (position = 0; position < stream_length; position = position + 1) begin
+                tag = stream_tag[position];
+                if (response_count[tag] == 0) begin
+                    register_post(tag, 8'd0, 16'h0000, 32'd0, 1'b0);
+                    wait_response(tag, 50000);
+                    $sformat(text, "repeated tag %0d: answered %0b, status %0d, data %h", tag, last_answered,
+                             last_status, last_data);
+                    check(last_answered && last_status == 8'd0 && last_data == ID_VALUE, text);
+                end
+            end
+        end
+    endtask
+
+    // CONTROL write and its response, the time of the response kept
+    task request_reset(input [31:0] bits, output [7:0] request_tag);
+        begin
+            request_tag = new_tag(0);
+            register_tagged(request_tag, 8'd1, CONTROL, bits);
+            reset_response_time = response_time[request_tag];
+            $sformat(text, "reset request %h: status %0d", bits, last_status);
+            check(last_answered && last_status == 8'd0, text);
+        end
+    endtask
+
+    // expected FIFO fill since the last flush, for the record
+    // Words written since each FIFO's last flush, from what the host saw:
+    // two a request into rx_to_core_fifo, three a response into
+    // response_fifo and three a log status into log_fifo. The pointers
+    // count modulo twice the depth.
+    integer responses_at_rx_flush = 0;
+    integer responses_at_response_flush = 0;
+    integer status_at_log_flush = 0;
+
+    task note_pointers(input [8*24-1:0] what, input check_rx, input check_response, input check_log);
+        integer rx_words;
+        integer response_words;
+        integer log_words;
+        begin
+            rx_words = (2 * (responses - responses_at_rx_flush)) % 64;
+            response_words = (3 * (responses - responses_at_response_flush)) % 32;
+            log_words = (3 * (log_status_messages - status_at_log_flush)) % 256;
+            $display("  before the %0s: FIFO pointers about rx_to_core %0d, response %0d, log %0d", what,
+                     rx_words, response_words, log_words);
+            $sformat(text, "a FIFO pointer at zero before the %0s", what);
+            check((!check_rx || rx_words != 0) && (!check_response || response_words != 0)
+                  && (!check_log || log_words != 0), text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+
+    integer lost;
+    real    restart_time;
+    real    stop_time;
+    integer time_limit_us = 4000;
+
+    initial begin : watchdog
+        if ($value$plusargs("time_limit_us=%d", time_limit_us)) ;
+        #(time_limit_us * 1000.0);
+        $display("FAIL time_limit (%0d us of simulated time)", time_limit_us);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1);
+    end
+
+    initial begin : main
+        integer first_answer;
+        if ($test$plusargs("four_state")) four_state = 1;
+        if ($test$plusargs("long")) long_run = 1;
+        if (long_run) TEST_WINDOW = 32'd100000;
+        if ($value$plusargs("drdy_period_ns=%d", drdy_period_ns)) ;
+        if ($value$plusargs("frame_period_ns=%d", frame_period_ns)) ;
+
+        #(300.0 + {$random(seed)} % 200);
+        reset_n = 1'b1;
+
+        // link start-up: poll the ID until the rx clock is good and the
+        // receiver has locked
+        #150000.0;
+        first_answer = 0;
+        while (first_answer == 0 && $realtime < 260000.0) begin
+            tag = new_tag(0);
+            register_post(tag, 8'd0, 16'h0000, 32'd0, 1'b0);
+            wait_response(tag, 5000);
+            if (last_answered) first_answer = 1;
+        end
+        $display("  link up: first ID read answered at %0.3f us", $realtime / 1000.0);
+        $sformat(text, "first answer at %0.3f us, expected after the 163.84 us clock check", $realtime / 1000.0);
+        check(first_answer == 1 && $realtime > 164000.0, text);
+        $sformat(text, "ID status %0d data %h", last_status, last_data);
+        check(last_status == 8'd0 && last_data == ID_VALUE, text);
+        expect_read(16'h0000, ID_VALUE, "ID");
+        end_case("register_read_id");
+
+        register_read(STATUS, value);
+        $sformat(text, "STATUS %h, link up expected", value);
+        check(value[0] === 1'b1 && ^value !== 1'bx, text);
+        end_case("status_link_up");
+
+        // registers and parameters
+        expect_read(STROBE_WINDOW, 32'd100000, "STROBE_WINDOW default");
+        expect_read(PIXEL_WEIGHT, 32'h8742_4000, "PIXEL_WEIGHT low default");
+        expect_read(PIXEL_WEIGHT + 16'd4, 32'h0000_0004, "PIXEL_WEIGHT high default");
+        expect_read(UPDATE_DMIN, 32'hA831_26E9, "UPDATE_DMIN low default");
+        expect_read(UPDATE_DMIN + 16'd4, 32'h0000_0003, "UPDATE_DMIN high default");
+        register_write(STROBE_WINDOW, TEST_WINDOW);
+        check(last_data == 32'd100000, "STROBE_WINDOW write does not return the old value");
+        expect_read(STROBE_WINDOW, TEST_WINDOW, "STROBE_WINDOW");
+        register_write(PIXEL_WEIGHT, 32'h1234_5678);
+        expect_read(PIXEL_WEIGHT, 32'h8742_4000, "PIXEL_WEIGHT low, staged only");
+        register_write(PIXEL_WEIGHT + 16'd4, 32'h0000_0005);
+        expect_read(PIXEL_WEIGHT, 32'h1234_5678, "PIXEL_WEIGHT low");
+        expect_read(PIXEL_WEIGHT + 16'd4, 32'h0000_0005, "PIXEL_WEIGHT high");
+        register_write(PIXEL_WEIGHT, 32'h8742_4000);
+        register_write(PIXEL_WEIGHT + 16'd4, 32'h0000_0004);
+        expect_read(PIXEL_WEIGHT, 32'h8742_4000, "PIXEL_WEIGHT low restored");
+        end_case("register_write_parameter");
+
+        register_tagged(new_tag(0), 8'd0, 16'h0160, 32'd0);
+        $sformat(text, "unmapped read: status %0d data %h", last_status, last_data);
+        check(last_status == 8'd1 && last_data == 32'd0, text);
+        register_tagged(new_tag(0), 8'd1, 16'h0000, 32'h1111_2222);
+        $sformat(text, "write to ID: status %0d data %h", last_status, last_data);
+        check(last_status == 8'd2 && last_data == ID_VALUE, text);
+        register_tagged(new_tag(0), 8'd1, RX_FRAMES, 32'h0);
+        check(last_status == 8'd2, "write to a counter not refused");
+        register_tagged(new_tag(0), 8'd2, STROBE_WINDOW, 32'd12);
+        $sformat(text, "operation 2: status %0d", last_status);
+        check(last_status == 8'd2, text);
+        expect_read(STROBE_WINDOW, TEST_WINDOW, "STROBE_WINDOW after operation 2");
+        end_case("register_unmapped_and_refused");
+
+        // repeated tag answered from the kept response
+        register_read(REPEATED_TAGS, count_before);
+        tag = new_tag(0);
+        register_tagged(tag, 8'd1, STROBE_WINDOW, 32'd500);
+        kept_status = last_status;
+        kept_address = last_address;
+        kept_data = last_data;
+        check(last_status == 8'd0 && last_data == TEST_WINDOW, "first write of the tag");
+        register_tagged(tag, 8'd1, STROBE_WINDOW, 32'd777);
+        $sformat(text, "repeated tag answered %0d %h %h, kept %0d %h %h", last_status, last_address, last_data,
+                 kept_status, kept_address, kept_data);
+        check(last_status == kept_status && last_address == kept_address && last_data == kept_data, text);
+        expect_read(STROBE_WINDOW, 32'd500, "STROBE_WINDOW after the repeated tag");
+        expect_read(REPEATED_TAGS, count_before + 1, "REPEATED_TAGS");
+        register_write(STROBE_WINDOW, TEST_WINDOW);
+        end_case("repeated_register_tag");
+
+        // CRC-corrupted host frame dropped and counted
+        register_read(RX_CRC_ERRORS, count_before);
+        register_read(RX_SEQUENCE_GAPS, other_before);
+        tag = new_tag(0);
+        register_post(tag, 8'd1, STROBE_WINDOW, 32'd999, 1'b1);
+        wait_response(tag, 20000);
+        check(!last_answered, "corrupted frame answered");
+        expect_read(STROBE_WINDOW, TEST_WINDOW, "STROBE_WINDOW after the corrupted write");
+        expect_read(RX_CRC_ERRORS, count_before + 1, "RX_CRC_ERRORS");
+        expect_read(RX_SEQUENCE_GAPS, other_before + 1, "RX_SEQUENCE_GAPS");
+        end_case("crc_dropped_host_frame");
+
+        // sensors run from here on
+        drdy_enable = 1;
+        strobe_enable = 1;
+
+        // log dump of the empty ring
+        status_before = log_status_messages;
+        register_write(CONTROL, 32'h0000_0300);
+        #20000.0;
+        check(log_status_messages == status_before + 1, "not exactly one log status after a dump request");
+        $sformat(text, "dump status %0d offset %0d, expected complete at 0", log_last_status, log_last_offset);
+        check(log_last_status == 8'd0 && log_last_offset == 32'd0, text);
+        check(log_data_messages == 0, "log data from an empty ring");
+        expect_read(CONTROL, 32'h0000_0100, "CONTROL log enable");
+        check(hram_transactions >= 129, "HyperRAM calibration did not run");
+        end_case("log_dump_complete");
+
+        // repeated reset request: hram and tx at once, then the same tag again
+        register_read(REPEATED_TAGS, count_before);
+        pulses_before = hram_reset_pulses;
+        restarts_before = sequence_restarts;
+        allow_sequence_restart = 1;
+        request_reset(32'h0000_0106, tag);
+        kept_data = last_data;
+        responses_at_response_flush = responses;
+        status_at_log_flush = log_status_messages;
+        #60000.0;
+        // the repeat must follow the request directly, so the first frame
+        // after the tx reset is its response
+        register_tagged(tag, 8'd1, CONTROL, 32'h0000_0106);
+        $sformat(text, "repeated reset request answered %0b status %0d data %h", last_answered, last_status, last_data);
+        check(last_answered && last_status == 8'd0 && last_data == kept_data, text);
+        $sformat(text, "%0d RESET# pulses, %0d sequence restarts after the request, response sequence %0d",
+                 hram_reset_pulses - pulses_before, sequence_restarts - restarts_before, last_response_sequence);
+        check(hram_reset_pulses == pulses_before + 1 && sequence_restarts == restarts_before + 1
+              && last_response_sequence == 8'd0, text);
+        allow_sequence_restart = 0;
+        #60000.0;
+        expect_read(16'h0000, ID_VALUE, "ID after the repeated request");
+        check(hram_reset_pulses == pulses_before + 1, "repeated request reset the hram domain again");
+        check(sequence_restarts == restarts_before + 1, "repeated request reset the tx domain again");
+        expect_read(REPEATED_TAGS, count_before + 1, "REPEATED_TAGS");
+        end_case("repeated_reset_request");
+
+        // lone core reset in mid-traffic
+        for (index = 0; index < 5; index = index + 1) register_read(16'h0000, value);
+        note_pointers("core reset", 1, 1, 0);
+        restarts_before = sequence_restarts;
+        bad_before = frames_bad_crc;
+        request_reset(32'h0000_0101, tag);
+        responses_at_rx_flush = responses;
+        responses_at_response_flush = responses;
+        stream_reads(32000.0, 17000.0, 26000.0);
+        #30000.0;
+        stream_check(1'b0, reset_response_time + 19000.0, reset_response_time + 24000.0, lost);
+        stream_repeat;
+        check(sequence_restarts == restarts_before, "core reset restarted the tx sequence");
+        check(frames_bad_crc == bad_before, "bad engine frame around the core reset");
+        expect_read(16'h0000, ID_VALUE, "ID after the core reset");
+        end_case("lone_reset_core");
+
+        // lone tx reset in mid-traffic, after a dump so that the log FIFO has moved too
+        status_before = log_status_messages;
+        register_write(CONTROL, 32'h0000_0300);
+        #10000.0;
+        check(log_status_messages == status_before + 1, "no log status before the tx reset");
+        for (index = 0; index < 3; index = index + 1) register_read(16'h0000, value);
+        note_pointers("tx reset", 0, 1, 1);
+        restarts_before = sequence_restarts;
+        bad_before = frames_bad_crc;
+        allow_sequence_restart = 1;
+        request_reset(32'h0000_0104, tag);
+        responses_at_response_flush = responses;
+        status_at_log_flush = log_status_messages;
+        stream_reads(32000.0, 17000.0, 26000.0);
+        #30000.0;
+        stream_check(1'b1, 0.0, 0.0, lost);
+        $sformat(text, "%0d tx sequence restarts", sequence_restarts - restarts_before);
+        check(sequence_restarts == restarts_before + 1, text);
+        $sformat(text, "first frame after the tx reset at %0.3f us, response at %0.3f us", first_restart_time / 1000.0,
+                 reset_response_time / 1000.0);
+        check(first_restart_time > reset_response_time + 19000.0, text);
+        check(frames_bad_crc == bad_before, "bad engine frame around the tx reset");
+        allow_sequence_restart = 0;
+        end_case("lone_reset_tx");
+
+        // lone hram reset in mid-traffic with a dump queued right behind it
+        status_before = log_status_messages;
+        register_write(CONTROL, 32'h0000_0300);
+        #10000.0;
+        check(log_status_messages == status_before + 1, "no log status before the hram reset");
+        note_pointers("hram reset", 0, 0, 1);
+        pulses_before = hram_reset_pulses;
+        status_before = log_status_messages;
+        transactions_before = hram_transactions;
+        request_reset(32'h0000_0102, tag);
+        status_at_log_flush = log_status_messages;
+        register_post(new_tag(0), 8'd1, CONTROL, 32'h0000_0300, 1'b0);
+        stream_reads(32000.0, 17000.0, 26000.0);
+        #30000.0;
+        stream_check(1'b1, 0.0, 0.0, lost);
+        check(hram_reset_pulses == pulses_before + 1, "no RESET# pulse");
+        $sformat(text, "RESET# low %0.3f us from %0.3f us, response at %0.3f us",
+                 (hram_reset_rise_time - hram_reset_fall_time) / 1000.0, hram_reset_fall_time / 1000.0,
+                 reset_response_time / 1000.0);
+        check(hram_reset_fall_time > reset_response_time + 19000.0
+              && hram_reset_rise_time - hram_reset_fall_time > 1500.0
+              && hram_reset_rise_time - hram_reset_fall_time < 1700.0, text);
+        $display("  %0s", text);
+        #40000.0;
+        $sformat(text, "%0d HyperRAM transactions after the reset", hram_transactions - transactions_before);
+        check(hram_transactions - transactions_before >= 129, text);
+        check(log_status_messages == status_before + 1, "not exactly one log status for the queued dump");
+        check(log_last_status == 8'd0 && log_last_offset == 32'd0, "queued dump not complete at offset 0");
+        end_case("lone_reset_hram");
+
+        // rx clock stopped in mid-frame, relock at +200 ppm and later -200 ppm
+        for (index = 0; index < 2; index = index + 1) begin
+            register_read(RX_CLOCK_LOSSES, count_before);
+            wait_host_idle;
+            tag = new_tag(0);
+            register_post(tag, 8'd1, STROBE_WINDOW, 32'd3333, 1'b0);
+            while (host_tail - host_head > 9) #1.0;
+            host_clock_stopped = 1'b1;
+            host_drop_queue = 1'b1;
+            stop_time = $realtime;
+            #5000.0;
+            host_drift = 1'b0;
+            host_ppm = index == 0 ? 200.0 : -200.0;
+            host_clock_stopped = 1'b0;
+            restart_time = $realtime;
+            #100000.0;
+            register_post(new_tag(0), 8'd0, 16'h0000, 32'd0, 1'b0);
+            wait_response(next_tag - 8'd1, 10000);
+            check(!last_answered, "read answered while the rx domain is held after the clock came back");
+            while ($realtime < restart_time + 170000.0) #100.0;
+            expect_read(16'h0000, ID_VALUE, "ID after relock");
+            check(response_count[tag] == 0, "write cut by the clock stop was answered");
+            expect_read(RX_CLOCK_LOSSES, count_before + 1, "RX_CLOCK_LOSSES");
+            expect_read(RX_FRAMES, 32'd3, "RX_FRAMES since the relock");
+            expect_read(RX_CRC_ERRORS, 32'd0, "RX_CRC_ERRORS since the relock");
+            expect_read(RX_LOCK_LOSSES, 32'd0, "RX_LOCK_LOSSES since the relock");
+            expect_read(STROBE_WINDOW, TEST_WINDOW, "STROBE_WINDOW after the cut write");
+            host_drift = 1'b1;
+        end
+        end_case("rx_clock_stop_relock");
+
+        // long run: register traffic with a wandering host clock over
+        // more than one frame period of the sensors
+        if (long_run) begin
+            time_mark = $realtime;
+            while ($realtime < time_mark + 36000000.0) begin
+                register_read(16'h0000, value);
+                check(value == ID_VALUE, "ID during the soak");
+                register_read(STROBE_WINDOW, value);
+                check(value == TEST_WINDOW, "STROBE_WINDOW during the soak");
+                #(20000.0 + {$random(seed)} % 60000);
+            end
+            end_case("long_soak");
+        end
+
+        // sensors: stop, let the last burst finish, compare the counters
+        drdy_enable = 0;
+        strobe_enable = 0;
+        #(drdy_period_ns + 20000.0);
+        expect_read(IMU_SAMPLES, drdy_edges, "IMU_SAMPLES");
+        expect_read(IMU_OVERRUNS, 32'd0, "IMU_OVERRUNS");
+        expect_read(FRAMES, strobe_groups, "FRAMES");
+        expect_read(STROBE_DUPLICATES, strobe_duplicates, "STROBE_DUPLICATES");
+        $sformat(text, "IMU slave: %0d bursts for %0d data-ready edges, %0d errors", imu.bursts, drdy_edges, imu.errors);
+        check(imu.bursts == drdy_edges && imu.errors == 0 && drdy_edges > 10, text);
+        end_case("imu_and_strobes");
+
+        // the whole engine stream
+        $sformat(text, "engine link: %0d locks, %0d good frames, %0d bad CRC, %0d bad length, %0d sequence errors, %0d unexpected",
+                 engine_locks, frames_good, frames_bad_crc, frames_bad_length, sequence_errors, unexpected_types);
+        $display("  %0s", text);
+        check(engine_locks == 1 && frames_bad_crc == 0 && frames_bad_length == 0 && sequence_errors == 0
+              && unexpected_types == 0 && frames_good > 100, text);
+        expect_read(TX_ABORTS, 32'd0, "TX_ABORTS");
+        end_case("engine_link_stream");
+
+        $sformat(text, "HyperRAM model: %0d errors in %0d transactions", ram.errors, hram_transactions);
+        check(ram.errors == 0, text);
+        end_case("hyperram_device_rules");
+
+        if (four_state) begin
+            $sformat(text, "%0d unknown control output changes, the first at %0.3f us, %0d engine frames with unknown bits",
+                     unknown_outputs, first_unknown_time / 1000.0, frames_unknown);
+            check(four_state_armed && unknown_outputs == 0 && frames_unknown == 0, text);
+            end_case("four_state_outputs");
+        end
+
+        $display("simulated %0.1f us", $realtime / 1000.0);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) $fatal(1);
+        $finish;
+    end
