@@ -35,14 +35,13 @@ module hram_phy (
     input         pad_rwds_in
 );
 
-    // CK enable crossing into clk_hram_q, launched on the falling edge
-    reg ck_enable_fall;
+    // CK enable crossing into clk_hram_q, launched on the falling edge. It
+    // has no reset of its own: ck_enable is low throughout an hram reset, and
+    // the half-cycle path from the far-away reset net failed at 100 MHz.
+    reg ck_enable_fall = 1'b0;
 
     always @(negedge clk_hram)
-        if (hram_reset)
-            ck_enable_fall <= 1'b0;
-        else
-            ck_enable_fall <= ck_enable;
+        ck_enable_fall <= ck_enable;
 
     ODDRX1F ck_gear (
         .SCLK(clk_hram_q),
