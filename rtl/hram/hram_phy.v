@@ -38,7 +38,9 @@ module hram_phy (
     // CK enable crossing into clk_hram_q, launched on the falling edge. It
     // has no reset of its own: ck_enable is low throughout an hram reset, and
     // the half-cycle path from the far-away reset net failed at 100 MHz.
-    reg ck_enable_fall = 1'b0;
+    reg ck_enable_fall;
+
+    initial ck_enable_fall = 1'b0;
 
     always @(negedge clk_hram)
         ck_enable_fall <= ck_enable;
