@@ -183,7 +183,9 @@ pivots 0, 1 and 2 of a small factor of its own, which is cleared for every
 track. The three rows that are absorbed carry the feature and are dropped. The
 other 2n − 3 rows leave with their weights and zero feature columns, and go on
 to the QR array. A track whose feature columns have rank below 3 loses fewer
-rows and is counted as rejected.
+rows and is counted as rejected. Its other rows still go on to the array,
+because every feature column that they still hold is zero in all of them,
+so they constrain only the clones.
 
 Compressed measurement
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,313 @@
+Null-space projection
+=====================
+
+The projection unit takes one track's builder rows at a time, folds the three
+feature columns into pivots 0, 1 and 2 of a small factor of its own with the
+Givens fold of the engine specification, and passes the rows that are not
+absorbed on to the QR array without their feature columns. The engine has two
+units, each fed by its own builder. Each unit clears its factor for every
+track.
+
+.. table:: Ports of null_proj (core clock)
+
+   ===================  ====  ====  ===================================================
+   Port                 Dir   Bits  Meaning
+   ===================  ====  ====  ===================================================
+   clk                  in    1     core clock
+   rst                  in    1     synchronous reset, active high
+   in_valid             in    1     builder row stream word valid
+   in_ready             out   1     word accepted when in_valid and in_ready are high
+   in_data              in    36    fp36 word of a 101-word builder row record
+   in_last              in    1     last word (residual) of a row record
+   in_track_last        in    1     with in_last: this row is the track's last row
+   out_valid            out   1     projected row stream word valid
+   out_ready            in    1     word taken when out_valid and out_ready are high
+   out_data             out   36    fp36 word of a 98-word projected row record
+   out_last             out   1     last word (residual) of a row record
+   out_track_last       out   1     with out_last: last output row of the track
+   status_valid         out   1     one-cycle pulse, once per track
+   status_rows          out   6     rows of the track that were output
+   status_rejected      out   1     fewer than three rows of the track were absorbed
+   status_sat           out   1     an operation on the track's rows saturated
+   ===================  ====  ====  ===================================================
+
+An input record is δ, f0, f1, f2, the 96 clone columns and the residual (the
+builder row of the specification's row record table). An output record is the
+row's final weight δ, its 96 clone columns after the fold and the residual,
+98 words. The unit counts the words of every input record and takes word 100
+as its last, so in_last is not checked and in_ready never depends on the word
+offered. in_track_last is read only on word 100. A track has 2n rows with
+n ≤ 16, so at most 32, and the unit handles any count from 1 to 32. The first
+row after reset, and every row after one with in_track_last, starts a new
+track.
+
+A row is absorbed when it is vectored at a pivot whose d_k is zero (every
+track's first row that reaches a pivot with x_k and δ non-zero). An absorbed
+row leaves its weight at zero and is dropped. Every other row is output, in
+input order, including rows whose weight was zero on input and rows of a
+rejected track. A rank-deficient track thus leaves more than 2n − 3 rows, and
+they are in the left null space of the columns that were absorbed, because
+every pivot that absorbed nothing met x_k = 0 or δ = 0 on every row.
+
+status_valid pulses in the cycle after the word with out_track_last has been
+taken. For a track that outputs no row it pulses once the track's last row has
+been folded. The status fields are valid only in that cycle, and status has no
+ready, so the receiver must take every pulse. Statuses come in track order.
+status_sat reports a saturation flag of any operation that belongs to one of
+the track's rows, absorbed or not.
+
+While rst is high in_ready, out_valid and status_valid are low, and a record
+in progress on either stream is lost. The first word after rst falls is
+taken as word 0 of a new record and of a new track.
+
+Operation
+---------
+
+A row is loaded into one of four slots. The loader writes the whole record
+into the slot's part of the input memory and keeps δ and the three feature
+words in slot registers as well, because the skip test and the vectoring
+read them there. The slot then visits pivot 0, 1 and
+2 in turn, and every pivot serves the slots in arrival order, one row at a
+time. At its pivot a row is either skipped or folded:
+
+1. If x_k or δ is zero the row passes the pivot unchanged at once. If it
+   is the first row of its track, the pivot is marked empty, so that the next
+   row of the track finds d_k = 0.
+2. Otherwise the row is vectored in the order of the specification (c_x,
+   t = δx_k, d' = d_k + c_x t, g, c̄, s̄ = coef(t g), δ' = δc̄) and then rotated,
+   one column a cycle from column k + 1 to the residual (column 99).
+
+The factor is never cleared. A pivot that is empty for the row's track
+(first row of a track, or every earlier row of the track skipped it) reads
+d_k as zero in the vectoring, and the rotation reads every r̄_kj of that pivot
+as zero. The same row writes the new r̄_kj, so a later row of the track finds
+them. A row that meets d_k = 0 is absorbed: its weight becomes zero, it skips
+the pivots that follow and it is not output.
+
+A rotation at pivot 0 or 1 writes every new word into the work memory, and
+the feature words x'_1 and x'_2 into the slot registers too, because they are
+the next pivots' x_k. At pivot 2 the words go into the output buffer, behind
+the row's final δ. A row that is still live at pivot 2 but skips it is
+copied to the output buffer without arithmetic. After pivot 2 the row waits
+32 cycles for its last factor write and saturation flags and then frees its
+slot.
+
+Each finished row pushes an entry into a record queue of 16: one for every
+output row, and one for a track's last row if that row was absorbed, so that
+a track without an output row still gets its status. A row's last word
+leaves only when the entry behind it is known, since that entry says whether
+the row was the track's last output row. The track totals (rows out, rows
+absorbed, saturation) are kept at the same point and travel with the entry.
+
+Arithmetic and reservations
+---------------------------
+
+The unit has two full multipliers (fp36_mul, 8 MULT18X18D in all), one
+subtractor, one adder, one reciprocal and three coefficient roundings. Two
+pair lanes of two rotation multiplies each, as in the QR array, would give
+the same 8 MULT18X18D but could not vector, because the vectoring needs full
+28 × 28 products. The two full multipliers do both.
+A rotation multiply runs on a full multiplier with the coefficient padded by
+ten zero bits, which gives exactly the rmul result. The cost is that the
+rotation runs at one pair a cycle instead of two, which the budget below
+shows to be enough.
+
+The multipliers and the adder are shared by all three pivots through a
+reservation table. It holds one bit per resource and future cycle (74 cycles
+for multiplier A, 68 for B and 29 for the adder) and shifts by one every
+cycle. Each cycle either one vectoring starts or one rotation column issues,
+and only if every use it will make is free. Pivot 2 has priority over 1 and
+1 over 0 for both. A vectoring makes its first product 16 cycles after its
+start, later than any use of a rotation issued before it, so a vectoring
+never waits for rotations. It blocks about six rotation issues.
+
+.. table:: Rotation stages, cycles after issue
+
+   =====  ===================================================================
+   Stage  Work
+   =====  ===================================================================
+   0      issue: pivot, slot, column, form, write target
+   1      input, work and factor memory addresses
+   2      block outputs
+   3      x_j and r̄_kj (zero for an empty pivot) in fabric registers,
+          multiplier A: c_x r̄_kj
+   9      subtractor: x_j − c_x r̄_kj
+   16     x'_j written, multiplier B: s̄ x'_j (s̄ x_j in the second form),
+          second form only, multiplier A: coef(c̄) r̄_kj
+   22     adder: r̄_kj + s̄ x'_j, or coef(c̄) r̄_kj + s̄ x_j
+   29     r̄'_kj written
+   =====  ===================================================================
+
+.. table:: Vectoring stages, cycles after start
+
+   =====  ===================================================================
+   Stage  Work
+   =====  ===================================================================
+   16     multiplier A: t = δ x_k, coefficient rounding: c_x = coef(x_k)
+   22     multiplier A: c_x t (coefficient padded)
+   28     adder: d' = d_k + c_x t, d_k read as zero for an empty pivot
+   35     d' written, and registered twice more on its way to the reciprocal
+   37     reciprocal: g = 1/d'
+   67     multiplier A: c̄ = d_k g, multiplier B: t g
+   73     s̄ = coef(t g) and coef(c̄), form from the exponent of c̄,
+          multiplier A: δ' = δ c̄
+   79     δ' written, rotation may issue from the next cycle
+   =====  ===================================================================
+
+A rotation column that needs no arithmetic (the weight word at pivot 2, and
+every column of a row that is copied) issues through the same stages but
+reserves nothing. In the second form multiplier A is used twice, so a row in
+that form issues 13 columns, then waits 13 cycles, and runs at half rate.
+
+Schedule
+--------
+
+The order rules follow from the pivot being owned by one row from the start
+of its vectoring to its last issue:
+
+* A row starts at pivot k only after its own pivot k − 1 has issued its last
+  column. The vectoring at k reads the feature word that pivot k − 1 wrote at
+  stage 16 of its first issues, and its first rotation read comes at least 81
+  cycles after the last issue of pivot k − 1, whose last write of x' is at
+  stage 16.
+* Row n + 1 starts pivot k only after row n has issued its last column there
+  (or skipped it). Its first factor read then follows row n's last factor
+  write, at stage 29, by at least 50 cycles. Its d_k read at stage 28 follows
+  row n's write at stage 35 of a vectoring that started before row n's
+  rotation.
+
+Every factor word and every d_k therefore sees exactly the sequence of
+updates of the sequential fold, row after row. The pivot coefficients (c_x,
+s̄, coef(c̄)) are taken from pivot registers at stages 3 and 16 of each
+issue. The next row at the same pivot overwrites them from its stage 18 at
+the earliest, after the last use.
+
+The three pivots work as a pipeline, so a row at pivot 2, the next row at
+pivot 1 and the one after at pivot 0 share the arithmetic. One pivot spends
+at least 81 + (99 − k) cycles on a row, about 180. The multipliers need more.
+A row that is not absorbed makes 99 + 98 + 97 = 294 rotation issues of two
+products each and three vectorings of five, 603 products or 302 cycles of the
+two multipliers. Second-form pivots add a product for each of their pairs.
+
+Budget
+------
+
+At full load a frame has 96 tracks of 16 observations, 48 for each unit, so
+a unit takes 1,536 builder rows and gives 48 × 29 = 1,392 projected rows.
+A run of exactly that load in Verilator (48 random tracks of 16 observations,
+clone columns of one slot for each observation, no stalls on either side,
+325 second-form pivots, every output word compared with a bit-exact fold in
+the specification's order) gave the following.
+
+.. table:: One unit at full load
+
+   ============================================  ============
+   Quantity                                      Value
+   ============================================  ============
+   Cycles from first input word to last output   604,948
+   Cycles per builder row                        394
+   Cycles per projected row                      435
+   First output row after the first input word   1,897 cycles
+   ============================================  ============
+
+Both units together give the array its 2,784 rows in about 0.60 M cycles,
+or 6.7 ms at 90 MHz. The array needs 1.08 M cycles for them at its dense rate
+(1.19 M in its own full-load run), so the units need 56 % of the array's time
+and the array, not the projection, sets the frame time. In rows, the array
+folds one row in about 427 cycles and the two units deliver one every 217.
+The margin also covers the 394 cycles a row takes against the 302 that the
+multipliers alone would allow, which come from the four slots and from the
+pivots waiting for each other.
+
+At 75 MHz (grade 7) the cycle counts are unchanged and the projection takes
+8.1 ms against the widened array's 12.4 ms of dense work.
+
+Memory
+------
+
+.. table:: Memories
+
+   ==================  ==========================  =====  ================
+   Memory              Place                       Words  Address
+   ==================  ==========================  =====  ================
+   input rows          DP16KD                      404    128 slot + word
+   work rows           DP16KD                      404    128 slot + j + 1
+   factor r̄_kj         DP16KD                      294    128 k + j
+   output buffer       DP16KD                      512    ring, 98 a row
+   δ, f0..f2           registers, per slot         16
+   d_k, held d_k, t,   registers, per pivot        18
+   c_x, s̄, coef(c̄)
+   record queue        registers                   16
+   port ring           distributed memory          4      head, tail
+   stage delays        distributed memory          6-32   ring, one a delay
+   ==================  ==========================  =====  ================
+
+Each of the four blocks is used in its 512 x 36 pseudo dual-port mode with
+one write and one read a cycle. The loader writes the input memory, the
+rotations read it or the work memory (one issue a cycle, so one read), and
+write back into the work memory, the output buffer or the factor, each from
+its own stage. That is four blocks a unit, the budget.
+
+The output buffer takes a row only when 98 words are free, and a row is
+allocated at its pivot 2 start. It holds five rows, so the record of the last
+row is always able to complete while the rows before it drain.
+
+Resources and timing
+--------------------
+
+The unit was synthesized alone with synth_ecp5 (Yosys 0.69) and placed and
+routed with nextpnr-ecp5 0.11.1, out of context, on the LFE5U-85F in
+CABGA381 at speed grade 8 against 120 MHz, a third above the core clock, by
+the out-of-context target of the build flow (committed seed 1).
+
+.. table:: Resources of one unit
+
+   ==================  ==========  =================================
+   Resource            Used        Budget of one unit
+   ==================  ==========  =================================
+   LUT4 (placed)       8,404       3,000 (first estimate)
+   of which CCU2C      948
+   TRELLIS_FF          6,798
+   DP16KD              4           4
+   MULT18X18D          8           8
+   TRELLIS_DPR16X4     73
+   ==================  ==========  =================================
+
+The placed LUT4 count includes the carry and distributed-memory cells. The
+fp36 primitives alone (adder, subtractor, reciprocal, two multipliers and
+three coefficient roundings) take about 2,700 LUT4, 870 CCU2C and 4,100
+flip-flops by the arithmetic section's figures, the reciprocal being more
+than half of the flip-flops. The rest is the slot and pivot registers, the operand
+selection of the shared arithmetic, the reservation table and the output
+queues. The first estimate of 3,000 LUTs a unit is exceeded by a factor of
+about 2.8, so the two units take about 16,800 LUT4 instead of 6,000.
+
+.. table:: Out-of-context timing, grade 8, 120 MHz target
+
+   ====  ==========  ==========================================================
+   Seed  Fmax (MHz)  Limiting path
+   ====  ==========  ==========================================================
+   1     123.30      vectoring step decode into the multiplier A operand
+   2     119.47      column test of pivot 2 through the issue choice into the
+                     slot stage update
+   3     121.17      the same path as seed 2
+   ====  ==========  ==========================================================
+
+Seed 1 is the build flow's own run. Seeds 2 and 3 were run with the same
+tools and options on a synthesis of the unit's own files only. Seed 2 misses
+the 120 MHz target by 0.4 %, and every seed is far above the 90 MHz core
+clock and the 75 MHz of grade 7. Grade 7 was not run.
+
+The first placements reached 91 MHz, limited by the vectoring step decode
+feeding the multiplier operand selection in the same cycle. The steps are now
+decoded a cycle ahead into registers and the operands are ORed from one-hot
+selects. The reciprocal then limited at 109 MHz, because the adder and the
+reciprocal's first stage are placed far apart, and two registers were added on
+that path (two cycles more of vectoring). A registered view of each pivot's
+next row and of the record queue room removed the last control paths. The
+reciprocal's own first stage, an operand select and a 28-bit subtraction
+before its first register, still comes close in some placements, with most
+of its 8.3 ns in routing. A version that also flagged the weight word and
+the last column a column ahead placed worse on all three seeds (118.0,
+114.3 and 105.6 MHz, the last two limited by that reciprocal path) and was
+not kept.

@@ -1,0 +1,769 @@
+// Null-space projection of one track's rows onto the left null space of its
+// feature columns. Rows are loaded into four slots and pass pivots 0, 1 and 2
+// in order, each pivot being a small engine that vectors one row and then
+// rotates it column by column. The three pivots share two full multipliers and
+// one adder through a reservation table, so vectorings and rotations of
+// different rows interleave. Rows that are not absorbed leave through an output
+// buffer with their weight, clone columns and residual.
+module null_proj (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        in_valid,
+    output wire        in_ready,
+    input  wire [35:0] in_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Records have a fixed length, so the loader counts words instead
+    input  wire        in_last,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire        in_track_last,
+    output wire        out_valid,
+    input  wire        out_ready,
+    output wire [35:0] out_data,
+    output wire        out_last,
+    output wire        out_track_last,
+    output wire        status_valid,
+    output reg   [5:0] status_rows,
+    output reg         status_rejected,
+    output reg         status_sat
+);
+
+`include "fp36_latency.vh"
+
+    localparam LM = `FP36_MUL_LAT;
+    localparam LA = `FP36_ADD_LAT;
+    localparam LR = `FP36_RECIP_LAT;
+    localparam LC = `FP36_COEF_LAT;
+
+    // Rotation stages, cycles after issue
+    localparam SA = 3;
+    localparam SS = SA + LM;
+    localparam SX = SS + LA;
+    localparam SB = SX + LM;
+    localparam SR = SB + LA;
+
+    // Vectoring stages, cycles after start. The lead keeps every product of a
+    // new vectoring clear of the rotations already issued.
+    localparam P0 = SX;
+    localparam PC = P0 + LC;
+    localparam P1 = P0 + LM;
+    localparam P2 = P1 + LM;
+    localparam P3 = P2 + LA;
+    localparam P4 = P3 + 2 + LR;
+    localparam P5 = P4 + LM;
+    localparam PS = P5 + LC;
+    localparam P6 = P5 + LM;
+
+    localparam RES_A   = P5 + 1;
+    localparam RES_B   = P4 + 1;
+    localparam RES_ADD = P2 + 1;
+    localparam DONE_DELAY = SR + 3;
+
+    localparam [6:0] LAST_COLUMN = 7'd99;
+    localparam [6:0] WORDS_IN    = 7'd101;
+    localparam [6:0] WORDS_OUT   = 7'd98;
+    localparam [7:0] HALF_EXP    = 8'd126;
+
+    localparam [1:0] IDLE  = 2'd0;
+    localparam [1:0] VEC   = 2'd1;
+    localparam [1:0] ALLOC = 2'd2;
+    localparam [1:0] ROT   = 2'd3;
+
+    localparam [1:0] TO_FEAT = 2'd1;
+    localparam [1:0] TO_WORK = 2'd2;
+    localparam [1:0] TO_OUT  = 2'd3;
+
+    localparam [1:0] FROM_SUB    = 2'd0;
+    localparam [1:0] FROM_COPY   = 2'd1;
+    localparam [1:0] FROM_WEIGHT = 2'd2;
+
+    function [35:0] pad;
+        input [25:0] coefficient;
+        pad = {coefficient, 10'd0};
+    endfunction
+
+    function is_zero;
+        input [7:0] exponent;
+        is_zero = exponent == 8'd0;
+    endfunction
+
+    // Slots
+    reg  [35:0] slot_delta [0:3];
+    reg  [35:0] slot_feat [0:15];
+    reg   [3:0] slot_full, slot_first, slot_end, slot_absorbed, slot_moved, slot_sat;
+    reg   [1:0] slot_stage [0:3];
+
+    // Pivots
+    reg   [1:0] state [0:2];
+    reg   [1:0] owner [0:2];
+    reg   [6:0] count [0:2];
+    reg   [6:0] column [0:2];
+    reg  [35:0] pivot_d [0:2];
+    reg  [35:0] pivot_d_old [0:2];
+    reg  [35:0] pivot_t [0:2];
+    reg  [25:0] pivot_cx [0:2];
+    reg  [25:0] pivot_sbar [0:2];
+    reg  [25:0] pivot_cbar [0:2];
+    reg   [2:0] pivot_live, pivot_second, pivot_fresh, pivot_copy;
+    reg   [8:0] out_base;
+
+    // Reservations, bit i is the cycle i from now
+    reg [RES_A-1:0]   busy_a;
+    reg [RES_B-1:0]   busy_b;
+    reg [RES_ADD-1:0] busy_add;
+
+    // Output buffer and record queue
+    reg   [9:0] out_alloc, out_read;
+    reg   [4:0] pending;
+    reg   [3:0] record_write, record_read;
+    reg  [15:0] record_row, record_end, record_rejected, record_sat;
+    reg   [5:0] record_rows [0:15];
+
+    // Arithmetic
+    reg  [35:0] mul_a_x, mul_a_y, mul_b_x, mul_b_y, add_x, add_y;
+    wire [35:0] mul_a_out, mul_b_out, sub_out, add_out, recip_out;
+    wire [25:0] coef_x_out, coef_c_out, coef_s_out;
+    wire        mul_a_sat, mul_b_sat, sub_sat, add_sat, recip_sat;
+    wire        coef_x_sat, coef_c_sat, coef_s_sat;
+
+    // Rotation pipeline
+    reg  [SR:1] rot_valid, rot_arith;
+    reg  [SX:1] rot_write;
+    wire [35:0] in_read, work_read, factor_read;
+    reg  [35:0] x3, r3;
+    wire [35:0] x9, x16, r16, r22;
+
+    // Control word of an issue, narrowed as the stages need less
+    reg  [26:0] c1, c2;
+    reg  [24:0] c3;
+    wire [24:0] c9, c15;
+    reg  [24:0] c16;
+    wire [11:0] c22;
+    wire [10:0] c29;
+
+    wire [1:0] c1_pivot = c1[1:0];
+    wire [1:0] c29_pivot = c29[1:0];
+    wire [1:0] c1_slot = c1[3:2];
+    wire [1:0] c9_slot = c9[3:2], c16_slot = c16[3:2], c22_slot = c22[3:2], c29_slot = c29[3:2];
+    wire [6:0] c1_column = c1[10:4], c29_column = c29[10:4];
+    wire [1:0] c16_feat = c16[5:4];
+    wire       c16_second = c16[11], c22_second = c22[11];
+    wire [1:0] c16_to = c16[13:12];
+    wire [1:0] c16_from = c16[15:14];
+    wire [8:0] c16_addr = c16[24:16];
+    wire       c2_moved = c2[25];
+    wire       c2_fresh = c2[26];
+
+    // Pivot requests
+    reg  [1:0] row [0:2];
+    reg  [2:0] ready_now, skip_now, ready, skip, act, want_vector, want_rot, fit_rot;
+    reg  [2:0] sel_v0, sel_v1, sel_v2, sel_v3, sel_v4, sel_v5, sel_vc, sel_vs, sel_v6;
+    reg        record_room;
+
+    // The record queue room is registered, so it keeps one entry spare for the
+    // commit of the cycle before, and the 4-bit pointers never see 16 entries
+    always @(posedge clk)
+        record_room <= {1'b0, record_write - record_read} + pending < 5'd14;
+
+    always @(*) begin : requests
+        integer q;
+        for (q = 0; q < 3; q = q + 1) begin
+            row[q]         = owner[q];
+            ready_now[q]   = state[q] == IDLE && slot_full[owner[q]] && slot_stage[owner[q]] == q[1:0];
+            skip_now[q]    = is_zero(slot_delta[owner[q]][34:27]) || is_zero(slot_feat[{owner[q], q[1:0]}][34:27]);
+            want_vector[q] = state[q] == IDLE && ready[q] && !skip[q] && (q != 2 || record_room);
+            want_rot[q]    = state[q] == ROT;
+        end
+    end
+
+    // Vectoring steps, decoded a cycle ahead
+    always @(posedge clk) begin : steps
+        integer q;
+        for (q = 0; q < 3; q = q + 1) begin
+            if (rst || state[q] != VEC) begin
+                sel_v0[q] <= 1'b0;
+                sel_vc[q] <= 1'b0;
+                sel_v1[q] <= 1'b0;
+                sel_v2[q] <= 1'b0;
+                sel_v3[q] <= 1'b0;
+                sel_v4[q] <= 1'b0;
+                sel_v5[q] <= 1'b0;
+                sel_vs[q] <= 1'b0;
+                sel_v6[q] <= 1'b0;
+            end else begin
+                sel_v0[q] <= count[q] == P0 - 1;
+                sel_vc[q] <= count[q] == PC - 1;
+                sel_v1[q] <= count[q] == P1 - 1;
+                sel_v2[q] <= count[q] == P2 - 1;
+                sel_v3[q] <= count[q] == P3 - 1;
+                sel_v4[q] <= count[q] == P4 - 1;
+                sel_v5[q] <= count[q] == P5 - 1;
+                sel_vs[q] <= count[q] == PS - 1;
+                sel_v6[q] <= count[q] == P6 - 1;
+            end
+        end
+    end
+
+    // Vectoring operands that are known a cycle ahead. The reservations let
+    // only one pivot use multiplier A, or the adder, in a cycle, so one read
+    // of the slot and pivot registers serves all three.
+    reg  [1:0] next_a, next_add;
+    reg        next_delta, next_cx, next_d_old;
+    always @(*) begin : next_users
+        integer q;
+        next_a     = 2'd0;
+        next_add   = 2'd0;
+        next_delta = 1'b0;
+        next_cx    = 1'b0;
+        next_d_old = 1'b0;
+        for (q = 0; q < 3; q = q + 1) begin
+            if (state[q] == VEC) begin
+                if (count[q] == P0 - 1 || count[q] == P5 - 1) begin
+                    next_a     = q[1:0];
+                    next_delta = 1'b1;
+                end
+                if (count[q] == P1 - 1) begin
+                    next_a  = q[1:0];
+                    next_cx = 1'b1;
+                end
+                if (count[q] == P4 - 1) begin
+                    next_a     = q[1:0];
+                    next_d_old = 1'b1;
+                end
+                if (count[q] == P2 - 1)
+                    next_add = q[1:0];
+            end
+        end
+    end
+
+    reg [35:0] vector_ax, vector_ay, vector_bx, vector_addx;
+    reg        vector_fresh;
+    wire       next_fresh = slot_first[owner[next_add]] || !pivot_live[next_add];
+    always @(posedge clk) begin
+        if (next_cx)
+            vector_ax <= pad(pivot_cx[next_a]);
+        else if (next_d_old)
+            vector_ax <= pivot_d_old[next_a];
+        else if (next_delta)
+            vector_ax <= slot_delta[owner[next_a]];
+        vector_ay    <= slot_feat[{owner[next_a], next_a}];
+        vector_bx    <= pivot_t[next_a];
+        vector_addx  <= next_fresh ? 36'd0 : pivot_d[next_add];
+        vector_fresh <= next_fresh;
+    end
+
+    // Vectoring start and rotation issue
+    wire fit_vector = !busy_a[P0] && !busy_a[P1] && !busy_a[P4] && !busy_a[P5] &&
+                   !busy_b[P4] && !busy_add[P2];
+    wire [1:0] vector_pivot = want_vector[2] ? 2'd2 : want_vector[1] ? 2'd1 : 2'd0;
+    wire       vector_start = fit_vector && |want_vector;
+
+    // A pivot's row is looked at from registers, and a pivot that has just
+    // acted sits out one cycle so that it never sees its old row again
+    always @(*) begin : acting
+        integer q;
+        for (q = 0; q < 3; q = q + 1)
+            act[q] = state[q] == IDLE && ready[q] &&
+                     ((skip[q] && (q != 2 || record_room)) || (vector_start && vector_pivot == q[1:0]));
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ready <= 3'd0;
+            skip  <= 3'd0;
+        end else begin
+            ready <= ready_now & ~act;
+            skip  <= skip_now;
+        end
+    end
+
+    reg [2:0] arith_next;
+    always @(*) begin : issue_fit
+        integer q;
+        for (q = 0; q < 3; q = q + 1) begin
+            arith_next[q] = !pivot_copy[q] && !(q == 2 && column[q] == 7'd2);
+            fit_rot[q]    = want_rot[q] && (!arith_next[q] ||
+                            (!busy_a[SA] && !busy_b[SX] && !busy_add[SB] &&
+                             !(pivot_second[q] && busy_a[SX])));
+        end
+    end
+
+    wire       issue       = !vector_start && |fit_rot;
+    wire [1:0] issue_pivot = fit_rot[2] ? 2'd2 : fit_rot[1] ? 2'd1 : 2'd0;
+
+    // Issue control word
+    reg    [26:0] issue_word;
+    reg           issue_arith, issue_write;
+    reg     [1:0] issue_slot, issue_to, issue_from;
+    reg     [6:0] issue_column;
+    reg     [8:0] issue_addr;
+    reg     [8:0] out_addr;
+    always @(*) begin
+        issue_slot   = owner[issue_pivot];
+        issue_column = column[issue_pivot];
+        issue_arith  = arith_next[issue_pivot];
+        issue_write  = !slot_absorbed[issue_slot];
+        out_addr     = out_base + {2'd0, issue_column} - 9'd2;
+        if (issue_pivot == 2'd2) begin
+            issue_to   = TO_OUT;
+            issue_addr = out_addr;
+        end else begin
+            issue_to   = (issue_column <= 7'd2) ? TO_FEAT : TO_WORK;
+            issue_addr = {issue_slot, issue_column + 7'd1};
+        end
+        if (pivot_copy[issue_pivot] && issue_column != 7'd2)
+            issue_from = FROM_COPY;
+        else if (issue_pivot == 2'd2 && issue_column == 7'd2)
+            issue_from = FROM_WEIGHT;
+        else
+            issue_from = FROM_SUB;
+        issue_word = {pivot_fresh[issue_pivot], slot_moved[issue_slot], issue_addr, issue_from,
+                      issue_to, pivot_second[issue_pivot] && issue_arith,
+                      issue_column, issue_slot, issue_pivot};
+    end
+
+    // Reservation table
+    always @(posedge clk) begin
+        if (rst) begin
+            busy_a   <= {RES_A{1'b0}};
+            busy_b   <= {RES_B{1'b0}};
+            busy_add <= {RES_ADD{1'b0}};
+        end else begin
+            busy_a   <= busy_a >> 1;
+            busy_b   <= busy_b >> 1;
+            busy_add <= busy_add >> 1;
+            if (vector_start) begin
+                busy_a[P0 - 1] <= 1'b1;
+                busy_a[P1 - 1] <= 1'b1;
+                busy_a[P4 - 1] <= 1'b1;
+                busy_a[P5 - 1] <= 1'b1;
+                busy_b[P4 - 1] <= 1'b1;
+                busy_add[P2 - 1] <= 1'b1;
+            end
+            if (issue && issue_arith) begin
+                busy_a[SA - 1] <= 1'b1;
+                busy_b[SX - 1] <= 1'b1;
+                busy_add[SB - 1] <= 1'b1;
+                if (pivot_second[issue_pivot])
+                    busy_a[SX - 1] <= 1'b1;
+            end
+        end
+    end
+
+    // Rotation pipeline, valid bits
+    always @(posedge clk) begin
+        if (rst) begin
+            rot_valid <= {SR{1'b0}};
+            rot_arith <= {SR{1'b0}};
+            rot_write <= {SX{1'b0}};
+        end else begin
+            rot_valid <= {rot_valid[SR-1:1], issue};
+            rot_arith <= {rot_arith[SR-1:1], issue && issue_arith};
+            rot_write <= {rot_write[SX-1:1], issue && issue_write};
+        end
+    end
+
+    // Rotation pipeline, control words and operands
+    always @(posedge clk) begin
+        c1 <= issue_word;
+        c2 <= c1;
+        c3 <= c2[24:0];
+        c16 <= c15;
+        x3 <= c2_moved ? work_read : in_read;
+        r3 <= c2_fresh ? 36'd0 : factor_read;
+    end
+
+    proj_delay #(.WIDTH(25), .DELAY(SS - SA))     delay_c9  (.clk(clk), .din(c3),        .dout(c9));
+    proj_delay #(.WIDTH(25), .DELAY(SX - SS - 1)) delay_c15 (.clk(clk), .din(c9),        .dout(c15));
+    proj_delay #(.WIDTH(12), .DELAY(SB - SX))     delay_c22 (.clk(clk), .din(c16[11:0]), .dout(c22));
+    proj_delay #(.WIDTH(11), .DELAY(SR - SB))     delay_c29 (.clk(clk), .din(c22[10:0]), .dout(c29));
+    proj_delay #(.WIDTH(36), .DELAY(SS - SA))     delay_x9  (.clk(clk), .din(x3),        .dout(x9));
+    proj_delay #(.WIDTH(36), .DELAY(SX - SS))     delay_x16 (.clk(clk), .din(x9),        .dout(x16));
+    proj_delay #(.WIDTH(36), .DELAY(SX - SA))     delay_r16 (.clk(clk), .din(r3),        .dout(r16));
+    proj_delay #(.WIDTH(36), .DELAY(SB - SX))     delay_r22 (.clk(clk), .din(r16),       .dout(r22));
+
+    // Memories
+    reg  [1:0] load_slot;
+    reg  [6:0] load_word;
+    wire       load = in_valid && in_ready;
+
+    wire       write_stage = rot_valid[SX] && rot_write[SX];
+    wire       write_work  = write_stage && (c16_to == TO_WORK || c16_to == TO_FEAT);
+    wire       write_out   = write_stage && c16_to == TO_OUT;
+    wire       write_feat  = write_stage && c16_to == TO_FEAT;
+
+    // Pivot 2 keeps one row from its first issue to its last, so the row's
+    // weight can be taken from the pivot's owner
+    reg [35:0] out_weight;
+    always @(posedge clk)
+        out_weight <= slot_delta[owner[2]];
+
+    reg [35:0] out_word;
+    always @(*) begin
+        case (c16_from)
+            FROM_COPY:   out_word = x16;
+            FROM_WEIGHT: out_word = out_weight;
+            default:     out_word = sub_out;
+        endcase
+    end
+
+    proj_ram input_ram (
+        .clk(clk), .write_enable(load),
+        .write_addr({load_slot, load_word}), .write_data(in_data),
+        .read_addr({c1_slot, c1_column + 7'd1}), .read_data(in_read));
+
+    proj_ram work_ram (
+        .clk(clk), .write_enable(write_work),
+        .write_addr(c16_addr), .write_data(sub_out),
+        .read_addr({c1_slot, c1_column + 7'd1}), .read_data(work_read));
+
+    proj_ram factor_ram (
+        .clk(clk), .write_enable(rot_valid[SR] && rot_arith[SR]),
+        .write_addr({c29_pivot, c29_column}), .write_data(add_out),
+        .read_addr({c1_pivot, c1_column}), .read_data(factor_read));
+
+    wire [35:0] buffer_read;
+    proj_ram out_ram (
+        .clk(clk), .write_enable(write_out),
+        .write_addr(c16_addr), .write_data(out_word),
+        .read_addr(out_read[8:0]), .read_data(buffer_read));
+
+    // Shared arithmetic, one user a cycle as reserved, so the sources are ORed
+    reg  [25:0] cx3, cbar16, sbar16;
+    wire        use_rot_a    = rot_arith[SA];
+    wire        use_rot_a2   = rot_arith[SX] && c16_second;
+    wire        use_rot_b    = rot_arith[SX];
+    wire        use_rot_add  = rot_arith[SB];
+    wire        use_vector_a = |(sel_v0 | sel_v1 | sel_v4 | sel_v5);
+    wire        use_t        = |sel_v0;
+    wire        use_prod     = |(sel_v1 | sel_v5);
+    wire        use_recip    = |sel_v4;
+    wire        use_d        = |sel_v2;
+
+    always @(posedge clk) begin
+        cx3    <= pivot_cx[c2[1:0]];
+        cbar16 <= pivot_cbar[c15[1:0]];
+        sbar16 <= pivot_sbar[c15[1:0]];
+    end
+
+    always @(*) begin
+        mul_a_x = ({36{use_rot_a}} & pad(cx3)) | ({36{use_rot_a2}} & pad(cbar16)) |
+                  ({36{use_vector_a}} & vector_ax);
+        mul_a_y = ({36{use_rot_a}} & r3) | ({36{use_rot_a2}} & r16) | ({36{use_t}} & vector_ay) |
+                  ({36{use_prod}} & mul_a_out) | ({36{use_recip}} & recip_out);
+        mul_b_x = ({36{use_rot_b}} & pad(sbar16)) | ({36{use_recip}} & vector_bx);
+        mul_b_y = ({36{use_rot_b && c16_second}} & x16) | ({36{use_rot_b && !c16_second}} & sub_out) |
+                  ({36{use_recip}} & recip_out);
+        add_x   = ({36{use_rot_add && c22_second}} & mul_a_out) | ({36{use_rot_add && !c22_second}} & r22) |
+                  ({36{use_d}} & vector_addx);
+        add_y   = ({36{use_rot_add}} & mul_b_out) | ({36{use_d}} & mul_a_out);
+    end
+
+    fp36_mul   mul_a   (.clk(clk), .a(mul_a_x), .b(mul_a_y), .y(mul_a_out), .sat(mul_a_sat));
+    fp36_mul   mul_b   (.clk(clk), .a(mul_b_x), .b(mul_b_y), .y(mul_b_out), .sat(mul_b_sat));
+    fp36_sub   sub     (.clk(clk), .a(x9), .b(mul_a_out), .y(sub_out), .sat(sub_sat));
+    fp36_add   add     (.clk(clk), .a(add_x), .b(add_y), .y(add_out), .sat(add_sat));
+    // The reciprocal's first stage lands far from the adder, so its operand
+    // passes two more registers on the way
+    reg [35:0] recip_hop, recip_in;
+    always @(posedge clk) begin
+        recip_hop <= add_out;
+        recip_in  <= recip_hop;
+    end
+
+    fp36_recip recip   (.clk(clk), .a(recip_in), .y(recip_out), .sat(recip_sat));
+    fp36_coef  coef_x  (.clk(clk), .a(vector_ay), .y(coef_x_out), .sat(coef_x_sat));
+    fp36_coef  coef_c  (.clk(clk), .a(mul_a_out), .y(coef_c_out), .sat(coef_c_sat));
+    fp36_coef  coef_s  (.clk(clk), .a(mul_b_out), .y(coef_s_out), .sat(coef_s_sat));
+
+    // Saturation, charged to the slot of the row that owns the operation
+    reg [3:0] sat_hit;
+    always @(*) begin : saturation
+        integer q;
+        sat_hit = 4'd0;
+        if (rot_arith[SS] && mul_a_sat)
+            sat_hit[c9_slot] = 1'b1;
+        if (rot_arith[SX] && sub_sat)
+            sat_hit[c16_slot] = 1'b1;
+        if (rot_arith[SB] && (mul_b_sat || (c22_second && mul_a_sat)))
+            sat_hit[c22_slot] = 1'b1;
+        if (rot_arith[SR] && add_sat)
+            sat_hit[c29_slot] = 1'b1;
+        for (q = 0; q < 3; q = q + 1) begin
+            if ((sel_v1[q] || sel_v2[q] || sel_v5[q] || sel_v6[q]) && mul_a_sat)
+                sat_hit[row[q]] = 1'b1;
+            if ((sel_v5[q] && mul_b_sat) || (sel_v3[q] && add_sat) || (sel_v4[q] && recip_sat) ||
+                (sel_vc[q] && coef_x_sat) || (sel_vs[q] && (coef_s_sat || (pivot_second[q] && coef_c_sat))))
+                sat_hit[row[q]] = 1'b1;
+        end
+    end
+
+    // Rows finished with pivot 2, in order, after their last writes
+    wire       done_in = (state[2] == IDLE && ready[2] && skip[2] && slot_absorbed[owner[2]] && record_room) ||
+                         (state[2] == ROT && issue && issue_pivot == 2'd2 && column[2] == LAST_COLUMN);
+    reg  [DONE_DELAY:1] done_valid;
+    wire [1:0] done_slot;
+    proj_delay #(.WIDTH(2), .DELAY(DONE_DELAY)) delay_done (.clk(clk), .din(owner[2]), .dout(done_slot));
+
+    // Track totals at each finished row
+    reg  [5:0] track_rows;
+    reg  [1:0] track_absorbed;
+    reg        track_sat;
+    wire       done       = done_valid[DONE_DELAY];
+    wire       done_emit  = !slot_absorbed[done_slot];
+    wire       done_end   = slot_end[done_slot];
+    wire [5:0] rows_next  = track_rows + {5'd0, done_emit};
+    wire [1:0] abs_next   = (track_absorbed == 2'd3 || done_emit) ? track_absorbed : track_absorbed + 2'd1;
+    wire       sat_next   = track_sat || slot_sat[done_slot];
+    wire       record_push = done && (done_emit || done_end);
+
+    // Output side
+    reg  [35:0] queue_data [0:3];
+    reg   [3:0] queue_last, queue_track_last, queue_rejected, queue_sat;
+    reg   [5:0] queue_rows [0:3];
+    reg   [2:0] queue_count;
+    reg   [1:0] queue_head, queue_tail;
+    reg         reading, read_last, read_track_last, read_rejected, read_sat;
+    reg   [5:0] read_rows;
+    reg   [6:0] read_word;
+
+    wire [4:0] record_count = {1'b0, record_write - record_read};
+    wire [3:0] record_next  = record_read + 4'd1;
+    wire       head_row   = record_count != 5'd0 && record_row[record_read];
+    wire       head_alone = record_count != 5'd0 && !record_row[record_read] && queue_count == 3'd0 && !reading;
+    wire       word_final = read_word == WORDS_OUT - 7'd1;
+    wire       final_known = record_end[record_read] || record_count >= 5'd2;
+    wire       final_track = record_end[record_read] || !record_row[record_next];
+    wire [3:0] status_at  = record_end[record_read] ? record_read : record_next;
+    wire       take       = out_valid && out_ready;
+    wire       room_queue = queue_count + {2'd0, reading} <= 3'd2;
+    wire       read_issue = !rst && head_row && room_queue && (!word_final || final_known);
+    wire [1:0] pop        = head_alone ? 2'd1 :
+                            !(read_issue && word_final) ? 2'd0 :
+                            (record_end[record_read] || record_row[record_next]) ? 2'd1 : 2'd2;
+    wire [9:0] out_free   = 10'd512 - (out_alloc - out_read);
+
+    // Both valid outputs are held low for the whole reset, its first cycle too
+    reg    status_pulse;
+    assign status_valid   = status_pulse && !rst;
+    assign out_valid      = queue_count != 3'd0 && !rst;
+    assign out_data       = queue_data[queue_head];
+    assign out_last       = queue_last[queue_head];
+    assign out_track_last = queue_track_last[queue_head];
+    assign in_ready       = !rst && !slot_full[load_slot];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_count   <= 3'd0;
+            queue_head    <= 2'd0;
+            queue_tail    <= 2'd0;
+            reading       <= 1'b0;
+            read_word     <= 7'd0;
+            out_read      <= 10'd0;
+            record_read   <= 4'd0;
+            status_pulse  <= 1'b0;
+            status_rows   <= 6'd0;
+            status_rejected <= 1'b0;
+            status_sat    <= 1'b0;
+            queue_last    <= 4'd0;
+            queue_track_last <= 4'd0;
+        end else begin
+            reading <= read_issue;
+            if (read_issue) begin
+                out_read        <= out_read + 10'd1;
+                read_word       <= word_final ? 7'd0 : read_word + 7'd1;
+                read_last       <= word_final;
+                read_track_last <= word_final && final_track;
+                read_rows       <= record_rows[status_at];
+                read_rejected   <= record_rejected[status_at];
+                read_sat        <= record_sat[status_at];
+            end
+            record_read <= record_read + {2'd0, pop};
+
+            // Ring of words ahead of the port, three in use at most
+            if (take)
+                queue_head <= queue_head + 2'd1;
+            if (reading) begin
+                queue_data[queue_tail]       <= buffer_read;
+                queue_last[queue_tail]       <= read_last;
+                queue_track_last[queue_tail] <= read_track_last;
+                queue_rejected[queue_tail]   <= read_rejected;
+                queue_sat[queue_tail]        <= read_sat;
+                queue_rows[queue_tail]       <= read_rows;
+                queue_tail                   <= queue_tail + 2'd1;
+            end
+            queue_count <= queue_count + {2'd0, reading} - {2'd0, take};
+
+            // Status after the track's last word, or alone for a track without rows
+            status_pulse <= (take && queue_track_last[queue_head]) || head_alone;
+            if (head_alone) begin
+                status_rows     <= record_rows[record_read];
+                status_rejected <= record_rejected[record_read];
+                status_sat      <= record_sat[record_read];
+            end else begin
+                status_rows     <= queue_rows[queue_head];
+                status_rejected <= queue_rejected[queue_head];
+                status_sat      <= queue_sat[queue_head];
+            end
+        end
+    end
+
+    // Record queue
+    always @(posedge clk) begin
+        if (rst) begin
+            record_write     <= 4'd0;
+            track_rows     <= 6'd0;
+            track_absorbed <= 2'd0;
+            track_sat      <= 1'b0;
+        end else if (done) begin
+            if (record_push) begin
+                record_row[record_write]      <= done_emit;
+                record_end[record_write]      <= done_end;
+                record_rows[record_write]     <= rows_next;
+                record_rejected[record_write] <= abs_next != 2'd3;
+                record_sat[record_write]      <= sat_next;
+                record_write                <= record_write + 4'd1;
+            end
+            track_rows     <= done_end ? 6'd0 : rows_next;
+            track_absorbed <= done_end ? 2'd0 : abs_next;
+            track_sat      <= !done_end && sat_next;
+        end
+    end
+
+    // Loader, slots and pivots
+    reg new_track;
+    reg commit_two;
+    always @(*) begin
+        commit_two = (state[2] == IDLE && ready[2] && record_room &&
+                      (skip[2] || (vector_start && vector_pivot == 2'd2)));
+    end
+
+    always @(posedge clk) begin : pivots
+        integer q;
+        if (rst) begin
+            load_slot  <= 2'd0;
+            load_word  <= 7'd0;
+            new_track  <= 1'b1;
+            slot_full  <= 4'd0;
+            pivot_live <= 3'd0;
+            pivot_copy <= 3'd0;
+            pending    <= 5'd0;
+            out_alloc  <= 10'd0;
+            done_valid <= {DONE_DELAY{1'b0}};
+            for (q = 0; q < 3; q = q + 1) begin
+                state[q] <= IDLE;
+                owner[q] <= 2'd0;
+            end
+        end else begin
+            done_valid <= {done_valid[DONE_DELAY-1:1], done_in};
+            pending    <= pending + {4'd0, commit_two} - {4'd0, done};
+            slot_sat   <= slot_sat | sat_hit;
+
+            // Loader
+            if (load) begin
+                if (load_word == 7'd0)
+                    slot_delta[load_slot] <= in_data;
+                else if (load_word <= 7'd3)
+                    slot_feat[{load_slot, load_word[1:0] - 2'd1}] <= in_data;
+                if (load_word == WORDS_IN - 7'd1) begin
+                    load_word                <= 7'd0;
+                    load_slot                <= load_slot + 2'd1;
+                    new_track                <= in_track_last;
+                    slot_full[load_slot]     <= 1'b1;
+                    slot_first[load_slot]    <= new_track;
+                    slot_end[load_slot]      <= in_track_last;
+                    slot_absorbed[load_slot] <= 1'b0;
+                    slot_moved[load_slot]    <= 1'b0;
+                    slot_sat[load_slot]      <= 1'b0;
+                    slot_stage[load_slot]    <= 2'd0;
+                end else begin
+                    load_word <= load_word + 7'd1;
+                end
+            end
+
+            // New weight at the end of a vectoring
+            if (|sel_v6)
+                slot_delta[owner[sel_v6[2] ? 2 : sel_v6[1] ? 1 : 0]] <= mul_a_out;
+
+            // Feature words rotated at pivots 0 and 1
+            if (write_feat)
+                slot_feat[{c16_slot, c16_feat}] <= sub_out;
+
+            if (done)
+                slot_full[done_slot] <= 1'b0;
+
+            for (q = 0; q < 3; q = q + 1) begin
+                case (state[q])
+                    IDLE: if (ready[q]) begin
+                        if (skip[q] && (q != 2 || record_room)) begin
+                            if (slot_first[row[q]])
+                                pivot_live[q] <= 1'b0;
+                            if (q == 2 && !slot_absorbed[row[q]]) begin
+                                pivot_copy[q] <= 1'b1;
+                                column[q]     <= 7'd2;
+                                state[q]      <= ALLOC;
+                            end else begin
+                                slot_stage[row[q]] <= q[1:0] + 2'd1;
+                                owner[q]           <= owner[q] + 2'd1;
+                            end
+                        end else if (vector_start && vector_pivot == q[1:0]) begin
+                            pivot_copy[q] <= 1'b0;
+                            state[q]      <= VEC;
+                            count[q]      <= 7'd1;
+                        end
+                    end
+
+                    VEC: begin
+                        count[q] <= count[q] + 7'd1;
+                        if (sel_vc[q])
+                            pivot_cx[q] <= coef_x_out;
+                        if (sel_v1[q])
+                            pivot_t[q] <= mul_a_out;
+                        if (sel_v2[q]) begin
+                            pivot_d_old[q] <= vector_addx;
+                            pivot_fresh[q] <= vector_fresh;
+                            if (is_zero(vector_addx[34:27]))
+                                slot_absorbed[row[q]] <= 1'b1;
+                        end
+                        if (sel_v3[q]) begin
+                            pivot_d[q]    <= add_out;
+                            pivot_live[q] <= 1'b1;
+                        end
+                        if (sel_v5[q])
+                            pivot_second[q] <= mul_a_out[34:27] < HALF_EXP;
+                        if (sel_vs[q]) begin
+                            pivot_cbar[q] <= coef_c_out;
+                            pivot_sbar[q] <= coef_s_out;
+                        end
+                        if (sel_v6[q]) begin
+                            if (q == 2 && !slot_absorbed[row[q]]) begin
+                                column[q] <= 7'd2;
+                                state[q]  <= ALLOC;
+                            end else begin
+                                column[q] <= (q == 2) ? 7'd3 : q[6:0] + 7'd1;
+                                state[q]  <= ROT;
+                            end
+                        end
+                    end
+
+                    ALLOC: if (out_free >= {3'd0, WORDS_OUT}) begin
+                        out_base  <= out_alloc[8:0];
+                        out_alloc <= out_alloc + {3'd0, WORDS_OUT};
+                        state[q]  <= ROT;
+                    end
+
+                    default: if (issue && issue_pivot == q[1:0]) begin
+                        column[q] <= column[q] + 7'd1;
+                        if (column[q] == LAST_COLUMN) begin
+                            state[q]           <= IDLE;
+                            owner[q]           <= owner[q] + 2'd1;
+                            slot_stage[row[q]] <= q[1:0] + 2'd1;
+                            if (q != 2 && !slot_absorbed[row[q]])
+                                slot_moved[row[q]] <= 1'b1;
+                        end
+                    end
+                endcase
+            end
+        end
+    end
+
+endmodule
