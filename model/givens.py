@@ -60,10 +60,11 @@ def fold_row(factor, delta, x, unit, counts, forms="switch"):
         # vectoring
         dk = factor.d[k]
         cx = unit.coef(xk)
-        d_new = unit.add(dk, unit.mul(delta, unit.rmul(cx, xk)))
+        t = unit.mul(delta, xk)
+        d_new = unit.add(dk, unit.rmul(cx, t))
         g = unit.recip(d_new)
         cbar = unit.mul(dk, g)
-        sbar = unit.coef(unit.mul(unit.mul(delta, xk), g))
+        sbar = unit.coef(unit.mul(t, g))
         delta_new = unit.mul(delta, cbar)
         small = ((int(cbar) >> 27) & 0xFF) < HALF_EXP
         second = small if forms == "switch" else forms == "second"
@@ -132,17 +133,16 @@ def fold_frame(rows, pivots=CLONE_COLUMNS, columns=FACTOR_COLUMNS):
 
         # vectoring
         cx, s1 = fp36.coef(xk)
-        p, s2 = fp36.rmul(cx, xk)
-        p, s3 = fp36.mul(dn, p)
+        t, s2 = fp36.mul(dn, xk)
+        p, s3 = fp36.rmul(cx, t)
         d_new, s4 = fp36.add(dk, p)
         g, s5 = fp36.recip(d_new)
         cbar, s6 = fp36.mul(dk, g)
-        p, s7 = fp36.mul(dn, xk)
-        p, s8 = fp36.mul(p, g)
+        p, s8 = fp36.mul(t, g)
         sbar, s9 = fp36.coef(p)
         delta_new, s10 = fp36.mul(dn, cbar)
         second = ((cbar >> 27) & 0xFF) < HALF_EXP
-        sat = sat or bool(np.any(s1 | s2 | s3 | s4 | s5 | s6 | s7 | s8 | s9 | s10))
+        sat = sat or bool(np.any(s1 | s2 | s3 | s4 | s5 | s6 | s8 | s9 | s10))
 
         # rotation over the whole width, kept only right of the pivot
         tail = col[None, :] > k[:, None]

@@ -57,9 +57,7 @@ sequence of rounded operations for every element. The lanes may work on
 different elements in any order, but the chain of one element is fixed.
 Products with an exact zero factor may be skipped, because adding +0 leaves a
 value unchanged. P(i, j) reads the stored element (min(i, j), max(i, j)).
-Factor column k belongs to state index σ(k) = 15 + k + 3 when k mod 6 < 3 and
-15 + k − 3 otherwise, because a row record puts each clone's position columns
-before its orientation columns.
+Factor column k belongs to state index σ(k) = C + k, with C = 15.
 
 Update
 ~~~~~~
@@ -412,27 +410,31 @@ these distances between dependent phases.
 Step 3 cannot overlap its columns, because column q + 1 needs L[q + 1][q].
 Each column therefore waits for its last chain (19 cycles), reads D_q back,
 waits for the reciprocal (30 cycles) and forms its column of L on lane 0,
-about 75 cycles a column beyond the multiply-adds.
+about 80 cycles a column beyond the multiply-adds.
 
 Cycle budget
 ------------
 
-The counts below follow the loops of the sequencer, with m = 96 informed
-pivots, every clone slot live and the snapshot idle. The multiply-adds of the
-update, counted from the order of arithmetic, are 506,160 for A, 294,880
-for S, 152,000 for the factorization with its scaling, 510,720 for B and y,
-10,656 for W, 596,736 for P′ and 10,752 for the correction, 2.08 M in all.
-The plan's figure of 2.23 M counts S as a full square.
+The figures below were measured in a full-size simulation of the RTL
+(Icarus), with m = 96 informed pivots, every clone slot live, the correction
+port always ready and no snapshot running. The count runs from the cycle in
+which the command is taken to done.
+
+The multiply-adds of the update, counted from the order of arithmetic, are
+506,160 for A, 294,880 for S, 152,000 for the factorization with its
+scaling, 510,720 for B and y, 10,656 for W, 596,736 for P′ and 10,752 for the
+correction, 2.08 M in all. The plan's figure of 2.23 M counts S as a full
+square.
 
 .. table:: Cycles of each pass
 
    ====================  ==========  ==========  ==========
    Pass                  Cycles      90 MHz      75 MHz
    ====================  ==========  ==========  ==========
-   update, 6 lanes       433,592     4.82 ms
-   update, 8 lanes       356,408                 4.75 ms
-   sync and augment      14,786      0.16 ms     0.20 ms
-   marginalize           7,809       0.09 ms     0.10 ms
+   update, 6 lanes       434,166      4.82 ms
+   update, 8 lanes       357,110                  4.76 ms
+   sync and augment      14,793       0.16 ms     0.20 ms
+   marginalize           7,923        0.09 ms     0.11 ms
    ====================  ==========  ==========  ==========
 
 .. table:: Update at 6 lanes by phase
@@ -441,22 +443,61 @@ The plan's figure of 2.23 M counts S as a full square.
    Phase              Cycles
    =================  ==========
    scan               238
-   copy               10,676
-   step 1             88,964
-   step 2             57,128
+   copy               10,677
+   step 1             88,965
+   step 2             57,129
    step 3             44,988
-   step 3 pivots      12,144
-   step 4             88,940
-   step 6             1,966
-   step 7             141
-   step 5             128,172
-   others             235
+   step 3 pivots      12,240
+   step 4             88,941
+   step 6             2,064
+   step 7             148
+   step 5             128,501
+   others             274
    =================  ==========
 
-The lanes are busy for 80 % of the update (2.08 M multiply-adds in
-433,592 cycles of 6 lanes). The losses are the copy of the clone block, the
-pivot work of step 3, and the groups of steps 2, 3 and 5 that have fewer
-chains than lanes times 9 slots. The update fits the plan's 4.9 ms at
-90 MHz. At grade 7 the 8 lanes take 4.75 ms against the plan's 4.4 ms, which
-is within the frame slack of the plan but should be rechecked at the first
-full-load measurement. A snapshot that runs during a pass delays nothing.
+The lanes are busy for 80 % of the update at 6 lanes and 73 % at 8 lanes
+(2.08 M multiply-adds). "Others" is the residual row and the correction
+stream. The losses are the copy of the clone block, the pivot work of
+step 3, and the groups of steps 2, 3 and 5 that have fewer chains than lanes
+times 9 slots. The update fits the plan's 4.9 ms at 90 MHz. At grade 7 the
+8 lanes take 4.76 ms against the plan's 4.4 ms. That is within the slack of
+the frame budget but must be confirmed by the first full-load measurement. A
+snapshot during a pass delays nothing.
+
+Timing
+------
+
+Every memory port is registered on both sides. A workspace read passes four
+registers between the issue and the lane (address, block output, block
+select, rotation), a bank read three, and a lane result is registered once
+more before it is rotated to its memory. The sequencer's index arithmetic is
+spread over the setup cycles of each group, so that a table of the remainder
+by ``LANES`` is never in series with an adder in the same cycle.
+
+The unit was synthesized alone with ``synth_ecp5`` and placed and routed
+out of context for the LFE5U-85F, CABGA381, speed 8, at a 120 MHz target
+(``nextpnr-ecp5 --out-of-context --freq 120``, one thread, seed 1).
+
+.. table:: Resources and speed, 6 lanes, out of context
+
+   ===================  ==============
+   Item                 Result
+   ===================  ==============
+   LUT4                 21,039
+   CCU2C (carry pairs)  2,495
+   TRELLIS_DPR16X4      376
+   TRELLIS_FF           17,309
+   DP16KD               56
+   MULT18X18D           24
+   Fmax, routed         112.9 MHz
+   ===================  ==============
+
+The routed result misses the 120 MHz target by 0.52 ns on its worst path
+and meets 90 MHz with 2.2 ns to spare. A lane alone (multiplier, adder and
+slot store) routes at 175 MHz, so the lanes are not the limit. The failing
+paths are in the sequencer: the end-of-sweep compare of a group drives the
+enables of registers that many phases share, and routing takes most of the
+delay. Registering the end-of-sweep and end-of-group conditions one cycle
+ahead is the next step. The HeAP placer gave a worse placement on this
+design (69 MHz before routing against 86 MHz for the static placer), and its
+route was not finished.
