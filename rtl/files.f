@@ -44,3 +44,7 @@ rtl/track/track_counter.v
 rtl/proj/proj_delay.v
 rtl/proj/proj_ram.v
 rtl/proj/null_proj.v
++incdir+rtl/imu
+rtl/imu/imu_ram.v
+rtl/imu/imu_delay.v
+rtl/imu/imu_prop.v

@@ -32,3 +32,296 @@ operation, schedule and memory map sections follow.
 A row record is the weight δ followed by the 96 clone columns and the
 residual. rows_done may come at any time after the last row's final word,
 including in the same cycle. factor_ready drops at the next frame_start.
+
+.. table:: Parameters
+
+   =========  =======  ==================================================
+   Parameter  Default  Meaning
+   =========  =======  ==================================================
+   LANES      12       pair lanes, 14 for the grade 7 image
+   SLOT_BITS  5        rows in flight are 2^SLOT_BITS (32)
+   =========  =======  ==================================================
+
+Operation
+---------
+
+The array holds the factor as LANES column banks. Lane l owns every rotated
+column j (1 ≤ j ≤ 96) with (j − 1) mod LANES = l, both its factor elements
+r̄_kj (k < j) and the words x_j of the rows in flight. Column j belongs to
+group g = (j − 1) div LANES, so one group is a set of LANES columns that the
+lanes can rotate in one cycle. With 12 lanes, column 40 is in lane 3 and
+group 3, and the residual (column 96) is in lane 11 and group 7. Column 0 is
+never rotated, only vectored, so it has no lane.
+
+A row record arrives as δ, x_0 .. x_95 and the residual. The loader takes a
+free slot, keeps δ and x_0 in the slot's own words, and gathers the other 96
+words a group at a time. A full group is written into the row memories of all
+lanes in one cycle, at a cycle in which no rotation writes x back (a bubble
+that the issue stage leaves when a group is waiting). After the last group
+the row asks for vectoring at pivot 0. The loader counts the 98 words of a
+record and does not need row_last, so row_ready never depends on the word
+that is offered.
+
+For every pivot k a row goes through two steps:
+
+1. Vectoring, on the shared pipeline, from x_k and δ and the stored d_k. It
+   returns c_x, s̄, coef(c̄), the form and δ', and writes d' back. When x_k or
+   δ is zero the pipeline is not used. The row then gets identity
+   coefficients (zero c_x and s̄) at once, and d_k is left alone.
+2. Rotation, a burst of group issues from the group of column k + 1 to the
+   last group. In the first group the lanes that hold columns ≤ k stay idle.
+   An identity step issues only its first group, with no write-back, because
+   all it has to do is pass x_{k+1} on.
+
+The first group of pivot k holds column k + 1, so the word x'_{k+1} that the
+next vectoring needs is the first one rotated. The lane that holds it hands it
+to the slot (capture) as it is written back, and the row asks for vectoring at
+pivot k + 1 while the rest of its burst is still in the lanes.
+
+In the second form each group is issued twice in a row. The first pass forms
+x' = x − c_x r̄ as usual and s̄ x with the old x. The second pass runs
+coef(c̄) r̄ on the first multiplier, and the lane puts that product in place of
+r̄ in its delay line, so the adder of the first pass forms
+coef(c̄) r̄ + s̄ x. Nothing of the second pass is written back.
+
+A row leaves its slot when its last pivot (95, on the residual column alone)
+has been written back. frame_start clears all 512 words of every factor
+memory and all 96 weights in 512 cycles, during which idle is low and
+row_ready stays low.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Every lane runs the same fixed pipeline. The issue stage broadcasts the
+controls of each stage (coefficients, write enables, the capture lane and
+the write addresses) at the stage where they are used, so the lane keeps only
+its data. The data delays are in distributed memory.
+
+.. table:: Lane stages, counted from issue
+
+   =======  ==============================================================
+   Stage    Work
+   =======  ==============================================================
+   0        issue: slot, group, pivot, pass
+   1        factor and row memory addresses
+   2        block outputs
+   3        r̄_kj and x_j in fabric registers
+   3 - 8    rmul A: c_x r̄ (coef(c̄) r̄ in the second pass)
+   8 - 15   sub: x' = x − c_x r̄
+   9        second form: the second pass's product replaces r̄
+   15       x' written to the row memory, and captured if j = k + 1
+   15 - 20  rmul B: s̄ x' (s̄ x in the second form)
+   20 - 27  add: r̄' = r̄ + s̄ x' (coef(c̄) r̄ + s̄ x)
+   27       r̄' written to the factor memory
+   =======  ==============================================================
+
+The block outputs are registered once more in the fabric (stage 3), because
+the DP16KD output delay of about 4.3 ns leaves too little of a 120 MHz cycle
+for the multiplier's operand logic behind it.
+
+Vectoring pipeline
+~~~~~~~~~~~~~~~~~~
+
+The vectoring takes a row every third cycle and has two full multipliers,
+whose operands are chosen by the cycle phase (start in phase 0). Each
+multiplier is used once in each phase, so the six products of a vectoring
+never collide. The rmul c_x x_k runs on a full multiplier with the
+coefficient padded by ten zero bits, which gives the same rounded result.
+
+.. table:: Vectoring stages, counted from start
+
+   =======  ==============================================================
+   Stage    Work
+   =======  ==============================================================
+   0 - 2    coef(x_k) = c_x, written to the slot at stage 2
+   0 - 6    multiplier B: t3 = δ x_k
+   2 - 8    multiplier A: t1 = c_x x_k
+   9 - 15   multiplier A: t2 = δ t1
+   15 - 22  add: d' = d_k + t2, d_k read at 14 and d' written at 22
+   22 - 52  recip: g = 1/d'
+   52 - 58  multiplier A: c̄ = d_k g, multiplier B: t4 = t3 g
+   58 - 60  coef(t4) = s̄ and coef(c̄), form from the exponent of c̄
+   59 - 65  multiplier B: δ' = δ c̄
+   65       s̄, coef(c̄), form and δ' written to the slot
+   =======  ==============================================================
+
+Schedule
+--------
+
+Up to 32 rows are in flight, one per slot, kept in arrival order in a ring
+from the head (the oldest row). A row may work on pivot k only in step with
+the row ahead of it, by two rules:
+
+* Vectoring at pivot k starts only after the row ahead has written its d_k
+  back (its count of vectored pivots is above k). The write comes at stage 22
+  of the row ahead, at least five cycles before the new row starts, and the
+  new row reads d_k at its stage 14.
+* Rotation at pivot k starts only after the row ahead has finished pivot k
+  and COOL = 22 cycles have passed since its last issue. The pick pipeline
+  adds five more, so the new row's first issue comes 27 or more cycles after
+  the last issue of the row ahead. Its first read, a cycle after the issue,
+  then follows the last r̄ write of the row ahead, which lands 27 cycles after
+  that row's issue. The same wait covers a row's own next pivot, whose x reads
+  must follow the x write at stage 15.
+
+A row skipped at pivot k (zero x_k or δ) still waits for both rules before it
+passes the pivot, so that a younger row can never overtake an older one at the
+same pivot. These rules give every factor element and every d_k the same
+sequence of updates as folding the rows one after another, so the result is
+exactly that of the sequential fold.
+
+Two arbiters pick the oldest eligible row: one for rotation bursts (one pick a
+cycle, through a candidate and a next register) and one for vectoring (one
+start every third cycle). Both isolate the first eligible slot at or after
+the head with a carry chain rather than a priority chain.
+
+The result is a wavefront. One pivot of one row takes at least about 90
+cycles from the first issue of the previous pivot (15 to the capture, a few in
+the vectoring arbiter, 66 in the vectoring pipeline, 5 in the pick), so a row
+needs at least 8,600 cycles to cross all 96 pivots. The lanes, on the other
+hand, finish a row's work in about 420 cycles, so some 20 rows at different
+pivots are needed to keep them busy. The early pivots give each row long
+bursts (eight groups at pivot 0) and the late pivots short ones (one group
+from pivot 84 on), so rows near the end of the factor fill the gaps that rows
+near the start leave. In the full-load run below the ring held 31 or 32 rows
+throughout, and a row stayed about 13,700 cycles, the rest being the wait for
+the lanes.
+
+Memory map
+----------
+
+.. table:: Memories
+
+   ================  =====================  ==========  ======================
+   Memory            Place                  Words       Address
+   ================  =====================  ==========  ======================
+   factor r̄_kj       DP16KD, one per lane   ≤ 432       base(g) + k
+   row words x_j     DP16KD, one per lane   256         8 slot + g
+   d_k               distributed, vector    96          k
+   x_k, δ            distributed, slots     32 each     slot
+   c_x, s̄, coef(c̄)   distributed, slots     32 each     slot
+   t3, d_k, δ held   distributed, vector    32 each     slot
+   ================  =====================  ==========  ======================
+
+The factor columns are packed one after another in each lane, column j with
+its j elements for k = 0 .. j − 1, so column group g of lane l starts at
+base(g) = LANES g(g − 1)/2 + g(l + 1). With 12 lanes, lane 3 holds column 40
+(group 3) from address 48, and r̄_17,40 is at address 65. Lane 11 holds the
+most, 432 words, and the 14-lane array at most 378, so one 512 x 36 block a
+lane is enough. The factor read port uses the same address through the
+lane's read port, while the array is idle.
+
+Both memories of a lane need one read and one write a cycle, so each is one
+DP16KD in its 512 x 36 pseudo dual-port mode. That is 24 blocks at 12 lanes,
+the budget, and 28 at 14 lanes.
+
+Frame budget
+------------
+
+A dense row issues sum over k of (groups left at pivot k) groups: 432 at 12
+lanes and 390 at 14 lanes, against an ideal 388 and 333 for 4,656 pairs. A
+zero pivot (the anchor's three position columns, which every row has) issues
+one group instead, and the loader costs one bubble per group. Second-form
+pivots issue each group twice. With the three anchor pivots a row costs
+432 − 21 + 8 = 419 issue cycles at 12 lanes and 390 − 18 + 7 = 379 at 14.
+
+A full-load frame of 2,784 random rows with the anchor columns zero was run
+through the array in Verilator, from frame_start to factor_ready, with the row
+stream never stalling. The frame had 265 second-form pivots. This run measured
+time only, and its factor was not compared with a sequential fold.
+
+.. table:: Full-load frame
+
+   =======  ==========  ===============  =========  ===========  ==============
+   Lanes    Clock       Cycles           Time       Budget       Lane use
+   =======  ==========  ===============  =========  ===========  ==============
+   12       90 MHz      1,187,950        13.20 ms   14.1 ms      85.5 %
+   14       75 MHz      1,075,255        14.34 ms   14.5 ms      81.0 %
+   =======  ==========  ===============  =========  ===========  ==============
+
+Lane use is the useful pair count (4,656 less the 276 of the anchor pivots, a
+row) over lanes times cycles. The counts are 1.8 % (12 lanes) and 1.9 % (14
+lanes) above 2,784 rows times 419 and 379 cycles. The difference is the time
+the first row needs to cross all pivots and the last one to drain, and the
+second-form passes. Against the plan's dense figure of
+12.96 M pairs (1.08 M cycles) the 12-lane frame runs at 91 %.
+
+A row needs 96 vectorings, which take 288 cycles of the pipeline at one start
+every third cycle, so the pipeline is about 70 % busy at full load and does
+not limit the frame.
+
+Multipliers
+~~~~~~~~~~~
+
+Each lane has two rotation multiplies of two MULT18X18D. The vectoring has
+two full multipliers of four, 56 in all at 12 lanes against a budget of 52.
+The budget's single multiplier for the vectoring cannot keep up: a vectoring
+has six products, and a frame has 2,784 x 96 = 267,264 vectorings, so one
+multiplier would need 1.6 M cycles, more than the whole lane time. Two
+multipliers need 0.8 M cycles and stay below the lanes. At 14 lanes the array
+uses 64 (grade 7 total 152 of 156 with the other units as planned).
+
+Resources and timing
+--------------------
+
+The array was synthesized with Yosys 0.69 (synth_ecp5) and placed and routed
+alone with nextpnr-ecp5 0.11.1, out of context on the LFE5U-85F (CABGA381,
+grade 8) against a 120 MHz clock, seed 1.
+
+.. table:: qr_array, 12 lanes, out of context
+
+   ==============  ==========  ================================================
+   Resource        Used        Note
+   ==============  ==========  ================================================
+   TRELLIS_COMB    45,853      28,589 LUT4, 5,238 CCU2C, 627 DPR16X4
+   TRELLIS_FF      27,245
+   DP16KD          24          12 factor and 12 row memories
+   MULT18X18D      56          48 in the lanes, 8 in the vectoring
+   Fmax            108.8 MHz   against 120 MHz
+   ==============  ==========  ================================================
+
+About half of the logic is the 25 fp36 adders (24 in the lanes and one in the
+vectoring), each 744 LUT4 and 103 carry cells. The 24 rotation multiplies add
+about 2,700 LUT4 and 1,300 carry cells and the reciprocal 843 and 456. The
+lane delays are 432 distributed memories of 16 x 4 bits. The array is
+therefore about three times the 15,000 LUTs that the requirements estimate for
+it, and the adders alone exceed that estimate.
+
+The first placement attempts kept the lane and vectoring delays in flip-flops
+(43,000 of them) and failed to find a legal placement at about half of the
+device. With the delays in distributed memory the flip-flop count fell to
+about 27,000 and the array placed.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+Each path below limited a run and was then pipelined or restructured. The
+4-lane array was used for quick runs, the 12-lane array for the figures above.
+
+.. table:: Paths found and their fixes
+
+   ======  ========  ===========================================  =============================================
+   Lanes   Fmax      Path                                         Fix
+   ======  ========  ===========================================  =============================================
+   4       77.7      slot pick, a 32-deep priority chain          lowest set bit by carry chain, candidate register
+   4       101.1     DP16KD output (4.3 ns) into the multiplier   a fabric register behind each block output
+   4       104.5     per-slot distributed memory into a multiply  read a cycle ahead into registers
+   4       112.7     take_next, fanning out to the burst state    last issue of a burst flagged a cycle ahead
+   12      87.4      active lane mask from group and pivot        first-group masks formed when a burst loads
+   4       115.8     delay-line read address into rmul operand    registered read pointer and output
+   12      104.0     factor read: block output through a mux      one-hot lane select, OR of the lanes
+   4       103.0     vectoring result into row_ready              δ and x_0 held until their port is free
+   4       110.3     d_k in a block RAM, output into the adder    d_k kept in distributed memory
+   12      101.1     idle into the frame_start clear fan-out      idle registered
+   12      108.8     s̄ register shared by all lanes' rmul B       not yet fixed
+   ======  ========  ===========================================  =============================================
+
+The figures in the resource table are from the last run, 108.8 MHz, which
+meets the 90 MHz core clock but not the 120 MHz out-of-context target. Its
+limiting path starts at the operand register of rmul B in one lane. Yosys
+merged that register across all twelve lanes, because every lane registers the
+same broadcast s̄, and the one register then drives multipliers across the
+device (4.5 ns of routing). Keeping a copy per lane, for example with a keep
+attribute on a lane-local register of s̄ and of the other broadcasts, is the
+next step and has not been run. Only the worst path of each run was read, so
+the paths just behind it are not known.

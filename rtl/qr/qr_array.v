@@ -1,0 +1,746 @@
+// QR Givens array. Projected rows are folded into the 96 x 97 factor by
+// square-root-free Givens rotations on LANES pair lanes and one shared
+// vectoring pipeline. Up to SLOTS rows are in flight at different pivots, and
+// a row may vectorize or rotate at pivot k only after the row ahead of it has
+// written back its own d_k or r̄ at that pivot, so the result is the same as
+// folding the rows one after another.
+`include "fp36_latency.vh"
+
+module qr_array #(
+    parameter LANES     = 12,
+    parameter SLOT_BITS = 5
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        frame_start,
+    output wire        idle,
+
+    input  wire        row_valid,
+    output wire        row_ready,
+    input  wire [35:0] row_data,
+    input  wire        row_last,
+    input  wire        rows_done,
+
+    output reg         factor_ready,
+    input  wire        factor_read,
+    input  wire [6:0]  factor_row,
+    input  wire [6:0]  factor_col,
+    output reg  [35:0] factor_data,
+
+    output reg         sat_flag,
+    output reg  [23:0] second_form_count
+);
+
+    localparam SLOTS  = 1 << SLOT_BITS;
+    localparam GROUPS = (96 + LANES - 1) / LANES;
+
+    localparam [31:0] GROUPS_LESS = GROUPS - 1;
+    localparam [2:0]  LAST_GROUP  = GROUPS_LESS[2:0];
+    localparam [31:0] LANES_LESS  = LANES - 1;
+    localparam [3:0]  LAST_LANE   = LANES_LESS[3:0];
+
+    // Lane pipeline stages, counted from issue
+    localparam R_LAT    = `FP36_RMUL_LAT;
+    localparam A_LAT    = `FP36_ADD_LAT;
+    localparam S_READ   = 3;
+    localparam S_RMUL_A = S_READ + R_LAT;
+    localparam S_INJECT = S_RMUL_A + 1;
+    localparam S_X      = S_RMUL_A + A_LAT;
+    localparam S_RMUL_B = S_X + R_LAT;
+    localparam S_R      = S_RMUL_B + A_LAT;
+
+    // A slot waits COOL cycles after its last issue before the row behind it
+    // may issue at the same pivot. The pick pipeline adds five more cycles,
+    // which puts every read of r̄ after its write at stage S_R.
+    localparam       COOL      = S_R - 5;
+    localparam [4:0] COOL_TIME = COOL;
+
+    integer i;
+
+    // Group and lane of a rotated column j = LANES g + lane + 1
+    function [2:0] group_of;
+        input [6:0] column;
+        integer n;
+        begin
+            group_of = 3'd0;
+            for (n = 1; n < GROUPS; n = n + 1)
+                if ({25'd0, column} >= n * LANES + 1)
+                    group_of = n[2:0];
+        end
+    endfunction
+
+    function [3:0] lane_of;
+        input [6:0] column;
+        integer n;
+        reg   [3:0] lane;
+        begin
+            lane_of = 4'd0;
+            lane    = 4'd0;
+            for (n = 1; n <= 96; n = n + 1) begin
+                if ({25'd0, column} == n)
+                    lane_of = lane;
+                lane = (lane == LAST_LANE) ? 4'd0 : lane + 4'd1;
+            end
+        end
+    endfunction
+
+    // Lanes of a group whose column exists (j <= 96)
+    function [LANES-1:0] group_mask;
+        input [2:0] group;
+        integer n;
+        begin
+            for (n = 0; n < LANES; n = n + 1)
+                group_mask[n] = {25'd0, first_column(group)} + n <= 96;
+        end
+    endfunction
+
+    // First rotated column of a group
+    function [6:0] first_column;
+        input [2:0] group;
+        integer n;
+        reg   [6:0] column;
+        begin
+            first_column = 7'd1;
+            column       = 7'd1;
+            for (n = 0; n < 8; n = n + 1) begin
+                if (group == n[2:0])
+                    first_column = column;
+                column = column + {3'd0, LAST_LANE} + 7'd1;
+            end
+        end
+    endfunction
+
+    // Frame control
+    reg        clearing, running, done_seen, idle_q;
+    reg  [8:0] clear_addr;
+    wire       empty;
+
+    // idle is registered, because frame_start && idle fans out to the clear
+    // of the whole frame state
+    assign idle = idle_q;
+
+    always @(posedge clk)
+        idle_q <= !rst && !clearing && empty && !(frame_start && idle_q);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clearing     <= 1'b0;
+            running      <= 1'b0;
+            done_seen    <= 1'b0;
+            factor_ready <= 1'b0;
+            clear_addr   <= 9'd0;
+        end else begin
+            if (frame_start && idle) begin
+                clearing     <= 1'b1;
+                running      <= 1'b0;
+                done_seen    <= 1'b0;
+                factor_ready <= 1'b0;
+                clear_addr   <= 9'd0;
+            end else if (clearing) begin
+                clear_addr <= clear_addr + 9'd1;
+                if (clear_addr == 9'd511) begin
+                    clearing <= 1'b0;
+                    running  <= 1'b1;
+                end
+            end
+
+            if (rows_done && (running || clearing) && !(frame_start && idle))
+                done_seen <= 1'b1;
+            if (done_seen && running && empty) begin
+                factor_ready <= 1'b1;
+                running      <= 1'b0;
+                done_seen    <= 1'b0;
+            end
+        end
+    end
+
+    // Slot ring, rows in arrival order from head
+    reg  [SLOT_BITS-1:0] head, tail;
+    reg  [SLOT_BITS:0]   count;
+
+    reg  [SLOTS-1:0] busy, coef_ready, vector_wait, x_zero, w_zero;
+    reg  [6:0]       pivot     [0:SLOTS-1];
+    reg  [6:0]       done_next [0:SLOTS-1];
+    reg  [6:0]       vdone     [0:SLOTS-1];
+    reg  [4:0]       cool      [0:SLOTS-1];
+
+    // Per-slot words in distributed memory
+    reg  [35:0] x_mem    [0:SLOTS-1];
+    reg  [35:0] w_mem    [0:SLOTS-1];
+    reg  [25:0] cx_mem   [0:SLOTS-1];
+    reg  [53:0] coef_mem [0:SLOTS-1];   // identity, form, s̄, coef(c̄)
+
+    // Loader
+    reg  [6:0]           word;
+    reg  [35:0]          group_data [0:LANES-1];
+    reg  [3:0]           group_lane;
+    reg  [2:0]           group_index;
+    reg                  pend_valid, pend_sched, pend_last;
+    reg  [4:0]           pend_wait;
+    reg  [SLOT_BITS-1:0] pend_slot;
+    reg  [2:0]           pend_group;
+    reg  [35:0]          pend_data  [0:LANES-1];
+
+    reg                  cap_valid;
+    reg                  w_hold_valid, x_hold_valid;
+    reg  [35:0]          w_hold, x_hold;
+    reg  [SLOT_BITS-1:0] hold_slot;
+    reg  [SLOT_BITS-1:0] cap_slot;
+    reg  [35:0]          cap_data;
+
+    wire                 vec_done;
+    wire [SLOT_BITS-1:0] vec_done_slot;
+    wire [35:0]          vec_done_weight;
+
+    // Rows are counted to their fixed 98 words rather than ended by row_last,
+    // so row_ready never depends on the word being offered.
+    wire row_end    = word == 7'd97;
+    wire unused_row_last = row_last;
+    wire group_full = word >= 7'd2 && (group_lane == LAST_LANE || row_end);
+
+    assign row_ready = running && !done_seen && count != SLOTS
+                    && !(group_full && pend_valid);
+
+    wire accept = row_valid && row_ready;
+
+    assign empty = count == 0 && word == 7'd0 && !pend_valid;
+
+    // Issue state
+    reg                  cur_valid, cur_pass, cur_form, cur_identity;
+    reg  [SLOT_BITS-1:0] cur_slot;
+    reg  [6:0]           cur_pivot;
+    reg  [2:0]           cur_group, cur_first, cur_end;
+    reg  [25:0]          cur_cx, cur_sbar, cur_cbar;
+    reg  [LANES-1:0]     cur_first_mask, cur_catch_mask;
+
+    reg                  next_valid;
+    reg  [SLOT_BITS-1:0] next_slot;
+    reg  [6:0]           next_pivot;
+
+    reg  cur_last;
+    wire cur_finish = cur_valid && cur_last;
+    wire hold_issue = pend_valid && !pend_sched;
+    wire take_next  = next_valid && (!cur_valid || cur_finish) && !hold_issue;
+
+    // Oldest request at or after the head, as {found, one-hot}. The lowest
+    // set bit is isolated with one carry chain instead of a priority chain.
+    function [SLOTS:0] oldest;
+        input [SLOTS-1:0] request;
+        input [SLOTS-1:0] after_head;
+        reg   [SLOTS-1:0] upper;
+        begin
+            upper  = request & after_head;
+            oldest = {|request, (|upper) ? upper & (~upper + 1'b1)
+                                         : request & (~request + 1'b1)};
+        end
+    endfunction
+
+    function [SLOT_BITS-1:0] encode;
+        input [SLOTS-1:0] onehot;
+        integer n;
+        begin
+            encode = {SLOT_BITS{1'b0}};
+            for (n = 0; n < SLOTS; n = n + 1)
+                if (onehot[n])
+                    encode = encode | n[SLOT_BITS-1:0];
+        end
+    endfunction
+
+    reg  [SLOTS-1:0] after_head;
+    reg  [SLOTS-1:0] rotate_ok, vector_ok;
+
+    always @(posedge clk) begin
+        after_head <= {SLOTS{1'b1}} << head;
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            rotate_ok[i] <= busy[i] && coef_ready[i] && cool[i] == 5'd0
+                         && (i[SLOT_BITS-1:0] == head
+                             || done_next[(i + SLOTS - 1) % SLOTS] > pivot[i]);
+            vector_ok[i] <= vector_wait[i]
+                         && (i[SLOT_BITS-1:0] == head
+                             || vdone[(i + SLOTS - 1) % SLOTS] > vdone[i]);
+        end
+    end
+
+    // Rotation pick in two stages. A candidate is held until it moves into
+    // next. The eligibility word lags the slot state by a cycle, so the
+    // candidate and the slot taken last cycle are masked out of it.
+    reg              cand_valid;
+    reg  [SLOTS-1:0] cand, taken;
+
+    wire             take_cand  = cand_valid && (!next_valid || take_next);
+    wire [SLOTS:0]   rotate_new = oldest(rotate_ok & ~(cand | taken), after_head);
+
+    reg  [6:0] cand_pivot;
+
+    always @(*) begin
+        cand_pivot = 7'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            cand_pivot = cand_pivot | (cand[i] ? pivot[i] : 7'd0);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cand_valid <= 1'b0;
+            cand       <= {SLOTS{1'b0}};
+            taken      <= {SLOTS{1'b0}};
+            next_valid <= 1'b0;
+        end else begin
+            if (!cand_valid || take_cand) begin
+                cand_valid <= rotate_new[SLOTS];
+                cand       <= rotate_new[SLOTS-1:0];
+            end
+            taken <= take_cand ? cand : {SLOTS{1'b0}};
+            if (take_cand) begin
+                next_valid <= 1'b1;
+                next_slot  <= encode(cand);
+                next_pivot <= cand_pivot;
+            end else if (take_next)
+                next_valid <= 1'b0;
+        end
+    end
+
+    // Burst of groups for one row and pivot. cur_last marks the burst's last
+    // issue a cycle ahead, because take_next fans out to every cur register.
+    wire [53:0] next_coef  = coef_mem[next_slot];
+    wire [2:0]  next_first = group_of(next_pivot + 7'd1);
+    wire [3:0]  next_lane  = lane_of(next_pivot + 7'd1);
+    wire [LANES-1:0] next_mask = group_mask(next_first);
+
+    always @(posedge clk) begin
+        if (rst)
+            cur_valid <= 1'b0;
+        else if (take_next) begin
+            cur_valid    <= 1'b1;
+            cur_slot     <= next_slot;
+            cur_pivot    <= next_pivot;
+            cur_group    <= next_first;
+            cur_first    <= next_first;
+            cur_end      <= next_coef[53] ? next_first : LAST_GROUP;
+            cur_pass     <= 1'b0;
+            cur_identity <= next_coef[53];
+            cur_form     <= next_coef[52];
+            cur_sbar     <= next_coef[51:26];
+            cur_cbar     <= next_coef[25:0];
+            cur_cx       <= cx_mem[next_slot];
+            cur_last     <= (next_coef[53] || next_first == LAST_GROUP) && !next_coef[52];
+            for (i = 0; i < LANES; i = i + 1) begin
+                cur_first_mask[i] <= next_mask[i] && {28'd0, next_lane} <= i;
+                cur_catch_mask[i] <= next_pivot != 7'd95 && {28'd0, next_lane} == i;
+            end
+        end else if (cur_finish)
+            cur_valid <= 1'b0;
+        else if (cur_valid) begin
+            if (cur_form && !cur_pass) begin
+                cur_pass <= 1'b1;
+                cur_last <= cur_group == cur_end;
+            end else begin
+                cur_pass  <= 1'b0;
+                cur_group <= cur_group + 3'd1;
+                cur_last  <= cur_group + 3'd1 == cur_end && !cur_form;
+            end
+        end
+    end
+
+    // Lanes active in this issue, and the lane that captures x_{k+1}. The
+    // masks of the first group are formed when the burst is loaded.
+    reg [LANES-1:0] active, catch;
+
+    always @(*) begin
+        if (!cur_valid)
+            active = {LANES{1'b0}};
+        else if (cur_group == cur_first)
+            active = cur_first_mask;
+        else
+            active = group_mask(cur_group);
+        catch = (cur_valid && !cur_pass && cur_group == cur_first) ? cur_catch_mask : {LANES{1'b0}};
+    end
+
+    // Broadcast pipeline
+    reg [LANES-1:0]     line_active [1:S_R];
+    reg [LANES-1:0]     line_write  [1:S_R];
+    reg [LANES-1:0]     line_catch  [1:S_X];
+    reg                 line_inject [1:S_INJECT];
+    reg                 line_form   [1:S_X];
+    reg [SLOT_BITS-1:0] line_slot   [1:S_X];
+    reg [2:0]           line_group  [1:S_R];
+    reg [6:0]           line_pivot  [1:S_R];
+    reg [25:0]          line_coef_a [1:S_READ];
+    reg [25:0]          line_coef_b [1:S_X];
+
+    wire [LANES-1:0] write_now = cur_identity ? {LANES{1'b0}} : (cur_pass ? {LANES{1'b0}} : active);
+
+    always @(posedge clk) begin
+        if (rst)
+            for (i = 1; i <= S_R; i = i + 1) begin
+                line_active[i] <= {LANES{1'b0}};
+                line_write[i]  <= {LANES{1'b0}};
+            end
+        else begin
+            line_active[1] <= active;
+            line_write[1]  <= write_now;
+            for (i = 2; i <= S_R; i = i + 1) begin
+                line_active[i] <= line_active[i-1];
+                line_write[i]  <= line_write[i-1];
+            end
+        end
+        line_catch[1]  <= catch;
+        line_inject[1] <= cur_valid && cur_form && !cur_pass;
+        line_form[1]   <= cur_form;
+        line_slot[1]   <= cur_slot;
+        line_group[1]  <= cur_group;
+        line_pivot[1]  <= cur_pivot;
+        line_coef_a[1] <= cur_pass ? cur_cbar : (cur_identity ? 26'd0 : cur_cx);
+        line_coef_b[1] <= cur_identity ? 26'd0 : cur_sbar;
+        for (i = 2; i <= S_READ; i = i + 1)
+            line_coef_a[i] <= line_coef_a[i-1];
+        for (i = 2; i <= S_X; i = i + 1) begin
+            line_catch[i]  <= line_catch[i-1];
+            line_form[i]   <= line_form[i-1];
+            line_slot[i]   <= line_slot[i-1];
+            line_coef_b[i] <= line_coef_b[i-1];
+        end
+        for (i = 2; i <= S_INJECT; i = i + 1)
+            line_inject[i] <= line_inject[i-1];
+        for (i = 2; i <= S_R; i = i + 1) begin
+            line_group[i] <= line_group[i-1];
+            line_pivot[i] <= line_pivot[i-1];
+        end
+        if (rst)
+            for (i = 1; i <= S_X; i = i + 1)
+                line_catch[i] <= {LANES{1'b0}};
+    end
+
+    // Factor read request
+    wire [2:0] read_group  = group_of(factor_col);
+    wire       read_now    = factor_read && factor_ready;
+
+    reg        read_q;
+    reg  [LANES-1:0] read_lane;
+
+    always @(*)
+        for (i = 0; i < LANES; i = i + 1)
+            read_lane[i] = factor_col > factor_row && lane_of(factor_col) == i[3:0];
+    reg        read_diagonal;
+
+    // Lanes
+    wire [36*LANES-1:0] lane_factor, lane_x;
+    wire [LANES-1:0]    lane_sat;
+
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane
+            qr_lane #(
+                .LANES     (LANES),
+                .LANE      (l),
+                .SLOT_BITS (SLOT_BITS)
+            ) pair (
+                .clk          (clk),
+                .issue_slot   (cur_slot),
+                .issue_group  (cur_group),
+                .issue_pivot  (cur_pivot),
+                .coef_a       (line_coef_a[S_READ]),
+                .rmul_a_check (line_active[S_RMUL_A][l]),
+                .inject       (line_inject[S_INJECT]),
+                .coef_b       (line_coef_b[S_X]),
+                .x_write      (line_write[S_X][l]),
+                .form_two     (line_form[S_X]),
+                .capture      (line_catch[S_X][l]),
+                .x_slot       (line_slot[S_X]),
+                .x_group      (line_group[S_X]),
+                .b_check      (line_write[S_RMUL_B][l]),
+                .r_write      (line_write[S_R][l]),
+                .r_group      (line_group[S_R]),
+                .r_pivot      (line_pivot[S_R]),
+                .load_write   (pend_valid && pend_sched && pend_wait == 5'd0),
+                .load_addr    ({pend_slot, pend_group}),
+                .load_data    (pend_data[l]),
+                .clear_write  (clearing),
+                .clear_addr   (clear_addr),
+                .read_factor  (read_now),
+                .read_select  (read_lane[l]),
+                .read_group   (read_group),
+                .read_pivot   (factor_row),
+                .factor_word  (lane_factor[36*l +: 36]),
+                .x_new        (lane_x[36*l +: 36]),
+                .sat          (lane_sat[l])
+            );
+        end
+    endgenerate
+
+    // Captured x_{k+1} and the factor read word, one lane at most each
+    reg [35:0] x_any, factor_any;
+
+    always @(*) begin
+        x_any      = 36'd0;
+        factor_any = 36'd0;
+        for (i = 0; i < LANES; i = i + 1) begin
+            x_any      = x_any | lane_x[36*i +: 36];
+            factor_any = factor_any | lane_factor[36*i +: 36];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            cap_valid <= 1'b0;
+        else
+            cap_valid <= |line_catch[S_X];
+        cap_slot <= line_slot[S_X];
+        cap_data <= x_any;
+    end
+
+    // Vectoring, one start every third cycle. The slot started last is
+    // masked out of the lagging eligibility word.
+    reg  [1:0]           phase;
+    reg                  vcand_valid;
+    reg  [SLOTS-1:0]     vcand, started;
+    reg                  skip_q;
+    reg  [SLOT_BITS-1:0] skip_slot;
+    reg  [6:0]           vcand_pivot;
+
+    wire [SLOTS:0]       vector_new = oldest(vector_ok & ~started, after_head);
+    wire [SLOT_BITS-1:0] vpick_slot = encode(vcand);
+    wire vec_go    = phase == 2'd0 && vcand_valid;
+    wire vec_skip  = |(vcand & (x_zero | w_zero));
+    wire vec_start = vec_go && !vec_skip;
+
+    always @(*) begin
+        vcand_pivot = 7'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            vcand_pivot = vcand_pivot | (vcand[i] ? vdone[i] : 7'd0);
+    end
+
+    wire                 cx_write, d_written, vec_form;
+    wire [SLOT_BITS-1:0] cx_slot, d_slot;
+    wire [25:0]          cx_word, vec_sbar, vec_cbar;
+    wire [35:0]          d_word;
+    wire                 vec_sat;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            phase       <= 2'd0;
+            vcand_valid <= 1'b0;
+            vcand       <= {SLOTS{1'b0}};
+            started     <= {SLOTS{1'b0}};
+            skip_q      <= 1'b0;
+        end else begin
+            phase       <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            vcand_valid <= vector_new[SLOTS];
+            vcand       <= vector_new[SLOTS-1:0];
+            started     <= vec_go ? vcand : {SLOTS{1'b0}};
+            skip_q      <= vec_go && vec_skip;
+        end
+        skip_slot <= vpick_slot;
+    end
+
+    qr_vector #(
+        .SLOT_BITS (SLOT_BITS)
+    ) vector (
+        .clk           (clk),
+        .rst           (rst),
+        .phase         (phase),
+        .start         (vec_start),
+        .start_slot    (vpick_slot),
+        .start_pivot   (vcand_pivot),
+        .start_x       (x_mem[vpick_slot]),
+        .start_weight  (w_mem[vpick_slot]),
+        .cx_write      (cx_write),
+        .cx_slot       (cx_slot),
+        .cx            (cx_word),
+        .d_written     (d_written),
+        .d_slot        (d_slot),
+        .done          (vec_done),
+        .done_slot     (vec_done_slot),
+        .done_sbar     (vec_sbar),
+        .done_cbar     (vec_cbar),
+        .done_form_two (vec_form),
+        .done_weight   (vec_done_weight),
+        .clear_write   (clearing && clear_addr < 9'd96),
+        .clear_addr    (clear_addr[6:0]),
+        .read_factor   (read_now),
+        .read_pivot    (factor_row),
+        .d_word        (d_word),
+        .sat           (vec_sat)
+    );
+
+    // Per-slot memories
+    always @(posedge clk) begin
+        if (cx_write)
+            cx_mem[cx_slot] <= cx_word;
+        if (vec_done)
+            coef_mem[vec_done_slot] <= {1'b0, vec_form, vec_sbar, vec_cbar};
+        else if (skip_q)
+            coef_mem[skip_slot] <= {1'b1, 53'd0};
+        if (vec_done)
+            w_mem[vec_done_slot] <= vec_done_weight;
+        else if (w_hold_valid)
+            w_mem[hold_slot] <= w_hold;
+        if (cap_valid)
+            x_mem[cap_slot] <= cap_data;
+        else if (x_hold_valid)
+            x_mem[hold_slot] <= x_hold;
+    end
+
+    // δ and x_0 of a new row wait here for a free write port, at most a
+    // cycle or two, long before the row is loaded
+    always @(posedge clk) begin
+        if (rst) begin
+            w_hold_valid <= 1'b0;
+            x_hold_valid <= 1'b0;
+        end else begin
+            if (accept && word == 7'd0)
+                w_hold_valid <= 1'b1;
+            else if (!vec_done)
+                w_hold_valid <= 1'b0;
+            if (accept && word == 7'd1)
+                x_hold_valid <= 1'b1;
+            else if (!cap_valid)
+                x_hold_valid <= 1'b0;
+        end
+        if (accept && word == 7'd0) begin
+            w_hold    <= row_data;
+            hold_slot <= tail;
+        end
+        if (accept && word == 7'd1)
+            x_hold <= row_data;
+    end
+
+    // Loader, words 2..97 gathered a group at a time
+    always @(posedge clk) begin
+        if (rst) begin
+            word        <= 7'd0;
+            group_lane  <= 4'd0;
+            group_index <= 3'd0;
+            pend_valid  <= 1'b0;
+            pend_sched  <= 1'b0;
+        end else begin
+            if (accept) begin
+                word <= row_end ? 7'd0 : word + 7'd1;
+                if (word >= 7'd2) begin
+                    group_data[group_lane] <= row_data;
+                    group_lane  <= group_full ? 4'd0 : group_lane + 4'd1;
+                    if (group_full)
+                        group_index <= row_end ? 3'd0 : group_index + 3'd1;
+                end
+            end
+
+            if (pend_valid && pend_sched) begin
+                if (pend_wait == 5'd0) begin
+                    pend_valid <= 1'b0;
+                    pend_sched <= 1'b0;
+                end else
+                    pend_wait <= pend_wait - 5'd1;
+            end else if (pend_valid && !cur_valid) begin
+                pend_sched <= 1'b1;
+                pend_wait  <= S_X - 1;
+            end
+
+            if (accept && group_full) begin
+                pend_valid <= 1'b1;
+                pend_slot  <= tail;
+                pend_group <= group_index;
+                pend_last  <= row_end;
+                for (i = 0; i < LANES; i = i + 1)
+                    pend_data[i] <= (i == {28'd0, group_lane}) ? row_data : group_data[i];
+            end
+        end
+    end
+
+    // Slot state
+    wire row_loaded = pend_valid && pend_sched && pend_wait == 5'd0 && pend_last;
+    wire pop        = busy[head] && done_next[head] == 7'd96;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head        <= {SLOT_BITS{1'b0}};
+            tail        <= {SLOT_BITS{1'b0}};
+            count       <= {(SLOT_BITS+1){1'b0}};
+            busy        <= {SLOTS{1'b0}};
+            coef_ready  <= {SLOTS{1'b0}};
+            vector_wait <= {SLOTS{1'b0}};
+            for (i = 0; i < SLOTS; i = i + 1)
+                cool[i] <= 5'd0;
+        end else begin
+            // New row
+            if (accept && word == 7'd0) begin
+                pivot[tail]     <= 7'd0;
+                done_next[tail] <= 7'd0;
+                vdone[tail]     <= 7'd0;
+                w_zero[tail]    <= row_data[34:27] == 8'd0;
+            end
+            if (accept && word == 7'd1)
+                x_zero[tail] <= row_data[34:27] == 8'd0;
+            if (accept && row_end)
+                tail <= tail + 1'b1;
+            if (row_loaded) begin
+                busy[pend_slot]        <= 1'b1;
+                vector_wait[pend_slot] <= 1'b1;
+            end
+
+            // Vectoring
+            for (i = 0; i < SLOTS; i = i + 1)
+                if (vec_go && vcand[i])
+                    vector_wait[i] <= 1'b0;
+            if (skip_q) begin
+                coef_ready[skip_slot] <= 1'b1;
+                vdone[skip_slot]      <= vdone[skip_slot] + 7'd1;
+            end
+            if (d_written)
+                vdone[d_slot] <= vdone[d_slot] + 7'd1;
+            if (vec_done) begin
+                coef_ready[vec_done_slot] <= 1'b1;
+                w_zero[vec_done_slot]     <= vec_done_weight[34:27] == 8'd0;
+            end
+            if (cap_valid) begin
+                x_zero[cap_slot]      <= cap_data[34:27] == 8'd0;
+                vector_wait[cap_slot] <= 1'b1;
+            end
+
+            // Rotation
+            for (i = 0; i < SLOTS; i = i + 1)
+                if (take_cand && cand[i])
+                    coef_ready[i] <= 1'b0;
+            for (i = 0; i < SLOTS; i = i + 1)
+                if (cool[i] != 5'd0) begin
+                    cool[i] <= cool[i] - 5'd1;
+                    if (cool[i] == 5'd1)
+                        done_next[i] <= pivot[i];
+                end
+            if (cur_finish) begin
+                pivot[cur_slot] <= cur_pivot + 7'd1;
+                cool[cur_slot]  <= COOL_TIME;
+            end
+
+            // Finished row
+            if (pop) begin
+                busy[head] <= 1'b0;
+                head       <= head + 1'b1;
+            end
+            count <= count + {{SLOT_BITS{1'b0}}, accept && word == 7'd0} - {{SLOT_BITS{1'b0}}, pop};
+        end
+    end
+
+    // Factor read, two cycles. Only the lane that holds r̄_kj passes its block
+    // output, so the word is an OR of the lanes and d_k, with no mux behind
+    // the block output delay.
+    always @(posedge clk) begin
+        read_q        <= read_now;
+        read_diagonal <= factor_col == factor_row;
+        if (read_q)
+            factor_data <= factor_any | (read_diagonal ? d_word : 36'd0);
+    end
+
+    // Flags
+    always @(posedge clk) begin
+        if (rst || (frame_start && idle)) begin
+            sat_flag          <= 1'b0;
+            second_form_count <= 24'd0;
+        end else begin
+            if ((|lane_sat) || vec_sat)
+                sat_flag <= 1'b1;
+            if (vec_done && vec_form)
+                second_form_count <= second_form_count + 24'd1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,153 @@
+// One pair lane of the Givens array: rotates column j of a row against pivot
+// row k of the factor. The lane owns the columns j with (j - 1) mod LANES equal
+// to LANE, both their factor elements and their row buffer words. Stage timing
+// is set by the issue pipeline of qr_array, which broadcasts the per-stage
+// controls, so the lane itself keeps only its data delay lines.
+`include "fp36_latency.vh"
+
+module qr_lane #(
+    parameter LANES      = 12,
+    parameter LANE       = 0,
+    parameter SLOT_BITS  = 5
+) (
+    input  wire                 clk,
+
+    // Issue, stage 0
+    input  wire [SLOT_BITS-1:0] issue_slot,
+    input  wire [2:0]           issue_group,
+    input  wire [6:0]           issue_pivot,
+
+    // Broadcast controls, each at its own stage
+    input  wire [25:0]          coef_a,        // stage 3, c_x or coef(c̄)
+    input  wire                 rmul_a_check,  // stage 8
+    input  wire                 inject,        // stage 9, second form pass one
+    input  wire [25:0]          coef_b,        // stage 15, s̄
+    input  wire                 x_write,       // stage 15
+    input  wire                 form_two,      // stage 15
+    input  wire                 capture,       // stage 15
+    input  wire [SLOT_BITS-1:0] x_slot,        // stage 15
+    input  wire [2:0]           x_group,       // stage 15
+    input  wire                 b_check,       // stage 20
+    input  wire                 r_write,       // stage 27
+    input  wire [2:0]           r_group,       // stage 27
+    input  wire [6:0]           r_pivot,       // stage 27
+
+    // Row load
+    input  wire                 load_write,
+    input  wire [SLOT_BITS+2:0] load_addr,
+    input  wire [35:0]          load_data,
+
+    // Factor clear and read
+    input  wire                 clear_write,
+    input  wire [8:0]           clear_addr,
+    input  wire                 read_factor,
+    input  wire                 read_select,
+    input  wire [2:0]           read_group,
+    input  wire [6:0]           read_pivot,
+    output wire [35:0]          factor_word,
+
+    output wire [35:0]          x_new,
+    output reg                  sat
+);
+
+    localparam A_LAT = `FP36_ADD_LAT;
+    localparam R_LAT = `FP36_RMUL_LAT;
+    localparam X_TAP = R_LAT;                     // x at the subtractor
+    localparam X_OLD = R_LAT + A_LAT;             // x at rmul b, second form
+    localparam R_TAP = 2 * R_LAT + A_LAT;         // r̄ at the adder
+    localparam INJECT = R_LAT + 2;                // P3 joins the r̄ delay
+
+    // Column-major packing, column j = LANES g + LANE + 1 holds pivots 0..j-1
+    localparam [31:0] STEP   = LANE + 1;
+    localparam [31:0] BASE_1 = STEP;
+    localparam [31:0] BASE_2 = LANES + 2 * STEP;
+    localparam [31:0] BASE_3 = 3 * LANES + 3 * STEP;
+    localparam [31:0] BASE_4 = 6 * LANES + 4 * STEP;
+    localparam [31:0] BASE_5 = 10 * LANES + 5 * STEP;
+    localparam [31:0] BASE_6 = 15 * LANES + 6 * STEP;
+    localparam [31:0] BASE_7 = 21 * LANES + 7 * STEP;
+
+    function [8:0] base;
+        input [2:0] group;
+        begin
+            case (group)
+                3'd1:    base = BASE_1[8:0];
+                3'd2:    base = BASE_2[8:0];
+                3'd3:    base = BASE_3[8:0];
+                3'd4:    base = BASE_4[8:0];
+                3'd5:    base = BASE_5[8:0];
+                3'd6:    base = BASE_6[8:0];
+                3'd7:    base = BASE_7[8:0];
+                default: base = 9'd0;
+            endcase
+        end
+    endfunction
+
+    // Memories. Reads and writes never meet on one address in a cycle (the
+    // issue rules keep every read behind its write), so no bypass is built.
+    (* no_rw_check *) reg [35:0] factor_mem [0:511];
+    (* no_rw_check *) reg [35:0] row_mem    [0:(8 << SLOT_BITS) - 1];
+
+    reg  [8:0]           r_addr;
+    reg  [SLOT_BITS+2:0] x_addr;
+    reg  [35:0]          r_read, x_read, r_data, x_data;
+    reg                  selected;
+
+    wire [8:0] r_read_addr = read_factor ? base(read_group) + {2'b00, read_pivot} : r_addr;
+
+    always @(posedge clk) begin
+        r_addr   <= base(issue_group) + {2'b00, issue_pivot};
+        x_addr   <= {issue_slot, issue_group};
+        r_read   <= factor_mem[r_read_addr];
+        x_read   <= row_mem[x_addr];
+        selected <= read_factor && read_select;
+    end
+
+    // A fabric register behind each block output, because the block's own
+    // output delay leaves too little of the cycle
+    always @(posedge clk) begin
+        r_data <= r_read;
+        x_data <= x_read;
+    end
+
+    assign factor_word = selected ? r_read : 36'd0;
+
+    // Rotation datapath. The data delays live in distributed memory, each
+    // named by the stage at which its output is used.
+    wire [35:0] p_one, p_two, x_sum, r_sum;
+    wire        p_one_sat, p_two_sat, x_sum_sat, r_sum_sat;
+    wire [35:0] x_at_sub, x_at_rmul, r_at_inject, r_at_add;
+
+    qr_delay #(.WIDTH(36), .DELAY(X_TAP))          x_delay_a (.clk(clk), .in(x_data), .out(x_at_sub));
+    qr_delay #(.WIDTH(36), .DELAY(X_OLD - X_TAP))  x_delay_b (.clk(clk), .in(x_at_sub), .out(x_at_rmul));
+    qr_delay #(.WIDTH(36), .DELAY(INJECT - 1))     r_delay_a (.clk(clk), .in(r_data), .out(r_at_inject));
+    qr_delay #(.WIDTH(36), .DELAY(R_TAP - INJECT + 1)) r_delay_b (
+        .clk (clk),
+        .in  (inject ? p_one : r_at_inject),
+        .out (r_at_add)
+    );
+
+    fp36_rmul rmul_a (.clk(clk), .c(coef_a), .a(r_data), .y(p_one), .sat(p_one_sat));
+    fp36_sub  sub_x  (.clk(clk), .a(x_at_sub), .b(p_one), .y(x_sum), .sat(x_sum_sat));
+    fp36_rmul rmul_b (.clk(clk), .c(coef_b), .a(form_two ? x_at_rmul : x_sum),
+                      .y(p_two), .sat(p_two_sat));
+    fp36_add  add_r  (.clk(clk), .a(r_at_add), .b(p_two), .y(r_sum), .sat(r_sum_sat));
+
+    // Write back, r̄ at stage 27 and x at stage 15
+    wire [8:0] r_write_addr = r_write ? base(r_group) + {2'b00, r_pivot} : clear_addr;
+
+    always @(posedge clk) begin
+        if (r_write || clear_write)
+            factor_mem[r_write_addr] <= r_write ? r_sum : 36'd0;
+        if (x_write || load_write)
+            row_mem[x_write ? {x_slot, x_group} : load_addr] <= x_write ? x_sum : load_data;
+    end
+
+    assign x_new       = capture ? x_sum : 36'd0;
+
+    // Saturation of the products and sums that are used
+    always @(posedge clk)
+        sat <= (rmul_a_check & p_one_sat) | (x_write & x_sum_sat)
+             | (b_check & p_two_sat) | (r_write & r_sum_sat);
+
+endmodule
