@@ -162,6 +162,8 @@ testbench-missing:
 
 model-tests:
 	$(PYTHON) -m tests.model.run
+	$(PYTHON) -m tests.arith.run
+	$(PYTHON) -m tests.engine.run
 
 flow-tests:
 	$(PYTHON) -m tests.flow.run
@@ -170,9 +172,10 @@ mutants:
 	$(PYTHON) flow/mutate.py run
 
 # Runs outside CI
+# float64 variants, then the bit-exact engine, against the float64 reference
 accuracy:
-	test -f model/accuracy.py || { echo "accuracy: model/accuracy.py is not there yet"; exit 1; }
-	$(PYTHON) -m model.accuracy
+	$(PYTHON) -m model.accuracy --variants schedule,schedule-absolute,schedule-scaled-position-first
+	$(PYTHON) -m model.engine --out $(BUILD)/engine/accuracy/accuracy.txt
 
 model:
 	if [ -f murphi/Makefile ]; then $(MAKE) -C murphi; \

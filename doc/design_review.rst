@@ -206,9 +206,11 @@ is listed in the README's known issues until it does.
        size, and the float64 model of the scaled fold moved the correction by
        up to 4.6 % on a full-load frame and by more on sparse start-up frames.
      - high
-     - Open. Putting each clone's position columns before its orientation
-       columns brings the median deviation to 2e-12 in the float64 study,
-       but the covariance unit and the models still use slot order, so the
-       change is listed as a known issue until the column map is built.
+     - A row record puts each clone's position columns before its
+       orientation columns, so the dependent pivots are the orientation
+       columns of the last observed slot, after which nothing informative
+       follows, and the covariance unit maps factor column k to its state
+       index. The map is not yet built in the covariance unit's RTL, which
+       is listed as a known issue.
      - Float64 scaled-fold comparison on full-load and start-up frames
        (the pivot-order run record), and ``make accuracy``

@@ -214,23 +214,26 @@ both sides.
    0         weight δ
    1..3      feature columns f0, f1, f2 (builder to projection only)
    next 96   clone columns in slot order, slot s at 6s..6s+5
-             (δθ_s then δp_s)
+             (δp_s then δθ_s)
    last      residual
    ========  =====================================================
 
 A builder row therefore has 101 words and a projected row 98.
 
-Note that the measurement cannot see a common rotation of all clones, so the
-clone columns of a frame have three dependent directions. In slot order the
-fold finds them at the orientation columns of the last observed slot, which
-are followed by that slot's position columns, so a row absorbed into one of
-these pivots of rounding size takes the information of the following position
-columns with it. The float64 study of the pivot order measured a median
-relative change of the correction of 4e-4 from this. Putting each slot's
-position columns before its orientation columns removes it. That order is not
-built yet, because the covariance unit would need the matching column map. The builder
-writes each observation's two rows unwhitened, with δ = 1/σ² from the register
-``PIXEL_WEIGHT``, so no division by the pixel noise is needed. Columns of clone
+Note that the row puts a clone's position before its orientation, the reverse
+of the state layout. The measurement cannot see a common rotation of all
+clones, so the clone columns have three dependent directions, and in exact
+arithmetic the fold finds them at the last three columns in which every null
+direction has an invertible block. Those are the orientation columns of the
+last observed slot, and with positions first nothing informative follows
+them. The three pivots then come out with a d_k of rounding size and are left
+out of the update. With orientation first, rows would be absorbed into such a
+pivot in mid-row and take the information of the following position columns
+with them. Factor column k therefore stands for state index C + k + 3 when
+k mod 6 < 3 and C + k − 3 otherwise, with C = 15.
+
+The builder writes each observation's two rows unwhitened, with δ = 1/σ² from
+the register ``PIXEL_WEIGHT``, so no division by the pixel noise is needed. Columns of clone
 slots that the track does not observe, and the anchor's three position
 columns, are zero.
 

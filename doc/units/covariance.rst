@@ -57,7 +57,9 @@ sequence of rounded operations for every element. The lanes may work on
 different elements in any order, but the chain of one element is fixed.
 Products with an exact zero factor may be skipped, because adding +0 leaves a
 value unchanged. P(i, j) reads the stored element (min(i, j), max(i, j)).
-Factor column k belongs to state index σ(k) = C + k, with C = 15.
+Factor column k belongs to state index σ(k) = 15 + k + 3 when k mod 6 < 3 and
+15 + k − 3 otherwise, because a row record puts each clone's position columns
+before its orientation columns.
 
 Update
 ~~~~~~

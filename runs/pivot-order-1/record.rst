@@ -53,10 +53,10 @@ last observed slot, which are followed by its position columns, so every
 frame loses a little information (median 4e-4). Putting each slot's position
 columns first, or moving the anchor slot to the end, brings the median to the
 float64 rounding level. We chose positions first, because its column mapping
-does not depend on the anchor slot. The covariance unit and the bit-exact
-models were already built in slot order, and the column map they need was not
-built in time, so the specification keeps slot order for now and the change
-is listed as a known issue.
+does not depend on the anchor slot, and wrote it into the engine
+specification. The bit-exact engine's accuracy run (accuracy-1) then showed
+the same effect in fp36. The covariance unit's RTL does not have the column
+map yet, which is listed as a known issue.
 
 Both fixed orders still leave about one frame in ten of the mixed trajectory
 (standing, crouching) with deviations of 10 % and more, and a few start-up
