@@ -45,7 +45,7 @@ def test_fold_equals_row_by_row():
     rng = np.random.default_rng(21)
     rows = _projected(rng, 3)[:24]
     factor, counts, _ = givens.fold_frame_rows(rows)
-    result = engine.fold_frame(fastfp.Floats(), *_carriers(rows), weighted_first=False)
+    result = engine.fold_frame(fastfp.Floats(), *_carriers(rows), weighted_first=True)
     _same_factor(result, factor)
     assert result.counts.vectorings == counts.vectorings
     assert result.counts.second_form == counts.second_form
@@ -59,7 +59,7 @@ def test_fold_equals_anti_diagonal_frame():
     assert len(rows) > 60
     factor, counts, sat = givens.fold_frame(rows)
     arith = fastfp.Floats()
-    result = engine.fold_frame(arith, *_carriers(rows), weighted_first=False)
+    result = engine.fold_frame(arith, *_carriers(rows), weighted_first=True)
     _same_factor(result, factor)
     assert result.counts.second_form == counts.second_form
     assert arith.sat == sat
@@ -70,7 +70,7 @@ def test_fold_small_first_pivot():
             (2.0, [0.0, 0.25] + [0.5] * 95)]
     words = givens.to_words(rows)
     factor, _, _ = givens.fold_frame_rows(words)
-    result = engine.fold_frame(fastfp.Floats(), *_carriers(words), weighted_first=False)
+    result = engine.fold_frame(fastfp.Floats(), *_carriers(words), weighted_first=True)
     _same_factor(result, factor)
     assert abs(result.rbar[0, 1] - 0.5000011111) < 1e-5
 
@@ -93,7 +93,7 @@ def test_projection_equals_track_fold():
         delta, x = _carriers(track)
         weight[t, :delta.size] = delta
         rows[t, :delta.size] = x
-    delta, projected, rejected, _ = engine.project(fastfp.Floats(), weight, rows, weight != 0.0, False)
+    delta, projected, rejected, _ = engine.project(fastfp.Floats(), weight, rows, weight != 0.0, True)
     start = 0
     for t, track in enumerate(tracks):
         out, _, reject = givens.project_track(track)
