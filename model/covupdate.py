@@ -14,6 +14,11 @@ PACKED = N * (N + 1) // 2
 
 UPPER_I, UPPER_J = np.triu_indices(N)
 
+# state index of each factor column: a row record puts a clone's position
+# columns before its orientation columns
+SIGMA = np.array([C + k + 3 if k % 6 < 3 else C + k - 3 for k in range(PIVOTS)])
+SLOT_ORDER = C + np.arange(PIVOTS)
+
 
 def packed_index(i, j):
     i, j = min(i, j), max(i, j)
@@ -138,11 +143,12 @@ def informed(d, dmin):
     return [k for k in range(PIVOTS) if nonzero[k] and at_least[k]]
 
 
-def update(state, d, rbar, dmin=0):
+def update(state, d, rbar, dmin=0, state_index=SIGMA):
     """Returns (correction words or None, rejected).
 
     rbar is the 96 x 97 factor, r̄_kj for j > k and the residual in column 96.
-    Elements on and below the diagonal are not read.
+    Elements on and below the diagonal are not read. state_index gives the
+    state index of each factor column (SLOT_ORDER for the identity map).
     """
     d = np.asarray(d, dtype=np.int64)
     rbar = np.triu(np.asarray(rbar, dtype=np.int64), 1)
@@ -154,17 +160,17 @@ def update(state, d, rbar, dmin=0):
     h = rbar[keys, :PIVOTS]
 
     # 1. A = P Hᵀ
-    a = p[:, [C + k for k in keys]].copy()
+    a = p[:, [state_index[k] for k in keys]].copy()
     for j in range(1, PIVOTS):
-        term, s1 = fp36.mul(p[:, C + j][:, None], h[:, j][None, :])
+        term, s1 = fp36.mul(p[:, state_index[j]][:, None], h[:, j][None, :])
         a, s2 = fp36.add(a, term)
         state.flag(s1, s2)
 
     # 2. S = H A + D⁻¹, upper triangle
-    s_full = a[[C + k for k in keys], :].copy()
+    s_full = a[[state_index[k] for k in keys], :].copy()
     upper = np.triu(np.ones((m, m), dtype=bool))
     for j in range(1, PIVOTS):
-        term, s1 = fp36.mul(h[:, j][:, None], a[C + j, :][None, :])
+        term, s1 = fp36.mul(h[:, j][:, None], a[state_index[j], :][None, :])
         s_full, s2 = fp36.add(s_full, term)
         state.flag(s1 & upper, s2 & upper)
     inverse, s1 = fp36.recip(d[keys])
@@ -310,11 +316,11 @@ def to_float_full(state):
     return fp36.to_float(state.full())
 
 
-def update_float(p, d, rbar, keys):
+def update_float(p, d, rbar, keys, state_index=SIGMA):
     h = np.zeros((len(keys), N))
     for q, k in enumerate(keys):
-        h[q, C + k] = 1.0
-        h[q, C + k + 1:C + PIVOTS] = rbar[k, k + 1:PIVOTS]
+        h[q, state_index[k]] = 1.0
+        h[q, state_index[k + 1:PIVOTS]] = rbar[k, k + 1:PIVOTS]
     r = np.array([rbar[k, RESIDUAL] for k in keys])
     s = h @ p @ h.T + np.diag(1.0 / d[keys])
     gain = p @ h.T @ np.linalg.inv(s)

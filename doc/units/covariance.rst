@@ -165,8 +165,8 @@ chains is the lane operand, read from the workspace.
 
 As an example, step 1 of the update forms the column q of A for pivot
 k = K[q]. Lane l takes the rows i = 6s + l for slots s = 0 .. 18, which
-covers the 111 rows. Sweep 0 starts every chain with P(i, C + k), and sweep p
-adds mul(P(i, C + k + p), r̄_{k,k+p}), with r̄_{k,k+p} as the broadcast
+covers the 111 rows. Sweep 0 starts every chain with P(i, σ(k)), and sweep p
+adds mul(P(i, σ(k + p)), r̄_{k,k+p}), with r̄_{k,k+p} as the broadcast
 operand. The group takes 19 · (96 − k) cycles, and each chain is written back
 to the workspace in its last sweep.
 
@@ -184,11 +184,12 @@ references are those of the order of arithmetic.
    scan               reads every d_k through the factor port, lists the
                       informed pivots K and counts m, forms recip(d_k), reads
                       r̄_{K[q],96}. With m = 0 the pass ends here.
-   copy               copies P(i, C + j) for every row i and column j of the
+   copy               copies P(i, σ(j)) for every row i and column j of the
                       clone block into the A region of the workspace
    step 1             one group for each q: lanes over rows, sweeps over j
-   step 2             one group for each q: lanes over q', sweeps over j, then
-                      a sweep that adds recip(d_k) to the diagonal chain
+   step 2             one group for each q: lanes over q', sweeps over j
+                      reading rows σ(j) of A, then a sweep that adds
+                      recip(d_k) to the diagonal chain
    step 3             one group for each column q: lanes over q', sweeps over
                       p. D_q is read back, checked and inverted, and L[q'][q]
                       is formed on lane 0 and written to the bank.
@@ -209,7 +210,7 @@ pointer is left unchanged. The bank then holds P exactly as before, which is
 what a copy to the other bank would give. The same holds for m = 0, which
 pulses done only.
 
-The step 1 result A[i][q] is written over the copy of P(i, C + q). This is
+The step 1 result A[i][q] is written over the copy of P(i, σ(q)). This is
 safe because K[q] ≥ q, so no later group reads column q again. B is written
 over A in place in the same way, and U[q'][q] is written over S[q][q'].
 

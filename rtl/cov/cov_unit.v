@@ -113,6 +113,11 @@ module cov_unit #(
     localparam integer XCW_VALUE     = XCW;
     localparam integer QCW_VALUE     = QCW;
     localparam integer WS_BLOCKS_VALUE = WS_BLOCKS;
+    localparam integer BACK_R_VALUE  = (W - 5) % W;    // -5 = -W + (W - 5)
+    localparam integer FORTH_R_VALUE = 7 % W;
+    localparam integer FORTH_Q_VALUE = 7 / W;
+    localparam integer FIRST_M_VALUE = 3 % W;
+    localparam integer FIRST_D_VALUE = 3 / W;
     localparam [3:0]  LANES4     = LANES_VALUE[3:0];
     localparam [6:0]  HALF_NC    = HALF_NC_VALUE[6:0];
     localparam [3:0]  FOLD_R1    = FOLD_R1_VALUE[3:0];
@@ -128,6 +133,13 @@ module cov_unit #(
     localparam [11:0] XCW12      = XCW_VALUE[11:0];
     localparam [11:0] QCW12      = QCW_VALUE[11:0];
     localparam [4:0]  WS_BLOCKS5 = WS_BLOCKS_VALUE[4:0];
+    localparam [3:0]  BACK_R     = BACK_R_VALUE[3:0];
+    localparam [3:0]  FORTH_R    = FORTH_R_VALUE[3:0];
+    localparam [4:0]  FORTH_Q    = FORTH_Q_VALUE[4:0];
+    localparam [2:0]  FIRST_M    = FIRST_M_VALUE[2:0];
+    localparam [4:0]  FIRST_D    = FIRST_D_VALUE[4:0];
+    localparam [11:0] ROWS_BACK  = 12'd5 * NCW12;
+    localparam [11:0] ROWS_FORTH = 12'd7 * NCW12;
     // W of the next row must be written before its first sweep reads it
     localparam W_GAP  = (RAW + 2 > NCW + SLOT_MIN) ? RAW + 2 - NCW - SLOT_MIN : 0;
 
@@ -242,6 +254,50 @@ module cov_unit #(
                 q = q + 13'd1;
             end
             fold_step = {q, r[2:0]};
+        end
+    endfunction
+
+    // Factor column k stands for state CI + k + 3 when k mod 6 < 3 and for
+    // CI + k - 3 otherwise. A walk over k in that order steps by +1, but by -5
+    // after offset 2 of a clone block and by +7 after offset 5.
+    function [7:0] state_step;          // next {quotient, remainder} by W
+        input [2:0] remainder;
+        input [4:0] quotient;
+        input       back;
+        input       forth;
+        reg   [3:0] r;
+        reg   [4:0] q;
+        begin
+            if (back) begin
+                r = {1'b0, remainder} + BACK_R;
+                q = quotient - 5'd1;
+            end else if (forth) begin
+                r = {1'b0, remainder} + FORTH_R;
+                q = quotient + FORTH_Q;
+            end else begin
+                r = {1'b0, remainder} + 4'd1;
+                q = quotient;
+            end
+            if (r >= LANES4) begin
+                r = r - LANES4;
+                q = q + 5'd1;
+            end
+            state_step = {q, r[2:0]};
+        end
+    endfunction
+
+    function [2:0] mod_6;
+        input [6:0] value;
+        reg   [7:0] t;
+        reg   [2:0] r;
+        begin
+            mod_6 = 3'd0;
+            r = 3'd0;
+            for (t = 8'd0; t < 8'd128; t = t + 8'd1) begin
+                if (value == t[6:0])
+                    mod_6 = r;
+                r = (r == 3'd5) ? 3'd0 : r + 3'd1;
+            end
         end
     endfunction
 
@@ -848,6 +904,8 @@ module cov_unit #(
     reg   [6:0] pivots, pivot_col;
 
     reg   [2:0] gm, cm, rm, um, vm;  // indices mod W
+    reg   [5:0] block_offset;        // offset in the clone block, one-hot
+    reg   [2:0] pivot_offset;
     reg   [4:0] gd, cd, ud, vd;      // indices div W
     reg  [11:0] gb, rb;              // row offsets
     reg  [12:0] zq, pq, sq;          // fold offsets, quotient and remainder
@@ -1457,8 +1515,9 @@ module cov_unit #(
                         go_wait(8'd6, P_COPY);
                         u      <= 7'd0;
                         v      <= 7'd0;
-                        um     <= 3'd0;
-                        ud     <= 5'd0;
+                        um     <= FIRST_M;
+                        ud     <= FIRST_D;
+                        block_offset <= 6'd1;
                         gm     <= 3'd0;
                         gb     <= 12'd0;
                         zcount <= CI;
@@ -1469,20 +1528,23 @@ module cov_unit #(
             endcase
         end
 
-        // clone columns of P to A: A[r][j] = P(r, CI + j), u = r, v = j
+        // clone columns of P to A in factor order, A[r][k] = P(r, state of
+        // column k). The bank is read along the state columns CI + v, and
+        // {ud, um} walks the matching k by W. u = r.
         P_COPY: begin
             bread_en     <= 1'b1;
             bread_addr   <= zcount;
             bcopy_en     <= 1'b1;
             bcopy_memory <= add_mod(gm, um);
             bcopy_addr   <= gb + {7'd0, ud};
-            um <= add_mod(um, 3'd1);
-            ud <= (um == W - 1) ? ud + 5'd1 : ud;
+            {ud, um}     <= state_step(um, ud, block_offset[2], block_offset[5]);
+            block_offset <= {block_offset[4:0], block_offset[5]};
             zcount <= (v + CI < u) ? zcount + NS - CI - {6'd0, v} - 13'd1 : zcount + 13'd1;
             if (v == NC - 1) begin
                 v      <= 7'd0;
-                um     <= 3'd0;
-                ud     <= 5'd0;
+                um     <= FIRST_M;
+                ud     <= FIRST_D;
+                block_offset <= 6'd1;
                 u      <= u + 7'd1;
                 gm     <= add_mod(gm, 3'd1);
                 gb     <= gb + NCW;
@@ -1549,7 +1611,8 @@ module cov_unit #(
             end
         end
 
-        // step 2: S[q][q'], group q, sweep p (row CI + k + p of A), lanes over q'
+        // step 2: S[q][q'], group q, sweep p (row of the state of factor
+        // column k + p), lanes over q'
         P_STEPS: begin
             if (setup != 3'd0) begin
                 setup <= setup - 3'd1;
@@ -1560,13 +1623,18 @@ module cov_unit #(
                     first_slot({1'b0, group} - {5'd0, gm});
                 end
                 if (setup == SETUP - 1) begin
-                    row_index <= {1'b0, pivot_col} + CI;
-                    sweeps    <= NC + 7'd1 - pivot_col;
-                    slots     <= (slot_count > SLOT_MIN) ? slot_count : SLOT_MIN;
-                    zz_next   <= fold_step(zq, zr, group);
-                    diag_mask <= {{(W-1){1'b0}}, 1'b1} << gm;
+                    row_index    <= {1'b0, pivot_col} + CI;
+                    pivot_offset <= mod_6(pivot_col);
+                    sweeps       <= NC + 7'd1 - pivot_col;
+                    slots        <= (slot_count > SLOT_MIN) ? slot_count : SLOT_MIN;
+                    zz_next      <= fold_step(zq, zr, group);
+                    diag_mask    <= {{(W-1){1'b0}}, 1'b1} << gm;
                 end
                 if (setup == SETUP - 2) begin
+                    row_index    <= (pivot_offset < 3'd3) ? row_index + 8'd3 : row_index - 8'd3;
+                    block_offset <= 6'd1 << pivot_offset;
+                end
+                if (setup == SETUP - 3) begin
                     rm <= mod_w(row_index);
                     rb <= scale(row_index, NCW);
                 end
@@ -1615,9 +1683,18 @@ module cov_unit #(
                             lrow  <= 13'd0;
                         end
                     end else begin
-                        sweep <= sweep + 7'd1;
-                        rm    <= add_mod(rm, 3'd1);
-                        rb    <= rb + NCW;
+                        sweep        <= sweep + 7'd1;
+                        block_offset <= {block_offset[4:0], block_offset[5]};
+                        if (block_offset[2]) begin
+                            rm <= add_mod(rm, BACK_R[2:0]);
+                            rb <= rb - ROWS_BACK;
+                        end else if (block_offset[5]) begin
+                            rm <= add_mod(rm, FORTH_R[2:0]);
+                            rb <= rb + ROWS_FORTH;
+                        end else begin
+                            rm <= add_mod(rm, 3'd1);
+                            rb <= rb + NCW;
+                        end
                     end
                 end else
                     next_slot;

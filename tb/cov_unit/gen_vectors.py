@@ -92,6 +92,8 @@ def build(seed, writer):
     init(variances)
     sync(0, True)
     d, rbar = scenario.negative_factor()
+    # factor column 3 stands for the first orientation term of slot 0
+    d, rbar = np.roll(d, 3), np.roll(rbar, 3, axis=0)
     update(d, rbar)
     marginalize(0, 0)
 

@@ -178,7 +178,7 @@ def test_update_literal_order():
     assert keys == informed, keys
     before = state.packed.copy()
     new, dx, rejected, sat = literal_update(before, d, rbar2, keys)
-    got, got_rejected = cov.update(state, d, rbar2)
+    got, got_rejected = cov.update(state, d, rbar2, state_index=cov.SLOT_ORDER)
     assert not rejected and not got_rejected
     assert np.array_equal(state.packed, np.array(new)), "P' differs"
     want_dx = cov.absolute(state, dx)
@@ -254,7 +254,7 @@ def test_rejected_update():
     cov.sync_augment(state, scenario.held_pair(rng), 0, True)
     before = state.packed.copy()
     d, rbar = scenario.negative_factor()
-    dx, rejected = cov.update(state, d, rbar)
+    dx, rejected = cov.update(state, d, rbar, state_index=cov.SLOT_ORDER)
     assert rejected and dx is None and np.array_equal(state.packed, before)
 
 

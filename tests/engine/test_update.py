@@ -27,7 +27,7 @@ def test_update_equals_covupdate():
     bank = _bank(rng, [3, 7, 0, 12, 5])
     d, rbar = cov_scenario.update_factor(rng, bank.live, bank.anchor, rows=40, uninformed=(20, 31))
     expected = bank.copy()
-    dx, rejected = covupdate.update(expected, d, rbar, dmin=fp36.word(1e-3))
+    dx, rejected = covupdate.update(expected, d, rbar, dmin=fp36.word(1e-3), state_index=covupdate.SLOT_ORDER)
     new, correction, sat = _fast(bank, d, rbar)
     assert not rejected
     assert np.array_equal(fastfp.to_words(new), expected.packed)
@@ -42,7 +42,7 @@ def test_rejected_update():
     bank.packed[corner] = fp36.word(-3.0)
     d, rbar = cov_scenario.negative_factor()
     expected = bank.copy()
-    dx, rejected = covupdate.update(expected, d, rbar)
+    dx, rejected = covupdate.update(expected, d, rbar, state_index=covupdate.SLOT_ORDER)
     new, correction, _ = _fast(bank, d, rbar, dmin=0.0)
     assert rejected and dx is None
     assert new is None and correction is True
@@ -66,7 +66,7 @@ def test_position_first_columns():
     order = np.concatenate([np.arange(15), engine.SIGMA])
     permuted = bank.copy()
     permuted.packed = covupdate.pack_upper(bank.full()[np.ix_(order, order)])
-    dx, rejected = covupdate.update(permuted, d, rbar, dmin=fp36.word(1e-3))
+    dx, rejected = covupdate.update(permuted, d, rbar, dmin=fp36.word(1e-3), state_index=covupdate.SLOT_ORDER)
     new, correction, _ = _fast(bank, d, rbar, state_index=engine.SIGMA)
     assert not rejected
     # a stored pair whose two indices swap order takes W[j] B[i] for W[i] B[j], so only
