@@ -195,16 +195,19 @@ module qr_array #(
 
     // Rows are counted to their fixed 98 words rather than ended by row_last,
     // so row_ready never depends on the word being offered.
-    wire row_end    = word == 7'd97;
     wire unused_row_last = row_last;
-    wire group_full = word >= 7'd2 && (group_lane == LAST_LANE || row_end);
 
-    assign row_ready = running && !done_seen && count != SLOTS
+    // The word position and a full ring are decoded into flags a cycle ahead,
+    // so that row_ready and the accept fan-out start at flip-flops.
+    reg  word_first, word_second, word_gather, row_end, lane_last, group_full;
+    reg  slots_full;
+
+    assign row_ready = running && !done_seen && !slots_full
                     && !(group_full && pend_valid);
 
     wire accept = row_valid && row_ready;
 
-    assign empty = count == 0 && word == 7'd0 && !pend_valid;
+    assign empty = count == 0 && word_first && !pend_valid;
 
     // Issue state
     reg                  cur_valid, cur_pass, cur_form, cur_identity;
@@ -360,13 +363,13 @@ module qr_array #(
     reg [LANES-1:0]     line_active [1:S_R];
     reg [LANES-1:0]     line_write  [1:S_R];
     reg [LANES-1:0]     line_catch  [1:S_X];
-    reg                 line_inject [1:S_INJECT];
-    reg                 line_form   [1:S_X];
+    reg                 line_inject [1:S_INJECT-1];
+    reg                 line_form   [1:S_X-1];
     reg [SLOT_BITS-1:0] line_slot   [1:S_X];
-    reg [2:0]           line_group  [1:S_R];
-    reg [6:0]           line_pivot  [1:S_R];
-    reg [25:0]          line_coef_a [1:S_READ];
-    reg [25:0]          line_coef_b [1:S_X];
+    reg [2:0]           line_group  [1:S_R-1];
+    reg [6:0]           line_pivot  [1:S_R-1];
+    reg [25:0]          line_coef_a [1:S_READ-1];
+    reg [25:0]          line_coef_b [1:S_X-1];
 
     wire [LANES-1:0] write_now = cur_identity ? {LANES{1'b0}} : (cur_pass ? {LANES{1'b0}} : active);
 
@@ -392,17 +395,19 @@ module qr_array #(
         line_pivot[1]  <= cur_pivot;
         line_coef_a[1] <= cur_pass ? cur_cbar : (cur_identity ? 26'd0 : cur_cx);
         line_coef_b[1] <= cur_identity ? 26'd0 : cur_sbar;
-        for (i = 2; i <= S_READ; i = i + 1)
+        for (i = 2; i <= S_READ - 1; i = i + 1)
             line_coef_a[i] <= line_coef_a[i-1];
+        for (i = 2; i <= S_X - 1; i = i + 1)
+            line_coef_b[i] <= line_coef_b[i-1];
         for (i = 2; i <= S_X; i = i + 1) begin
             line_catch[i]  <= line_catch[i-1];
-            line_form[i]   <= line_form[i-1];
             line_slot[i]   <= line_slot[i-1];
-            line_coef_b[i] <= line_coef_b[i-1];
         end
-        for (i = 2; i <= S_INJECT; i = i + 1)
+        for (i = 2; i <= S_X - 1; i = i + 1)
+            line_form[i] <= line_form[i-1];
+        for (i = 2; i <= S_INJECT - 1; i = i + 1)
             line_inject[i] <= line_inject[i-1];
-        for (i = 2; i <= S_R; i = i + 1) begin
+        for (i = 2; i <= S_R - 1; i = i + 1) begin
             line_group[i] <= line_group[i-1];
             line_pivot[i] <= line_pivot[i-1];
         end
@@ -430,6 +435,17 @@ module qr_array #(
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane
+            reg [25:0] coef_a, coef_b;
+
+            // Last stage of the coefficient lines, one copy a lane. Without the
+            // keep Yosys merges the identical copies, and the one register left
+            // then feeds the multipliers of every lane across the device.
+            (* keep *)
+            always @(posedge clk) begin
+                coef_a <= line_coef_a[S_READ-1];
+                coef_b <= line_coef_b[S_X-1];
+            end
+
             qr_lane #(
                 .LANES     (LANES),
                 .LANE      (l),
@@ -439,19 +455,19 @@ module qr_array #(
                 .issue_slot   (cur_slot),
                 .issue_group  (cur_group),
                 .issue_pivot  (cur_pivot),
-                .coef_a       (line_coef_a[S_READ]),
+                .coef_a       (coef_a),
                 .rmul_a_check (line_active[S_RMUL_A][l]),
-                .inject       (line_inject[S_INJECT]),
-                .coef_b       (line_coef_b[S_X]),
+                .inject       (line_inject[S_INJECT-1]),
+                .coef_b       (coef_b),
                 .x_write      (line_write[S_X][l]),
-                .form_two     (line_form[S_X]),
+                .form_two     (line_form[S_X-1]),
                 .capture      (line_catch[S_X][l]),
                 .x_slot       (line_slot[S_X]),
                 .x_group      (line_group[S_X]),
                 .b_check      (line_write[S_RMUL_B][l]),
                 .r_write      (line_write[S_R][l]),
-                .r_group      (line_group[S_R]),
-                .r_pivot      (line_pivot[S_R]),
+                .r_group      (line_group[S_R-1]),
+                .r_pivot      (line_pivot[S_R-1]),
                 .load_write   (pend_valid && pend_sched && pend_wait == 5'd0),
                 .load_addr    ({pend_slot, pend_group}),
                 .load_data    (pend_data[l]),
@@ -588,35 +604,49 @@ module qr_array #(
             w_hold_valid <= 1'b0;
             x_hold_valid <= 1'b0;
         end else begin
-            if (accept && word == 7'd0)
+            if (accept && word_first)
                 w_hold_valid <= 1'b1;
             else if (!vec_done)
                 w_hold_valid <= 1'b0;
-            if (accept && word == 7'd1)
+            if (accept && word_second)
                 x_hold_valid <= 1'b1;
             else if (!cap_valid)
                 x_hold_valid <= 1'b0;
         end
-        if (accept && word == 7'd0) begin
+        if (accept && word_first) begin
             w_hold    <= row_data;
             hold_slot <= tail;
         end
-        if (accept && word == 7'd1)
+        if (accept && word_second)
             x_hold <= row_data;
     end
 
     // Loader, words 2..97 gathered a group at a time
+    wire lane_last_next = word_gather ? !group_full && group_lane == LAST_LANE - 4'd1 : lane_last;
+
     always @(posedge clk) begin
         if (rst) begin
             word        <= 7'd0;
+            word_first  <= 1'b1;
+            word_second <= 1'b0;
+            word_gather <= 1'b0;
+            row_end     <= 1'b0;
+            lane_last   <= 1'b0;
+            group_full  <= 1'b0;
             group_lane  <= 4'd0;
             group_index <= 3'd0;
             pend_valid  <= 1'b0;
             pend_sched  <= 1'b0;
         end else begin
             if (accept) begin
-                word <= row_end ? 7'd0 : word + 7'd1;
-                if (word >= 7'd2) begin
+                word        <= row_end ? 7'd0 : word + 7'd1;
+                word_first  <= row_end;
+                word_second <= word_first;
+                word_gather <= !row_end && !word_first;
+                row_end     <= word == 7'd96;
+                lane_last   <= lane_last_next;
+                group_full  <= !row_end && !word_first && (word == 7'd96 || lane_last_next);
+                if (word_gather) begin
                     group_data[group_lane] <= row_data;
                     group_lane  <= group_full ? 4'd0 : group_lane + 4'd1;
                     if (group_full)
@@ -649,12 +679,15 @@ module qr_array #(
     // Slot state
     wire row_loaded = pend_valid && pend_sched && pend_wait == 5'd0 && pend_last;
     wire pop        = busy[head] && done_next[head] == 7'd96;
+    wire full_now       = pop ? count == SLOTS + 1 : count == SLOTS;
+    wire full_after_row = pop ? count == SLOTS : count == SLOTS - 1;
 
     always @(posedge clk) begin
         if (rst) begin
             head        <= {SLOT_BITS{1'b0}};
             tail        <= {SLOT_BITS{1'b0}};
             count       <= {(SLOT_BITS+1){1'b0}};
+            slots_full  <= 1'b0;
             busy        <= {SLOTS{1'b0}};
             coef_ready  <= {SLOTS{1'b0}};
             vector_wait <= {SLOTS{1'b0}};
@@ -662,13 +695,13 @@ module qr_array #(
                 cool[i] <= 5'd0;
         end else begin
             // New row
-            if (accept && word == 7'd0) begin
+            if (accept && word_first) begin
                 pivot[tail]     <= 7'd0;
                 done_next[tail] <= 7'd0;
                 vdone[tail]     <= 7'd0;
                 w_zero[tail]    <= row_data[34:27] == 8'd0;
             end
-            if (accept && word == 7'd1)
+            if (accept && word_second)
                 x_zero[tail] <= row_data[34:27] == 8'd0;
             if (accept && row_end)
                 tail <= tail + 1'b1;
@@ -716,7 +749,8 @@ module qr_array #(
                 busy[head] <= 1'b0;
                 head       <= head + 1'b1;
             end
-            count <= count + {{SLOT_BITS{1'b0}}, accept && word == 7'd0} - {{SLOT_BITS{1'b0}}, pop};
+            count      <= count + {{SLOT_BITS{1'b0}}, accept && word_first} - {{SLOT_BITS{1'b0}}, pop};
+            slots_full <= (accept && word_first) ? full_after_row : full_now;
         end
     end
 

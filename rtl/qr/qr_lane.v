@@ -2,7 +2,8 @@
 // row k of the factor. The lane owns the columns j with (j - 1) mod LANES equal
 // to LANE, both their factor elements and their row buffer words. Stage timing
 // is set by the issue pipeline of qr_array, which broadcasts the per-stage
-// controls, so the lane itself keeps only its data delay lines.
+// controls, so the lane itself keeps only its data delay lines and its own
+// copies of the few controls that drive a whole datapath.
 `include "fp36_latency.vh"
 
 module qr_lane #(
@@ -20,17 +21,17 @@ module qr_lane #(
     // Broadcast controls, each at its own stage
     input  wire [25:0]          coef_a,        // stage 3, c_x or coef(c̄)
     input  wire                 rmul_a_check,  // stage 8
-    input  wire                 inject,        // stage 9, second form pass one
+    input  wire                 inject,        // stage 8, second form pass one
     input  wire [25:0]          coef_b,        // stage 15, s̄
     input  wire                 x_write,       // stage 15
-    input  wire                 form_two,      // stage 15
+    input  wire                 form_two,      // stage 14
     input  wire                 capture,       // stage 15
     input  wire [SLOT_BITS-1:0] x_slot,        // stage 15
     input  wire [2:0]           x_group,       // stage 15
     input  wire                 b_check,       // stage 20
     input  wire                 r_write,       // stage 27
-    input  wire [2:0]           r_group,       // stage 27
-    input  wire [6:0]           r_pivot,       // stage 27
+    input  wire [2:0]           r_group,       // stage 26
+    input  wire [6:0]           r_pivot,       // stage 26
 
     // Row load
     input  wire                 load_write,
@@ -112,6 +113,16 @@ module qr_lane #(
 
     assign factor_word = selected ? r_read : 36'd0;
 
+    // Second form selects, one copy a lane. Each drives 36 multiplexers, and
+    // without the keep Yosys merges the copies into one register for all lanes.
+    reg inject_q, form_q;
+
+    (* keep *)
+    always @(posedge clk) begin
+        inject_q <= inject;
+        form_q   <= form_two;
+    end
+
     // Rotation datapath. The data delays live in distributed memory, each
     // named by the stage at which its output is used.
     wire [35:0] p_one, p_two, x_sum, r_sum;
@@ -123,18 +134,24 @@ module qr_lane #(
     qr_delay #(.WIDTH(36), .DELAY(INJECT - 1))     r_delay_a (.clk(clk), .in(r_data), .out(r_at_inject));
     qr_delay #(.WIDTH(36), .DELAY(R_TAP - INJECT + 1)) r_delay_b (
         .clk (clk),
-        .in  (inject ? p_one : r_at_inject),
+        .in  (inject_q ? p_one : r_at_inject),
         .out (r_at_add)
     );
 
     fp36_rmul rmul_a (.clk(clk), .c(coef_a), .a(r_data), .y(p_one), .sat(p_one_sat));
     fp36_sub  sub_x  (.clk(clk), .a(x_at_sub), .b(p_one), .y(x_sum), .sat(x_sum_sat));
-    fp36_rmul rmul_b (.clk(clk), .c(coef_b), .a(form_two ? x_at_rmul : x_sum),
+    fp36_rmul rmul_b (.clk(clk), .c(coef_b), .a(form_q ? x_at_rmul : x_sum),
                       .y(p_two), .sat(p_two_sat));
     fp36_add  add_r  (.clk(clk), .a(r_at_add), .b(p_two), .y(r_sum), .sat(r_sum_sat));
 
-    // Write back, r̄ at stage 27 and x at stage 15
-    wire [8:0] r_write_addr = r_write ? base(r_group) + {2'b00, r_pivot} : clear_addr;
+    // Write back, r̄ at stage 27 and x at stage 15. The r̄ address is formed
+    // a stage ahead.
+    reg  [8:0] r_back_addr;
+
+    always @(posedge clk)
+        r_back_addr <= base(r_group) + {2'b00, r_pivot};
+
+    wire [8:0] r_write_addr = r_write ? r_back_addr : clear_addr;
 
     always @(posedge clk) begin
         if (r_write || clear_write)
