@@ -313,15 +313,17 @@ Each path below limited a run and was then pipelined or restructured. The
    4       103.0     vectoring result into row_ready              δ and x_0 held until their port is free
    4       110.3     d_k in a block RAM, output into the adder    d_k kept in distributed memory
    12      101.1     idle into the frame_start clear fan-out      idle registered
-   12      108.8     s̄ register shared by all lanes' rmul B       not yet fixed
+   12      108.8     s̄ register shared by all lanes' rmul B       a kept copy per lane, fed a stage earlier
+   12      108.98    group lane into row_ready and accept          loader flags computed a cycle ahead
+   12      112.13    vectoring adder into the reciprocal           not yet fixed (needs a latency change)
+   12      109.30    factor read: block output into the lane OR    not yet fixed (port latency)
    ======  ========  ===========================================  =============================================
 
-The figures in the resource table are from the last run, 108.8 MHz, which
-meets the 90 MHz core clock but not the 120 MHz out-of-context target. Its
-limiting path starts at the operand register of rmul B in one lane. Yosys
-merged that register across all twelve lanes, because every lane registers the
-same broadcast s̄, and the one register then drives multipliers across the
-device (4.5 ns of routing). Keeping a copy per lane, for example with a keep
-attribute on a lane-local register of s̄ and of the other broadcasts, is the
-next step and has not been run. Only the worst path of each run was read, so
+The figures in the resource table are from the run at 108.8 MHz. The per-lane
+copies of the coefficient and select registers, kept from merging with a keep
+attribute on their always block, an r̄ write address formed a stage ahead in
+each lane (stage 26) and loader flags computed a cycle ahead brought the array
+to 109.30 to 112.13 MHz on three seeds with 46,458 logic cells and 28,230 FF
+(the QR timing run record). That meets the 90 MHz core clock but not the
+120 MHz out-of-context target. Only the worst path of each run was read, so
 the paths just behind it are not known.
