@@ -164,16 +164,22 @@ Started after the reduced-length run, from the same working tree on top of
    crouch_stand    0.0181     0.0180     0.996    yes     1.013
    stairs          0.0388     0.0399     1.029    yes     1.057
    slow_pan        0.0089     0.0089     1.010    yes     1.011
-   figure_eight    0.0220     not done                     1.009
+   figure_eight    0.0220     0.0221     1.002    yes     1.009
    glide           0.5263     0.5650     1.074    no      1.169
    mixed           0.2437     0.2459     1.009    yes     1.442
    ==============  =========  =========  =======  ======  ==========================
 
-Nine of ten had finished when this record was written, eight of them
-within 5 %. figure_eight (full load) was still running and is not counted,
-so this run shows neither that the bar of nine is met nor that it is
-missed. In the reduced-length run and in the first run figure_eight was
-within 1 %. No finished run saturated.
+The figure_eight job of this run stopped before it finished, so
+figure_eight was run again alone on ed0ed75 (engine sources as in 946994c)::
+
+    python3 -m model.engine --trajectories figure_eight --variants reference,engine --jobs 2 \
+        --out build/engine/accuracy/figure_eight-2.txt
+
+Its table is ``accuracy-1/figure_eight-2.txt``: 0.0221 m against 0.0220 m,
+ratio 1.002, 1,090 full-load frames, no saturation, and the three-product
+form on 0.203 % of the pair cycles (0.129 % to 0.283 % per frame). With it,
+nine of ten trajectories are within 5 %, which meets the bar of nine. No run
+saturated.
 
 Glide misses by 7.4 %. Its float64 scaled model gives 0.963 in slot order
 and 1.117 with positions first (pivot order run), so the positions-first

@@ -48,8 +48,9 @@ when the content of its inputs changes. Run records are in `runs/`.
 
 ## Status
 
-What is built and checked, with the run or test that shows it. Commits are
-the short hashes of this repository.
+What is built and checked, with the run or test that shows it. Test counts
+are those of `make test` on the commit that carries this README, and each run
+record names its own commit.
 
 | Part | State | Evidence |
 |---|---|---|
@@ -83,11 +84,16 @@ reference, full trajectories, `runs/accuracy-1.rst`):
 | crouch_stand | 0.0181 | 0.0180 | 0.996 | yes |
 | stairs | 0.0388 | 0.0399 | 1.029 | yes |
 | slow_pan | 0.0089 | 0.0089 | 1.010 | yes |
-| figure_eight | 0.0220 | FIG8_RMS | FIG8_RATIO | FIG8_OK |
+| figure_eight | 0.0220 | 0.0221 | 1.002 | yes |
 | glide | 0.5263 | 0.5650 | 1.074 | no |
 | mixed | 0.2437 | 0.2459 | 1.009 | yes |
 
-A ratio below 1 counts as within 5 %. FIG8_SUMMARY
+A ratio below 1 counts as within 5 %. Nine of ten are within 5 %, which meets
+the bar of nine. Glide misses (1.074, known issue 14). The nine were run on
+top of 30d0ab9 with the engine as committed in 946994c, and figure_eight was
+run alone on ed0ed75 because the first run's figure_eight job had stopped.
+On the full-load frames of figure_eight the three-product form took 0.203 %
+of the pair cycles, against the 2 % in the frame budget.
 
 Out-of-context timing on grade 8, committed seed, `make ooc` at 946994c
 (`runs/ooc-grade8-1`):
@@ -110,6 +116,9 @@ Out-of-context timing on grade 8, committed seed, `make ooc` at 946994c
 | fp36_rmul | 224 | 266 | 0 | 2 | 120.00 | 178.76 |
 | fp36_recip | 1755 | 2302 | 0 | 0 | 120.00 | 173.01 |
 | fp36_coef | 82 | 65 | 0 | 0 | 120.00 | 212.63 |
+
+The QR array and the covariance unit changed after this run:
+`runs/qr-timing-1` and `runs/cov-sigma-1` have their later figures.
 
 Full-load cycle counts measured in simulation: QR array 1,187,950 cycles
 (13.20 ms at 90 MHz, 85.5 % lane use), covariance update at m = 96 434,166
@@ -181,7 +190,13 @@ Missed targets
     and seed 2 reaches 119.47 MHz against 120.
 13. Track store at 280 slots: 117.8 MHz out of context against 120 (the
     grade 7 target is 100 MHz).
-14. ACCURACY_MISS
+14. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
+    float64 scaled fold with positions first gives glide 1.117 too
+    (`runs/pivot-order-1`), so the positions-first order and the
+    near-threshold pivots of near-degenerate frames are the suspected cause,
+    not shown. With slot-order rows the engine was within 5 % on six of ten
+    (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
+    (1.052) and mixed (1.174) with positions first.
 15. `make pnr` fails its crossing check on seventeen listed crossings that
     match no routed path (unconnected core side, synchronizer flops renamed by
     Yosys, and edge clocks that nextpnr does not time); `runs/pnr-grade8-2`.
