@@ -89,7 +89,7 @@ reference, full trajectories, `runs/accuracy-1.rst`):
 | mixed | 0.2437 | 0.2459 | 1.009 | yes |
 
 A ratio below 1 counts as within 5 %. Nine of ten are within 5 %, which meets
-the bar of nine. Glide misses (1.074, known issue 14). The nine were run on
+the bar of nine. Glide misses (1.074) and is listed under the known issues. The nine were run on
 top of 30d0ab9 with the engine as committed in 946994c, and figure_eight was
 run alone on ed0ed75 because the first run's figure_eight job had stopped.
 On the full-load frames of figure_eight the three-product form took 0.203 %
