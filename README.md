@@ -55,7 +55,7 @@ record names its own commit.
 | Part | State | Evidence |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, timing budgets, review table | written | `doc/` |
-| Protocol models of the link rules and the track-store pipeline | pass, 3 runs | `make model`, `doc/protocol_models.rst` (b638a3a) |
+| Protocol models of the link rules and the track-store pipeline | 3 passed (15.4 M, 16 k and 840 k states) | `make model` on 1482b2e, `doc/protocol_models.rst` |
 | fp36 bit-exact model and unit models | 22 tests pass | `python3 -m tests.arith.run` |
 | Float64 reference, trajectories, schedule model | 9 tests pass, schedule model within 5 % on 10 of 10 | `runs/pivot-order-1` (accuracy.txt) |
 | Bit-exact engine model | 21 tests pass, accuracy below | `runs/accuracy-1.rst` |
