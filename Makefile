@@ -33,16 +33,10 @@ all: test
 
 FORCE:
 
-# Step runner for test and release
-run_steps = passed=0; failed=0; failures=""; \
-	for step in $(1); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	echo "=== failed:$${failures:- none}"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# Step runner for test and release: groups of steps side by side, then the
+# steps that must run alone, and one verdict line at the end
+STEP_JOBS := 6
+run_steps = $(PYTHON) flow/steps.py --logs $(BUILD)/steps --jobs $(STEP_JOBS) --set BUILD=$(BUILD) $(1) --then $(2)
 
 # Lint
 LINT_CONFIG := flow/lint.vlt
@@ -59,19 +53,39 @@ $(BUILD)/lint/inputs.sha256: FORCE
 $(BUILD)/lint/%.log: $(BUILD)/lint/inputs.sha256
 	verilator --lint-only -Wall --top-module $* $(RTL_INCLUDES) $(LINT_CONFIG) -v $(ECP5_CELLS) $(RTL_FILES) 2>&1 | tee $@
 
-# Synthesis
+# Synthesis, bottom up. The large blocks are synthesized alone and side by
+# side, the rest of the design around them as black boxes, and the netlists
+# are joined and flattened into one. A block takes its parameter defaults, and
+# flow/join.py fails on an instance that overrides them.
 YOSYS := TMPDIR=/tmp TERM=xterm yosys
+SYNTH_BLOCKS := $(shell awk -F'\t' '!/^\#/ && $$1 != "block" && NF {print $$1}' flow/synth_blocks.tsv 2>/dev/null)
+SYNTH_JOBS := 8
 
 synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/report.py synth $(BUILD)/synth/yosys.log | tee $(BUILD)/synth/utilisation.txt
 
 $(BUILD)/synth/inputs.sha256: FORCE
 	test -n "$(RTL_FILES)" || { echo "rtl/files.f lists no source file"; exit 1; }
-	$(PYTHON) flow/stamp.py $@ Makefile rtl/files.f $(RTL_FILES) $(RTL_HEADERS) --tool "yosys -V"
+	$(PYTHON) flow/stamp.py $@ Makefile rtl/files.f flow/synth_blocks.tsv flow/join.py $(RTL_FILES) $(RTL_HEADERS) \
+	  --tool "yosys -V"
 
-$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha256
+$(BUILD)/synth/block-%.json: $(BUILD)/synth/inputs.sha256
+	$(YOSYS) -q -l $(BUILD)/synth/block-$*.log \
+	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); synth_ecp5 -top $* -json $@; check -assert"
+
+$(BUILD)/synth/glue.json: $(BUILD)/synth/inputs.sha256
+	$(YOSYS) -q -l $(BUILD)/synth/glue.log \
+	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); $(if $(SYNTH_BLOCKS),blackbox $(SYNTH_BLOCKS);) \
+	      synth_ecp5 -top $(TOP) -json $@; check -assert"
+
+$(BUILD)/synth/parts.done: $(BUILD)/synth/inputs.sha256
+	$(MAKE) --no-print-directory -j$(SYNTH_JOBS) $(BUILD)/synth/glue.json $(SYNTH_BLOCKS:%=$(BUILD)/synth/block-%.json)
+	touch $@
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/parts.done
+	$(PYTHON) flow/join.py $(BUILD)/synth/joined.json $(BUILD)/synth/glue.json $(SYNTH_BLOCKS:%=$(BUILD)/synth/block-%.json)
 	$(YOSYS) -q -l $(BUILD)/synth/yosys.log \
-	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); synth_ecp5 -top $(TOP) -json $@; check -assert"
+	  -p "read_json $(BUILD)/synth/joined.json; hierarchy -top $(TOP); flatten; opt_clean; stat; check -assert; write_json $@"
 
 # Packing and pin check
 LPF := constraints/$(TOP).lpf
@@ -147,12 +161,14 @@ record:
 	$(PYTHON) flow/record.py $(BUILD)/pnr runs/$(RUN) --committed $(PNR_SEED)
 
 # Continuous integration
-TEST_STEPS = lint $(if $(TESTBENCHES),testbenches,testbench-missing) \
-	$(if $(wildcard tests/model/run.py),model-tests) flow-tests synth pack mutants
+# Continuous integration. The mutants run last because their baseline runs
+# reuse the build folders of the other steps.
+TEST_GROUPS = lint $(if $(TESTBENCHES),$(TESTBENCHES),testbench-missing) \
+	$(if $(wildcard tests/model/run.py),model-tests) flow-tests "synth pack"
 
 test:
 	$(if $(wildcard tests/model/run.py),,@echo "tests/model/run.py is not there, so no model test is run")
-	@$(call run_steps,$(TEST_STEPS))
+	@$(call run_steps,$(TEST_GROUPS),mutants)
 
 testbenches: $(TESTBENCHES)
 
@@ -183,7 +199,7 @@ model:
 	else echo "model: neither murphi/Makefile nor murphi/run is there yet"; exit 1; fi
 
 release:
-	@$(call run_steps,clean-checkout pnr bit $(if $(RELEASE_RUNS),$(RELEASE_RUNS),release-runs-missing))
+	@$(call run_steps,clean-checkout,pnr bit $(if $(RELEASE_RUNS),$(RELEASE_RUNS),release-runs-missing))
 
 clean-checkout:
 	git rev-parse --verify --quiet HEAD > /dev/null || { echo "release: not a git checkout with a commit"; exit 1; }

@@ -2,4 +2,4 @@
 TESTBENCHES += tb-ctrl
 
 tb-ctrl:
-	OUT=$(BUILD)/tblink tb/ctrl/run.sh
+	OUT=$(BUILD)/tbctrl tb/ctrl/run.sh
