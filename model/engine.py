@@ -158,7 +158,8 @@ def project(arith, weight, rows, keep_rows, weighted_first=True):
 
     weight (T, R) and rows (T, R, 100). Returns the weights and rows (96 clone
     columns and the residual) that leave, track by track, and the rank-deficient
-    tracks, whose rows are dropped.
+    tracks. Their rows that were not absorbed leave too, as the projection unit
+    sends them on, and the tracks are only counted.
     """
     a = arith
     tracks, length, columns = rows.shape
@@ -196,7 +197,7 @@ def project(arith, weight, rows, keep_rows, weighted_first=True):
             x[live, r, k + 1:] = x_new
 
     rejected = absorbed.sum(axis=1) < FEATURE_PIVOTS
-    leave = keep_rows & ~absorbed & ~rejected[:, None]
+    leave = keep_rows & ~absorbed
     return delta[leave], x[leave][:, FEATURE_PIVOTS:], rejected, counts
 
 

@@ -99,8 +99,6 @@ def test_projection_equals_track_fold():
         out, _, reject = givens.project_track(track)
         assert bool(rejected[t]) == reject, t
         assert reject == (t == len(tracks) - 1), t
-        if reject:
-            continue
         got_delta = fastfp.to_words(delta[start:start + len(out)])
         got_rows = fastfp.to_words(projected[start:start + len(out)])
         assert np.array_equal(got_delta, [row[0] for row in out]), t
