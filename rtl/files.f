@@ -14,6 +14,7 @@ rtl/link/gray_counter.v
 rtl/link/link_rx.v
 rtl/link/link_tx.v
 rtl/core/msg_dispatch.v
+rtl/core/core_log.v
 rtl/ctrl/clock_monitor.v
 rtl/ctrl/ctrl_regs.v
 rtl/ctrl/event_merge.v

@@ -171,9 +171,9 @@ words, most significant bit first, so a snapshot needs no 36-bit memory word.
                                 temperature, 16 bits each
    0x02  frame event            frame id, camera mask, status, last   9      30/s        1.1
                                 applied frame, four strobe times
-   0x03  received message       the message words as received,        5      7,680/s     153.6
-                                observation (3 words)
-   0x03  received message       batch (up to 97 words)                99     30/s        11.9
+   0x03  received message       a kind word, then the message words   6      7,680/s     184.3
+                                as received, observation (3 words)
+   0x03  received message       batch (up to 97 words)                100    30/s        12.0
    0x04  pose                   the 62-byte pose payload, padded      18     1,000/s     72.0
    0x05  state snapshot         frame id, 128 nominal state values    147    30/s        17.6
                                 packed (144 words)
@@ -182,9 +182,11 @@ words, most significant bit first, so a snapshot needs no 36-bit memory word.
    ====  =====================  ====================================  =====  ==========  =========
 
 The 6,216 covariance words of the upper triangle take 28 chunks, 27 full ones
-and one of 168 values, 28,308 bytes a snapshot. In all this is 1,129 kB/s. The
-block fill described below adds about 1 %, so the log runs at about 1.15 MB/s,
-and 10 s take 11.5 MB.
+and one of 168 values, 28,308 bytes a snapshot. In all this is 1,160 kB/s. The
+block fill described below adds about 1 %, so the log runs at about 1.17 MB/s,
+and 10 s take 11.7 MB. The kind word of a received message carries the link
+message type in bits 31:24, because the message words alone do not tell an
+observation from a short batch.
 
 Ring and blocks
 ---------------
@@ -230,8 +232,8 @@ dump covers the ring from the first block boundary at least the guard distance
 (``GUARD_BYTES``, 1 MiB) ahead of the write offset, up to the write offset at
 the start. Records still in the staging buffer at that moment are not part of
 the dump. Before the ring has wrapped the dump starts at offset 0. With the
-guard of 1 MiB the dump holds 15 MiB less at most one block, about 13.7 s of
-log at 1.15 MB/s, which covers the 10 s that the specification asks for.
+guard of 1 MiB the dump holds 15 MiB less at most one block, about 13.4 s of
+log at 1.17 MB/s, which covers the 10 s that the specification asks for.
 
 The reader fetches one 496-byte message (two read bursts of 248 bytes) into one
 half of a two-message buffer (one EBR) while the other half is copied into the
