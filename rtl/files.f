@@ -26,6 +26,7 @@ rtl/hram/log_writer.v
 rtl/hram/log_dump.v
 rtl/hram/hram_unit.v
 +incdir+rtl/arith
+rtl/arith/add_sub_chain.v
 rtl/arith/fp36_add.v
 rtl/arith/fp36_sub.v
 rtl/arith/fp36_mul.v

@@ -13,18 +13,23 @@ their own pipelines to them.
    ==========  ===============================  =======  ==========  =====  =====  =====
    Module      Ports                            Latency  MULT18X18D  LUT4   CCU2C  FF
    ==========  ===============================  =======  ==========  =====  =====  =====
-   fp36_add    clk, a[35:0], b[35:0], y, sat    7        0           744    103    386
-   fp36_sub    same as fp36_add                 7        0           733    108    386
+   fp36_add    clk, a[35:0], b[35:0], y, sat    7        0           478    69     388
+   fp36_sub    same as fp36_add                 7        0           477    69     388
    fp36_mul    clk, a[35:0], b[35:0], y, sat    6        4           118    75     430
    fp36_rmul   clk, c[25:0], a[35:0], y, sat    5        2           114    55     266
-   fp36_recip  clk, a[35:0], y, sat             30       0           843    456    2,302
+   fp36_recip  clk, a[35:0], y, sat             30       0           81     441    2,272
    fp36_coef   clk, a[35:0], y[25:0], sat       2        0           50     16     65
    ==========  ===============================  =======  ==========  =====  =====  =====
 
 The latency counts clock edges from the edge that samples the operands to the
 edge that registers ``y``. An operand presented in cycle t therefore gives its
 result in cycle t + latency. The cell counts are from synth_ecp5 of the module
-alone.
+alone. For fp36_add, fp36_sub and fp36_recip they are those of the synthesis
+step of ``make ooc UNIT=name``, which reads every source of ``rtl/files.f``
+and flattens the unit. A CCU2C takes the place of two LUT4, so the adder comes
+to 616 LUT4 equivalents and the reciprocal to 963. ABC maps the adder
+differently when unrelated lines change (we saw 616 to 650 for the same
+logic), so a figure a few per cent under a budget is no margin.
 
 Rounding and range
 ------------------
@@ -45,33 +50,54 @@ is then the fraction increment and a choice between two flags.
 Adder
 -----
 
-The adder orders its operands by magnitude, compares exponents and fraction in
-one 36-bit compare, and shifts the smaller significand right into a 31-bit
-field that keeps a guard, a round and a sticky bit below the larger one. The
-sticky bit is found without a wide shifter, from the trailing zero count of
-the smaller significand (bits are lost exactly when that count plus three is
-below the shift distance). The sum or difference is formed on 32 bits, its
-leading zeros are counted in one stage and removed in the next, and the
-rounding stage follows.
+The adder orders its operands by magnitude with one 35-bit compare of the raw
+exponent and fraction fields, and shifts the smaller significand right into a
+31-bit field that keeps a guard, a round and a sticky bit below the larger
+one. One carry chain adds or subtracts, the leading zeros of the 32-bit sum
+are counted in one stage and removed in the next, and the rounding stage
+follows.
 
-The sticky bit is ORed into the lowest bit of the shifted operand. In a
-subtraction this keeps the lowest bit of the difference set whenever bits were
-lost, so a result that lies just below a tie is never rounded as a tie. When
-the exponents differ by one or less nothing is lost and the difference is
-exact, however many leading zeros it has.
+An exponent of 255 is read as 254 with every fraction bit set, but only after
+the compare: the swap forces the fraction bits to one and the exponent
+distance uses 254. The raw compare still orders every pair that matters,
+because a pair it orders the wrong way round has equal values (exponent 255
+against 254 with all fraction bits set, or two words with exponent 255). A zero
+operand likewise keeps its fraction bits through the compare. As the smaller
+operand it is cleared at the input of the shifter. When both operands are zero
+the larger one gets no hidden bit, its stray fraction bits land below the
+range and the result is flushed to +0.
+
+Each of the five shift steps ORs the bits it drops into bit 0, so the sticky
+bit is formed from the bits shifted out. In a subtraction this keeps the
+lowest bit of the difference set whenever bits were lost, so a result that
+lies just below a tie is never rounded as a tie. When the exponents differ by
+one or less nothing is lost and the difference is exact, however many leading
+zeros it has. Three or more leading zeros occur only then, and the two lowest
+sum bits are clear, so the count leaves them out.
+
+The add or subtract is one 32-bit chain with the operation as a run-time
+control (see Carry chain below), in place of an adder, a subtractor and a
+multiplexer. Rounding adds the increment to exponent and fraction together,
+so a carry out of the fraction raises the exponent without a second
+incrementer. Stage 6 writes a sum whose exponent is 255 or more as the
+largest magnitude with the round bit cleared. At exponent 254 with every
+fraction bit set the increment is dropped and ``sat`` is raised, which leaves
+the largest magnitude in place. An exponent of 0 before rounding is flushed
+unless the rounding carry lifts it to 1. That case cannot arise in the adder,
+because a sum below 2⁻¹²⁶ is exact.
 
 .. table:: Adder stages
 
    =====  ===========================================================
    Stage  Work
    =====  ===========================================================
-   1      operand registers, exponent 255 read as the largest magnitude
-   2      magnitude compare, swap, exponent distance, trailing zeros
+   1      operand registers, exponent 0 and 255 flags
+   2      magnitude compare, swap, exponent distance
    3      alignment shift, sticky bit
-   4      32-bit add or subtract
+   4      32-bit add or subtract on one carry chain
    5      leading zero count
-   6      normalization shift, exponent, range verdicts
-   7      rounding increment, saturation or flush, output register
+   6      normalization shift, exponent, range verdicts, overflow
+   7      rounding increment of exponent and fraction, flush, output register
    =====  ===========================================================
 
 The subtractor is the adder with the sign of ``b`` flipped. That is exactly
@@ -100,24 +126,55 @@ MULT18X18D, so the blocks run unregistered between fabric registers.
 Reciprocal
 ----------
 
-The reciprocal is a restoring division with one quotient bit per stage and no
-multipliers. For a significand m = M·2⁻²⁷ with 2²⁷ < M < 2²⁸ the quotient 2/m
-lies strictly between 1 and 2, so its leading bit is one and is not computed.
-Twenty-eight stages then form the 27 fraction bits and one round bit. The
-remainder of 2⁵⁶ / M is never zero for such an M (only a power of two divides
-2⁵⁶), so the exact quotient is never a tie and always lies above the truncated
-one. Rounding up exactly when the round bit is set is therefore correctly
-rounded, and no remainder check or correction step is needed. A significand of
-exactly one is handled apart, as an exact power of two.
+The reciprocal is a non-restoring division with one quotient bit per stage and
+no multipliers. For a significand m = M·2⁻²⁷ with 2²⁷ ≤ M < 2²⁸ the quotient
+2/m lies in (1, 2], so its leading bit is one and is not computed. Twenty-eight
+stages then form the 27 fraction bits and one round bit. Each stage doubles the
+partial remainder and subtracts M from it when it is not negative, or adds M
+when it is, on one carry chain with the operation as a run-time control. A
+negative partial remainder is the restoring remainder less M, so every stage
+forms the same trial difference as a restoring stage, and the quotient bits
+(the signs of the new remainders) are exactly those of restoring division. No
+stage needs a remainder multiplexer. The first partial remainder, 2²⁹ − 3M, is
+formed as M − 4·frac from the fraction field.
 
-The result exponent is 253 − e, or 254 − e for a power of two. Results below
-2⁻¹²⁶ flush to +0 (e ≥ 253, or e = 254 for a power of two). recip(0) gives
-+max and sets ``sat``. No non-zero operand can saturate.
+The remainder of 2⁵⁶ / M is never zero for 2²⁷ < M < 2²⁸ (only a power of two
+divides 2⁵⁶), so the exact quotient is never a tie and always lies above the
+truncated one. Rounding up exactly when the round bit is set is therefore
+correctly rounded, and no remainder check or correction step is needed. For
+M = 2²⁷ every quotient bit and the round bit come out set. The rounding
+increment of exponent and fraction together then carries into the exponent
+and gives the exact power of two, so this case needs no path of its own.
 
-The division costs 843 LUT4, 456 CCU2C and 2,302 flip-flops, mostly the
-remainder and divisor registers of the 28 stages. A seed table with two Newton
-steps would need four to six more multipliers per instance, and the array has
-one reciprocal against a tight multiplier budget, so we spend fabric instead.
+The result exponent is 253 − e before that carry, which makes 254 − e for a
+power of two. Results below 2⁻¹²⁶ flush to +0 (e ≥ 254, or e = 253 unless the
+operand is a power of two). The first stage prepares this verdict, so that
+the last stage holds only the increment. An operand with exponent 255 flushes
+like one with exponent 254, so its fraction bits are never read. recip(0)
+gives +max and sets ``sat``. No non-zero operand can saturate.
+
+The division costs 81 LUT4, 441 CCU2C and 2,272 flip-flops, almost all of it
+the 28 carry chains and the remainder and divisor registers. A seed table with
+two Newton steps would need four to six more multipliers per instance, and the
+array has one reciprocal against a tight multiplier budget, so we spend
+fabric instead.
+
+Carry chain
+-----------
+
+Yosys maps an addition or subtraction chosen at run time to two carry chains
+and a multiplexer, or to one chain behind a LUT a bit that inverts ``b``. The
+CCU2C cell of the ECP5 can take that inversion on its C input, which Yosys
+ties to a constant. ``add_sub_chain`` therefore places the CCU2C cells itself
+and wires the control to C, and a dummy first bit with a = 1 and b = 0
+supplies the carry in of the subtraction. The adder uses one 32-bit chain and
+the reciprocal one 29-bit chain a stage.
+
+The cells sit under ```ifdef SYNTHESIS``, which Yosys defines, and simulation
+and lint see the behavioural a ± b in their place. The primitive testbench
+therefore does not exercise the cells. ``tb/fp36/netlist.sh`` runs the same
+vectors through the netlists that synth_ecp5 writes for fp36_add and
+fp36_recip, with the Yosys ECP5 cell models.
 
 Coefficient
 -----------
@@ -132,18 +189,20 @@ Timing
 
 Each primitive was placed and routed alone with nextpnr-ecp5 (version 0.11.1,
 out of context, LFE5U-85F, CABGA381, speed grade 8) against a 120 MHz clock,
-seed 1, after synthesis with Yosys 0.69.
+seed 1, after synthesis with Yosys 0.69. The rows of fp36_add, fp36_sub and
+fp36_recip were measured again with ``make ooc UNIT=name`` after the two were
+reworked (last paragraph). The other rows were not rerun.
 
 .. table:: Out-of-context maximum frequency, grade 8
 
    ==========  ==========  ==================================================
    Module      Fmax (MHz)  Limiting path
    ==========  ==========  ==================================================
-   fp36_add    177.7       exponent distance, stage 2
-   fp36_sub    172.2       exponent and range verdicts, stage 6
+   fp36_add    150.2       compare, swap and exponent distance, stage 2
+   fp36_sub    143.1       leading zero count less one, stage 5
    fp36_mul    173.5       MULT18X18D partial product
    fp36_rmul   176.7       MULT18X18D partial product
-   fp36_recip  194.7       result exponent into the flush reset, stage 30
+   fp36_recip  209.5       last remainder sign into the rounding chain, stage 30
    fp36_coef   229.6       rounding carry into the output, stage 2
    ==========  ==========  ==================================================
 
@@ -151,3 +210,12 @@ The first versions rounded and applied the range in one stage after the
 product. The multiplier then reached 115.2 MHz, with the exponent carry feeding
 the flush reset of the output register. Preparing both range verdicts a stage
 earlier gave the figures above.
+
+The adder and the reciprocal were then made smaller with the same results and
+latencies. The single add or subtract chain, the sticky bit taken from the
+shifted-out bits and the one rounding increment took the adder from 950 to 616
+LUT4 equivalents, and the non-restoring stages took the reciprocal from 1,755
+to 963. The adder lost speed and still clears 120 MHz. It is now limited by
+the compare chain that feeds the exponent distance in stage 2. The reciprocal
+gained speed, because its flush verdict no longer waits for the rounding
+carry.
