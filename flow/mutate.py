@@ -261,7 +261,7 @@ def builds(path, mutated_text, number, scratch=os.path.join("build", "mutants", 
     with open(copy, "w") as handle:
         handle.write("\n".join(lines))
     files = [copy if name == path else name for name in rtl_files()]
-    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog {' '.join(rtl_includes() + files)}; "
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog -lib +/ecp5/cells_bb.v +/ecp5/cells_sim.v; read_verilog {' '.join(rtl_includes() + files)}; "
                              "hierarchy -check -auto-top; proc"],
                             capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp", TERM="xterm"))
     return result.returncode == 0

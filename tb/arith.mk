@@ -9,3 +9,12 @@ tb-qr:
 
 tb-cov:
 	OUT=$(BUILD)/arith/cov_unit tb/cov_unit/run.sh
+
+# The same vectors, fewer of them, through the synthesized adder and reciprocal,
+# whose hand-placed carry chains the RTL simulations do not see
+TESTBENCHES += tb-fp36-netlist
+
+tb-fp36-netlist:
+	OUT=$(BUILD)/arith/fp36_netlist SCALE=$(FP36_NETLIST_SCALE) tb/fp36/netlist.sh
+
+FP36_NETLIST_SCALE := 0.05
