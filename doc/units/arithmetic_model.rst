@@ -230,10 +230,10 @@ Limits
 The following is not checked:
 
 * sub is not an RTL primitive, so it is checked only in the model;
-* the update's threshold (``UPDATE_DMIN``) has no port on the covariance
-  unit, so the testbench leaves the unit at its default and uses factors whose
-  d_k are either zero or far above any useful threshold, and the model uses a
-  threshold of zero;
+* the testbench drives the covariance unit's ``update_dmin`` port with zero
+  and uses factors whose d_k are either zero or far above any useful
+  threshold, so a non-zero threshold was checked only in a scratch copy of the
+  testbench (runs/cov-area-1);
 * an update with no informed pivot is not exercised, because the specification
   does not say whether it sends a correction;
 * the saturation flag of the covariance unit is compared only at the end of

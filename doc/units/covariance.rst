@@ -33,6 +33,8 @@ map sections follow.
    factor_col          out   7
    factor_data         in    36    two cycles after factor_read
    factor_ready        in    1     the factor may be read
+   update_dmin         in    36    uninformed-row threshold (fp36), the UPDATE_DMIN
+                                   register, sampled when an update command is taken
    dx_valid            out   1     update: correction, 111 words in state order,
    dx_ready            in    1     absolute form (anchor δp added back)
    dx_data             out   36
@@ -64,8 +66,8 @@ before its orientation columns.
 Update
 ~~~~~~
 
-The informed pivots K are the k in 0..95 with d_k ≠ 0 and d_k ≥ UPDATE_DMIN,
-in ascending order, and m = |K|. With m = 0 the update does nothing. Index q
+The informed pivots K are the k in 0..95 with d_k ≠ 0 and d_k ≥ update_dmin,
+in ascending order, and m = \|K\|. With m = 0 the update does nothing. Index q
 runs over positions in K.
 
 1. A = P Hᵀ, 111 × m. For k = K[q]: acc = P(i, σ(k)), then for j = k + 1 .. 95
@@ -270,10 +272,11 @@ Interface notes
 * The factor is read in the scan and in steps 1 and 2 only. The pass waits in
   the scan until factor_ready is high, and the QR array must not start a new
   frame before done, because no port tells when step 2 has ended.
-* The uninformed-row threshold has no port in the table above, so the unit
-  takes it as the parameter ``UPDATE_DMIN`` (default 0, which keeps every
-  non-zero d_k). The register of the same name cannot reach the unit until a
-  port is added.
+* The unit copies update_dmin into a register when it takes an update
+  command, so a new threshold takes effect at the next update and never in
+  the middle of one. The scan compares d_k with it in the order of the
+  model: words with a zero exponent are zero, an exponent of 255 reads as
+  the largest value, and a zero threshold keeps every positive d_k.
 * The unit keeps the live slots and the anchor itself, from the sync
   commands (cmd_slot, cmd_first) and the marginalization commands (cmd_slot,
   cmd_anchor). An update uses them for step 7.
@@ -288,8 +291,16 @@ Banks
 
 Each bank is 13 blocks of 512 × 36 and holds the packed upper triangle at its
 packed index z, in block ⌊z / 512⌋ and word z mod 512. A bank block has one
-read port and one write port, and the read data passes two registers (the
-block output and a 13-to-1 select), so a bank read takes three cycles.
+read port and one write port, and the read data passes two registers, so a
+bank read takes three cycles. The register behind each block is cleared
+unless that block was addressed, and the bank's read data is the OR of the
+13 registers, which is cheaper than a 13-to-1 select.
+
+A block read of the word that is written in the same cycle is undefined in
+the DP16KD, and the blocks are mapped without collision logic
+(``no_rw_check``). The schedule never uses such a read, and the simulation
+model of a block returns a marker word (0xAAAAAAAAA) for it, so a read that
+the schedule did use would show as a mismatch in the testbench.
 
 During an update the bank that is being written is free until step 5, and it
 holds the update vectors:
@@ -310,11 +321,17 @@ Workspace
 
 The workspace is ``LANES`` memories of 5 blocks (4 at 8 lanes). Lane l reads
 memory (l + rot) mod ``LANES``, where the rotation rot is set for each
-cycle, so the lanes of one cycle always read different memories. Each memory
-has a lane port, at which every memory gets its own address, and a serial
-port for the copies and the movers, which reads or writes one word of one
-memory. Every block serves whichever port addresses it, and the schedule
-never lets both ports use one block in the same cycle.
+cycle, so the lanes of one cycle always read different memories. Every
+memory gets its own lane read address and has one registered write port. The
+copies and the step 5 mover read and write one word of one memory. A copy
+write and a lane write never meet in one memory in one cycle, so both share
+the write port, and a copy read takes the lane address of its memory because
+the lanes are idle while it runs. The one exception is the mover, which
+reads its row buffer while the lanes read B, so the block that holds the
+buffers has a second read address for it. The simulation reports a copy
+write that meets a lane write, and a copy read that meets a valid lane read.
+As in the banks, the lane data of a memory is the OR of its block registers,
+each cleared unless the lane address points at it.
 
 A matrix whose rows and columns are both walked by the lanes is stored
 skewed: element (r, c) of A (111 + 1 rows, 96 columns) lies in memory
@@ -352,7 +369,8 @@ after step 3 has finished with S, δx after step 4, and the row buffers in
 step 5. The row buffers sit in the last block so that the mover's serial port
 never meets the lanes, which read B from blocks 0 to 3.
 
-Small stores in distributed RAM hold the rest: the list K (96 × 7 bits), g_q
+Small stores in distributed RAM hold the rest: the list K (an entry holds k,
+its quotient and remainder by ``LANES`` and k mod 6, 18 bits), g_q
 = recip(D_q) in one store a lane (g_q in the store of lane q mod 6), the W row
 of step 5 in the same arrangement for two rows, and the slot store of every
 lane (32 words, slot 31 for operations outside a chain).
@@ -383,8 +401,8 @@ Lane schedule
    0        issue register: rotation, base address, stride, slot, sources
    1        one address for each memory, registered
    2        block read
-   3        block output register
-   4        block select of each memory, registered
+   3        block output register, cleared unless addressed
+   4        OR of the block registers of each memory, registered
    5        rotation to the lanes, multiplier operands registered
    10       adder operands registered (sum read from the slot store)
    18       sum ready, written to the slot store
@@ -471,36 +489,50 @@ Timing
 ------
 
 Every memory port is registered on both sides. A workspace read passes four
-registers between the issue and the lane (address, block output, block
-select, rotation), a bank read three, and a lane result is registered once
-more before it is rotated to its memory. The sequencer's index arithmetic is
-spread over the setup cycles of each group, so that a table of the remainder
-by ``LANES`` is never in series with an adder in the same cycle.
+registers between the issue and the lane (address, block output, block OR,
+rotation), a bank read three, and a lane result is registered once
+more before it is rotated to its memory. The sequencer never divides by
+``LANES``. Every index that it needs by ``LANES`` is carried as a quotient
+and remainder pair and stepped with the index, for example in the list K, in
+the row counters of step 5 and in the sync stream, and the anchor's position
+is divided by repeated subtraction while a pass starts. The uninformed-row
+compare is registered with the factor word, one cycle before the scan uses
+it.
 
 The unit was synthesized alone with ``synth_ecp5`` and placed and routed
-out of context for the LFE5U-85F, CABGA381, speed 8, at a 120 MHz target
-(``nextpnr-ecp5 --out-of-context --freq 120``, one thread, seed 1).
+out of context for the LFE5U-85F, CABGA381, speed 8, at a 120 MHz target,
+with the flags of ``make ooc UNIT=cov_unit`` (static placer, one thread).
+The run is recorded in ``runs/cov-area-1``. The first two columns use the
+fp36 adder and reciprocal as they were before they were made smaller, so
+that they compare the unit alone. The last column is the unit with the
+present primitives.
 
 .. table:: Resources and speed, 6 lanes, out of context
 
-   ===================  ==============
-   Item                 Result
-   ===================  ==============
-   LUT4                 21,039
-   CCU2C (carry pairs)  2,495
-   TRELLIS_DPR16X4      376
-   TRELLIS_FF           17,309
-   DP16KD               56
-   MULT18X18D           24
-   Fmax, routed         112.9 MHz
-   ===================  ==============
+   =====================  ============  ============  ==============
+   Item                   Before        Now           Now, present
+                                                      adder and
+                                                      reciprocal
+   =====================  ============  ============  ==============
+   LUT4                   21,696        15,317        13,165
+   CCU2C (carry pairs)    2,521         2,495         2,275
+   LUT4 + 2 · CCU2C       26,738        20,307        17,715
+   TRELLIS_DPR16X4        376           400           400
+   TRELLIS_FF             17,324        14,899        14,881
+   DP16KD                 56            56            56
+   MULT18X18D             24            24            24
+   Fmax, seed 1           103.4 MHz     111.5 MHz     108.6 MHz
+   Fmax, seed 2                         111.0 MHz     104.5 MHz
+   Fmax, seed 3                         106.9 MHz     112.8 MHz
+   =====================  ============  ============  ==============
 
-The routed result misses the 120 MHz target by 0.52 ns on its worst path
-and meets 90 MHz with 2.2 ns to spare. A lane alone (multiplier, adder and
-slot store) routes at 175 MHz, so the lanes are not the limit. The failing
-paths are in the sequencer: the end-of-sweep compare of a group drives the
-enables of registers that many phases share, and routing takes most of the
-delay. Registering the end-of-sweep and end-of-group conditions one cycle
-ahead is the next step. The HeAP placer gave a worse placement on this
-design (69 MHz before routing against 86 MHz for the static placer), and its
-route was not finished.
+The unit misses the 16,000 LUT4 equivalents that the device budget needs.
+Roughly 8,000 of the present figure are the datapath (six lanes and the
+reciprocal, estimated from the primitives' own synthesis). Of the rest, the
+rotations between the lanes and the memories take about 2,400 LUT4, and most
+of the remainder is the sequencer, which
+forms the read and write address sums of each phase separately and selects
+between them in wide multiplexers. The worst paths of the routed runs are in
+the sequencer (from the group, sweep and pivot counters into the address,
+operand and bank index registers), with 6.4 to 7.3 ns of routing in 8.9 to
+9.6 ns. The unit meets 90 MHz on every seed and misses 120 MHz.

@@ -8,12 +8,20 @@ module cov_ram (
     output reg  [35:0] read_data
 );
 
+    // A read of the word being written in the same cycle is undefined in the
+    // block, so the memory is mapped without collision logic and the
+    // simulation returns a marker word for such a read.
+    (* no_rw_check *)
     reg [35:0] memory [0:511];
 
     always @(posedge clk) begin
         if (write_enable)
             memory[write_address] <= write_data;
         read_data <= memory[read_address];
+        // synthesis translate_off
+        if (write_enable && write_address == read_address)
+            read_data <= {18{2'b10}};
+        // synthesis translate_on
     end
 
 endmodule

@@ -7,9 +7,8 @@
 // its own running sum once per group of slots, and the lanes read their
 // operands from LANES workspace memories through a rotation.
 module cov_unit #(
-    parameter        LANES       = 6,
-    parameter        CLONES      = 16,
-    parameter [35:0] UPDATE_DMIN = 36'd0
+    parameter LANES  = 6,
+    parameter CLONES = 16
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -35,6 +34,7 @@ module cov_unit #(
     output reg   [6:0] factor_col,
     input  wire [35:0] factor_data,
     input  wire        factor_ready,
+    input  wire [35:0] update_dmin,
 
     output wire        dx_valid,
     input  wire        dx_ready,
@@ -107,17 +107,24 @@ module cov_unit #(
     localparam integer FOLD_Q2_VALUE = (NC / 2) / W;
     localparam integer FOLD_Q3_VALUE = (NC + W) / W;
     localparam integer NS_NEXT_VALUE = NS + 1;
+    localparam integer NS_LAST_VALUE = NS - 1;
     localparam integer YB_VALUE      = YB;
     localparam integer BUFB_VALUE    = BUFB;
     localparam integer NCW_VALUE     = NCW;
     localparam integer XCW_VALUE     = XCW;
     localparam integer QCW_VALUE     = QCW;
-    localparam integer WS_BLOCKS_VALUE = WS_BLOCKS;
     localparam integer BACK_R_VALUE  = (W - 5) % W;    // -5 = -W + (W - 5)
     localparam integer FORTH_R_VALUE = 7 % W;
     localparam integer FORTH_Q_VALUE = 7 / W;
     localparam integer FIRST_M_VALUE = 3 % W;
     localparam integer FIRST_D_VALUE = 3 / W;
+    localparam integer SIGMA_HI_VALUE = (CI + 3) % W;   // sigma(k) - k by W
+    localparam integer SIGMA_LO_VALUE = (CI - 3) % W;
+    localparam integer LAST_Q_VALUE  = (NS - 1) / W;
+    localparam integer YROW_M_VALUE  = NS % W;           // row NS of A
+    localparam integer ONE_M_VALUE   = 1 % W;
+    localparam integer ONE_D_VALUE   = 1 / W;
+    localparam integer LAST_R_VALUE  = (NS - 1) % W;
     localparam [3:0]  LANES4     = LANES_VALUE[3:0];
     localparam [6:0]  HALF_NC    = HALF_NC_VALUE[6:0];
     localparam [3:0]  FOLD_R1    = FOLD_R1_VALUE[3:0];
@@ -127,17 +134,24 @@ module cov_unit #(
     localparam [12:0] FOLD_Q2    = FOLD_Q2_VALUE[12:0];
     localparam [12:0] FOLD_Q3    = FOLD_Q3_VALUE[12:0];
     localparam [12:0] NS_NEXT    = NS_NEXT_VALUE[12:0];
+    localparam [6:0]  NS_LAST    = NS_LAST_VALUE[6:0];
     localparam [11:0] YB12       = YB_VALUE[11:0];
     localparam [11:0] BUFB12     = BUFB_VALUE[11:0];
     localparam [11:0] NCW12      = NCW_VALUE[11:0];
     localparam [11:0] XCW12      = XCW_VALUE[11:0];
     localparam [11:0] QCW12      = QCW_VALUE[11:0];
-    localparam [4:0]  WS_BLOCKS5 = WS_BLOCKS_VALUE[4:0];
     localparam [3:0]  BACK_R     = BACK_R_VALUE[3:0];
     localparam [3:0]  FORTH_R    = FORTH_R_VALUE[3:0];
     localparam [4:0]  FORTH_Q    = FORTH_Q_VALUE[4:0];
     localparam [2:0]  FIRST_M    = FIRST_M_VALUE[2:0];
     localparam [4:0]  FIRST_D    = FIRST_D_VALUE[4:0];
+    localparam [2:0]  SIGMA_HI   = SIGMA_HI_VALUE[2:0];
+    localparam [2:0]  SIGMA_LO   = SIGMA_LO_VALUE[2:0];
+    localparam [4:0]  LAST_Q     = LAST_Q_VALUE[4:0];
+    localparam [2:0]  LAST_R     = LAST_R_VALUE[2:0];
+    localparam [2:0]  YROW_M     = YROW_M_VALUE[2:0];
+    localparam [2:0]  ONE_M      = ONE_M_VALUE[2:0];
+    localparam [4:0]  ONE_D      = ONE_D_VALUE[4:0];
     localparam [11:0] ROWS_BACK  = 12'd5 * NCW12;
     localparam [11:0] ROWS_FORTH = 12'd7 * NCW12;
     // W of the next row must be written before its first sweep reads it
@@ -149,39 +163,39 @@ module cov_unit #(
     // ------------------------------------------------------------------
     // Small helpers
     // ------------------------------------------------------------------
-    // remainder and quotient by W as tables, to keep the logic shallow
-    function [2:0] mod_w;
-        input [7:0] value;
-        reg   [8:0] t;
-        reg   [2:0] r;
-        begin
-            mod_w = 3'd0;
-            r = 3'd0;
-            for (t = 9'd0; t < 9'd256; t = t + 9'd1) begin
-                if (value == t[7:0])
-                    mod_w = r;
-                r = (r == LANES4[2:0] - 3'd1) ? 3'd0 : r + 3'd1;
-            end
-        end
-    endfunction
-
-    function [4:0] div_w;
-        input [7:0] value;
-        reg   [8:0] t;
+    // {quotient, remainder} by W of a value below 16, one LUT a bit
+    function [7:0] split_small;
+        input [3:0] value;
+        reg   [4:0] t;
         reg   [2:0] r;
         reg   [4:0] q;
         begin
-            div_w = 5'd0;
+            split_small = 8'd0;
             r = 3'd0;
             q = 5'd0;
-            for (t = 9'd0; t < 9'd256; t = t + 9'd1) begin
-                if (value == t[7:0])
-                    div_w = q;
+            for (t = 5'd0; t < 5'd16; t = t + 5'd1) begin
+                if (value == t[3:0])
+                    split_small = {q, r};
                 if (r == LANES4[2:0] - 3'd1) begin
                     r = 3'd0;
                     q = q + 5'd1;
                 end else
                     r = r + 3'd1;
+            end
+        end
+    endfunction
+
+    function [2:0] lane_small;
+        input [3:0] value;
+        reg   [4:0] t;
+        reg   [2:0] r;
+        begin
+            lane_small = 3'd0;
+            r = 3'd0;
+            for (t = 5'd0; t < 5'd16; t = t + 5'd1) begin
+                if (value == t[3:0])
+                    lane_small = r;
+                r = (r == LANES4[2:0] - 3'd1) ? 3'd0 : r + 3'd1;
             end
         end
     endfunction
@@ -193,6 +207,21 @@ module cov_unit #(
         begin
             s = a + b;
             add_mod = (s >= LANES4) ? s[2:0] - LANES4[2:0] : s[2:0];
+        end
+    endfunction
+
+    // {quotient, remainder} by W of a value plus a small addend
+    function [7:0] split_add;
+        input [4:0] quotient;
+        input [2:0] remainder;
+        input [2:0] addend;
+        reg   [3:0] s;
+        begin
+            s = {1'b0, remainder} + {1'b0, addend};
+            if (s >= LANES4)
+                split_add = {quotient + 5'd1, s[2:0] - LANES4[2:0]};
+            else
+                split_add = {quotient, s[2:0]};
         end
     endfunction
 
@@ -286,21 +315,6 @@ module cov_unit #(
         end
     endfunction
 
-    function [2:0] mod_6;
-        input [6:0] value;
-        reg   [7:0] t;
-        reg   [2:0] r;
-        begin
-            mod_6 = 3'd0;
-            r = 3'd0;
-            for (t = 8'd0; t < 8'd128; t = t + 8'd1) begin
-                if (value == t[6:0])
-                    mod_6 = r;
-                r = (r == 3'd5) ? 3'd0 : r + 3'd1;
-            end
-        end
-    endfunction
-
     // The adder reads any word with a zero exponent as zero, so a flipped
     // sign on a zero operand is harmless and needs no exponent test.
     function [35:0] negate;
@@ -351,12 +365,9 @@ module cov_unit #(
 
     // serial workspace port and bank requests
     reg          sread_en;
+    reg          sread_buffer;      // step 5 row buffer, beside the lane reads
     reg    [2:0] sread_memory;
     reg   [11:0] sread_addr;
-    reg          swrite_en;
-    reg    [2:0] swrite_memory;
-    reg   [11:0] swrite_addr;
-    reg   [35:0] swrite_data;
     reg          bread_en;          // last finished bank
     reg   [12:0] bread_addr;
     reg          wread_en;          // bank being written
@@ -405,9 +416,14 @@ module cov_unit #(
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             wire [12:0] raddr = pass_read[bank] ? pass_raddr[bank] : snap_addr;
             wire        write = bwrite_en && (cur != bank);
-            reg   [3:0] rblock_1, rblock_2;
+            reg  [BANK_BLOCKS-1:0] rselect_1;
             wire [35:0] block_q [0:BANK_BLOCKS-1];
             reg  [35:0] block_r [0:BANK_BLOCKS-1];
+            wire [35:0] block_or [0:BANK_BLOCKS];
+
+            // The block output registers are cleared unless their block was
+            // read, so the read data is the OR of the blocks.
+            assign block_or[0] = 36'd0;
 
             for (block = 0; block < BANK_BLOCKS; block = block + 1) begin : blocks
                 cov_ram ram (
@@ -418,98 +434,94 @@ module cov_unit #(
                     .read_address  (raddr[8:0]),
                     .read_data     (block_q[block])
                 );
-                always @(posedge clk)
-                    block_r[block] <= block_q[block];
+                always @(posedge clk) begin
+                    rselect_1[block] <= raddr[12:9] == block;
+                    block_r[block]   <= rselect_1[block] ? block_q[block] : 36'd0;
+                end
+                assign block_or[block + 1] = block_or[block] | block_r[block];
             end
 
             always @(posedge clk) begin
-                rblock_1 <= raddr[12:9];
-                rblock_2 <= rblock_1;
-                bank_q[bank] <= block_r[rblock_2];
+                bank_q[bank] <= block_or[BANK_BLOCKS];
                 bank_q_late[bank] <= bank_q[bank];
             end
         end
     endgenerate
 
     // ------------------------------------------------------------------
-    // Workspace: W memories of WS_BLOCKS blocks. The lane port reads one
-    // address a memory, the serial port one word of one memory; each
-    // block serves whichever port points at it.
+    // Workspace: W memories of WS_BLOCKS blocks. Each memory has one read
+    // address from the lanes and one registered write port. Writes come from
+    // the lanes or from the copy streams, never both into one memory in one
+    // cycle. A serial read takes the lane address of its memory while the
+    // lanes are idle, except that the step 5 mover reads its row buffer
+    // beside the lane reads, so the buffer block has a second address.
     // ------------------------------------------------------------------
     reg  [11:0] lread_addr  [0:W-1];
-    reg  [11:0] lwrite_addr [0:W-1];
-    reg  [35:0] lwrite_data [0:W-1];
-    reg  [W-1:0] lwrite_en;
-    reg         sread_en_1;
-    reg   [2:0] sread_memory_1, sread_memory_2;
-
-    function [4:0] block_index;
-        input [2:0] memory_number;
-        input [2:0] block_number;
-        reg   [3:0] m;
-        reg   [4:0] first;
-        begin
-            block_index = 5'd0;
-            first = 5'd0;
-            for (m = 4'd0; m < 4'd8; m = m + 4'd1) begin
-                if (memory_number == m[2:0])
-                    block_index = first + {2'd0, block_number};
-                first = first + WS_BLOCKS5;
-            end
-        end
-    endfunction
-    reg  [11:0] sread_addr_1;
-    reg   [2:0] sread_block_2;
-    reg   [4:0] sread_index_3;
+    reg  [11:0] mwrite_addr [0:W-1];
+    reg  [35:0] mwrite_data [0:W-1];
+    reg  [W-1:0] mwrite_en;
+    reg         sread_buffer_1, sread_buffer_2, sread_buffer_3;
+    reg   [2:0] sread_memory_1, sread_memory_2, sread_memory_3;
+    reg   [8:0] sread_addr_1;
     reg  [35:0] sread_q;
     reg  [35:0] lane_word [0:W-1];  // lane port data of each memory
-    wire [35:0] ws_block_r [0:W*WS_BLOCKS-1];
+    wire [35:0] lane_pick [0:W-1];
+    wire [35:0] buffer_pick [0:W-1];
 
     always @(posedge clk) begin
-        sread_en_1     <= sread_en;
+        sread_buffer_1 <= sread_en && sread_buffer;
+        sread_buffer_2 <= sread_buffer_1;
+        sread_buffer_3 <= sread_buffer_2;
         sread_memory_1 <= sread_memory;
-        sread_addr_1   <= sread_addr;
         sread_memory_2 <= sread_memory_1;
-        sread_block_2  <= sread_addr_1[11:9];
-        sread_index_3  <= block_index(sread_memory_2, sread_block_2);
-        sread_q        <= ws_block_r[sread_index_3];
+        sread_memory_3 <= sread_memory_2;
+        sread_addr_1   <= sread_addr[8:0];
+        sread_q        <= sread_buffer_3 ? buffer_pick[sread_memory_3] : lane_pick[sread_memory_3];
     end
 
     generate
         for (memory = 0; memory < W; memory = memory + 1) begin : workspace
-            reg [2:0] lblock_2, lblock_3;
+            reg  [WS_BLOCKS-1:0] lselect_2;
             wire [35:0] block_q [0:WS_BLOCKS-1];
             reg  [35:0] block_r [0:WS_BLOCKS-1];
+            reg  [35:0] buffer_r;
+            wire [35:0] block_or [0:WS_BLOCKS];
+
+            // lane data, the OR of the cleared block registers
+            assign block_or[0] = 36'd0;
 
             for (block = 0; block < WS_BLOCKS; block = block + 1) begin : blocks
-                wire sread_here  = sread_en_1 && sread_memory_1 == memory && sread_addr_1[11:9] == block;
-                wire swrite_here = swrite_en && swrite_memory == memory && swrite_addr[11:9] == block;
-                wire lwrite_here = lwrite_en[memory] && lwrite_addr[memory][11:9] == block;
+                wire [8:0] raddr;
+
+                if (block == BUF_BLOCK) begin : buffer_port
+                    assign raddr = (sread_buffer_1 && sread_memory_1 == memory) ? sread_addr_1
+                                                                                 : lread_addr[memory][8:0];
+                    always @(posedge clk)
+                        buffer_r <= block_q[block];
+                end else begin : lane_port
+                    assign raddr = lread_addr[memory][8:0];
+                end
 
                 cov_ram ram (
                     .clk           (clk),
-                    .write_enable  (swrite_here || lwrite_here),
-                    .write_address (swrite_here ? swrite_addr[8:0] : lwrite_addr[memory][8:0]),
-                    .write_data    (swrite_here ? swrite_data : lwrite_data[memory]),
-                    .read_address  (sread_here ? sread_addr_1[8:0] : lread_addr[memory][8:0]),
+                    .write_enable  (mwrite_en[memory] && mwrite_addr[memory][11:9] == block),
+                    .write_address (mwrite_addr[memory][8:0]),
+                    .write_data    (mwrite_data[memory]),
+                    .read_address  (raddr),
                     .read_data     (block_q[block])
                 );
-                always @(posedge clk)
-                    block_r[block] <= block_q[block];
-                assign ws_block_r[memory * WS_BLOCKS + block] = block_r[block];
-
-                // synthesis translate_off
-                always @(posedge clk)
-                    if (swrite_here && lwrite_here)
-                        $display("%t cov_unit: write collision in memory %0d block %0d", $time, memory, block);
-                // synthesis translate_on
+                always @(posedge clk) begin
+                    lselect_2[block] <= lread_addr[memory][11:9] == block;
+                    block_r[block]   <= lselect_2[block] ? block_q[block] : 36'd0;
+                end
+                assign block_or[block + 1] = block_or[block] | block_r[block];
             end
 
-            always @(posedge clk) begin
-                lblock_2 <= lread_addr[memory][11:9];
-                lblock_3 <= lblock_2;
-                lane_word[memory] <= block_r[lblock_3];
-            end
+            assign lane_pick[memory]   = block_or[WS_BLOCKS];
+            assign buffer_pick[memory] = buffer_r;
+
+            always @(posedge clk)
+                lane_word[memory] <= lane_pick[memory];
         end
     endgenerate
 
@@ -518,10 +530,21 @@ module cov_unit #(
     // ------------------------------------------------------------------
     generate
         for (memory = 0; memory < W; memory = memory + 1) begin : read_addresses
+            wire serial_here = sread_en && !sread_buffer && sread_memory == memory;
+
             always @(posedge clk)
-                lread_addr[memory] <= issue_rbase
-                    + stride_offset(lane_of(memory, issue_rrot), issue_rstride)
-                    + ((memory < issue_rsplit) ? 12'd1 : 12'd0);
+                if (serial_here)
+                    lread_addr[memory] <= sread_addr;
+                else
+                    lread_addr[memory] <= issue_rbase
+                        + stride_offset(lane_of(memory, issue_rrot), issue_rstride)
+                        + ((memory < issue_rsplit) ? 12'd1 : 12'd0);
+
+            // synthesis translate_off
+            always @(posedge clk)
+                if (serial_here && issue_valid[lane_of(memory, issue_rrot)])
+                    $display("%t cov_unit: serial read meets a lane read in memory %0d", $time, memory);
+            // synthesis translate_on
         end
     endgenerate
 
@@ -649,15 +672,35 @@ module cov_unit #(
     // Results
     // ------------------------------------------------------------------
 
+    // serial writes of the copy streams, merged into the memory ports
+    wire        swrite_en;
+    wire  [2:0] swrite_memory;
+    wire [11:0] swrite_addr;
+    wire [35:0] swrite_data;
+
     generate
         for (memory = 0; memory < W; memory = memory + 1) begin : write_ports
+            wire serial_here = swrite_en && swrite_memory == memory;
+            wire lane_here   = (dest_r == D_WS) && wmask_r[lane_of(memory, wrot_r)];
+
             always @(posedge clk) begin
-                lwrite_en[memory]   <= (dest_r == D_WS) && wmask_r[lane_of(memory, wrot_r)];
-                lwrite_data[memory] <= lane_result[lane_of(memory, wrot_r)];
-                lwrite_addr[memory] <= wbase_r[11:0]
-                    + stride_offset(lane_of(memory, wrot_r), wstride_r)
-                    + ((memory < wsplit_r) ? 12'd1 : 12'd0);
+                mwrite_en[memory] <= serial_here || lane_here;
+                if (serial_here) begin
+                    mwrite_addr[memory] <= swrite_addr;
+                    mwrite_data[memory] <= swrite_data;
+                end else begin
+                    mwrite_addr[memory] <= wbase_r[11:0]
+                        + stride_offset(lane_of(memory, wrot_r), wstride_r)
+                        + ((memory < wsplit_r) ? 12'd1 : 12'd0);
+                    mwrite_data[memory] <= lane_result[lane_of(memory, wrot_r)];
+                end
             end
+
+            // synthesis translate_off
+            always @(posedge clk)
+                if (serial_here && lane_here)
+                    $display("%t cov_unit: write collision in memory %0d", $time, memory);
+            // synthesis translate_on
         end
     endgenerate
 
@@ -762,11 +805,16 @@ module cov_unit #(
         .out ({scopy_en_d, scopy_dest_d, scopy_from_bank_d, scopy_zero_d, scopy_addr_d})
     );
 
-    cov_delay #(.WIDTH(1 + 1 + 7), .DEPTH(2)) fcopy_delay (
+    cov_delay #(.WIDTH(1 + 1 + 7), .DEPTH(3)) fcopy_delay (
         .clk (clk),
         .in  ({fcopy_en, fcopy_kind, fcopy_index}),
         .out ({fcopy_en_d, fcopy_kind_d, fcopy_index_d})
     );
+
+    assign swrite_en     = bcopy_en_d || hcopy_en_d;
+    assign swrite_memory = hcopy_en_d ? hcopy_memory_d : bcopy_memory_d;
+    assign swrite_addr   = hcopy_en_d ? hcopy_addr_d : bcopy_addr_d;
+    assign swrite_data   = hcopy_en_d ? held_data : bank_q[bcopy_bank_d ? ~cur : cur];
 
     // broadcast operand of the next sweep
     localparam F_NONE   = 2'd0;
@@ -795,11 +843,18 @@ module cov_unit #(
     // ------------------------------------------------------------------
     // Small stores: pivot list, g, W buffer, FIFOs
     // ------------------------------------------------------------------
-    reg   [6:0] klist [0:127];
+    (* ram_style = "distributed" *)
+    reg  [17:0] klist [0:127];     // {k mod 6, k / W, k mod W, k}
+    wire [17:0] kentry;
+    reg   [2:0] scan_m, scan_six;   // index of the next scanned d_k
+    reg   [4:0] scan_d;
+    reg   [2:0] pivots_m;           // m by W
+    reg   [4:0] pivots_d;
     reg         g_write;
     reg   [2:0] g_lane;
     reg   [3:0] g_addr;
     reg  [35:0] g_data;
+
     wire  [3:0] g_shared_addr;
     wire  [4:0] w_shared_addr;
     wire [35:0] g_shared [0:W-1];
@@ -888,6 +943,7 @@ module cov_unit #(
     reg         flip;
 
     reg   [6:0] group, sweep, sweeps;
+    assign kentry = klist[group];
     reg   [4:0] slot, slots, slot_base, slot_count;
     reg   [2:0] setup;
     reg   [7:0] slot_index;          // W * slot (+ offset)
@@ -898,7 +954,7 @@ module cov_unit #(
     reg   [2:0] d_memory;            // D_q in the workspace
     reg  [11:0] d_addr;
     reg   [4:0] d_word;
-    reg   [7:0] diag_index, row_index;
+    reg   [7:0] row_index;
     reg  [15:0] zz_next;
     reg [W-1:0] diag_mask;
     reg   [6:0] pivots, pivot_col;
@@ -920,6 +976,7 @@ module cov_unit #(
     reg   [4:0] row_count, row_slots;
     reg         par;
     reg   [2:0] row_mod;
+    reg   [4:0] row_div;
     reg  [11:0] row_words;
 
     // mover of step 5
@@ -934,7 +991,6 @@ module cov_unit #(
     // marginalization state
     reg   [6:0] base_a, base_b;
     reg   [6:0] head_col [0:5];
-    reg  [12:0] head_rs [0:5];
     reg  [12:0] head_z [0:5];
     reg  [11:0] row_base;
     reg   [2:0] col_mod [0:5];
@@ -950,10 +1006,14 @@ module cov_unit #(
     // sync stream stages
     reg         y0_valid, y0_zero, y0_last, y0_done;
     reg  [12:0] y0_z;
-    reg   [6:0] y0_u, y0_v, y0_su, y0_sv;
+    reg   [6:0] y0_su, y0_sv;
+    reg   [7:0] sy_u, sy_v;           // {quotient, remainder} of u and v by W
+    reg   [7:0] y0_u_split, y0_v_split;
+    reg   [7:0] ya_high_split;
+    reg   [2:0] ya_low_mod;
     reg         ya_valid, ya_zero, ya_last;
     reg   [1:0] ya_kind;             // 0 bank, 1 PII, 2 V
-    reg   [6:0] ya_low, ya_high;
+    reg   [6:0] ya_low;
     reg  [12:0] ya_z;
     reg         yb_valid, yb_zero, yb_last;
     reg   [1:0] yb_kind;
@@ -970,12 +1030,19 @@ module cov_unit #(
     wire  [6:0] anchor_base = 7'd18 + {1'b0, anchor, 2'b00} + {2'b00, anchor, 1'b0};
     reg   [2:0] anchor_memory;
     reg   [4:0] anchor_word;
-    reg   [6:0] anchor_index;
+    reg   [6:0] anchor_rem;
+    reg   [4:0] anchor_quo;
 
+    // anchor position by W, by repeated subtraction while a pass runs
     always @(posedge clk) begin
-        anchor_index  <= anchor_base + {5'd0, v[1:0]};
-        anchor_memory <= mod_w({1'b0, anchor_index});
-        anchor_word   <= div_w({1'b0, anchor_index});
+        if (phase == P_IDLE) begin
+            anchor_rem <= anchor_base;
+            anchor_quo <= 5'd0;
+        end else if (anchor_rem >= LANES_VALUE[6:0]) begin
+            anchor_rem <= anchor_rem - LANES_VALUE[6:0];
+            anchor_quo <= anchor_quo + 5'd1;
+        end
+        {anchor_word, anchor_memory} <= split_add(anchor_quo, anchor_rem[2:0], {1'b0, v[1:0]});
     end
     wire        snap_blocks = snap_busy && (snap_bank != cur);
 
@@ -1086,22 +1153,32 @@ module cov_unit #(
 
     integer h;
 
-    // d_k against the uninformed-row threshold
-    wire above_dmin;
-    generate
-        if (UPDATE_DMIN[34:27] == 8'd0) begin : no_threshold
-            assign above_dmin = 1'b1;
-        end else begin : threshold
-            assign above_dmin = factor_data[34:0] >= UPDATE_DMIN[34:0];
-        end
-    endgenerate
+    // d_k against the uninformed-row threshold, the fp36 compare d >= dmin
+    // registered with the factor word. An exponent of 255 reads as the
+    // largest value, as in the model.
+    function [34:0] magnitude;
+        input [34:0] value;
+        magnitude = (value[34:27] == 8'd255) ? {8'd254, {27{1'b1}}} : value;
+    endfunction
 
-    // slots of step 5 row i: ceil((NS - i) / W), at least SLOT_MIN
-    reg [7:0] row_last;
+    reg         dmin_sign, dmin_zero;
+    reg  [34:0] dmin_key;
+    reg  [35:0] factor_q;
+    reg         informed;
+    wire [34:0] factor_key = magnitude(factor_data[34:0]);
+    wire        d_zero     = factor_data[34:27] == 8'd0;
+    wire        d_at_least = factor_key >= dmin_key;
+    wire        d_at_most  = factor_key <= dmin_key;
 
     always @(posedge clk) begin
-        row_last  <= NS - 8'd1 - {1'b0, group};
-        row_count <= div_w(row_last) + 5'd1;
+        factor_q <= factor_data;
+        informed <= !d_zero && (factor_data[35] ? (dmin_sign && !dmin_zero && d_at_most)
+                                                : (dmin_sign || dmin_zero || d_at_least));
+    end
+
+    // (NS - 1 - i) / W + 1 from i by W
+    always @(posedge clk) begin
+        row_count <= ((row_mod > LAST_R) ? LAST_Q - 5'd1 : LAST_Q) - row_div + 5'd1;
         row_slots <= (row_count > SLOT_MIN) ? row_count : SLOT_MIN;
     end
 
@@ -1124,6 +1201,7 @@ module cov_unit #(
         factor_read     <= 1'b0;
         held_read       <= 1'b0;
         sread_en        <= 1'b0;
+        sread_buffer    <= 1'b0;
         bread_en        <= 1'b0;
         wread_en        <= 1'b0;
         bcopy_en        <= 1'b0;
@@ -1166,12 +1244,27 @@ module cov_unit #(
                         ud     <= 5'd0;
                     end
                     3'd2: begin
-                        phase  <= P_SCAN;
-                        pivots <= 7'd0;
+                        phase    <= P_SCAN;
+                        pivots   <= 7'd0;
+                        pivots_m <= 3'd0;
+                        pivots_d <= 5'd0;
+                        scan_m   <= 3'd0;
+                        scan_d   <= 5'd0;
+                        scan_six <= 3'd0;
+                        dmin_sign <= update_dmin[35];
+                        dmin_zero <= update_dmin[34:27] == 8'd0;
+                        dmin_key  <= magnitude(update_dmin[34:0]);
                     end
                     3'd3: begin
                         phase  <= P_MRS;
-                        rs_row <= 13'd0;
+                        um     <= 3'd0;
+                        ud     <= 5'd0;
+                        for (h = 0; h < 6; h = h + 1) begin
+                            head_col[h] <= (h < 3) ? 7'd18 + {1'b0, cmd_anchor, 2'b00} + {2'b00, cmd_anchor, 1'b0} + h[6:0]
+                                                   : 7'd18 + {1'b0, cmd_slot, 2'b00} + {2'b00, cmd_slot, 1'b0} + h[6:0] - 7'd3;
+                            head_z[h]   <= (h < 3) ? {6'd0, 7'd18 + {1'b0, cmd_anchor, 2'b00} + {2'b00, cmd_anchor, 1'b0} + h[6:0]}
+                                                   : {6'd0, 7'd18 + {1'b0, cmd_slot, 2'b00} + {2'b00, cmd_slot, 1'b0} + h[6:0] - 7'd3};
+                        end
                     end
                     default: phase <= P_DONE;
                 endcase
@@ -1385,6 +1478,8 @@ module cov_unit #(
                             go_wait(RAW, P_SYOUT);
                             u         <= 7'd0;
                             v         <= 7'd0;
+                            sy_u      <= 8'd0;
+                            sy_v      <= 8'd0;
                             zcount    <= 13'd0;
                             y0_valid  <= 1'b0;
                             y0_done   <= 1'b0;
@@ -1410,16 +1505,20 @@ module cov_unit #(
                 y0_z     <= zcount;
                 y0_zero  <= first_clone && ((u >= 12 && u <= 14) || (v >= 12 && v <= 14));
                 y0_last  <= (u == NS - 1);
-                y0_u     <= u;
-                y0_v     <= v;
+                y0_u_split <= sy_u;
+                y0_v_split <= sy_v;
                 y0_su    <= source_of(u, base_a - 7'd3);
                 y0_sv    <= source_of(v, base_a - 7'd3);
                 zcount <= zcount + 13'd1;
                 if (v == NS - 1) begin
-                    u <= u + 7'd1;
-                    v <= u + 7'd1;
-                end else
-                    v <= v + 7'd1;
+                    u    <= u + 7'd1;
+                    v    <= u + 7'd1;
+                    sy_u <= split_add(sy_u[7:3], sy_u[2:0], 3'd1);
+                    sy_v <= split_add(sy_u[7:3], sy_u[2:0], 3'd1);
+                end else begin
+                    v    <= v + 7'd1;
+                    sy_v <= split_add(sy_v[7:3], sy_v[2:0], 3'd1);
+                end
             end else
                 y0_valid <= 1'b0;
 
@@ -1429,17 +1528,20 @@ module cov_unit #(
             ya_zero  <= y0_zero;
             ya_last  <= y0_last && y0_valid;
             if (y0_su < 15 && y0_sv < 15) begin
-                ya_kind <= 2'd1;
-                ya_low  <= (y0_su < y0_sv) ? y0_su : y0_sv;
-                ya_high <= (y0_su < y0_sv) ? y0_sv : y0_su;
+                ya_kind       <= 2'd1;
+                ya_low        <= (y0_su < y0_sv) ? y0_su : y0_sv;
+                ya_high_split <= split_small((y0_su < y0_sv) ? y0_sv[3:0] : y0_su[3:0]);
+                ya_low_mod    <= lane_small((y0_su < y0_sv) ? y0_su[3:0] : y0_sv[3:0]);
             end else if (y0_su < 15) begin
-                ya_kind <= 2'd2;
-                ya_low  <= y0_su;
-                ya_high <= y0_v;
+                ya_kind       <= 2'd2;
+                ya_low        <= y0_su;
+                ya_high_split <= y0_v_split;
+                ya_low_mod    <= lane_small(y0_su[3:0]);
             end else if (y0_sv < 15) begin
-                ya_kind <= 2'd2;
-                ya_low  <= y0_sv;
-                ya_high <= y0_u;
+                ya_kind       <= 2'd2;
+                ya_low        <= y0_sv;
+                ya_high_split <= y0_u_split;
+                ya_low_mod    <= lane_small(y0_sv[3:0]);
             end else
                 ya_kind <= 2'd0;
 
@@ -1449,9 +1551,9 @@ module cov_unit #(
             yb_zero   <= ya_zero;
             yb_last   <= ya_last;
             yb_kind   <= ya_kind;
-            yb_memory <= mod_w({1'b0, ya_low} + {1'b0, ya_high});
+            yb_memory <= add_mod(ya_low_mod, ya_high_split[2:0]);
             yb_row    <= (ya_kind == 2'd1) ? PB + scale({1'b0, ya_low}, QCW) : VB + scale({1'b0, ya_low}, XCW);
-            yb_column <= div_w({1'b0, ya_high});
+            yb_column <= ya_high_split[7:3];
 
             // stage 3: requests
             if (yb_valid) begin
@@ -1492,7 +1594,7 @@ module cov_unit #(
                     end
                 end
                 4'd1: begin
-                    pivots_div <= div_w({1'b0, pivots} - 8'd1);
+                    pivots_div <= (pivots_m == 3'd0) ? pivots_d - 5'd1 : pivots_d;
                     if (wait_count == 8'd0) begin
                         step  <= 4'd2;
                         group <= 7'd0;
@@ -1505,7 +1607,7 @@ module cov_unit #(
                 end
                 4'd2: begin
                     factor_read <= 1'b1;
-                    factor_row  <= klist[group];
+                    factor_row  <= kentry[6:0];
                     factor_col  <= NC;
                     fcopy_en    <= 1'b1;
                     fcopy_kind  <= 1'b1;
@@ -1566,11 +1668,12 @@ module cov_unit #(
         P_STEPA: begin
             if (setup != 3'd0) begin
                 setup <= setup - 3'd1;
-                if (setup == SETUP)
-                    pivot_col <= klist[group];
+                if (setup == SETUP) begin
+                    pivot_col <= kentry[6:0];
+                    cm        <= kentry[9:7];
+                    cd        <= kentry[14:10];
+                end
                 if (setup == SETUP - 1) begin
-                    cm        <= mod_w({1'b0, pivot_col});
-                    cd        <= div_w({1'b0, pivot_col});
                     sweeps    <= NC - pivot_col;
                     first_slot(8'd0);
                 end
@@ -1617,14 +1720,15 @@ module cov_unit #(
             if (setup != 3'd0) begin
                 setup <= setup - 3'd1;
                 if (setup == SETUP) begin
-                    pivot_col  <= klist[group];
+                    pivot_col    <= kentry[6:0];
+                    pivot_offset <= kentry[17:15];
+                    rm           <= add_mod(kentry[9:7], (kentry[17:15] < 3'd3) ? SIGMA_HI : SIGMA_LO);
                     slot_base  <= gd;
                     slot_count <= pivots_div - gd + 5'd1;
                     first_slot({1'b0, group} - {5'd0, gm});
                 end
                 if (setup == SETUP - 1) begin
                     row_index    <= {1'b0, pivot_col} + CI;
-                    pivot_offset <= mod_6(pivot_col);
                     sweeps       <= NC + 7'd1 - pivot_col;
                     slots        <= (slot_count > SLOT_MIN) ? slot_count : SLOT_MIN;
                     zz_next      <= fold_step(zq, zr, group);
@@ -1634,10 +1738,8 @@ module cov_unit #(
                     row_index    <= (pivot_offset < 3'd3) ? row_index + 8'd3 : row_index - 8'd3;
                     block_offset <= 6'd1 << pivot_offset;
                 end
-                if (setup == SETUP - 3) begin
-                    rm <= mod_w(row_index);
+                if (setup == SETUP - 3)
                     rb <= scale(row_index, NCW);
-                end
             end else begin
                 if (sweep + 7'd1 != sweeps) begin
                     issue_lanes((slot < slot_count) ? lanes_within(slot_index, {1'd0, group}, {1'd0, pivots}) : {W{1'b0}},
@@ -1715,18 +1817,15 @@ module cov_unit #(
                 end
                 if (setup == SETUP - 1) begin
                     slots      <= (slot_count > SLOT_MIN) ? slot_count : SLOT_MIN;
-                    diag_index <= {5'd0, zr} + {1'b0, group};
                     zz_next    <= fold_step(zq, zr, group);
                 end
-                if (setup == SETUP - 2) begin
-                    d_memory   <= mod_w(diag_index);
-                    d_word     <= div_w(diag_index);
-                    diag_index <= diag_index + 8'd1;
-                end
+                // diagonal of S at line offset zr + q, and the word after it
+                if (setup == SETUP - 2)
+                    {d_word, d_memory} <= split_add(gd, gm, zr);
                 if (setup == SETUP - 3) begin
                     d_addr     <= SB + zq[11:0] + {7'd0, d_word};
-                    sr         <= mod_w(diag_index);
-                    d_word     <= div_w(diag_index);
+                    sr         <= add_mod(d_memory, 3'd1);
+                    d_word     <= (d_memory == W - 1) ? d_word + 5'd1 : d_word;
                 end
                 if (setup == SETUP - 4)
                     sq         <= zq + {8'd0, d_word};
@@ -1826,15 +1925,15 @@ module cov_unit #(
             wread_addr   <= LB_RES + {6'd0, v};
             bcopy_en     <= 1'b1;
             bcopy_bank   <= 1'b1;
-            bcopy_memory <= add_mod(mod_w(NS), vm);
+            bcopy_memory <= add_mod(YROW_M, vm);
             bcopy_addr   <= YB12 + {7'd0, vd};
             vm <= add_mod(vm, 3'd1);
             vd <= (vm == W - 1) ? vd + 5'd1 : vd;
             v  <= v + 7'd1;
             if (v + 7'd1 == pivots) begin
                 group <= 7'd1;
-                gm    <= mod_w(8'd1);
-                gd    <= div_w(8'd1);
+                gm    <= ONE_M;
+                gd    <= ONE_D;
                 lrow  <= 13'd0;
                 sweep <= 7'd0;
                 setup <= SETUP;
@@ -1843,7 +1942,7 @@ module cov_unit #(
                     group <= 7'd0;
                     gm    <= 3'd0;
                     gd    <= 5'd0;
-                    um    <= mod_w(NS);
+                    um    <= YROW_M;
                     ud    <= 5'd0;
                 end else
                     go_wait(RAW, P_STEPB);
@@ -1888,7 +1987,7 @@ module cov_unit #(
                             group <= 7'd0;
                             gm    <= 3'd0;
                             gd    <= 5'd0;
-                            um    <= mod_w(NS);
+                            um    <= YROW_M;
                             ud    <= 5'd0;
                         end
                     end else begin
@@ -1909,7 +2008,7 @@ module cov_unit #(
             step  <= step ^ 4'd1;
             g_now <= g_read;
             if (step[0]) begin
-            issue_lanes({{(W-1){1'b0}}, 1'b1}, A_ZERO, 1'b0, X_MEMORY, g_now, add_mod(mod_w(NS), gm), YB + {7'd0, gd}, 2'd0, 3'd0);
+            issue_lanes({{(W-1){1'b0}}, 1'b1}, A_ZERO, 1'b0, X_MEMORY, g_now, add_mod(YROW_M, gm), YB + {7'd0, gd}, 2'd0, 3'd0);
             issue_slot <= SPARE_SLOT;
             issue_write(D_BANK, {{(W-1){1'b0}}, 1'b1}, 3'd0, LB_Z + {6'd0, group}, 2'd0, 3'd0);
             group <= group + 7'd1;
@@ -2016,6 +2115,7 @@ module cov_unit #(
                         go_wait(RAW, P_STEP5);
                         group     <= 7'd0;
                         row_mod   <= 3'd0;
+                        row_div   <= 5'd0;
                         row_words <= 12'd0;
                         rs_row    <= 13'd0;
                         par       <= 1'b0;
@@ -2134,6 +2234,7 @@ module cov_unit #(
                         group     <= group + 7'd1;
                         par       <= ~par;
                         row_mod   <= add_mod(row_mod, 3'd1);
+                        row_div   <= (row_mod == W - 1) ? row_div + 5'd1 : row_div;
                         row_words <= row_words + NCW;
                         rs_row    <= rs_row + (NS - {6'd0, group});
                         wait_count <= W_GAP;
@@ -2197,14 +2298,15 @@ module cov_unit #(
         // Marginalization
         // --------------------------------------------------------------
         P_MRS: begin
-            // u = state index, rs_row = its packed row start
-            for (h = 0; h < 6; h = h + 1) begin
-                head_col[h] <= (h < 3) ? base_b + h[6:0] : base_a + h[6:0] - 7'd3;
-                if (u == ((h < 3) ? base_b + h[6:0] : base_a + h[6:0] - 7'd3))
-                    head_rs[h] <= rs_row;
-            end
-            rs_row <= rs_row + (NS - {6'd0, u});
-            u      <= u + 7'd1;
+            // u = state index, {ud, um} = u by W
+            for (h = 0; h < 6; h = h + 1)
+                if (u == head_col[h]) begin
+                    col_mod[h] <= um;
+                    col_div[h] <= ud;
+                end
+            um <= add_mod(um, 3'd1);
+            ud <= (um == W - 1) ? ud + 5'd1 : ud;
+            u  <= u + 7'd1;
             if (u == NS - 1) begin
                 phase  <= P_MPRE;
                 group  <= 7'd0;
@@ -2213,10 +2315,6 @@ module cov_unit #(
                 gb     <= 12'd0;
                 vm     <= 3'd0;
                 vd     <= 5'd0;
-            end
-            for (h = 0; h < 6; h = h + 1) begin
-                col_mod[h] <= mod_w({1'b0, head_col[h]});
-                col_div[h] <= div_w({1'b0, head_col[h]});
             end
         end
 
@@ -2269,11 +2367,8 @@ module cov_unit #(
                     group <= 7'd0;
                     step  <= 4'd3;
                 end
-                4'd3: begin             // row offset and packed index of the six terms
+                4'd3: begin             // row offset of the partner terms
                     row_base <= MB + scale({5'd0, row_pick}, XCW);
-                    for (h = 0; h < 6; h = h + 1)
-                        head_z[h] <= (head_col[h] >= u) ? rs_row + {6'd0, head_col[h]} - {6'd0, u}
-                                                        : head_rs[h] + {6'd0, u} - {6'd0, head_col[h]};
                     step <= 4'd1;
                 end
                 4'd1: begin             // partner terms R(u, b_beta), R(u, a_beta)
@@ -2330,6 +2425,9 @@ module cov_unit #(
                         end
                         rs_row <= rs_row + (NS - {6'd0, u});
                         step   <= 4'd0;
+                        // packed index of (u + 1, c) from that of (u, c)
+                        for (h = 0; h < 6; h = h + 1)
+                            head_z[h] <= head_z[h] + ((u < head_col[h]) ? {6'd0, NS_LAST - u} : 13'd1);
                         if (u == NS - 1)
                             go_wait(T_RES2 + 4, P_DONE);
                     end
@@ -2350,6 +2448,7 @@ module cov_unit #(
                 mv_delay <= mv_delay - 6'd1;
             else if (mv_drain) begin
                 sread_en        <= 1'b1;
+                sread_buffer    <= 1'b1;
                 sread_memory    <= mv_em;
                 sread_addr      <= BUFB + {6'd0, mv_drain_row[0], 5'd0} + {7'd0, mv_ed};
                 scopy_en        <= 1'b1;
@@ -2387,22 +2486,26 @@ module cov_unit #(
         // --------------------------------------------------------------
         // Data meeting its descriptor
         // --------------------------------------------------------------
-        swrite_en    <= 1'b0;
         copy_bank_en <= (phase == P_INIT) && (u != v || u >= 15 || init_valid);
 
         if (fcopy_en_d) begin
             if (!fcopy_kind_d) begin
-                if (factor_data[34:27] != 8'd0 && !factor_data[35] && above_dmin) begin
-                    klist[pivots] <= fcopy_index_d;
+                scan_m   <= add_mod(scan_m, 3'd1);
+                scan_d   <= (scan_m == W - 1) ? scan_d + 5'd1 : scan_d;
+                scan_six <= (scan_six == 3'd5) ? 3'd0 : scan_six + 3'd1;
+                if (informed) begin
+                    klist[pivots] <= {scan_six, scan_d, scan_m, fcopy_index_d};
+                    pivots_m      <= add_mod(pivots_m, 3'd1);
+                    pivots_d      <= (pivots_m == W - 1) ? pivots_d + 5'd1 : pivots_d;
                     recip_valid   <= 1'b1;
-                    recip_in      <= factor_data;
+                    recip_in      <= factor_q;
                     recip_tag     <= pivots;
                     pivots        <= pivots + 7'd1;
                 end
             end else begin
                 copy_bank_en   <= 1'b1;
                 copy_bank_addr <= LB_RES + {6'd0, fcopy_index_d};
-                copy_bank_data <= factor_data;
+                copy_bank_data <= factor_q;
             end
         end
 
@@ -2410,20 +2513,6 @@ module cov_unit #(
             copy_bank_en   <= 1'b1;
             copy_bank_addr <= LB_RD + {6'd0, recip_done_tag};
             copy_bank_data <= recip_out;
-        end
-
-        if (bcopy_en_d) begin
-            swrite_en     <= 1'b1;
-            swrite_memory <= bcopy_memory_d;
-            swrite_addr   <= bcopy_addr_d;
-            swrite_data   <= bank_q[bcopy_bank_d ? ~cur : cur];
-        end
-
-        if (hcopy_en_d) begin
-            swrite_en     <= 1'b1;
-            swrite_memory <= hcopy_memory_d;
-            swrite_addr   <= hcopy_addr_d;
-            swrite_data   <= held_data;
         end
 
         if (scopy_en_d) begin
@@ -2483,7 +2572,6 @@ module cov_unit #(
             dx_rp        <= 3'd0;
             dx_sent      <= 7'd0;
             copy_bank_en <= 1'b0;
-            swrite_en    <= 1'b0;
             done         <= 1'b0;
         end
     end

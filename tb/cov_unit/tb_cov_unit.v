@@ -51,10 +51,7 @@ module tb_cov_unit;
     .factor_data(factor_data), .factor_ready(factor_ready),
     .dx_valid(dx_valid), .dx_ready(dx_ready), .dx_data(dx_data), .dx_last(dx_last),
     .snap_request(snap_request), .snap_valid(snap_valid), .snap_ready(snap_ready),
-    .snap_data(snap_data), .snap_last(snap_last),
-`ifdef COV_DMIN_PORT
-    .`COV_DMIN_PORT(36'd0),
-`endif
+    .snap_data(snap_data), .snap_last(snap_last), .update_dmin(36'd0),
     .update_rejected(update_rejected), .sat_flag(sat_flag));
 
   reg [15:0] command_mem [0:255];
