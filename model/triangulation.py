@@ -150,7 +150,7 @@ def triangulate(arith, k, r_wc, p_wc, xy, valid):
         beta = a.add(beta, step[1])
         rho = a.add(rho, step[2])
 
-    # spread of ρ from the last inverse-depth pivot: d2 ρ² 0.09 δ > 1
+    # spread of ρ from the last inverse-depth pivot: d2 ρ² 0.25 δ > 1
     spread = a.mul(a.mul(a.mul(a.mul(depth_pivot, rho), rho), k.spread), k.weight)
     singular |= ~(a.value(spread) > 1.0)
 

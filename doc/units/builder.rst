@@ -8,8 +8,9 @@ Rows are not whitened. Every row carries the weight δ = PIXEL_WEIGHT, so the
 Givens fold applies the pixel noise without a square root or a division. At
 the start of each batch the builder also forms the camera pose table, which
 the triangulation unit reads as well. The order of every rounded operation is
-given below and is followed by ``model.builder``. The ports are not fixed
-yet. Sums and products follow the rules of the IMU section (chains from the
+given below and is followed by ``model.builder``. The builder is part of the
+track engine, whose section gives its ports and timing. Sums and products
+follow the rules of the IMU section (chains from the
 left, products over the inner index ascending).
 
 Camera pose table

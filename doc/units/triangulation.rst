@@ -7,7 +7,8 @@ observation. The unknowns are the feature's normalized coordinates (α, β) in
 that camera and its inverse depth ρ. The unit runs a fixed number of
 iterations, so every track takes the same time, and then applies the
 rejection rules. Its fp36 operation order is given below and is followed by
-``model.triangulation``. The ports are not fixed yet.
+``model.triangulation``. The unit is part of the track engine, whose section
+gives its ports and timing.
 
 Inputs and outputs
 ------------------
@@ -40,7 +41,7 @@ status code.
                            PIXEL_WEIGHT exceeds 64 (8 pixel sigmas)
    ======  ==============  ===================================================
 
-Thresholds are words of the unit: 10⁻⁹, 0.09 (the spread 0.3 squared),
+Thresholds are words of the unit: 10⁻⁹, 0.25 (the spread 0.5 squared),
 64, and the initial inverse depth 0.2 m⁻¹. PIXEL_WEIGHT is the register
 value 1/σ², so σ never has to be divided by.
 
@@ -108,8 +109,8 @@ Result and tests
 ~~~~~~~~~~~~~~~~
 
 1. Depth spread: with d₂ of the last iteration,
-   (((d₂ · ρ) · ρ) · 0.09) · PIXEL_WEIGHT must exceed 1. This is
-   d₂ ρ² 0.3² > σ², the spread of ρ against the inverse depth itself.
+   (((d₂ · ρ) · ρ) · 0.25) · PIXEL_WEIGHT must exceed 1. This is
+   d₂ ρ² 0.5² > σ², the spread of ρ against the inverse depth itself.
 2. h_n once more at the result. A valid observation with h_z ≤ 0, or
    ρ ≤ 0, fails the depth rule.
 3. The reprojection error of each valid observation is
