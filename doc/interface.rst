@@ -123,6 +123,11 @@ Pose flags: bit 0 inertial-only (the link is down or no update has been
 applied for two frames), bit 1 saturation seen since the last pose, bit 2 an
 update was injected since the last pose, bit 3 a late update was applied.
 
+Frame status: bits 3:0 the strobes of a camera that came twice inside the
+grouping window (saturating at 15), bit 4 inertial-only as in the pose flags
+when the announcement is written, other bits zero. The last applied frame id
+is 0xFF until the first update after a core reset.
+
 Registers
 ---------
 

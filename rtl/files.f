@@ -50,3 +50,13 @@ rtl/proj/null_proj.v
 rtl/imu/imu_ram.v
 rtl/imu/imu_delay.v
 rtl/imu/imu_prop.v
+rtl/core/event_tap.v
+rtl/core/frame_announce.v
+rtl/core/track_feeder.v
+rtl/core/row_merge.v
+rtl/core/frame_sequencer.v
+rtl/core/msckf_core.v
++incdir+rtl/eng
+rtl/eng/track_ram.v
+rtl/eng/track_delay.v
+rtl/eng/track_engine.v

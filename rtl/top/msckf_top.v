@@ -4,7 +4,8 @@
 // Every domain has its own reset synchronizer, and the control domain can
 // reset the core, hram and tx domains alone.
 module msckf_top #(
-    parameter CORE_MHZ = 90
+    parameter CORE_MHZ    = 90,
+    parameter LATE_CYCLES = 10000 * CORE_MHZ
 ) (
     input        osc_clk,
     input        reset_n,
@@ -269,9 +270,8 @@ module msckf_top #(
         .rd_flush(core_message_flush)
     );
 
-    // Core domain. Observation and batch streams go to the track store and
-    // frame sequencer, and core_status and core_count_gray come from the
-    // filter units.
+    // Core domain. The dispatcher splits the received messages, and
+    // msckf_core holds every filter unit.
     wire        observation_valid;
     wire        observation_ready;
     wire [15:0] observation_slot;
@@ -292,13 +292,6 @@ module msckf_top #(
     wire [2:0]  core_status;
     wire [95:0] core_count_gray;
     wire [31:0] dispatch_count_gray;
-
-    // The filter units are not connected yet. Their ports are held idle so
-    // that no output and no register read depends on an undriven net.
-    assign observation_ready = 1'b0;
-    assign batch_ready = 1'b0;
-    assign core_status = 3'd0;
-    assign core_count_gray = 96'd0;
 
     wire        register_request;
     wire [7:0]  register_tag;
@@ -368,10 +361,6 @@ module msckf_top #(
     wire [35:0] frame_data;
     wire        frame_flush;
 
-    assign pose_valid = 1'b0;
-    assign pose_data = 36'd0;
-    assign frame_valid = 1'b0;
-    assign frame_data = 36'd0;
     wire        log_valid;
     wire        log_ready;
     wire [35:0] log_data;
@@ -453,7 +442,6 @@ module msckf_top #(
     wire [35:0] core_event_data;
     wire        core_event_flush;
 
-    assign core_event_ready = 1'b0;
     wire        link_up;
     wire        log_enable;
     wire        dump_toggle;
@@ -503,6 +491,55 @@ module msckf_top #(
         .rd_clk(clk_core), .rd_rst(core_reset),
         .rd_valid(core_event_valid), .rd_ready(core_event_ready), .rd_data(core_event_data),
         .rd_flush(core_event_flush)
+    );
+
+    // filter core
+    wire        core_record_valid;
+    wire        core_record_ready;
+    wire [35:0] core_record_data;
+    wire        core_record_flush;
+
+    msckf_core #(.LATE_CYCLES(LATE_CYCLES)) core (
+        .clk(clk_core),
+        .rst(core_reset),
+        .event_valid(core_event_valid),
+        .event_ready(core_event_ready),
+        .event_data(core_event_data),
+        .event_flush(core_event_flush),
+        .obs_valid(observation_valid),
+        .obs_ready(observation_ready),
+        .obs_slot(observation_slot),
+        .obs_generation(observation_generation),
+        .obs_frame(observation_frame),
+        .obs_camera(observation_camera),
+        .obs_x(observation_x),
+        .obs_y(observation_y),
+        .batch_valid(batch_valid),
+        .batch_ready(batch_ready),
+        .batch_header(batch_header),
+        .batch_frame(batch_frame),
+        .batch_count(batch_count),
+        .batch_slot(batch_slot),
+        .batch_generation(batch_generation),
+        .batch_last(batch_last),
+        .batch_cut(batch_cut),
+        .message_tap(core_message_valid && core_message_ready),
+        .message_data(core_message_data),
+        .pose_valid(pose_valid),
+        .pose_ready(pose_ready),
+        .pose_data(pose_data),
+        .pose_flush(pose_flush),
+        .frame_valid(frame_valid),
+        .frame_ready(frame_ready),
+        .frame_data(frame_data),
+        .frame_flush(frame_flush),
+        .record_valid(core_record_valid),
+        .record_ready(core_record_ready),
+        .record_data(core_record_data),
+        .record_flush(core_record_flush),
+        .link_up(link_up),
+        .core_status(core_status),
+        .core_count_gray(core_count_gray)
     );
 
     // HyperRAM, bank 2
@@ -555,18 +592,16 @@ module msckf_top #(
         .pad_rwds_in(hram_pad_rwds_in)
     );
 
-    // Log records from the core. The core's record source is not built yet,
-    // so the write side is held idle.
+    // log records from the core
     wire        record_valid;
     wire        record_ready;
     wire [35:0] record_data;
     wire        record_flush;
-    wire        core_record_ready;
-    wire        core_record_flush;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) core_to_hram_fifo (
         .wr_clk(clk_core), .wr_rst(core_reset),
-        .wr_valid(1'b0), .wr_ready(core_record_ready), .wr_data(36'd0), .wr_flush(core_record_flush),
+        .wr_valid(core_record_valid), .wr_ready(core_record_ready), .wr_data(core_record_data),
+        .wr_flush(core_record_flush),
         .rd_clk(clk_hram), .rd_rst(hram_reset),
         .rd_valid(record_valid), .rd_ready(record_ready), .rd_data(record_data), .rd_flush(record_flush)
     );

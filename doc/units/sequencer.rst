@@ -1,0 +1,485 @@
+Filter core and frame sequencer
+===============================
+
+The filter core ``msckf_core`` holds every unit of the core clock domain
+except the message dispatcher: the IMU unit, the covariance unit, the track
+store, two engine paths (a track engine feeding its own null-space
+projection), the QR array and the core log. The frame sequencer runs each
+frame through these units in the order of the engine specification's frame
+schedule, and the bit-exact engine model (``model.engine`` on the schedule of
+``model.schedule``) follows the same order.
+
+.. table:: Blocks of msckf_core
+
+   ================  ====================  ====================================================
+   Instance          Module                Job
+   ================  ====================  ====================================================
+   ``imu``           ``imu_prop``          mean, poses, running and held pairs, injection
+   ``cov``           ``cov_unit``          init, sync and augmentation, update, marginalization
+   ``store``         ``track_store``       observations, finished-track buffers, slot walk
+   ``path[p]``       ``track_engine``,     triangulation and rows of the tracks t with
+                     ``null_proj``         t mod 2 = p, then their projection
+   ``qr``            ``qr_array``          fold of the projected rows
+   ``log``           ``core_log``          log records of the core's streams and snapshots
+   ``sequencer``     ``frame_sequencer``   start-up, frame order, clone table, counters
+   ``tap``           ``event_tap``         fields of frame events and frame reports
+   ``feeder``        ``track_feeder``      tracks from the head buffer to the engines
+   ``merge``         ``row_merge``         projected rows into the array in track order
+   ``announce``      ``frame_announce``    frame announcements into the frame FIFO
+   ================  ====================  ====================================================
+
+Every unit is reset by the core reset ``rst``. The parameter ``LATE_CYCLES``
+(900,000, which is 10 ms at 90 MHz) sets the late-batch limit and must be
+750,000 in the 75 MHz image.
+
+Ports
+-----
+
+.. table:: Ports of msckf_core (core clock)
+
+   ===================  ====  ====  =====================================================
+   Port                 Dir   Bits  Meaning
+   ===================  ====  ====  =====================================================
+   clk, rst             in    1     core clock, core reset (synchronized, active high)
+   event_valid          in    1     read side of the ctrl-to-core FIFO, records of the
+   event_ready          out   1     control unit section (Event stream)
+   event_data           in    36
+   event_flush          in    1     the FIFO flushes, a record in progress is dropped
+   obs_*                            observation stream as ``msg_dispatch`` drives it
+   batch_*                          batch stream as ``msg_dispatch`` drives it
+                                    (``batch_count`` is not used)
+   message_tap          in    1     rx-to-core word taken by the dispatcher, for the log
+   message_data         in    36
+   pose_valid           out   1     write side of the pose FIFO, imu_prop's pose
+   pose_ready           in    1     messages
+   pose_data            out   36
+   pose_flush           in    1
+   frame_valid          out   1     write side of the frame FIFO, frame announcements
+   frame_ready          in    1
+   frame_data           out   36
+   frame_flush          in    1
+   record_valid         out   1     write side of the core-to-hram FIFO, log records
+   record_ready         in    1
+   record_data          out   36
+   record_flush         in    1
+   link_up              in    1     asynchronous, synchronized by two flops
+   core_status          out   3     bit 0 inertial-only, bit 1 saturation, bit 2 running
+   core_count_gray      out   96    counters 0x012C to 0x0140, 16 bits each, Gray coded,
+                                    lowest address in bits 15:0
+   ===================  ====  ====  =====================================================
+
+Start after a reset
+-------------------
+
+After a reset the sequencer first writes the initial mean state into the IMU
+unit (16 words on its init port) and then runs the covariance unit's init
+pass with the 15 IMU variances, before any event record is taken. The event
+stream's ``event_ready`` stays low until the init pass has finished, which
+takes about 6,240 cycles, and ``core_status`` bit 2 (running) then rises. The
+model must be started from the same words.
+
+.. table:: Init words
+
+   ==========  =====  ============================================================
+   Port        Words  Content
+   ==========  =====  ============================================================
+   imu init    16     q w = 1 (0x3F8000000), q x, y, z = 0, v, p, b_g, b_a = 0
+   cov init    15     σ² of ``model.trajectory.INITIAL_SIGMA``, each rounded once:
+                      0x37D1B7176 (indices 0, 1), 0x38D1B7176 (2), 0x3716FEB4A
+                      (3 to 5), 0x39D1B7176 (6 to 8), 0x3B23D70A4 (9 to 11),
+                      0x368637BD0 (12 to 14)
+   ==========  =====  ============================================================
+
+After the reset no clone is live, the live range is empty, the last applied
+frame id is 0xFF and the inertial-only flag is set until the first applied
+update.
+
+Event stream
+------------
+
+The IMU unit reads the event stream and keeps its own rules: it integrates
+samples, takes the clone and the held pair at a frame event, holds a frame
+event at the head of the stream while its held pair or pending clone is still
+in use, and drops frame reports. The tap watches the words that are taken and
+picks out two kinds of record:
+
+* a frame event, once its sixth word is taken. Its frame id, its 48-bit
+  frame time and the copies of ``PIXEL_WEIGHT`` and ``UPDATE_DMIN`` belong to
+  that frame. A frame event before the first sample after the reset is
+  ignored, because the IMU unit drops it as well.
+* a frame report, once its tenth word is taken. It becomes a frame
+  announcement.
+
+A report waits at the head of the stream while the previous announcement is
+still being written, so that its fields are never overwritten. The frame
+event waiting at the head of the stream (its first word offered but not
+taken) is also seen by the sequencer, for the missed-batch rule below.
+
+Clone slots and the live range
+------------------------------
+
+Clone slots are taken in turn, 0, 1, .. 15, 0, so the slot of the n-th frame
+after the reset is n mod 16. The oldest live clone is the anchor. The window
+holds 16 clones, and the oldest clone is marginalized when a frame closes
+with all 16 slots live. The sequencer keeps a table of the frame id of every
+live slot.
+
+The track store's live range runs from the oldest live clone's frame to the
+newest frame event, including a frame whose clone is still pending:
+``live_first`` is the oldest frame id and ``live_count`` is newest − oldest +
+1, at most 17 in normal operation. Both are registered, and a freed frame
+leaves the range two cycles before its ``free_valid`` rises.
+
+Order of operations
+-------------------
+
+Once the frame event of frame k has been taken, the IMU unit computes its
+clone and held pair (about 10,800 cycles), and frame k is pending. The open frame is the
+last augmented frame whose batch has not been processed. What happens next
+depends on the open frame k − 1:
+
+* no open frame: frame k is synced and augmented at once;
+* open, batch not arrived: frame k − 1 is closed without an update and
+  counted in ``BATCHES_MISSED``, then frame k is synced and augmented;
+* open, batch arrived or being processed: frame k waits until frame k − 1 has
+  been updated and closed.
+
+Sync and augmentation of frame k:
+
+1. Wait until the IMU unit shows ``held_valid`` and ``pending_valid``.
+2. Covariance command 1 (sync and augment) with the next slot s and
+   ``cmd_first`` when no clone is live. The unit reads the held pair straight
+   from the IMU unit.
+3. After ``done``: ``held_release`` pulse, then the IMU augmentation into slot
+   s. Frame k is now open and takes slot s in the table.
+
+A batch is processed when the head finished-track buffer is full and holds
+the open frame's batch:
+
+1. ``frame_start`` to the QR array once it is idle.
+2. Clone table load: the 112 words of imu_prop's clone port (address 8s + w,
+   slot order, w = 0 .. 6) go to both engines, with ``clone_last`` on word
+   111. Both engines get ``PIXEL_WEIGHT`` of frame k's own frame event and
+   the anchor slot, which stay stable until the batch ends.
+3. Tracks: the feeder reads track t of the buffer, one observation at a time
+   in the store's order, translates its frame id to the slot of that frame
+   and hands it to engine t mod 2. An observation of a frame without a live
+   clone goes out with ``track_live`` low. When every track has been handed
+   out, the buffer is released.
+4. Rows: the merge takes track 0, 1, 2 .. in batch order. For track t it waits
+   for engine t mod 2's status. A track with a status code other than 0 has
+   no rows and is skipped. Otherwise the rows of that path's projection go to
+   the array until the word with ``out_track_last``, and the projection's
+   status closes the track (a status before any row closes a track without
+   rows). The other path stalls meanwhile, so the array sees the rows in
+   exactly the order of the model.
+5. ``rows_done`` to the array. If no track had status 0, the frame is closed
+   without an update.
+6. Covariance command 2 (update) with ``UPDATE_DMIN`` of frame k. The unit
+   reads the factor and sends the correction straight to imu_prop's dx port,
+   with ``live_slots`` from the slot table.
+7. If a correction was sent, wait until imu_prop is idle, which is the end
+   of the injection. Frame k then becomes the last applied frame, and a late
+   batch is counted and flagged. A rejected update, or one with no informed
+   pivot, sends no correction and changes neither.
+8. Snapshot, after every update pass (a rejected one and one with no
+   informed pivot included): ``snapshot_start`` to the log with frame k's id
+   and time, ``snap_request`` to the covariance unit, and the 128 state words
+   (IMU q, v, p, b_g, b_a, then the 16 clone slots of 7 words) from the clone
+   port. The covariance words follow from the covariance unit's snap port.
+9. Close frame k.
+
+Closing a frame:
+
+1. If 16 clones are live, covariance command 3 marginalizes the oldest slot
+   a with the next oldest slot, (a + 1) mod 16, as the new anchor.
+2. Slot a leaves the table and the live range, and ``free_frame`` starts the
+   track store's walk of a's frame.
+3. A pending frame is then synced and augmented.
+
+A full buffer whose frame is neither the open frame nor the pending frame is
+released at once without processing. A buffer of the pending frame waits
+until that frame is open.
+
+Late and missed batches
+-----------------------
+
+A batch has arrived once its header has been on the batch stream, whether the
+store took it or it is still waiting for a buffer, or once a buffer holds it.
+A cut batch (``batch_cut``) counts as not arrived.
+
+* A frame event closes the open frame as missed if its batch has not
+  arrived.
+* If the batch has arrived but its processing has not started when the next
+  frame event after that waits at the head of the event stream, the frame is
+  closed as missed then. Its buffer is later released unprocessed.
+* A batch whose header first appears ``LATE_CYCLES`` or more cycles after its
+  frame event was taken is processed, and when its correction is applied it
+  steps ``LATE_UPDATES`` and sends the ``late_update`` pulse that sets bit 3
+  of the next pose's flags.
+
+If the batch of frame k is still being processed at frame event k + 2, frame
+k + 1 is still pending, and the IMU unit holds frame event k + 2 at the head
+of the stream, with every sample behind it, until frame k + 1 has been
+augmented. No pose goes out while this lasts. The frame deadline keeps it
+from happening at full load.
+
+Link loss needs no rule of its own. While the link is down no batch comes,
+every frame is closed as missed at the next frame event and the window keeps
+sliding. The first batch after relock is processed like any other.
+
+Status and counters
+-------------------
+
+The inertial-only flag (pose flag bit 0, ``core_status`` bit 0, bit 4 of the
+announcement status) is high while the synchronized ``link_up`` is low or
+while two frame events have been taken since the last applied update. The
+count restarts at 0 when a correction is applied, and it is 2 after a reset.
+Saturation (``core_status`` bit 1) is sticky until the core reset and
+collects the flags of the IMU unit, the covariance unit, the QR array, the
+engines and the projections.
+
+.. table:: Core counters in core_count_gray
+
+   ======  =======  ====================  =============================================
+   Bits    Address  Name                  Steps on
+   ======  =======  ====================  =============================================
+   15:0    0x012C   OBS_NOT_LIVE          observation of a frame not live (track store)
+   31:16   0x0130   BATCHES_MISSED        frame closed without its batch
+   47:32   0x0134   LATE_UPDATES          correction applied from a late batch
+   63:48   0x0138   TRACKS_REJECTED       track whose projection reported rank below 3
+   79:64   0x013C   UPDATES_REJECTED      update pass with a non-positive pivot of S
+   95:80   0x0140   ENTRIES_DROPPED       batch entry dropped (track store)
+   ======  =======  ====================  =============================================
+
+Tracks that the triangulation rejects are not counted in a register. Rows
+of a track with rank below 3 still go to the array, as the engine
+specification requires.
+
+Frame announcement
+------------------
+
+Every frame report becomes one message of type 0x82 in the frame FIFO, eight
+words written in consecutive cycles while the FIFO has room. A flush of the
+FIFO drops the message in progress.
+
+.. table:: Frame announcement words
+
+   ====  ==========================================================================
+   Word  Content
+   ====  ==========================================================================
+   0     0x8_8200_001C: start, type 0x82, length 28
+   1     frame id 31:24, camera mask 19:16, status 15:8, last applied frame id 7:0
+   2     strobe time of camera 0, bits 47:16
+   3     camera 0 bits 15:0 in 31:16, camera 1 bits 47:32 in 15:0
+   4     camera 1 bits 31:0
+   5     camera 2 bits 47:16
+   6     camera 2 bits 15:0 in 31:16, camera 3 bits 47:32 in 15:0
+   7     camera 3 bits 31:0, with ``last`` (bit 34)
+   ====  ==========================================================================
+
+The status byte carries the report's duplicate count in bits 3:0 and the
+inertial-only flag in bit 4, and its other bits are zero. The last applied
+frame id and the flag are taken when the report's last word is read.
+
+Resets and flushes
+------------------
+
+The core reset resets every unit, empties the slot table and the live range
+and restarts the init. No port of the core takes a transfer while ``rst`` is
+high, and after the reset the event stream stays closed until the init has
+finished. An event FIFO flush drops the tap's record in progress. Pose, frame
+and record flushes are handled by the IMU unit, the announcement writer and
+the log as partial messages that are dropped.
+
+Timeline example
+----------------
+
+The figures below come from a simulation of the core with behavioural
+stand-ins for the track engine and the log (every track of n observations is
+accepted after 40 cycles and gives 2n rows), three tracks of four
+observations in the batch of frame 16, and 16 clones live when frame event 16
+arrives. Cycles count from the cycle in which the frame event's last word
+was taken.
+
+.. table:: Frame 16 with a full window
+
+   ======  ========================================================================
+   Cycle   Step
+   ======  ========================================================================
+   0       frame event 16 taken, frame 15 has no batch
+   2       frame 15 closed as missed
+   3       marginalize slot 0 (frame 0), new anchor slot 1
+   7,930   free_frame 0 to the track store
+   10,789  IMU unit done with the frame event, sync and augment into slot 0
+   25,583  held release and IMU augmentation, frame 16 open
+   25,631  QR array frame_start (the batch of frame 16 is already in a buffer)
+   26,082  clone table loaded, tracks start
+   27,102  every track handed out, buffer released
+   32,086  rows_done after 24 rows, update command
+   75,250  update done (111 correction words)
+   75,808  injection finished, snapshot starts
+   ======  ========================================================================
+
+Differences from the model
+--------------------------
+
+* The model drops the rows of a track whose projection has rank below 3. The
+  core sends them to the array as the engine specification and the
+  projection unit do.
+* With m = 0 informed pivots the model injects a zero correction, which
+  renormalizes the quaternions. The covariance unit sends no correction, so
+  the core leaves the state as it is.
+* The model counts an update as late when it completes more than 33.3 ms
+  after its frame time. The core counts a batch whose header comes
+  ``LATE_CYCLES`` after the frame event, as the specification says.
+* The model judges a batch by its arrival time alone. The core also accepts a
+  batch that waits on the batch stream at the frame event, which stands in
+  for the specification's batch in the RX message FIFO. A batch that is
+  already in the RX FIFO but not yet on the batch stream at that moment is
+  judged missed.
+* The model leaves out the rows of observations that are not live (weight
+  zero). The core passes them through the projection and the array, where a
+  row of weight zero passes every pivot unchanged, so the factor is the same
+  word for word.
+* The model has no frame event before the first sample. The IMU unit drops
+  one, and so does the sequencer.
+
+Resources
+---------
+
+Each block was synthesized alone with ``synth_ecp5`` (Yosys 0.69), and the
+whole core with the track engines and the core log left as black boxes.
+LUT4 counts exclude the CCU2C carry cells, which are listed apart.
+
+.. table:: Synthesis results
+
+   ===================  =======  =======  =======  =====  ======  ==========
+   Block                LUT4     CCU2C    FF       EBR    DPR16   MULT18X18D
+   ===================  =======  =======  =======  =====  ======  ==========
+   frame_sequencer      771      63       753      0      0       0
+   track_feeder         259      9        86       0      0       0
+   row_merge            183      4        81       0      0       0
+   event_tap            52       0        379      0      0       0
+   frame_announce       384      0        221      0      0       0
+   msckf_core           66,463   10,221   62,522   121    1,281   100
+   ===================  =======  =======  =======  =====  ======  ==========
+
+The sequencer's own blocks are about 1,650 LUT4. The core total is set by
+the QR array, the covariance unit and the two projections. Its 66,463 LUT4
+and 10,221 CCU2C (two LUT4 positions each) come to about 86,900 LUT4
+positions, more than the device's 83,640, before the engines and the log are
+added, so the core does not fit the device as it stands. DPR16 counts the
+TRELLIS_DPR16X4 distributed memories.
+
+Checks
+------
+
+Verilator lint (``-Wall``) passes for ``msckf_core``, with a stand-in for the
+track engine, and for each of its own blocks alone. The core has also been
+run in a smoke simulation in Verilator, outside the repository's test
+targets, with behavioural stand-ins for the two track engines and the real
+``core_log``. It ran the init, 28 samples (26 poses), two frame reports, 20
+frame events with 15 frames closed as missed, the window filling to 16 clones
+and then sliding with marginalization, re-anchoring and the slot walk
+request, and three batches of three tracks (15, 9 and 3 projected rows). Two
+updates sent corrections of 111 words and one had no informed pivot. Three
+snapshots reached the log, a batch of a closed frame was released
+unprocessed, a batch that was still waiting on the batch stream at the next
+frame event was processed, a run with ``LATE_CYCLES`` lowered to 20,000
+counted both corrections as late, and a core reset in the middle of a frame
+was followed by a new init. The link-up input was dropped once, which set the
+inertial-only flag two cycles later and cleared it again at relock. The run
+checks 14 of these outcomes (counters, flags, row, word and record counts)
+and reads the rest from its log. The core has not been compared with the
+bit-exact model yet.
+
+Testbench
+---------
+
+The core testbench (``tb/core/``, ``make tb-core``) runs ``msckf_core`` alone in
+Verilator. It was written from this section, the engine specification and the
+unit sections, without reference to the RTL. A Python generator runs a short
+motion that starts at rest in the reset state (identity, origin, zero
+velocity) and turns its body rates and specific forces into IMU counts with
+the scale words of the IMU unit. The samples are 10 ms apart in their stamps,
+so that a few frames give the tracks a usable baseline, although the records
+follow each other as fast as the core takes them. Sixteen landmarks 1.5 m to
+3 m in front of cameras 0 and 1 give the observations, projected with the rig
+of ``model.trajectory`` and a noise of 0.0005. The generator runs the
+bit-exact model (``model.imu``, ``model.covupdate``, ``model.triangulation``,
+``model.builder`` and the projection and fold of ``model.engine``) from the
+reset state on the same records in the same order, and writes the command
+script and every expected output.
+
+The testbench changes its inputs only at the falling clock edge and reads
+valid and ready a delta later, so that it sees each transfer exactly as the
+rising edge takes it. The pose, frame and record FIFO sides are ready in 70 %
+of the cycles at random. After a batch the script holds the event stream
+until the state snapshot record has left the core, so that the model knows
+which samples come before the injection.
+
+The checker compares every pose message and every frame announcement word for
+word, checks that the log's pose and frame records carry the payloads of the
+messages sent, and unpacks the state and covariance records of every update
+pass and compares all 128 and 6,216 values with the model. State words of
+clone slots without a live clone are not compared, since this section leaves
+them as they were. At the end of every case the six counters of
+``core_count_gray`` must equal the model's counts. No port may be ready while
+``rst`` is high, and no control output may be unknown after the first reset.
+
+.. table:: Cases of the core testbench
+
+   ======================  ==========================================================
+   Case                    Content
+   ======================  ==========================================================
+   samples_only            reset state and six samples (the first only loads): 5 poses
+   frames_without_batches  18 frame events with reports and two samples between, no
+                           batch, so the window fills and slots 0 and 1 are
+                           marginalized; camera masks 0xF and 0x7, one duplicate:
+                           37 poses, 18 announcements
+   one_batch               four tracks of 4, 5, 6 and 5 observations over six frames
+                           and the batch of the sixth frame: update, snapshot and the
+                           poses after the injection, then two poses with the link
+                           down (inertial-only) and one after it is up again; an
+                           older track cleared by a new generation, an observation of
+                           a marginalized frame, and batch entries for an empty slot
+                           and with a stale generation
+   late_and_missing        a batch whose update ends after the next frame event (Φ_held
+                           path, pending clone corrected), a frame without a batch, a
+                           batch sent after its frame was closed (released), a batch
+                           of the pending frame that waits in the second buffer while
+                           the previous one is processed, a batch 910,000 cycles
+                           after its frame event with two of four tracks rejected by
+                           the triangulation (late flag on the next pose), and an
+                           update pass with ``UPDATE_DMIN`` above every pivot (no
+                           correction, snapshot taken)
+   reset_and_restart       a core reset 3,000 cycles into a sample's fold with an event
+                           offered in the first cycle after it, a fresh start with
+                           samples and frames, and a second reset 20,000 cycles into a
+                           batch's processing followed by samples and a frame
+   ======================  ==========================================================
+
+.. table:: Results of the core testbench (Verilator)
+
+   ======  ====================  ==================================================
+   Seed    Result                Update of one_batch (4 tracks, 28 rows)
+   ======  ====================  ==================================================
+   3141    5 passed, 0 failed    batch to state snapshot 131,713 cycles (1.46 ms)
+   (make)
+   2       5 passed, 0 failed    131,848 cycles
+   1       5 passed, 0 failed    131,701 cycles
+   ======  ====================  ==================================================
+
+A run takes about 3.8 M cycles and 95 s of simulation after a build of about
+50 s. Every pose (158), announcement (50) and snapshot (6) is equal to the
+model's word for word. The state snapshot record leaves the core about
+171,000 cycles after the frame event of the batch's frame was offered, which
+includes the samples and observations that the script sends before the
+batch.
+
+Not covered: a batch that waits on the batch stream while the next frame event
+waits at the head of the event stream, a batch while both finished-track
+buffers are busy, cut batches, a slot that reaches 16 observations, frame ids
+that wrap, a rejected update, a track of rank below 3, saturation, flushes of
+the pose, frame and record FIFOs outside a reset, and a run in Icarus.
