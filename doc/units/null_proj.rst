@@ -65,8 +65,12 @@ Operation
 
 A row is loaded into one of four slots. The loader writes the whole record
 into the slot's part of the input memory and keeps δ and the three feature
-words in slot registers as well, because the skip test and the vectoring
-read them there. The slot then visits pivot 0, 1 and
+words beside the slot as well, because the vectoring reads them there. These
+words have two writers, the loader and the pivots (the new δ of a vectoring,
+the rotated x'_1 and x'_2), which can meet in one cycle on different slots.
+Each writer therefore has its own small distributed memory, and a flag for
+every word says which of the two holds its current value. The skip test
+reads zero flags that are written with the words. The slot then visits pivot 0, 1 and
 2 in turn, and every pivot serves the slots in arrival order, one row at a
 time. At its pivot a row is either skipped or folded:
 
@@ -103,7 +107,13 @@ Arithmetic and reservations
 ---------------------------
 
 The unit has two full multipliers (fp36_mul, 8 MULT18X18D in all), one
-subtractor, one adder, one reciprocal and three coefficient roundings. Two
+subtractor, one adder, one reciprocal and three coefficient roundings. The
+operands of multiplier A and the coefficient operand of multiplier B are
+chosen a cycle ahead into registers, from the reservation of the next cycle,
+so no select follows those registers. A multiplier result is only used in the
+cycles reserved for it, so these registers are not cleared between users.
+The other operands are ORed from one-hot selects, as the arithmetic results
+they include cannot be registered ahead. Two
 pair lanes of two rotation multiplies each, as in the QR array, would give
 the same 8 MULT18X18D but could not vector, because the vectoring needs full
 28 × 28 products. The two full multipliers do both.
@@ -178,7 +188,7 @@ of its vectoring to its last issue:
 
 Every factor word and every d_k therefore sees exactly the sequence of
 updates of the sequential fold, row after row. The pivot coefficients (c_x,
-s̄, coef(c̄)) are taken from pivot registers at stages 3 and 16 of each
+s̄, coef(c̄)) are taken from the pivot memories at stages 3 and 16 of each
 issue. The next row at the same pivot overwrites them from its stage 18 at
 the earliest, after the last use.
 
@@ -234,16 +244,20 @@ Memory
    work rows           DP16KD                      404    128 slot + j + 1
    factor r̄_kj         DP16KD                      294    128 k + j
    output buffer       DP16KD                      512    ring, 98 a row
-   δ, f0..f2           registers, per slot         16
-   d_k, held d_k, t,   registers, per pivot        18
+   δ, f0..f2           distributed, loader and     16 + 16
+                       pivot copies, per slot
+   d_k, held d_k, t,   distributed, per pivot      18
    c_x, s̄, coef(c̄)
-   record queue        registers                   16
+   record queue        distributed, two read       16
+                       copies
    port ring           distributed memory          4      head, tail
    stage delays        distributed memory          6-32   ring, one a delay
    ==================  ==========================  =====  ================
 
 Each of the four blocks is used in its 512 x 36 pseudo dual-port mode with
-one write and one read a cycle. The loader writes the input memory, the
+one write and one read a cycle. A read and a write can meet on one address
+only where the word read is not used, so the blocks are built without the
+bypass that Yosys would otherwise add for that case. The loader writes the input memory, the
 rotations read it or the work memory (one issue a cycle, so one read), and
 write back into the work memory, the output buffer or the factor, each from
 its own stage. That is four blocks a unit, the budget.
@@ -258,49 +272,93 @@ Resources and timing
 The unit was synthesized alone with synth_ecp5 (Yosys 0.69) and placed and
 routed with nextpnr-ecp5 0.11.1, out of context, on the LFE5U-85F in
 CABGA381 at speed grade 8 against 120 MHz, a third above the core clock, by
-the out-of-context target of the build flow (committed seed 1).
+the out-of-context target of the build flow (seed 1). The run used the unit's
+own sources with the fp36 primitives as they were before the smaller adder
+and reciprocal, so that the figures show the unit's own logic against the
+earlier run.
 
 .. table:: Resources of one unit
 
-   ==================  ==========  =================================
-   Resource            Used        Budget of one unit
-   ==================  ==========  =================================
-   LUT4 (placed)       8,404       3,000 (first estimate)
-   of which CCU2C      948
-   TRELLIS_FF          6,798
-   DP16KD              4           4
-   MULT18X18D          8           8
-   TRELLIS_DPR16X4     73
-   ==================  ==========  =================================
+   ==================  ==========  ==========  ============================
+   Resource            Used        Before      Budget of one unit
+   ==================  ==========  ==========  ============================
+   LUT4 (placed)       7,111       8,404       3,000 (first estimate)
+   of which CCU2C      951         948
+   TRELLIS_FF          5,452       6,798
+   DP16KD              4           4           4
+   MULT18X18D          8           8           8
+   TRELLIS_DPR16X4     184         73
+   ==================  ==========  ==========  ============================
 
 The placed LUT4 count includes the carry and distributed-memory cells. The
 fp36 primitives alone (adder, subtractor, reciprocal, two multipliers and
 three coefficient roundings) take about 2,700 LUT4, 870 CCU2C and 4,100
 flip-flops by the arithmetic section's figures, the reciprocal being more
-than half of the flip-flops. The rest is the slot and pivot registers, the operand
-selection of the shared arithmetic, the reservation table and the output
-queues. The first estimate of 3,000 LUTs a unit is exceeded by a factor of
-about 2.8, so the two units take about 16,800 LUT4 instead of 6,000.
+than half of the flip-flops. The first estimate of 3,000 LUTs a unit is
+still exceeded by a factor of about 2.4, so the two units take about 14,200
+LUT4 instead of 6,000.
+
+Own logic
+~~~~~~~~~
+
+The unit's own logic, apart from the primitives, was measured with
+``synth_ecp5 -noflatten``, as LUT4 plus two for each CCU2C and each
+distributed-memory cell. It fell from 3,895 to 2,105 (null_proj 3,558 to
+1,980, the four block memories 212 to 0, the delays 125), and its flip-flops
+from 2,177 to 1,082 in null_proj and 332 to 0 in the memories. The figures
+by block come from a copy of the unit in which each block was moved into a
+submodule before mapping, so they add up to a little more than the whole.
+
+.. table:: Own logic by block, LUT4 equivalents (flip-flops)
+
+   =============================================  ===========  ===========
+   Block                                          Before       After
+   =============================================  ===========  ===========
+   register arrays (slot words, record entries)   1,718 (798)  367 (96)
+   operand selection of the shared arithmetic     999 (78)     550 (108)
+   vectoring operand decode and registers         502 (109)    571 (77)
+   pivot state machines and pivot words           334 (704)    399 (186)
+   output side and record queue                   515 (139)    203 (81)
+   block-memory read bypass (four memories)       212 (332)    0 (0)
+   memory write ports                             86 (36)      398 (36)
+   issue control word                             129 (0)      129 (0)
+   all other blocks                               413 (522)    433 (555)
+   =============================================  ===========  ===========
+
+The split keeps logic from being shared across blocks, so the blocks of
+null_proj add up to more than the module (4,696 against 3,558 before, 3,050
+against 1,980 after), and the figures show where the logic sits rather than
+exactly what each change saved. The bypass row is the four block memories'
+own logic.
+
+Three changes give most of it. The slot words and the per-pivot words moved
+from flip-flops, written through a multiplexer for each word, into small
+distributed memories (the slot words as a loader copy and a pivot copy with
+a flag, as described above). The record queue moved into a distributed
+memory with one read copy for the head entry and one for the entry behind
+it. The four block memories lost the read bypass that Yosys builds when a
+read and a write may meet, which the schedule never lets happen on a word
+that is used. The operand registers of the multipliers take their vectoring
+operands from a fetch stage three cycles ahead, which keeps the memory reads
+off the operand path.
 
 .. table:: Out-of-context timing, grade 8, 120 MHz target
 
-   ====  ==========  ==========================================================
-   Seed  Fmax (MHz)  Limiting path
-   ====  ==========  ==========================================================
-   1     123.30      vectoring step decode into the multiplier A operand
-   2     119.47      column test of pivot 2 through the issue choice into the
-                     slot stage update
-   3     121.17      the same path as seed 2
-   ====  ==========  ==========================================================
-
-Seed 1 is the build flow's own run. Seeds 2 and 3 were run with the same
-tools and options on a synthesis of the unit's own files only. Seed 2 misses
-the 120 MHz target by 0.4 %, and every seed is far above the 90 MHz core
-clock and the 75 MHz of grade 7. Grade 7 was not run.
+   ======  ====  ==========  ==========================================================
+   Design  Seed  Fmax (MHz)  Limiting path
+   ======  ====  ==========  ==========================================================
+   before  1     123.30      vectoring step decode into the multiplier A operand
+   before  2     119.47      column test of pivot 2 through the issue choice into the
+                             slot stage update
+   before  3     121.17      the same path as seed 2
+   after   1     117.10      vectoring count decode through the slot feature memory
+                             into the multiplier A operand (first version)
+   after   1     125.52      column of pivot 2 into the issue control word (c1)
+   ======  ====  ==========  ==========================================================
 
 The first placements reached 91 MHz, limited by the vectoring step decode
 feeding the multiplier operand selection in the same cycle. The steps are now
-decoded a cycle ahead into registers and the operands are ORed from one-hot
+decoded a cycle ahead into registers and the operands were ORed from one-hot
 selects. The reciprocal then limited at 109 MHz, because the adder and the
 reciprocal's first stage are placed far apart, and two registers were added on
 that path (two cycles more of vectoring). A registered view of each pivot's
@@ -311,3 +369,11 @@ of its 8.3 ns in routing. A version that also flagged the weight word and
 the last column a column ahead placed worse on all three seeds (118.0,
 114.3 and 105.6 MHz, the last two limited by that reciprocal path) and was
 not kept.
+
+The first version of the smaller unit read the feature memory in the cycle
+before its use and reached 117.10 MHz. With the fetch stage the unit reaches
+125.52 MHz on seed 1. With the current, smaller fp36 primitives the build
+flow's own run (``make ooc UNIT=null_proj``, seed 1) gives 5,812 LUT4 (6,182
+logic cells), 5,433 flip-flops and 135.17 MHz, limited by the column of pivot
+2 into the slot stage update. Seeds 2 and 3 and grade 7 were not run on the
+smaller unit.

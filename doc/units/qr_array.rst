@@ -27,6 +27,8 @@ operation, schedule and memory map sections follow.
                                     r̄_kj if j > k, zero if j < k
    sat_flag             out   1     sticky saturation, cleared by frame_start
    second_form_count    out   24    pivots that used the three-product form, this frame
+   row_error            out   1     sticky: row_last was not on word 97 of a record,
+                                    cleared by frame_start
    ===================  ====  ====  ===================================================
 
 A row record is the weight δ followed by the 96 clone columns and the
@@ -59,8 +61,12 @@ words a group at a time. A full group is written into the row memories of all
 lanes in one cycle, at a cycle in which no rotation writes x back (a bubble
 that the issue stage leaves when a group is waiting). After the last group
 the row asks for vectoring at pivot 0. The loader counts the 98 words of a
-record and does not need row_last, so row_ready never depends on the word
-that is offered.
+record and does not use row_last to end it, so row_ready never depends on the
+word that is offered. It only compares row_last with its count: a word taken
+with row_last high anywhere but at word 97, or low at word 97, sets row_error,
+which stays high until the next frame_start. The row is still taken as 98
+words, so a stream that has lost or gained a word is folded wrongly from that
+point on, and row_error tells the sequencer so.
 
 For every pivot k a row goes through two steps:
 
@@ -85,17 +91,33 @@ r̄ in its delay line, so the adder of the first pass forms
 coef(c̄) r̄ + s̄ x. Nothing of the second pass is written back.
 
 A row leaves its slot when its last pivot (95, on the residual column alone)
-has been written back. frame_start clears all 512 words of every factor
-memory and all 96 weights in 512 cycles, during which idle is low and
-row_ready stays low.
+has been written back.
+
+The factor memories are never cleared. Instead the array keeps one bit a
+pivot row that says whether a rotation burst has written that row in this
+frame. The first burst at pivot k that is not an identity step writes every
+r̄_kj (j > k), so until then the row is all zero. A burst reads its pivot's
+bit when it is taken, sets it a cycle later (the row behind reads it no
+sooner than COOL cycles after the burst), and passes it to the lanes with the
+issue, and a lane
+then holds the output of its factor block at zero through the block's
+synchronous output reset, exactly as if the row had been cleared. The factor
+read port does the same. frame_start clears the 96 weights and the 96 bits in
+512 cycles, during which idle is low and row_ready stays low. The clear is
+kept at 512 cycles, so the port timing is that of a full clear.
 
 Lane pipeline
 ~~~~~~~~~~~~~
 
 Every lane runs the same fixed pipeline. The issue stage broadcasts the
-controls of each stage (coefficients, write enables, the capture lane and
-the write addresses) at the stage where they are used, so the lane keeps only
-its data. The data delays are in distributed memory.
+controls of each stage (coefficients, write enables and the write addresses)
+at the stage where they are used, so the lane keeps only its data. The data
+delays are in distributed memory. The write enables travel in flip-flops with
+a reset, and the words that only travel with them (slot, group, pivot, s̄ and
+the capture lane number) in distributed-memory delays. The word x'_{k+1} is
+taken from the capture lane by a multiplexer over the lanes behind the
+registered lane number, and the factor read word is an OR of the lanes and
+of d_k, which are zero unless selected.
 
 .. table:: Lane stages, counted from issue
 
@@ -145,6 +167,11 @@ coefficient padded by ten zero bits, which gives the same rounded result.
    65       s̄, coef(c̄), form and δ' written to the slot
    =======  ==============================================================
 
+Products and weights that a later stage needs again are kept by slot in
+distributed memory, because a slot has at most one row in the pipeline. The
+exception is t3 for its first use at stage 9, three cycles after it is
+formed, which a register line carries more cheaply than a second read port.
+
 Schedule
 --------
 
@@ -170,10 +197,23 @@ same pivot. These rules give every factor element and every d_k the same
 sequence of updates as folding the rows one after another, so the result is
 exactly that of the sequential fold.
 
+Each slot keeps its next pivot, the pivot that the row behind may rotate up
+to (done_next) and its count of vectored pivots. After a burst the slot's
+number goes down a COOL-cycle delay line, and at its end done_next takes the
+slot's pivot. Because a row never gets ahead of the row in front of it, the
+rules reduce to compares for inequality between neighbouring slots (done_next
+of the row ahead against the pivot, and the two vectoring counts). A
+vectoring writes its count back as the pivot it started with plus one, from
+the vectoring pipeline or from the skip, so no count is read back through a
+slot multiplexer. The two writes never fall in the same cycle (a skip is
+written in phase 1 and d_k never is), and qr_vector does not elaborate with
+latencies that would break this.
+
 Two arbiters pick the oldest eligible row: one for rotation bursts (one pick a
 cycle, through a candidate and a next register) and one for vectoring (one
 start every third cycle). Both isolate the first eligible slot at or after
-the head with a carry chain rather than a priority chain.
+the head with one 64-bit carry chain over the requests after the head
+followed by all requests, rather than a priority chain.
 
 The result is a wavefront. One pivot of one row takes at least about 90
 cycles from the first issue of the previous pivot (15 to the capture, a few in
@@ -197,7 +237,8 @@ Memory map
    ================  =====================  ==========  ======================
    factor r̄_kj       DP16KD, one per lane   ≤ 432       base(g) + k
    row words x_j     DP16KD, one per lane   256         8 slot + g
-   d_k               distributed, vector    96          k
+   d_k               distributed, vector    96          k, six banks of 16
+   pivot written     distributed, 2 copies  96 bits     k
    x_k, δ            distributed, slots     32 each     slot
    c_x, s̄, coef(c̄)   distributed, slots     32 each     slot
    t3, d_k, δ held   distributed, vector    32 each     slot
@@ -266,19 +307,34 @@ Resources and timing
 
 The array was synthesized with Yosys 0.69 (synth_ecp5) and placed and routed
 alone with nextpnr-ecp5 0.11.1, out of context on the LFE5U-85F (CABGA381,
-grade 8) against a 120 MHz clock, seed 1.
+grade 8) against a 120 MHz clock, seed 1. The current figures come from a
+run of the array's own sources with the fp36 primitives as they were before
+the smaller adder and reciprocal, so that they compare with the earlier run
+(the per-lane copies of the QR timing run record, seed 1).
 
 .. table:: qr_array, 12 lanes, out of context
 
-   ==============  ==========  ================================================
-   Resource        Used        Note
-   ==============  ==========  ================================================
-   TRELLIS_COMB    45,853      28,589 LUT4, 5,238 CCU2C, 627 DPR16X4
-   TRELLIS_FF      27,245
-   DP16KD          24          12 factor and 12 row memories
-   MULT18X18D      56          48 in the lanes, 8 in the vectoring
-   Fmax            108.8 MHz   against 120 MHz
-   ==============  ==========  ================================================
+   ==============  ==========  ==========  ====================================
+   Resource        Now         Before      Note
+   ==============  ==========  ==========  ====================================
+   TRELLIS_COMB    43,992      46,458      now 27,680 LUT4, 4,900 CCU2C,
+                                           657 DPR16X4
+   TRELLIS_FF      27,564      28,230
+   DP16KD          24          24          12 factor and 12 row memories
+   MULT18X18D      56          56          48 in the lanes, 8 in the vectoring
+   Fmax (MHz)      116.74      112.13      limited by the factor read port
+   ==============  ==========  ==========  ====================================
+
+The smaller own logic saves less after flattening than the separate
+measurement below suggests (2,466 logic cells against 3,666 LUT4
+equivalents), because the flattened synthesis had already merged part of it,
+for example the lanes' AND gates into the OR trees behind them.
+
+With the current, smaller fp36 primitives the build flow's own run
+(``make ooc UNIT=qr_array``, seed 1) gives 34,729 logic cells (21,023 LUT4,
+3,975 CCU2C, 657 DPR16X4), 27,556 flip-flops and 121.49 MHz, again limited
+by the factor read port. Only seed 1 was run, so the spread over seeds, which
+was about 3 MHz before, is not known for this version.
 
 About half of the logic is the 25 fp36 adders (24 in the lanes and one in the
 vectoring), each 744 LUT4 and 103 carry cells. The 24 rotation multiplies add
@@ -291,6 +347,70 @@ The first placement attempts kept the lane and vectoring delays in flip-flops
 (43,000 of them) and failed to find a legal placement at about half of the
 device. With the delays in distributed memory the flip-flop count fell to
 about 27,000 and the array placed.
+
+Own logic
+~~~~~~~~~
+
+The array's own logic, apart from the fp36 primitives, was measured with
+``synth_ecp5 -noflatten`` as LUT4 plus two for each CCU2C and each
+distributed-memory cell, with the primitives as they were before the smaller
+adder and reciprocal. qr_array itself, qr_vector and the twelve lanes
+(without their delays) took 10,422 (5,801, 1,081 and 12 × about 295) and
+now take 6,799 (3,744 and 88 in its new delays, 843 and 12 × about 177),
+35 % less. The flip-flops of qr_array and its delays fell from 4,483 to
+3,754, while qr_vector gained 72 for the t3 line (1,185). The changes, with
+the largest first:
+
+* Factor memories are no longer cleared (see Operation). Each lane lost the
+  write multiplexer of the clear and the AND gate of its factor read, whose
+  zero now comes from the block's output reset, and the x' capture moved
+  from an AND gate in every lane to one multiplexer behind a registered lane
+  number. A lane's own logic fell from about 295 to about 177.
+* The per-slot cool counters became one delay line of slot numbers. The
+  slot state is written through one-hot head, tail, burst and skip words
+  instead of binary decoders, and the vectoring count is written from the
+  pivot carried down the vectoring pipeline rather than read back and
+  incremented.
+* The eligibility compares became compares for inequality.
+* The loader gathers a group in a shift register, so the group reaches its
+  lanes in order without a write decode or a multiplexer per lane.
+* The weight memory d_k is six explicit banks of 16 words, and t3 takes a
+  register line for its first use instead of a second slot-memory copy.
+* The arbiters use one 64-bit carry chain each, and the group and lane
+  decodes are tables.
+* The broadcast words (slot, group, pivot, s̄, capture lane) travel in
+  distributed-memory delays, which saves about 700 flip-flops for about 130
+  LUT4 equivalents.
+
+.. table:: Own logic by block, LUT4 equivalents (flip-flops)
+
+   ==============================================  ============  ============
+   Block                                           Before        After
+   ==============================================  ============  ============
+   slot state, per-slot words and their writes     2,718 (2,168) 1,333 (1,111)
+   eligibility                                     1,053 (95)    496 (95)
+   arbiters (oldest, encode, pick registers)       894 (151)     866 (190)
+   loader                                          493 (0)       47 (864)
+   capture and factor read                         469 (105)     287 (105)
+   group and lane decodes, lane masks              380 (0)       290 (0)
+   burst state and pivot-written bits              52 (102)      57 (128)
+   broadcast lines and lane coefficient copies     28 (1,997)    54 (1,133)
+   frame control                                   26 (14)       26 (14)
+   cells without a source line                     419 (0)       964 (0)
+   qr_vector (whole)                               1,081 (1,113) 843 (1,185)
+   twelve lanes (without delays)                   3,540 (1,224) 2,124 (1,224)
+   ==============================================  ============  ============
+
+The cells without a source line are mostly the capture multiplexer and
+the read multiplexers of the slot memories, which lose their source in
+mapping. The flip-flops of the loader's group registers were counted with
+the declarations before, which is why the loader row gains them.
+
+The split keeps logic from being shared across blocks, so the blocks of
+qr_array add up to more than the module (6,532 against 5,801 before, 4,420
+against 3,701 after), and the figures show where the logic sits rather than
+exactly what each change saved. The split was made before the factor read OR
+was grouped, which added 43.
 
 Critical paths
 ~~~~~~~~~~~~~~
@@ -317,13 +437,23 @@ Each path below limited a run and was then pipelined or restructured. The
    12      108.98    group lane into row_ready and accept          loader flags computed a cycle ahead
    12      112.13    vectoring adder into the reciprocal           not yet fixed (needs a latency change)
    12      109.30    factor read: block output into the lane OR    not yet fixed (port latency)
+   12      97.50     next_coef memory read into the write enable   pivot-written bit set a cycle after the
+                     of the pivot-written bits                     take, from the cur registers
+   12      108.73    factor read: block output through the lane    d_k reset off the diagonal inside
+                     OR and the d_k select                         qr_vector, so only an OR is left
+   12      99.83     factor read: the same OR, still three LUT     lanes ORed in kept groups of four,
+                     levels, lanes placed far apart                two LUT levels
+   12      116.74    factor read: block output, group OR, final    not fixed (port latency)
+                     OR (4.1 ns block, 4.1 ns routing)
    ======  ========  ===========================================  =============================================
 
-The figures in the resource table are from the run at 108.8 MHz. The per-lane
-copies of the coefficient and select registers, kept from merging with a keep
-attribute on their always block, an r̄ write address formed a stage ahead in
-each lane (stage 26) and loader flags computed a cycle ahead brought the array
-to 109.30 to 112.13 MHz on three seeds with 46,458 logic cells and 28,230 FF
-(the QR timing run record). That meets the 90 MHz core clock but not the
-120 MHz out-of-context target. Only the worst path of each run was read, so
-the paths just behind it are not known.
+The per-lane copies of the coefficient and select registers, kept from
+merging with a keep attribute on their always block, an r̄ write address
+formed a stage ahead in each lane (stage 26) and loader flags computed a
+cycle ahead brought the array to 109.30 to 112.13 MHz on three seeds with
+46,458 logic cells and 28,230 FF (the QR timing run record), the column
+before in the resource table. The smaller own logic, the d_k reset and the
+grouped factor OR then gave 116.74 MHz on seed 1 with the same primitives,
+and 121.49 MHz with the current ones. The array meets the 90 MHz core clock,
+and the 120 MHz out-of-context target only in that one run. Only the worst
+path of each run was read, so the paths just behind it are not known.

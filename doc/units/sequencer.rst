@@ -237,7 +237,8 @@ while two frame events have been taken since the last applied update. The
 count restarts at 0 when a correction is applied, and it is 2 after a reset.
 Saturation (``core_status`` bit 1) is sticky until the core reset and
 collects the flags of the IMU unit, the covariance unit, the QR array, the
-engines and the projections.
+engines and the projections, and the QR array's ``row_error`` (a row whose
+``row_last`` does not fall on its 98th word).
 
 .. table:: Core counters in core_count_gray
 

@@ -293,7 +293,7 @@ module msckf_core #(
     );
 
     // QR array
-    wire        qr_frame_start, qr_idle, qr_rows_done, qr_sat;
+    wire        qr_frame_start, qr_idle, qr_rows_done, qr_sat, qr_row_error;
     wire [23:0] unused_second_form;
 
     qr_array qr (
@@ -303,7 +303,8 @@ module msckf_core #(
         .row_last (qr_row_last), .rows_done (qr_rows_done),
         .factor_ready (factor_ready), .factor_read (factor_read), .factor_row (factor_row),
         .factor_col (factor_col), .factor_data (factor_data),
-        .sat_flag (qr_sat), .second_form_count (unused_second_form)
+        .sat_flag (qr_sat), .second_form_count (unused_second_form),
+        .row_error (qr_row_error)
     );
 
     // Frame sequencer
@@ -393,13 +394,16 @@ module msckf_core #(
         .dropped (unused_log_dropped)
     );
 
-    // Status: saturation is sticky until the core reset
+    // Status: saturation is sticky until the core reset. A row of the wrong
+    // length in the array is reported the same way, because the factor of
+    // that frame cannot be trusted either.
     reg saturated;
 
     always @(posedge clk) begin
         if (rst)
             saturated <= 1'b0;
-        else if (imu_sat || cov_sat || qr_sat || |engine_sat || |(proj_status_valid & proj_status_sat))
+        else if (imu_sat || cov_sat || qr_sat || qr_row_error || |engine_sat ||
+                 |(proj_status_valid & proj_status_sat))
             saturated <= 1'b1;
     end
 

@@ -86,9 +86,20 @@ module null_proj (
         is_zero = exponent == 8'd0;
     endfunction
 
-    // Slots
-    reg  [35:0] slot_delta [0:3];
-    reg  [35:0] slot_feat [0:15];
+    // Slots. The feature words x_0..x_2 of slot s are at 4 s + k. The loader
+    // and the rotations write them into separate distributed memories, and
+    // feat_turned marks the words the rotations have replaced, so the two
+    // writers never meet on one port. Zero flags of δ and of the features are
+    // kept beside them for the skip test.
+    (* ram_style = "distributed" *) reg [35:0] feat_loaded  [0:15];
+    (* ram_style = "distributed" *) reg [35:0] feat_rotated [0:15];
+    reg  [15:0] feat_turned, feat_zero;
+
+    // δ of the slots the same way: the loader writes delta_loaded, the end of
+    // a vectoring delta_vectored, and delta_new selects
+    (* ram_style = "distributed" *) reg [35:0] delta_loaded   [0:3];
+    (* ram_style = "distributed" *) reg [35:0] delta_vectored [0:3];
+    reg   [3:0] delta_new, delta_zero;
     reg   [3:0] slot_full, slot_first, slot_end, slot_absorbed, slot_moved, slot_sat;
     reg   [1:0] slot_stage [0:3];
 
@@ -97,12 +108,16 @@ module null_proj (
     reg   [1:0] owner [0:2];
     reg   [6:0] count [0:2];
     reg   [6:0] column [0:2];
-    reg  [35:0] pivot_d [0:2];
-    reg  [35:0] pivot_d_old [0:2];
-    reg  [35:0] pivot_t [0:2];
-    reg  [25:0] pivot_cx [0:2];
-    reg  [25:0] pivot_sbar [0:2];
-    reg  [25:0] pivot_cbar [0:2];
+
+    // Pivot words in distributed memory, addressed by pivot. The
+    // reservations give each vectoring step to one pivot a cycle, so each
+    // has one write port.
+    (* ram_style = "distributed" *) reg [35:0] pivot_d     [0:3];
+    (* ram_style = "distributed" *) reg [35:0] pivot_d_old [0:3];
+    (* ram_style = "distributed" *) reg [35:0] pivot_t     [0:3];
+    (* ram_style = "distributed" *) reg [25:0] pivot_cx    [0:3];
+    (* ram_style = "distributed" *) reg [25:0] pivot_sbar  [0:3];
+    (* ram_style = "distributed" *) reg [25:0] pivot_cbar  [0:3];
     reg   [2:0] pivot_live, pivot_second, pivot_fresh, pivot_copy;
     reg   [8:0] out_base;
 
@@ -115,8 +130,8 @@ module null_proj (
     reg   [9:0] out_alloc, out_read;
     reg   [4:0] pending;
     reg   [3:0] record_write, record_read;
-    reg  [15:0] record_row, record_end, record_rejected, record_sat;
-    reg   [5:0] record_rows [0:15];
+    // Record entries in distributed memory: {row, end, rejected, sat, rows}
+    (* ram_style = "distributed" *) reg [9:0] record_mem [0:15];
 
     // Arithmetic
     reg  [35:0] mul_a_x, mul_a_y, mul_b_x, mul_b_y, add_x, add_y;
@@ -129,8 +144,8 @@ module null_proj (
     reg  [SR:1] rot_valid, rot_arith;
     reg  [SX:1] rot_write;
     wire [35:0] in_read, work_read, factor_read;
-    reg  [35:0] x3, r3;
-    wire [35:0] x9, x16, r16, r22;
+    reg  [35:0] x3, r3, r16;
+    wire [35:0] x9, x16, r15, r22;
 
     // Control word of an issue, narrowed as the stages need less
     reg  [26:0] c1, c2;
@@ -156,7 +171,7 @@ module null_proj (
     // Pivot requests
     reg  [1:0] row [0:2];
     reg  [2:0] ready_now, skip_now, ready, skip, act, want_vector, want_rot, fit_rot;
-    reg  [2:0] sel_v0, sel_v1, sel_v2, sel_v3, sel_v4, sel_v5, sel_vc, sel_vs, sel_v6;
+    reg  [2:0] sel_v1, sel_v2, sel_v3, sel_v4, sel_v5, sel_vc, sel_vs, sel_v6;
     reg        record_room;
 
     // The record queue room is registered, so it keeps one entry spare for the
@@ -169,7 +184,7 @@ module null_proj (
         for (q = 0; q < 3; q = q + 1) begin
             row[q]         = owner[q];
             ready_now[q]   = state[q] == IDLE && slot_full[owner[q]] && slot_stage[owner[q]] == q[1:0];
-            skip_now[q]    = is_zero(slot_delta[owner[q]][34:27]) || is_zero(slot_feat[{owner[q], q[1:0]}][34:27]);
+            skip_now[q]    = delta_zero[owner[q]] || feat_zero[{owner[q], q[1:0]}];
             want_vector[q] = state[q] == IDLE && ready[q] && !skip[q] && (q != 2 || record_room);
             want_rot[q]    = state[q] == ROT;
         end
@@ -180,7 +195,6 @@ module null_proj (
         integer q;
         for (q = 0; q < 3; q = q + 1) begin
             if (rst || state[q] != VEC) begin
-                sel_v0[q] <= 1'b0;
                 sel_vc[q] <= 1'b0;
                 sel_v1[q] <= 1'b0;
                 sel_v2[q] <= 1'b0;
@@ -190,7 +204,6 @@ module null_proj (
                 sel_vs[q] <= 1'b0;
                 sel_v6[q] <= 1'b0;
             end else begin
-                sel_v0[q] <= count[q] == P0 - 1;
                 sel_vc[q] <= count[q] == PC - 1;
                 sel_v1[q] <= count[q] == P1 - 1;
                 sel_v2[q] <= count[q] == P2 - 1;
@@ -203,50 +216,70 @@ module null_proj (
         end
     end
 
-    // Vectoring operands that are known a cycle ahead. The reservations let
-    // only one pivot use multiplier A, or the adder, in a cycle, so one read
-    // of the slot and pivot registers serves all three.
-    reg  [1:0] next_a, next_add;
-    reg        next_delta, next_cx, next_d_old;
+    // Vectoring operands. The reservations let only one pivot use
+    // multiplier A, or the adder, in a cycle, so one read of the slot and
+    // pivot memories serves all three. The operands of the multipliers are
+    // fetched early: the pivot and the kind of operand are decoded three
+    // cycles before the use and registered, the memories are read from those
+    // registers, and the word is registered again, ready to be chosen into
+    // the operand register in the cycle before the use.
+    reg  [1:0] next_add, fetch_next;
+    reg        next_t, fetch_hit, fetch_next_cx, fetch_next_d_old;
     always @(*) begin : next_users
         integer q;
-        next_a     = 2'd0;
-        next_add   = 2'd0;
-        next_delta = 1'b0;
-        next_cx    = 1'b0;
-        next_d_old = 1'b0;
+        next_add         = 2'd0;
+        next_t           = 1'b0;
+        fetch_next       = 2'd0;
+        fetch_hit        = 1'b0;
+        fetch_next_cx    = 1'b0;
+        fetch_next_d_old = 1'b0;
         for (q = 0; q < 3; q = q + 1) begin
             if (state[q] == VEC) begin
-                if (count[q] == P0 - 1 || count[q] == P5 - 1) begin
-                    next_a     = q[1:0];
-                    next_delta = 1'b1;
-                end
-                if (count[q] == P1 - 1) begin
-                    next_a  = q[1:0];
-                    next_cx = 1'b1;
-                end
-                if (count[q] == P4 - 1) begin
-                    next_a     = q[1:0];
-                    next_d_old = 1'b1;
-                end
+                if (count[q] == P0 - 1)
+                    next_t = 1'b1;
                 if (count[q] == P2 - 1)
                     next_add = q[1:0];
+                if (count[q] == P0 - 3 || count[q] == P1 - 3 || count[q] == P4 - 3 || count[q] == P5 - 3) begin
+                    fetch_next = q[1:0];
+                    fetch_hit  = 1'b1;
+                end
+                if (count[q] == P1 - 3)
+                    fetch_next_cx = 1'b1;
+                if (count[q] == P4 - 3)
+                    fetch_next_d_old = 1'b1;
             end
         end
     end
 
-    reg [35:0] vector_ax, vector_ay, vector_bx, vector_addx;
+    reg  [1:0] fetch_pivot;
+    reg        fetch_cx, fetch_d_old;
+    reg [35:0] ax_ahead, x_ahead, bx_ahead;
+
+    always @(posedge clk)
+        if (fetch_hit) begin
+            fetch_pivot <= fetch_next;
+            fetch_cx    <= fetch_next_cx;
+            fetch_d_old <= fetch_next_d_old;
+        end
+
+    wire [1:0] fetch_slot = owner[fetch_pivot];
+    wire [3:0] fetch_feat = {fetch_slot, fetch_pivot};
+
+    always @(posedge clk) begin
+        if (fetch_cx)
+            ax_ahead <= pad(pivot_cx[fetch_pivot]);
+        else if (fetch_d_old)
+            ax_ahead <= pivot_d_old[fetch_pivot];
+        else
+            ax_ahead <= delta_new[fetch_slot] ? delta_vectored[fetch_slot] : delta_loaded[fetch_slot];
+        x_ahead  <= feat_turned[fetch_feat] ? feat_rotated[fetch_feat] : feat_loaded[fetch_feat];
+        bx_ahead <= pivot_t[fetch_pivot];
+    end
+
+    reg [35:0] vector_addx;
     reg        vector_fresh;
     wire       next_fresh = slot_first[owner[next_add]] || !pivot_live[next_add];
     always @(posedge clk) begin
-        if (next_cx)
-            vector_ax <= pad(pivot_cx[next_a]);
-        else if (next_d_old)
-            vector_ax <= pivot_d_old[next_a];
-        else if (next_delta)
-            vector_ax <= slot_delta[owner[next_a]];
-        vector_ay    <= slot_feat[{owner[next_a], next_a}];
-        vector_bx    <= pivot_t[next_a];
         vector_addx  <= next_fresh ? 36'd0 : pivot_d[next_add];
         vector_fresh <= next_fresh;
     end
@@ -370,6 +403,7 @@ module null_proj (
         c16 <= c15;
         x3 <= c2_moved ? work_read : in_read;
         r3 <= c2_fresh ? 36'd0 : factor_read;
+        r16 <= r15;
     end
 
     proj_delay #(.WIDTH(25), .DELAY(SS - SA))     delay_c9  (.clk(clk), .din(c3),        .dout(c9));
@@ -378,7 +412,7 @@ module null_proj (
     proj_delay #(.WIDTH(11), .DELAY(SR - SB))     delay_c29 (.clk(clk), .din(c22[10:0]), .dout(c29));
     proj_delay #(.WIDTH(36), .DELAY(SS - SA))     delay_x9  (.clk(clk), .din(x3),        .dout(x9));
     proj_delay #(.WIDTH(36), .DELAY(SX - SS))     delay_x16 (.clk(clk), .din(x9),        .dout(x16));
-    proj_delay #(.WIDTH(36), .DELAY(SX - SA))     delay_r16 (.clk(clk), .din(r3),        .dout(r16));
+    proj_delay #(.WIDTH(36), .DELAY(SX - SA - 1)) delay_r15 (.clk(clk), .din(r3),        .dout(r15));
     proj_delay #(.WIDTH(36), .DELAY(SB - SX))     delay_r22 (.clk(clk), .din(r16),       .dout(r22));
 
     // Memories
@@ -395,7 +429,7 @@ module null_proj (
     // weight can be taken from the pivot's owner
     reg [35:0] out_weight;
     always @(posedge clk)
-        out_weight <= slot_delta[owner[2]];
+        out_weight <= delta_new[owner[2]] ? delta_vectored[owner[2]] : delta_loaded[owner[2]];
 
     reg [35:0] out_word;
     always @(*) begin
@@ -405,6 +439,40 @@ module null_proj (
             default:     out_word = sub_out;
         endcase
     end
+
+    always @(posedge clk) begin
+        if (load && load_word == 7'd0)
+            delta_loaded[load_slot] <= in_data;
+        if (load && load_word != 7'd0 && load_word <= 7'd3)
+            feat_loaded[{load_slot, load_word[1:0] - 2'd1}] <= in_data;
+        if (write_feat && !rst)
+            feat_rotated[{c16_slot, c16_feat}] <= sub_out;
+    end
+
+    // Pivot word writes, by the pivot whose step it is (bits 2 and 1 of the
+    // one-hot step, pivot 0 otherwise)
+    function [1:0] step_pivot;
+        input [2:1] step;
+        step_pivot = step[2] ? 2'd2 : step[1] ? 2'd1 : 2'd0;
+    endfunction
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (|sel_vc)
+                pivot_cx[step_pivot(sel_vc[2:1])] <= coef_x_out;
+            if (|sel_v1)
+                pivot_t[step_pivot(sel_v1[2:1])] <= mul_a_out;
+            if (|sel_v2)
+                pivot_d_old[step_pivot(sel_v2[2:1])] <= vector_addx;
+            if (|sel_v3)
+                pivot_d[step_pivot(sel_v3[2:1])] <= add_out;
+            if (|sel_v6)
+                delta_vectored[owner[step_pivot(sel_v6[2:1])]] <= mul_a_out;
+            if (|sel_vs) begin
+                pivot_cbar[step_pivot(sel_vs[2:1])] <= coef_c_out;
+                pivot_sbar[step_pivot(sel_vs[2:1])] <= coef_s_out;
+            end
+        end
 
     proj_ram input_ram (
         .clk(clk), .write_enable(load),
@@ -427,30 +495,49 @@ module null_proj (
         .write_addr(c16_addr), .write_data(out_word),
         .read_addr(out_read[8:0]), .read_data(buffer_read));
 
-    // Shared arithmetic, one user a cycle as reserved, so the sources are ORed
-    reg  [25:0] cx3, cbar16, sbar16;
-    wire        use_rot_a    = rot_arith[SA];
-    wire        use_rot_a2   = rot_arith[SX] && c16_second;
-    wire        use_rot_b    = rot_arith[SX];
+    // Shared arithmetic, one user a cycle as reserved. Operands that are
+    // known ahead are chosen into registers, the rest are ORed. A
+    // multiplier result is used only in its reserved cycles, so the operand
+    // registers need not be cleared between users, except where they are
+    // ORed with a result.
     wire        use_rot_add  = rot_arith[SB];
-    wire        use_vector_a = |(sel_v0 | sel_v1 | sel_v4 | sel_v5);
-    wire        use_t        = |sel_v0;
+    wire        use_rot_b    = rot_arith[SX];
     wire        use_prod     = |(sel_v1 | sel_v5);
     wire        use_recip    = |sel_v4;
     wire        use_d        = |sel_v2;
 
+    wire        next_rot_a   = rot_arith[SA-1];
+    wire        next_rot_a2  = rot_arith[SX-1] && c15[11];
+    wire        next_rot_b   = rot_arith[SX-1];
+
+    reg  [35:0] a_x, a_y, b_x;
+
     always @(posedge clk) begin
-        cx3    <= pivot_cx[c2[1:0]];
-        cbar16 <= pivot_cbar[c15[1:0]];
-        sbar16 <= pivot_sbar[c15[1:0]];
+        if (next_rot_a)
+            a_x <= pad(pivot_cx[c2[1:0]]);
+        else if (next_rot_a2)
+            a_x <= pad(pivot_cbar[c15[1:0]]);
+        else
+            a_x <= ax_ahead;
+
+        if (next_rot_a2)
+            a_y <= r15;
+        else if (next_t)
+            a_y <= x_ahead;
+        else
+            a_y <= 36'd0;
+
+        b_x <= next_rot_b ? pad(pivot_sbar[c15[1:0]]) : bx_ahead;
     end
 
+    // The factor word r3 comes straight from its block, so it is ORed in
+    // after its register rather than chosen ahead
+    wire use_rot_a = rot_arith[SA];
+
     always @(*) begin
-        mul_a_x = ({36{use_rot_a}} & pad(cx3)) | ({36{use_rot_a2}} & pad(cbar16)) |
-                  ({36{use_vector_a}} & vector_ax);
-        mul_a_y = ({36{use_rot_a}} & r3) | ({36{use_rot_a2}} & r16) | ({36{use_t}} & vector_ay) |
-                  ({36{use_prod}} & mul_a_out) | ({36{use_recip}} & recip_out);
-        mul_b_x = ({36{use_rot_b}} & pad(sbar16)) | ({36{use_recip}} & vector_bx);
+        mul_a_x = a_x;
+        mul_a_y = a_y | ({36{use_rot_a}} & r3) | ({36{use_prod}} & mul_a_out) | ({36{use_recip}} & recip_out);
+        mul_b_x = b_x;
         mul_b_y = ({36{use_rot_b && c16_second}} & x16) | ({36{use_rot_b && !c16_second}} & sub_out) |
                   ({36{use_recip}} & recip_out);
         add_x   = ({36{use_rot_add && c22_second}} & mul_a_out) | ({36{use_rot_add && !c22_second}} & r22) |
@@ -471,7 +558,7 @@ module null_proj (
     end
 
     fp36_recip recip   (.clk(clk), .a(recip_in), .y(recip_out), .sat(recip_sat));
-    fp36_coef  coef_x  (.clk(clk), .a(vector_ay), .y(coef_x_out), .sat(coef_x_sat));
+    fp36_coef  coef_x  (.clk(clk), .a(a_y), .y(coef_x_out), .sat(coef_x_sat));
     fp36_coef  coef_c  (.clk(clk), .a(mul_a_out), .y(coef_c_out), .sat(coef_c_sat));
     fp36_coef  coef_s  (.clk(clk), .a(mul_b_out), .y(coef_s_out), .sat(coef_s_sat));
 
@@ -528,18 +615,27 @@ module null_proj (
 
     wire [4:0] record_count = {1'b0, record_write - record_read};
     wire [3:0] record_next  = record_read + 4'd1;
-    wire       head_row   = record_count != 5'd0 && record_row[record_read];
-    wire       head_alone = record_count != 5'd0 && !record_row[record_read] && queue_count == 3'd0 && !reading;
+
+    wire [9:0] head_entry   = record_mem[record_read];
+    // The end flag of the entry behind the head is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0] next_entry   = record_mem[record_next];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       head_is_row  = head_entry[9];
+    wire       head_is_end  = head_entry[8];
+    wire       next_is_row  = next_entry[9];
+    wire [7:0] status_entry = head_is_end ? head_entry[7:0] : next_entry[7:0];
+    wire       head_row   = record_count != 5'd0 && head_is_row;
+    wire       head_alone = record_count != 5'd0 && !head_is_row && queue_count == 3'd0 && !reading;
     wire       word_final = read_word == WORDS_OUT - 7'd1;
-    wire       final_known = record_end[record_read] || record_count >= 5'd2;
-    wire       final_track = record_end[record_read] || !record_row[record_next];
-    wire [3:0] status_at  = record_end[record_read] ? record_read : record_next;
+    wire       final_known = head_is_end || record_count >= 5'd2;
+    wire       final_track = head_is_end || !next_is_row;
     wire       take       = out_valid && out_ready;
     wire       room_queue = queue_count + {2'd0, reading} <= 3'd2;
     wire       read_issue = !rst && head_row && room_queue && (!word_final || final_known);
     wire [1:0] pop        = head_alone ? 2'd1 :
                             !(read_issue && word_final) ? 2'd0 :
-                            (record_end[record_read] || record_row[record_next]) ? 2'd1 : 2'd2;
+                            (head_is_end || next_is_row) ? 2'd1 : 2'd2;
     wire [9:0] out_free   = 10'd512 - (out_alloc - out_read);
 
     // Both valid outputs are held low for the whole reset, its first cycle too
@@ -573,9 +669,9 @@ module null_proj (
                 read_word       <= word_final ? 7'd0 : read_word + 7'd1;
                 read_last       <= word_final;
                 read_track_last <= word_final && final_track;
-                read_rows       <= record_rows[status_at];
-                read_rejected   <= record_rejected[status_at];
-                read_sat        <= record_sat[status_at];
+                read_rejected   <= status_entry[7];
+                read_sat        <= status_entry[6];
+                read_rows       <= status_entry[5:0];
             end
             record_read <= record_read + {2'd0, pop};
 
@@ -596,9 +692,9 @@ module null_proj (
             // Status after the track's last word, or alone for a track without rows
             status_pulse <= (take && queue_track_last[queue_head]) || head_alone;
             if (head_alone) begin
-                status_rows     <= record_rows[record_read];
-                status_rejected <= record_rejected[record_read];
-                status_sat      <= record_sat[record_read];
+                status_rejected <= head_entry[7];
+                status_sat      <= head_entry[6];
+                status_rows     <= head_entry[5:0];
             end else begin
                 status_rows     <= queue_rows[queue_head];
                 status_rejected <= queue_rejected[queue_head];
@@ -616,11 +712,7 @@ module null_proj (
             track_sat      <= 1'b0;
         end else if (done) begin
             if (record_push) begin
-                record_row[record_write]      <= done_emit;
-                record_end[record_write]      <= done_end;
-                record_rows[record_write]     <= rows_next;
-                record_rejected[record_write] <= abs_next != 2'd3;
-                record_sat[record_write]      <= sat_next;
+                record_mem[record_write]      <= {done_emit, done_end, abs_next != 2'd3, sat_next, rows_next};
                 record_write                <= record_write + 4'd1;
             end
             track_rows     <= done_end ? 6'd0 : rows_next;
@@ -660,10 +752,13 @@ module null_proj (
 
             // Loader
             if (load) begin
-                if (load_word == 7'd0)
-                    slot_delta[load_slot] <= in_data;
-                else if (load_word <= 7'd3)
-                    slot_feat[{load_slot, load_word[1:0] - 2'd1}] <= in_data;
+                if (load_word == 7'd0) begin
+                    delta_new[load_slot]  <= 1'b0;
+                    delta_zero[load_slot] <= is_zero(in_data[34:27]);
+                end else if (load_word <= 7'd3) begin
+                    feat_turned[{load_slot, load_word[1:0] - 2'd1}] <= 1'b0;
+                    feat_zero[{load_slot, load_word[1:0] - 2'd1}]   <= is_zero(in_data[34:27]);
+                end
                 if (load_word == WORDS_IN - 7'd1) begin
                     load_word                <= 7'd0;
                     load_slot                <= load_slot + 2'd1;
@@ -681,12 +776,16 @@ module null_proj (
             end
 
             // New weight at the end of a vectoring
-            if (|sel_v6)
-                slot_delta[owner[sel_v6[2] ? 2 : sel_v6[1] ? 1 : 0]] <= mul_a_out;
+            if (|sel_v6) begin
+                delta_new[owner[sel_v6[2] ? 2 : sel_v6[1] ? 1 : 0]]  <= 1'b1;
+                delta_zero[owner[sel_v6[2] ? 2 : sel_v6[1] ? 1 : 0]] <= is_zero(mul_a_out[34:27]);
+            end
 
             // Feature words rotated at pivots 0 and 1
-            if (write_feat)
-                slot_feat[{c16_slot, c16_feat}] <= sub_out;
+            if (write_feat) begin
+                feat_turned[{c16_slot, c16_feat}] <= 1'b1;
+                feat_zero[{c16_slot, c16_feat}]   <= is_zero(sub_out[34:27]);
+            end
 
             if (done)
                 slot_full[done_slot] <= 1'b0;
@@ -714,26 +813,15 @@ module null_proj (
 
                     VEC: begin
                         count[q] <= count[q] + 7'd1;
-                        if (sel_vc[q])
-                            pivot_cx[q] <= coef_x_out;
-                        if (sel_v1[q])
-                            pivot_t[q] <= mul_a_out;
                         if (sel_v2[q]) begin
-                            pivot_d_old[q] <= vector_addx;
                             pivot_fresh[q] <= vector_fresh;
                             if (is_zero(vector_addx[34:27]))
                                 slot_absorbed[row[q]] <= 1'b1;
                         end
-                        if (sel_v3[q]) begin
-                            pivot_d[q]    <= add_out;
+                        if (sel_v3[q])
                             pivot_live[q] <= 1'b1;
-                        end
                         if (sel_v5[q])
                             pivot_second[q] <= mul_a_out[34:27] < HALF_EXP;
-                        if (sel_vs[q]) begin
-                            pivot_cbar[q] <= coef_c_out;
-                            pivot_sbar[q] <= coef_s_out;
-                        end
                         if (sel_v6[q]) begin
                             if (q == 2 && !slot_absorbed[row[q]]) begin
                                 column[q] <= 7'd2;

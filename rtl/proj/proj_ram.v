@@ -8,7 +8,10 @@ module proj_ram (
     output reg  [35:0] read_data
 );
 
-    reg [35:0] mem [0:511];
+    // A read whose word is used always comes cycles after the write to its
+    // address (see the projection schedule), so no bypass is built for a
+    // read and a write that meet.
+    (* no_rw_check *) reg [35:0] mem [0:511];
 
     always @(posedge clk) begin
         if (write_enable)

@@ -29,7 +29,8 @@ module qr_array #(
     output reg  [35:0] factor_data,
 
     output reg         sat_flag,
-    output reg  [23:0] second_form_count
+    output reg  [23:0] second_form_count,
+    output reg         row_error
 );
 
     localparam SLOTS  = 1 << SLOT_BITS;
@@ -53,20 +54,30 @@ module qr_array #(
     // A slot waits COOL cycles after its last issue before the row behind it
     // may issue at the same pivot. The pick pipeline adds five more cycles,
     // which puts every read of r̄ after its write at stage S_R.
-    localparam       COOL      = S_R - 5;
-    localparam [4:0] COOL_TIME = COOL;
+    localparam COOL = S_R - 5;
 
     integer i;
 
-    // Group and lane of a rotated column j = LANES g + lane + 1
+    // Group and lane of a rotated column j = LANES g + lane + 1, written as a
+    // table of the 96 columns, which maps to fewer LUTs than compares
     function [2:0] group_of;
         input [6:0] column;
         integer n;
+        reg   [3:0] lane;
+        reg   [2:0] group;
         begin
             group_of = 3'd0;
-            for (n = 1; n < GROUPS; n = n + 1)
-                if ({25'd0, column} >= n * LANES + 1)
-                    group_of = n[2:0];
+            lane     = 4'd0;
+            group    = 3'd0;
+            for (n = 1; n <= 96; n = n + 1) begin
+                if ({25'd0, column} == n)
+                    group_of = group;
+                if (lane == LAST_LANE) begin
+                    lane  = 4'd0;
+                    group = group + 3'd1;
+                end else
+                    lane = lane + 4'd1;
+            end
         end
     endfunction
 
@@ -159,11 +170,11 @@ module qr_array #(
     reg  [SLOT_BITS-1:0] head, tail;
     reg  [SLOT_BITS:0]   count;
 
-    reg  [SLOTS-1:0] busy, coef_ready, vector_wait, x_zero, w_zero;
+    reg  [SLOTS-1:0] head_onehot, tail_onehot;
+    reg  [SLOTS-1:0] busy, coef_ready, vector_wait, x_zero, w_zero, cooling, at_end;
     reg  [6:0]       pivot     [0:SLOTS-1];
     reg  [6:0]       done_next [0:SLOTS-1];
     reg  [6:0]       vdone     [0:SLOTS-1];
-    reg  [4:0]       cool      [0:SLOTS-1];
 
     // Per-slot words in distributed memory
     reg  [35:0] x_mem    [0:SLOTS-1];
@@ -173,7 +184,7 @@ module qr_array #(
 
     // Loader
     reg  [6:0]           word;
-    reg  [35:0]          group_data [0:LANES-1];
+    reg  [36*LANES-37:0] group_shift;
     reg  [3:0]           group_lane;
     reg  [2:0]           group_index;
     reg                  pend_valid, pend_sched, pend_last;
@@ -194,8 +205,8 @@ module qr_array #(
     wire [35:0]          vec_done_weight;
 
     // Rows are counted to their fixed 98 words rather than ended by row_last,
-    // so row_ready never depends on the word being offered.
-    wire unused_row_last = row_last;
+    // so row_ready never depends on the word being offered. row_last is only
+    // checked against the count, in row_error.
 
     // The word position and a full ring are decoded into flags a cycle ahead,
     // so that row_ready and the accept fan-out start at flip-flops.
@@ -215,10 +226,18 @@ module qr_array #(
     reg  [6:0]           cur_pivot;
     reg  [2:0]           cur_group, cur_first, cur_end;
     reg  [25:0]          cur_cx, cur_sbar, cur_cbar;
-    reg  [LANES-1:0]     cur_first_mask, cur_catch_mask;
+    reg  [LANES-1:0]     cur_first_mask;
+    reg                  cur_fresh, cur_catch;
+    reg  [3:0]           cur_catch_lane;
+
+    // Pivot rows written in this frame, one bit a pivot in distributed
+    // memory. The factor memories are never cleared, so the lanes read a row
+    // whose bit is low as zero. The frame clear resets the bits.
+    (* ram_style = "distributed" *) reg pivot_written [0:95];
 
     reg                  next_valid;
     reg  [SLOT_BITS-1:0] next_slot;
+    reg  [SLOTS-1:0]     next_onehot, cur_onehot;
     reg  [6:0]           next_pivot;
 
     reg  cur_last;
@@ -228,14 +247,16 @@ module qr_array #(
 
     // Oldest request at or after the head, as {found, one-hot}. The lowest
     // set bit is isolated with one carry chain instead of a priority chain.
+    // The chain runs over the requests after the head and then over all of
+    // them, so the head wraps without a second chain.
     function [SLOTS:0] oldest;
         input [SLOTS-1:0] request;
         input [SLOTS-1:0] after_head;
-        reg   [SLOTS-1:0] upper;
+        reg   [2*SLOTS-1:0] both, lowest;
         begin
-            upper  = request & after_head;
-            oldest = {|request, (|upper) ? upper & (~upper + 1'b1)
-                                         : request & (~request + 1'b1)};
+            both   = {request, request & after_head};
+            lowest = both & (~both + 1'b1);
+            oldest = {|request, lowest[2*SLOTS-1:SLOTS] | lowest[SLOTS-1:0]};
         end
     endfunction
 
@@ -253,15 +274,18 @@ module qr_array #(
     reg  [SLOTS-1:0] after_head;
     reg  [SLOTS-1:0] rotate_ok, vector_ok;
 
+    // A row never gets ahead of the row in front of it, so its pivot and its
+    // vectoring count are at most those of that row, and a compare for
+    // inequality is enough.
     always @(posedge clk) begin
         after_head <= {SLOTS{1'b1}} << head;
         for (i = 0; i < SLOTS; i = i + 1) begin
-            rotate_ok[i] <= busy[i] && coef_ready[i] && cool[i] == 5'd0
-                         && (i[SLOT_BITS-1:0] == head
-                             || done_next[(i + SLOTS - 1) % SLOTS] > pivot[i]);
+            rotate_ok[i] <= busy[i] && coef_ready[i] && !cooling[i]
+                         && (head_onehot[i]
+                             || done_next[(i + SLOTS - 1) % SLOTS] != pivot[i]);
             vector_ok[i] <= vector_wait[i]
-                         && (i[SLOT_BITS-1:0] == head
-                             || vdone[(i + SLOTS - 1) % SLOTS] > vdone[i]);
+                         && (head_onehot[i]
+                             || vdone[(i + SLOTS - 1) % SLOTS] != vdone[i]);
         end
     end
 
@@ -297,6 +321,7 @@ module qr_array #(
             if (take_cand) begin
                 next_valid <= 1'b1;
                 next_slot  <= encode(cand);
+                next_onehot <= cand;
                 next_pivot <= cand_pivot;
             end else if (take_next)
                 next_valid <= 1'b0;
@@ -316,6 +341,7 @@ module qr_array #(
         else if (take_next) begin
             cur_valid    <= 1'b1;
             cur_slot     <= next_slot;
+            cur_onehot   <= next_onehot;
             cur_pivot    <= next_pivot;
             cur_group    <= next_first;
             cur_first    <= next_first;
@@ -327,10 +353,11 @@ module qr_array #(
             cur_cbar     <= next_coef[25:0];
             cur_cx       <= cx_mem[next_slot];
             cur_last     <= (next_coef[53] || next_first == LAST_GROUP) && !next_coef[52];
-            for (i = 0; i < LANES; i = i + 1) begin
+            cur_fresh    <= !pivot_written[next_pivot];
+            cur_catch    <= next_pivot != 7'd95;
+            cur_catch_lane <= next_lane;
+            for (i = 0; i < LANES; i = i + 1)
                 cur_first_mask[i] <= next_mask[i] && {28'd0, next_lane} <= i;
-                cur_catch_mask[i] <= next_pivot != 7'd95 && {28'd0, next_lane} == i;
-            end
         end else if (cur_finish)
             cur_valid <= 1'b0;
         else if (cur_valid) begin
@@ -345,9 +372,26 @@ module qr_array #(
         end
     end
 
-    // Lanes active in this issue, and the lane that captures x_{k+1}. The
-    // masks of the first group are formed when the burst is loaded.
-    reg [LANES-1:0] active, catch;
+    // A burst marks its pivot a cycle after it is taken, from the cur
+    // registers, which keeps the memory read of next_coef off the write
+    // enable. The next read of that bit, by the row behind, is at least COOL
+    // cycles later.
+    reg cur_taken;
+
+    always @(posedge clk)
+        cur_taken <= !rst && take_next;
+
+    wire       written_write = clearing ? clear_addr < 9'd96 : cur_taken && !cur_identity;
+    wire [6:0] written_addr  = clearing ? clear_addr[6:0] : cur_pivot;
+
+    always @(posedge clk)
+        if (written_write)
+            pivot_written[written_addr] <= !clearing;
+
+    // Lanes active in this issue, and whether x_{k+1} is captured. The masks
+    // of the first group are formed when the burst is loaded.
+    reg [LANES-1:0] active;
+    reg             catch;
 
     always @(*) begin
         if (!cur_valid)
@@ -356,20 +400,48 @@ module qr_array #(
             active = cur_first_mask;
         else
             active = group_mask(cur_group);
-        catch = (cur_valid && !cur_pass && cur_group == cur_first) ? cur_catch_mask : {LANES{1'b0}};
+        catch = cur_valid && !cur_pass && cur_group == cur_first && cur_catch;
     end
 
-    // Broadcast pipeline
+    // Broadcast pipeline. The enables stay in flip-flops with a reset, and
+    // the words that only travel with them go through distributed-memory
+    // delays.
     reg [LANES-1:0]     line_active [1:S_R];
     reg [LANES-1:0]     line_write  [1:S_R];
-    reg [LANES-1:0]     line_catch  [1:S_X];
+    reg                 line_catch  [1:S_X];
     reg                 line_inject [1:S_INJECT-1];
     reg                 line_form   [1:S_X-1];
-    reg [SLOT_BITS-1:0] line_slot   [1:S_X];
-    reg [2:0]           line_group  [1:S_R-1];
-    reg [6:0]           line_pivot  [1:S_R-1];
     reg [25:0]          line_coef_a [1:S_READ-1];
-    reg [25:0]          line_coef_b [1:S_X-1];
+
+    wire [SLOT_BITS-1:0] x_slot;
+    wire [3:0]           x_lane;
+    wire [2:0]           x_group, r_group;
+    wire [6:0]           r_pivot, x_pivot;
+    wire [25:0]          b_coef;
+
+    qr_delay #(.WIDTH(SLOT_BITS + 4), .DELAY(S_X)) slot_delay (
+        .clk (clk),
+        .in  ({cur_slot, cur_catch_lane}),
+        .out ({x_slot, x_lane})
+    );
+
+    qr_delay #(.WIDTH(10), .DELAY(S_X)) place_delay_x (
+        .clk (clk),
+        .in  ({cur_group, cur_pivot}),
+        .out ({x_group, x_pivot})
+    );
+
+    qr_delay #(.WIDTH(10), .DELAY(S_R - 1 - S_X)) place_delay_r (
+        .clk (clk),
+        .in  ({x_group, x_pivot}),
+        .out ({r_group, r_pivot})
+    );
+
+    qr_delay #(.WIDTH(26), .DELAY(S_X - 1)) coef_b_delay (
+        .clk (clk),
+        .in  (cur_identity ? 26'd0 : cur_sbar),
+        .out (b_coef)
+    );
 
     wire [LANES-1:0] write_now = cur_identity ? {LANES{1'b0}} : (cur_pass ? {LANES{1'b0}} : active);
 
@@ -390,30 +462,18 @@ module qr_array #(
         line_catch[1]  <= catch;
         line_inject[1] <= cur_valid && cur_form && !cur_pass;
         line_form[1]   <= cur_form;
-        line_slot[1]   <= cur_slot;
-        line_group[1]  <= cur_group;
-        line_pivot[1]  <= cur_pivot;
         line_coef_a[1] <= cur_pass ? cur_cbar : (cur_identity ? 26'd0 : cur_cx);
-        line_coef_b[1] <= cur_identity ? 26'd0 : cur_sbar;
         for (i = 2; i <= S_READ - 1; i = i + 1)
             line_coef_a[i] <= line_coef_a[i-1];
-        for (i = 2; i <= S_X - 1; i = i + 1)
-            line_coef_b[i] <= line_coef_b[i-1];
-        for (i = 2; i <= S_X; i = i + 1) begin
-            line_catch[i]  <= line_catch[i-1];
-            line_slot[i]   <= line_slot[i-1];
-        end
+        for (i = 2; i <= S_X; i = i + 1)
+            line_catch[i] <= line_catch[i-1];
         for (i = 2; i <= S_X - 1; i = i + 1)
             line_form[i] <= line_form[i-1];
         for (i = 2; i <= S_INJECT - 1; i = i + 1)
             line_inject[i] <= line_inject[i-1];
-        for (i = 2; i <= S_R - 1; i = i + 1) begin
-            line_group[i] <= line_group[i-1];
-            line_pivot[i] <= line_pivot[i-1];
-        end
         if (rst)
             for (i = 1; i <= S_X; i = i + 1)
-                line_catch[i] <= {LANES{1'b0}};
+                line_catch[i] <= 1'b0;
     end
 
     // Factor read request
@@ -425,8 +485,8 @@ module qr_array #(
 
     always @(*)
         for (i = 0; i < LANES; i = i + 1)
-            read_lane[i] = factor_col > factor_row && lane_of(factor_col) == i[3:0];
-    reg        read_diagonal;
+            read_lane[i] = factor_col > factor_row && lane_of(factor_col) == i[3:0]
+                        && pivot_written[factor_row];
 
     // Lanes
     wire [36*LANES-1:0] lane_factor, lane_x;
@@ -443,7 +503,7 @@ module qr_array #(
             (* keep *)
             always @(posedge clk) begin
                 coef_a <= line_coef_a[S_READ-1];
-                coef_b <= line_coef_b[S_X-1];
+                coef_b <= b_coef;
             end
 
             qr_lane #(
@@ -455,24 +515,22 @@ module qr_array #(
                 .issue_slot   (cur_slot),
                 .issue_group  (cur_group),
                 .issue_pivot  (cur_pivot),
+                .issue_fresh  (cur_fresh),
                 .coef_a       (coef_a),
                 .rmul_a_check (line_active[S_RMUL_A][l]),
                 .inject       (line_inject[S_INJECT-1]),
                 .coef_b       (coef_b),
                 .x_write      (line_write[S_X][l]),
                 .form_two     (line_form[S_X-1]),
-                .capture      (line_catch[S_X][l]),
-                .x_slot       (line_slot[S_X]),
-                .x_group      (line_group[S_X]),
+                .x_slot       (x_slot),
+                .x_group      (x_group),
                 .b_check      (line_write[S_RMUL_B][l]),
                 .r_write      (line_write[S_R][l]),
-                .r_group      (line_group[S_R-1]),
-                .r_pivot      (line_pivot[S_R-1]),
+                .r_group      (r_group),
+                .r_pivot      (r_pivot),
                 .load_write   (pend_valid && pend_sched && pend_wait == 5'd0),
                 .load_addr    ({pend_slot, pend_group}),
                 .load_data    (pend_data[l]),
-                .clear_write  (clearing),
-                .clear_addr   (clear_addr),
                 .read_factor  (read_now),
                 .read_select  (read_lane[l]),
                 .read_group   (read_group),
@@ -484,25 +542,48 @@ module qr_array #(
         end
     endgenerate
 
-    // Captured x_{k+1} and the factor read word, one lane at most each
-    reg [35:0] x_any, factor_any;
+    // Factor read word, from one lane at most. The lanes are ORed in groups
+    // of four that are kept as nodes of their own, so that the word reaches
+    // factor_data through two LUT levels behind the block outputs, the path
+    // that limits the array's clock.
+    localparam READ_GROUPS = (LANES + 3) / 4;
+
+    (* keep *) wire [36*READ_GROUPS-1:0] factor_group;
+    reg  [35:0] factor_any;
+
+    genvar r;
+    generate
+        for (r = 0; r < READ_GROUPS; r = r + 1) begin : read_or
+            localparam FIRST = 4 * r;
+            localparam LAST  = (4 * r + 3 < LANES) ? 4 * r + 3 : LANES - 1;
+
+            reg [35:0] group_or;
+            integer n;
+
+            always @(*) begin
+                group_or = 36'd0;
+                for (n = FIRST; n <= LAST; n = n + 1)
+                    group_or = group_or | lane_factor[36*n +: 36];
+            end
+
+            assign factor_group[36*r +: 36] = group_or;
+        end
+    endgenerate
 
     always @(*) begin
-        x_any      = 36'd0;
         factor_any = 36'd0;
-        for (i = 0; i < LANES; i = i + 1) begin
-            x_any      = x_any | lane_x[36*i +: 36];
-            factor_any = factor_any | lane_factor[36*i +: 36];
-        end
+        for (i = 0; i < READ_GROUPS; i = i + 1)
+            factor_any = factor_any | factor_group[36*i +: 36];
     end
 
+    // Captured x_{k+1}, selected by a registered lane number
     always @(posedge clk) begin
         if (rst)
             cap_valid <= 1'b0;
         else
-            cap_valid <= |line_catch[S_X];
-        cap_slot <= line_slot[S_X];
-        cap_data <= x_any;
+            cap_valid <= line_catch[S_X];
+        cap_slot <= x_slot;
+        cap_data <= lane_x[36*x_lane +: 36];
     end
 
     // Vectoring, one start every third cycle. The slot started last is
@@ -512,7 +593,7 @@ module qr_array #(
     reg  [SLOTS-1:0]     vcand, started;
     reg                  skip_q;
     reg  [SLOT_BITS-1:0] skip_slot;
-    reg  [6:0]           vcand_pivot;
+    reg  [6:0]           vcand_pivot, skip_pivot;
 
     wire [SLOTS:0]       vector_new = oldest(vector_ok & ~started, after_head);
     wire [SLOT_BITS-1:0] vpick_slot = encode(vcand);
@@ -528,6 +609,7 @@ module qr_array #(
 
     wire                 cx_write, d_written, vec_form;
     wire [SLOT_BITS-1:0] cx_slot, d_slot;
+    wire [6:0]           d_pivot;
     wire [25:0]          cx_word, vec_sbar, vec_cbar;
     wire [35:0]          d_word;
     wire                 vec_sat;
@@ -546,7 +628,8 @@ module qr_array #(
             started     <= vec_go ? vcand : {SLOTS{1'b0}};
             skip_q      <= vec_go && vec_skip;
         end
-        skip_slot <= vpick_slot;
+        skip_slot  <= vpick_slot;
+        skip_pivot <= vcand_pivot;
     end
 
     qr_vector #(
@@ -565,6 +648,7 @@ module qr_array #(
         .cx            (cx_word),
         .d_written     (d_written),
         .d_slot        (d_slot),
+        .d_pivot       (d_pivot),
         .done          (vec_done),
         .done_slot     (vec_done_slot),
         .done_sbar     (vec_sbar),
@@ -574,6 +658,7 @@ module qr_array #(
         .clear_write   (clearing && clear_addr < 9'd96),
         .clear_addr    (clear_addr[6:0]),
         .read_factor   (read_now),
+        .read_diagonal (factor_col == factor_row),
         .read_pivot    (factor_row),
         .d_word        (d_word),
         .sat           (vec_sat)
@@ -621,7 +706,15 @@ module qr_array #(
             x_hold <= row_data;
     end
 
-    // Loader, words 2..97 gathered a group at a time
+    // Loader, words 2..97 gathered a group at a time. The words shift through
+    // group_shift toward lane 0, so a group reaches its lanes in order without
+    // a write decode, and the word that completes it goes straight to pend.
+    localparam TAIL_WORDS = 96 - (GROUPS - 1) * LANES;
+
+    // A short last group (14 lanes) sits at the top of the shift register
+    wire [36*LANES-1:0] group_word = {row_data, group_shift};
+    wire [36*LANES-1:0] tail_word  = group_word >> (36 * (LANES - TAIL_WORDS));
+
     wire lane_last_next = word_gather ? !group_full && group_lane == LAST_LANE - 4'd1 : lane_last;
 
     always @(posedge clk) begin
@@ -647,7 +740,7 @@ module qr_array #(
                 lane_last   <= lane_last_next;
                 group_full  <= !row_end && !word_first && (word == 7'd96 || lane_last_next);
                 if (word_gather) begin
-                    group_data[group_lane] <= row_data;
+                    group_shift <= group_word[36*LANES-1:36];
                     group_lane  <= group_full ? 4'd0 : group_lane + 4'd1;
                     if (group_full)
                         group_index <= row_end ? 3'd0 : group_index + 3'd1;
@@ -671,40 +764,85 @@ module qr_array #(
                 pend_group <= group_index;
                 pend_last  <= row_end;
                 for (i = 0; i < LANES; i = i + 1)
-                    pend_data[i] <= (i == {28'd0, group_lane}) ? row_data : group_data[i];
+                    pend_data[i] <= row_end ? tail_word[36*i +: 36] : group_word[36*i +: 36];
             end
         end
     end
 
     // Slot state
     wire row_loaded = pend_valid && pend_sched && pend_wait == 5'd0 && pend_last;
-    wire pop        = busy[head] && done_next[head] == 7'd96;
+    wire new_row    = accept && word_first;
+    wire pop        = |(head_onehot & busy & at_end & ~cooling);
     wire full_now       = pop ? count == SLOTS + 1 : count == SLOTS;
     wire full_after_row = pop ? count == SLOTS : count == SLOTS - 1;
+
+    // A slot cools for COOL cycles after its last issue. The slot number
+    // travels down a delay line, and at its end the slot's pivot becomes
+    // visible to the row behind.
+    reg  [COOL:1]        cool_valid;
+    wire [SLOT_BITS-1:0] cool_half, cool_slot;
+
+    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL / 2))        cool_delay_a (.clk(clk), .in(cur_slot),  .out(cool_half));
+    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL - COOL / 2)) cool_delay_b (.clk(clk), .in(cool_half), .out(cool_slot));
+
+    always @(posedge clk)
+        if (rst)
+            cool_valid <= {COOL{1'b0}};
+        else
+            cool_valid <= {cool_valid[COOL-1:1], cur_finish};
+
+    wire cool_done = cool_valid[COOL];
+
+    // The vectored-pivot count is written by a skip (phase 1) or by
+    // d_written, which qr_vector never raises in phase 1, so both share one
+    // value. Both carry the pivot that was started, so no count is read back.
+    // The slot of a skip is the one-hot word started.
+    wire [6:0] vdone_value = (d_written ? d_pivot : skip_pivot) + 7'd1;
+    wire [6:0]           pivot_value = cur_pivot + 7'd1;
+
+    always @(posedge clk) begin
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            if (new_row && tail_onehot[i]) begin
+                pivot[i]     <= 7'd0;
+                done_next[i] <= 7'd0;
+                vdone[i]     <= 7'd0;
+            end
+            if ((d_written && d_slot == i[SLOT_BITS-1:0]) || (skip_q && started[i]))
+                vdone[i] <= vdone_value;
+            if (cool_done && cool_slot == i[SLOT_BITS-1:0])
+                done_next[i] <= pivot[i];
+            if (cur_finish && cur_onehot[i])
+                pivot[i] <= pivot_value;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             head        <= {SLOT_BITS{1'b0}};
+            head_onehot <= {{(SLOTS-1){1'b0}}, 1'b1};
             tail        <= {SLOT_BITS{1'b0}};
+            tail_onehot <= {{(SLOTS-1){1'b0}}, 1'b1};
             count       <= {(SLOT_BITS+1){1'b0}};
             slots_full  <= 1'b0;
             busy        <= {SLOTS{1'b0}};
             coef_ready  <= {SLOTS{1'b0}};
             vector_wait <= {SLOTS{1'b0}};
-            for (i = 0; i < SLOTS; i = i + 1)
-                cool[i] <= 5'd0;
+            cooling     <= {SLOTS{1'b0}};
         end else begin
             // New row
-            if (accept && word_first) begin
-                pivot[tail]     <= 7'd0;
-                done_next[tail] <= 7'd0;
-                vdone[tail]     <= 7'd0;
-                w_zero[tail]    <= row_data[34:27] == 8'd0;
+            for (i = 0; i < SLOTS; i = i + 1)
+                if (tail_onehot[i]) begin
+                    if (new_row) begin
+                        at_end[i] <= 1'b0;
+                        w_zero[i] <= row_data[34:27] == 8'd0;
+                    end
+                    if (accept && word_second)
+                        x_zero[i] <= row_data[34:27] == 8'd0;
+                end
+            if (accept && row_end) begin
+                tail        <= tail + 1'b1;
+                tail_onehot <= {tail_onehot[SLOTS-2:0], tail_onehot[SLOTS-1]};
             end
-            if (accept && word_second)
-                x_zero[tail] <= row_data[34:27] == 8'd0;
-            if (accept && row_end)
-                tail <= tail + 1'b1;
             if (row_loaded) begin
                 busy[pend_slot]        <= 1'b1;
                 vector_wait[pend_slot] <= 1'b1;
@@ -714,12 +852,9 @@ module qr_array #(
             for (i = 0; i < SLOTS; i = i + 1)
                 if (vec_go && vcand[i])
                     vector_wait[i] <= 1'b0;
-            if (skip_q) begin
-                coef_ready[skip_slot] <= 1'b1;
-                vdone[skip_slot]      <= vdone[skip_slot] + 7'd1;
-            end
-            if (d_written)
-                vdone[d_slot] <= vdone[d_slot] + 7'd1;
+            for (i = 0; i < SLOTS; i = i + 1)
+                if (skip_q && started[i])
+                    coef_ready[i] <= 1'b1;
             if (vec_done) begin
                 coef_ready[vec_done_slot] <= 1'b1;
                 w_zero[vec_done_slot]     <= vec_done_weight[34:27] == 8'd0;
@@ -733,24 +868,22 @@ module qr_array #(
             for (i = 0; i < SLOTS; i = i + 1)
                 if (take_cand && cand[i])
                     coef_ready[i] <= 1'b0;
+            if (cool_done)
+                cooling[cool_slot] <= 1'b0;
             for (i = 0; i < SLOTS; i = i + 1)
-                if (cool[i] != 5'd0) begin
-                    cool[i] <= cool[i] - 5'd1;
-                    if (cool[i] == 5'd1)
-                        done_next[i] <= pivot[i];
+                if (cur_finish && cur_onehot[i]) begin
+                    cooling[i] <= 1'b1;
+                    at_end[i]  <= cur_pivot == 7'd95;
                 end
-            if (cur_finish) begin
-                pivot[cur_slot] <= cur_pivot + 7'd1;
-                cool[cur_slot]  <= COOL_TIME;
-            end
 
             // Finished row
             if (pop) begin
-                busy[head] <= 1'b0;
-                head       <= head + 1'b1;
+                busy[head]  <= 1'b0;
+                head        <= head + 1'b1;
+                head_onehot <= {head_onehot[SLOTS-2:0], head_onehot[SLOTS-1]};
             end
-            count      <= count + {{SLOT_BITS{1'b0}}, accept && word_first} - {{SLOT_BITS{1'b0}}, pop};
-            slots_full <= (accept && word_first) ? full_after_row : full_now;
+            count      <= count + {{SLOT_BITS{1'b0}}, new_row} - {{SLOT_BITS{1'b0}}, pop};
+            slots_full <= new_row ? full_after_row : full_now;
         end
     end
 
@@ -759,9 +892,8 @@ module qr_array #(
     // the block output delay.
     always @(posedge clk) begin
         read_q        <= read_now;
-        read_diagonal <= factor_col == factor_row;
         if (read_q)
-            factor_data <= factor_any | (read_diagonal ? d_word : 36'd0);
+            factor_data <= factor_any | d_word;
     end
 
     // Flags
@@ -769,7 +901,10 @@ module qr_array #(
         if (rst || (frame_start && idle)) begin
             sat_flag          <= 1'b0;
             second_form_count <= 24'd0;
+            row_error         <= 1'b0;
         end else begin
+            if (accept && row_last != row_end)
+                row_error <= 1'b1;
             if ((|lane_sat) || vec_sat)
                 sat_flag <= 1'b1;
             if (vec_done && vec_form)

@@ -3,7 +3,9 @@
 // to LANE, both their factor elements and their row buffer words. Stage timing
 // is set by the issue pipeline of qr_array, which broadcasts the per-stage
 // controls, so the lane itself keeps only its data delay lines and its own
-// copies of the few controls that drive a whole datapath.
+// copies of the few controls that drive a whole datapath. The factor memory is
+// never cleared: a read of a pivot row that no rotation has written in this
+// frame is forced to zero by the block's output reset.
 `include "fp36_latency.vh"
 
 module qr_lane #(
@@ -17,6 +19,7 @@ module qr_lane #(
     input  wire [SLOT_BITS-1:0] issue_slot,
     input  wire [2:0]           issue_group,
     input  wire [6:0]           issue_pivot,
+    input  wire                 issue_fresh,   // pivot row not yet written
 
     // Broadcast controls, each at its own stage
     input  wire [25:0]          coef_a,        // stage 3, c_x or coef(c̄)
@@ -25,7 +28,6 @@ module qr_lane #(
     input  wire [25:0]          coef_b,        // stage 15, s̄
     input  wire                 x_write,       // stage 15
     input  wire                 form_two,      // stage 14
-    input  wire                 capture,       // stage 15
     input  wire [SLOT_BITS-1:0] x_slot,        // stage 15
     input  wire [2:0]           x_group,       // stage 15
     input  wire                 b_check,       // stage 20
@@ -38,16 +40,14 @@ module qr_lane #(
     input  wire [SLOT_BITS+2:0] load_addr,
     input  wire [35:0]          load_data,
 
-    // Factor clear and read
-    input  wire                 clear_write,
-    input  wire [8:0]           clear_addr,
+    // Factor read, zero unless read_select
     input  wire                 read_factor,
     input  wire                 read_select,
     input  wire [2:0]           read_group,
     input  wire [6:0]           read_pivot,
     output wire [35:0]          factor_word,
 
-    output wire [35:0]          x_new,
+    output wire [35:0]          x_new,        // x' at stage 15
     output reg                  sat
 );
 
@@ -91,18 +91,25 @@ module qr_lane #(
 
     reg  [8:0]           r_addr;
     reg  [SLOT_BITS+2:0] x_addr;
+    reg                  r_fresh;
     reg  [35:0]          r_read, x_read, r_data, x_data;
-    reg                  selected;
 
     wire [8:0] r_read_addr = read_factor ? base(read_group) + {2'b00, read_pivot} : r_addr;
+    wire       r_zero      = read_factor ? !read_select : r_fresh;
 
     always @(posedge clk) begin
-        r_addr   <= base(issue_group) + {2'b00, issue_pivot};
-        x_addr   <= {issue_slot, issue_group};
-        r_read   <= factor_mem[r_read_addr];
-        x_read   <= row_mem[x_addr];
-        selected <= read_factor && read_select;
+        r_addr  <= base(issue_group) + {2'b00, issue_pivot};
+        x_addr  <= {issue_slot, issue_group};
+        r_fresh <= issue_fresh;
+        x_read  <= row_mem[x_addr];
     end
+
+    // Output reset of the factor block
+    always @(posedge clk)
+        if (r_zero)
+            r_read <= 36'd0;
+        else
+            r_read <= factor_mem[r_read_addr];
 
     // A fabric register behind each block output, because the block's own
     // output delay leaves too little of the cycle
@@ -111,7 +118,7 @@ module qr_lane #(
         x_data <= x_read;
     end
 
-    assign factor_word = selected ? r_read : 36'd0;
+    assign factor_word = r_read;
 
     // Second form selects, one copy a lane. Each drives 36 multiplexers, and
     // without the keep Yosys merges the copies into one register for all lanes.
@@ -151,16 +158,14 @@ module qr_lane #(
     always @(posedge clk)
         r_back_addr <= base(r_group) + {2'b00, r_pivot};
 
-    wire [8:0] r_write_addr = r_write ? r_back_addr : clear_addr;
-
     always @(posedge clk) begin
-        if (r_write || clear_write)
-            factor_mem[r_write_addr] <= r_write ? r_sum : 36'd0;
+        if (r_write)
+            factor_mem[r_back_addr] <= r_sum;
         if (x_write || load_write)
             row_mem[x_write ? {x_slot, x_group} : load_addr] <= x_write ? x_sum : load_data;
     end
 
-    assign x_new       = capture ? x_sum : 36'd0;
+    assign x_new = x_sum;
 
     // Saturation of the products and sums that are used
     always @(posedge clk)

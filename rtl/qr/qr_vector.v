@@ -26,6 +26,7 @@ module qr_vector #(
     // d_k written back, twenty-two cycles after start
     output wire                 d_written,
     output wire [SLOT_BITS-1:0] d_slot,
+    output wire [6:0]           d_pivot,
 
     // Result
     output wire                 done,
@@ -39,8 +40,9 @@ module qr_vector #(
     input  wire                 clear_write,
     input  wire [6:0]           clear_addr,
     input  wire                 read_factor,
+    input  wire                 read_diagonal,
     input  wire [6:0]           read_pivot,
-    output wire [35:0]          d_word,       // a cycle after the read
+    output wire [35:0]          d_word,       // a cycle after the read, zero off the diagonal
 
     output reg                  sat
 );
@@ -61,6 +63,15 @@ module qr_vector #(
     localparam T_END = T_M6 + M_LAT;
     localparam T_T3  = M_LAT;                    // B: δ * x_k at stage 0
 
+    // qr_array shares one write port between d_written and a skipped row,
+    // which it writes in phase 1, so d_written must fall in another phase.
+    // Latencies that break this stop the elaboration here.
+    generate
+        if ((T_REC + 1) % 3 == 1) begin : phase_check
+            qr_vector_d_written_in_phase_1 unsupported_latencies ();
+        end
+    endgenerate
+
     // Control pipeline
     reg                 valid [0:T_END];
     reg [SLOT_BITS-1:0] slot  [0:T_END];
@@ -75,16 +86,20 @@ module qr_vector #(
     (* ram_style = "distributed" *) reg [35:0] t3_slot     [0:(1 << SLOT_BITS) - 1];
     (* ram_style = "distributed" *) reg [35:0] dk_slot     [0:(1 << SLOT_BITS) - 1];
 
-    reg  [35:0] t3_m2, weight_m6, t3_m3, dk_m3;
+    reg  [35:0] weight_m6, t3_m3, dk_m3;
 
     // Every multiplier operand comes from a register, so each distributed
     // memory is read a cycle ahead
     always @(posedge clk) begin
-        t3_m2     <= t3_slot[slot[T_M2-1]];
         weight_m6 <= weight_slot[slot[T_M6-1]];
         t3_m3     <= t3_slot[slot[T_M3-1]];
         dk_m3     <= dk_slot[slot[T_M3-1]];
     end
+
+    // t3 is needed again three cycles after it is formed, so a register
+    // line is cheaper there than a second read port of t3_slot
+    reg  [35:0] t3_line [T_T3+1:T_M2];
+    wire [35:0] t3_m2 = t3_line[T_M2];
 
     integer i;
     always @(posedge clk) begin
@@ -114,22 +129,51 @@ module qr_vector #(
     end
 
     // Weight memory, one read port shared with the factor read. It is kept out
-    // of block RAM, where the array has no block to spare.
-    (* ram_style = "distributed" *) reg [35:0] d_mem [0:95];
-
+    // of block RAM, where the array has no block to spare. It is built as six
+    // banks of 16 words and a case on the bank number, which takes fewer LUTs
+    // than the read of an inferred 96-word memory.
     wire [35:0] d_new;
     wire        d_new_sat;
 
+    wire [6:0]  d_read_addr  = read_factor ? read_pivot : pivot[T_ADD-1];
+    wire [6:0]  d_write_addr = clear_write ? clear_addr : pivot[T_REC];
+    wire        d_write      = clear_write || valid[T_REC];
+    wire [35:0] d_write_data = clear_write ? 36'd0 : d_new;
+    wire [36*6-1:0] d_bank;
+
+    genvar b;
+    generate
+        for (b = 0; b < 6; b = b + 1) begin : d_mem
+            localparam [2:0] BANK = b;
+
+            (* ram_style = "distributed" *) reg [35:0] words [0:15];
+
+            always @(posedge clk)
+                if (d_write && d_write_addr[6:4] == BANK)
+                    words[d_write_addr[3:0]] <= d_write_data;
+
+            assign d_bank[36*b +: 36] = words[d_read_addr[3:0]];
+        end
+    endgenerate
+
     reg [35:0] d_read;
 
+    // A factor read off the diagonal resets the word, so the array can OR it
+    // with the lanes without a select behind the register
     always @(posedge clk)
-        d_read <= d_mem[read_factor ? read_pivot : pivot[T_ADD-1]];
+        if (read_factor && !read_diagonal)
+            d_read <= 36'd0;
+        else
+            case (d_read_addr[6:4])
+                3'd0:    d_read <= d_bank[0 +: 36];
+                3'd1:    d_read <= d_bank[36 +: 36];
+                3'd2:    d_read <= d_bank[72 +: 36];
+                3'd3:    d_read <= d_bank[108 +: 36];
+                3'd4:    d_read <= d_bank[144 +: 36];
+                default: d_read <= d_bank[180 +: 36];
+            endcase
 
     assign d_word = d_read;
-
-    always @(posedge clk)
-        if (clear_write || valid[T_REC])
-            d_mem[clear_write ? clear_addr : pivot[T_REC]] <= clear_write ? 36'd0 : d_new;
 
     // Coefficient of x_k
     wire [25:0] cx_word;
@@ -186,6 +230,9 @@ module qr_vector #(
 
     always @(posedge clk) begin
         cbar_q <= a_y;
+        t3_line[T_T3+1] <= b_y;
+        for (i = T_T3 + 2; i <= T_M2; i = i + 1)
+            t3_line[i] <= t3_line[i-1];
         if (valid[T_T3])
             t3_slot[slot[T_T3]] <= b_y;
         if (valid[T_ADD])
@@ -220,6 +267,7 @@ module qr_vector #(
     assign cx            = cx_word;
     assign d_written     = valid[T_REC];
     assign d_slot        = slot[T_REC];
+    assign d_pivot       = pivot[T_REC];
     assign done          = valid[T_END];
     assign done_slot     = slot[T_END];
     assign done_sbar     = sbar_line[T_END];
