@@ -348,9 +348,9 @@ are registered as well, which keeps the message acceptance check short.
 Verification
 ------------
 
-The unit testbench is written from this section and the HyperRAM section. So
-far the unit has been run only in a smoke test in Icarus, kept outside the
-repository. It drove the four taps at once with random gaps (40 event
+The unit testbench (below) is written from this section and the HyperRAM
+section. Before it existed, the unit was run in a smoke test in Icarus kept
+outside the repository. It drove the four taps at once with random gaps (40 event
 records, 120 messages with batches of up to 96 entries, 30 poses and 6 frame
 announcements) and one full snapshot, with the FIFO ready in 3 % to 100 % of
 the cycles and with a flush of nine cycles in mid-record. Every record was
@@ -369,5 +369,82 @@ records afterwards, but their counts were not compared, because the
 stimulus kept running through the reset. Verilator lint with ``-Wall`` is
 clean.
 
-Not run: a last flag inside the state record, the saturation of ``dropped``, a
-``snapshot_start`` during a snapshot, and Verilator simulation.
+The smoke test did not run a last flag inside the state record, the
+saturation of ``dropped`` or a ``snapshot_start`` during a snapshot.
+
+Testbench
+---------
+
+The unit testbench (``tb/core_log/``, ``make tb-core-log``) was written from
+this section and the HyperRAM section, without reference to the RTL. Its
+Python generator builds the tap words, the snapshot values and the expected
+records, with a packing of its own for the fp36 values. The Verilog bench runs
+the four taps as independent streams with their own gaps, so taps often fire
+in the same cycle. It offers the state and covariance values with random gaps
+from the cycle after ``snapshot_start``, and it takes the record FIFO words
+with a random ready, long full periods, a flush or a core reset. The checker
+then parses every word that the FIFO took.
+
+Every record must be whole, of a known type and equal word for word to the
+next expected record of its own source. Each source must keep its order,
+while records of different sources may interleave. A message record's stamp
+must be that of the last event record whose second word was tapped before the
+message's first word, or zero after a reset until the next event record.
+Where drops are allowed, the logged records must still be an ordered
+subsequence of the expected ones, no snapshot record may be missing, and
+``dropped`` must have grown by the number of records not logged, up to its
+saturation at 65,535. After a flush the FIFO may take only whole records, and
+the record cut by the flush must be counted. After a reset every record whose
+taps began once the reset was over must be logged, and ``state_ready`` and
+``cov_ready`` must be low while ``rst`` is high. No output may be unknown
+after the first reset.
+
+.. table:: Cases of the core_log testbench
+
+   ====================  ==============  ==============================================
+   Case                  FIFO ready      Content
+   ====================  ==============  ==============================================
+   each_kind_alone       always          one record of each type alone, a frame event,
+                                         a frame report and stray event words (none
+                                         logged), one snapshot; no drop allowed
+   paced_taps            70 %            samples and poses every 2,500 cycles,
+                                         observations every 19 to 22 cycles in bursts,
+                                         batches of 1 to 96 entries, register requests,
+                                         one snapshot; no drop allowed
+   taps_concurrent       70 %            the four taps at once with gaps inside
+                                         records
+   snapshot_with_taps    60 %            a snapshot with gaps while the taps run
+   full_drops            90 %, full      4,000-cycle full periods every 6,000 cycles
+                         periods
+   snapshots_full        50 %, full      two snapshots back to back
+                         periods
+   flush_mid_chunk       80 %            a 12-cycle flush inside a chunk record
+   flush_mid_batch       always          a 7-cycle flush inside a 90-entry batch
+   oversize_batch        always          batches of 253 entries (dropped) and 252
+   dropped_saturates     never           66,000 sample records, two kept, the
+                                         counter stops at 65,535
+   reset_mid_traffic     always          a core reset after 60 record words, an
+                                         event record in the first cycle after it
+   ====================  ==============  ==============================================
+
+.. table:: Results of the core_log testbench
+
+   ==========  ============  ======================
+   Simulator   Seed          Result
+   ==========  ============  ======================
+   Verilator   4217 (make)   11 passed, 0 failed
+   Verilator   1, 2, 3       11 passed, 0 failed
+                             each
+   Icarus      4217          11 passed, 0 failed
+   ==========  ============  ======================
+
+The snapshot values must come at least one cycle after ``snapshot_start``. A
+state value offered in the same cycle as the pulse starts the record before
+the pulse has latched the new time, so the records carry the previous
+snapshot's stamp (the first snapshot after a reset carries zero in bits 47:32).
+The sequencer's values always come later, so the testbench offers them from
+the next cycle on.
+
+Not covered: a full stamp queue with room left in the message ring, a last
+flag inside a snapshot record, a ``snapshot_start`` during a snapshot, and a
+flush while a snapshot record waits in the ring.

@@ -392,8 +392,8 @@ counted both corrections as late, and a core reset in the middle of a frame
 was followed by a new init. The link-up input was dropped once, which set the
 inertial-only flag two cycles later and cleared it again at relock. The run
 checks 14 of these outcomes (counters, flags, row, word and record counts)
-and reads the rest from its log. The core has not been compared with the
-bit-exact model yet.
+and reads the rest from its log. The comparison with the bit-exact model is
+the testbench's, below.
 
 Testbench
 ---------
@@ -466,14 +466,14 @@ them as they were. At the end of every case the six counters of
    ======  ====================  ==================================================
    Seed    Result                Update of one_batch (4 tracks, 28 rows)
    ======  ====================  ==================================================
-   3141    5 passed, 0 failed    batch to state snapshot 131,713 cycles (1.46 ms)
+   3141    5 passed, 0 failed    batch to state snapshot 131,800 cycles (1.46 ms)
    (make)
-   2       5 passed, 0 failed    131,848 cycles
-   1       5 passed, 0 failed    131,701 cycles
+   2       5 passed, 0 failed    131,916 cycles
+   1       5 passed, 0 failed    131,843 cycles
    ======  ====================  ==================================================
 
-A run takes about 3.8 M cycles and 95 s of simulation after a build of about
-50 s. Every pose (158), announcement (50) and snapshot (6) is equal to the
+A run takes about 3.8 M cycles and 60 to 95 s of simulation after a build of
+about 50 s. Every pose (158), announcement (50) and snapshot (6) is equal to the
 model's word for word. The state snapshot record leaves the core about
 171,000 cycles after the frame event of the batch's frame was offered, which
 includes the samples and observations that the script sends before the
