@@ -384,7 +384,7 @@ Each finished track flows through its own pipeline of units:
    counted.
 2. Residual and Jacobian builder. Two rows an observation, with the 2 × 6
    clone Jacobian and the 2 × 3 feature Jacobian, unwhitened, with the weight
-   PIXEL_WEIGHT.
+   PIXEL_WEIGHT. An observation of a frame without a live clone gives no row.
 3. Null-space projection. The three feature pivots of the Givens fold, which
    leave 2n − 3 rows over the clone columns and the residual.
 4. QR compression. The array folds every projected row into the factor.

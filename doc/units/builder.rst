@@ -2,7 +2,7 @@ Residual and Jacobian builder
 =============================
 
 The builder turns a triangulated track into its row records for the
-projection: two rows an observation, in observation order, each with the
+projection: two rows for each live observation, in observation order, each with the
 weight, the three feature columns, the 96 clone columns and the residual.
 Rows are not whitened. Every row carries the weight δ = PIXEL_WEIGHT, so the
 Givens fold applies the pixel noise without a square root or a division. At

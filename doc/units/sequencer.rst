@@ -339,10 +339,9 @@ Differences from the model
   for the specification's batch in the RX message FIFO. A batch that is
   already in the RX FIFO but not yet on the batch stream at that moment is
   judged missed.
-* The model leaves out the rows of observations that are not live (weight
-  zero). The core passes them through the projection and the array, where a
-  row of weight zero passes every pivot unchanged, so the factor is the same
-  word for word.
+* The model gives an observation that is not live two rows of weight zero
+  and leaves them out before the projection. The track engine sends no row
+  for it, so the projection and the array see the same rows as the model.
 * The model has no frame event before the first sample. The IMU unit drops
   one, and so does the sequencer.
 

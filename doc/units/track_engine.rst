@@ -311,3 +311,91 @@ in 512). The multipliers are those of the one fp36_mul. The slowest path runs
 from the operand registers through the negation into the compare, mostly in
 routing. The unit meets the 90 MHz core clock but not the 120 MHz
 out-of-context target.
+
+Testbench
+---------
+
+``make tb-eng`` runs ``tb/track_engine/run.sh``, which was written from this
+section's ports, the triangulation and builder sections and their models,
+not from the RTL. ``gen_vectors.py`` builds two clone tables from the walk
+trajectory (frames 0 to 15 and 8 to 23 at 30 Hz, two seconds into the walk)
+and the camera rig, places features in front of the cameras and rounds their
+projections with one pixel of noise to the 21-bit fixed point of the track
+record. It runs ``model.builder.camera_poses``, ``model.triangulation`` and
+``model.builder.build_rows`` on every track, once on float64 carriers and
+once on ``model.fp36`` words (both must agree), and writes the expected status
+code and, for a used track, every word of its row records with ``row_last``
+and ``row_track_last``. ``model.builder`` gives an observation with
+``track_live`` low two rows of weight zero, which the engine model leaves out
+before the projection, so they are not expected from the unit.
+
+The testbench resets the engine before each case with the first clone word
+and the first observation offered during the reset. It drops ``clone_valid``
+and ``track_valid`` between words at random and holds ``row_ready`` low at
+random, with the percentages of the table below. The script runs three seeds
+(1, 2 and 3), each with its own geometry and stall pattern, and prints one
+PASS or FAIL line per case and seed.
+
+.. table:: Cases
+
+   ======================  =============  ======  ====================================================
+   Case                    Valid/ready %  Tracks  What it reaches
+   ======================  =============  ======  ====================================================
+   lengths_16_9_4_2        70/60          4       used tracks of 16, 9, 4 and 2 observations
+   single_observation      60/50          3       status 1 (few) for one observation, no rows
+   not_live_observations   75/60          4       ``track_live`` low in mid-track and at the end, and
+                                                  a track left with one live observation
+   rejections              70/60          7       status 2 (feature 3 km out), 3 (a camera behind the
+                                                  feature), 4 (40-pixel outlier) and 1 between used
+                                                  tracks
+   behind_camera           80/70          2       a feature behind every camera, status 3
+   anchor_observed         70/60          4       anchor slot 5 observed first, in mid-track and not
+                                                  at all
+   pixel_weight            70/60          3       PIXEL_WEIGHT 1/0.0015², with a 5-pixel outlier that
+                                                  only this weight rejects
+   back_to_back            100/100        4       no gaps and no stalls, cycles per track
+   slow_rows               100/15         2       long row stalls
+   slow_observations       10/100         2       long gaps between observations
+   mixed_cameras           70/60          3       the observations of one track in several cameras
+   new_batch               70/60          5       three table loads with other clones, weight and
+                                                  anchor
+   table_offered_early     90/40          4       the next table offered while the last track of the
+                                                  batch before is still in progress
+   depth_spread_margin     80/70          2       a used track that a spread constant of 0.09 instead
+                                                  of 0.25 would reject
+   saturation_unused_slot  80/70          2       a clone that no track reads overflows in the pose
+                                                  table, so ``sat_flag`` must rise
+   reset_in_observations   80/70          3       reset after 7 observations, then a new load
+   reset_in_rows           90/60          3       reset after 1,047 row words, then a new load
+   ======================  =============  ======  ====================================================
+
+Besides the words, the testbench checks that:
+
+* ``clone_ready``, ``track_ready``, ``row_valid`` and ``status_valid`` are low
+  in every reset cycle, and no control output is unknown after reset;
+* ``table_done`` is low in reset, from the cycle after the first clone word of
+  a load to the cycle after ``clone_last``, and from a track's first
+  observation taken to its status;
+* no observation is taken after reset or after a load until ``table_done``
+  has been seen high, and the first observation of every track is taken in a
+  cycle with ``table_done`` high;
+* one status comes for every track, in track order, after its last
+  observation, and the rows of a used track come only after its status, so a
+  rejected track has no rows;
+* ``busy`` is high whenever ``row_valid`` is, and ``busy`` is low and
+  ``table_done`` high 200 cycles after the last track of a case;
+* ``sat_flag`` at the end of a case equals the model's saturation flag over
+  the pose table and the used tracks.
+
+A case fails on a timeout of 200,000 cycles without a transfer or 3,000,000
+cycles in all. The cycles from the first observation taken to the last row
+word (or to the status of a rejected track) are printed for every track and
+are not checked.
+
+``make tb-eng`` passes 51 of 51 (17 cases on each of three seeds). A 16-observation
+track takes 11,904 cycles without stalls and up to 30,366 with them. A copy of
+the expected words with one word changed fails its case, and so does a copy
+of the RTL with one lever constant of camera 0 changed (10 passed, 7 failed
+on seed 1). Not covered: ``track_live`` low on observation 0, tracks of more
+than 16 beats, a reset during a table load, a change of ``pixel_weight`` or
+``anchor_slot`` within a batch, and a saturation inside a used track.
