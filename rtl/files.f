@@ -32,6 +32,7 @@ rtl/arith/fp36_sub.v
 rtl/arith/fp36_mul.v
 rtl/arith/fp36_rmul.v
 rtl/arith/fp36_recip.v
+rtl/arith/fp36_recip_iter.v
 rtl/arith/fp36_coef.v
 rtl/qr/qr_delay.v
 rtl/qr/qr_lane.v

@@ -159,6 +159,91 @@ two Newton steps would need four to six more multipliers per instance, and the
 array has one reciprocal against a tight multiplier budget, so we spend
 fabric instead.
 
+Iterative reciprocal
+--------------------
+
+The covariance unit and the track engines need a reciprocal only now and
+then, mostly one that depends on the last, so the 28 stages of fp36_recip
+sit idle there most of the time. ``fp36_recip_iter`` gives the same results
+with the same latency from one small datapath. It takes an operand only in
+a cycle with ``start`` asserted, and a new one at most every 15 cycles.
+
+.. table:: fp36_recip_iter ports
+
+   =======  =========  =====  ==========================================================
+   Port     Direction  Width  Function
+   =======  =========  =====  ==========================================================
+   clk      in         1      clock
+   start    in         1      a is sampled in this cycle and a division begins
+   a        in         36     operand, read only in a start cycle
+   y        out        36     result, equal to fp36_recip's for the same operand
+   sat      out        1      recip(0), as on fp36_recip
+   idle     out        1      a start may be given in this cycle
+   =======  =========  =====  ==========================================================
+
+The division is the non-restoring one of fp36_recip, folded onto two 29-bit
+``add_sub_chain`` instances in series, so each cycle makes two steps. We do
+not form the first remainder 2²⁹ − 3M. The start loads the remainder with
+2²⁷ instead, and the two steps from there subtract M twice and arrive at
+exactly 2²⁹ − 3M. Their two quotient bits are dropped. Fifteen cycles make
+30 steps, which gives the dropped pair, the 27 fraction bits and the round
+bit, taken as the sign of the remainder after step 29. Every remainder and
+quotient bit is therefore the one of the pipeline, and rounding, exponent,
+flush and saturation follow fp36_recip unchanged.
+
+.. table:: fp36_recip_iter schedule, start in cycle 0
+
+   =====  =====================================================================
+   Cycle  Work
+   =====  =====================================================================
+   0      ``start`` and ``a``, sampled at the end of the cycle
+   1-15   two division steps a cycle, ``idle`` low in cycles 1 to 14
+   15     last two steps, result written to the holding register, ``idle``
+          high, a start may come in this cycle
+   30     ``y`` and ``sat`` written, then held until the next result
+   =====  =====================================================================
+
+The holding register keeps sign, zero flag, flush verdict, exponent and the
+28 quotient bits while the next operand is being divided. Rounding and the
+range checks sit between it and ``y``, as in the last stage of fp36_recip.
+With a start every 15 cycles two divisions overlap, and their outputs are 15
+cycles apart.
+
+A start is only allowed while ``idle`` is high. A start given in cycles 1 to
+14 abandons the division in progress, and that result never appears. There
+is no reset port, like on the other primitives. The step and output control
+takes its configuration values (``idle`` high), and ``y`` and ``sat`` are
+undefined until the first result.
+
+One step a cycle would save a chain, but the 30 steps from 2²⁷ would then
+end one edge too late for the latency, so the first remainder would need its
+own subtractor again, and a start could come only about every 29 cycles. Two
+steps a cycle fit the latency without it, and the two chains in series still
+leave margin at 120 MHz. Three steps a cycle were not tried.
+
+.. table:: fp36_recip_iter resources and timing, grade 8, out of context
+
+   ================  =====  =====  ================  =====  ==========
+   Module            LUT4   CCU2C  LUT4 equivalents  FF     Fmax (MHz)
+   ================  =====  =====  ================  =====  ==========
+   fp36_recip        81     441    963               2,272  209.5
+   fp36_recip_iter   71     52     175               178    156.3
+   ================  =====  =====  ================  =====  ==========
+
+The iterative row is from synth_ecp5 of the module alone (Yosys 0.69) and
+nextpnr-ecp5 0.11.1 at 120 MHz, seed 1. Seeds 2 to 4 gave 162.2, 154.7 and
+159.1 MHz. The limiting path runs from the remainder sign through both
+chains back into the remainder register. Thirty of the CCU2C are the two
+chains, most of the rest the rounding increment. The fp36_recip row is the
+one of the primitives table above.
+
+fp36_recip_iter is not yet in the primitive testbench. It was compared with
+fp36_recip cycle by cycle, with a start whenever ``idle`` allowed it. The
+reciprocal vectors of that testbench and a set of corner operands were run
+on the RTL and on the synthesized netlists of both units with the ECP5 cell
+models. Every 27-bit fraction was run twice, on the RTL of both and on the
+netlist of fp36_recip_iter against the RTL of fp36_recip.
+
 Carry chain
 -----------
 

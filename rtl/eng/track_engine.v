@@ -360,14 +360,14 @@ module track_engine (
     wire        s2_cmp   = s2_valid && s2_op == OP_CMP;
     wire        s2_sel   = s2_valid && s2_op == OP_SEL;
 
-    wire        operand_cmp, operand_na, operand_nb, operand_pose;
+    wire        operand_cmp, operand_na, operand_nb, operand_pose, operand_recip;
     wire  [2:0] operand_flag;
     wire  [3:0] operand_spare;
 
-    track_delay #(.WIDTH (11), .DEPTH (OPERAND - 2)) operand_fields (
+    track_delay #(.WIDTH (12), .DEPTH (OPERAND - 2)) operand_fields (
         .clk (clk),
-        .in  ({s2_cmp, s2_na, s2_nb, s2_b[10], s2_flag, s2_spare}),
-        .out ({operand_cmp, operand_na, operand_nb, operand_pose, operand_flag, operand_spare})
+        .in  ({s2_cmp, s2_na, s2_nb, s2_b[10], s2_flag, s2_spare, s2_recip}),
+        .out ({operand_cmp, operand_na, operand_nb, operand_pose, operand_flag, operand_spare, operand_recip})
     );
 
     track_delay #(.WIDTH (10), .DEPTH (MUL_OUT - 4)) c_read (
@@ -410,13 +410,21 @@ module track_engine (
         .y (add_y), .sat (add_sat)
     );
 
-    fp36_recip reciprocal (.clk (clk), .a (a_operand), .y (recip_y), .sat (recip_sat));
+    // The programs place reciprocals at least 15 cycles apart, which the
+    // iterative unit needs. A start while it is busy would lose a result, so
+    // it raises sat_flag as well.
+    wire        recip_idle;
+    wire        recip_overrun = operand_recip && !recip_idle;
+
+    fp36_recip_iter reciprocal (
+        .clk (clk), .start (operand_recip), .a (a_operand), .y (recip_y), .sat (recip_sat), .idle (recip_idle)
+    );
 
     always @(posedge clk) begin
         if (rst)
             sat_flag <= 1'b0;
         else if (((mul_write || fma_product) && mul_sat) || ((add_write || fma_write) && add_sat)
-                 || (recip_write && recip_sat))
+                 || (recip_write && recip_sat) || recip_overrun)
             sat_flag <= 1'b1;
     end
 
