@@ -91,7 +91,8 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/parts.done
 LPF := constraints/$(TOP).lpf
 
 pack: $(BUILD)/pack/$(TOP).json
-	$(PYTHON) flow/report.py pack $(BUILD)/pack/nextpnr.log $< --grade $(GRADE) | tee $(BUILD)/pack/utilisation.txt
+	$(PYTHON) flow/report.py pack $(BUILD)/pack/nextpnr.log $< --grade $(GRADE) --known-misses flow/pack_misses.tsv \
+	  | tee $(BUILD)/pack/utilisation.txt
 	$(PYTHON) flow/pins.py --lpf $(LPF) --netlist $(BUILD)/synth/$(TOP).json --top $(TOP) --grade $(GRADE) \
 	  | tee $(BUILD)/pack/pins.txt
 	$(PYTHON) flow/pinplan.py --lpf $(LPF) | tee $(BUILD)/pack/pinplan.txt

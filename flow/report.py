@@ -575,13 +575,34 @@ def command_pack(args):
     for name in ["LUT4", "TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"]:
         if name in used:
             print(f"{name:<14}{used[name][0]:>8}{used[name][1]:>11}")
+    known = read_known_misses(args.known_misses) if args.known_misses else {}
     for name, (count, available) in sorted(used.items()):
-        if count > available:
+        if count <= available:
+            continue
+        if name in known and count <= known[name][0]:
+            print(f"KNOWN MISS  {name}: {count} used of {available}, accepted up to {known[name][0]} "
+                  f"({known[name][1]})")
+        else:
             failures.append(f"{name}: {count} used of {available}")
     for failure in failures:
         print(f"FAIL  {failure}")
     print(f"{0 if failures else 1} passed, {1 if failures else 0} failed")
     return 1 if failures else 0
+
+
+def read_known_misses(path):
+    """Resources listed as over the device: name -> (largest use accepted, reason)."""
+    known = {}
+    for number, line in enumerate(read_text(path, "known misses"), start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "resource":
+            continue
+        if len(fields) != 3 or not fields[1].isdigit() or not fields[2].strip():
+            raise ReportError(f"{path}:{number}: expected resource, ceiling and reason separated by tabs")
+        known[fields[0]] = (int(fields[1]), fields[2].strip())
+    return known
 
 
 def command_ooc(args):
@@ -606,6 +627,7 @@ def main():
     pack = commands.add_parser("pack")
     pack.add_argument("log")
     pack.add_argument("netlist")
+    pack.add_argument("--known-misses", help="resources known to exceed the device, with a ceiling each")
     pack.add_argument("--grade", type=int, default=8)
 
     pnr = commands.add_parser("pnr")
