@@ -483,3 +483,73 @@ waits at the head of the event stream, a batch while both finished-track
 buffers are busy, cut batches, a slot that reaches 16 observations, frame ids
 that wrap, a rejected update, a track of rank below 3, saturation, flushes of
 the pose, frame and record FIFOs outside a reset, and a run in Icarus.
+
+Review cases
+------------
+
+A second testbench at the same ports (``tb/core_cases/``, ``make
+tb-core-cases``) runs the design review cases of the top-level testbench
+section and the counterexamples of the protocol models that reach the core.
+It drives the core testbench's module with its own command script and takes
+the scenario, the core model and the checker from the core testbench. The
+model gets one change of its own: a batch of more than 96 entries clears the
+slots of its cut entries, which the core model leaves untouched. The six cases
+run in one simulation without a reset between them, so the counters are
+cumulative and all six are compared with the model at the end of every case.
+Frames are as short as their records allow, as in the core testbench.
+
+Every case also checks, from marks in the output, that its stimulus reached
+the state it was written for, so a change of the core's timing shows as a
+failure rather than as a case that no longer tests anything.
+
+.. table:: Review cases
+
+   ==================================  ==========================================================
+   Case                                Stimulus (checked state in parentheses)
+   ==================================  ==========================================================
+   batches_0p5ms_apart                 batch k of six tracks 910,000 cycles after its frame
+                                       event (late), frame event k + 1 at once, its six slots
+                                       restarted with new generations, batch k + 1 45,000 cycles
+                                       after batch k (45,000 ± 1,000, and taken before the state
+                                       snapshot of k), the restarted tracks batched three frames
+                                       later
+   generation_wrap                     slot 17 observed in frame k, a new generation in each of
+                                       frames k + 1 to k + 16 with only the last observation
+                                       sent, the update of k + 15 running while frame k + 16
+                                       starts (its observations and batch taken before the
+                                       snapshot of k + 15); slot 120 observed in frames k to
+                                       k + 16, so the copy holds 16; slot 5 observed in frames
+                                       k and k + 1 and listed after frame k has left the window
+   late_batch_next_frame_observations  frame event k + 1 and observations of k + 1 for four
+                                       continued and two new tracks while the update of k runs
+                                       (taken before its snapshot), all six batched two frames
+                                       later
+   both_buffers_busy                   batch k of eight tracks, frame event k + 1, batch k + 1,
+                                       then a batch of a closed frame (held at least 1,000
+                                       cycles) with new tracks in its slots right behind it
+   store_pipeline                      in consecutive transfers: two observations of slot 11,
+                                       an observation of slot 3, a batch listing slots 9, 11
+                                       and 3, two observations of slot 9 with a new generation
+                                       and 14 observations of other slots; the new tracks are
+                                       batched three frames later
+   cut_batch_and_drops                 a batch of 100 entries (four tracks, a stale generation,
+                                       91 empty slots, then four tracks past the 96th), two
+                                       observations of frames that are not live, and the four
+                                       cut slots listed again two frames later
+   ==================================  ==========================================================
+
+Seed 2718 passes all six. Every pose (196), announcement (62) and snapshot of
+the 15 update passes is equal to the model word for word. The run takes
+5.9 M cycles, 130 to 170 s of simulation and 2.5 to 3.3 minutes in all with
+the build. In ``store_pipeline`` the core took the second observation of slot
+11 in the cycle after the first, the batch header in the cycle after the
+observation of slot 3, and the last 14 observations in consecutive cycles
+while the copy ran.
+
+Not covered here: a batch that waits on the batch stream at a frame event,
+since the command script drives one stream at a time; a track of rank below 3
+(``TRACKS_REJECTED``) and an update with a non-positive pivot of S
+(``UPDATES_REJECTED``), for which we found no stimulus that the triangulation
+accepts and the core model does not stop on; and the counts of cut tracks and
+of observations beyond the 16th, which have no register, so that only their
+effect on later batches is seen.
