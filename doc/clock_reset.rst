@@ -228,8 +228,11 @@ lock, and power-up. The flops power up in their reset state (every
 synchronizer and ``reset_sync`` chain has an initial value), and
 ``system_reset`` is the OR of ``!reset_n`` and both PLL lock outputs. It
 asserts every domain's reset at once, without a clock, and each domain leaves
-reset on the third rising edge of its own clock after the cause is gone. All
-logic inside a domain uses its reset synchronously.
+reset on the third rising edge of its own clock after the cause is gone. The
+core domain leaves it on the 64th edge instead, because its delay lines of
+valid bits (up to about 40 deep, behind the reciprocals) have no reset of
+their own and are cleared only by the idle inputs they see during the reset.
+All logic inside a domain uses its reset synchronously.
 
 .. table:: Reset sources of each domain
 

@@ -9,17 +9,31 @@ frames, ``tb_imu_slave`` answers the SPI bursts, four strobes are pulsed and
 ``hyperram_model`` stands in for the device. Every case prints ``PASS`` or
 ``FAIL`` with its name and the run ends with the usual summary line.
 
-``make tb-top`` builds the testbench with Verilator (``--binary --timing``)
-and runs every case on seeds 1, 2 and 3, then runs the same cases once more
-in Icarus, where the four-state check of the control outputs is added.
-``make tb-top-long`` runs the Verilator build at the real sensor rates with a
-36 ms soak at the end, outside CI.
+The filter core is connected, so the engine sends a pose for every IMU
+sample and an announcement for every frame, logs its streams and snapshots
+to the HyperRAM, and updates the filter from the tracks that the host sends.
+The testbench writes everything it sent and received into a record file, and
+``tb/top/scenario.py`` checks the poses, announcements and log dumps of that
+file against the bit-exact model.
 
-The filter core (track store, triangulation, builders, projection, QR array,
-covariance unit, IMU propagation, frame sequencer) is not yet connected in
-the top level. No pose, frame announcement or log record is produced, so the
-testbench sees register responses, log status messages and idle bytes on the
-engine's link, and it checks nothing that depends on the core.
+``make tb-top`` runs, on two workers of one core each:
+
+* the scenario generator, which writes the motion stimulus;
+* one Verilator build (``--binary --timing``);
+* seed 1 with every case, the motion frames included;
+* seeds 2 and 3 without the motion frames (``+short``);
+* Icarus with the four-state check, cut to the link start-up and one pose
+  (``+brief``), because Icarus takes about 8 minutes a simulated millisecond
+  of the whole design;
+* the model check of the record of seed 1.
+
+The motion frames take 20 ms of simulated time, about 3 minutes in
+Verilator, so only one seed runs them in CI to keep ``make tb-top`` near
+5 minutes. ``SEEDS`` and ``SHORT_SEEDS`` choose the seeds of both kinds.
+
+``make tb-top-long`` runs the Verilator build at the real sensor rates with a
+36 ms soak and without the motion frames, outside CI. It has not been run
+since the core was connected.
 
 Stimulus
 --------
@@ -34,12 +48,14 @@ Stimulus
    link_rx_clk,      a byte queue sent two pairs at 400 Mb/s, pair 0 bits 7 to 4,
    link_rx_data      the 200 MHz clock edge in the middle of each bit, idle byte
                      0xC5 between frames and one idle byte after every frame
-   imu_*             ``tb_imu_slave``, new random data for every burst,
-                     data-ready every 50 µs in CI and every 1 ms in the long run
-   cam_strobe        cameras 0 to 3 in turn, 1.5 to 4.5 µs apart, every 330 µs in
-                     CI and every 33.3 ms in the long run, and camera 2 a second
-                     time in every third frame
-   hram_*            ``hyperram_model`` with its default tCKD of 3 ns
+   imu_*             ``tb_imu_slave``, data-ready every 250 µs in CI and every
+                     1 ms in the long run, at rest (below) until the motion starts
+   cam_strobe        cameras 0 to 3 in turn, 1.5 to 4.5 µs apart, one group every
+                     frame period (1 ms in CI, 33.3 ms in the long run) starting
+                     125 µs after a data-ready edge, and camera 2 a second time
+                     in every third group
+   hram_*            ``hyperram_model`` with its default tCKD of 3 ns, 256 KiB
+                     stored
    ================  ==============================================================
 
 The host link starts 0 to 5 ns after time zero and in a random bit slot of
@@ -51,11 +67,64 @@ value within ±199 ppm and then wanders between −250 and +250 ppm at 10 ppm a
 microsecond. That slope is far above any oscillator's, and we use it so that
 a run of about a millisecond crosses the whole range several times.
 
-The data-ready period of CI (50 µs, 20 kHz) is shortened from the 1 kHz of
-the IMU to get about 20 samples into a run. It stays below the 68 kHz that
-the SPI master can take without overruns. With the CI strobe period, the
-strobe window is set to 2,500 ticks (50 µs) before the strobes start, and
-the long run keeps the 2 ms default.
+The CI rates are set by the core. The IMU unit takes 9,506 core cycles
+(106 µs) for a sample and 10,440 for a frame event, so data-ready comes every
+250 µs, and the 50 µs of the unconnected top level would overrun the event
+FIFO. A frame with an update takes about 76,000 cycles (0.84 ms) from its
+frame event to its snapshot in the sequencer's timeline example, so the
+frames come every 1 ms. The strobe window is set to 2,500 ticks (50 µs) before
+the strobes start. The late-batch limit is scaled with the frame period from
+10 ms to 0.3 ms: the testbench sets the ``LATE_CYCLES`` parameter of
+``msckf_top`` to 27,000.
+
+At rest the IMU reads zero rate and +9.81 m/s² on z (20,091 counts), each count
+with a random offset of −4 to +4, and a random temperature. The core starts
+at rest in its reset state, so its mean stays close to rest until the motion
+starts.
+
+Motion and tracks
+~~~~~~~~~~~~~~~~~
+
+The motion starts on the data-ready edge 1 µs before a frame period boundary,
+some time after the lone reset cases. From there the body turns at a constant
+rate of (0.3, 1.5, −0.8) rad/s and accelerates at (6, −4, 2) m/s² in the world
+frame, starting from rest, and the IMU reads the counts of that motion
+(``scenario.py generate`` writes them as a table, one entry a data-ready
+period). The camera rig of ``model.trajectory`` turns the rotation into a
+baseline of about 0.3 mm over three frames, through the lever arms of the
+cameras.
+
+Sixteen landmarks are placed 1.5 to 3 m in front of cameras 0 and 1. The host
+sends the noise-free projection of a landmark (rounded to the 21 fraction
+bits of the message) for every observation, once the announcement of the
+frame has arrived, so that the observation carries the frame id that the
+engine gave. A baseline of 0.3 mm fails the depth-spread test of the
+triangulation with the default pixel noise, so ``PIXEL_WEIGHT`` is set to
+10¹⁰ (σ = 10⁻⁵) before the motion starts.
+
+.. table:: Motion frames (frame 0 is the first after the motion start)
+
+   =====  ==========================================  ============================================
+   Frame  Host messages                               Purpose
+   =====  ==========================================  ============================================
+   0-2    slots 40-43, generation 1, batch of frame   update in time; the strobes of frames 1 and
+          2 after 250 µs                              2 come 1 µs after a data-ready edge
+   3      none                                        host clock stopped after the update
+   4-6    slots 50-53, generation 1, batch of frame   batch lost
+          6 with a corrupted CRC
+   7-9    slots 50-52, generation 2 (slot 53 keeps    slots reused, stale entry of slot 53
+          its old track), batch of frame 9 listing
+          50-53 with generation 2
+   10-12  slots 60-63, generation 1, batch of frame   late batch, update overlapping the sync
+          12 after 0.8 ms                             of frame 13
+   13     none                                        dumps
+   14-15  slots 80-83, generation 1                   tracks started before the link is lost
+   16     none                                        host clock stopped for 0.5 ms across the
+                                                      strobe
+   17     slots 80-83, batch of frame 17 after        first frame after the relock, late batch
+          0.8 ms
+   18     none                                        update of frame 17 applied
+   =====  ==========================================  ============================================
 
 Engine link decoder
 ~~~~~~~~~~~~~~~~~~~
@@ -67,12 +136,93 @@ would show as framing errors. Frames are parsed as the interface
 specification gives them. Every frame must have a good CRC and a length of
 at most 500, and its sequence number must be one more than the previous
 frame's. A sequence that restarts at zero is accepted only where the case
-expects a tx reset. A frame of any type other than 0x83 (response), 0x84
-(log data) and 0x85 (log status) is an error, because nothing else is
-connected yet.
+expects a tx reset. A frame whose CRC is the inverted one is counted as ended
+early by its sender, and every other bad CRC is an error, except for one frame
+cut by each tx reset.
 
-Cases that run now
-------------------
+.. table:: Checks of the engine's messages
+
+   ======  ============  ===============================================================
+   Type    Message       Checked on arrival
+   ======  ============  ===============================================================
+   0x81    pose          length 62, flag bits 15 to 4 and the reserved byte zero, every
+                         value within 36 bits, the sample count one more than the
+                         previous pose's (a gap is allowed once per core reset), a
+                         data-ready edge sent for that count, and the sample time
+                         against that edge's time (below)
+   0x82    frame         length 28, frame id of a strobe group sent, camera mask 0xF,
+                         status bits 3 to 0 equal to the duplicates sent in that group
+                         and bits 7 to 5 zero, each strobe time against the strobe's
+                         pin time
+   0x83    response      length 8, kept by tag
+   0x84    log data      length 5 to 500 and a multiple of 4, first message of a dump
+                         at offset 0, each offset the end of the previous message
+   0x85    log status    length 5, complete: the offset equals the end of the data,
+                         overrun or aborted: the offset at most one message beyond it
+   ======  ============  ===============================================================
+
+A stamp lags its pin edge by two to three control cycles. The testbench
+forms pin time − 20 ns · stamp for every pose and every strobe and requires
+all of them to lie within one control cycle (20 ns) of each other. At the end
+of the run every data-ready edge must have had exactly one pose, except the
+first sample after each init (it only loads) and samples whose data-ready edge
+falls between 10 µs before a core reset's response and 120 µs plus one
+data-ready period after it. Every strobe group must have had exactly one
+announcement, with the same exception for the core reset.
+
+Records and the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record file holds every data-ready edge with its time and the IMU data
+served, every strobe group with its pin times and duplicates, every pose,
+announcement and log message as received, every observation and batch as
+sent, and the times of the core reset, the host clock stops and the
+``PIXEL_WEIGHT`` write. ``scenario.py check`` drives the core model of the
+core testbench (``CoreModel`` in ``tb/core/gen_vectors.py``, imported as it
+is) and starts it from the reset state of the sequencer section (Start after
+a reset): at power-up and again after the core reset, where it loads the
+sample before the first pose that follows the reset.
+
+.. table:: Model inputs taken from the record
+
+   ===================  ==================================================================
+   Input                Taken from
+   ===================  ==================================================================
+   sample stamp         data-ready time minus one offset; every data-ready edge has the
+                        same phase against the control clock, so the offset is exact and
+                        is taken from the poses (one offset for all, or the check fails)
+   sample counts        the IMU data served for that edge
+   frame event          frame id and the earliest strobe time of the announcement, with
+                        ``PIXEL_WEIGHT`` as written before it
+   frame report         the announcement's mask and duplicates, at the frame time plus
+                        the strobe window
+   observation, batch   the payload sent, at its send time; a batch sent 0.3 ms or more
+                        after its frame time is late
+   link down            from 3 µs after a host clock stop to 160 µs after its restart,
+                        for a pose started 18 µs after its data-ready edge
+   ===================  ==================================================================
+
+The ports do not show when an update is injected, so the model injects it
+before the first sample whose pose carries the injection flag (bit 2). A
+batch with no such pose is completed at once, which leaves the state as a
+rejected update does. When a frame event falls between that sample and the
+one before it, the correction may have gone in before or after the frame
+event. The model then runs both orders up to that sample and follows the one
+whose pose matches. Near a host clock stop or restart the inertial-only flag
+is taken from the engine, and everywhere else it is compared.
+
+Every pose and every announcement is then compared byte for byte. Each
+complete dump is walked as the HyperRAM section gives the log (records never
+cross a 4 KiB block, a zero header means fill to the block end, type 1 to 6,
+count 1 to 255). Sample records must carry the counts served at their stamp,
+pose and frame records must equal a pose or announcement received, message
+records carry a kind word of 1 to 3 and stamps that never decrease except to
+zero after a core reset, and every state and covariance snapshot must equal
+the model's snapshot of that frame value for value. A snapshot made after the
+last complete dump is not in the log and is not asked for.
+
+Cases
+-----
 
 Register accesses wait up to 100 µs for their response and match it by tag.
 The read streams of the lone reset cases post reads of ``ID`` with fresh
@@ -82,7 +232,17 @@ read is in flight on the link whenever the reset is released. The control
 unit executes nothing from the end of the reset request until 64 control
 cycles after its pulse. The earliest access after a reset that the ports can
 show is therefore the read held in the register handshake, which is executed
-when that hold ends.
+when that hold ends. With the core connected a response can wait behind a log
+frame, a pose and an announcement (6.4 µs in the control unit section), so a
+reset may come 14 µs after its response arrives.
+
+The core reset is timed from two figures of the first runs. A pose ends on
+the line 19.44 µs after its data-ready edge when nothing is queued ahead of
+it, so it is on the line from 18.7 µs, and a reset comes 20.3 µs after its
+response has arrived (RESET# of the hram reset). The testbench measures the
+time from posting a read to its response just before, and posts the reset
+request so that its response arrives 1.3 µs before a data-ready edge. The
+reset then falls about 19.0 µs after that edge, in the middle of the pose.
 
 .. table:: Cases of tb-top
 
@@ -91,7 +251,8 @@ when that hold ends.
    ===============================  =========================================  ==============================================
    register_read_id                 read ``ID`` every 5 µs from 150 µs         first answer after the 163.84 µs clock check,
                                     after reset until one is answered          ``ID`` 0x4D53_434B, status 0
-   status_link_up                   read ``STATUS``                            bit 0 set, no unknown bit
+   status_link_up                   read ``STATUS``                            0xB: link up, inertial-only (no update since
+                                                                               the reset), filter running
    register_write_parameter         read the defaults, write                   defaults of the register map, a write returns
                                     ``STROBE_WINDOW``, the low word of         the old value, a staged low word is not read
                                     ``PIXEL_WEIGHT`` alone, then its high      back until the high word is written
@@ -113,33 +274,80 @@ when that hold ends.
                                     60 µs later                                the tx reset (sequence 0), no second RESET#
                                                                                pulse or sequence restart in the next 60 µs,
                                                                                ``REPEATED_TAGS`` steps once
-   lone_reset_core                  five reads, then ``CONTROL`` 0x101 and a   no read answered twice, every answer is
-                                    read stream of 32 µs                       ``ID``, no read that ended before response
-                                                                               + 19 µs is answered, every read that ended
+   lone_reset_core                  five reads, then ``CONTROL`` 0x101 timed   no read answered twice, every answer is
+                                    so that the reset comes while a pose is    ``ID``, no read that ended before response
+                                    on the line, and a read stream of 32 µs    + 14 µs is answered, every read that ended
                                                                                after response + 24 µs is answered, the
                                                                                answered reads form a tail of the stream,
                                                                                each lost tag is answered when repeated, no
-                                                                               sequence restart or bad frame on TX
-   lone_reset_tx                    a dump and three reads, then ``CONTROL``   every read answered once, one sequence
-                                    0x104 and a read stream of 32 µs           restart, after response + 19 µs, no bad frame
+                                                                               sequence restart or bad frame on TX, exactly
+                                                                               one pose or announcement cut, ending with a
+                                                                               zero byte and the inverted CRC, ``STATUS``
+                                                                               0xB 100 µs later
+   lone_reset_tx                    a dump of the log, three reads, then       the dump complete with data, every read
+                                    ``CONTROL`` 0x104 and a read stream of     answered once, one sequence restart, after
+                                    32 µs                                      response + 13.5 µs, at most one frame cut
+                                                                               with a bad CRC
    lone_reset_hram                  a dump, then ``CONTROL`` 0x102, a dump     every read answered once, RESET# low 1.5 to
-                                    request queued right behind it, and a      1.7 µs starting after response + 19 µs, at
-                                    read stream of 32 µs                       least 129 transactions after it, one log
-                                                                               status, complete at offset 0
+                                    request queued right behind it, and a      1.7 µs starting 13.5 to 21.5 µs after the
+                                    read stream of 32 µs                       response, at least 129 transactions after it,
+                                                                               one log status for the queued dump, complete
+                                                                               with the ring restarted at offset 0
    rx_clock_stop_relock             write ``STROBE_WINDOW``, stop the host     the cut write is not executed, the read at
                                     clock 8 bytes before the end of that       100 µs gets no answer, ``ID`` reads at 170 µs,
                                     frame for 5 µs, restart at +200 ppm,       ``RX_CLOCK_LOSSES`` steps once, ``RX_FRAMES``
                                     read ``ID`` 100 µs and 170 µs later, then  reads 3, ``RX_CRC_ERRORS`` and
-                                    the counters; again at −200 ppm            ``RX_LOCK_LOSSES`` read 0, no reset request
-   imu_and_strobes                  sensors run from after the CRC case to     ``IMU_SAMPLES`` equals the data-ready edges,
-                                    the end                                    ``IMU_OVERRUNS`` 0, ``FRAMES`` and
+                                    the counters; again at −200 ppm            ``RX_LOCK_LOSSES`` read 0, no reset request,
+                                                                               every pose started with the link down flagged
+                                                                               inertial-only
+   batch_update                     motion frames 0 to 2                       one pose with the injection flag, last applied
+                                                                               frame id of frame 2 in the poses,
+                                                                               ``LATE_UPDATES`` unchanged
+   link_down_inertial_only          host clock stopped for 100 µs 0.3 ms       every pose started with the link down flagged
+                                    after that update                          inertial-only, at least one such pose, and at
+                                                                               least one unflagged pose between the update
+                                                                               and the stop
+   crc_dropped_batch_slot_reuse     motion frames 4 to 9                       ``RX_CRC_ERRORS`` steps, ``BATCHES_MISSED``
+                                                                               steps at the next frame event, no update from
+                                                                               the lost batch, one update from frame 9,
+                                                                               ``ENTRIES_DROPPED`` steps once (slot 53)
+   batch_30ms_after_strobe          motion frames 10 to 12, batch 0.8 ms       one pose with the injection flag and one with
+                                    after its strobe (late limit 0.3 ms)       the late flag, ``LATE_UPDATES`` steps once
+   snapshot_during_sync             dump after that update                     dump complete, longer than one snapshot
+                                                                               (28,308 bytes); the snapshots in it are
+                                                                               compared by the model check
+   lone_reset_hram_during_dump      the same log dumped again, ``CONTROL``     the log frame on the line ends with the
+                                    0x102 50 µs into it, a dump 50 µs after    inverted CRC, one status, aborted, at most one
+                                    the status                                 message beyond the data received, then the
+                                                                               later dump complete
+   late_batch_after_relock          motion frames 14 to 18, host clock         every pose started with the link down flagged
+                                    stopped for 0.5 ms across the strobe of    inertial-only, one pose with the injection
+                                    frame 16                                   flag and one with the late flag, the flagged
+                                                                               sample's record (data-ready + 14.5 µs) before
+                                                                               the strobe of frame 19, ``LATE_UPDATES``
+                                                                               steps, ``STATUS`` 0x9 after the update, no tx
+                                                                               sequence restart
+   imu_and_strobes                  sensors from after the CRC case to the     ``IMU_SAMPLES`` equals the data-ready edges,
+                                    end                                        ``IMU_OVERRUNS`` 0, ``FRAMES`` and
                                                                                ``STROBE_DUPLICATES`` equal the groups and
                                                                                repeats sent, the slave sees one correct
-                                                                               burst an edge
-   engine_link_stream               the whole run                              one decoder lock, no bad CRC, length,
-                                                                               sequence or type, ``TX_ABORTS`` 0
+                                                                               burst an edge, the motion table not overrun
+   pose_stream                      the whole run                              every pose well formed, one pose for every
+                                                                               data-ready edge and burst but those lost to
+                                                                               the core reset, no count gap elsewhere, all
+                                                                               stamps within one cycle
+   frame_announcements              the whole run                              one well-formed announcement for every strobe
+                                                                               group, with its mask, duplicates and strobe
+                                                                               times
+   engine_link_stream               the whole run                              one decoder lock, no bad CRC (one cut frame
+                                                                               per tx reset allowed), length, sequence, type
+                                                                               or log offset, ``TX_ABORTS`` equal to the
+                                                                               frames ended with the inverted CRC since the
+                                                                               last tx reset
    hyperram_device_rules            the whole run                              no error counted by the device model
-   four_state_outputs               the whole run, Icarus only                 from 200 ns after reset_n is high and both
+   brief_pose                       Icarus only, data-ready every 100 µs       the first pose arrives, none missing
+                                    from the link start-up
+   four_state_outputs               Icarus only                                from 200 ns after reset_n is high and both
                                                                                PLLs have locked, no X or Z on imu_sclk,
                                                                                imu_cs_n, imu_mosi, link_tx_clk,
                                                                                link_tx_data, hram_ck, hram_cs_n or
@@ -149,124 +357,130 @@ when that hold ends.
                                     and ``STROBE_WINDOW`` 20 to 80 µs apart
    ===============================  =========================================  ==============================================
 
+The model check adds four cases for each record: ``pose_bit_exact``,
+``announcement_bit_exact``, ``log_records`` and ``snapshot_bit_exact``.
+
 The FIFO pointers are not read from inside the design. The testbench counts
 the words that must have passed each FIFO since its last flush (two a
 request, three a response, three a log status) and prints them before each
-lone reset. On seed 1 they were 28 words (rx to core) and 24 (response)
-before the core reset, 4 (response) and 3 (log) before the tx reset and 3
-(log) before the hram reset, so each FIFO that the reset flushes holds
-non-zero pointers when it comes.
+lone reset, so each FIFO that the reset flushes is known to hold non-zero
+pointers when it comes.
 
 Design review cases
 -------------------
 
-The design review table names these top-level cases. Most of them need the
-filter core in the top level.
-
 .. table:: Design review cases
 
-   ====================================  =================================================  ==============================================  ===========================
-   Case                                  Stimulus                                           Expected result                                 State
-   ====================================  =================================================  ==============================================  ===========================
-   full_load_frame                       30 Hz frames of 96 finished tracks of 16           every update applied within 33.3 ms of its      waits for the filter core
-                                         observations out of 256 active, each batch at      strobe, every pose within 200 µs of its         and frame sequencer
-                                         strobe + 10 ms, IMU at 1 kHz, at ``CORE_MHZ`` 90   data-ready edge, poses equal to the
-                                         and 75                                             bit-exact model
-   batch_30ms_after_strobe               batch of frame k 30 ms after its strobe            batch accepted, late update applied and         waits for the filter core
-                                                                                            counted (``LATE_UPDATES``, pose flag bit 3),
-                                                                                            poses bit-exact against the model
-   batches_0p5ms_apart                   batch k at strobe + 29 ms, batch k + 1 0.5 ms      both batches take a finished-track buffer,      waits for the track store
-                                         later, slots of batch k reused at once             both updates applied, no entry dropped,         and frame sequencer
-                                                                                            result equal to the model
-   late_batch_after_relock               host clock stopped across a strobe, relock, the    inertial-only flag during the outage, the       waits for the filter core;
-                                         batch of the first frame after relock sent late    first batch after relock updated within two     the link part runs in
-                                         while the previous frame is still in work          frames, no reset                                rx_clock_stop_relock
-   crc_dropped_batch_slot_reuse          batch with a bad CRC, its slots restarted with     ``RX_CRC_ERRORS`` steps, frame closed           waits for the track store
-                                         new generations in the next frame                  without update, no old observation in a new
-                                                                                            track, stale entries counted
-   lone_reset_core                       register request in mid-traffic                    see the table above; with the core in place     runs now, extension waits
-                                                                                            also poses and frame announcements in flight,
-                                                                                            each cut frame ending with zero bytes and an
-                                                                                            inverted CRC
-   lone_reset_tx                         register request in mid-traffic                    see the table above; with poses in flight a     runs now, extension waits
-                                                                                            cut pose fails its CRC on the host side
-   lone_reset_hram                       register request in mid-traffic                    see the table above; with log records the       runs now, extension waits
-                                                                                            writer restarts at offset 0
-   repeated_reset_request                see the table above                                see the table above                             runs now
-   rx_clock_stop_relock                  see the table above                                see the table above; with the IMU unit also     runs now, pose flag waits
-                                                                                            every pose flagged inertial-only while down
-   strobe_1us_after_drdy                 strobe 1 µs after a data-ready edge                sample record ahead of the frame event, no      waits for the IMU unit
-                                                                                            negative propagation interval, clone equal
-                                                                                            to the model
-   snapshot_during_sync                  update finishing while the next frame's sync       pass first, the snapshot no more than about     waits for the covariance
-                                         pass starts                                        0.1 ms behind it, the dumped snapshot equal     unit and record source
-                                                                                            to the bank
-   lone_reset_hram_during_dump           hram reset while a dump streams log data           log frame in flight ends with zero bytes and    waits for the record
-                                                                                            an inverted CRC (``TX_ABORTS`` steps), then     source
-                                                                                            status 2 with the offset of the last whole
-                                                                                            message, a later dump completes
-   generation_wrap                       slot 17 observed in frame k, a new track in it     the batch holds only the last track             waits for the track store
-                                         in each of frames k + 1 to k + 16, all but the
-                                         last observation corrupted, update of k + 15
-                                         held back
-   late_batch_next_frame_observations    batch k applied about 44 ms after its strobe,      observations of k + 1 stored and used,          waits for the track store
-                                         observations of frame k + 1 by 43.3 ms             ``OBS_NOT_LIVE`` unchanged                      and frame sequencer
-   ====================================  =================================================  ==============================================  ===========================
-
-The cases of the protocol models document (``link_*`` and ``store_*``) wait
-for the track store and frame sequencer in the same way.
-
-Since the core sends no log records, the ring stays empty, and a dump ends
-with its status at once, even during the calibration that follows an hram
-reset (a dump queued behind the reset reported its status 1.3 µs after RESET#
-rose). An hram reset therefore never meets an open dump, and neither the
-overrun nor the aborted status can be provoked at the ports yet.
+   ====================================  =================================================  ==================================================
+   Case                                  Stimulus at full size                              State
+   ====================================  =================================================  ==================================================
+   full_load_frame                       30 Hz frames of 96 finished tracks of 16           not run: a frame of full load takes about 2.5 M
+                                         observations out of 256 active, each batch at      core cycles, beyond a CI run
+                                         strobe + 10 ms, IMU at 1 kHz, at ``CORE_MHZ`` 90
+                                         and 75
+   batch_30ms_after_strobe               batch of frame k 30 ms after its strobe            runs with the late limit and frame period scaled
+                                                                                            to 0.3 ms and 1 ms, bit-exact
+   batches_0p5ms_apart                   batch k at strobe + 29 ms, batch k + 1 0.5 ms      not run
+                                         later, slots of batch k reused at once
+   late_batch_after_relock               host clock stopped across a strobe, relock, the    runs scaled, the late batch in the first frame
+                                         batch of the first frame after relock sent late    after the relock; the frame before it has no
+                                         while the previous frame is still in work          batch, so none is in work when it comes
+   crc_dropped_batch_slot_reuse          batch with a bad CRC, its slots restarted with     runs, bit-exact
+                                         new generations in the next frame
+   lone_reset_core                       register request in mid-traffic                    runs, poses and announcements in flight
+   lone_reset_tx                         register request in mid-traffic                    runs, poses and log data in flight
+   lone_reset_hram                       register request in mid-traffic                    runs, with log records
+   repeated_reset_request                see the table above                                runs
+   rx_clock_stop_relock                  see the table above                                runs, with the inertial-only flag
+   strobe_1us_after_drdy                 strobe 1 µs after a data-ready edge                runs as motion frames 1 and 2, whose clones the
+                                                                                            update of frame 2 uses, bit-exact
+   snapshot_during_sync                  update finishing while the next frame's sync       runs as the late update of frame 12; the dumped
+                                         pass starts                                        snapshot is compared, the 0.1 ms is not seen
+                                                                                            at the ports
+   lone_reset_hram_during_dump           hram reset while a dump streams log data           runs
+   generation_wrap                       slot 17 observed in frame k, a new track in it     not run
+                                         in each of frames k + 1 to k + 16
+   late_batch_next_frame_observations    batch k applied about 44 ms after its strobe,      not run
+                                         observations of frame k + 1 by 43.3 ms
+   ====================================  =================================================  ==================================================
 
 Results
 -------
 
-Run on a shared 15-core machine. The Verilator build takes about 50 s.
+The runs below used the connected top level with both track engines and the
+core log, on the shared 15-core machine with two workers of one core each.
+Icarus needs the covariance unit's ``kentry`` assignment moved below the
+declaration of ``group``, because Icarus 13 does not accept a name used before
+its declaration, so the Icarus run was made on a copy with that line moved.
 
-.. table:: Runs
+.. table:: make tb-top
 
-   ==============================  ==========  ============  ========  =============
-   Run                             Seeds       Simulated     Time      Result
-   ==============================  ==========  ============  ========  =============
-   tb-top, Verilator               1, 2, 3     1.08 ms each  5 s each  15 passed
-   tb-top, Icarus, four-state      1           1.18 ms       30 s      14 passed,
-                                                                       2 failed
-   tb-top-long, Verilator          11          38.1 ms       160 s     16 passed
-   ==============================  ==========  ============  ========  =============
+   =========================================  ===========  ============  ==========  ===========================
+   Run                                        Seeds        Simulated     Time        Result
+   =========================================  ===========  ============  ==========  ===========================
+   Verilator build                                                       82 s
+   Verilator, with the motion frames          1            21.29 ms      216 s       24 passed
+   Verilator, without the motion frames       2, 3         1.55 ms each  17, 13 s    17 passed each
+   Icarus, four-state, brief                  3            0.34 ms       249 s       4 passed
+   model check of the record                  1                          3 s         4 passed
+   make tb-top in all                                                    5 min 9 s   66 passed, 0 failed
+   =========================================  ===========  ============  ==========  ===========================
 
-Seeds 4 to 7 were also run once in Verilator and passed. ``make tb-top`` takes
-about 90 to 110 s of wall time in all.
+The Verilator build took 50 s before the core was connected and now takes 67
+to 92 s, and a simulated millisecond takes 7 to 11 s in Verilator, depending
+on the load of the machine, against about 5 s before. The model check
+compared 81 poses, 20 announcements and three snapshots of 128 state and
+6,216 covariance values (the fourth snapshot comes after the last dump), and
+all were equal to the model word for word. Seed 2 with the motion frames
+passed on the version of the testbench before ``late_batch_after_relock`` was
+added (23 passed, and 4 passed in the model check), and so did seeds 1 and 2
+of an earlier version whose core reset was not timed.
 
-Two cases fail in Icarus. ``STATUS`` bits 1 to 3 come from ``core_status``,
-which nothing drives in the top level yet, so a ``STATUS`` response carries
-unknown bits and its CRC goes out unknown on ``link_tx_data``
-(status_link_up, four_state_outputs). Verilator reads the undriven wire as
-zero and passes. ``link_tx_data`` is also unknown for about 10 ns at
-1.415 µs, when the transmit edge clock first starts and the ODDRX2F takes
-``tx_byte`` before the first tx clock edge has reset it. The same undriven
-core outputs (``pose_valid``, ``pose_data``, ``frame_valid``,
-``frame_data``, ``observation_ready``, ``batch_ready``, ``core_event_ready``,
-``core_count_gray``) float in Icarus,
-and the Verilator lint of ``msckf_top`` reports each of them.
+``brief_pose`` failed in Icarus at first: no pose came. The covariance
+unit's ``dx_valid`` was unknown after the reset, because the core left reset
+three clock edges after the PLL started its clock, before the unit's delay
+lines without a reset had been cleared. Its correction count then took an
+unknown push, so the IMU unit's ``event_ready`` was unknown and it took no
+event record. Verilator reads the unknown as zero and passed. The core's
+reset is now held for 64 edges (clock and reset plan), and the case passes.
 
-A copy of the testbench whose decoder starts its CRC at 0xFFFFFFFE instead of
-0xFFFFFFFF fails every case that waits for a response, hits the time limit and
-exits non-zero (0 passed, 16 failed over both simulators).
+Failure demonstrations, each on a scratch copy:
+
+* The decoder recorded every pose with bit 0 of payload byte 20 flipped and
+  expected the camera mask 0x0E. Seed 3 without motion failed
+  ``frame_announcements`` (16 passed, 1 failed, exit status 1), and the model
+  check of its record failed ``pose_bit_exact`` (pose of sample 2, byte 20:
+  expected fd67.., got fc67..) and ``log_records`` (a pose record matching no
+  pose received).
+* ``scenario.py`` flipped bit 0 of byte 30 of every expected pose.
+  ``pose_bit_exact`` failed at the first pose compared (sample 2).
+* A record with one bit flipped at ring offset 50,296 of the first long dump
+  failed ``snapshot_bit_exact`` (frame 11, covariance value 2,489: expected
+  2ffcbdc19, got 6ffcbdc19), 3 passed, 1 failed, exit status 1.
+* With a stand-in track engine that rejects every track, ``pose_bit_exact``
+  failed at the first pose after the model's first update (sample 21), and
+  ``batch_update`` and the later update cases failed.
+* With the device model storing 64 KiB, ``log_records`` failed on the first
+  long dump (nine blocks read back as 0xEE, where later writes had replaced
+  their tags). The model now stores 256 KiB.
 
 Not covered
 -----------
 
-* Nothing that needs the filter core: poses, frame announcements, log
-  records, observations and batches. An observation or batch sent now would
-  stall the dispatcher for good, because its streams have no reader.
-* The overrun and aborted dump status, and a dump with log data.
-* The rx domain's lone reset other than by the clock stop, and a loss of
-  word alignment with the clock running.
+* Full load, the frame deadline and the 200 µs pose latency at the real rates,
+  and the 75 MHz image.
+* The design review cases marked not run above, and the ``link_*`` and
+  ``store_*`` cases of the protocol models document.
+* The core reset is aimed at the middle of a pose from measured latencies.
+  An announcement cut by the core reset, and cuts at other points of a
+  frame, are not aimed at.
+* The order of the snapshot and the next sync pass on the bank's read port,
+  which the ports do not show, and the moment of an injection between two
+  samples, which the model chooses from the two orders that the ports allow.
+* The overrun dump status, the rx domain's lone reset other than by the
+  clock stop, and a loss of word alignment with the clock running.
 * Real I/O timing. The models are zero-delay apart from the device model's
   tCKD and the delay taps, and the host's clock is centred in every bit.
-* The four-state check runs on seed 1 only, and Icarus sees no X inside
-  the design that does not reach a checked port.
+* The four-state check covers the link start-up and one pose only, on one
+  seed, and Icarus sees no X inside the design that does not reach a checked
+  port.

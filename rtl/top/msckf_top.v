@@ -182,7 +182,11 @@ module msckf_top #(
     wire rx_ready;
 
     reset_sync ctrl_reset_sync (.clk(clk_ctrl), .reset_in(system_reset), .reset_out(ctrl_reset));
-    reset_sync core_reset_sync (.clk(clk_core), .reset_in(system_reset || core_request), .reset_out(core_reset));
+    // The core's delay lines of valid bits (up to about 40 deep) have no reset
+    // of their own, so its reset is held long enough to clear them.
+    reset_sync #(.STAGES(64)) core_reset_sync (
+        .clk(clk_core), .reset_in(system_reset || core_request), .reset_out(core_reset)
+    );
     reset_sync hram_reset_sync (.clk(clk_hram), .reset_in(system_reset || hram_request), .reset_out(hram_reset));
     reset_sync tx_reset_sync (.clk(clk_tx), .reset_in(system_reset || tx_request || !tx_ready), .reset_out(tx_reset));
     reset_sync rx_reset_sync (.clk(clk_rx), .reset_in(system_reset || !rx_ready), .reset_out(rx_reset));

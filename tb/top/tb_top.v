@@ -4,11 +4,16 @@ module tb_top;
 
     // run options
     integer seed = 1;
-    integer drdy_period_ns = 50000;
-    integer frame_period_ns = 330000;
+    integer drdy_period_ns = 250000;
+    integer frame_period_ns = 1000000;
     integer four_state = 0;
     real    first_unknown_time = 0.0;
     integer long_run = 0;
+    integer short_run = 0;
+    integer brief_run = 0;
+    integer record_fd = 0;
+    reg [8*512-1:0] record_path;
+    reg [8*512-1:0] stimulus_path;
 
     // ports
     reg        osc_clk = 1'b0;
@@ -29,7 +34,16 @@ module tb_top;
     wire       hram_rwds;
     wire [7:0] hram_dq;
 
+    // The late-batch limit is cut from 10 ms to 0.3 ms, as the frame period
+    // of CI is cut from 33.3 ms to 1 ms. run.sh defines TOP_LATE_CYCLES when
+    // msckf_top has the parameter, and without it the late case fails.
+    localparam LATE_LIMIT_CYCLES = 27000;
+
+`ifdef TOP_LATE_CYCLES
+    msckf_top #(.LATE_CYCLES(LATE_LIMIT_CYCLES)) dut (
+`else
     msckf_top dut (
+`endif
         .osc_clk(osc_clk),
         .reset_n(reset_n),
         .imu_sclk(imu_sclk),
@@ -56,7 +70,8 @@ module tb_top;
         .miso(imu_miso)
     );
 
-    hyperram_model ram (
+    // 256 KiB stored, because a dump of the motion frames reaches about 100 KiB
+    hyperram_model #(.MEMORY_BITS(18)) ram (
         .ck(hram_ck),
         .cs_n(hram_cs_n),
         .reset_n(hram_reset_n),
@@ -272,13 +287,203 @@ module tb_top;
             response_count[init_index] = 0;
     end
 
+    // poses, frame announcements and log messages
+    integer    poses = 0;
+    integer    pose_errors = 0;
+    integer    pose_gaps = 0;
+    integer    poses_injected = 0;
+    integer    poses_late = 0;
+    integer    injected_sample = 0;
+    reg [15:0] last_pose_number = 16'd0;
+    reg        have_pose = 1'b0;
+    integer    pose_seen [0:4095];
+    reg [15:0] pose_flags [0:4095];
+    reg  [7:0] last_applied_frame = 8'hFF;
+    real       stamp_offset_min = 1.0e18;
+    real       stamp_offset_max = -1.0e18;
+    integer    stamps_compared = 0;
+
+    integer    announcements = 0;
+    integer    announcement_errors = 0;
+    integer    announced [0:1023];
+    integer    last_announced_group = -1;
+
+    integer    frames_aborted = 0;
+    integer    aborted_poses = 0;
+    integer    aborted_announcements = 0;
+    integer    aborted_log = 0;
+    integer    aborted_unzeroed = 0;
+    integer    log_offset_errors = 0;
+    reg [31:0] log_next_offset = 32'd0;
+    reg        log_in_dump = 1'b0;
+
+    integer message_index;
+    initial begin
+        for (message_index = 0; message_index < 4096; message_index = message_index + 1)
+            pose_seen[message_index] = 0;
+        for (message_index = 0; message_index < 1024; message_index = message_index + 1)
+            announced[message_index] = 0;
+    end
+
+    // sensor records, filled by the stimulus processes below
+    integer    drdy_edges = 0;
+    real       drdy_time [0:4095];
+    real       strobe_time [0:4095];
+    reg  [3:0] group_duplicates [0:1023];
+    integer    strobe_groups = 0;
+
+    function [47:0] payload_stamp(input integer first);
+        payload_stamp = {parse_payload[first], parse_payload[first + 1], parse_payload[first + 2],
+                         parse_payload[first + 3], parse_payload[first + 4], parse_payload[first + 5]};
+    endfunction
+
+    // a pin edge against the stamp that the engine gave it: the lag of two to
+    // three control cycles must be the same for every edge within one cycle
+    task note_stamp(input real edge_time, input [47:0] stamp);
+        real offset;
+        begin
+            offset = edge_time - 20.0 * stamp;
+            if (offset < stamp_offset_min) stamp_offset_min = offset;
+            if (offset > stamp_offset_max) stamp_offset_max = offset;
+            stamps_compared = stamps_compared + 1;
+        end
+    endtask
+
+    task record_payload(input [8*10-1:0] kind);
+        integer index;
+        begin
+            if (record_fd != 0) begin
+                $fwrite(record_fd, "%0s %0.3f %0d ", kind, $realtime, parse_sequence);
+                for (index = 0; index < parse_length; index = index + 1)
+                    $fwrite(record_fd, "%h", parse_payload[index]);
+                $fwrite(record_fd, "\n");
+            end
+        end
+    endtask
+
+    task pose_received;
+        reg [15:0] number;
+        reg [15:0] flags;
+        integer    index;
+        reg        format_ok;
+        begin
+            poses = poses + 1;
+            record_payload("pose");
+            number = {parse_payload[6], parse_payload[7]};
+            flags = {parse_payload[8], parse_payload[9]};
+            format_ok = parse_length == 62 && flags[15:4] == 12'd0 && parse_payload[11] == 8'd0;
+            for (index = 0; index < 10; index = index + 1)
+                if (parse_payload[12 + 5 * index][7:4] != 4'd0) format_ok = 1'b0;
+            if (!format_ok) begin
+                pose_errors = pose_errors + 1;
+                $display("  pose at %0.3f us: length %0d flags %h reserved %h or a value wider than 36 bits",
+                         $realtime / 1000.0, parse_length, flags, parse_payload[11]);
+            end
+            if (have_pose && number != last_pose_number + 16'd1) begin
+                pose_gaps = pose_gaps + 1;
+                $display("  pose at %0.3f us: sample %0d after %0d", $realtime / 1000.0, number, last_pose_number);
+            end
+            have_pose = 1'b1;
+            last_pose_number = number;
+            if (number < drdy_edges && number < 4096) begin
+                pose_seen[number] = pose_seen[number] + 1;
+                pose_flags[number] = flags;
+                note_stamp(drdy_time[number], payload_stamp(0));
+            end else begin
+                pose_errors = pose_errors + 1;
+                $display("  pose at %0.3f us for sample %0d, only %0d data-ready edges sent", $realtime / 1000.0,
+                         number, drdy_edges);
+            end
+            if (flags[2]) begin
+                poses_injected = poses_injected + 1;
+                injected_sample = number;
+            end
+            if (flags[3]) poses_late = poses_late + 1;
+            last_applied_frame = parse_payload[10];
+        end
+    endtask
+
+    task announcement_received;
+        integer group;
+        integer camera;
+        reg [47:0] stamp;
+        reg        format_ok;
+        begin
+            announcements = announcements + 1;
+            record_payload("frame");
+            group = parse_payload[0];
+            format_ok = parse_length == 28 && parse_payload[1] == 8'h0F && parse_payload[2][7:5] == 3'd0;
+            if (format_ok && group < strobe_groups && group < 1024) begin
+                announced[group] = announced[group] + 1;
+                last_announced_group = group;
+                if (parse_payload[2][3:0] != group_duplicates[group]) format_ok = 1'b0;
+                for (camera = 0; camera < 4; camera = camera + 1) begin
+                    stamp = payload_stamp(4 + 6 * camera);
+                    note_stamp(strobe_time[4 * group + camera], stamp);
+                end
+            end else
+                format_ok = 1'b0;
+            if (!format_ok) begin
+                announcement_errors = announcement_errors + 1;
+                $display("  frame announcement at %0.3f us: length %0d, frame %0d of %0d groups, mask %h, status %h",
+                         $realtime / 1000.0, parse_length, group, strobe_groups, parse_payload[1], parse_payload[2]);
+            end
+        end
+    endtask
+
+    task log_data_received;
+        reg [31:0] offset;
+        begin
+            log_data_messages = log_data_messages + 1;
+            log_data_bytes = log_data_bytes + parse_length - 4;
+            offset = {parse_payload[0], parse_payload[1], parse_payload[2], parse_payload[3]};
+            if (!log_in_dump) begin
+                log_in_dump = 1'b1;
+                log_next_offset = 32'd0;
+            end
+            if (offset != log_next_offset || parse_length < 5 || parse_length[1:0] != 2'd0) begin
+                log_offset_errors = log_offset_errors + 1;
+                $display("  log data at %0.3f us: offset %0d length %0d, expected offset %0d", $realtime / 1000.0,
+                         offset, parse_length, log_next_offset);
+            end
+            log_next_offset = offset + parse_length - 4;
+            record_payload("logdata");
+        end
+    endtask
+
+    task log_status_received;
+        begin
+            log_status_messages = log_status_messages + 1;
+            log_last_status = parse_payload[0];
+            log_last_offset = {parse_payload[1], parse_payload[2], parse_payload[3], parse_payload[4]};
+            if (parse_length != 5) unexpected_types = unexpected_types + 1;
+            if (!log_in_dump) log_next_offset = 32'd0;
+            // complete: the end of the data sent; aborted or overrun: the end of
+            // the last message queued, which may be the one cut on the link
+            if ((log_last_status == 8'd0 && log_last_offset != log_next_offset)
+                || (log_last_status != 8'd0 && (log_last_offset < log_next_offset
+                                                || log_last_offset > log_next_offset + 496))) begin
+                log_offset_errors = log_offset_errors + 1;
+                $display("  log status %0d at %0.3f us: offset %0d after data up to %0d", log_last_status,
+                         $realtime / 1000.0, log_last_offset, log_next_offset);
+            end
+            log_in_dump = 1'b0;
+            record_payload("logstatus");
+            $display("  log status %0d, ring offset %0d at %0.3f us", log_last_status,
+                     log_last_offset, $realtime / 1000.0);
+        end
+    endtask
+
     task frame_done;
         reg ok;
+        reg aborted;
         begin
             ok = (~parse_crc) === parse_received_crc;
+            aborted = parse_crc === parse_received_crc;
             if (^{parse_crc, parse_received_crc} === 1'bx) begin
                 frames_unknown = frames_unknown + 1;
                 ok = 1'b0;
+                aborted = 1'b0;
                 $display("  engine frame at %0.3f us: type %h with unknown bits", $realtime / 1000.0, parse_type);
             end
             last_frame_time = $realtime;
@@ -295,7 +500,21 @@ module tb_top;
             end
             have_sequence = 1'b1;
             last_sequence = parse_sequence;
-            if (!ok) begin
+            if (aborted) begin
+                // a frame ended early by its sender: zero bytes and the inverted CRC
+                frames_aborted = frames_aborted + 1;
+                case (parse_type)
+                    8'h81: aborted_poses = aborted_poses + 1;
+                    8'h82: aborted_announcements = aborted_announcements + 1;
+                    8'h84, 8'h85: aborted_log = aborted_log + 1;
+                    default: ;
+                endcase
+                if (parse_length > 0 && parse_payload[parse_length - 1] != 8'd0)
+                    aborted_unzeroed = aborted_unzeroed + 1;
+                if (record_fd != 0) $fdisplay(record_fd, "aborted %0.3f %h", $realtime, parse_type);
+                $display("  engine frame at %0.3f us: type %h length %0d ended early (inverted CRC)",
+                         $realtime / 1000.0, parse_type, parse_length);
+            end else if (!ok) begin
                 if (frames_unknown == 0 || ^{parse_crc, parse_received_crc} !== 1'bx)
                     frames_bad_crc = frames_bad_crc + 1;
                 $display("  engine frame at %0.3f us: type %h length %0d CRC %h, expected %h",
@@ -303,6 +522,8 @@ module tb_top;
             end else begin
                 frames_good = frames_good + 1;
                 case (parse_type)
+                    8'h81: pose_received;
+                    8'h82: announcement_received;
                     8'h83: begin
                         responses = responses + 1;
                         response_count[parse_payload[0]] = response_count[parse_payload[0]] + 1;
@@ -314,18 +535,8 @@ module tb_top;
                         response_time[parse_payload[0]] = $realtime;
                         if (parse_length != 8) unexpected_types = unexpected_types + 1;
                     end
-                    8'h84: begin
-                        log_data_messages = log_data_messages + 1;
-                        log_data_bytes = log_data_bytes + parse_length - 4;
-                    end
-                    8'h85: begin
-                        log_status_messages = log_status_messages + 1;
-                        log_last_status = parse_payload[0];
-                        log_last_offset = {parse_payload[1], parse_payload[2], parse_payload[3], parse_payload[4]};
-                        if (parse_length != 5) unexpected_types = unexpected_types + 1;
-                        $display("  log status %0d, ring offset %0d at %0.3f us", log_last_status,
-                                 log_last_offset, $realtime / 1000.0);
-                    end
+                    8'h84: log_data_received;
+                    8'h85: log_status_received;
                     default: begin
                         unexpected_types = unexpected_types + 1;
                         $display("  engine frame of unexpected type %h at %0.3f us", parse_type,
@@ -513,18 +724,52 @@ module tb_top;
     // ------------------------------------------------------------------
     // Sensors: IMU data-ready, camera strobes
 
-    integer drdy_edges = 0;
     integer drdy_enable = 0;
     integer strobe_enable = 0;
-    integer strobe_groups = 0;
     integer strobe_duplicates = 0;
 
+    // IMU data: before the motion starts the rest counts with a little noise,
+    // then the counts of the motion table, one entry a data-ready period
+    reg [111:0] imu_table [0:4095];
+    integer     imu_table_size = 0;
+    reg [111:0] imu_rest = 112'd0;
+    reg  [35:0] motion_weight = 36'd0;
+    real        motion_start = -1.0;
+    integer     motion_group = -1;
+    integer     motion_frames = 0;
+    integer     motion_overruns = 0;
+    integer     group_offset_ns [0:255];
+    real        strobe_offset_ns = 124000.0;
+
+    function [15:0] jitter(input [15:0] count);
+        jitter = count + $random(seed) % 5;
+    endfunction
+
     initial begin : data_ready
+        integer     step;
+        reg [111:0] data;
         #1000.0;
         forever begin
             #(drdy_period_ns - 2000.0);
             if (drdy_enable) begin
-                imu.data = {$random(seed), $random(seed), $random(seed), $random(seed)};
+                if (imu_table_size == 0)
+                    data = {$random(seed), $random(seed), $random(seed), $random(seed)};
+                else if (motion_start >= 0.0 && $realtime > motion_start - 1.0) begin
+                    step = ($realtime - motion_start) / drdy_period_ns;
+                    if (step >= imu_table_size) begin
+                        step = imu_table_size - 1;
+                        motion_overruns = motion_overruns + 1;
+                    end
+                    data = imu_table[step];
+                end else begin
+                    data = {imu_rest[111:96], jitter(imu_rest[95:80]), jitter(imu_rest[79:64]),
+                            jitter(imu_rest[63:48]), jitter(imu_rest[47:32]), jitter(imu_rest[31:16]),
+                            jitter(imu_rest[15:0])};
+                    data[111:96] = imu_rest[111:96] + {$random(seed)} % 64;
+                end
+                imu.data = data;
+                drdy_time[drdy_edges % 4096] = $realtime;
+                if (record_fd != 0) $fdisplay(record_fd, "drdy %0d %0.3f %h", drdy_edges, $realtime, data);
                 imu_drdy = 1'b1;
                 drdy_edges = drdy_edges + 1;
             end
@@ -533,31 +778,143 @@ module tb_top;
         end
     end
 
-    // Four cameras a few microseconds apart, and every third frame a
-    // duplicate of camera 2 inside the window
+    // Four cameras a few microseconds apart on a grid of the frame period,
+    // and every third frame a duplicate of camera 2 inside the window. The
+    // offset into the period is 1 us after a data-ready edge for the motion
+    // frames that ask for it.
     initial begin : strobes
         integer camera;
-        integer frame;
-        frame = 0;
-        #7000.0;
+        integer grid;
+        integer relative;
+        integer group;
+        real    offset;
+        grid = 1;
         forever begin
+            offset = strobe_offset_ns;
+            relative = strobe_groups - motion_group;
+            if (motion_group >= 0 && relative >= 0 && relative < motion_frames)
+                offset = group_offset_ns[relative];
+            if (grid * 1.0 * frame_period_ns + offset > $realtime)
+                #(grid * 1.0 * frame_period_ns + offset - $realtime);
             if (strobe_enable) begin
+                group = strobe_groups % 1024;
                 for (camera = 0; camera < 4; camera = camera + 1) begin
+                    strobe_time[4 * group + camera] = $realtime;
                     cam_strobe[camera] = 1'b1;
                     #500.0;
                     cam_strobe[camera] = 1'b0;
-                    #(1000.0 + {$random(seed)} % 3000);
+                    if (camera < 3) #(1000.0 + {$random(seed)} % 3000);
                 end
-                if (frame % 3 == 2) begin
+                group_duplicates[group] = 4'd0;
+                if (strobe_groups % 3 == 2) begin
+                    #(1000.0 + {$random(seed)} % 3000);
                     cam_strobe[2] = 1'b1;
                     #500.0;
                     cam_strobe[2] = 1'b0;
                     strobe_duplicates = strobe_duplicates + 1;
+                    group_duplicates[group] = 4'd1;
                 end
+                if (record_fd != 0)
+                    $fdisplay(record_fd, "group %0d %0d %0.3f %0.3f %0.3f %0.3f", strobe_groups,
+                              group_duplicates[group], strobe_time[4 * group], strobe_time[4 * group + 1],
+                              strobe_time[4 * group + 2], strobe_time[4 * group + 3]);
                 strobe_groups = strobe_groups + 1;
-                frame = frame + 1;
             end
-            #(frame_period_ns - 20000.0);
+            grid = grid + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Host observations and batches of the motion frames. Each frame's
+    // observations go out once its announcement has arrived, so that they
+    // carry its frame id, and its batches at their delay after the strobe.
+
+    reg  [87:0] observation_word [0:1023];
+    reg  [31:0] batch_word [0:1023];
+    integer     batches_sent = 0;
+    real        batch_sent_time [0:63];
+    integer     batch_sent_frame [0:63];
+    integer     batch_sent_corrupt [0:63];
+
+    initial begin : host_tracks
+        integer relative;
+        integer group;
+        integer index;
+        integer entry;
+        integer count;
+        integer end_index;
+        real    send_time;
+        relative = 0;
+        forever begin
+            while (motion_group < 0 || relative >= motion_frames || last_announced_group < motion_group + relative)
+                #1000.0;
+            group = motion_group + relative;
+            for (index = 0; index < 1024 && observation_word[index] !== {88{1'b1}}; index = index + 1)
+                if (observation_word[index][63:56] == relative) begin
+                    for (entry = 0; entry < 11; entry = entry + 1)
+                        frame_payload[entry] = observation_word[index][87 - 8 * entry -: 8];
+                    frame_payload[3] = group % 256;
+                    host_send(8'h01, 11, 1'b0, end_index);
+                    if (record_fd != 0)
+                        $fdisplay(record_fd, "obs %0.3f %h%h%h%h%h%h%h%h%h%h%h", $realtime, frame_payload[0],
+                                  frame_payload[1], frame_payload[2], frame_payload[3], frame_payload[4],
+                                  frame_payload[5], frame_payload[6], frame_payload[7], frame_payload[8],
+                                  frame_payload[9], frame_payload[10]);
+                end
+            index = 0;
+            while (batch_word[index] !== 32'hFFFF_FFFF && index < 1000) begin
+                count = batch_word[index][15:0];
+                if (batch_word[index][31:24] == relative) begin
+                    send_time = strobe_time[4 * (group % 1024)] + batch_word[index + 1];
+                    if (send_time > $realtime) #(send_time - $realtime);
+                    frame_payload[0] = group % 256;
+                    frame_payload[1] = count;
+                    for (entry = 0; entry < count; entry = entry + 1) begin
+                        frame_payload[2 + 3 * entry] = batch_word[index + 2 + entry][31:24];
+                        frame_payload[3 + 3 * entry] = batch_word[index + 2 + entry][23:16];
+                        frame_payload[4 + 3 * entry] = batch_word[index + 2 + entry][15:8];
+                    end
+                    host_send(8'h02, 2 + 3 * count, batch_word[index][16 +: 8] != 0, end_index);
+                    batch_sent_time[batches_sent % 64] = $realtime;
+                    batch_sent_frame[batches_sent % 64] = group;
+                    batch_sent_corrupt[batches_sent % 64] = batch_word[index][16 +: 8] != 0;
+                    batches_sent = batches_sent + 1;
+                    if (record_fd != 0) begin
+                        $fwrite(record_fd, "batch %0.3f %0d ", $realtime, batch_word[index][16 +: 8] != 0);
+                        for (entry = 0; entry < 2 + 3 * count; entry = entry + 1)
+                            $fwrite(record_fd, "%h", frame_payload[entry]);
+                        $fwrite(record_fd, "\n");
+                    end
+                end
+                index = index + 2 + count;
+            end
+            relative = relative + 1;
+        end
+    end
+
+    // stimulus tables from the scenario generator
+    initial begin : stimulus
+        integer index;
+        reg [35:0] sizes [0:4];
+        for (index = 0; index < 1024; index = index + 1) begin
+            observation_word[index] = {88{1'b1}};
+            batch_word[index] = 32'hFFFF_FFFF;
+        end
+        for (index = 0; index < 5; index = index + 1) sizes[index] = 36'd0;
+        if ($value$plusargs("stimulus=%s", stimulus_path)) begin
+            $readmemh({stimulus_path, "/sizes.hex"}, sizes);
+            imu_table_size = sizes[0];
+            motion_frames = sizes[1];
+            $readmemh({stimulus_path, "/imu.hex"}, imu_table);
+            imu_rest = imu_table[imu_table_size];
+            motion_weight = sizes[4];
+            $readmemh({stimulus_path, "/offsets.hex"}, group_offset_ns);
+            if (sizes[2] != 0) $readmemh({stimulus_path, "/observations.hex"}, observation_word);
+            if (sizes[3] != 0) $readmemh({stimulus_path, "/batches.hex"}, batch_word);
+        end
+        if ($value$plusargs("record=%s", record_path)) begin
+            record_fd = $fopen(record_path, "w");
+            if (record_fd == 0) $display("  cannot open %0s", record_path);
         end
     end
 

@@ -12,6 +12,9 @@
     localparam [15:0] RX_LOCK_LOSSES = 16'h0118;
     localparam [15:0] TX_FRAMES = 16'h0124;
     localparam [15:0] TX_ABORTS = 16'h0128;
+    localparam [15:0] BATCHES_MISSED = 16'h0130;
+    localparam [15:0] LATE_UPDATES = 16'h0134;
+    localparam [15:0] ENTRIES_DROPPED = 16'h0140;
     localparam [15:0] IMU_SAMPLES = 16'h0144;
     localparam [15:0] IMU_OVERRUNS = 16'h0148;
     localparam [15:0] FRAMES = 16'h014C;
@@ -174,9 +177,351 @@
     // ------------------------------------------------------------------
 
     integer lost;
+    real    response_latency;
+    real    aim_time;
     real    restart_time;
     real    stop_time;
-    integer time_limit_us = 4000;
+    integer time_limit_us = 40000;
+
+    // ------------------------------------------------------------------
+    // Checks of the pose and announcement streams
+
+    // windows in which a lone core reset and its init may lose samples and
+    // reports, and windows with the host clock stopped
+    real    loss_from [0:7];
+    real    loss_to [0:7];
+    integer loss_windows = 0;
+    real    down_from [0:7];
+    real    down_to [0:7];
+    integer down_windows = 0;
+    integer tx_cut_allowance = 0;
+    integer aborted_at_tx_reset = 0;
+
+    function in_loss_window(input real time_ns);
+        integer window;
+        begin
+            in_loss_window = 1'b0;
+            for (window = 0; window < loss_windows; window = window + 1)
+                if (time_ns >= loss_from[window] && time_ns <= loss_to[window]) in_loss_window = 1'b1;
+        end
+    endfunction
+
+    task wait_log_status(input integer count, input real limit_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (log_status_messages < count && $realtime < start + limit_ns) #1000.0;
+        end
+    endtask
+
+    task wait_injection(input integer injected, input real limit_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (poses_injected == injected && $realtime < start + limit_ns) #1000.0;
+        end
+    endtask
+
+    task wait_batches(input integer count, input real limit_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (batches_sent < count && $realtime < start + limit_ns) #1000.0;
+            $sformat(text, "batch %0d not sent", count);
+            check(batches_sent >= count, text);
+        end
+    endtask
+
+    // Poses whose pose starts (about 18 us after the edge) while the host
+    // clock is surely down must carry the inertial-only flag
+    task count_down_flags(input integer first_window, output integer down_poses, output integer unflagged);
+        integer n;
+        integer window;
+        begin
+            down_poses = 0;
+            unflagged = 0;
+            for (n = 0; n < drdy_edges && n < 4096; n = n + 1)
+                for (window = first_window; window < down_windows; window = window + 1)
+                    if (pose_seen[n] != 0 && drdy_time[n] + 18000.0 > down_from[window] + 3000.0
+                        && drdy_time[n] + 18000.0 < down_to[window] + 160000.0) begin
+                        down_poses = down_poses + 1;
+                        if (!pose_flags[n][0]) begin
+                            unflagged = unflagged + 1;
+                            $display("  pose of sample %0d at %0.3f us, link down, flags %h", n,
+                                     drdy_time[n] / 1000.0, pose_flags[n]);
+                        end
+                    end
+        end
+    endtask
+
+    task check_down_flags;
+        integer down_poses;
+        integer unflagged;
+        begin
+            count_down_flags(0, down_poses, unflagged);
+            $sformat(text, "%0d of %0d poses started with the link down not flagged inertial-only", unflagged, down_poses);
+            check(unflagged == 0, text);
+        end
+    endtask
+
+    task pose_stream_check;
+        integer n;
+        integer missing;
+        integer unexplained;
+        integer duplicated;
+        begin
+            missing = 0;
+            unexplained = 0;
+            duplicated = 0;
+            for (n = 0; n < drdy_edges && n < 4096; n = n + 1) begin
+                if (pose_seen[n] > 1) duplicated = duplicated + 1;
+                if (pose_seen[n] == 0) begin
+                    missing = missing + 1;
+                    // the first sample after an init only loads
+                    if (n != 0 && !in_loss_window(drdy_time[n])) begin
+                        unexplained = unexplained + 1;
+                        if (unexplained < 4)
+                            $display("  no pose for sample %0d (data-ready at %0.3f us)", n, drdy_time[n] / 1000.0);
+                    end
+                end
+            end
+            $sformat(text, "%0d poses for %0d data-ready edges and %0d bursts, %0d missing (%0d outside a reset window), %0d repeated, %0d count gaps, %0d malformed",
+                     poses, drdy_edges, imu.bursts, missing, unexplained, duplicated, pose_gaps, pose_errors);
+            $display("  %0s", text);
+            check(unexplained == 0 && duplicated == 0 && pose_errors == 0 && pose_gaps <= loss_windows
+                  && missing <= 1 + 3 * loss_windows && poses + missing == imu.bursts && poses > 0, text);
+            $sformat(text, "pin edge minus 20 ns times stamp spans %0.3f ns over %0d stamps, one cycle allowed",
+                     stamp_offset_max - stamp_offset_min, stamps_compared);
+            $display("  %0s", text);
+            check(stamps_compared > 0 && stamp_offset_max - stamp_offset_min <= 20.001, text);
+        end
+    endtask
+
+    task announcement_check;
+        integer group;
+        integer missing;
+        integer unexplained;
+        integer duplicated;
+        begin
+            missing = 0;
+            unexplained = 0;
+            duplicated = 0;
+            for (group = 0; group < strobe_groups && group < 1024; group = group + 1) begin
+                if (announced[group] > 1) duplicated = duplicated + 1;
+                if (announced[group] == 0) begin
+                    missing = missing + 1;
+                    if (!in_loss_window(strobe_time[4 * group] + 50000.0)) begin
+                        unexplained = unexplained + 1;
+                        $display("  no announcement of frame %0d (strobe at %0.3f us)", group,
+                                 strobe_time[4 * group] / 1000.0);
+                    end
+                end
+            end
+            $sformat(text, "%0d announcements for %0d strobe groups, %0d missing (%0d outside a reset window), %0d repeated, %0d malformed",
+                     announcements, strobe_groups, missing, unexplained, duplicated, announcement_errors);
+            $display("  %0s", text);
+            check(unexplained == 0 && duplicated == 0 && announcement_errors == 0 && announcements > 0
+                  && missing <= 2 * loss_windows, text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Motion frames with tracks from the host: an update, the link lost
+    // right after it, a batch lost to a CRC error and its slots reused, a
+    // late batch whose update overlaps the next frame's sync, and log dumps
+
+    task motion_cases;
+        integer    first_period;
+        integer    injected_before;
+        integer    late_before;
+        integer    aborted_before;
+        integer    down_poses;
+        integer    unflagged;
+        integer    clear;
+        integer    n;
+        reg [31:0] crc_before;
+        reg [31:0] missed_before;
+        reg [31:0] dropped_before;
+        reg [31:0] late_count_before;
+        real       injection_time;
+        begin
+            // the short baselines of CI need a small pixel noise (PIXEL_WEIGHT
+            // is 1/sigma squared), set before the motion frames
+            register_write(PIXEL_WEIGHT, motion_weight[31:0]);
+            register_write(PIXEL_WEIGHT + 16'd4, {28'd0, motion_weight[35:32]});
+            if (record_fd != 0) $fdisplay(record_fd, "param %0.3f %h", $realtime, motion_weight);
+
+            // the motion starts on the data-ready edge 1 us before a period
+            first_period = $floor($realtime / frame_period_ns) + 1;
+            if (first_period * 1.0 * frame_period_ns - $realtime < 20000.0) first_period = first_period + 1;
+            motion_start = first_period * 1.0 * frame_period_ns - 1000.0;
+            #(first_period * 1.0 * frame_period_ns - $realtime);
+            motion_group = strobe_groups;
+            $display("  motion from %0.3f us, first motion frame %0d", motion_start / 1000.0, motion_group);
+
+            // tracks of motion frames 0 to 2, whose strobes come 1 us after a
+            // data-ready edge, and their batch 250 us after the strobe
+            register_read(LATE_UPDATES, late_count_before);
+            injected_before = poses_injected;
+            wait_batches(1, 4000000.0);
+            wait_injection(injected_before, 1500000.0);
+            injection_time = $realtime;
+            $sformat(text, "update of frame %0d: %0d poses with the injection flag, last applied frame %0d",
+                     batch_sent_frame[0], poses_injected - injected_before, last_applied_frame);
+            $display("  %0s at %0.3f us", text, $realtime / 1000.0);
+            check(poses_injected == injected_before + 1 && last_applied_frame == batch_sent_frame[0] % 256, text);
+            expect_read(LATE_UPDATES, late_count_before, "LATE_UPDATES after an update in time");
+            end_case("batch_update");
+
+            // the host clock stopped right after the update: poses carry the
+            // inertial-only flag while the link is down and not before
+            #300000.0;
+            wait_host_idle;
+            host_clock_stopped = 1'b1;
+            host_drop_queue = 1'b1;
+            stop_time = $realtime;
+            #100000.0;
+            host_clock_stopped = 1'b0;
+            restart_time = $realtime;
+            if (record_fd != 0) $fdisplay(record_fd, "linkdown %0.3f %0.3f", stop_time, restart_time);
+            down_from[down_windows] = stop_time;
+            down_to[down_windows] = restart_time;
+            down_windows = down_windows + 1;
+            while ($realtime < restart_time + 175000.0) #1000.0;
+            expect_read(16'h0000, ID_VALUE, "ID after relock");
+            count_down_flags(down_windows - 1, down_poses, unflagged);
+            clear = 0;
+            for (n = 0; n < drdy_edges && n < 4096; n = n + 1)
+                if (pose_seen[n] != 0 && drdy_time[n] > injection_time && drdy_time[n] + 18000.0 < stop_time
+                    && !pose_flags[n][0])
+                    clear = clear + 1;
+            $sformat(text, "%0d poses with the link down, %0d of them not flagged, %0d unflagged poses after the update before the stop",
+                     down_poses, unflagged, clear);
+            $display("  %0s", text);
+            check(down_poses > 0 && unflagged == 0 && clear > 0, text);
+            end_case("link_down_inertial_only");
+
+            // batch of motion frame 6 dropped for its CRC, its slots restarted
+            // with a new generation in frames 7 to 9 except slot 53, whose
+            // stale entry in the batch of frame 9 is dropped and counted
+            register_read(RX_CRC_ERRORS, crc_before);
+            register_read(ENTRIES_DROPPED, dropped_before);
+            injected_before = poses_injected;
+            wait_batches(2, 6000000.0);
+            #20000.0;
+            expect_read(RX_CRC_ERRORS, crc_before + 1, "RX_CRC_ERRORS after the corrupted batch");
+            register_read(BATCHES_MISSED, missed_before);
+            while (strobe_groups <= batch_sent_frame[1] + 1) #1000.0;
+            #100000.0;
+            expect_read(BATCHES_MISSED, missed_before + 1, "BATCHES_MISSED after the next frame event");
+            check(poses_injected == injected_before, "update from a batch dropped for its CRC");
+            wait_batches(3, 4000000.0);
+            wait_injection(injected_before, 1500000.0);
+            $sformat(text, "update of frame %0d: %0d poses with the injection flag, last applied frame %0d",
+                     batch_sent_frame[2], poses_injected - injected_before, last_applied_frame);
+            $display("  %0s", text);
+            check(poses_injected == injected_before + 1 && last_applied_frame == batch_sent_frame[2] % 256, text);
+            expect_read(ENTRIES_DROPPED, dropped_before + 1, "ENTRIES_DROPPED, the stale entry of slot 53");
+            end_case("crc_dropped_batch_slot_reuse");
+
+            // batch of motion frame 12 sent 0.8 of a frame period after its
+            // strobe, past the scaled late limit
+            register_read(LATE_UPDATES, late_count_before);
+            injected_before = poses_injected;
+            late_before = poses_late;
+            wait_batches(4, 6000000.0);
+            wait_injection(injected_before, 1500000.0);
+            $sformat(text, "late update of frame %0d: %0d poses with the injection flag, %0d with the late flag, last applied frame %0d",
+                     batch_sent_frame[3], poses_injected - injected_before, poses_late - late_before,
+                     last_applied_frame);
+            $display("  %0s", text);
+            check(poses_injected == injected_before + 1 && poses_late == late_before + 1
+                  && last_applied_frame == batch_sent_frame[3] % 256, text);
+            expect_read(LATE_UPDATES, late_count_before + 1, "LATE_UPDATES after the late batch");
+            end_case("batch_30ms_after_strobe");
+
+            // The late update ended after the next frame event, so that frame's
+            // sync pass started while the snapshot was read out. The dump brings
+            // the snapshot to the host, and the record check compares it with
+            // the model.
+            #300000.0;
+            status_before = log_status_messages;
+            register_write(CONTROL, 32'h0000_0300);
+            wait_log_status(status_before + 1, 4000000.0);
+            $sformat(text, "dump: %0d status messages, status %0d at offset %0d", log_status_messages - status_before,
+                     log_last_status, log_last_offset);
+            $display("  %0s", text);
+            check(log_status_messages == status_before + 1 && log_last_status == 8'd0
+                  && log_last_offset > 32'd28308, text);
+            end_case("snapshot_during_sync");
+
+            // hram reset while that log streams out again: the log frame in
+            // flight ends early, the dump ends aborted, a later dump completes
+            aborted_before = aborted_log;
+            status_before = log_status_messages;
+            register_write(CONTROL, 32'h0000_0300);
+            #50000.0;
+            request_reset(32'h0000_0102, tag);
+            wait_log_status(status_before + 1, 300000.0);
+            $sformat(text, "dump cut by the hram reset: %0d status messages, status %0d at offset %0d, %0d log frames ended early",
+                     log_status_messages - status_before, log_last_status, log_last_offset, aborted_log - aborted_before);
+            $display("  %0s", text);
+            check(log_status_messages == status_before + 1 && log_last_status == 8'd2
+                  && aborted_log == aborted_before + 1, text);
+            #50000.0;
+            status_before = log_status_messages;
+            register_write(CONTROL, 32'h0000_0300);
+            wait_log_status(status_before + 1, 300000.0);
+            $sformat(text, "later dump: status %0d at offset %0d", log_last_status, log_last_offset);
+            check(log_status_messages == status_before + 1 && log_last_status == 8'd0, text);
+            end_case("lone_reset_hram_during_dump");
+
+            // host clock stopped for 0.5 ms across the strobe of motion frame
+            // 16; the tracks of frames 14, 15 and 17 are batched late in frame
+            // 17, the first frame after the relock, and updated without a reset
+            register_read(LATE_UPDATES, late_count_before);
+            injected_before = poses_injected;
+            late_before = poses_late;
+            restarts_before = sequence_restarts;
+            while ($realtime < (first_period + 16) * 1.0 * frame_period_ns - 300000.0) #1000.0;
+            wait_host_idle;
+            host_clock_stopped = 1'b1;
+            host_drop_queue = 1'b1;
+            stop_time = $realtime;
+            #500000.0;
+            host_clock_stopped = 1'b0;
+            restart_time = $realtime;
+            if (record_fd != 0) $fdisplay(record_fd, "linkdown %0.3f %0.3f", stop_time, restart_time);
+            down_from[down_windows] = stop_time;
+            down_to[down_windows] = restart_time;
+            down_windows = down_windows + 1;
+            while ($realtime < restart_time + 175000.0) #1000.0;
+            expect_read(16'h0000, ID_VALUE, "ID after relock");
+            wait_batches(5, 3000000.0);
+            wait_injection(injected_before, 1500000.0);
+            // the correction went in before the flagged sample's record was
+            // taken, 14.5 us after its data-ready edge
+            injection_time = drdy_time[injected_sample % 4096] + 14500.0;
+            $sformat(text, "frame %0d after relock: in by %0.3f us, strobe of frame %0d at %0.3f us, %0d injection and %0d late flags, last applied %0d",
+                     batch_sent_frame[4], injection_time / 1000.0, batch_sent_frame[4] + 2,
+                     ((first_period + 19) * frame_period_ns + strobe_offset_ns) / 1000.0,
+                     poses_injected - injected_before, poses_late - late_before, last_applied_frame);
+            $display("  %0s", text);
+            check(poses_injected == injected_before + 1 && poses_late == late_before + 1
+                  && last_applied_frame == batch_sent_frame[4] % 256
+                  && injection_time < (first_period + 19) * 1.0 * frame_period_ns + strobe_offset_ns, text);
+            count_down_flags(down_windows - 1, down_poses, unflagged);
+            $sformat(text, "%0d poses with the link down, %0d of them not flagged", down_poses, unflagged);
+            $display("  %0s", text);
+            check(down_poses > 0 && unflagged == 0, text);
+            expect_read(LATE_UPDATES, late_count_before + 1, "LATE_UPDATES after the batch after relock");
+            register_read(STATUS, value);
+            $sformat(text, "STATUS %h after the update, expected 00000009 (link up, filter running)", value);
+            check(value === 32'h0000_0009, text);
+            check(sequence_restarts == restarts_before, "tx sequence restarted");
+            end_case("late_batch_after_relock");
+        end
+    endtask
 
     initial begin : watchdog
         if ($value$plusargs("time_limit_us=%d", time_limit_us)) ;
@@ -190,6 +535,8 @@
         integer first_answer;
         if ($test$plusargs("four_state")) four_state = 1;
         if ($test$plusargs("long")) long_run = 1;
+        if ($test$plusargs("short")) short_run = 1;
+        if ($test$plusargs("brief")) brief_run = 1;
         if (long_run) TEST_WINDOW = 32'd100000;
         if ($value$plusargs("drdy_period_ns=%d", drdy_period_ns)) ;
         if ($value$plusargs("frame_period_ns=%d", frame_period_ns)) ;
@@ -216,9 +563,20 @@
         end_case("register_read_id");
 
         register_read(STATUS, value);
-        $sformat(text, "STATUS %h, link up expected", value);
-        check(value[0] === 1'b1 && ^value !== 1'bx, text);
+        $sformat(text, "STATUS %h, expected 0000000b (link up, inertial-only, filter running)", value);
+        check(value === 32'h0000_000B, text);
         end_case("status_link_up");
+
+        // the four-state run is cut to one pose, because Icarus takes minutes a millisecond
+        if (brief_run) begin
+            drdy_enable = 1;
+            time_mark = $realtime;
+            while (poses == 0 && $realtime < time_mark + 2.0 * drdy_period_ns + 60000.0) #1000.0;
+            #20000.0;
+            $sformat(text, "%0d poses for %0d data-ready edges", poses, drdy_edges);
+            check(poses == drdy_edges - 1 && poses > 0 && pose_errors == 0, text);
+            end_case("brief_pose");
+        end else begin
 
         // registers and parameters
         expect_read(STROBE_WINDOW, 32'd100000, "STROBE_WINDOW default");
@@ -282,9 +640,10 @@
         expect_read(RX_SEQUENCE_GAPS, other_before + 1, "RX_SEQUENCE_GAPS");
         end_case("crc_dropped_host_frame");
 
-        // sensors run from here on
+        // sensors run from here on, at rest until the motion starts
         drdy_enable = 1;
         strobe_enable = 1;
+        if (record_fd != 0) $fdisplay(record_fd, "window %0d", TEST_WINDOW);
 
         // log dump of the empty ring
         status_before = log_status_messages;
@@ -303,7 +662,9 @@
         pulses_before = hram_reset_pulses;
         restarts_before = sequence_restarts;
         allow_sequence_restart = 1;
+        tx_cut_allowance = tx_cut_allowance + 1;
         request_reset(32'h0000_0106, tag);
+        aborted_at_tx_reset = frames_aborted;
         kept_data = last_data;
         responses_at_response_flush = responses;
         status_at_log_flush = log_status_messages;
@@ -325,34 +686,65 @@
         expect_read(REPEATED_TAGS, count_before + 1, "REPEATED_TAGS");
         end_case("repeated_reset_request");
 
-        // lone core reset in mid-traffic
-        for (index = 0; index < 5; index = index + 1) register_read(16'h0000, value);
+        // Lone core reset in mid-traffic, timed to cut a pose on the line: the
+        // reset comes 20.3 us after its response arrives, and a pose is on the
+        // line from 18.7 to 19.4 us after its data-ready edge. A frame cut in
+        // flight must end with zero bytes and the inverted CRC.
+        for (index = 0; index < 4; index = index + 1) register_read(16'h0000, value);
+        wait_host_idle;
+        tag = new_tag(0);
+        time_mark = $realtime;
+        register_post(tag, 8'd0, 16'h0000, 32'd0, 1'b0);
+        wait_response(tag, 100000);
+        response_latency = response_time[tag] - time_mark;
+        aim_time = ($floor(($realtime + 1000.0 + 1300.0 + response_latency + 5000.0) / drdy_period_ns) + 1)
+                   * drdy_period_ns - 1000.0 - 1300.0 - response_latency;
+        #(aim_time - $realtime);
         note_pointers("core reset", 1, 1, 0);
         restarts_before = sequence_restarts;
         bad_before = frames_bad_crc;
+        count_before = frames_aborted;
+        other_before = aborted_poses + aborted_announcements;
         request_reset(32'h0000_0101, tag);
+        if (record_fd != 0) $fdisplay(record_fd, "corereset %0.3f", reset_response_time);
+        // samples and reports that the reset and the following init can lose
+        loss_from[loss_windows] = reset_response_time - 10000.0;
+        loss_to[loss_windows] = reset_response_time + 120000.0 + drdy_period_ns;
+        loss_windows = loss_windows + 1;
         responses_at_rx_flush = responses;
         responses_at_response_flush = responses;
         stream_reads(32000.0, 17000.0, 26000.0);
         #30000.0;
-        stream_check(1'b0, reset_response_time + 19000.0, reset_response_time + 24000.0, lost);
+        stream_check(1'b0, reset_response_time + 14000.0, reset_response_time + 24000.0, lost);
         stream_repeat;
         check(sequence_restarts == restarts_before, "core reset restarted the tx sequence");
         check(frames_bad_crc == bad_before, "bad engine frame around the core reset");
+        $sformat(text, "%0d poses or announcements cut in flight by the core reset (response latency %0.3f us), %0d cut frames not ending in a zero byte",
+                 aborted_poses + aborted_announcements - other_before, response_latency / 1000.0, aborted_unzeroed);
+        $display("  %0s", text);
+        check(aborted_poses + aborted_announcements == other_before + 1 && aborted_unzeroed == 0, text);
         expect_read(16'h0000, ID_VALUE, "ID after the core reset");
+        #100000.0;
+        register_read(STATUS, value);
+        $sformat(text, "STATUS %h after the core reset, expected 0000000b", value);
+        check(value === 32'h0000_000B, text);
         end_case("lone_reset_core");
 
         // lone tx reset in mid-traffic, after a dump so that the log FIFO has moved too
         status_before = log_status_messages;
         register_write(CONTROL, 32'h0000_0300);
-        #10000.0;
+        wait_log_status(status_before + 1, 300000.0);
         check(log_status_messages == status_before + 1, "no log status before the tx reset");
+        $sformat(text, "dump before the tx reset: status %0d at offset %0d", log_last_status, log_last_offset);
+        check(log_last_status == 8'd0 && log_last_offset > 32'd0, text);
         for (index = 0; index < 3; index = index + 1) register_read(16'h0000, value);
         note_pointers("tx reset", 0, 1, 1);
         restarts_before = sequence_restarts;
-        bad_before = frames_bad_crc;
+        bad_before = frames_bad_crc + frames_bad_length;
         allow_sequence_restart = 1;
+        tx_cut_allowance = tx_cut_allowance + 1;
         request_reset(32'h0000_0104, tag);
+        aborted_at_tx_reset = frames_aborted;
         responses_at_response_flush = responses;
         status_at_log_flush = log_status_messages;
         stream_reads(32000.0, 17000.0, 26000.0);
@@ -362,15 +754,18 @@
         check(sequence_restarts == restarts_before + 1, text);
         $sformat(text, "first frame after the tx reset at %0.3f us, response at %0.3f us", first_restart_time / 1000.0,
                  reset_response_time / 1000.0);
-        check(first_restart_time > reset_response_time + 19000.0, text);
-        check(frames_bad_crc == bad_before, "bad engine frame around the tx reset");
+        check(first_restart_time > reset_response_time + 13500.0, text);
+        // a pose or announcement on the line when the reset comes is cut short
+        // and fails its CRC on the host side
+        $sformat(text, "%0d bad engine frames around the tx reset", frames_bad_crc + frames_bad_length - bad_before);
+        check(frames_bad_crc + frames_bad_length <= bad_before + 1, text);
         allow_sequence_restart = 0;
         end_case("lone_reset_tx");
 
         // lone hram reset in mid-traffic with a dump queued right behind it
         status_before = log_status_messages;
         register_write(CONTROL, 32'h0000_0300);
-        #10000.0;
+        wait_log_status(status_before + 1, 300000.0);
         check(log_status_messages == status_before + 1, "no log status before the hram reset");
         note_pointers("hram reset", 0, 0, 1);
         pulses_before = hram_reset_pulses;
@@ -383,18 +778,25 @@
         #30000.0;
         stream_check(1'b1, 0.0, 0.0, lost);
         check(hram_reset_pulses == pulses_before + 1, "no RESET# pulse");
+        // the response may wait behind a log frame, a pose and an announcement
         $sformat(text, "RESET# low %0.3f us from %0.3f us, response at %0.3f us",
                  (hram_reset_rise_time - hram_reset_fall_time) / 1000.0, hram_reset_fall_time / 1000.0,
                  reset_response_time / 1000.0);
-        check(hram_reset_fall_time > reset_response_time + 19000.0
+        check(hram_reset_fall_time > reset_response_time + 13500.0
+              && hram_reset_fall_time < reset_response_time + 21500.0
               && hram_reset_rise_time - hram_reset_fall_time > 1500.0
               && hram_reset_rise_time - hram_reset_fall_time < 1700.0, text);
         $display("  %0s", text);
+        wait_log_status(status_before + 1, 300000.0);
         #40000.0;
         $sformat(text, "%0d HyperRAM transactions after the reset", hram_transactions - transactions_before);
         check(hram_transactions - transactions_before >= 129, text);
         check(log_status_messages == status_before + 1, "not exactly one log status for the queued dump");
-        check(log_last_status == 8'd0 && log_last_offset == 32'd0, "queued dump not complete at offset 0");
+        // the ring restarts at offset 0, and the records written since the
+        // reset are dumped
+        $sformat(text, "queued dump: status %0d, offset %0d, data up to %0d", log_last_status, log_last_offset,
+                 log_next_offset);
+        check(log_last_status == 8'd0 && log_last_offset == log_next_offset, text);
         end_case("lone_reset_hram");
 
         // rx clock stopped in mid-frame, relock at +200 ppm and later -200 ppm
@@ -412,6 +814,10 @@
             host_ppm = index == 0 ? 200.0 : -200.0;
             host_clock_stopped = 1'b0;
             restart_time = $realtime;
+            if (record_fd != 0) $fdisplay(record_fd, "linkdown %0.3f %0.3f", stop_time, restart_time);
+            down_from[down_windows] = stop_time;
+            down_to[down_windows] = restart_time;
+            down_windows = down_windows + 1;
             #100000.0;
             register_post(new_tag(0), 8'd0, 16'h0000, 32'd0, 1'b0);
             wait_response(next_tag - 8'd1, 10000);
@@ -426,7 +832,10 @@
             expect_read(STROBE_WINDOW, TEST_WINDOW, "STROBE_WINDOW after the cut write");
             host_drift = 1'b1;
         end
+        check_down_flags;
         end_case("rx_clock_stop_relock");
+
+        if (!short_run && imu_table_size != 0) motion_cases;
 
         // long run: register traffic with a wandering host clock over
         // more than one frame period of the sensors
@@ -451,21 +860,33 @@
         expect_read(FRAMES, strobe_groups, "FRAMES");
         expect_read(STROBE_DUPLICATES, strobe_duplicates, "STROBE_DUPLICATES");
         $sformat(text, "IMU slave: %0d bursts for %0d data-ready edges, %0d errors", imu.bursts, drdy_edges, imu.errors);
-        check(imu.bursts == drdy_edges && imu.errors == 0 && drdy_edges > 10, text);
+        check(imu.bursts == drdy_edges && imu.errors == 0 && drdy_edges > 3, text);
+        check(motion_overruns == 0, "motion ran past its IMU table");
         end_case("imu_and_strobes");
 
+        // one pose for every data-ready edge, in order, with the edge's stamp
+        pose_stream_check;
+        end_case("pose_stream");
+
+        announcement_check;
+        end_case("frame_announcements");
+
         // the whole engine stream
-        $sformat(text, "engine link: %0d locks, %0d good frames, %0d bad CRC, %0d bad length, %0d sequence errors, %0d unexpected",
-                 engine_locks, frames_good, frames_bad_crc, frames_bad_length, sequence_errors, unexpected_types);
+        $sformat(text, "engine link: %0d locks, %0d good frames, %0d bad CRC, %0d bad length, %0d sequence errors, %0d unexpected, %0d ended early (%0d poses, %0d announcements, %0d log)",
+                 engine_locks, frames_good, frames_bad_crc, frames_bad_length, sequence_errors, unexpected_types,
+                 frames_aborted, aborted_poses, aborted_announcements, aborted_log);
         $display("  %0s", text);
-        check(engine_locks == 1 && frames_bad_crc == 0 && frames_bad_length == 0 && sequence_errors == 0
-              && unexpected_types == 0 && frames_good > 100, text);
-        expect_read(TX_ABORTS, 32'd0, "TX_ABORTS");
+        check(engine_locks == 1 && frames_bad_crc + frames_bad_length <= tx_cut_allowance && sequence_errors == 0
+              && unexpected_types == 0 && frames_good > 100 && log_offset_errors == 0, text);
+        // the tx counters restart at every tx reset
+        expect_read(TX_ABORTS, frames_aborted - aborted_at_tx_reset, "TX_ABORTS since the last tx reset");
         end_case("engine_link_stream");
 
         $sformat(text, "HyperRAM model: %0d errors in %0d transactions", ram.errors, hram_transactions);
         check(ram.errors == 0, text);
         end_case("hyperram_device_rules");
+
+        end
 
         if (four_state) begin
             $sformat(text, "%0d unknown control output changes, the first at %0.3f us, %0d engine frames with unknown bits",
@@ -474,6 +895,10 @@
             end_case("four_state_outputs");
         end
 
+        if (record_fd != 0) begin
+            $fdisplay(record_fd, "end %0.3f", $realtime);
+            $fclose(record_fd);
+        end
         $display("simulated %0.1f us", $realtime / 1000.0);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1);
