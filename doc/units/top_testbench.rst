@@ -421,7 +421,7 @@ its declaration, so the Icarus run was made on a copy with that line moved.
    Verilator build                                                       82 s
    Verilator, with the motion frames          1            21.29 ms      216 s       24 passed
    Verilator, without the motion frames       2, 3         1.55 ms each  17, 13 s    17 passed each
-   Icarus, four-state, brief                  3            0.34 ms       249 s       4 passed
+   Icarus, four-state, brief                  3            0.34 ms       162 s       4 passed
    model check of the record                  1                          3 s         4 passed
    make tb-top in all                                                    5 min 9 s   66 passed, 0 failed
    =========================================  ===========  ============  ==========  ===========================
