@@ -553,3 +553,46 @@ since the command script drives one stream at a time; a track of rank below 3
 accepts and the core model does not stop on; and the counts of cut tracks and
 of observations beyond the 16th, which have no register, so that only their
 effect on later batches is seen.
+
+Full-load run
+-------------
+
+A release run (``tb/core_full/``, ``make tb-core-full``) puts full-load
+frames through the core in real time. Its stimulus is a trajectory that
+``model.trajectory`` builds with the full-load host tracker in slow_pan's
+room, from a motion that starts at rest in the reset state. From frame 15 on,
+every batch lists 96 tracks of 16 observations. Samples come at 1 kHz and
+frame events at 30 Hz in real time, each at its stamp converted to core
+cycles, and the batch's last beat is taken 10 ms after its frame event. The
+tracks of frame k take slots 96 k to 96 k + 95 modulo 256 with a new
+generation, so every slot is reused. Two processes drive the event stream and
+the host streams side by side. The checker replays the bit-exact model on the
+inputs in the order in which the core took them, completes each update before
+the sample whose pose carries the injected flag, and compares every pose,
+announcement, snapshot and counter, as the core testbench does.
+
+The applied update is read from ``sequencer.snapshot_start``, which rises
+when the injection has ended. A frame fails if that comes more than 2,997,000
+cycles (33.3 ms) after its frame event was offered, and the run fails if a
+sample's pose is written into the pose FIFO more than 400 cycles after the
+sample record's first word was offered.
+
+.. table:: Full-load run, six frames (90 MHz)
+
+   ======  ======================  ======================  =================  =====
+   Frame   Frame event to applied  Batch to applied        QR array (ms)      Rows
+           update (ms)             update (ms)
+   ======  ======================  ======================  =================  =====
+   15      27.96                   17.96                   13.42              2784
+   16      26.76                   16.76                   12.21              2784
+   17      25.86                   15.86                   11.30              2784
+   18      25.23                   15.23                   10.67              2784
+   19      24.88                   14.88                   10.32              2784
+   20      24.81                   14.81                   10.24              2784
+   ======  ======================  ======================  =================  =====
+
+The run passes (13 checks) and takes about 14 minutes. The worst pose latency
+was 371 cycles, but no sample arrived right behind a frame event or during an
+injection, so the known latency misses were not exercised. The run covers
+neither 75 MHz nor the link and control domains, and the FIFO write sides are
+always ready.
