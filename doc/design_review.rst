@@ -25,7 +25,9 @@ is listed in the README's known issues until it does.
        and 23.3 ms for the engine. Grade 8 uses 12 QR lanes and 6 update
        lanes, grade 7 14 and 8.
      - Top-level full-load run, strobe to applied update with the host at
-       10 ms, at 90 MHz and at 75 MHz (``full_load_frame``)
+       10 ms, at 90 MHz and at 75 MHz (``full_load_frame``). Run at the
+       core's ports at 90 MHz (``tb-core-full``, runs/full-load-1); 75 MHz
+       and the top level are open
    * - 2
      - A single Φ/Q accumulator pair cannot be cut at the strobe. With a late
        batch, clone k got the covariance of a pose 5 ms later than its mean,

@@ -28,10 +28,12 @@ make test
 This is what CI runs (`.ci/run` checks the tools, installs what is missing
 and calls it). It lints the RTL with Verilator, runs every testbench registered
 in `tb/*.mk`, the Python model tests (`tests/model`, `tests/arith`,
-`tests/engine`) and the flow tests, synthesizes the top level with Yosys
-`synth_ecp5`, packs it with `nextpnr-ecp5 --pack-only` for the LFE5U-85F in
-CABGA381, and runs the planted faults of `flow/mutations.tsv`. Its last line
-is `N passed, N failed`.
+`tests/engine`) and the flow tests, synthesizes the whole design with Yosys
+`synth_ecp5` (the large units of `flow/synth_blocks.tsv` on their own, then
+joined), packs it with `nextpnr-ecp5 --pack-only` for the LFE5U-85F in
+CABGA381, and runs the planted faults of `flow/mutations.tsv`. The steps run
+side by side (`flow/steps.py`) and the planted faults last. Its last line is
+`N passed, N failed`.
 
 Runs outside CI:
 
@@ -40,6 +42,7 @@ Runs outside CI:
 | `make accuracy` | float64 variants and the bit-exact engine against the float64 reference on the ten trajectories |
 | `make model` | the Murphi models (needs `rumur` from Debian) |
 | `make ooc UNIT=name` | one unit of `flow/units.tsv` placed and routed alone |
+| `make tb-core-full` | six full-load frames through the core in real time against the model (about 14 minutes) |
 | `make pnr` | place and route on the committed seed and three others |
 | `make release` | the release runs from a clean checkout |
 
@@ -62,15 +65,21 @@ record names its own commit.
 | Anchor-relative covariance | 0.5 mm off float64 after 1 km, against 1.37 m for absolute positions | `runs/precision-1.rst` |
 | Link RX and TX, dispatcher, control domain | RTL, 69 cases pass | `make tb-link`, `make tb-ctrl` |
 | HyperRAM controller, log writer, dump | RTL, 1,200 checks pass | `make tb-hram` |
-| fp36 primitives | RTL, 400,000 vectors pass | `make tb-fp36` |
+| fp36 primitives | RTL, 400,000 vectors pass, 20,000 through the synthesized adder and reciprocal | `make tb-fp36`, `make tb-fp36-netlist` |
 | QR Givens array, 12 lanes | RTL, 74,512 checks pass | `make tb-qr` |
-| Covariance unit, 6 lanes, column map σ | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-sigma-1` |
+| Covariance unit, 6 lanes, column map σ, `update_dmin` port | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-area-1` |
 | Null-space projection | RTL, 12 cases pass | `make tb-proj` |
 | Track store, 256 slots | RTL, 72 cases pass | `make tb-track` |
+| Track engine (triangulation and builder rows), two instances | RTL, 51 cases pass | `make tb-eng` |
 | IMU propagation | RTL, 28 cases pass, 5 known misses | `make tb-imu` |
-| Top level: pins, PLLs, I/O cells, resets, crossings | RTL, 61 checks pass | `make tb-top`, `make tb-common` |
-| Planted faults | 6 of 6 caught, 2 equivalent listed | `runs/mutants-1` |
-| Place and route of the top level (filter units not connected) | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
+| Core log-record source | RTL, 11 cases pass | `make tb-core-log` |
+| Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
+| Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 66 cases pass, 8 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
+| Whole-design synthesis and packing | does not fit: 87,447 LUT4 of 83,640 | `runs/synth-whole-1` (8fe598a) |
+| Units out of context after the area work | see below | `runs/ooc-grade8-2` (8fe598a) |
+| Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
+| Place and route of the whole design | not run, the design does not fit | |
+| Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
 reference, full trajectories, `runs/accuracy-1.rst`):
@@ -93,10 +102,13 @@ the bar of nine. Glide misses (1.074) and is listed under the known issues. The 
 top of 30d0ab9 with the engine as committed in 946994c, and figure_eight was
 run alone on ed0ed75 because the first run's figure_eight job had stopped.
 On the full-load frames of figure_eight the three-product form took 0.203 %
-of the pair cycles, against the 2 % in the frame budget.
+of the pair cycles, against the 2 % in the frame budget. The engine model
+has since been changed to pass on the rows of rank-deficient tracks, as the
+projection unit does (6ffa459); the accuracy runs were not repeated.
 
-Out-of-context timing on grade 8, committed seed, `make ooc` at 946994c
-(`runs/ooc-grade8-1`):
+Out-of-context timing on grade 8, committed seed. Units that changed or were
+added come from `runs/ooc-grade8-2` (8fe598a), the others from
+`runs/ooc-grade8-1` (946994c):
 
 | Unit | LUT4 | FF | EBR | MULT18X18D | Target MHz | Achieved MHz |
 |---|---|---|---|---|---|---|
@@ -106,102 +118,108 @@ Out-of-context timing on grade 8, committed seed, `make ooc` at 946994c
 | control | 2227 | 2450 | 0 | 0 | 67.00 | 129.50 |
 | hram | 1627 | 874 | 3 | 0 | 133.00 | 144.86 |
 | track_store | 4096 | 1400 | 27 | 0 | 120.00 | 126.86 |
-| imu_prop | 3516 | 2445 | 6 | 4 | 120.00 | 139.76 |
-| null_proj | 8404 | 6798 | 4 | 8 | 120.00 | 123.30 |
-| cov_unit | 28178 | 17309 | 56 | 24 | 120.00 | 107.37 (missed) |
-| qr_array | 43147 | 27164 | 24 | 56 | 120.00 | 93.91 (missed) |
-| fp36_add | 950 | 386 | 0 | 0 | 120.00 | 168.98 |
-| fp36_sub | 949 | 386 | 0 | 0 | 120.00 | 164.07 |
+| imu_prop | 3282 | 2447 | 6 | 4 | 120.00 | 130.23 |
+| null_proj | 5812 | 5433 | 4 | 8 | 120.00 | 135.17 |
+| track_engine | 3117 | 2578 | 13 | 4 | 120.00 | 117.26 (missed) |
+| core_log | 1584 | 582 | 2 | 0 | 120.00 | 128.60 |
+| cov_unit | 20061 | 14881 | 56 | 24 | 120.00 | 85.80 (missed, below 90) |
+| qr_array | 32938 | 27556 | 24 | 56 | 120.00 | 118.46 (missed) |
+| fp36_add | 616 | 388 | 0 | 0 | 120.00 | 150.20 |
+| fp36_sub | 615 | 388 | 0 | 0 | 120.00 | 143.14 |
 | fp36_mul | 268 | 430 | 0 | 4 | 120.00 | 171.12 |
 | fp36_rmul | 224 | 266 | 0 | 2 | 120.00 | 178.76 |
-| fp36_recip | 1755 | 2302 | 0 | 0 | 120.00 | 173.01 |
+| fp36_recip | 963 | 2272 | 0 | 0 | 120.00 | 209.47 |
+| fp36_recip_iter | 175 | 178 | 0 | 0 | 120.00 | 155.42 |
 | fp36_coef | 82 | 65 | 0 | 0 | 120.00 | 212.63 |
 
-The QR array and the covariance unit changed after this run:
-`runs/qr-timing-1` and `runs/cov-sigma-1` have their later figures.
-
-Full-load cycle counts measured in simulation: QR array 1,187,950 cycles
-(13.20 ms at 90 MHz, 85.5 % lane use), covariance update at m = 96 434,166
-cycles (4.82 ms), two projection units about 0.60 M cycles. Inject,
-marginalization and sync take under 0.3 ms. With the host's assumed 10 ms
-this puts an update about 28.3 ms after its frame event, within the 33.3 ms
-deadline, but the frame has not been run end to end because the core is not
-connected (see below).
-
+Full-load cycle counts measured in simulation of the units alone: QR array
+1,187,537 cycles for 2,784 rows (13.19 ms at 90 MHz), covariance update at
+m = 96 434,181 cycles (4.82 ms), a 16-observation track in a track engine
+11,904 cycles. Through the connected core in real time, six
+full-load frames (96 tracks of 16 observations, batches 10 ms after their
+frame events) applied their updates 24.81 to 27.96 ms after the frame event,
+within the 33.3 ms deadline, with the QR array taking 10.24 to 13.42 ms for
+2,784 rows and the worst pose 371 cycles against the 400 of its budget
+(`runs/full-load-1`).
 
 ## Known issues
 
 Every missed target, failing or waived test and part not yet built, with its
 reason.
 
-Parts not built
-
-1. The frame sequencer, the triangulation unit and the residual and Jacobian
-   builder have bit-exact models (`model/triangulation.py`,
-   `model/builder.py`) and operation orders in `doc/units/` but no RTL.
-2. The filter units are not connected in the top level. The dispatcher's
-   observation and batch streams, the event stream from control, and the pose,
-   frame and log-record FIFO write sides are held idle in `msckf_top`, and
-   Verilator's UNUSEDSIGNAL warning is waived for that file in
-   `flow/lint.vlt`. Synthesis, packing and place and route therefore cover
-   the I/O, link, control and HyperRAM domains only, and the whole-design
-   place and route of the requirements has not been run.
-3. The top-level design review cases `full_load_frame`,
-   `batch_30ms_after_strobe`, `batches_0p5ms_apart`, `late_batch_after_relock`,
-   `crc_dropped_batch_slot_reuse`, `strobe_1us_after_drdy` (at the top level),
-   `snapshot_during_sync`, `lone_reset_hram_during_dump`, `generation_wrap` and
-   `late_batch_next_frame_observations` wait for the connected core
-   (`doc/units/top_testbench.rst`). No pose or frame announcement is checked
-   at the ports yet.
-4. The covariance unit has no `UPDATE_DMIN` port. The threshold is a module
-   parameter (0), so the register does not reach the unit.
-5. The core log-record source (snapshots, samples, messages) is not built, so
-   the HyperRAM log stays empty at the top level.
-6. Grade 7, the 75 MHz core, the widened array and update, and the 280-track
-   store at grade 7 have not been run.
-7. The release runs are not built: full-load frames in Verilator through the
-   top level, the netlist smoke test, line coverage of 90 % and the four-state
-   run of the whole design.
-
 Missed targets
 
-8. QR array logic: about 46,000 logic cells (43,147 LUT4) against the
-   requirements' estimate of 15,000, and 56 MULT18X18D against the plan's 52.
-   The 25 fp36 adders take about 21,000. With the covariance unit (about
-   30,000 cells) and two projection units (about 8,800 each) the filter will
-   not fit the 83,640 LUT4 of the device, so the adder or the lane datapath
-   must change before the core is connected.
-9. QR array out-of-context frequency: 93.91 MHz against the 120 MHz target
-   in `runs/ooc-grade8-1`, and 109.30 to 112.13 MHz on three seeds after the
-   per-lane register copies (`runs/qr-timing-1`). It meets 90 MHz. The
-   remaining limits are the factor read port and the vectoring adder into
-   the reciprocal.
-10. Covariance unit out-of-context frequency: 107.37 MHz against 120 MHz
-    (`runs/ooc-grade8-1`), and 101.04 to 105.10 MHz on three seeds after the
-    column map σ was added (`runs/cov-sigma-1`). It meets 90 MHz. The 8-lane
-    grade 7 variant needs 58 EBR (56 planned) and its update takes 4.76 ms
-    against the plan's 4.4 ms.
-11. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
-    pose latency (419 to 817 cycles), when a sample arrives just behind a
-    frame event or during a correction's injection. They are listed in
-    `tb/known_misses.tsv` and reported as known misses by `make tb-imu`. The
-    whole pose path still stays far inside the 200 µs requirement.
-12. Null-space projection: 8,404 LUT4 per unit against the 3,000 estimate,
-    and seed 2 reaches 119.47 MHz against 120.
-13. Track store at 280 slots: 117.8 MHz out of context against 120 (the
-    grade 7 target is 100 MHz).
-14. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
-    float64 scaled fold with positions first gives glide 1.117 too
-    (`runs/pivot-order-1`), so the positions-first order and the
-    near-threshold pivots of near-degenerate frames are the suspected cause,
-    not shown. With slot-order rows the engine was within 5 % on six of ten
-    (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
-    (1.052) and mixed (1.174) with positions first.
-15. `make pnr` fails its crossing check on seventeen listed crossings that
-    match no routed path (unconnected core side, synchronizer flops renamed by
-    Yosys, and edge clocks that nextpnr does not time); `runs/pnr-grade8-2`.
-    nextpnr does not time the 200 MHz DDR gearing, so its budget in
+1. The design does not fit the LFE5U-85F. With the core connected the packer
+   counts 87,447 LUT4 and 92,650 logic cells against 83,640
+   (`runs/synth-whole-1`). The pack step reports both as known misses up to
+   the ceilings of `flow/pack_misses.tsv` and fails above them. The QR array
+   (32,938) and the covariance unit (20,061) take 60 % of the device, against
+   the requirements' estimates of 15,000 and 8,000. Four reductions are in:
+   a smaller fp36 adder and reciprocal, the covariance unit's indexing and
+   selects, the QR array's and projection unit's own logic, and an iterative
+   reciprocal in the track engines (from 43,147, 28,178 and 8,404 LUT4 for the
+   QR array, covariance unit and projection in `runs/ooc-grade8-1`). The next
+   steps are the covariance unit's lane rotations and per-phase address sums
+   (about 2,400 LUT4 and most of its remaining control), the 1,697 distributed
+   RAMs of the delay lines (about 10,000 LUT4 at six a RAM, where spare block
+   RAMs could take some), the iterative reciprocal in the covariance unit
+   (its scan phase starts reciprocals closer than 15 cycles apart, so its
+   schedule must change) and, if those are not enough, fewer QR lanes with a
+   new review of the frame budget.
+2. Because of 1, the whole design has not been placed and routed, so no clock
+   of the whole design, no crossing of the core and no floorplan has been
+   checked by a tool, and the release runs that need a bitstream cannot run.
+3. Covariance unit out-of-context frequency: 85.80, 94.53 and 87.54 MHz on
+   seeds 1 to 3 (`runs/ooc-grade8-2`), below the 90 MHz core clock on two of
+   them and far from the 120 MHz target. Its author measured 104.5 to
+   112.8 MHz on the same logic before a declaration was reordered for Icarus
+   (`runs/cov-area-1`). The worst path runs from the phase register through
+   the command decision, mostly in routing.
+4. QR array out-of-context frequency: 118.46 MHz against 120 on seed 1
+   (`runs/ooc-grade8-2`); its author's run of the same RTL reached 121.49. The
+   factor read port limits it.
+5. Track engine out-of-context frequency: 117.26 MHz against 120
+   (`runs/ooc-grade8-2`), limited by the operand negation into the compare.
+6. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
+   pose latency (419 to 817 cycles), when a sample arrives just behind a
+   frame event or during a correction's injection. They are listed in
+   `tb/known_misses.tsv` and reported as known misses by `make tb-imu`. The
+   whole pose path still stays far inside the 200 µs requirement.
+7. Track store at 280 slots: 117.8 MHz out of context against 120 (the
+   grade 7 target is 100 MHz).
+8. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
+   float64 scaled fold with positions first gives glide 1.117 too
+   (`runs/pivot-order-1`), so the positions-first order and the
+   near-threshold pivots of near-degenerate frames are the suspected cause,
+   not shown. With slot-order rows the engine was within 5 % on six of ten
+   (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
+   (1.052) and mixed (1.174) with positions first.
+9. The core log-record source takes 1,584 LUT4 against the 1,000 its design
+   aimed at, and the track engines take 13 block RAMs each against about 10
+   in the budget (the ROM's 516 words just miss two blocks).
+Parts not built or not run
+
+10. Grade 7, the 75 MHz core, the widened array and update, and the
+    280-track store at grade 7 have not been run.
+11. The release runs: the full-load frames run through the core
+    (`tb-core-full`, `runs/full-load-1`) at 90 MHz only, not at 75 MHz and not
+    through the link and control domain. The netlist smoke test, line
+    coverage of 90 % and the four-state run of the whole design are not
+    built.
+12. At the top level, `full_load_frame`, `batches_0p5ms_apart`,
+    `generation_wrap` and `late_batch_next_frame_observations` are not run.
+    The last three run at the core's ports (`tb-core-cases`), the first in
+    `tb-core-full`. The top-level batch cases are scaled to 1 ms frames.
+13. `make pnr` of the top level without the core (`runs/pnr-grade8-2`) failed
+    its crossing check on seventeen listed crossings that matched no routed
+    path. nextpnr does not time the 200 MHz DDR gearing, so its budget in
     `doc/timing_budget.rst` is not checked by a tool.
+14. The HyperRAM status outputs (initialized, calibration result, dropped
+    records, dump open) reach no register, and their unused-signal warnings
+    are waived in `flow/lint.vlt`.
+15. Two counters that the documents name have no register: the track
+    store's cut tracks and its observations beyond the sixteenth. Tracks that
+    the triangulation rejects are not counted in a register either.
 
 Deviations and weaknesses
 
@@ -217,9 +235,13 @@ Deviations and weaknesses
     the response, and the host must repeat the tag.
 19. The HyperRAM read-delay calibration runs only after a reset, so it does
     not follow temperature, and the device timing in the model is assumed.
-20. The HyperRAM and common-block testbenches (`tb-hram`, `tb-common`) and the
-    IMU microcode check were written by the authors of their RTL. All other
-    unit testbenches were written from the documents by someone else.
+20. The HyperRAM and common-block testbenches (`tb-hram`, `tb-common`), the
+    IMU microcode check and the track engine's generator check were written by
+    the authors of their RTL. The iterative reciprocal has no testbench of its
+    own in CI: its author compared it with the pipelined one on every 27-bit
+    fraction outside the repository, and `tb-eng` checks it inside the
+    engines. All other unit testbenches were written from the documents by
+    someone else.
 21. The link-rules Murphi model runs in two configurations to stay under five
     minutes, so a register request queued behind a batch is not checked, and
     no model has a liveness check. The track store's free-frame walk is not
@@ -231,9 +253,25 @@ Deviations and weaknesses
     threshold was not tried.
 23. Multi-bit Gray sampling across clocks is not simulated with delays. It
     rests on the routed-delay bounds of the crossing list.
-24. The engine model drops the rows of a track whose feature columns have
-    rank below 3, while the specification and the projection unit send them
-    on to the array.
-25. The QR array ignores `row_last` and counts 98 words, and its
-    read-after-write guard between rows is not exercised by any test.
-
+24. The QR array's read-after-write guard between rows is not exercised by
+    any test, and its `row_error` check is covered only by a scratch
+    testbench outside the repository.
+25. The covariance unit's block RAMs are mapped without read-before-write
+    logic. That the schedule never reads a word in the cycle it is written is
+    supported by `tb-cov` and one full-load run, not proven, and `tb-cov` does
+    not exercise the write-to-read margins.
+26. The engine starts from a fixed rest state (identity orientation, zero
+    velocity, position and biases, the diagonal of the trajectories' initial
+    sigmas). There is no gravity alignment and no message to set the start.
+27. The core judges a batch missed when it is not on the batch stream at the
+    next frame event; a batch still inside the RX message FIFO at that moment
+    is missed, which the interface specification does not allow for.
+28. The live range assumes consecutive frame ids, so a lost frame event
+    leaves a gap that the track store treats as live.
+29. In the full-load run the QR array's time for the same 2,784 rows fell
+    from 13.42 ms in the first frame to 10.24 ms in the sixth, which was not
+    looked into.
+30. The core model of the testbenches stops on a rank-deficient track and on
+    a rejected update, so `TRACKS_REJECTED` and `UPDATES_REJECTED` are not
+    checked, and the cut-slot clearing is checked only by `tb-core-cases`'
+    own model.
