@@ -374,14 +374,14 @@ Design review cases
    ====================================  =================================================  ==================================================
    Case                                  Stimulus at full size                              State
    ====================================  =================================================  ==================================================
-   full_load_frame                       30 Hz frames of 96 finished tracks of 16           not run: a frame of full load takes about 2.5 M
-                                         observations out of 256 active, each batch at      core cycles, beyond a CI run
-                                         strobe + 10 ms, IMU at 1 kHz, at ``CORE_MHZ`` 90
-                                         and 75
+   full_load_frame                       30 Hz frames of 96 finished tracks of 16           not run here: a frame of full load takes about
+                                         observations out of 256 active, each batch at      2.5 M core cycles, beyond a CI run; run at the
+                                         strobe + 10 ms, IMU at 1 kHz, at ``CORE_MHZ`` 90   core's ports at 90 MHz by ``tb-core-full``
+                                         and 75                                             (runs/full-load-1)
    batch_30ms_after_strobe               batch of frame k 30 ms after its strobe            runs with the late limit and frame period scaled
                                                                                             to 0.3 ms and 1 ms, bit-exact
-   batches_0p5ms_apart                   batch k at strobe + 29 ms, batch k + 1 0.5 ms      not run
-                                         later, slots of batch k reused at once
+   batches_0p5ms_apart                   batch k at strobe + 29 ms, batch k + 1 0.5 ms      not run here; runs at the core's ports in
+                                         later, slots of batch k reused at once             ``tb-core-cases``
    late_batch_after_relock               host clock stopped across a strobe, relock, the    runs scaled, the late batch in the first frame
                                          batch of the first frame after relock sent late    after the relock; the frame before it has no
                                          while the previous frame is still in work          batch, so none is in work when it comes
