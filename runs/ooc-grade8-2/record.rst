@@ -34,7 +34,7 @@ Result
 Unit             LUT4    FF      EBR  MULT  Achieved MHz (target 120)
 ===============  ======  ======  ===  ====  ==============================
 qr_array         32,938  27,556  24   56    118.46
-cov_unit         20,061  14,881  56   24    85.80, 94.53, 87.54 (seeds 1-3)
+cov_unit         20,061  14,881  56   24    85.80, 94.53, 87.54, 101.42 (seeds 1-4)
 null_proj        5,812   5,433   4    8     135.17
 track_engine     3,117   2,578   13   4     117.26
 core_log         1,584   582     2    0     128.60
@@ -52,7 +52,7 @@ RTL reached 121.49, and its worst path is still the factor read port::
 
     posedge clk -> posedge clk: 8.44  lane[7].pair.factor_mem.0.0 -> factor_data_TRELLIS_FF_Q_5
 
-The covariance unit misses 90 MHz on two of three seeds. Its author measured
+The covariance unit misses 90 MHz on two of four seeds. Its author measured
 104.5 to 112.8 MHz on the RTL before one assignment was moved below the
 declaration of its index for Icarus (``runs/cov-area-1``); the logic is the
 same, so the difference is in how ABC and the placer take the netlist. The
@@ -69,5 +69,4 @@ decision is the fix to try; it was not tried in this run.
 Not run
 -------
 
-Seed 4 of the covariance unit did not finish before this record was
-written. The other units ran on seed 1 only. Grade 7 was not run.
+The other units ran on seed 1 only. Grade 7 was not run.

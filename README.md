@@ -169,9 +169,9 @@ Missed targets
 2. Because of 1, the whole design has not been placed and routed, so no clock
    of the whole design, no crossing of the core and no floorplan has been
    checked by a tool, and the release runs that need a bitstream cannot run.
-3. Covariance unit out-of-context frequency: 85.80, 94.53 and 87.54 MHz on
-   seeds 1 to 3 (`runs/ooc-grade8-2`), below the 90 MHz core clock on two of
-   them and far from the 120 MHz target. Its author measured 104.5 to
+3. Covariance unit out-of-context frequency: 85.80, 94.53, 87.54 and
+   101.42 MHz on seeds 1 to 4 (`runs/ooc-grade8-2`), below the 90 MHz core
+   clock on two of them and far from the 120 MHz target. Its author measured 104.5 to
    112.8 MHz on the same logic before a declaration was reordered for Icarus
    (`runs/cov-area-1`). The worst path runs from the phase register through
    the command decision, mostly in routing.
