@@ -18,8 +18,9 @@ Commit
 
     make ooc UNIT=name
 
-The covariance unit was then placed and routed on seeds 2 to 4 from the same
-netlist with the flags of the ``ooc`` rule::
+The covariance unit was then placed and routed on seeds 2 to 4, and the QR
+array and the track engine on seeds 2 and 3, from the same netlists with the
+flags of the ``ooc`` rule::
 
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 \
       --json build/ooc/cov_unit/unit.json --placer static --threads 1 --seed N
@@ -33,10 +34,10 @@ Result
 ===============  ======  ======  ===  ====  ==============================
 Unit             LUT4    FF      EBR  MULT  Achieved MHz (target 120)
 ===============  ======  ======  ===  ====  ==============================
-qr_array         32,938  27,556  24   56    118.46
+qr_array         32,938  27,556  24   56    118.46, 101.32, 111.12 (seeds 1-3)
 cov_unit         20,061  14,881  56   24    85.80, 94.53, 87.54, 101.42 (seeds 1-4)
 null_proj        5,812   5,433   4    8     135.17
-track_engine     3,117   2,578   13   4     117.26
+track_engine     3,117   2,578   13   4     117.26, 115.15, 117.45 (seeds 1-3)
 core_log         1,584   582     2    0     128.60
 imu_prop         3,282   2,447   6    4     130.23
 fp36_add         616     388     0    0     150.20
@@ -46,9 +47,10 @@ fp36_recip_iter  175     178     0    0     155.42
 ===============  ======  ======  ===  ====  ==============================
 
 Against ``runs/ooc-grade8-1`` the QR array fell from 43,147 to 32,938 LUT4
-and the projection unit from 8,404 to 5,812, both now faster. The QR array
-misses 120 MHz by 1.5 MHz on this seed, where its author's run of the same
-RTL reached 121.49, and its worst path is still the factor read port::
+and the projection unit from 8,404 to 5,812. The QR array misses 120 MHz on
+every seed (101.32 to 118.46 MHz; its author's run of the same RTL reached
+121.49 on seed 1), and its worst path on seed 1 is still the factor read
+port::
 
     posedge clk -> posedge clk: 8.44  lane[7].pair.factor_mem.0.0 -> factor_data_TRELLIS_FF_Q_5
 

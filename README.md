@@ -123,7 +123,7 @@ added come from `runs/ooc-grade8-2` (8fe598a), the others from
 | track_engine | 3117 | 2578 | 13 | 4 | 120.00 | 117.26 (missed) |
 | core_log | 1584 | 582 | 2 | 0 | 120.00 | 128.60 |
 | cov_unit | 20061 | 14881 | 56 | 24 | 120.00 | 85.80 (missed, below 90) |
-| qr_array | 32938 | 27556 | 24 | 56 | 120.00 | 118.46 (missed) |
+| qr_array | 32938 | 27556 | 24 | 56 | 120.00 | 118.46 (missed, 101.32 to 118.46 on 3 seeds) |
 | fp36_add | 616 | 388 | 0 | 0 | 120.00 | 150.20 |
 | fp36_sub | 615 | 388 | 0 | 0 | 120.00 | 143.14 |
 | fp36_mul | 268 | 430 | 0 | 4 | 120.00 | 171.12 |
@@ -175,11 +175,12 @@ Missed targets
    112.8 MHz on the same logic before a declaration was reordered for Icarus
    (`runs/cov-area-1`). The worst path runs from the phase register through
    the command decision, mostly in routing.
-4. QR array out-of-context frequency: 118.46 MHz against 120 on seed 1
-   (`runs/ooc-grade8-2`); its author's run of the same RTL reached 121.49. The
-   factor read port limits it.
-5. Track engine out-of-context frequency: 117.26 MHz against 120
-   (`runs/ooc-grade8-2`), limited by the operand negation into the compare.
+4. QR array out-of-context frequency: 118.46, 101.32 and 111.12 MHz on
+   seeds 1 to 3 against 120 (`runs/ooc-grade8-2`); its author's run of the
+   same RTL reached 121.49 on seed 1. The factor read port limits it.
+5. Track engine out-of-context frequency: 117.26, 115.15 and 117.45 MHz on
+   seeds 1 to 3 against 120 (`runs/ooc-grade8-2`), limited by the operand
+   negation into the compare.
 6. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
