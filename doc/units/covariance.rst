@@ -141,6 +141,10 @@ pass never reads an element that it has already rewritten. Between passes the
 unit is idle and cmd_ready is high. A command is taken in a cycle in which
 cmd_valid and cmd_ready are both high, and done pulses once when its pass has
 finished, after the last correction word of an update has been taken.
+The unit holds the command in registers and decodes its pass in the next
+cycle, so every pass starts one cycle after its command is taken and
+cmd_ready stays low in between. This keeps cmd_valid and the operation code
+out of the next-phase logic, which is otherwise the unit's longest path.
 
 The arithmetic runs on ``LANES`` multiply-add lanes (6 at grade 8, 8 at
 grade 7). Every lane has its own fp36 multiplier and adder, and every
@@ -439,7 +443,9 @@ Cycle budget
 The figures below were measured in a full-size simulation of the RTL
 (Icarus), with m = 96 informed pivots, every clone slot live, the correction
 port always ready and no snapshot running. The count runs from the cycle in
-which the command is taken to done.
+which the command is taken to done. The figures were taken before the decode
+cycle described under Operation was added, which lengthens every pass by one
+cycle.
 
 The multiply-adds of the update, counted from the order of arithmetic, are
 506,160 for A, 294,880 for S, 152,000 for the factorization with its

@@ -903,6 +903,7 @@ module cov_unit #(
     localparam P_MRS    = 5'd22;    // marginalization: row starts
     localparam P_MPRE   = 5'd23;    // marginalization: rows of a and b
     localparam P_MOUT   = 5'd24;    // marginalization stream
+    localparam P_START  = 5'd25;    // decide the pass of a taken command
 
     function [W-1:0] lanes_below;
         input [7:0] base;
@@ -1217,58 +1218,62 @@ module cov_unit #(
 
         case (phase)
 
+        // The pass is decoded from registers one cycle after the command is
+        // taken, to keep cmd_valid out of the next-phase logic.
         P_IDLE: begin
             if (cmd_valid && cmd_ready) begin
+                phase       <= P_START;
                 command     <= cmd_op;
                 slot_a      <= cmd_slot;
                 slot_b      <= cmd_anchor;
                 first_clone <= cmd_first;
-                flip        <= 1'b1;
-                step        <= 4'd0;
-                group       <= 7'd0;
-                sweep       <= 7'd0;
-                setup       <= 3'd0;
-                u           <= 7'd0;
-                v           <= 7'd0;
-                zcount      <= 13'd0;
-                first_slot(8'd0);
+                dmin_sign   <= update_dmin[35];
+                dmin_zero   <= update_dmin[34:27] == 8'd0;
+                dmin_key    <= magnitude(update_dmin[34:0]);
                 base_a      <= 7'd18 + {1'b0, cmd_slot, 2'b00} + {2'b00, cmd_slot, 1'b0};
                 base_b      <= 7'd18 + {1'b0, cmd_anchor, 2'b00} + {2'b00, cmd_anchor, 1'b0};
-                case (cmd_op)
-                    3'd0: phase <= P_INIT;
-                    3'd1: begin
-                        phase  <= P_SYX;
-                        gm     <= 3'd0;
-                        gb     <= 12'd0;
-                        um     <= 3'd0;
-                        ud     <= 5'd0;
-                    end
-                    3'd2: begin
-                        phase    <= P_SCAN;
-                        pivots   <= 7'd0;
-                        pivots_m <= 3'd0;
-                        pivots_d <= 5'd0;
-                        scan_m   <= 3'd0;
-                        scan_d   <= 5'd0;
-                        scan_six <= 3'd0;
-                        dmin_sign <= update_dmin[35];
-                        dmin_zero <= update_dmin[34:27] == 8'd0;
-                        dmin_key  <= magnitude(update_dmin[34:0]);
-                    end
-                    3'd3: begin
-                        phase  <= P_MRS;
-                        um     <= 3'd0;
-                        ud     <= 5'd0;
-                        for (h = 0; h < 6; h = h + 1) begin
-                            head_col[h] <= (h < 3) ? 7'd18 + {1'b0, cmd_anchor, 2'b00} + {2'b00, cmd_anchor, 1'b0} + h[6:0]
-                                                   : 7'd18 + {1'b0, cmd_slot, 2'b00} + {2'b00, cmd_slot, 1'b0} + h[6:0] - 7'd3;
-                            head_z[h]   <= (h < 3) ? {6'd0, 7'd18 + {1'b0, cmd_anchor, 2'b00} + {2'b00, cmd_anchor, 1'b0} + h[6:0]}
-                                                   : {6'd0, 7'd18 + {1'b0, cmd_slot, 2'b00} + {2'b00, cmd_slot, 1'b0} + h[6:0] - 7'd3};
-                        end
-                    end
-                    default: phase <= P_DONE;
-                endcase
             end
+        end
+
+        P_START: begin
+            flip        <= 1'b1;
+            step        <= 4'd0;
+            group       <= 7'd0;
+            sweep       <= 7'd0;
+            setup       <= 3'd0;
+            u           <= 7'd0;
+            v           <= 7'd0;
+            zcount      <= 13'd0;
+            first_slot(8'd0);
+            case (command)
+                3'd0: phase <= P_INIT;
+                3'd1: begin
+                    phase  <= P_SYX;
+                    gm     <= 3'd0;
+                    gb     <= 12'd0;
+                    um     <= 3'd0;
+                    ud     <= 5'd0;
+                end
+                3'd2: begin
+                    phase    <= P_SCAN;
+                    pivots   <= 7'd0;
+                    pivots_m <= 3'd0;
+                    pivots_d <= 5'd0;
+                    scan_m   <= 3'd0;
+                    scan_d   <= 5'd0;
+                    scan_six <= 3'd0;
+                end
+                3'd3: begin
+                    phase  <= P_MRS;
+                    um     <= 3'd0;
+                    ud     <= 5'd0;
+                    for (h = 0; h < 6; h = h + 1) begin
+                        head_col[h] <= (h < 3) ? base_b + h[6:0] : base_a + h[6:0] - 7'd3;
+                        head_z[h]   <= (h < 3) ? {6'd0, base_b + h[6:0]} : {6'd0, base_a + h[6:0] - 7'd3};
+                    end
+                end
+                default: phase <= P_DONE;
+            endcase
         end
 
         P_WAIT: begin
