@@ -67,7 +67,7 @@ record names its own commit.
 | HyperRAM controller, log writer, dump | RTL, 1,200 checks pass | `make tb-hram` |
 | fp36 primitives | RTL, 400,000 vectors pass, 20,000 through the synthesized adder and reciprocal | `make tb-fp36`, `make tb-fp36-netlist` |
 | QR Givens array, 12 lanes | RTL, 74,512 checks pass | `make tb-qr` |
-| Covariance unit, 6 lanes, column map σ, `update_dmin` port | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-area-1` |
+| Covariance unit, 6 lanes, column map σ, `update_dmin` port | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-area-1`, `runs/cov-timing-1` |
 | Null-space projection | RTL, 12 cases pass | `make tb-proj` |
 | Track store, 256 slots | RTL, 72 cases pass | `make tb-track` |
 | Track engine (triangulation and builder rows), two instances | RTL, 51 cases pass | `make tb-eng` |
@@ -122,7 +122,7 @@ added come from `runs/ooc-grade8-2` (8fe598a), the others from
 | null_proj | 5812 | 5433 | 4 | 8 | 120.00 | 135.17 |
 | track_engine | 3117 | 2578 | 13 | 4 | 120.00 | 117.26 (missed) |
 | core_log | 1584 | 582 | 2 | 0 | 120.00 | 128.60 |
-| cov_unit | 20061 | 14881 | 56 | 24 | 120.00 | 85.80 (missed, below 90) |
+| cov_unit | 20184 | 14881 | 56 | 24 | 120.00 | 103.47 (missed, `runs/cov-timing-1`) |
 | qr_array | 32938 | 27556 | 24 | 56 | 120.00 | 118.46 (missed, 101.32 to 118.46 on 3 seeds) |
 | fp36_add | 616 | 388 | 0 | 0 | 120.00 | 150.20 |
 | fp36_sub | 615 | 388 | 0 | 0 | 120.00 | 143.14 |
@@ -169,12 +169,12 @@ Missed targets
 2. Because of 1, the whole design has not been placed and routed, so no clock
    of the whole design, no crossing of the core and no floorplan has been
    checked by a tool, and the release runs that need a bitstream cannot run.
-3. Covariance unit out-of-context frequency: 85.80, 94.53, 87.54 and
-   101.42 MHz on seeds 1 to 4 (`runs/ooc-grade8-2`), below the 90 MHz core
-   clock on two of them and far from the 120 MHz target. Its author measured 104.5 to
-   112.8 MHz on the same logic before a declaration was reordered for Icarus
-   (`runs/cov-area-1`). The worst path runs from the phase register through
-   the command decision, mostly in routing.
+3. Covariance unit out-of-context frequency: 103.47, 106.00 and 109.16 MHz
+   on seeds 1 to 3 against the 120 MHz target, after its command decision was
+   registered (`runs/cov-timing-1`); before that change it reached only 85.80
+   to 101.42 MHz on four seeds (`runs/ooc-grade8-2`). The worst paths now run
+   from the update's issue logic into the reset pin of `issue_pair`, mostly in
+   routing.
 4. QR array out-of-context frequency: 118.46, 101.32 and 111.12 MHz on
    seeds 1 to 3 against 120 (`runs/ooc-grade8-2`); its author's run of the
    same RTL reached 121.49 on seed 1. The factor read port limits it.
