@@ -58,6 +58,14 @@ $(BUILD)/lint/%.log: $(BUILD)/lint/inputs.sha256
 # are joined and flattened into one. A block takes its parameter defaults, and
 # flow/join.py fails on an instance that overrides them.
 YOSYS := TMPDIR=/tmp TERM=xterm yosys
+
+# Adders and compares of up to SHORT_ALU bits are mapped to LUTs. A carry
+# chain costs two more CCU2C in nextpnr (the constant carry-in and the carry
+# brought out), which outweighs the chain on short words.
+SHORT_ALU := 8
+synth_script = synth_ecp5 -top $(1) -run :map_gates; \
+  techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=$(SHORT_ALU) %i; \
+  synth_ecp5 -top $(1) -run map_gates: -json $(2)
 SYNTH_BLOCKS := $(shell awk -F'\t' '!/^\#/ && $$1 != "block" && NF {print $$1}' flow/synth_blocks.tsv 2>/dev/null)
 SYNTH_JOBS := 8
 
@@ -71,12 +79,12 @@ $(BUILD)/synth/inputs.sha256: FORCE
 
 $(BUILD)/synth/block-%.json: $(BUILD)/synth/inputs.sha256
 	$(YOSYS) -q -l $(BUILD)/synth/block-$*.log \
-	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); synth_ecp5 -top $* -json $@; check -assert"
+	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); $(call synth_script,$*,$@); check -assert"
 
 $(BUILD)/synth/glue.json: $(BUILD)/synth/inputs.sha256
 	$(YOSYS) -q -l $(BUILD)/synth/glue.log \
 	  -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); $(if $(SYNTH_BLOCKS),blackbox $(SYNTH_BLOCKS);) \
-	      synth_ecp5 -top $(TOP) -json $@; check -assert"
+	      $(call synth_script,$(TOP),$@); check -assert"
 
 $(BUILD)/synth/parts.done: $(BUILD)/synth/inputs.sha256
 	$(MAKE) --no-print-directory -j$(SYNTH_JOBS) $(BUILD)/synth/glue.json $(SYNTH_BLOCKS:%=$(BUILD)/synth/block-%.json)
@@ -121,7 +129,7 @@ $(BUILD)/ooc/%/inputs.sha256: FORCE
 $(BUILD)/ooc/%/exit-status: $(BUILD)/ooc/%/inputs.sha256
 	rm -f $(@D)/unit.json $(@D)/nextpnr.log $(@D)/report.json $(@D)/routed.json
 	$(YOSYS) -q -l $(@D)/yosys.log -p "read_verilog $(RTL_INCLUDES) $(RTL_FILES); \
-	  synth_ecp5 -top $(call unit_field,$*,2) -json $(@D)/unit.json; check -assert"
+	  $(call synth_script,$(call unit_field,$*,2),$(@D)/unit.json); check -assert"
 	status=0; \
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --out-of-context --freq $(call unit_field,$*,4) \
 	  --json $(@D)/unit.json --placer static --threads 1 --seed $(PNR_SEED) --write $(@D)/routed.json \
