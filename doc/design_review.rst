@@ -23,7 +23,7 @@ is listed in the README's known issues until it does.
      - high
      - The deadline runs from the strobe, with 10 ms for the host (assumed)
        and 23.3 ms for the engine. Grade 8 uses 12 QR lanes and 6 update
-       lanes, grade 7 14 and 8.
+       lanes, grade 7 14 and 8. Row 22 later cut grade 8 to 10 QR lanes.
      - Top-level full-load run, strobe to applied update with the host at
        10 ms, at 90 MHz and at 75 MHz (``full_load_frame``). Run at the
        core's ports at 90 MHz (``tb-core-full``, runs/full-load-1); 75 MHz
@@ -216,3 +216,20 @@ is listed in the README's known issues until it does.
        is listed as a known issue.
      - Float64 scaled-fold comparison on full-load and start-up frames
        (the pivot-order run record), and ``make accuracy``
+   * - 22
+     - With 12 QR lanes the whole filter needs 92,763 logic cells after
+       synthesis and packing, against the 83,640 of the LFE5U-85F
+       (runs/synth-whole-1), so it cannot be placed. A lane takes about
+       2,900 logic cells (two fp36 adders, two coefficient multipliers and
+       four 36-bit delay lines), and the array about 34,400 against the
+       requirements' estimate of 15,000 LUTs.
+     - high
+     - Grade 8 uses 10 QR lanes. A dense row then takes 529 lane groups
+       instead of 419, because the last of ten groups holds six columns, so
+       a dense full-load frame takes 1.50 M cycles (16.6 ms) instead of
+       1.19 M. The delay lines moved into block RAM and flip-flops, and
+       adders of up to 8 bits into LUTs. Grade 7 cannot widen the array on
+       this device, so its frame budget stays open.
+     - ``tb-qr`` at 10, 11, 12 and 14 lanes, the full-load run at the core's
+       ports (runs/full-load-2) and synthesis and packing
+       (runs/synth-whole-2)

@@ -40,7 +40,7 @@ including in the same cycle. factor_ready drops at the next frame_start.
    =========  =======  ==================================================
    Parameter  Default  Meaning
    =========  =======  ==================================================
-   LANES      12       pair lanes, 14 for the grade 7 image
+   LANES      10       pair lanes, 10 to 16, 14 for the grade 7 image
    SLOT_BITS  5        rows in flight are 2^SLOT_BITS (32)
    =========  =======  ==================================================
 
@@ -51,9 +51,12 @@ The array holds the factor as LANES column banks. Lane l owns every rotated
 column j (1 ≤ j ≤ 96) with (j − 1) mod LANES = l, both its factor elements
 r̄_kj (k < j) and the words x_j of the rows in flight. Column j belongs to
 group g = (j − 1) div LANES, so one group is a set of LANES columns that the
-lanes can rotate in one cycle. With 12 lanes, column 40 is in lane 3 and
-group 3, and the residual (column 96) is in lane 11 and group 7. Column 0 is
-never rotated, only vectored, so it has no lane.
+lanes can rotate in one cycle. There are GROUPS = ⌈96 / LANES⌉ groups, and
+the group number is ⌈log2 GROUPS⌉ bits wide: 4 bits for the 10 groups of
+10 lanes and the 9 of 11 lanes, 3 bits for the 8 of 12 lanes and the 7 of 14
+lanes. With 10 lanes, column 40 is in lane 9 and group 3, and the residual
+(column 96) is in lane 5 and group 9, a last group of only six columns.
+Column 0 is never rotated, only vectored, so it has no lane.
 
 A row record arrives as δ, x_0 .. x_95 and the residual. The loader takes a
 free slot, keeps δ and x_0 in the slot's own words, and gathers the other 96
@@ -110,14 +113,33 @@ Lane pipeline
 ~~~~~~~~~~~~~
 
 Every lane runs the same fixed pipeline. The issue stage broadcasts the
-controls of each stage (coefficients, write enables and the write addresses)
-at the stage where they are used, so the lane keeps only its data. The data
-delays are in distributed memory. The write enables travel in flip-flops with
-a reset, and the words that only travel with them (slot, group, pivot, s̄ and
-the capture lane number) in distributed-memory delays. The word x'_{k+1} is
-taken from the capture lane by a multiplexer over the lanes behind the
-registered lane number, and the factor read word is an OR of the lanes and
-of d_k, which are zero unless selected.
+controls of each stage (coefficients, write enables and the read and write
+addresses) at the stage where they are used, so the lane keeps only its data.
+The write enables travel in flip-flops with a reset. Of the words that only
+travel with them, the slot, group, pivot and capture lane number to stage 15
+are in distributed-memory delays. The row word address (to stage 5), the
+group and pivot on to stage 26, s̄ and the slot in the COOL line are in
+flip-flop lines, which cost no logic cells. The word x'_{k+1} is taken from the
+capture lane by a multiplexer over the lanes behind the registered lane
+number, and the factor read word is an OR of the lanes and of d_k, which are
+zero unless selected.
+
+The lane reads r̄_kj at issue and x_j five cycles later, so that x_j comes out
+of its block just in time for the subtractor at stage 8 and needs no delay
+line. The later read cannot see a newer write to the same word. The only
+issue that writes x_j of a row before the row's next read of it is the
+row's own previous pivot, which issued at least 27 cycles earlier (COOL and
+the pick pipeline) and wrote at its stage 15. The x' of the issue itself is
+written at stage 15, after the read. The loader writes only slots that hold
+no row, and a slot is freed no sooner than COOL cycles after its row's last
+issue, long after that issue's read at stage 7.
+
+Three data delays are left in each lane. The old x_j for the second form
+(stage 8 to 15) and r̄ on its way to the adder (stage 9 to 20) each take a
+DP16KD in 512 x 36 pseudo dual-port mode, of which they use 8 and 16 words.
+Behind the block a fabric register keeps the output registered. r̄ from its
+fabric register to the inject point (stage 3 to 9) is a line of six
+flip-flop stages, which costs no logic cells.
 
 .. table:: Lane stages, counted from issue
 
@@ -125,9 +147,12 @@ of d_k, which are zero unless selected.
    Stage    Work
    =======  ==============================================================
    0        issue: slot, group, pivot, pass
-   1        factor and row memory addresses
-   2        block outputs
-   3        r̄_kj and x_j in fabric registers
+   1        factor memory address
+   2        factor block output
+   3        r̄_kj in a fabric register
+   6        row memory address
+   7        row block output
+   8        x_j in a fabric register
    3 - 8    rmul A: c_x r̄ (coef(c̄) r̄ in the second pass)
    8 - 15   sub: x' = x − c_x r̄
    9        second form: the second pass's product replaces r̄
@@ -137,9 +162,9 @@ of d_k, which are zero unless selected.
    27       r̄' written to the factor memory
    =======  ==============================================================
 
-The block outputs are registered once more in the fabric (stage 3), because
-the DP16KD output delay of about 4.3 ns leaves too little of a 120 MHz cycle
-for the multiplier's operand logic behind it.
+The block outputs are registered once more in the fabric (stages 3 and 8),
+because the DP16KD output delay of about 4.3 ns leaves too little of a
+120 MHz cycle for the multiplier's operand logic behind it.
 
 Vectoring pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -219,13 +244,13 @@ The result is a wavefront. One pivot of one row takes at least about 90
 cycles from the first issue of the previous pivot (15 to the capture, a few in
 the vectoring arbiter, 66 in the vectoring pipeline, 5 in the pick), so a row
 needs at least 8,600 cycles to cross all 96 pivots. The lanes, on the other
-hand, finish a row's work in about 420 cycles, so some 20 rows at different
-pivots are needed to keep them busy. The early pivots give each row long
-bursts (eight groups at pivot 0) and the late pivots short ones (one group
-from pivot 84 on), so rows near the end of the factor fill the gaps that rows
-near the start leave. In the full-load run below the ring held 31 or 32 rows
-throughout, and a row stayed about 13,700 cycles, the rest being the wait for
-the lanes.
+hand, finish a row's work in about 530 cycles at 10 lanes (420 at 12), so
+some 16 rows at different pivots are needed to keep them busy. The early
+pivots give each row long bursts (ten groups at pivot 0 with 10 lanes) and
+the late pivots short ones (one group from pivot 90 on), so rows near the end
+of the factor fill the gaps that rows near the start leave. In a full-load
+run at 12 lanes the ring held 31 or 32 rows throughout, and a row stayed
+about 13,700 cycles, the rest being the wait for the lanes.
 
 Memory map
 ----------
@@ -235,8 +260,9 @@ Memory map
    ================  =====================  ==========  ======================
    Memory            Place                  Words       Address
    ================  =====================  ==========  ======================
-   factor r̄_kj       DP16KD, one per lane   ≤ 432       base(g) + k
-   row words x_j     DP16KD, one per lane   256         8 slot + g
+   factor r̄_kj       DP16KD, one per lane   ≤ 510       base(g) + k
+   row words x_j     DP16KD, one per lane   512         2^G slot + g
+   lane delays       DP16KD, two per lane   8 and 16    write and read pointer
    d_k               distributed, vector    96          k, six banks of 16
    pivot written     distributed, 2 copies  96 bits     k
    x_k, δ            distributed, slots     32 each     slot
@@ -246,46 +272,79 @@ Memory map
 
 The factor columns are packed one after another in each lane, column j with
 its j elements for k = 0 .. j − 1, so column group g of lane l starts at
-base(g) = LANES g(g − 1)/2 + g(l + 1). With 12 lanes, lane 3 holds column 40
-(group 3) from address 48, and r̄_17,40 is at address 65. Lane 11 holds the
-most, 432 words, and the 14-lane array at most 378, so one 512 x 36 block a
-lane is enough. The factor read port uses the same address through the
-lane's read port, while the array is idle.
+base(g) = LANES g(g − 1)/2 + g(l + 1), which each lane builds as a table of
+GROUPS entries. With 10 lanes, lane 9 holds columns 10, 20 and 30 ahead of
+column 40 (group 3), so column 40 starts at address 60 and r̄_17,40 is at
+address 77.
+
+.. table:: Fullest lane's factor words
+
+   =======  ======  ====  =====
+   Lanes    Groups  Lane  Words
+   =======  ======  ====  =====
+   10       10      5     510
+   11       9       7     468
+   12       8       11    432
+   14       7       11    378
+   =======  ======  ====  =====
+
+One 512 x 36 block a lane is therefore enough from 10 lanes up. Nine lanes
+would need 561 words in lane 5, and qr_lane does not elaborate when a lane's
+factor exceeds 512 words (it instantiates a module that does not exist, which
+stops Yosys and Verilator alike). qr_array stops the same way above 16 lanes,
+where the four-bit lane numbers end. The factor read port uses the same
+address through the lane's read port, while the array is idle.
+
+The row memory is addressed by slot and group, the group in the low G bits
+(G = 4 at 10 and 11 lanes, 3 at 12 and 14). That is 512 words at 10 and 11
+lanes and 256 at 12 and 14, one block either way.
 
 Both memories of a lane need one read and one write a cycle, so each is one
-DP16KD in its 512 x 36 pseudo dual-port mode. That is 24 blocks at 12 lanes,
-the budget, and 28 at 14 lanes.
+DP16KD in its 512 x 36 pseudo dual-port mode, and with the two delay lines a
+lane takes four blocks. That is 40 blocks at 10 lanes, 48 at 12 and 56 at 14.
 
 Frame budget
 ------------
 
-A dense row issues sum over k of (groups left at pivot k) groups: 432 at 12
-lanes and 390 at 14 lanes, against an ideal 388 and 333 for 4,656 pairs. A
-zero pivot (the anchor's three position columns, which every row has) issues
-one group instead, and the loader costs one bubble per group. Second-form
-pivots issue each group twice. With the three anchor pivots a row costs
-432 − 21 + 8 = 419 issue cycles at 12 lanes and 390 − 18 + 7 = 379 at 14.
+A dense row issues sum over k of (groups left at pivot k) groups: 546 at 10
+lanes, 492 at 11, 432 at 12 and 390 at 14, against an ideal 466, 424, 388
+and 333 for 4,656 pairs. Ten lanes lose the most to rounding, because their
+last group holds only six columns and every burst ends with it. A zero
+pivot (the anchor's three position columns, which every row has) issues one
+group instead, and the loader costs one bubble per group. Second-form pivots
+issue each group twice. With the three anchor pivots a row costs
+546 − 27 + 10 = 529 issue cycles at 10 lanes, 492 − 24 + 9 = 477 at 11,
+432 − 21 + 8 = 419 at 12 and 390 − 18 + 7 = 379 at 14.
 
-A full-load frame of 2,784 random rows with the anchor columns zero was run
-through the array in Verilator, from frame_start to factor_ready, with the row
-stream never stalling. The frame had 265 second-form pivots. This run measured
-time only, and its factor was not compared with a sequential fold.
+A full-load frame of 2,784 random rows with the anchor columns zero (216
+second-form pivots) was run through the array in Verilator at 10, 11 and 12
+lanes, from frame_start to factor_ready, with the row stream never stalling.
+Every factor word, sat_flag and second_form_count matched the sequential fold
+at each lane count. The committed testbench holds at most 65,536 row words
+and ends a frame after 500,000 cycles, so these runs used a copy of it with
+both limits raised and a print at factor_ready. The 14-lane row is from an
+earlier frame of the same kind with 265 second-form pivots, which measured
+time only.
 
 .. table:: Full-load frame
 
-   =======  ==========  ===============  =========  ===========  ==============
-   Lanes    Clock       Cycles           Time       Budget       Lane use
-   =======  ==========  ===============  =========  ===========  ==============
-   12       90 MHz      1,187,950        13.20 ms   14.1 ms      85.5 %
-   14       75 MHz      1,075,255        14.34 ms   14.5 ms      81.0 %
-   =======  ==========  ===============  =========  ===========  ==============
+   =======  ==========  ===============  =========  ==============
+   Lanes    Clock       Cycles           Time       Lane use
+   =======  ==========  ===============  =========  ==============
+   10       90 MHz      1,495,429        16.62 ms   81.5 %
+   11       90 MHz      1,349,719        15.00 ms   82.1 %
+   12       90 MHz      1,187,596        13.20 ms   85.6 %
+   14       75 MHz      1,075,255        14.34 ms   81.0 %
+   =======  ==========  ===============  =========  ==============
 
 Lane use is the useful pair count (4,656 less the 276 of the anchor pivots, a
-row) over lanes times cycles. The counts are 1.8 % (12 lanes) and 1.9 % (14
-lanes) above 2,784 rows times 419 and 379 cycles. The difference is the time
-the first row needs to cross all pivots and the last one to drain, and the
-second-form passes. Against the plan's dense figure of
-12.96 M pairs (1.08 M cycles) the 12-lane frame runs at 91 %.
+row) over lanes times cycles. The counts are 1.5 % (10 lanes), 1.6 % (11),
+1.8 % (12) and 1.9 % (14) above 2,784 rows times the issue cycles of a row.
+The difference is the time the first row needs to cross all pivots and the
+last one to drain, and the second-form passes. Against the plan's dense
+figure of 12.96 M pairs the 12-lane frame runs at 91 % and the 10-lane frame
+at 87 %. The 12-lane count is the same before and after the delay lines were
+changed, cycle for cycle.
 
 A row needs 96 vectorings, which take 288 cycles of the pipeline at one start
 every third cycle, so the pipeline is about 70 % busy at full load and does
@@ -295,7 +354,7 @@ Multipliers
 ~~~~~~~~~~~
 
 Each lane has two rotation multiplies of two MULT18X18D. The vectoring has
-two full multipliers of four, 56 in all at 12 lanes against a budget of 52.
+two full multipliers of four, 48 in all at 10 lanes and 56 at 12 lanes.
 The budget's single multiplier for the vectoring cannot keep up: a vectoring
 has six products, and a frame has 2,784 x 96 = 267,264 vectorings, so one
 multiplier would need 1.6 M cycles, more than the whole lane time. Two
@@ -304,6 +363,64 @@ uses 64 (grade 7 total 152 of 156 with the other units as planned).
 
 Resources and timing
 --------------------
+
+The 10-lane array was synthesized alone with the build flow's recipe (Yosys
+0.69 synth_ecp5, adders of up to 8 bits in LUTs) and packed with
+nextpnr-ecp5 0.11.1 --pack-only, out of context on the LFE5U-85F. The middle
+column is the same RTL at 10 lanes with the delay lines as they were at 12
+lanes (four distributed-memory delays a lane and the row word read at
+stage 1), which separates the lane count from the delay lines.
+
+.. table:: qr_array, packed out of context
+
+   ==============  ==========  ============  ==========
+   Resource        12 lanes    10 lanes,     10 lanes
+                               old delays
+   ==============  ==========  ============  ==========
+   TRELLIS_COMB    34,435      30,542        27,154
+   TRELLIS_FF      27,548      24,088        26,032
+   DP16KD          24          20            40
+   MULT18X18D      56          48            48
+   DPR16X4         657         585           204
+   ==============  ==========  ============  ==========
+
+At 10 lanes the changes save 3,388 logic cells for 20 blocks and 1,944
+flip-flops. The lane delays give 2,476 cells for 1,305 flip-flops (x_delay_a
+gone, two block delays and one flip-flop line a lane). The array's own short
+lines (the r̄ write address, s̄, the COOL line and c_x in the vectoring
+pipeline, moved from distributed memory to flip-flops) give 166 cells for
+634 flip-flops. The vectoring candidate's slot number, encoded ahead of its
+register (see below), gave 746 cells for 5 flip-flops in this run, more than
+the encoder itself, so part of it is Yosys mapping the neighbouring logic
+differently. The 204 distributed memories left are the per-slot words of
+qr_array and qr_vector, the d_k banks, the pivot-written bits and the two
+15-stage broadcast delays.
+
+The build flow's run (``make ooc UNIT=qr_array``, nextpnr-ecp5 0.11.1, static
+placer, 120 MHz) placed and routed the 10-lane array on three seeds.
+
+.. table:: qr_array, 10 lanes, out of context
+
+   ====  ========  ==========================================================
+   Seed  Fmax      Limiting path
+   ====  ========  ==========================================================
+   1     122.70    vectoring eligibility, oldest-slot chain, slot encoder
+   2     114.89    the same
+   3     110.05    the same
+   ====  ========  ==========================================================
+
+Before the slot number was encoded ahead of the register, the same RTL gave
+118.98, 121.92 and 111.23 MHz on seeds 1 to 3, limited on seeds 1 and 3 by
+the path from the candidate through the encoder and the x_k and δ slot
+memories into qr_vector (8.4 ns, of which 7.1 ns routing). The array meets
+the 90 MHz core clock on every seed, and the 120 MHz out-of-context target on
+seed 1 only. The 26,000 flip-flops placed without trouble.
+
+Twelve lanes
+~~~~~~~~~~~~
+
+The figures from here to the critical paths were measured on the 12-lane
+array before the lane count and the delay lines changed.
 
 The array was synthesized with Yosys 0.69 (synth_ecp5) and placed and routed
 alone with nextpnr-ecp5 0.11.1, out of context on the LFE5U-85F (CABGA381,
@@ -384,22 +501,22 @@ the largest first:
 
 .. table:: Own logic by block, LUT4 equivalents (flip-flops)
 
-   ==============================================  ============  ============
-   Block                                           Before        After
-   ==============================================  ============  ============
-   slot state, per-slot words and their writes     2,718 (2,168) 1,333 (1,111)
-   eligibility                                     1,053 (95)    496 (95)
-   arbiters (oldest, encode, pick registers)       894 (151)     866 (190)
-   loader                                          493 (0)       47 (864)
-   capture and factor read                         469 (105)     287 (105)
-   group and lane decodes, lane masks              380 (0)       290 (0)
-   burst state and pivot-written bits              52 (102)      57 (128)
-   broadcast lines and lane coefficient copies     28 (1,997)    54 (1,133)
-   frame control                                   26 (14)       26 (14)
-   cells without a source line                     419 (0)       964 (0)
-   qr_vector (whole)                               1,081 (1,113) 843 (1,185)
-   twelve lanes (without delays)                   3,540 (1,224) 2,124 (1,224)
-   ==============================================  ============  ============
+   ==============================================  =============  =============
+   Block                                           Before         After
+   ==============================================  =============  =============
+   slot state, per-slot words and their writes     2,718 (2,168)  1,333 (1,111)
+   eligibility                                     1,053 (95)     496 (95)
+   arbiters (oldest, encode, pick registers)       894 (151)      866 (190)
+   loader                                          493 (0)        47 (864)
+   capture and factor read                         469 (105)      287 (105)
+   group and lane decodes, lane masks              380 (0)        290 (0)
+   burst state and pivot-written bits              52 (102)       57 (128)
+   broadcast lines and lane coefficient copies     28 (1,997)     54 (1,133)
+   frame control                                   26 (14)        26 (14)
+   cells without a source line                     419 (0)        964 (0)
+   qr_vector (whole)                               1,081 (1,113)  843 (1,185)
+   twelve lanes (without delays)                   3,540 (1,224)  2,124 (1,224)
+   ==============================================  =============  =============
 
 The cells without a source line are mostly the capture multiplexer and
 the read multiplexers of the slot memories, which lose their source in
@@ -416,7 +533,8 @@ Critical paths
 ~~~~~~~~~~~~~~
 
 Each path below limited a run and was then pipelined or restructured. The
-4-lane array was used for quick runs, the 12-lane array for the figures above.
+4-lane array was used for quick runs, the 12- and 10-lane arrays for the
+figures above.
 
 .. table:: Paths found and their fixes
 
@@ -445,6 +563,10 @@ Each path below limited a run and was then pipelined or restructured. The
                      levels, lanes placed far apart                two LUT levels
    12      116.74    factor read: block output, group OR, final    not fixed (port latency)
                      OR (4.1 ns block, 4.1 ns routing)
+   10      111.23    vectoring candidate through the slot          slot number encoded ahead of the
+                     encoder and slot memories into qr_vector      candidate register
+   10      110.05    vector_ok through the oldest-slot chain and   not fixed
+                     the slot encoder
    ======  ========  ===========================================  =============================================
 
 The per-lane copies of the coefficient and select registers, kept from

@@ -7,7 +7,7 @@
 `include "fp36_latency.vh"
 
 module qr_array #(
-    parameter LANES     = 12,
+    parameter LANES     = 10,
     parameter SLOT_BITS = 5
 ) (
     input  wire        clk,
@@ -34,10 +34,12 @@ module qr_array #(
 );
 
     localparam SLOTS  = 1 << SLOT_BITS;
-    localparam GROUPS = (96 + LANES - 1) / LANES;
+    localparam GROUPS     = (96 + LANES - 1) / LANES;
+    localparam GROUP_BITS = $clog2(GROUPS);
 
     localparam [31:0] GROUPS_LESS = GROUPS - 1;
-    localparam [2:0]  LAST_GROUP  = GROUPS_LESS[2:0];
+    localparam [GROUP_BITS-1:0] LAST_GROUP = GROUPS_LESS[GROUP_BITS-1:0];
+    localparam [GROUP_BITS-1:0] GROUP_ONE  = 1;
     localparam [31:0] LANES_LESS  = LANES - 1;
     localparam [3:0]  LAST_LANE   = LANES_LESS[3:0];
 
@@ -56,25 +58,32 @@ module qr_array #(
     // which puts every read of r̄ after its write at stage S_R.
     localparam COOL = S_R - 5;
 
+    // Lane numbers are four bits wide
+    generate
+        if (LANES > 16) begin : lane_check
+            qr_array_lanes_above_16 unsupported_lanes ();
+        end
+    endgenerate
+
     integer i;
 
     // Group and lane of a rotated column j = LANES g + lane + 1, written as a
     // table of the 96 columns, which maps to fewer LUTs than compares
-    function [2:0] group_of;
+    function [GROUP_BITS-1:0] group_of;
         input [6:0] column;
         integer n;
         reg   [3:0] lane;
-        reg   [2:0] group;
+        reg   [GROUP_BITS-1:0] group;
         begin
-            group_of = 3'd0;
+            group_of = {GROUP_BITS{1'b0}};
             lane     = 4'd0;
-            group    = 3'd0;
+            group    = {GROUP_BITS{1'b0}};
             for (n = 1; n <= 96; n = n + 1) begin
                 if ({25'd0, column} == n)
                     group_of = group;
                 if (lane == LAST_LANE) begin
                     lane  = 4'd0;
-                    group = group + 3'd1;
+                    group = group + GROUP_ONE;
                 end else
                     lane = lane + 4'd1;
             end
@@ -98,7 +107,7 @@ module qr_array #(
 
     // Lanes of a group whose column exists (j <= 96)
     function [LANES-1:0] group_mask;
-        input [2:0] group;
+        input [GROUP_BITS-1:0] group;
         integer n;
         begin
             for (n = 0; n < LANES; n = n + 1)
@@ -108,14 +117,14 @@ module qr_array #(
 
     // First rotated column of a group
     function [6:0] first_column;
-        input [2:0] group;
+        input [GROUP_BITS-1:0] group;
         integer n;
         reg   [6:0] column;
         begin
             first_column = 7'd1;
             column       = 7'd1;
-            for (n = 0; n < 8; n = n + 1) begin
-                if (group == n[2:0])
+            for (n = 0; n < GROUPS; n = n + 1) begin
+                if ({{(32 - GROUP_BITS){1'b0}}, group} == n)
                     first_column = column;
                 column = column + {3'd0, LAST_LANE} + 7'd1;
             end
@@ -186,11 +195,11 @@ module qr_array #(
     reg  [6:0]           word;
     reg  [36*LANES-37:0] group_shift;
     reg  [3:0]           group_lane;
-    reg  [2:0]           group_index;
+    reg  [GROUP_BITS-1:0] group_index;
     reg                  pend_valid, pend_sched, pend_last;
     reg  [4:0]           pend_wait;
     reg  [SLOT_BITS-1:0] pend_slot;
-    reg  [2:0]           pend_group;
+    reg  [GROUP_BITS-1:0] pend_group;
     reg  [35:0]          pend_data  [0:LANES-1];
 
     reg                  cap_valid;
@@ -224,7 +233,7 @@ module qr_array #(
     reg                  cur_valid, cur_pass, cur_form, cur_identity;
     reg  [SLOT_BITS-1:0] cur_slot;
     reg  [6:0]           cur_pivot;
-    reg  [2:0]           cur_group, cur_first, cur_end;
+    reg  [GROUP_BITS-1:0] cur_group, cur_first, cur_end;
     reg  [25:0]          cur_cx, cur_sbar, cur_cbar;
     reg  [LANES-1:0]     cur_first_mask;
     reg                  cur_fresh, cur_catch;
@@ -331,7 +340,7 @@ module qr_array #(
     // Burst of groups for one row and pivot. cur_last marks the burst's last
     // issue a cycle ahead, because take_next fans out to every cur register.
     wire [53:0] next_coef  = coef_mem[next_slot];
-    wire [2:0]  next_first = group_of(next_pivot + 7'd1);
+    wire [GROUP_BITS-1:0] next_first = group_of(next_pivot + 7'd1);
     wire [3:0]  next_lane  = lane_of(next_pivot + 7'd1);
     wire [LANES-1:0] next_mask = group_mask(next_first);
 
@@ -366,8 +375,8 @@ module qr_array #(
                 cur_last <= cur_group == cur_end;
             end else begin
                 cur_pass  <= 1'b0;
-                cur_group <= cur_group + 3'd1;
-                cur_last  <= cur_group + 3'd1 == cur_end && !cur_form;
+                cur_group <= cur_group + GROUP_ONE;
+                cur_last  <= cur_group + GROUP_ONE == cur_end && !cur_form;
             end
         end
     end
@@ -415,7 +424,8 @@ module qr_array #(
 
     wire [SLOT_BITS-1:0] x_slot;
     wire [3:0]           x_lane;
-    wire [2:0]           x_group, r_group;
+    wire [GROUP_BITS-1:0] x_group, r_group, x_read_group;
+    wire [SLOT_BITS-1:0] x_read_slot;
     wire [6:0]           r_pivot, x_pivot;
     wire [25:0]          b_coef;
 
@@ -425,19 +435,28 @@ module qr_array #(
         .out ({x_slot, x_lane})
     );
 
-    qr_delay #(.WIDTH(10), .DELAY(S_X)) place_delay_x (
+    // The row word address reaches the lanes at stage 5, because the lanes
+    // read the word as late as the subtractor allows
+    qr_delay #(.WIDTH(SLOT_BITS + GROUP_BITS), .DELAY(R_LAT), .STYLE("register")) word_delay (
+        .clk (clk),
+        .in  ({cur_slot, cur_group}),
+        .out ({x_read_slot, x_read_group})
+    );
+
+    qr_delay #(.WIDTH(GROUP_BITS + 7), .DELAY(S_X)) place_delay_x (
         .clk (clk),
         .in  ({cur_group, cur_pivot}),
         .out ({x_group, x_pivot})
     );
 
-    qr_delay #(.WIDTH(10), .DELAY(S_R - 1 - S_X)) place_delay_r (
+    // Flip-flop lines, no logic cells
+    qr_delay #(.WIDTH(GROUP_BITS + 7), .DELAY(S_R - 1 - S_X), .STYLE("register")) place_delay_r (
         .clk (clk),
         .in  ({x_group, x_pivot}),
         .out ({r_group, r_pivot})
     );
 
-    qr_delay #(.WIDTH(26), .DELAY(S_X - 1)) coef_b_delay (
+    qr_delay #(.WIDTH(26), .DELAY(S_X - 1), .STYLE("register")) coef_b_delay (
         .clk (clk),
         .in  (cur_identity ? 26'd0 : cur_sbar),
         .out (b_coef)
@@ -477,7 +496,7 @@ module qr_array #(
     end
 
     // Factor read request
-    wire [2:0] read_group  = group_of(factor_col);
+    wire [GROUP_BITS-1:0] read_group = group_of(factor_col);
     wire       read_now    = factor_read && factor_ready;
 
     reg        read_q;
@@ -509,13 +528,15 @@ module qr_array #(
             qr_lane #(
                 .LANES     (LANES),
                 .LANE      (l),
-                .SLOT_BITS (SLOT_BITS)
+                .SLOT_BITS (SLOT_BITS),
+                .GROUP_BITS (GROUP_BITS)
             ) pair (
                 .clk          (clk),
-                .issue_slot   (cur_slot),
                 .issue_group  (cur_group),
                 .issue_pivot  (cur_pivot),
                 .issue_fresh  (cur_fresh),
+                .x_read_slot  (x_read_slot),
+                .x_read_group (x_read_group),
                 .coef_a       (coef_a),
                 .rmul_a_check (line_active[S_RMUL_A][l]),
                 .inject       (line_inject[S_INJECT-1]),
@@ -587,16 +608,19 @@ module qr_array #(
     end
 
     // Vectoring, one start every third cycle. The slot started last is
-    // masked out of the lagging eligibility word.
+    // masked out of the lagging eligibility word. The candidate's slot number
+    // is encoded ahead of its register, which keeps the encoder out of the
+    // path from the candidate through the slot memories into qr_vector.
     reg  [1:0]           phase;
     reg                  vcand_valid;
     reg  [SLOTS-1:0]     vcand, started;
+    reg  [SLOT_BITS-1:0] vcand_slot;
     reg                  skip_q;
     reg  [SLOT_BITS-1:0] skip_slot;
     reg  [6:0]           vcand_pivot, skip_pivot;
 
     wire [SLOTS:0]       vector_new = oldest(vector_ok & ~started, after_head);
-    wire [SLOT_BITS-1:0] vpick_slot = encode(vcand);
+    wire [SLOT_BITS-1:0] vpick_slot = vcand_slot;
     wire vec_go    = phase == 2'd0 && vcand_valid;
     wire vec_skip  = |(vcand & (x_zero | w_zero));
     wire vec_start = vec_go && !vec_skip;
@@ -619,12 +643,14 @@ module qr_array #(
             phase       <= 2'd0;
             vcand_valid <= 1'b0;
             vcand       <= {SLOTS{1'b0}};
+            vcand_slot  <= {SLOT_BITS{1'b0}};
             started     <= {SLOTS{1'b0}};
             skip_q      <= 1'b0;
         end else begin
             phase       <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
             vcand_valid <= vector_new[SLOTS];
             vcand       <= vector_new[SLOTS-1:0];
+            vcand_slot  <= encode(vector_new[SLOTS-1:0]);
             started     <= vec_go ? vcand : {SLOTS{1'b0}};
             skip_q      <= vec_go && vec_skip;
         end
@@ -711,7 +737,7 @@ module qr_array #(
     // a write decode, and the word that completes it goes straight to pend.
     localparam TAIL_WORDS = 96 - (GROUPS - 1) * LANES;
 
-    // A short last group (14 lanes) sits at the top of the shift register
+    // A short last group sits at the top of the shift register
     wire [36*LANES-1:0] group_word = {row_data, group_shift};
     wire [36*LANES-1:0] tail_word  = group_word >> (36 * (LANES - TAIL_WORDS));
 
@@ -727,7 +753,7 @@ module qr_array #(
             lane_last   <= 1'b0;
             group_full  <= 1'b0;
             group_lane  <= 4'd0;
-            group_index <= 3'd0;
+            group_index <= {GROUP_BITS{1'b0}};
             pend_valid  <= 1'b0;
             pend_sched  <= 1'b0;
         end else begin
@@ -743,7 +769,7 @@ module qr_array #(
                     group_shift <= group_word[36*LANES-1:36];
                     group_lane  <= group_full ? 4'd0 : group_lane + 4'd1;
                     if (group_full)
-                        group_index <= row_end ? 3'd0 : group_index + 3'd1;
+                        group_index <= row_end ? {GROUP_BITS{1'b0}} : group_index + GROUP_ONE;
                 end
             end
 
@@ -780,10 +806,13 @@ module qr_array #(
     // travels down a delay line, and at its end the slot's pivot becomes
     // visible to the row behind.
     reg  [COOL:1]        cool_valid;
-    wire [SLOT_BITS-1:0] cool_half, cool_slot;
+    wire [SLOT_BITS-1:0] cool_slot;
 
-    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL / 2))        cool_delay_a (.clk(clk), .in(cur_slot),  .out(cool_half));
-    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL - COOL / 2)) cool_delay_b (.clk(clk), .in(cool_half), .out(cool_slot));
+    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL), .STYLE("register")) cool_delay (
+        .clk (clk),
+        .in  (cur_slot),
+        .out (cool_slot)
+    );
 
     always @(posedge clk)
         if (rst)

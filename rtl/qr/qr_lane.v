@@ -9,17 +9,19 @@
 `include "fp36_latency.vh"
 
 module qr_lane #(
-    parameter LANES      = 12,
+    parameter LANES      = 10,
     parameter LANE       = 0,
-    parameter SLOT_BITS  = 5
+    parameter SLOT_BITS  = 5,
+    parameter GROUP_BITS = $clog2((96 + LANES - 1) / LANES)
 ) (
     input  wire                 clk,
 
     // Issue, stage 0
-    input  wire [SLOT_BITS-1:0] issue_slot,
-    input  wire [2:0]           issue_group,
+    input  wire [GROUP_BITS-1:0] issue_group,
     input  wire [6:0]           issue_pivot,
     input  wire                 issue_fresh,   // pivot row not yet written
+    input  wire [SLOT_BITS-1:0] x_read_slot,   // stage 5
+    input  wire [GROUP_BITS-1:0] x_read_group,
 
     // Broadcast controls, each at its own stage
     input  wire [25:0]          coef_a,        // stage 3, c_x or coef(c̄)
@@ -29,21 +31,21 @@ module qr_lane #(
     input  wire                 x_write,       // stage 15
     input  wire                 form_two,      // stage 14
     input  wire [SLOT_BITS-1:0] x_slot,        // stage 15
-    input  wire [2:0]           x_group,       // stage 15
+    input  wire [GROUP_BITS-1:0] x_group,      // stage 15
     input  wire                 b_check,       // stage 20
     input  wire                 r_write,       // stage 27
-    input  wire [2:0]           r_group,       // stage 26
+    input  wire [GROUP_BITS-1:0] r_group,      // stage 26
     input  wire [6:0]           r_pivot,       // stage 26
 
     // Row load
     input  wire                 load_write,
-    input  wire [SLOT_BITS+2:0] load_addr,
+    input  wire [SLOT_BITS+GROUP_BITS-1:0] load_addr,
     input  wire [35:0]          load_data,
 
     // Factor read, zero unless read_select
     input  wire                 read_factor,
     input  wire                 read_select,
-    input  wire [2:0]           read_group,
+    input  wire [GROUP_BITS-1:0] read_group,
     input  wire [6:0]           read_pivot,
     output wire [35:0]          factor_word,
 
@@ -53,44 +55,50 @@ module qr_lane #(
 
     localparam A_LAT = `FP36_ADD_LAT;
     localparam R_LAT = `FP36_RMUL_LAT;
-    localparam X_TAP = R_LAT;                     // x at the subtractor
+    localparam X_TAP = R_LAT;                     // x at the subtractor, after r̄
     localparam X_OLD = R_LAT + A_LAT;             // x at rmul b, second form
     localparam R_TAP = 2 * R_LAT + A_LAT;         // r̄ at the adder
     localparam INJECT = R_LAT + 2;                // P3 joins the r̄ delay
 
-    // Column-major packing, column j = LANES g + LANE + 1 holds pivots 0..j-1
-    localparam [31:0] STEP   = LANE + 1;
-    localparam [31:0] BASE_1 = STEP;
-    localparam [31:0] BASE_2 = LANES + 2 * STEP;
-    localparam [31:0] BASE_3 = 3 * LANES + 3 * STEP;
-    localparam [31:0] BASE_4 = 6 * LANES + 4 * STEP;
-    localparam [31:0] BASE_5 = 10 * LANES + 5 * STEP;
-    localparam [31:0] BASE_6 = 15 * LANES + 6 * STEP;
-    localparam [31:0] BASE_7 = 21 * LANES + 7 * STEP;
+    // Column-major packing, column j = LANES g + LANE + 1 holds pivots 0..j-1,
+    // so group g starts at LANES g(g - 1)/2 + g (LANE + 1)
+    localparam GROUPS     = (96 + LANES - 1) / LANES;
+    localparam OWN_GROUPS = (LANES * (GROUPS - 1) + LANE + 1 <= 96) ? GROUPS : GROUPS - 1;
+    localparam [31:0] FACTOR_WORDS = LANES * OWN_GROUPS * (OWN_GROUPS - 1) / 2
+                                   + OWN_GROUPS * (LANE + 1);
 
+    // A lane's factor must fit one 512-word block, which holds for 10 lanes
+    // and more (510 words in lane 5 at 10 lanes). Fewer lanes stop the
+    // elaboration here.
+    generate
+        if (FACTOR_WORDS > 512) begin : factor_check
+            qr_lane_factor_exceeds_one_block unsupported_lanes ();
+        end
+    endgenerate
+
+    /* verilator lint_off UNUSEDSIGNAL */
     function [8:0] base;
-        input [2:0] group;
+        input [GROUP_BITS-1:0] group;
+        integer n;
+        reg [31:0] start;
         begin
-            case (group)
-                3'd1:    base = BASE_1[8:0];
-                3'd2:    base = BASE_2[8:0];
-                3'd3:    base = BASE_3[8:0];
-                3'd4:    base = BASE_4[8:0];
-                3'd5:    base = BASE_5[8:0];
-                3'd6:    base = BASE_6[8:0];
-                3'd7:    base = BASE_7[8:0];
-                default: base = 9'd0;
-            endcase
+            base = 9'd0;
+            for (n = 1; n < GROUPS; n = n + 1) begin
+                start = LANES * n * (n - 1) / 2 + n * (LANE + 1);
+                if ({{(32 - GROUP_BITS){1'b0}}, group} == n)
+                    base = start[8:0];
+            end
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Memories. Reads and writes never meet on one address in a cycle (the
     // issue rules keep every read behind its write), so no bypass is built.
     (* no_rw_check *) reg [35:0] factor_mem [0:511];
-    (* no_rw_check *) reg [35:0] row_mem    [0:(8 << SLOT_BITS) - 1];
+    (* no_rw_check *) reg [35:0] row_mem    [0:(1 << (SLOT_BITS + GROUP_BITS)) - 1];
 
     reg  [8:0]           r_addr;
-    reg  [SLOT_BITS+2:0] x_addr;
+    reg  [SLOT_BITS+GROUP_BITS-1:0] x_addr;
     reg                  r_fresh;
     reg  [35:0]          r_read, x_read, r_data, x_data;
 
@@ -99,9 +107,17 @@ module qr_lane #(
 
     always @(posedge clk) begin
         r_addr  <= base(issue_group) + {2'b00, issue_pivot};
-        x_addr  <= {issue_slot, issue_group};
         r_fresh <= issue_fresh;
-        x_read  <= row_mem[x_addr];
+    end
+
+    // The row word is read five stages after the factor word, so that it
+    // reaches the subtractor at stage 8 without a delay line. The later read
+    // sees no newer write. The x' of this issue is written at stage 15, the
+    // row's previous pivot issued at least 27 cycles earlier, and the loader
+    // writes only free slots.
+    always @(posedge clk) begin
+        x_addr <= {x_read_slot, x_read_group};
+        x_read <= row_mem[x_addr];
     end
 
     // Output reset of the factor block
@@ -130,16 +146,28 @@ module qr_lane #(
         form_q   <= form_two;
     end
 
-    // Rotation datapath. The data delays live in distributed memory, each
-    // named by the stage at which its output is used.
+    // Rotation datapath. Each data delay is named by the stage at which its
+    // output is used. The two long ones take a block each, and the short one
+    // is a flip-flop line, which costs no logic cells.
     wire [35:0] p_one, p_two, x_sum, r_sum;
     wire        p_one_sat, p_two_sat, x_sum_sat, r_sum_sat;
     wire [35:0] x_at_sub, x_at_rmul, r_at_inject, r_at_add;
 
-    qr_delay #(.WIDTH(36), .DELAY(X_TAP))          x_delay_a (.clk(clk), .in(x_data), .out(x_at_sub));
-    qr_delay #(.WIDTH(36), .DELAY(X_OLD - X_TAP))  x_delay_b (.clk(clk), .in(x_at_sub), .out(x_at_rmul));
-    qr_delay #(.WIDTH(36), .DELAY(INJECT - 1))     r_delay_a (.clk(clk), .in(r_data), .out(r_at_inject));
-    qr_delay #(.WIDTH(36), .DELAY(R_TAP - INJECT + 1)) r_delay_b (
+    assign x_at_sub = x_data;
+
+    qr_delay #(.WIDTH(36), .DELAY(X_OLD - X_TAP), .STYLE("block"))  x_delay_b (
+        .clk (clk),
+        .in  (x_at_sub),
+        .out (x_at_rmul)
+    );
+
+    qr_delay #(.WIDTH(36), .DELAY(INJECT - 1), .STYLE("register")) r_delay_a (
+        .clk (clk),
+        .in  (r_data),
+        .out (r_at_inject)
+    );
+
+    qr_delay #(.WIDTH(36), .DELAY(R_TAP - INJECT + 1), .STYLE("block")) r_delay_b (
         .clk (clk),
         .in  (inject_q ? p_one : r_at_inject),
         .out (r_at_add)

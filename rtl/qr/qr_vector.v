@@ -184,7 +184,7 @@ module qr_vector #(
     // c_x waits for δ x_k, which mul_b forms in stage 0
     wire [25:0] cx_m2;
 
-    qr_delay #(.WIDTH(26), .DELAY(T_M2 - T_M1)) cx_delay (.clk(clk), .in(cx_word), .out(cx_m2));
+    qr_delay #(.WIDTH(26), .DELAY(T_M2 - T_M1), .STYLE("register")) cx_delay (.clk(clk), .in(cx_word), .out(cx_m2));
 
     // Multipliers, operands chosen by phase
     wire [35:0] a_y, b_y, g;

@@ -1,6 +1,7 @@
 #!/bin/sh
 # qr_array testbench: make target tb-qr
-# RTL_DIRS lists the source folders, SIM is verilator (default) or icarus, LONG_ROWS sizes the long frame.
+# RTL_DIRS lists the source folders, SIM is verilator (default) or icarus, LONG_ROWS sizes the long frame,
+# LANES (if set) replaces the default lane count of qr_array.
 set -eu
 cd "$(dirname "$0")/../.."
 
@@ -22,6 +23,17 @@ for d in $RTL_DIRS; do
   sources="$sources $(ls "$d"/*.v)"
   includes="$includes -I$d"
 done
+
+# Another lane count goes in as the default of a copy of qr_array, because
+# neither simulator overrides a parameter below the top level
+LANES=${LANES:-}
+if [ -n "$LANES" ]; then
+  array=$(echo $sources | tr ' ' '\n' | grep '/qr_array\.v$')
+  sed -E "s/^( +parameter LANES +=) [0-9]+,/\1 $LANES,/" "$array" > "$OUT/qr_array.v"
+  grep -Eq "^ +parameter LANES += $LANES,$" "$OUT/qr_array.v" || { echo "LANES=$LANES not applied to $array"; exit 1; }
+  sources="$(echo $sources | tr ' ' '\n' | grep -v '/qr_array\.v$' | tr '\n' ' ') $OUT/qr_array.v"
+  echo "qr_array with LANES = $LANES"
+fi
 
 if [ "$SIM" = verilator ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $includes --top-module tb_qr_array \
