@@ -325,7 +325,10 @@ Workspace
 
 The workspace is ``LANES`` memories of 5 blocks (4 at 8 lanes). Lane l reads
 memory (l + rot) mod ``LANES``, where the rotation rot is set for each
-cycle, so the lanes of one cycle always read different memories. Every
+cycle, so the lanes of one cycle always read different memories. This
+rotation, and the one that brings the lane results back to their memories,
+is built from steps of 1, 2 and 4 memories with one 2:1 select a bit each,
+which packs into fewer logic cells than a ``LANES``-to-1 select. Every
 memory gets its own lane read address and has one registered write port. The
 copies and the step 5 mover read and write one word of one memory. A copy
 write and a lane write never meet in one memory in one cycle, so both share
@@ -373,11 +376,43 @@ after step 3 has finished with S, δx after step 4, and the row buffers in
 step 5. The row buffers sit in the last block so that the mover's serial port
 never meets the lanes, which read B from blocks 0 to 3.
 
-Small stores in distributed RAM hold the rest: the list K (an entry holds k,
-its quotient and remainder by ``LANES`` and k mod 6, 18 bits), g_q
-= recip(D_q) in one store a lane (g_q in the store of lane q mod 6), the W row
-of step 5 in the same arrangement for two rows, and the slot store of every
-lane (32 words, slot 31 for operations outside a chain).
+Small stores
+~~~~~~~~~~~~
+
+Each lane has two small stores in block RAM: g_q = recip(D_q) (16 words, g_q
+in the store of lane q mod 6) and the W row of step 5 in the same arrangement
+for two rows (32 words). One more block holds the list K, in which an entry
+holds k, its quotient and remainder by ``LANES`` and k mod 6 (18 bits). These
+stores use only a few words of their blocks. In distributed RAM they took 256
+DPR16X4, which the packer counts as 1,536 logic cells, while the device has
+blocks to spare. The slot store of every lane (32 words, slot 31 for
+operations outside a chain), the correction and snapshot FIFOs, the anchor
+terms and the partner registers of the marginalization stay in distributed
+RAM.
+
+A block read is registered, so each of these reads is addressed earlier than
+the distributed RAM needed:
+
+* g for step 5 is addressed from cycle 2 of the lane pipeline and registered
+  once more behind the block, so it meets the operand register at cycle 5 as
+  before.
+* g for step 6 shares that read port (word ⌊q / 6⌋ in the store of lane
+  q mod 6) and passes the same register and then the lane select, so step 6
+  takes four cycles a word instead of two.
+* W is read for the broadcast of step 5 and registered behind the block, so
+  it reaches the broadcast register two cycles after the request instead of
+  one. The row setup of step 5 waits one cycle more for it, and the fetches
+  inside a row are at least 9 slots ahead of their use.
+* K is read one cycle after ``group`` changes. The scan's factor reads
+  address the entry after the current one, and steps 1 and 2 take their
+  pivot in the second cycle of their setup instead of the first.
+
+g is written only by the pivots of step 3 and read only by steps 5 and 6, W
+is written at least one cycle before it is read, and K is written by the
+scan before any pass reads it. No store block therefore sees a read of the
+word that is written in the same cycle, and they are mapped without
+collision logic, like the banks. The g and W stores use the same block model
+as the banks, whose simulation returns the marker word for such a read.
 
 .. table:: Block RAM budget
 
@@ -386,13 +421,15 @@ lane (32 words, slot 31 for operations outside a chain).
    ==========================  ==========  ==========
    Banks                       26          26
    Workspace                   30          32
-   Total (plan: 56)            56          58
+   g and W stores              12          16
+   List K                      1           1
+   Total (plan: 56)            69          75
    ==========================  ==========  ==========
 
 With 6 lanes the 30 workspace blocks are just enough, because A (1,776 words
 a memory) and S (776) together fill 2,552 of the 2,560 words. With 8 lanes a
-memory holds 1,344 + 582 words and needs 4 blocks, so the grade 7 unit uses
-two blocks more than the plan.
+memory holds 1,344 + 582 words and needs 4 blocks. The small stores then
+take 13 blocks more than the plan at 6 lanes and 17 more at 8 lanes.
 
 Lane schedule
 -------------
@@ -445,7 +482,10 @@ The figures below were measured in a full-size simulation of the RTL
 port always ready and no snapshot running. The count runs from the cycle in
 which the command is taken to done. The figures were taken before the decode
 cycle described under Operation was added, which lengthens every pass by one
-cycle.
+cycle. The block reads of the small stores later added 303 cycles to the
+update at both lane counts, 111 in the row setups of step 5 and 2m in step 6.
+That difference was measured in Verilator with m = 96 against the RTL before
+the change, and the tables below include it.
 
 The multiply-adds of the update, counted from the order of arithmetic, are
 506,160 for A, 294,880 for S, 152,000 for the factorization with its
@@ -458,8 +498,8 @@ square.
    ====================  ==========  ==========  ==========
    Pass                  Cycles      90 MHz      75 MHz
    ====================  ==========  ==========  ==========
-   update, 6 lanes       434,166      4.82 ms
-   update, 8 lanes       357,110                  4.76 ms
+   update, 6 lanes       434,469      4.83 ms
+   update, 8 lanes       357,413                  4.77 ms
    sync and augment      14,793       0.16 ms     0.20 ms
    marginalize           7,923        0.09 ms     0.11 ms
    ====================  ==========  ==========  ==========
@@ -476,9 +516,9 @@ square.
    step 3             44,988
    step 3 pivots      12,240
    step 4             88,941
-   step 6             2,064
+   step 6             2,256
    step 7             148
-   step 5             128,501
+   step 5             128,612
    others             274
    =================  ==========
 
@@ -487,7 +527,7 @@ The lanes are busy for 80 % of the update at 6 lanes and 73 % at 8 lanes
 stream. The losses are the copy of the clone block, the pivot work of
 step 3, and the groups of steps 2, 3 and 5 that have fewer chains than lanes
 times 9 slots. The update fits the plan's 4.9 ms at 90 MHz. At grade 7 the
-8 lanes take 4.76 ms against the plan's 4.4 ms. That is within the slack of
+8 lanes take 4.77 ms against the plan's 4.4 ms. That is within the slack of
 the frame budget but must be confirmed by the first full-load measurement. A
 snapshot during a pass delays nothing.
 
@@ -542,3 +582,43 @@ between them in wide multiplexers. The worst paths of the routed runs are in
 the sequencer (from the group, sweep and pivot counters into the address,
 operand and bank index registers), with 6.4 to 7.3 ns of routing in 8.9 to
 9.6 ns. The unit meets 90 MHz on every seed and misses 120 MHz.
+
+The small stores were then moved into block RAM and the two rotations were
+built from 2:1 steps. The table compares the unit before and after that
+change, both synthesized with the Makefile's recipe (which maps adders and
+compares of up to 8 bits to LUTs) and counted by the packer
+(``nextpnr-ecp5 --pack-only``). The speeds come from routing the same two
+netlists out of context with the flags of ``make ooc UNIT=cov_unit`` on
+seeds 1 to 3. Seed 3 of the netlist before the change was stopped in the
+router after 27 minutes.
+
+.. table:: Small stores in block RAM, 6 lanes, out of context
+
+   =========================  ============  ============
+   Item                       Before        After
+   =========================  ============  ============
+   LUT4 (Yosys)               13,844        12,982
+   CCU2C (Yosys)              1,854         1,862
+   TRELLIS_DPR16X4            400           144
+   TRELLIS_COMB (packer)      20,802        18,428
+   TRELLIS_FF                 14,881        15,305
+   DP16KD                     56            69
+   MULT18X18D                 24            24
+   Fmax, seed 1               114.7 MHz     109.6 MHz
+   Fmax, seed 2               119.5 MHz     111.9 MHz
+   Fmax, seed 3                             114.9 MHz
+   =========================  ============  ============
+
+Moving the stores gave about 2,000 logic cells and the rotations about 550.
+Most of the 424 added flip-flops are the 432 registers behind the g and W
+blocks. The worst routed path of each seed is still in the sequencer (from
+the phase, pivot or group registers into the issue registers), not through
+a block, and only that path of each run was read. The speed fell by 5 and
+8 MHz on seeds 1 and 2. The seeds of one netlist spread by 5 MHz, so the
+loss was not separated from placement noise. A variant that registered the
+two read selects of the K and g blocks reached 102.7, 104.4 and 110.6 MHz
+and was not kept.
+
+The remaining 108 distributed RAMs are the slot stores of the lanes, which
+would need six blocks more and a bypass for the sum written in the cycle
+before it is read.

@@ -411,7 +411,7 @@ module cov_unit #(
 
     wire snap_accept = snap_issue && !pass_read[snap_bank];
 
-    genvar bank, block, memory, lane;
+    genvar bank, block, memory, lane, step_bit;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             wire [12:0] raddr = pass_read[bank] ? pass_raddr[bank] : snap_addr;
@@ -555,12 +555,19 @@ module cov_unit #(
     wire   [2:0] rrot_4;
     wire         xsel_4, ysel_4;
     wire  [35:0] y_4;
-    wire   [3:0] gaddr_4;
+    wire   [3:0] gaddr_2;
 
-    cov_delay #(.WIDTH(W + 3 + 2 + 36 + 4), .DEPTH(T_OP - 1)) operand_delay (
+    cov_delay #(.WIDTH(W + 3 + 2 + 36), .DEPTH(T_OP - 1)) operand_delay (
         .clk (clk),
-        .in  ({issue_valid, issue_rrot, issue_xsel, issue_ysel, issue_y, issue_gaddr[3:0]}),
-        .out ({valid_4, rrot_4, xsel_4, ysel_4, y_4, gaddr_4})
+        .in  ({issue_valid, issue_rrot, issue_xsel, issue_ysel, issue_y}),
+        .out ({valid_4, rrot_4, xsel_4, ysel_4, y_4})
+    );
+
+    // g is read from its block two cycles ahead of the operand register
+    cov_delay #(.WIDTH(4), .DEPTH(T_OP - 3)) gaddr_delay (
+        .clk (clk),
+        .in  (issue_gaddr[3:0]),
+        .out (gaddr_2)
     );
 
     reg  [35:0] op_x [0:W-1];
@@ -570,10 +577,25 @@ module cov_unit #(
     always @(posedge clk)
         op_valid <= valid_4;
 
+    // Lane l takes memory l + rrot. The rotation is built from steps of 1, 2
+    // and 4 memories, one 2:1 select a bit each, which maps to fewer LUTs
+    // than a W:1 select behind a modulo add.
+    wire [36*W-1:0] x_rotation [0:3];
+
     generate
+        for (memory = 0; memory < W; memory = memory + 1) begin : x_words
+            assign x_rotation[0][36*memory +: 36] = lane_word[memory];
+        end
+        for (step_bit = 0; step_bit < 3; step_bit = step_bit + 1) begin : x_steps
+            for (lane = 0; lane < W; lane = lane + 1) begin : lanes
+                assign x_rotation[step_bit + 1][36*lane +: 36] = rrot_4[step_bit]
+                    ? x_rotation[step_bit][36*(((lane + (1 << step_bit)) % W)) +: 36]
+                    : x_rotation[step_bit][36*lane +: 36];
+            end
+        end
         for (lane = 0; lane < W; lane = lane + 1) begin : operands
             always @(posedge clk) begin
-                op_x[lane] <= (xsel_4 == X_ONE) ? ONE : lane_word[add_mod(lane, rrot_4)];
+                op_x[lane] <= (xsel_4 == X_ONE) ? ONE : x_rotation[3][36*lane +: 36];
                 op_y[lane] <= (ysel_4 == Y_LOCAL) ? g_local[lane] : y_4;
             end
         end
@@ -678,7 +700,21 @@ module cov_unit #(
     wire [11:0] swrite_addr;
     wire [35:0] swrite_data;
 
+    // Memory m takes lane m - wrot, by steps of 1, 2 and 4 as for op_x
+    wire [36*W-1:0] result_rotation [0:3];
+
     generate
+        for (lane = 0; lane < W; lane = lane + 1) begin : result_words
+            assign result_rotation[0][36*lane +: 36] = lane_result[lane];
+        end
+        for (step_bit = 0; step_bit < 3; step_bit = step_bit + 1) begin : result_steps
+            for (memory = 0; memory < W; memory = memory + 1) begin : memories
+                assign result_rotation[step_bit + 1][36*memory +: 36] = wrot_r[step_bit]
+                    ? result_rotation[step_bit][36*(((memory + W - ((1 << step_bit) % W)) % W)) +: 36]
+                    : result_rotation[step_bit][36*memory +: 36];
+            end
+        end
+
         for (memory = 0; memory < W; memory = memory + 1) begin : write_ports
             wire serial_here = swrite_en && swrite_memory == memory;
             wire lane_here   = (dest_r == D_WS) && wmask_r[lane_of(memory, wrot_r)];
@@ -692,7 +728,7 @@ module cov_unit #(
                     mwrite_addr[memory] <= wbase_r[11:0]
                         + stride_offset(lane_of(memory, wrot_r), wstride_r)
                         + ((memory < wsplit_r) ? 12'd1 : 12'd0);
-                    mwrite_data[memory] <= lane_result[lane_of(memory, wrot_r)];
+                    mwrite_data[memory] <= result_rotation[3][36*memory +: 36];
                 end
             end
 
@@ -826,12 +862,19 @@ module cov_unit #(
     reg   [1:0] fetch_1, fetch_2, fetch_3;
     reg  [35:0] bc_next, bc_now;
 
+    reg         w_fetch_1, w_fetch_2;
+    reg   [2:0] w_fetch_lane_1, w_fetch_lane_2;
+
     always @(posedge clk) begin
         fetch_1 <= fetch_source;
         fetch_2 <= fetch_1;
         fetch_3 <= fetch_2;
-        if (w_fetch)
-            bc_next <= w_shared[w_fetch_lane];
+        w_fetch_1      <= w_fetch;
+        w_fetch_2      <= w_fetch_1;
+        w_fetch_lane_1 <= w_fetch_lane;
+        w_fetch_lane_2 <= w_fetch_lane_1;
+        if (w_fetch_2)
+            bc_next <= w_shared[w_fetch_lane_2];
         else if (fetch_2 == F_FACTOR)
             bc_next <= factor_data;
         else if (fetch_2 == F_HELD)
@@ -843,9 +886,12 @@ module cov_unit #(
     // ------------------------------------------------------------------
     // Small stores: pivot list, g, W buffer, FIFOs
     // ------------------------------------------------------------------
-    (* ram_style = "distributed" *)
+    // The pivot list is read one cycle behind its address, and every pass
+    // reads it only after the scan has written it.
+    (* ram_style = "block", no_rw_check *)
     reg  [17:0] klist [0:127];     // {k mod 6, k / W, k mod W, k}
-    wire [17:0] kentry;
+    reg  [17:0] kentry;
+    wire  [6:0] kentry_addr;
     reg   [2:0] scan_m, scan_six;   // index of the next scanned d_k
     reg   [4:0] scan_d;
     reg   [2:0] pivots_m;           // m by W
@@ -855,23 +901,46 @@ module cov_unit #(
     reg   [3:0] g_addr;
     reg  [35:0] g_data;
 
-    wire  [3:0] g_shared_addr;
     wire  [4:0] w_shared_addr;
+    wire  [3:0] g_read_addr;
     wire [35:0] g_shared [0:W-1];
 
+    // One block each for g and W of every lane. Both reads are registered
+    // once more behind the block to keep the block output off the lane
+    // operand and broadcast paths. g is written only by the pivots and read
+    // by steps 5 and 6, and a W word is read at least one cycle after its
+    // write, so neither block sees a read of the word being written.
     generate
         for (lane = 0; lane < W; lane = lane + 1) begin : stores
-            reg [35:0] g_store [0:15];
-            reg [35:0] w_store [0:31];
+            wire [35:0] g_q, w_q;
+            reg  [35:0] g_hold, w_hold;
+
+            cov_ram g_store (
+                .clk           (clk),
+                .write_enable  (g_write && g_lane == lane),
+                .write_address ({5'd0, g_addr}),
+                .write_data    (g_data),
+                .read_address  ({5'd0, g_read_addr}),
+                .read_data     (g_q)
+            );
+
+            cov_ram w_store (
+                .clk           (clk),
+                .write_enable  (dest_r == D_WBUF && wmask_r[lane]),
+                .write_address ({4'd0, gaddr_r}),
+                .write_data    (lane_result[lane]),
+                .read_address  ({4'd0, w_shared_addr}),
+                .read_data     (w_q)
+            );
+
             always @(posedge clk) begin
-                if (g_write && g_lane == lane)
-                    g_store[g_addr] <= g_data;
-                if (dest_r == D_WBUF && wmask_r[lane])
-                    w_store[gaddr_r] <= lane_result[lane];
+                g_hold <= g_q;
+                w_hold <= w_q;
             end
-            assign g_local[lane]  = g_store[gaddr_4];
-            assign g_shared[lane] = g_store[g_shared_addr];
-            assign w_shared[lane] = w_store[w_shared_addr];
+
+            assign g_local[lane]  = g_hold;
+            assign g_shared[lane] = g_hold;
+            assign w_shared[lane] = w_hold;
         end
     endgenerate
 
@@ -944,7 +1013,12 @@ module cov_unit #(
     reg         flip;
 
     reg   [6:0] group, sweep, sweeps;
-    assign kentry = klist[group];
+
+    // the scan's factor reads walk the list one entry a cycle
+    assign kentry_addr = (phase == P_SCAN && step == 4'd2) ? group + 7'd1 : group;
+
+    always @(posedge clk)
+        kentry <= klist[kentry_addr];
     reg   [4:0] slot, slots, slot_base, slot_count;
     reg   [2:0] setup;
     reg   [7:0] slot_index;          // W * slot (+ offset)
@@ -1049,8 +1123,8 @@ module cov_unit #(
 
     assign cmd_ready  = (phase == P_IDLE) && !snap_blocks && !rst;
     assign init_ready = (phase == P_INIT) && (u == v) && (u < 15) && !rst;
-    assign g_shared_addr = gd[3:0];
     assign w_shared_addr = w_fetch_addr;
+    assign g_read_addr   = (phase == P_ZVEC) ? gd[3:0] : gaddr_2;
 
     // source of a state index in the augmentation into slot s
     function [6:0] source_of;
@@ -1147,10 +1221,8 @@ module cov_unit #(
     // broadcast of the current sweep: the fetched value is taken at slot 0
     wire [35:0] bc_value = (slot == 5'd0) ? bc_next : bc_now;
 
-    // shared reads of g and of the W buffer
+    // g of step 6, from the store of lane q mod 6
     wire [35:0] g_read = g_shared[gm];
-
-
 
     integer h;
 
@@ -1596,13 +1668,13 @@ module cov_unit #(
                     if (group == NC - 1) begin
                         step       <= 4'd1;
                         wait_count <= `FP36_RECIP_LAT + 8;
+                        group      <= 7'd0;
                     end
                 end
                 4'd1: begin
                     pivots_div <= (pivots_m == 3'd0) ? pivots_d - 5'd1 : pivots_d;
                     if (wait_count == 8'd0) begin
                         step  <= 4'd2;
-                        group <= 7'd0;
                         if (pivots == 7'd0) begin
                             flip  <= 1'b0;
                             phase <= P_DONE;
@@ -1673,12 +1745,12 @@ module cov_unit #(
         P_STEPA: begin
             if (setup != 3'd0) begin
                 setup <= setup - 3'd1;
-                if (setup == SETUP) begin
+                if (setup == SETUP - 1) begin
                     pivot_col <= kentry[6:0];
                     cm        <= kentry[9:7];
                     cd        <= kentry[14:10];
                 end
-                if (setup == SETUP - 1) begin
+                if (setup == SETUP - 2) begin
                     sweeps    <= NC - pivot_col;
                     first_slot(8'd0);
                 end
@@ -1725,25 +1797,28 @@ module cov_unit #(
             if (setup != 3'd0) begin
                 setup <= setup - 3'd1;
                 if (setup == SETUP) begin
-                    pivot_col    <= kentry[6:0];
-                    pivot_offset <= kentry[17:15];
-                    rm           <= add_mod(kentry[9:7], (kentry[17:15] < 3'd3) ? SIGMA_HI : SIGMA_LO);
                     slot_base  <= gd;
                     slot_count <= pivots_div - gd + 5'd1;
                     first_slot({1'b0, group} - {5'd0, gm});
                 end
                 if (setup == SETUP - 1) begin
-                    row_index    <= {1'b0, pivot_col} + CI;
-                    sweeps       <= NC + 7'd1 - pivot_col;
+                    pivot_col    <= kentry[6:0];
+                    pivot_offset <= kentry[17:15];
+                    rm           <= kentry[9:7];
                     slots        <= (slot_count > SLOT_MIN) ? slot_count : SLOT_MIN;
                     zz_next      <= fold_step(zq, zr, group);
                     diag_mask    <= {{(W-1){1'b0}}, 1'b1} << gm;
                 end
                 if (setup == SETUP - 2) begin
+                    row_index    <= {1'b0, pivot_col} + CI;
+                    sweeps       <= NC + 7'd1 - pivot_col;
+                    rm           <= add_mod(rm, (pivot_offset < 3'd3) ? SIGMA_HI : SIGMA_LO);
+                end
+                if (setup == SETUP - 3) begin
                     row_index    <= (pivot_offset < 3'd3) ? row_index + 8'd3 : row_index - 8'd3;
                     block_offset <= 6'd1 << pivot_offset;
                 end
-                if (setup == SETUP - 3)
+                if (setup == SETUP - 4)
                     rb <= scale(row_index, NCW);
             end else begin
                 if (sweep + 7'd1 != sweeps) begin
@@ -2009,10 +2084,11 @@ module cov_unit #(
 
         // step 6: z_q = y_q g_q, lane 0
         P_ZVEC: begin
-            // two cycles a word: g_q is read first, then used
-            step  <= step ^ 4'd1;
+            // four cycles a word: g_q is read from its block, registered
+            // behind it, selected and then used
+            step  <= (step == 4'd3) ? 4'd0 : step + 4'd1;
             g_now <= g_read;
-            if (step[0]) begin
+            if (step == 4'd3) begin
             issue_lanes({{(W-1){1'b0}}, 1'b1}, A_ZERO, 1'b0, X_MEMORY, g_now, add_mod(YROW_M, gm), YB + {7'd0, gd}, 2'd0, 3'd0);
             issue_slot <= SPARE_SLOT;
             issue_write(D_BANK, {{(W-1){1'b0}}, 1'b1}, 3'd0, LB_Z + {6'd0, group}, 2'd0, 3'd0);
@@ -2195,7 +2271,7 @@ module cov_unit #(
                     w_fetch      <= 1'b1;
                     w_fetch_lane <= 3'd0;
                     w_fetch_addr <= {par, 4'd0};
-                    wait_count   <= 8'd1;
+                    wait_count   <= 8'd2;
                     step         <= 4'd11;
                 end
                 4'd11: begin
