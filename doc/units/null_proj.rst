@@ -36,7 +36,8 @@ builder row of the specification's row record table). An output record is the
 row's final weight δ, its 96 clone columns after the fold and the residual,
 98 words. The unit counts the words of every input record and takes word 100
 as its last, so in_last is not checked and in_ready never depends on the word
-offered. in_track_last is read only on word 100. A track has 2n rows with
+offered. in_ready can drop for single cycles inside a record (see
+Operation). in_track_last is read only on word 100. A track has 2n rows with
 n ≤ 16, so at most 32, and the unit handles any count from 1 to 32. The first
 row after reset, and every row after one with in_track_last, starts a new
 track.
@@ -68,8 +69,11 @@ into the slot's part of the input memory and keeps δ and the three feature
 words beside the slot as well, because the vectoring reads them there. These
 words have two writers, the loader and the pivots (the new δ of a vectoring,
 the rotated x'_1 and x'_2), which can meet in one cycle on different slots.
-Each writer therefore has its own small distributed memory, and a flag for
-every word says which of the two holds its current value. The skip test
+They share one small distributed memory for δ and one for the features, each
+with one write port. The pivots write from fixed pipeline stages, so the
+loader gives way: in a cycle in which a vectoring ends, or a rotation writes
+a feature word, in_ready is low if the next input word is δ or a feature
+word. That costs the loader a cycle at most a few times a row. The skip test
 reads zero flags that are written with the words. The slot then visits pivot 0, 1 and
 2 in turn, and every pivot serves the slots in arrival order, one row at a
 time. At its pivot a row is either skipped or folded:
@@ -107,7 +111,10 @@ Arithmetic and reservations
 ---------------------------
 
 The unit has two full multipliers (fp36_mul, 8 MULT18X18D in all), one
-subtractor, one adder, one reciprocal and three coefficient roundings. The
+subtractor, one adder, one iterative reciprocal (fp36_recip_iter) and three
+coefficient roundings. The iterative reciprocal has the latency of the
+pipelined one but takes a new operand only every 15 cycles, which costs
+about 800 LUT4 and 2,100 flip-flops less. The
 operands of multiplier A and the coefficient operand of multiplier B are
 chosen a cycle ahead into registers, from the reservation of the next cycle,
 so no select follows those registers. A multiplier result is only used in the
@@ -126,7 +133,9 @@ The multipliers and the adder are shared by all three pivots through a
 reservation table. It holds one bit per resource and future cycle (74 cycles
 for multiplier A, 68 for B and 29 for the adder) and shifts by one every
 cycle. Each cycle either one vectoring starts or one rotation column issues,
-and only if every use it will make is free. Pivot 2 has priority over 1 and
+and only if every use it will make is free. Every vectoring starts its
+reciprocal at stage 37, so a vectoring also waits until 15 cycles have passed
+since the last vectoring start. Pivot 2 has priority over 1 and
 1 over 0 for both. A vectoring makes its first product 16 cycles after its
 start, later than any use of a rotation issued before it, so a vectoring
 never waits for rotations. It blocks about six rotation issues.
@@ -157,7 +166,7 @@ never waits for rotations. It blocks about six rotation issues.
    22     multiplier A: c_x t (coefficient padded)
    28     adder: d' = d_k + c_x t, d_k read as zero for an empty pivot
    35     d' written, and registered twice more on its way to the reciprocal
-   37     reciprocal: g = 1/d'
+   37     reciprocal: g = 1/d' (one start in 15 cycles)
    67     multiplier A: c̄ = d_k g, multiplier B: t g
    73     s̄ = coef(t g) and coef(c̄), form from the exponent of c̄,
           multiplier A: δ' = δ c̄
@@ -232,6 +241,31 @@ pivots waiting for each other.
 At 75 MHz (grade 7) the cycle counts are unchanged and the projection takes
 8.1 ms against the widened array's 12.4 ms of dense work.
 
+The full-load run above was made before the word delays moved into block
+RAMs, the slot words into shared memories and the reciprocal became
+iterative, and it has not been repeated. The last two changes can delay a
+vectoring start or an input word. In the testbench (``make tb-proj``) the
+cases took the following cycles, with random stalls drawn from the seed.
+
+.. table:: Testbench cycles before and after the area changes
+
+   ========================  ======  =========  =========  ======================
+   Case                      Seed    Before     After      Change
+   ========================  ======  =========  =========  ======================
+   lengths_2_to_16           2718    107,381    107,614    +0.22 %
+   lengths_2_to_16           1       107,543    107,807    +0.25 %
+   all twelve cases          2718    261,214    263,264    +0.78 %
+   all twelve cases          1       261,877    261,850    −0.01 %
+   ========================  ======  =========  =========  ======================
+
+Apart from long_stalls, whose long output stalls are drawn per cycle and so
+move with any change of timing (+7.4 % with seed 2718, −1.8 % with seed 1),
+every case changed by less than 0.4 % on both seeds. Through the core, the
+six full-load frames of ``make tb-core-full`` took between 111 cycles less
+and 390 cycles more from frame event to applied update (at most 0.02 %) than
+the same sources without the change, and still passed, because the QR array
+and not the projection sets the frame time.
+
 Memory
 ------
 
@@ -244,23 +278,33 @@ Memory
    work rows           DP16KD                      404    128 slot + j + 1
    factor r̄_kj         DP16KD                      294    128 k + j
    output buffer       DP16KD                      512    ring, 98 a row
-   δ, f0..f2           distributed, loader and     16 + 16
-                       pivot copies, per slot
+   δ, f0..f2           distributed, one write      4 + 16
+                       port each, per slot
    d_k, held d_k, t,   distributed, per pivot      18
    c_x, s̄, coef(c̄)
    record queue        distributed, two read       16
                        copies
    port ring           distributed memory          4      head, tail
-   stage delays        distributed memory          6-32   ring, one a delay
+   word delays         DP16KD, one a delay         8, 16  ring
+   control delays      flip-flops                  6-32   shift register
    ==================  ==========================  =====  ================
 
-Each of the four blocks is used in its 512 x 36 pseudo dual-port mode with
+The four word delays of the rotation (x_j to stages 9 and 16, r̄_kj to
+stages 15 and 22) take a block RAM each, used as a ring with the block's
+registered read and one fabric register behind it, so the block's slow
+output never starts a path into the arithmetic. Distributed memory would
+take 9 TRELLIS_DPR16X4 and about 54 logic cells a delay. The control word
+delays and the 32-cycle row delay are shift registers, because flip-flops
+are plentiful in the unit and cost no LUTs there.
+
+Each of the four row blocks is used in its 512 x 36 pseudo dual-port mode with
 one write and one read a cycle. A read and a write can meet on one address
 only where the word read is not used, so the blocks are built without the
 bypass that Yosys would otherwise add for that case. The loader writes the input memory, the
 rotations read it or the work memory (one issue a cycle, so one read), and
 write back into the work memory, the output buffer or the factor, each from
-its own stage. That is four blocks a unit, the budget.
+its own stage. With the delays a unit takes eight blocks, four more than
+its budget.
 
 The output buffer takes a row only when 98 words are free, and a row is
 allocated at its pivot 2 start. It holds five rows, so the record of the last
@@ -377,3 +421,53 @@ flow's own run (``make ooc UNIT=null_proj``, seed 1) gives 5,812 LUT4 (6,182
 logic cells), 5,433 flip-flops and 135.17 MHz, limited by the column of pivot
 2 into the slot stage update. Seeds 2 and 3 and grade 7 were not run on the
 smaller unit.
+
+Block RAM delays and iterative reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole design did not fit the device in logic cells while block RAMs were
+spare, so the word delays moved into blocks, the control delays into
+flip-flops, the two copies of δ and of the feature words into one memory
+each, and the reciprocal became iterative. The figures below are the packer's
+``Device utilisation`` lines of ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --pack-only`` on the unit synthesized alone with
+the build flow's recipe (``synth_ecp5`` with adders of up to 8 bits in LUTs).
+
+.. table:: One unit, packed alone
+
+   ==================  ======  =====
+   Resource            Before  After
+   ==================  ======  =====
+   TRELLIS_COMB        5,883   4,412
+   TRELLIS_FF          5,433   3,746
+   TRELLIS_RAMW        184     99
+   DP16KD              4       8
+   MULT18X18D          8       8
+   ==================  ======  =====
+
+By step, the delays saved 344 logic cells and added 421 flip-flops, the
+iterative reciprocal saved 854 cells and 2,088 flip-flops, and the shared
+slot memories saved 273 cells. Moving δ into flip-flops instead, with a
+multiplexer for each reader and each word, was tried and saved 3 cells for
+140 flip-flops, so it was not kept.
+
+.. table:: Out-of-context timing after the change, grade 8, 120 MHz target
+
+   ====  ==========  ==========================================================
+   Seed  Fmax (MHz)  Limiting path
+   ====  ==========  ==========================================================
+   1     138.22      output buffer read pointer through the free-space test
+                     into the state of pivot 2
+   2     130.86      column of pivot 2 through the issue choice into the slot
+                     stage update
+   3     130.58      column of pivot 2 through the issue into the slot stage
+                     update
+   ====  ==========  ==========================================================
+
+Seed 1 is the build flow's ``make ooc UNIT=null_proj``. Seeds 2 and 3 were
+placed and routed by hand from the same netlist with the same options. The
+path of seeds 2 and 3 also limited the unit before the change, which reached
+135.17 MHz on seed 1.
+
+After the change ``make tb-proj`` passes its twelve cases with Verilator on
+seeds 2718 and 1 and with Icarus on seed 2718.

@@ -57,25 +57,40 @@ Memories
                                                             × 36)
    finished buffer 1   1,536 × 72      16 · track + index   6 blocks
    entry queue         256 × 15        ring                 1 block
-   slot state          256 × 10        slot                 LUT RAM, two
-                                                            read ports
-   first frame         256 × 8         slot                 LUT RAM
+   slot table          256 × 18        slot                 2 blocks (1024
+                                                            × 18), one a
+                                                            read port
    pending bits        256 × 1         slot                 flip-flops
    ==================  ==============  ===================  =================
 
 Because the observation memory is 58 bits wide, it fits 14 blocks of
-2048 × 9 instead of 16 of 512 × 36. With the entry queue the store takes 15 blocks of
-its budget of 16, and the buffers 12 of 12. With ``SLOTS = 280`` the
-observation memory has 4,480 words and Yosys builds it from 16 blocks, so the
-store takes 17 of its 18.
+2048 × 9 instead of 16 of 512 × 36. With the entry queue and the slot table
+the store takes 17 blocks against its budget of 16, and the buffers 12 of 12.
+With ``SLOTS = 280`` the observation memory has 4,480 words and Yosys builds
+it from 16 blocks, so the store would take 19 against its 18 (the 280-slot
+store has not been synthesized with the block RAM table).
 
-A slot state word holds the generation (bits 9:5) and the observation count
-(bits 4:0, 0 to 16). The count is 0 for an empty slot, and the other fields
-of an empty slot mean nothing. The first-frame word holds the frame id of the
-slot's first stored observation. The slot table has one write port, which
-stage W, the copy's slot clear and the walk share in that order of priority.
-It has two read ports: port A for stage R and port B for the copy and the
-walk.
+A slot table word holds the frame id of the slot's first stored observation
+(bits 17:10), the generation (bits 9:5) and the observation count (bits 4:0,
+0 to 16). The count is 0 for an empty slot, and the other fields of an empty
+slot mean nothing. The table has one write port, which stage W, the copy's
+slot clear and the walk share in that order of priority. It has two read
+ports: port A for stage R and port B for the copy and the walk.
+
+The table is kept in two block RAMs that take every write together, one for
+each read port. A block reads on the clock edge, so each port is addressed a
+cycle ahead with the slot it will read. Port A takes the slot on the
+observation stream while the stream is open and the slot in stage R
+otherwise. Port B takes the slot that the copy will hold in READ or the slot
+that the walk will read in its turn. A block returns an undefined word when
+the same slot is written on the edge of the read, and a distributed memory
+read would have seen that write. Both ports therefore keep the last write
+(enable, slot and word) in a register and use its word when the slot
+matches. With this the ports give exactly what the former distributed table
+gave, in the same cycles. Every write is a whole word, so stage W writes the
+first frame back as stage R read it unless the observation starts the slot.
+The clears write zero into it, which is never read, because the first frame
+is only looked at in a slot whose count is not zero.
 
 Appending observations
 ----------------------
@@ -83,7 +98,8 @@ Appending observations
 An observation passes three stages, one cycle each when nothing waits:
 
 * R holds the observation and reads its slot state through port A. The read
-  sees only writes of earlier cycles.
+  sees only writes of earlier cycles, including the write of the cycle just
+  before, which comes from the write register.
 * D holds the slot state as read and forms the new state.
 * W writes the observation into the slot memory and the new state into the
   slot table.
@@ -350,6 +366,10 @@ sets its pending bit on arrival, which is before any later observation can
 reach stage R. The copy decides one cycle after its slot table read and
 writes each word two cycles after reading it, which only lengthens the copy.
 The walk is not in the model. It takes no cycle that the modelled logic needs.
+The model's table has no bypass, and the write register of the block RAM
+ports does not add one. It only gives the block's read what the model's read
+sees, every write of earlier cycles, so an observation and a copy that meet
+on one slot are ordered as in the model.
 
 With the dispatcher as the source, the copy never actually waits in READ. A
 header enters only while stage R is empty or moving, and the first entry
@@ -374,19 +394,64 @@ clock at 120 MHz, a third above the core clock.
    280    1       4,750  1,435  29   120 MHz  117.8 MHz
    =====  ======  =====  =====  ===  =======  ==========
 
-The 128 LUT RAM blocks of the slot table are part of the LUT4 count. At 256
-slots the worst path runs from stage R's slot through the walk's clash test
-to a write enable of the slot table (7.9 ns). At 280 slots the observation
+These runs were made with the slot table in distributed memory, whose 128
+LUT RAM blocks are part of the LUT4 count. At 256 slots the worst path ran
+from stage R's slot through the walk's clash test to a write enable of the
+slot table (7.9 ns). At 280 slots the observation
 memory is nine block RAMs deep, and the copy's read through the nine-way row
 multiplexer sets the limit (8.5 ns). That is enough for the grade 7 core
 clock of 75 MHz, whose out-of-context target is 100 MHz, but not for 120 MHz.
 The 280-slot run was made by hand with ``chparam -set SLOTS 280`` and the same
 tool options, because the flow has no parameter column.
 
+With the slot table in two block RAMs the store packs as follows
+(``nextpnr-ecp5 --pack-only`` on the unit synthesized with the build flow's
+recipe, and the same flow out of context at 256 slots). Two more changes
+went in with it to keep the clock: the walk's next slot for port B leaves out
+the clash test, and a register marks the 255th batch entry instead of a
+compare of the entry count.
+
+.. table:: Track store alone, grade 8, 256 slots
+
+   ==================  ======  =====
+   Resource            Before  After
+   ==================  ======  =====
+   TRELLIS_COMB        4,154   3,028
+   TRELLIS_FF          1,400   1,451
+   TRELLIS_RAMW        128     0
+   DP16KD              27      29
+   ==================  ======  =====
+
+.. table:: Out-of-context timing with the block RAM slot table, 120 MHz target
+
+   ====  ==========  ==========================================================
+   Seed  Fmax (MHz)  Limiting path
+   ====  ==========  ==========================================================
+   1     132.75      reset walk flag through the batch entry into the pending
+                     bits
+   2     132.00      entry queue block output through the queue head into the
+                     port B address
+   3     125.98      the same path as seed 2
+   ====  ==========  ==========================================================
+
+Before the two timing changes the same table reached 120.29, 123.18 and
+118.68 MHz. The limiting paths then ran from the batch entry handshake and
+count into the 256 pending bits (seeds 1 and 3) and through the walk's clash
+test into the port B address (seed 2). Seed 1 is ``make ooc UNIT=track_store``, and seeds 2
+and 3 were placed and routed by hand from the same netlist. The 280-slot
+store has not been run out of context with the block RAM table.
+
 Checks
 ------
 
-Lint with Verilator (``-Wall``) passes for 256 and 280 slots. The RTL has
-also been run in a smoke test with random traffic, moving live ranges,
-concurrent walks and a reset during a copy, against a message-order
-reference kept outside the repository. The netlist has not been simulated.
+Lint with Verilator (``-Wall``) passes for 256 and 280 slots. ``make
+tb-track`` runs the transaction-model testbench with Icarus at 256 and 280
+slots and with Verilator at 256 slots. In Icarus a block RAM read of a slot
+that is written on the same edge returns unknown bits, so a port that used
+such a word would fail the run. With the block RAM table it passes its 72
+cases. With the write register left out of port A, or of port B, the
+Icarus run at 256 slots fails (4 failed cases each). Before the table moved
+into block RAMs, the RTL was also run in a smoke test with random traffic,
+moving live ranges, concurrent walks and a reset during a copy, against a
+message-order reference kept outside the repository. That test was not
+repeated. The netlist has not been simulated.

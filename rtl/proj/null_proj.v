@@ -53,6 +53,10 @@ module null_proj (
     localparam PS = P5 + LC;
     localparam P6 = P5 + LM;
 
+    // The iterative reciprocal takes an operand every 15 cycles at most
+    localparam RECIP_SPACING = 15;
+    localparam PR = P4 - LR;
+
     localparam RES_A   = P5 + 1;
     localparam RES_B   = P4 + 1;
     localparam RES_ADD = P2 + 1;
@@ -86,20 +90,15 @@ module null_proj (
         is_zero = exponent == 8'd0;
     endfunction
 
-    // Slots. The feature words x_0..x_2 of slot s are at 4 s + k. The loader
-    // and the rotations write them into separate distributed memories, and
-    // feat_turned marks the words the rotations have replaced, so the two
-    // writers never meet on one port. Zero flags of δ and of the features are
+    // Slots. The feature words x_0..x_2 of slot s are at 4 s + k, and δ of
+    // slot s at s. The loader shares each memory's write port with the
+    // rotations or the vectorings and waits a cycle when they write, because
+    // their writes cannot be moved. Zero flags of δ and of the features are
     // kept beside them for the skip test.
-    (* ram_style = "distributed" *) reg [35:0] feat_loaded  [0:15];
-    (* ram_style = "distributed" *) reg [35:0] feat_rotated [0:15];
-    reg  [15:0] feat_turned, feat_zero;
-
-    // δ of the slots the same way: the loader writes delta_loaded, the end of
-    // a vectoring delta_vectored, and delta_new selects
-    (* ram_style = "distributed" *) reg [35:0] delta_loaded   [0:3];
-    (* ram_style = "distributed" *) reg [35:0] delta_vectored [0:3];
-    reg   [3:0] delta_new, delta_zero;
+    (* ram_style = "distributed" *) reg [35:0] feat [0:15];
+    (* ram_style = "distributed" *) reg [35:0] delta [0:3];
+    reg  [15:0] feat_zero;
+    reg   [3:0] delta_zero;
     reg   [3:0] slot_full, slot_first, slot_end, slot_absorbed, slot_moved, slot_sat;
     reg   [1:0] slot_stage [0:3];
 
@@ -171,7 +170,7 @@ module null_proj (
     // Pivot requests
     reg  [1:0] row [0:2];
     reg  [2:0] ready_now, skip_now, ready, skip, act, want_vector, want_rot, fit_rot;
-    reg  [2:0] sel_v1, sel_v2, sel_v3, sel_v4, sel_v5, sel_vc, sel_vs, sel_v6;
+    reg  [2:0] sel_v1, sel_v2, sel_v3, sel_vr, sel_v4, sel_v5, sel_vc, sel_vs, sel_v6;
     reg        record_room;
 
     // The record queue room is registered, so it keeps one entry spare for the
@@ -199,6 +198,7 @@ module null_proj (
                 sel_v1[q] <= 1'b0;
                 sel_v2[q] <= 1'b0;
                 sel_v3[q] <= 1'b0;
+                sel_vr[q] <= 1'b0;
                 sel_v4[q] <= 1'b0;
                 sel_v5[q] <= 1'b0;
                 sel_vs[q] <= 1'b0;
@@ -208,6 +208,7 @@ module null_proj (
                 sel_v1[q] <= count[q] == P1 - 1;
                 sel_v2[q] <= count[q] == P2 - 1;
                 sel_v3[q] <= count[q] == P3 - 1;
+                sel_vr[q] <= count[q] == PR - 1;
                 sel_v4[q] <= count[q] == P4 - 1;
                 sel_v5[q] <= count[q] == P5 - 1;
                 sel_vs[q] <= count[q] == PS - 1;
@@ -271,8 +272,8 @@ module null_proj (
         else if (fetch_d_old)
             ax_ahead <= pivot_d_old[fetch_pivot];
         else
-            ax_ahead <= delta_new[fetch_slot] ? delta_vectored[fetch_slot] : delta_loaded[fetch_slot];
-        x_ahead  <= feat_turned[fetch_feat] ? feat_rotated[fetch_feat] : feat_loaded[fetch_feat];
+            ax_ahead <= delta[fetch_slot];
+        x_ahead  <= feat[fetch_feat];
         bx_ahead <= pivot_t[fetch_pivot];
     end
 
@@ -285,8 +286,9 @@ module null_proj (
     end
 
     // Vectoring start and rotation issue
+    reg  [3:0] recip_wait;
     wire fit_vector = !busy_a[P0] && !busy_a[P1] && !busy_a[P4] && !busy_a[P5] &&
-                   !busy_b[P4] && !busy_add[P2];
+                   !busy_b[P4] && !busy_add[P2] && recip_wait == 4'd0;
     wire [1:0] vector_pivot = want_vector[2] ? 2'd2 : want_vector[1] ? 2'd1 : 2'd0;
     wire       vector_start = fit_vector && |want_vector;
 
@@ -360,10 +362,15 @@ module null_proj (
             busy_a   <= {RES_A{1'b0}};
             busy_b   <= {RES_B{1'b0}};
             busy_add <= {RES_ADD{1'b0}};
+            recip_wait <= 4'd0;
         end else begin
             busy_a   <= busy_a >> 1;
             busy_b   <= busy_b >> 1;
             busy_add <= busy_add >> 1;
+            if (vector_start)
+                recip_wait <= RECIP_SPACING - 1;
+            else if (recip_wait != 4'd0)
+                recip_wait <= recip_wait - 4'd1;
             if (vector_start) begin
                 busy_a[P0 - 1] <= 1'b1;
                 busy_a[P1 - 1] <= 1'b1;
@@ -406,14 +413,16 @@ module null_proj (
         r16 <= r15;
     end
 
-    proj_delay #(.WIDTH(25), .DELAY(SS - SA))     delay_c9  (.clk(clk), .din(c3),        .dout(c9));
-    proj_delay #(.WIDTH(25), .DELAY(SX - SS - 1)) delay_c15 (.clk(clk), .din(c9),        .dout(c15));
-    proj_delay #(.WIDTH(12), .DELAY(SB - SX))     delay_c22 (.clk(clk), .din(c16[11:0]), .dout(c22));
-    proj_delay #(.WIDTH(11), .DELAY(SR - SB))     delay_c29 (.clk(clk), .din(c22[10:0]), .dout(c29));
-    proj_delay #(.WIDTH(36), .DELAY(SS - SA))     delay_x9  (.clk(clk), .din(x3),        .dout(x9));
-    proj_delay #(.WIDTH(36), .DELAY(SX - SS))     delay_x16 (.clk(clk), .din(x9),        .dout(x16));
-    proj_delay #(.WIDTH(36), .DELAY(SX - SA - 1)) delay_r15 (.clk(clk), .din(r3),        .dout(r15));
-    proj_delay #(.WIDTH(36), .DELAY(SB - SX))     delay_r22 (.clk(clk), .din(r16),       .dout(r22));
+    // The word delays take a block RAM each and the control delays
+    // flip-flops, both cheaper in LUTs than distributed memory
+    proj_delay #(.WIDTH(25), .DELAY(SS - SA),     .REGISTERS(1)) delay_c9  (.clk(clk), .din(c3),        .dout(c9));
+    proj_delay #(.WIDTH(25), .DELAY(SX - SS - 1), .REGISTERS(1)) delay_c15 (.clk(clk), .din(c9),        .dout(c15));
+    proj_delay #(.WIDTH(12), .DELAY(SB - SX),     .REGISTERS(1)) delay_c22 (.clk(clk), .din(c16[11:0]), .dout(c22));
+    proj_delay #(.WIDTH(11), .DELAY(SR - SB),     .REGISTERS(1)) delay_c29 (.clk(clk), .din(c22[10:0]), .dout(c29));
+    proj_delay #(.WIDTH(36), .DELAY(SS - SA),     .BLOCK(1))     delay_x9  (.clk(clk), .din(x3),        .dout(x9));
+    proj_delay #(.WIDTH(36), .DELAY(SX - SS),     .BLOCK(1))     delay_x16 (.clk(clk), .din(x9),        .dout(x16));
+    proj_delay #(.WIDTH(36), .DELAY(SX - SA - 1), .BLOCK(1))     delay_r15 (.clk(clk), .din(r3),        .dout(r15));
+    proj_delay #(.WIDTH(36), .DELAY(SB - SX),     .BLOCK(1))     delay_r22 (.clk(clk), .din(r16),       .dout(r22));
 
     // Memories
     reg  [1:0] load_slot;
@@ -429,7 +438,7 @@ module null_proj (
     // weight can be taken from the pivot's owner
     reg [35:0] out_weight;
     always @(posedge clk)
-        out_weight <= delta_new[owner[2]] ? delta_vectored[owner[2]] : delta_loaded[owner[2]];
+        out_weight <= delta[owner[2]];
 
     reg [35:0] out_word;
     always @(*) begin
@@ -440,13 +449,16 @@ module null_proj (
         endcase
     end
 
+    // The loader waits while a rotation writes a feature word or a
+    // vectoring ends, if its own word would go to the same memory
+    wire load_feat  = load_word != 7'd0 && load_word <= 7'd3;
+    wire load_waits = write_feat && load_feat || |sel_v6 && load_word == 7'd0;
+
     always @(posedge clk) begin
-        if (load && load_word == 7'd0)
-            delta_loaded[load_slot] <= in_data;
-        if (load && load_word != 7'd0 && load_word <= 7'd3)
-            feat_loaded[{load_slot, load_word[1:0] - 2'd1}] <= in_data;
         if (write_feat && !rst)
-            feat_rotated[{c16_slot, c16_feat}] <= sub_out;
+            feat[{c16_slot, c16_feat}] <= sub_out;
+        else if (load && load_feat)
+            feat[{load_slot, load_word[1:0] - 2'd1}] <= in_data;
     end
 
     // Pivot word writes, by the pivot whose step it is (bits 2 and 1 of the
@@ -455,6 +467,13 @@ module null_proj (
         input [2:1] step;
         step_pivot = step[2] ? 2'd2 : step[1] ? 2'd1 : 2'd0;
     endfunction
+
+    always @(posedge clk) begin
+        if (|sel_v6 && !rst)
+            delta[owner[step_pivot(sel_v6[2:1])]] <= mul_a_out;
+        else if (load && load_word == 7'd0)
+            delta[load_slot] <= in_data;
+    end
 
     always @(posedge clk)
         if (!rst) begin
@@ -466,8 +485,6 @@ module null_proj (
                 pivot_d_old[step_pivot(sel_v2[2:1])] <= vector_addx;
             if (|sel_v3)
                 pivot_d[step_pivot(sel_v3[2:1])] <= add_out;
-            if (|sel_v6)
-                delta_vectored[owner[step_pivot(sel_v6[2:1])]] <= mul_a_out;
             if (|sel_vs) begin
                 pivot_cbar[step_pivot(sel_vs[2:1])] <= coef_c_out;
                 pivot_sbar[step_pivot(sel_vs[2:1])] <= coef_s_out;
@@ -557,7 +574,13 @@ module null_proj (
         recip_in  <= recip_hop;
     end
 
-    fp36_recip recip   (.clk(clk), .a(recip_in), .y(recip_out), .sat(recip_sat));
+    // Every vectoring starts its reciprocal at the same step, so vectorings
+    // that start 15 cycles apart or more never overrun it
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire recip_idle;
+    /* verilator lint_on UNUSEDSIGNAL */
+    fp36_recip_iter recip (.clk(clk), .start(|sel_vr), .a(recip_in), .y(recip_out), .sat(recip_sat),
+                           .idle(recip_idle));
     fp36_coef  coef_x  (.clk(clk), .a(a_y), .y(coef_x_out), .sat(coef_x_sat));
     fp36_coef  coef_c  (.clk(clk), .a(mul_a_out), .y(coef_c_out), .sat(coef_c_sat));
     fp36_coef  coef_s  (.clk(clk), .a(mul_b_out), .y(coef_s_out), .sat(coef_s_sat));
@@ -589,7 +612,7 @@ module null_proj (
                          (state[2] == ROT && issue && issue_pivot == 2'd2 && column[2] == LAST_COLUMN);
     reg  [DONE_DELAY:1] done_valid;
     wire [1:0] done_slot;
-    proj_delay #(.WIDTH(2), .DELAY(DONE_DELAY)) delay_done (.clk(clk), .din(owner[2]), .dout(done_slot));
+    proj_delay #(.WIDTH(2), .DELAY(DONE_DELAY), .REGISTERS(1)) delay_done (.clk(clk), .din(owner[2]), .dout(done_slot));
 
     // Track totals at each finished row
     reg  [5:0] track_rows;
@@ -645,7 +668,7 @@ module null_proj (
     assign out_data       = queue_data[queue_head];
     assign out_last       = queue_last[queue_head];
     assign out_track_last = queue_track_last[queue_head];
-    assign in_ready       = !rst && !slot_full[load_slot];
+    assign in_ready       = !rst && !slot_full[load_slot] && !load_waits;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -753,11 +776,9 @@ module null_proj (
             // Loader
             if (load) begin
                 if (load_word == 7'd0) begin
-                    delta_new[load_slot]  <= 1'b0;
                     delta_zero[load_slot] <= is_zero(in_data[34:27]);
                 end else if (load_word <= 7'd3) begin
-                    feat_turned[{load_slot, load_word[1:0] - 2'd1}] <= 1'b0;
-                    feat_zero[{load_slot, load_word[1:0] - 2'd1}]   <= is_zero(in_data[34:27]);
+                    feat_zero[{load_slot, load_word[1:0] - 2'd1}] <= is_zero(in_data[34:27]);
                 end
                 if (load_word == WORDS_IN - 7'd1) begin
                     load_word                <= 7'd0;
@@ -777,14 +798,12 @@ module null_proj (
 
             // New weight at the end of a vectoring
             if (|sel_v6) begin
-                delta_new[owner[sel_v6[2] ? 2 : sel_v6[1] ? 1 : 0]]  <= 1'b1;
                 delta_zero[owner[sel_v6[2] ? 2 : sel_v6[1] ? 1 : 0]] <= is_zero(mul_a_out[34:27]);
             end
 
             // Feature words rotated at pivots 0 and 1
             if (write_feat) begin
-                feat_turned[{c16_slot, c16_feat}] <= 1'b1;
-                feat_zero[{c16_slot, c16_feat}]   <= is_zero(sub_out[34:27]);
+                feat_zero[{c16_slot, c16_feat}] <= is_zero(sub_out[34:27]);
             end
 
             if (done)

@@ -71,9 +71,12 @@ module track_store #(
     localparam C_WORDS  = 3'd3;
     localparam C_DONE   = 3'd4;
 
-    // slot table: generation 9:5 and count 4:0, first frame apart
-    (* ram_style = "distributed" *) reg [9:0] slot_state [0:SLOTS-1];
-    (* ram_style = "distributed" *) reg [7:0] slot_first [0:SLOTS-1];
+    // Slot table (first frame 17:10, generation 9:5, count 4:0) in two block
+    // RAMs with one shared write, table_a for port A and table_b for port B.
+    // Every write is a whole word, so stage W writes back the first frame
+    // that stage R read.
+    (* no_rw_check *) reg [17:0] table_a [0:SLOTS-1];
+    (* no_rw_check *) reg [17:0] table_b [0:SLOTS-1];
     reg  [SLOTS-1:0] pending;
     reg  [SLOTS-1:0] pending_next;
 
@@ -103,6 +106,7 @@ module track_store #(
     reg  [4:0]           d_generation;
     reg  [4:0]           d_old_generation;
     reg  [4:0]           d_old_count;
+    reg  [7:0]           d_old_first;
     reg  [7:0]           d_frame;
     reg  [1:0]           d_camera;
     reg  [23:0]          d_x;
@@ -112,10 +116,9 @@ module track_store #(
     reg  [SLOT_BITS-1:0] w_slot;
     reg  [9:0]           w_state;
     reg                  w_store;
-    reg                  w_first;
     reg                  w_overflow;
     reg  [3:0]           w_index;
-    reg  [7:0]           w_frame;
+    reg  [7:0]           w_first_frame;
     reg  [57:0]          w_word;
 
     // batch copy
@@ -133,6 +136,7 @@ module track_store #(
     reg                  batch_open;
     reg                  batch_broken;
     reg  [7:0]           batch_position;
+    reg                  batch_listed;
     reg                  filling;
     reg                  fill_buffer;
     reg  [1:0]           occupied;
@@ -187,7 +191,16 @@ module track_store #(
     wire [7:0] r_age  = r_frame - live_first;
     wire       r_live = r_age < {3'd0, live_count};
 
-    wire [9:0] state_a = slot_state[r_slot];
+    // Port A is addressed a cycle ahead with the slot that stage R will hold.
+    // A block read of the slot written on the same edge is undefined, so that
+    // word comes from the write register instead.
+    wire [SLOT_BITS-1:0] port_a_slot = stream_open ? obs_slot[SLOT_BITS-1:0] : r_slot;
+    reg  [17:0]          table_a_word;
+    reg                  written_we;
+    reg  [SLOT_BITS-1:0] written_slot;
+    reg  [17:0]          written_word;
+
+    wire [17:0] word_a = written_we && written_slot == r_slot ? written_word : table_a_word;
 
     assign obs_ready = !rst && !init_active && stream_open;
 
@@ -231,7 +244,7 @@ module track_store #(
     // the dispatcher never sends, are taken and ignored.
     wire accept     = batch_valid && !batch_open && batch_header && header_ready;
     wire entry_take = batch_valid && batch_open && ports_open;
-    wire enqueue    = entry_take && !batch_cut && batch_position != 8'hFF;
+    wire enqueue    = entry_take && !batch_cut && !batch_listed;
     wire entry_fits = batch_slot < SLOT_LIMIT;
 
     wire pending_clear = done_fire && !copy_invalid;
@@ -296,16 +309,6 @@ module track_store #(
     wire [SLOT_BITS+3:0] copy_address = {copy_slot, copy_index};
     wire [SLOT_BITS+3:0] w_address    = {w_slot, w_index};
 
-    // Port B of the slot table is read into registers. The copy reads it in
-    // READ and decides in DECIDE, the walk reads in one turn and checks in
-    // the next.
-    wire [SLOT_BITS-1:0] port_b_slot = copy_phase == C_READ ? copy_slot : walk_slot;
-
-    always @(posedge clk) begin
-        state_b <= slot_state[port_b_slot];
-        first_b <= slot_first[walk_slot];
-    end
-
     // slot walk
     wire walk_near  = r_full && r_slot == walk_slot || d_full && d_slot == walk_slot ||
                       w_full && w_slot == walk_slot ||
@@ -326,38 +329,69 @@ module track_store #(
 
     assign free_ready = !rst && !walk_active;
 
+    // Port B is read into registers. The copy reads it in READ and decides
+    // in DECIDE, the walk reads in one turn and checks in the next. The block
+    // is addressed a cycle ahead and takes the word of the read edge from the
+    // write register, as port A does. The walk's next slot leaves out the
+    // clash test to keep the address path short, because the walk rests a
+    // cycle after a clear and the reset walk makes no turns.
+    wire [SLOT_BITS-1:0] walk_next = free_valid && free_ready ? {SLOT_BITS{1'b0}} :
+                                     walk_check && !walk_hit ? walk_slot + SLOT_STEP : walk_slot;
+    wire                 copy_stays = copy_phase == C_READ && !copy_invalid && copy_busy;
+    wire [SLOT_BITS-1:0] port_b_next = pop ? queue_head[SLOT_BITS-1:0] :
+                                       copy_stays ? copy_slot : walk_next;
+    reg  [SLOT_BITS-1:0] port_b_slot;
+    reg  [17:0]          table_b_word;
+
+    wire [17:0] word_b = written_we && written_slot == port_b_slot ? written_word : table_b_word;
+
+    always @(posedge clk) begin
+        port_b_slot <= port_b_next;
+        state_b     <= word_b[9:0];
+        first_b     <= word_b[17:10];
+    end
+
     // slot table write port
     reg                  table_we;
-    reg                  first_we;
     reg  [SLOT_BITS-1:0] table_slot;
     reg  [9:0]           table_state;
     reg  [7:0]           table_first;
 
     always @* begin
         table_we    = 1'b1;
-        first_we    = 1'b0;
         table_slot  = walk_slot;
         table_state = 10'd0;
         table_first = 8'd0;
         if (w_full) begin
-            first_we    = w_first;
             table_slot  = w_slot;
             table_state = w_state;
-            table_first = w_frame;
+            table_first = w_first_frame;
         end else if (copy_clear) begin
             table_slot  = copy_slot;
-        end else if (init_active) begin
-            first_we    = 1'b1;
-        end else if (!walk_expire) begin
+        end else if (!init_active && !walk_expire) begin
             table_we    = 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (table_we)
-            slot_state[table_slot] <= table_state;
-        if (first_we)
-            slot_first[table_slot] <= table_first;
+        if (table_we) begin
+            table_a[table_slot] <= {table_first, table_state};
+            table_b[table_slot] <= {table_first, table_state};
+        end
+
+        table_a_word <= table_a[port_a_slot];
+        table_b_word <= table_b[port_b_next];
+`ifndef SYNTHESIS
+        // undefined read on the write edge
+        if (table_we && table_slot == port_a_slot)
+            table_a_word <= 18'bx;
+        if (table_we && table_slot == port_b_next)
+            table_b_word <= 18'bx;
+`endif
+
+        written_we   <= table_we;
+        written_slot <= table_slot;
+        written_word <= {table_first, table_state};
     end
 
     // observation memory
@@ -395,21 +429,21 @@ module track_store #(
 
         d_slot           <= r_slot;
         d_generation     <= r_generation;
-        d_old_generation <= state_a[9:5];
-        d_old_count      <= state_a[4:0];
+        d_old_generation <= word_a[9:5];
+        d_old_count      <= word_a[4:0];
+        d_old_first      <= word_a[17:10];
         d_frame          <= r_frame;
         d_camera         <= r_camera;
         d_x              <= r_x;
         d_y              <= r_y;
 
-        w_slot     <= d_slot;
-        w_state    <= d_state;
-        w_store    <= d_store;
-        w_first    <= d_first;
-        w_overflow <= !d_store;
-        w_index    <= d_index;
-        w_frame    <= d_frame;
-        w_word     <= {d_x, d_frame, d_camera, d_y};
+        w_slot        <= d_slot;
+        w_state       <= d_state;
+        w_store       <= d_store;
+        w_overflow    <= !d_store;
+        w_index       <= d_index;
+        w_first_frame <= d_first ? d_frame : d_old_first;
+        w_word        <= {d_x, d_frame, d_camera, d_y};
     end
 
     // batch copy and buffer table
@@ -436,6 +470,7 @@ module track_store #(
                 batch_open     <= !batch_last;
                 batch_broken   <= 1'b0;
                 batch_position <= 8'd0;
+                batch_listed   <= 1'b0;
                 filling        <= 1'b1;
                 fill_buffer    <= head_buffer ^ occupied[0];
                 if (head_buffer ^ occupied[0]) begin
@@ -451,8 +486,10 @@ module track_store #(
                     batch_open <= 1'b0;
                 if (batch_cut)
                     batch_broken <= 1'b1;
-                if (batch_position != 8'hFF)
+                if (!batch_listed) begin
                     batch_position <= batch_position + 8'd1;
+                    batch_listed   <= batch_position == 8'hFE;
+                end
             end
             if (enqueue)
                 queue_write <= queue_write + 9'd1;
