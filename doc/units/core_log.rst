@@ -27,9 +27,9 @@ arrived in the expected place, and the reader sees committed records only.
    ================  ============  ===============  ==========================================
    Buffer            Words × bits  Built from       Holds
    ================  ============  ===============  ==========================================
-   sample slots      16 × 32       LUT RAM          two sample records of 6 words
-   pose slot         16 × 32       LUT RAM          the 16 payload words of one pose
-   frame slot        8 × 32        LUT RAM          the 7 payload words of one frame
+   sample slots      16 × 32       one DP16KD       two sample records of 6 words
+   pose slot         16 × 32       one DP16KD       the 16 payload words of one pose
+   frame slot        8 × 32        one DP16KD       the 7 payload words of one frame
                                                     announcement
    message ring      512 × 36      one DP16KD       raw message words (below)
    stamp queue       16 × 48       LUT RAM          event stamps of queued messages, 14 new
@@ -344,6 +344,36 @@ snapshot writer into the snapshot ring's write address. The block RAM outputs
 the message header is formed from registers loaded a cycle after the first
 word is read. The free space of both rings and the room in the stamp queue
 are registered as well, which keeps the message acceptance check short.
+
+The figures above are from before three later changes. The sample, pose and
+frame slots moved from LUT RAM (24 TRELLIS_DPR16X4, each six logic cells in
+nextpnr) into a block RAM each. The reader reads all three together into the
+block RAMs' output registers, where the LUT RAM was read into one register,
+and stage two picks the word, so the record timing is unchanged. The slots
+are never read and written at one address in the same cycle (a slot is
+written only while it is not full and read only while it is), so the blocks
+carry ``no_rw_check``. The free space of each ring, 512 − (head − tail), is
+formed as (tail − head) with bit 9 flipped, which is the same modulo 1024 and
+takes one subtractor instead of two. The snapshot writer's room checks (more
+than 147 words, more than a chunk) test bits 9 and 8 and compare only the low
+byte, so they are built from LUTs and not from carry chains.
+
+.. table:: core_log, Makefile synthesis recipe and nextpnr --pack-only --out-of-context
+
+   ======================  ============  ==========  ============  ======
+   Version                 TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  DP16KD
+   ======================  ============  ==========  ============  ======
+   before                  1,651         582         36            2
+   free space, compares    1,559         582         36            2
+   slots in block RAM      1,413         585         12            5
+   ======================  ============  ==========  ============  ======
+
+The recipe maps adders and compares of up to 8 bits to LUTs. No cycle
+changed, and the stamp queue stays in LUT RAM (12 TRELLIS_DPR16X4). Placed
+and routed again on seed 1 (``make ooc UNIT=core_log``), the unit reached
+122.9 MHz against the 120 MHz asked, with no hold violation. The slowest path
+(8.14 ns) now runs from the sample slot's block RAM output through stage two
+into the output word register.
 
 Verification
 ------------

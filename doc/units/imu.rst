@@ -482,6 +482,16 @@ engine's chain spacing see to it). The clone port is closed while a program
 or a job that writes the register file runs. The held port must be read only
 while held_valid is high, when nothing writes the held pair.
 
+The ten pose words (p, q, v) are held in a LUT RAM of 16 × 36 (nine
+TRELLIS_DPR16X4), written as MEAN emits them. In the message each word takes
+40 bits (four zero bits and the word), so a payload word from the fourth on
+spans at most two pose words. The message reads the pose words in order, one
+for each payload word, and keeps the one read before in a register, and each
+payload word is cut from the two. The cuts repeat every five payload words,
+which hold four pose words, and the ten pose words fill 13 payload words (the
+last one padded with zeros). The read is combinational, so the message comes
+out in the same cycles as before.
+
 .. table:: Register file map
 
    =========  ===========================================================
@@ -546,6 +556,30 @@ which also fed the read-during-write logic that synthesis had put around
 every block. The ``no_rw_check`` attribute removed that logic, and the row
 offsets 15i and 15j and the Φ column address are now counted in registers,
 so no address takes more than one addition.
+
+The timing figures above are from before the pose words moved into LUT RAM.
+Placed and routed again on seed 1 after the change, the unit reached
+130.6 MHz at the same 120 MHz asked, with no hold violation, and its slowest
+path (7.66 ns) lies inside the fp36 adder. The pose words were held in 360
+flip-flops, and the payload word was a 16-way selection of 32 bits from them.
+The LUT RAM and the cut described under Memory replace that, and every cycle
+count is unchanged (the testbench reports the same pose latencies to the
+cycle).
+
+.. table:: imu_prop, Makefile synthesis recipe and nextpnr --pack-only --out-of-context
+
+   =======================  ============  ==========  ============  ======  ==========
+   Version                  TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  DP16KD  MULT18X18D
+   =======================  ============  ==========  ============  ======  ==========
+   pose words in registers  3,376         2,447       0             6       4
+   pose words in LUT RAM    3,128         2,126       9             6       4
+   =======================  ============  ==========  ============  ======  ==========
+
+The recipe maps adders and compares of up to 8 bits to LUTs. Three other
+changes were tried and each came out larger, so they were left out: one
+48-bit subtractor for both step lengths (3,193 cells), tables instead of
+adders for the init, count and correction addresses (3,260), and a
+leading-one search by halving (3,306).
 
 Checks
 ------

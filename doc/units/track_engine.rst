@@ -67,11 +67,13 @@ last clone word. A clone word is preferred to a first beat offered in the same c
 track_ready is low while clone_valid is high in that state.
 
 Beats are accepted while table_done is high and, within a track, one every
-five cycles. Each beat is converted in three register stages (magnitude,
-leading one, shift) and writes its two coordinate words through the single
-write port. The conversion is exact. A beat with track_live low is stored with the slot, camera
-and coordinates of beat 0, as the model does for observations that are not
-valid, so that its lanes compute the same finite values as observation 0.
+five cycles. One converter of three register stages (magnitude, leading one,
+shift) serves both coordinates of a beat: x enters it in the first cycle
+after the beat and y in the second, and the two words are written through the
+single write port in the fourth and fifth. The conversion is exact. A beat
+with track_live low is stored with the slot, camera and coordinates of beat
+0, as the model does for observations that are not valid, so that its lanes
+compute the same finite values as observation 0.
 Such an observation contributes nothing: the observation sums, the depth test
 and the largest reprojection error skip it (their operations are predicated
 on the live bit), and it emits no rows. The model's rows for it are zero with
@@ -112,16 +114,16 @@ read six cycles later, so that it meets the rounded product at the adder.
 
 .. table:: Operations and their write cycles (issue in cycle t)
 
-   =====  ============================================  =====  =============
-   Op     Result                                        Write  Adder input
-   =====  ============================================  =====  =============
+   =====  ============================================  ============  ===========
+   Op     Result                                        Write         Adder input
+   =====  ============================================  ============  ===========
    MUL    a · b                                         t + 10
-   ADD    a + b                                         t + 11 t + 4
-   FMA    c + a · b, the product rounded first          t + 17 t + 10
+   ADD    a + b                                         t + 11        t + 4
+   FMA    c + a · b, the product rounded first          t + 17        t + 10
    RECIP  recip(a)                                      t + 34
    SEL    flag ? a : b                                  t + 5
    CMP    flag ← a > b or a ≠ b, set, AND or OR         t + 5 (flag)
-   =====  ============================================  =====  =============
+   =====  ============================================  ============  ===========
 
 Either operand of any operation may be negated on the way in, and the
 negation leaves a zero word unchanged. A subtraction is therefore an ADD with
@@ -311,6 +313,37 @@ in 512). The multipliers are those of the one fp36_mul. The slowest path runs
 from the operand registers through the negation into the compare, mostly in
 routing. The unit meets the 90 MHz core clock but not the 120 MHz
 out-of-context target.
+
+The figures above are from before four later changes, none of which moves a
+cycle, that made the unit smaller. Placed and routed again on seed 1 after
+them, the unit reached 117.4 MHz, still short of the 120 MHz target and above
+the core clock, with the slowest path (8.52 ns) from the ROM output into the
+hold counter's zero flag. The x
+and y coordinates of a beat share one converter (there were two, each with
+its own negation, leading-one search and shifter). The addresses of operands
+a and c leave out the pose memory and its adder, because the generator never
+gives those operands a POSE field. The compare uses one magnitude comparator
+and takes "below" as neither above nor equal. The pose row base 48 slot + 12
+camera is formed as 4 (3 m) with m = 4 slot + camera, one adder of 8 bits.
+
+.. table:: track_engine, Makefile synthesis recipe and nextpnr --pack-only --out-of-context
+
+   =====================  ============  ==========  ============  ======
+   Version                TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  DP16KD
+   =====================  ============  ==========  ============  ======
+   before                 3,320         2,578       10            13
+   one converter          2,998         2,573       10            13
+   a and c addresses      2,909         2,573       10            13
+   one comparator         2,887         2,573       10            13
+   pose row base          2,873         2,533       10            13
+   =====================  ============  ==========  ============  ======
+
+The recipe maps adders and compares of up to 8 bits to LUTs. The output
+queue stays in ten TRELLIS_DPR16X4 (8 × 38), and the four multipliers are
+unchanged. Three other changes measured larger and were left out: counting
+the last live observation as the beats arrive, one register for both load
+words and select results, and comparing the raw words with a both-zero
+correction in place of the zeroed magnitudes.
 
 Testbench
 ---------

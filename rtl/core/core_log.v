@@ -1,7 +1,7 @@
 // Log-record source of the core. Each tap writes its records into a buffer of
-// its own (two sample slots, a pose slot and a frame slot in LUT RAM, and a
-// message ring in one block RAM), and the state and covariance snapshot is
-// packed into a staging ring in a second block RAM. One reader then copies
+// its own (two sample slots, a pose slot, a frame slot and a message ring, a
+// block RAM each), and the state and covariance snapshot is packed into a
+// staging ring in one more block RAM. One reader then copies
 // whole committed records into the record FIFO, taps first. Received messages
 // are kept as their raw words and take their header, stamp and kind words
 // only on the way out, so the message ring is written at most once a cycle.
@@ -50,6 +50,7 @@ module core_log (
 
     // Two slots of eight words. A slot holds header, stamp and the four
     // payload words gyro x y, gyro z accel x, accel y z, temperature.
+    (* ram_style = "block", no_rw_check *)
     reg [31:0] sample_ram [0:15];
     reg [2:0]  event_index;
     reg [15:0] event_stamp_high;
@@ -125,6 +126,7 @@ module core_log (
     // ------------------------------------------------------------------
     // Pose tap: the 16 payload words of one pose, stamp kept aside
 
+    (* ram_style = "block", no_rw_check *)
     reg [31:0] pose_ram [0:15];
     reg        pose_open;
     reg [4:0]  pose_index;
@@ -169,6 +171,7 @@ module core_log (
     // Frame tap: the 7 payload words of one announcement, stamped with the
     // earliest strobe
 
+    (* ram_style = "block", no_rw_check *)
     reg [31:0] frame_ram [0:7];
     reg        frame_open;
     reg [2:0]  frame_index;
@@ -250,7 +253,9 @@ module core_log (
     wire [8:0] message_words = message_kind == 2'd1 ? 9'd3 :
                                message_kind == 2'd3 ? 9'd2 : {1'b0, batch_count} + 9'd1;
 
-    // free space a cycle late, so one word and one stamp are kept in hand
+    // Free space a cycle late, so one word and one stamp are kept in hand.
+    // It is 512 - (head - tail), formed as (tail - head) with bit 9 flipped
+    // to save a subtractor.
     reg  [9:0] message_free;
     reg        stamp_room;
     wire       message_room = {1'b0, message_words} < message_free;
@@ -292,7 +297,7 @@ module core_log (
             message_left <= message_left - 9'd1;
         end
 
-        message_free <= 10'd512 - (message_head - message_tail);
+        message_free <= (message_tail - message_head) ^ 10'd512;
         stamp_room <= stamp_head - stamp_tail < 5'd14;
 
         if (rst) begin
@@ -351,8 +356,10 @@ module core_log (
     reg  [9:0] snap_free;
     wire       chunk_short = snap_chunk == 5'd27;
     wire [8:0] chunk_length = chunk_short ? 9'd192 : 9'd255;
-    wire       state_go = state_valid && snap_free > 10'd147;
-    wire       cov_go = !state_valid && cov_valid && snap_free > {1'b0, chunk_length};
+    // compares on the low byte, so they stay out of carry chains
+    wire       snap_plenty = snap_free[9:8] != 2'd0;
+    wire       state_go = state_valid && (snap_plenty || snap_free[7:0] > 8'd147);
+    wire       cov_go = !state_valid && cov_valid && (snap_plenty || snap_free[7:0] > chunk_length[7:0]);
 
     wire        value_valid = snap_cov ? cov_valid : state_valid;
     wire [35:0] value = snap_cov ? cov_data : state_data;
@@ -409,7 +416,7 @@ module core_log (
         end
         if (value_take)
             snap_previous <= value;
-        snap_free <= 10'd512 - (snap_head - snap_tail);
+        snap_free <= (snap_tail - snap_head) ^ 10'd512;
 
         if (rst) begin
             snap_head <= 10'd0;
@@ -506,6 +513,10 @@ module core_log (
     reg         stage_final;
 
     reg  [31:0] slot_q;
+    reg  [31:0] sample_q;
+    reg  [31:0] pose_q;
+    reg  [31:0] frame_q;
+    reg  [1:0]  stage_slot;
     reg  [35:0] message_q;
     reg  [35:0] snap_q;
 
@@ -574,18 +585,29 @@ module core_log (
     wire [3:0] payload_address = read_index[3:0] - 4'd2;
     wire [47:0] slot_stamp = read_source == SOURCE_POSE ? pose_stamp : frame_time;
     reg  [31:0] slot_word;
+    reg  [1:0]  slot_place;
 
-    // pose and frame take header and stamp words from their registers
+    // Pose and frame take header and stamp words from their registers. The
+    // three slot buffers are block RAMs, all read at once, and stage two
+    // picks the word.
     always @(*) begin
-        slot_word = read_source == SOURCE_POSE ? pose_ram[payload_address] : frame_ram[payload_address[2:0]];
-        if (read_source == SOURCE_SAMPLE)
-            slot_word = sample_ram[sample_address];
-        else if (read_index == 8'd0)
+        slot_word = slot_stamp[31:0];
+        if (read_index == 8'd0)
             slot_word = {read_source == SOURCE_POSE ? TYPE_POSE : TYPE_FRAME,
                          read_source == SOURCE_POSE ? 8'd17 : 8'd8, slot_stamp[47:32]};
-        else if (read_index == 8'd1)
-            slot_word = slot_stamp[31:0];
+        slot_place = 2'd0;
+        if (read_source == SOURCE_SAMPLE)
+            slot_place = 2'd1;
+        else if (read_index > 8'd1)
+            slot_place = read_source == SOURCE_POSE ? 2'd2 : 2'd3;
     end
+
+    always @(posedge clk)
+        if (move && slot_read) begin
+            sample_q <= sample_ram[sample_address];
+            pose_q <= pose_ram[payload_address];
+            frame_q <= frame_ram[payload_address[2:0]];
+        end
 
     always @(posedge clk)
         if (move) begin
@@ -675,7 +697,12 @@ module core_log (
                             && stage_word == WORD_HEADER && head_flag;
 
     always @(*) begin
-        stage_data = {stage_first, stage_final, 2'b00, slot_q};
+        case (stage_slot)
+            2'd1:    stage_data = {stage_first, stage_final, 2'b00, sample_q};
+            2'd2:    stage_data = {stage_first, stage_final, 2'b00, pose_q};
+            2'd3:    stage_data = {stage_first, stage_final, 2'b00, frame_q};
+            default: stage_data = {stage_first, stage_final, 2'b00, slot_q};
+        endcase
         case (stage_source)
             SOURCE_MESSAGE:
                 case (stage_word)
@@ -704,6 +731,7 @@ module core_log (
                 stage_source <= read_source;
                 stage_word <= issue_word;
                 stage_first <= issue_first;
+                stage_slot <= slot_place;
                 stage_final <= issue_final;
                 out_valid <= stage_valid && !discard && !record_flush;
                 out_data <= stage_data;
@@ -765,6 +793,6 @@ module core_log (
         end
 
     wire unused_bits = &{1'b0, pose_data[33:32], frame_data[33:32], snap_q[33:32],
-                         head_words[8], pack_pair[71:32], 1'b0};
+                         head_words[8], chunk_length[8], pack_pair[71:32], 1'b0};
 
 endmodule

@@ -287,9 +287,20 @@ module track_engine (
         end
     endfunction
 
+    // Operands a and c never carry a POSE field (the generator refuses one),
+    // so their addresses skip the pose table and its adder.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] address_a = address(s1_a, s1_index, s1_slot, s1_base);
-    wire [10:0] address_c = address(s1_c, s1_index, s1_slot, s1_base);
+    function [9:0] register_address;
+        input [12:0] field;
+        input  [3:0] index;
+        begin
+            case (field[12:11])
+                MODE_OBS:  register_address = {1'b0, index, field[4:0]};
+                MODE_TEMP: register_address = {2'b10, index[1:0], field[5:0]};
+                default:   register_address = field[9:0];
+            endcase
+        end
+    endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg         s2_valid;
@@ -308,9 +319,9 @@ module track_engine (
         s2_nb    <= s1_nb;
         s2_flag  <= s1_flag;
         s2_spare <= s1_spare;
-        s2_a     <= address_a[9:0];
+        s2_a     <= register_address(s1_a, s1_index);
         s2_b     <= address(s1_b, s1_index, s1_slot, s1_base);
-        s2_c     <= address_c[9:0];
+        s2_c     <= register_address(s1_c, s1_index);
         s2_d     <= address(s1_d, s1_index, s1_slot, s1_base);
     end
 
@@ -433,9 +444,12 @@ module track_engine (
     wire        b_negative = b_operand[35] && b_operand[34:27] != 8'd0;
     wire [34:0] a_magnitude = (a_operand[34:27] == 8'd0) ? 35'd0 : a_operand[34:0];
     wire [34:0] b_magnitude = (b_operand[34:27] == 8'd0) ? 35'd0 : b_operand[34:0];
+    // one magnitude comparator, below taken as neither above nor equal
+    wire        magnitude_above = a_magnitude > b_magnitude;
+    wire        magnitude_equal = a_magnitude == b_magnitude;
     wire        greater = (a_negative != b_negative) ? b_negative :
-                          a_negative ? a_magnitude < b_magnitude : a_magnitude > b_magnitude;
-    wire        differ  = a_negative != b_negative || a_magnitude != b_magnitude;
+                          a_negative ? !magnitude_above && !magnitude_equal : magnitude_above;
+    wire        differ  = a_negative != b_negative || !magnitude_equal;
     wire        relation = (operand_spare[3] ? differ : greater) ^ operand_spare[2];
     reg  [35:0] selected;
 
@@ -500,11 +514,24 @@ module track_engine (
     reg   [2:0] beat_phase;
     reg         beat_final;
     reg  [23:0] beat_x, beat_y;
-    reg  [23:0] magnitude_x, magnitude_y;
-    reg   [4:0] top_x, top_y;
+    reg  [23:0] magnitude, magnitude_late;
+    reg   [4:0] top;
     reg   [3:0] beat_index;
     reg         track_pending;
     integer     slot_index;
+
+    // One converter for both coordinates: x enters in beat phase 1 and y in
+    // phase 2, and their words leave in phases 3 and 4.
+    wire [23:0] coordinate = (beat_phase == 3'd1) ? beat_x : beat_y;
+
+    always @(posedge clk) begin
+        magnitude <= coordinate[23] ? ~coordinate + 24'd1 : coordinate;
+        magnitude_late <= magnitude;
+        top <= top_bit(magnitude);
+    end
+
+    wire [35:0] coordinate_value = coordinate_word(beat_phase == 3'd3 ? beat_x[23] : beat_y[23],
+                                                   magnitude_late, top);
 
     assign clone_ready = !rst && (state == ST_EMPTY || state == ST_READY || state == ST_LOAD);
     // A clone word offered in the same cycle as the first beat goes first
@@ -517,6 +544,9 @@ module track_engine (
     wire        beat_own   = track_live || beat == 4'd0;
     wire  [3:0] beat_slot  = beat_own ? track_slot : first_slot;
     wire  [1:0] beat_camera = beat_own ? track_camera : first_camera;
+
+    // pose row 48 slot + 12 camera, formed as 4 (3 m) with m = 4 slot + camera
+    wire  [7:0] beat_triple = {1'b0, beat_slot, beat_camera, 1'b0} + {2'b00, beat_slot, beat_camera};
 
     always @(posedge clk) begin
         load_write <= 1'b0;
@@ -583,8 +613,7 @@ module track_engine (
                 beat_x <= beat_own ? track_x : first_x;
                 beat_y <= beat_own ? track_y : first_y;
                 slot_of[beat] <= beat_slot;
-                pose_base_of[beat] <= {1'b0, beat_slot, 5'd0} + {2'b0, beat_slot, 4'd0}
-                                    + {5'd0, beat_camera, 3'd0} + {6'd0, beat_camera, 2'd0};
+                pose_base_of[beat] <= {beat_triple, 2'b00};
                 live[beat] <= track_live;
                 if (beat == 4'd0) begin
                     first_x <= track_x;
@@ -605,27 +634,21 @@ module track_engine (
             end
 
             case (beat_phase)
-                3'd1: begin
+                3'd1:
                     beat_phase <= 3'd2;
-                    magnitude_x <= beat_x[23] ? ~beat_x + 24'd1 : beat_x;
-                    magnitude_y <= beat_y[23] ? ~beat_y + 24'd1 : beat_y;
-                end
-                3'd2: begin
+                3'd2:
                     beat_phase <= 3'd3;
-                    top_x <= top_bit(magnitude_x);
-                    top_y <= top_bit(magnitude_y);
-                end
                 3'd3: begin
                     beat_phase <= 3'd4;
                     load_write <= 1'b1;
                     load_address <= {2'b00, beat_index, 5'd0};
-                    load_data <= coordinate_word(beat_x[23], magnitude_x, top_x);
+                    load_data <= coordinate_value;
                 end
                 3'd4: begin
                     beat_phase <= 3'd0;
                     load_write <= 1'b1;
                     load_address <= {2'b00, beat_index, 5'd1};
-                    load_data <= coordinate_word(beat_y[23], magnitude_y, top_y);
+                    load_data <= coordinate_value;
                     if (beat_final) begin
                         beat_final <= 1'b0;
                         track_pending <= 1'b1;

@@ -602,7 +602,6 @@ module imu_prop (
     reg         normalize_write, normalize_negative;
     reg   [4:0] normalize_top;
     reg   [8:0] normalize_address;
-    reg  [35:0] pose_word [0:9];
     reg  [47:0] pose_stamp;
     reg  [15:0] pose_number;
     reg  [15:0] pose_flags;
@@ -984,6 +983,16 @@ module imu_prop (
 
     // Pose message
 
+    // The ten pose words sit in LUT RAM and go out in order, 40 bits each
+    // (four zero bits and the word), so every payload word from the fourth on
+    // is cut from the word read now and the one read before it.
+    reg  [35:0] pose_word [0:15];
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [35:0] pose_previous;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg   [3:0] pose_read;
+    reg   [2:0] pose_cut;
+
     always @(posedge clk) begin
         if (emit_valid && emit_enable)
             pose_word[emit_slot] <= p0_data;
@@ -1012,12 +1021,52 @@ module imu_prop (
         end
     end
 
-    wire [511:0] payload = {pose_stamp, pose_number, pose_flags, pose_frame, 8'd0,
-                            4'd0, pose_word[0], 4'd0, pose_word[1], 4'd0, pose_word[2],
-                            4'd0, pose_word[3], 4'd0, pose_word[4], 4'd0, pose_word[5], 4'd0, pose_word[6],
-                            4'd0, pose_word[7], 4'd0, pose_word[8], 4'd0, pose_word[9], 16'd0};
-    wire   [3:0] payload_index = pose_index[3:0] - 4'd1;
-    wire  [31:0] payload_word = payload[511 - 32 * payload_index -: 32];
+    // read address and cut of each payload word
+    always @(*) begin
+        pose_read = 4'd0;
+        pose_cut = 3'd5;
+        case (pose_index)
+            5'd4:  begin pose_read = 4'd0;  pose_cut = 3'd0; end
+            5'd5:  begin pose_read = 4'd1;  pose_cut = 3'd1; end
+            5'd6:  begin pose_read = 4'd2;  pose_cut = 3'd2; end
+            5'd7:  begin pose_read = 4'd3;  pose_cut = 3'd3; end
+            5'd8:  begin pose_read = 4'd4;  pose_cut = 3'd4; end
+            5'd9:  begin pose_read = 4'd4;  pose_cut = 3'd0; end
+            5'd10: begin pose_read = 4'd5;  pose_cut = 3'd1; end
+            5'd11: begin pose_read = 4'd6;  pose_cut = 3'd2; end
+            5'd12: begin pose_read = 4'd7;  pose_cut = 3'd3; end
+            5'd13: begin pose_read = 4'd8;  pose_cut = 3'd4; end
+            5'd14: begin pose_read = 4'd8;  pose_cut = 3'd0; end
+            5'd15: begin pose_read = 4'd9;  pose_cut = 3'd1; end
+            5'd16: begin pose_read = 4'd9;  pose_cut = 3'd6; end
+            default: ;
+        endcase
+    end
+
+    wire [35:0] pose_current = pose_word[pose_read];
+
+    always @(posedge clk)
+        if (pose_busy && pose_ready)
+            pose_previous <= pose_current;
+
+    reg  [31:0] payload_word;
+
+    always @(*) begin
+        case (pose_cut)
+            3'd0: payload_word = {4'd0, pose_current[35:8]};
+            3'd1: payload_word = {pose_previous[7:0], 4'd0, pose_current[35:16]};
+            3'd2: payload_word = {pose_previous[15:0], 4'd0, pose_current[35:24]};
+            3'd3: payload_word = {pose_previous[23:0], 4'd0, pose_current[35:32]};
+            3'd4: payload_word = pose_previous[31:0];
+            3'd6: payload_word = {pose_previous[15:0], 16'd0};
+            default:
+                case (pose_index[1:0])
+                    2'd1:    payload_word = pose_stamp[47:16];
+                    2'd2:    payload_word = {pose_stamp[15:0], pose_number};
+                    default: payload_word = {pose_flags, pose_frame, 8'd0};
+                endcase
+        endcase
+    end
 
     assign pose_valid = pose_busy && !rst;
     assign pose_data = (pose_index == 5'd0) ? {4'b1000, 8'h81, 8'h00, 16'd62}
