@@ -26,7 +26,9 @@ module async_fifo #(
     localparam [ADDR_BITS+2:0] TOP_TWO = {2'b11, {ADDR_BITS+1{1'b0}}} >> 2;
     localparam [ADDR_BITS:0] FULL_MASK = TOP_TWO[ADDR_BITS:0];
 
-    reg [WIDTH-1:0] memory [0:DEPTH-1];
+    // Block RAM even when shallow, because a distributed RAM of 36-bit words
+    // takes more logic cells than the device can spare
+    (* ram_style = "block" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     reg  [ADDR_BITS:0] write_binary;
     reg  [ADDR_BITS:0] write_gray;
