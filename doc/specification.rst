@@ -431,26 +431,33 @@ adds a lane cycle to each pair of a pivot with c̄ < 1/2. It is budgeted at
 2 % of the array time, and the share must be measured on full-load frames of
 the model.
 
-.. table:: Frame budget at full load
+.. table:: Frame budget at full load, worst frame of the full-load run
 
    ===============================  ====================  =====================
-   Stage                            Grade 8, 90 MHz       Grade 7, 75 MHz
+   Stage                            Grade 8, 90 MHz,      Grade 7, 75 MHz,
+                                    measured              same cycles
    ===============================  ====================  =====================
-   QR array                         12 lanes: 1.08 M      14 lanes: 0.93 M
-                                    cycles, 14.1 ms at    cycles, 14.5 ms at
-                                    85 % use              85 % use
-   Second-form pivots               0.3 ms                0.3 ms
-   Update, 2.23 M multiply-adds     6 lanes: 4.9 ms at    8 lanes: 4.4 ms at
-                                    85 % use              85 % use
-   Inject, marginalize, re-anchor   0.2 ms                0.3 ms
-   Batch to applied update          19.5 ms of 23.3 ms    19.5 ms of 23.3 ms
-   Frame event to applied update,   29.5 ms of 33.3 ms    29.5 ms of 33.3 ms
+   QR array, 10 lanes, including    1.51 M cycles,        20.2 ms
+   second-form pivots               16.8 ms
+   Update, 6 lanes, inject,         0.41 M cycles,        5.5 ms
+   marginalize, re-anchor           4.5 ms
+   Batch to applied update          21.4 ms of 23.3 ms    25.7 ms of 23.3 ms
+   Frame event to applied update,   31.4 ms of 33.3 ms    35.7 ms of 33.3 ms
    host at 10 ms (assumed)
    ===============================  ====================  =====================
 
+The grade 8 column is the worst of six full-load frames through the core
+(runs/full-load-2). The QR array's own cost is a dense row of 529 lane
+groups with 10 lanes (ten groups, the last of six columns), against 419 with
+12. Twelve lanes, which the plan sized from a use of 85 %, do not fit the
+device together with the rest of the filter (review row 22). Grade 7 with the
+same lanes misses the deadline by about 2.4 ms. Its widening to 14 QR lanes
+would add about 11,000 logic cells and 16 block RAMs to a design that already
+uses 89.7 % and 97.6 % of them (runs/synth-whole-2), so the grade 7 frame
+budget is open.
+
 Triangulation, the builders and the projection overlap the array, which
-waits only for the first track, about 30 µs. The first full-load run in
-Verilator must confirm the array use of 85 %.
+waits only for the first track, about 30 µs.
 
 Pose latency budget
 ~~~~~~~~~~~~~~~~~~~
