@@ -622,3 +622,10 @@ and was not kept.
 The remaining 108 distributed RAMs are the slot stores of the lanes, which
 would need six blocks more and a bypass for the sum written in the cycle
 before it is read.
+
+The sequencer paths were then worked on directly in five variants (command
+registers loaded on every idle cycle, issue fields loaded on every cycle of
+a phase, a registered pivot check, a one-hot phase). Each removed the path
+it aimed at, but the next worst path was again in the sequencer, mostly
+routing, and each cost 350 to 480 logic cells, so none was kept
+(runs/ooc-grade8-3).

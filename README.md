@@ -30,9 +30,10 @@ and calls it). It lints the RTL with Verilator, runs every testbench registered
 in `tb/*.mk`, the Python model tests (`tests/model`, `tests/arith`,
 `tests/engine`) and the flow tests, synthesizes the whole design with Yosys
 `synth_ecp5` (the large units of `flow/synth_blocks.tsv` on their own, then
-joined), packs it with `nextpnr-ecp5 --pack-only` for the LFE5U-85F in
-CABGA381, and runs the planted faults of `flow/mutations.tsv`. The steps run
-side by side (`flow/steps.py`) and the planted faults last. Its last line is
+joined, with adders and compares of up to 8 bits mapped to LUTs), packs it
+with `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381, and runs the
+planted faults of `flow/mutations.tsv`. The steps run side by side
+(`flow/steps.py`) and the planted faults last. Its last line is
 `N passed, N failed`.
 
 Runs outside CI:
@@ -66,7 +67,7 @@ record names its own commit.
 | Link RX and TX, dispatcher, control domain | RTL, 69 cases pass | `make tb-link`, `make tb-ctrl` |
 | HyperRAM controller, log writer, dump | RTL, 1,200 checks pass | `make tb-hram` |
 | fp36 primitives | RTL, 400,000 vectors pass, 20,000 through the synthesized adder and reciprocal | `make tb-fp36`, `make tb-fp36-netlist` |
-| QR Givens array, 12 lanes | RTL, 74,512 checks pass | `make tb-qr` |
+| QR Givens array, 10 lanes | RTL, 74,512 checks pass, also at 11, 12 and 14 lanes | `make tb-qr`, `LANES=n tb/qr_array/run.sh` |
 | Covariance unit, 6 lanes, column map σ, `update_dmin` port | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-area-1`, `runs/cov-timing-1` |
 | Null-space projection | RTL, 12 cases pass | `make tb-proj` |
 | Track store, 256 slots | RTL, 72 cases pass | `make tb-track` |
@@ -75,10 +76,10 @@ record names its own commit.
 | Core log-record source | RTL, 11 cases pass | `make tb-core-log` |
 | Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
 | Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 66 cases pass, 8 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
-| Whole-design synthesis and packing | does not fit: 87,447 LUT4 of 83,640 | `runs/synth-whole-1` (8fe598a) |
-| Units out of context after the area work | see below | `runs/ooc-grade8-2` (8fe598a) |
+| Whole-design synthesis and packing | fits: 75,005 logic cells and 72,042 LUT4 of 83,640, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-2` (b393eaf) |
+| Units out of context after the area work | see below | `runs/ooc-grade8-3` |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
-| Place and route of the whole design | not run, the design does not fit | |
+| Place and route of the whole design | no legal placement with either placer | `runs/pnr-grade8-3` (b393eaf) |
 | Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
@@ -106,8 +107,9 @@ of the pair cycles, against the 2 % in the frame budget. The engine model
 has since been changed to pass on the rows of rank-deficient tracks, as the
 projection unit does (6ffa459); the accuracy runs were not repeated.
 
-Out-of-context timing on grade 8, committed seed. Units that changed or were
-added come from `runs/ooc-grade8-2` (8fe598a), the others from
+Out-of-context timing on grade 8, committed seed. The units changed for the
+fit come from `runs/ooc-grade8-3`, with the synthesis recipe that maps short
+adders to LUTs, and the others from `runs/ooc-grade8-2` (8fe598a) and
 `runs/ooc-grade8-1` (946994c):
 
 | Unit | LUT4 | FF | EBR | MULT18X18D | Target MHz | Achieved MHz |
@@ -117,13 +119,13 @@ added come from `runs/ooc-grade8-2` (8fe598a), the others from
 | msg_dispatch | 231 | 305 | 0 | 0 | 120.00 | 220.36 |
 | control | 2227 | 2450 | 0 | 0 | 67.00 | 129.50 |
 | hram | 1627 | 874 | 3 | 0 | 133.00 | 144.86 |
-| track_store | 4096 | 1400 | 27 | 0 | 120.00 | 126.86 |
-| imu_prop | 3282 | 2447 | 6 | 4 | 120.00 | 130.23 |
-| null_proj | 5812 | 5433 | 4 | 8 | 120.00 | 135.17 |
-| track_engine | 3117 | 2578 | 13 | 4 | 120.00 | 117.26 (missed) |
-| core_log | 1584 | 582 | 2 | 0 | 120.00 | 128.60 |
-| cov_unit | 20184 | 14881 | 56 | 24 | 120.00 | 103.47 (missed, `runs/cov-timing-1`) |
-| qr_array | 32938 | 27556 | 24 | 56 | 120.00 | 118.46 (missed, 101.32 to 118.46 on 3 seeds) |
+| track_store | 2986 | 1451 | 29 | 0 | 120.00 | 132.75 |
+| imu_prop | 3022 | 2126 | 6 | 4 | 120.00 | 130.60 |
+| null_proj | 4266 | 3746 | 8 | 8 | 120.00 | 138.22 |
+| track_engine | 2791 | 2533 | 13 | 4 | 120.00 | 117.37 (missed) |
+| core_log | 1363 | 585 | 5 | 0 | 120.00 | 122.90 |
+| cov_unit | 17570 | 15305 | 69 | 24 | 120.00 | 109.57 (missed, 109.57 to 114.93 on 3 seeds) |
+| qr_array, 10 lanes | 25988 | 26032 | 40 | 48 | 120.00 | 122.70 (110.05 to 122.70 on 3 seeds) |
 | fp36_add | 616 | 388 | 0 | 0 | 120.00 | 150.20 |
 | fp36_sub | 615 | 388 | 0 | 0 | 120.00 | 143.14 |
 | fp36_mul | 268 | 430 | 0 | 4 | 120.00 | 171.12 |
@@ -133,14 +135,15 @@ added come from `runs/ooc-grade8-2` (8fe598a), the others from
 | fp36_coef | 82 | 65 | 0 | 0 | 120.00 | 212.63 |
 
 Full-load cycle counts measured in simulation of the units alone: QR array
-1,187,537 cycles for 2,784 rows (13.19 ms at 90 MHz), covariance update at
-m = 96 434,181 cycles (4.82 ms), a 16-observation track in a track engine
-11,904 cycles. Through the connected core in real time, six
-full-load frames (96 tracks of 16 observations, batches 10 ms after their
-frame events) applied their updates 24.81 to 27.96 ms after the frame event,
-within the 33.3 ms deadline, with the QR array taking 10.24 to 13.42 ms for
-2,784 rows and the worst pose 371 cycles against the 400 of its budget
-(`runs/full-load-1`).
+at 10 lanes 1,495,429 cycles for 2,784 dense rows (16.62 ms at 90 MHz,
+1,187,596 at 12 lanes), covariance update at m = 96 about 434,484 cycles
+(4.83 ms), a 16-observation track in a track engine 11,904 cycles. Through
+the connected core in real time, six full-load frames (96 tracks of 16
+observations, batches 10 ms after their frame events) applied their updates
+27.05 to 31.38 ms after the frame event, within the 33.3 ms deadline, with
+the QR array taking 12.47 to 16.83 ms for 2,784 rows and the worst pose 371
+cycles against the 400 of its budget (`runs/full-load-2`, b393eaf). With 12
+lanes the same frames took 24.81 to 27.96 ms (`runs/full-load-1`).
 
 ## Known issues
 
@@ -149,45 +152,41 @@ reason.
 
 Missed targets
 
-1. The design does not fit the LFE5U-85F. With the core connected the packer
-   counts 87,447 LUT4 and 92,650 logic cells against 83,640
-   (`runs/synth-whole-1`). The pack step reports both as known misses up to
-   the ceilings of `flow/pack_misses.tsv` and fails above them. The QR array
-   (32,938) and the covariance unit (20,061) take 60 % of the device, against
-   the requirements' estimates of 15,000 and 8,000. Four reductions are in:
-   a smaller fp36 adder and reciprocal, the covariance unit's indexing and
-   selects, the QR array's and projection unit's own logic, and an iterative
-   reciprocal in the track engines (from 43,147, 28,178 and 8,404 LUT4 for the
-   QR array, covariance unit and projection in `runs/ooc-grade8-1`). The next
-   steps are the covariance unit's lane rotations and per-phase address sums
-   (about 2,400 LUT4 and most of its remaining control), the 1,697 distributed
-   RAMs of the delay lines (about 10,000 LUT4 at six a RAM, where spare block
-   RAMs could take some), the iterative reciprocal in the covariance unit
-   (its scan phase starts reciprocals closer than 15 cycles apart, so its
-   schedule must change) and, if those are not enough, fewer QR lanes with a
-   new review of the frame budget.
-2. Because of 1, the whole design has not been placed and routed, so no clock
-   of the whole design, no crossing of the core and no floorplan has been
-   checked by a tool, and the release runs that need a bitstream cannot run.
-3. Covariance unit out-of-context frequency: 103.47, 106.00 and 109.16 MHz
-   on seeds 1 to 3 against the 120 MHz target, after its command decision was
-   registered (`runs/cov-timing-1`); before that change it reached only 85.80
-   to 101.42 MHz on four seeds (`runs/ooc-grade8-2`). The worst paths now run
-   from the update's issue logic into the reset pin of `issue_pair`, mostly in
-   routing.
-4. QR array out-of-context frequency: 118.46, 101.32 and 111.12 MHz on
-   seeds 1 to 3 against 120 (`runs/ooc-grade8-2`); its author's run of the
-   same RTL reached 121.49 on seed 1. The factor read port limits it.
-5. Track engine out-of-context frequency: 117.26, 115.15 and 117.45 MHz on
-   seeds 1 to 3 against 120 (`runs/ooc-grade8-2`), limited by the operand
-   negation into the compare.
+1. The QR array has 10 pair lanes instead of the plan's 12 (review row 22),
+   because with 12 the filter needed 92,763 logic cells of 83,640
+   (`runs/synth-whole-1`). The worst full-load frame now lands 31.38 ms after
+   its frame event, 1.9 ms inside the deadline, against 27.96 ms with 12
+   lanes (`runs/full-load-2`). The design packs to 89.7 % of the logic cells
+   and 97.6 % of the block RAMs (`runs/synth-whole-2`).
+2. The whole design has not been placed: nextpnr finds no legal placement
+   (`runs/pnr-grade8-3`). The static placer's strict legalisation did not
+   finish in up to 115 minutes on four seeds, and the HeAP placer, with and
+   without its attempt limit and with the small control sets moved into
+   LUTs, stops with no legal place for some flip-flops. With cells deleted
+   from the netlist, placement still failed at 81 % of the logic cells and
+   succeeded at 58 %, so the design must come down by a fifth or more,
+   mainly in the covariance unit's control and the QR array's own logic.
+   Until then no clock of the whole design, no crossing of the core and no
+   floorplan has been checked by a tool, and the release runs that need a
+   bitstream cannot run.
+3. Covariance unit out-of-context frequency: 109.57, 111.93 and 114.93 MHz
+   on seeds 1 to 3 against the 120 MHz target (`runs/ooc-grade8-3`), limited
+   by its sequencer (phase, pivot or group into the issue registers).
+4. QR array out-of-context frequency at 10 lanes: 122.70, 114.89 and 110.05
+   MHz on seeds 1 to 3 against 120 (`runs/ooc-grade8-3`), limited by the
+   vectoring candidates through the oldest-slot chain and the slot encoder.
+   A pipelined arbiter reached 121.08, 123.69 and 111.09 MHz but added 1,635
+   logic cells to the flattened unit, so it is not in (same record).
+5. Track engine out-of-context frequency: 117.37 MHz on seed 1 against 120
+   (`runs/ooc-grade8-3`), limited by the microcode ROM into the hold counter.
 6. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
    `tb/known_misses.tsv` and reported as known misses by `make tb-imu`. The
    whole pose path still stays far inside the 200 µs requirement.
-7. Track store at 280 slots: 117.8 MHz out of context against 120 (the
-   grade 7 target is 100 MHz).
+7. Track store at 280 slots: 117.8 MHz out of context against 120 before its
+   slot table moved to block RAM (the grade 7 target is 100 MHz). The
+   280-slot store has been simulated and linted since, not synthesized.
 8. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
    float64 scaled fold with positions first gives glide 1.117 too
    (`runs/pivot-order-1`), so the positions-first order and the
@@ -195,16 +194,22 @@ Missed targets
    not shown. With slot-order rows the engine was within 5 % on six of ten
    (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
    (1.052) and mixed (1.174) with positions first.
-9. The core log-record source takes 1,584 LUT4 against the 1,000 its design
-   aimed at, and the track engines take 13 block RAMs each against about 10
-   in the budget (the ROM's 516 words just miss two blocks).
+9. Block RAM per unit exceeds the requirements' estimates, because block
+   RAMs now hold most delay lines and small stores: the QR array takes 40
+   (24 in the estimate), the covariance unit 69 (56), each projection unit 8
+   (4), the track store 29 and each track engine 13 (the ROM's 516 words
+   just miss two blocks).
 Parts not built or not run
 
-10. Grade 7, the 75 MHz core, the widened array and update, and the
-    280-track store at grade 7 have not been run.
+10. Grade 7, the 75 MHz core and the 280-track store at grade 7 have not been
+    run. With the cycles of the grade 8 full-load run, 75 MHz would land the
+    worst update 35.7 ms after its frame event, 2.4 ms late, and the plan's
+    widening to 14 QR lanes would add about 11,000 logic cells and 16 block
+    RAMs, more than the 8,600 and 5 that the device has left (specification,
+    frame budget).
 11. The release runs: the full-load frames run through the core
-    (`tb-core-full`, `runs/full-load-1`) at 90 MHz only, not at 75 MHz and not
-    through the link and control domain. The netlist smoke test, line
+    (`tb-core-full`, `runs/full-load-1` and `runs/full-load-2`) at 90 MHz
+    only, not at 75 MHz and not through the link and control domain. The netlist smoke test, line
     coverage of 90 % and the four-state run of the whole design are not
     built.
 12. At the top level, `full_load_frame`, `batches_0p5ms_apart`,
@@ -257,10 +262,14 @@ Deviations and weaknesses
 24. The QR array's read-after-write guard between rows is not exercised by
     any test, and its `row_error` check is covered only by a scratch
     testbench outside the repository.
-25. The covariance unit's block RAMs are mapped without read-before-write
-    logic. That the schedule never reads a word in the cycle it is written is
-    supported by `tb-cov` and one full-load run, not proven, and `tb-cov` does
-    not exercise the write-to-read margins.
+25. Several block RAMs are mapped without read-during-write logic: the
+    covariance unit's banks, workspace and g, W and pivot stores, the QR
+    lanes' delay blocks, and the log slots of the core log. That their
+    schedules never read a word in the cycle it is written is argued in the
+    units' documents and supported by their testbenches and the full-load
+    runs, not proven, and `tb-cov` does not exercise the write-to-read
+    margins. The track store's slot table does forward the word written in
+    the same cycle; its testbench makes such a read unknown only under Icarus.
 26. The engine starts from a fixed rest state (identity orientation, zero
     velocity, position and biases, the diagonal of the trajectories' initial
     sigmas). There is no gravity alignment and no message to set the start.
@@ -269,10 +278,18 @@ Deviations and weaknesses
     is missed, which the interface specification does not allow for.
 28. The live range assumes consecutive frame ids, so a lost frame event
     leaves a gap that the track store treats as live.
-29. In the full-load run the QR array's time for the same 2,784 rows fell
-    from 13.42 ms in the first frame to 10.24 ms in the sixth, which was not
-    looked into.
+29. In the full-load runs the QR array's time for the same 2,784 rows fell
+    from 16.83 ms in the first frame to 12.47 ms in the sixth at 10 lanes
+    (13.42 to 10.24 ms at 12), which was not looked into.
 30. The core model of the testbenches stops on a rank-deficient track and on
     a rejected update, so `TRACKS_REJECTED` and `UPDATES_REJECTED` are not
     checked, and the cut-slot clearing is checked only by `tb-core-cases`'
     own model.
+31. The committed QR testbench cannot run a 2,784-row frame (it holds 65,536
+    row words and times out a frame at 500,000 cycles), so the array's
+    full-load cycle counts in `doc/units/qr_array.rst` come from a copy with
+    both limits raised, which is not in the repository. `tb-core-full` runs
+    full-load frames through the array.
+32. The track engines rely on their microcode generator never placing a pose
+    field on operands a and c, whose address path no longer reaches the pose
+    memory. The generator refuses such a program, and no test plants one.
