@@ -42,7 +42,9 @@ Run  Placer and options              Netlist           Outcome
                                                        ``core.qr.lane[0].pair.rmul_a.a_sig[22]``
 5    heap without an attempt limit,  control sets cut  as run 3
      density 0.9 and 0.98
-6    static                          control sets cut  STATIC_OUTCOME
+6    static                          control sets cut  strict legalisation of 90,185 cells had
+                                                       not finished when the run was stopped,
+                                                       after 87 minutes
 ===  ==============================  ================  =========================================
 
 Runs 4 to 6 used a netlist in which Yosys ``dfflegalize -mince 8 -minsrst 8``
@@ -54,8 +56,9 @@ design no longer fits (84,494 logic cells). Neither variant is in the
 committed flow.
 
 To find how far the design must shrink, cells were deleted by name from the
-committed netlist before placement (heap, seed 1). These netlists are not
-circuits, only loads for the placer:
+committed netlist before placement (heap, seed 1), by a short script kept
+outside the repository. These netlists are not circuits, only loads for the
+placer:
 
 ==============================  ===========  ==========  ======  ==========================================
 Cells deleted                   Logic cells  Flip-flops  Blocks  Outcome
@@ -65,9 +68,12 @@ the 20 QR lane delay blocks     89.7 %       77 %        88 %    no legal place 
                                                                  ``core.cov.workspace[1].block_r[1][9]``
 second track engine and         81 %         69 %        87 %    no legal place for
 projection (``core.path[1]``)                                    ``core.cov.lanes[0].unit.operand_a[24]``
-covariance unit and             58 %         51 %        54 %    placed
+covariance unit and             58 %         51 %        54 %    placed, routing stopped unfinished
 ``core.path[1]``
-QR array                        57 %         46 %        78 %    placed
+QR array                        57 %         46 %        78 %    placed, routing stopped unfinished
+the 5,395 flip-flops fed by     89.7 %       71 %        97.6 %  "Unable to find legal placement for all
+block RAMs, their loads moved                                    cells" after 25 minutes
+to the block outputs
 ==============================  ===========  ==========  ======  ==========================================
 
 Cause
@@ -86,7 +92,8 @@ The counts come from::
     python3 flow/ff_census.py build/synth/msckf_top.json
 
 Block RAM alone is not the reason, because the netlist without the 20 QR
-delay blocks failed as well. At 81 % of the logic cells the legaliser still
+delay blocks failed as well, and so did the one without the registers
+behind the blocks (as if the blocks' own output registers held them). At 81 % of the logic cells the legaliser still
 failed, and at 58 % it succeeded, so the limit lies between the two and the
 design must come down by a fifth or more. Which of the tile rules binds
 first was not found.

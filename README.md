@@ -163,8 +163,9 @@ Missed targets
    finish in up to 115 minutes on four seeds, and the HeAP placer, with and
    without its attempt limit and with the small control sets moved into
    LUTs, stops with no legal place for some flip-flops. With cells deleted
-   from the netlist, placement still failed at 81 % of the logic cells and
-   succeeded at 58 %, so the design must come down by a fifth or more,
+   from the netlist, placement still failed at 81 % of the logic cells, at
+   88 % of the block RAMs and without the registers behind the block RAMs,
+   and succeeded at 58 %, so the design must come down by a fifth or more,
    mainly in the covariance unit's control and the QR array's own logic.
    Until then no clock of the whole design, no crossing of the core and no
    floorplan has been checked by a tool, and the release runs that need a
