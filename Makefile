@@ -63,9 +63,24 @@ YOSYS := TMPDIR=/tmp TERM=xterm yosys
 # chain costs two more CCU2C in nextpnr (the constant carry-in and the carry
 # brought out), which outweighs the chain on short words.
 SHORT_ALU := 8
+
+# nextpnr puts a flip-flop only in a logic tile whose eight flip-flops share
+# one set/reset net, so every small group of sync-reset flip-flops strands the
+# rest of its tile, and at this size the placer then finds no legal place. We
+# fold a sync reset into the D logic wherever D comes from logic, where it
+# mostly fits the LUT that is there already. It stays on the flip-flop where D
+# comes from another register, a carry chain, a block RAM or a multiplier,
+# because there it would cost a LUT a bit. Wide LUTs are left out, because
+# their select takes the input that a flip-flop fed from outside its own cell
+# needs, and without them the design is smaller as well.
+RESET_KEEPERS := t:\$$_DFF* t:\$$_SDFF* t:CCU2C t:DP16KD t:MULT18X18D t:TRELLIS_DPR16X4
 synth_script = synth_ecp5 -top $(1) -run :map_gates; \
   techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=$(SHORT_ALU) %i; \
-  synth_ecp5 -top $(1) -run map_gates: -json $(2)
+  synth_ecp5 -top $(1) -nowidelut -run map_gates:map_ffs; \
+  select -set keepers $(RESET_KEEPERS); select -set kept_nets @keepers %co1 @keepers %d; \
+  select -set kept @kept_nets %co1:+[D] @kept_nets %d t:\$$_SDFF* %i; \
+  dfflegalize -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_DFFE_??_ 01 -cell \$$_DFFE_?P??_ r t:\$$_SDFF* @kept %d; \
+  synth_ecp5 -top $(1) -nowidelut -run map_ffs: -json $(2)
 SYNTH_BLOCKS := $(shell awk -F'\t' '!/^\#/ && $$1 != "block" && NF {print $$1}' flow/synth_blocks.tsv 2>/dev/null)
 SYNTH_JOBS := 8
 
@@ -136,13 +151,16 @@ $(BUILD)/ooc/%/exit-status: $(BUILD)/ooc/%/inputs.sha256
 	  --report $(@D)/report.json --log $(@D)/nextpnr.log --quiet || status=$$?; \
 	echo $$status > $@
 
-# Place and route, committed seed first
+# Place and route, committed seed first. The whole design takes the HeAP
+# placer, because the static placer's strict legalisation does not converge
+# at this fill (runs/pnr-grade8-4). The units keep the static placer.
 PNR_SEED := 1
 PNR_SEEDS := $(PNR_SEED) 2 3 4
+PNR_PLACER := heap
 
 pnr: $(BUILD)/synth/$(TOP).json
 	$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/exit-status)
-	$(PYTHON) flow/report.py seeds --committed $(PNR_SEED) --grade $(GRADE) \
+	$(PYTHON) flow/report.py seeds --committed $(PNR_SEED) --grade $(GRADE) --placer $(PNR_PLACER) \
 	  $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%) | tee $(BUILD)/pnr/summary.txt
 
 $(BUILD)/pnr/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE
@@ -153,7 +171,7 @@ $(BUILD)/pnr/seed-%/exit-status: $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(@D)
 	status=0; \
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --lpf $(LPF) --json $(BUILD)/synth/$(TOP).json \
-	  --placer static --threads 1 --seed $* --write $(@D)/routed.json \
+	  --placer $(PNR_PLACER) --threads 1 --seed $* --write $(@D)/routed.json \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log --quiet || status=$$?; \
 	echo $$status > $@
 
@@ -161,7 +179,7 @@ $(BUILD)/pnr/seed-%/exit-status: $(BUILD)/pnr/inputs.sha256
 bit: $(BUILD)/$(TOP).bit
 
 $(BUILD)/$(TOP).bit: $(BUILD)/pnr/seed-$(PNR_SEED)/exit-status
-	$(PYTHON) flow/report.py pnr $(BUILD)/pnr/seed-$(PNR_SEED) --grade $(GRADE)
+	$(PYTHON) flow/report.py pnr $(BUILD)/pnr/seed-$(PNR_SEED) --grade $(GRADE) --placer $(PNR_PLACER)
 	ecppack --compress $(BUILD)/pnr/seed-$(PNR_SEED)/$(TOP).config $@
 
 # Run record of the last pnr

@@ -37,8 +37,13 @@ def write_png(path, width, height, pixels, colours):
 
 
 def group_of(name):
-    name = name.lstrip("$")
-    return name.split(".", 1)[0] if "." in name else "(top)"
+    """Top-level instance of a cell, and inside the core the core's unit."""
+    parts = name.lstrip("$").split(".")
+    if len(parts) == 1:
+        return "(top)"
+    if parts[0] == "core" and len(parts) > 2:
+        return ".".join(parts[:2])
+    return parts[0]
 
 
 def placement(netlist_path, picture_path):
@@ -72,7 +77,7 @@ def placement(netlist_path, picture_path):
             pixels[start:start + SCALE - 1] = bytes([colour]) * (SCALE - 1)
     write_png(picture_path, width, height, pixels, colours)
 
-    legend = ["Placement picture: one square a tile, coloured by the first level of the cell name", ""]
+    legend = ["Placement picture: one square a tile, coloured by top-level instance (core by unit)", ""]
     legend.append(f"{'Group':<24}{'Cells':>8}  Colour")
     for group in named:
         red, green, blue = colours[index[group]]

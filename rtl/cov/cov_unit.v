@@ -416,28 +416,28 @@ module cov_unit #(
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             wire [12:0] raddr = pass_read[bank] ? pass_raddr[bank] : snap_addr;
             wire        write = bwrite_en && (cur != bank);
-            reg  [BANK_BLOCKS-1:0] rselect_1;
             wire [35:0] block_q [0:BANK_BLOCKS-1];
             reg  [35:0] block_r [0:BANK_BLOCKS-1];
             wire [35:0] block_or [0:BANK_BLOCKS];
 
-            // The block output registers are cleared unless their block was
-            // read, so the read data is the OR of the blocks.
+            // A block's output is cleared unless it was read, so the read
+            // data is the OR of the blocks. The clear is the block's own
+            // output reset, because a cleared fabric register takes a
+            // set/reset net of its own and fragments the logic tiles.
             assign block_or[0] = 36'd0;
 
             for (block = 0; block < BANK_BLOCKS; block = block + 1) begin : blocks
                 cov_ram ram (
                     .clk           (clk),
+                    .read_select   (raddr[12:9] == block),
                     .write_enable  (write && bwrite_addr[12:9] == block),
                     .write_address (bwrite_addr[8:0]),
                     .write_data    (bwrite_data),
                     .read_address  (raddr[8:0]),
                     .read_data     (block_q[block])
                 );
-                always @(posedge clk) begin
-                    rselect_1[block] <= raddr[12:9] == block;
-                    block_r[block]   <= rselect_1[block] ? block_q[block] : 36'd0;
-                end
+                always @(posedge clk)
+                    block_r[block] <= block_q[block];
                 assign block_or[block + 1] = block_or[block] | block_r[block];
             end
 
@@ -482,6 +482,7 @@ module cov_unit #(
     generate
         for (memory = 0; memory < W; memory = memory + 1) begin : workspace
             reg  [WS_BLOCKS-1:0] lselect_2;
+            wire [WS_BLOCKS-1:0] lselect_1;
             wire [35:0] block_q [0:WS_BLOCKS-1];
             reg  [35:0] block_r [0:WS_BLOCKS-1];
             reg  [35:0] buffer_r;
@@ -502,8 +503,14 @@ module cov_unit #(
                     assign raddr = lread_addr[memory][8:0];
                 end
 
+                assign lselect_1[block] = lread_addr[memory][11:9] == block;
+
+                // The buffer block's output also feeds the serial read, so
+                // only its lane copy is cleared, in the fabric. Every other
+                // block is cleared by its output reset.
                 cov_ram ram (
                     .clk           (clk),
+                    .read_select   (block == BUF_BLOCK || lselect_1[block]),
                     .write_enable  (mwrite_en[memory] && mwrite_addr[memory][11:9] == block),
                     .write_address (mwrite_addr[memory][8:0]),
                     .write_data    (mwrite_data[memory]),
@@ -511,8 +518,11 @@ module cov_unit #(
                     .read_data     (block_q[block])
                 );
                 always @(posedge clk) begin
-                    lselect_2[block] <= lread_addr[memory][11:9] == block;
-                    block_r[block]   <= lselect_2[block] ? block_q[block] : 36'd0;
+                    lselect_2[block] <= lselect_1[block];
+                    if (block == BUF_BLOCK)
+                        block_r[block] <= lselect_2[block] ? block_q[block] : 36'd0;
+                    else
+                        block_r[block] <= block_q[block];
                 end
                 assign block_or[block + 1] = block_or[block] | block_r[block];
             end
@@ -917,6 +927,7 @@ module cov_unit #(
 
             cov_ram g_store (
                 .clk           (clk),
+                .read_select   (1'b1),
                 .write_enable  (g_write && g_lane == lane),
                 .write_address ({5'd0, g_addr}),
                 .write_data    (g_data),
@@ -926,6 +937,7 @@ module cov_unit #(
 
             cov_ram w_store (
                 .clk           (clk),
+                .read_select   (1'b1),
                 .write_enable  (dest_r == D_WBUF && wmask_r[lane]),
                 .write_address ({4'd0, gaddr_r}),
                 .write_data    (lane_result[lane]),
