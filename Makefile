@@ -110,8 +110,11 @@ $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/parts.done
 	$(YOSYS) -q -l $(BUILD)/synth/yosys.log \
 	  -p "read_json $(BUILD)/synth/joined.json; hierarchy -top $(TOP); flatten; opt_clean; stat; check -assert; write_json $@"
 
-# Packing and pin check
+# Packing and pin check. About forty sync resets, mostly on counter top bits,
+# are fed by a LUT only after the LUT mapping. More than MAX_LOGIC_RESETS
+# means that the reset folding of synth_script did not run.
 LPF := constraints/$(TOP).lpf
+MAX_LOGIC_RESETS := 64
 
 pack: $(BUILD)/pack/$(TOP).json
 	$(PYTHON) flow/report.py pack $(BUILD)/pack/nextpnr.log $< --grade $(GRADE) --known-misses flow/pack_misses.tsv \
@@ -119,6 +122,8 @@ pack: $(BUILD)/pack/$(TOP).json
 	$(PYTHON) flow/pins.py --lpf $(LPF) --netlist $(BUILD)/synth/$(TOP).json --top $(TOP) --grade $(GRADE) \
 	  | tee $(BUILD)/pack/pins.txt
 	$(PYTHON) flow/pinplan.py --lpf $(LPF) | tee $(BUILD)/pack/pinplan.txt
+	$(PYTHON) flow/ff_census.py $(BUILD)/synth/$(TOP).json --top $(TOP) --max-logic-resets $(MAX_LOGIC_RESETS) \
+	  | tee $(BUILD)/pack/ff_census.txt
 
 $(BUILD)/pack/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE
 	$(PYTHON) flow/stamp.py $@ Makefile $(BUILD)/synth/$(TOP).json $(LPF) --tool "nextpnr-ecp5 --version"

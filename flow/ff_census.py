@@ -10,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flattened JSON netlist from make synth")
     parser.add_argument("--top", default="msckf_top")
+    parser.add_argument("--max-logic-resets", type=int,
+                        help="fail if more sync set/reset flip-flops than this take D from a LUT")
     args = parser.parse_args()
 
     try:
@@ -31,6 +33,7 @@ def main():
         sys.exit(f"ff_census: no TRELLIS_FF in {args.netlist}")
 
     fed_by = collections.Counter()
+    logic_resets = 0
     resets = collections.Counter()
     control_sets = collections.Counter()
     for flop in flops:
@@ -40,6 +43,9 @@ def main():
         reset = tuple(pins.get("LSR", ["0"]))
         if reset != ("0",):
             resets[reset] += 1
+            synchronous = flop.get("parameters", {}).get("SRMODE", "LSR_OVER_CE").strip() != "ASYNC"
+            if synchronous and not isinstance(data, str) and driver.get(data) == "LUT4":
+                logic_resets += 1
         control_sets[(tuple(pins.get("CLK", [])), reset, tuple(pins.get("CE", [])))] += 1
 
     print(f"flip-flops                  {len(flops)}")
@@ -49,7 +55,15 @@ def main():
     print(f"flip-flops on a set/reset   {sum(resets.values())}")
     print(f"control sets                {len(control_sets)}")
     print(f"control sets of one         {sum(1 for count in control_sets.values() if count == 1)}")
+    print(f"sync resets fed by a LUT    {logic_resets}")
+    if args.max_logic_resets is not None:
+        if logic_resets > args.max_logic_resets:
+            print(f"FAIL  {logic_resets} sync set/reset flip-flops take D from a LUT, more than "
+                  f"{args.max_logic_resets}: the reset folding of the synthesis recipe did not run")
+            return 1
+        print(f"PASS  sync set/reset flip-flops fed by a LUT, {logic_resets} of at most {args.max_logic_resets}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
