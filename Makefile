@@ -158,10 +158,13 @@ $(BUILD)/ooc/%/exit-status: $(BUILD)/ooc/%/inputs.sha256
 
 # Place and route, committed seed first. The whole design takes the HeAP
 # placer, because the static placer's strict legalisation does not converge
-# at this fill (runs/pnr-grade8-4). The units keep the static placer.
+# at this fill (runs/pnr-grade8-4). The units keep the static placer and
+# router1.
 PNR_SEED := 1
 PNR_SEEDS := $(PNR_SEED) 2 3 4
 PNR_PLACER := heap
+# router1 had routed about a tenth of the 330,706 arcs after 18 minutes
+PNR_ROUTER := router2
 
 pnr: $(BUILD)/synth/$(TOP).json
 	$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/exit-status)
@@ -176,7 +179,7 @@ $(BUILD)/pnr/seed-%/exit-status: $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(@D)
 	status=0; \
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --lpf $(LPF) --json $(BUILD)/synth/$(TOP).json \
-	  --placer $(PNR_PLACER) --threads 1 --seed $* --write $(@D)/routed.json \
+	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --threads 1 --seed $* --write $(@D)/routed.json \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log --quiet || status=$$?; \
 	echo $$status > $@
 
