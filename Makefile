@@ -165,6 +165,9 @@ PNR_SEEDS := $(PNR_SEED) 2 3 4
 PNR_PLACER := heap
 # router1 had routed about a tenth of the 330,706 arcs after 18 minutes
 PNR_ROUTER := router2
+# A seed is stopped after PNR_TIME_LIMIT. The placement is written before
+# routing starts, so a stopped run can still be drawn.
+PNR_TIME_LIMIT := 100m
 
 pnr: $(BUILD)/synth/$(TOP).json
 	$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/exit-status)
@@ -172,14 +175,17 @@ pnr: $(BUILD)/synth/$(TOP).json
 	  $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%) | tee $(BUILD)/pnr/summary.txt
 
 $(BUILD)/pnr/inputs.sha256: $(BUILD)/synth/$(TOP).json FORCE
-	$(PYTHON) flow/stamp.py $@ Makefile $(BUILD)/synth/$(TOP).json $(LPF) --tool "nextpnr-ecp5 --version"
+	$(PYTHON) flow/stamp.py $@ Makefile flow/placement_dump.py $(BUILD)/synth/$(TOP).json $(LPF) \
+	  --tool "nextpnr-ecp5 --version"
 
 $(BUILD)/pnr/seed-%/exit-status: $(BUILD)/pnr/inputs.sha256
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	status=0; \
+	PLACEMENT_TSV=$(@D)/placement.tsv timeout $(PNR_TIME_LIMIT) \
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --lpf $(LPF) --json $(BUILD)/synth/$(TOP).json \
-	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --threads 1 --seed $* --write $(@D)/routed.json \
+	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --threads 1 --seed $* --pre-route flow/placement_dump.py \
+	  --write $(@D)/routed.json \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log --quiet || status=$$?; \
 	echo $$status > $@
 

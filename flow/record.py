@@ -46,18 +46,32 @@ def group_of(name):
     return parts[0]
 
 
-def placement(netlist_path, picture_path):
-    with open(netlist_path) as handle:
-        modules = json.load(handle)["modules"]
-    cells = next(iter(modules.values()))["cells"]
+def placed_cells(path):
+    """(x, y, group, type) of every placed cell, from a routed netlist or a placement dump."""
     spots = []
-    for name, cell in cells.items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        match = re.match(r"^X(\d+)/Y(\d+)/", bel or "")
-        if match:
-            spots.append((int(match.group(1)), int(match.group(2)), group_of(name), cell["type"]))
+    if path.endswith(".tsv"):
+        with open(path) as handle:
+            for number, line in enumerate(handle, start=1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 4 or not fields[2].isdigit() or not fields[3].isdigit():
+                    raise SystemExit(f"record: {path} line {number} is not name, type, x, y")
+                spots.append((int(fields[2]), int(fields[3]), group_of(fields[0]), fields[1]))
+    else:
+        with open(path) as handle:
+            modules = json.load(handle)["modules"]
+        cells = next(iter(modules.values()))["cells"]
+        for name, cell in cells.items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            match = re.match(r"^X(\d+)/Y(\d+)/", bel or "")
+            if match:
+                spots.append((int(match.group(1)), int(match.group(2)), group_of(name), cell["type"]))
     if not spots:
-        raise SystemExit(f"record: no placed cell in {netlist_path}")
+        raise SystemExit(f"record: no placed cell in {path}")
+    return spots
+
+
+def placement(netlist_path, picture_path):
+    spots = placed_cells(netlist_path)
 
     # Colour the biggest hierarchy groups, the rest share one grey.
     sizes = collections.Counter(group for _, _, group, _ in spots)
@@ -112,7 +126,10 @@ def main():
     committed = os.path.join(args.pnr, f"seed-{args.committed}")
     netlist = os.path.join(committed, "routed.json")
     if not os.path.isfile(netlist):
-        print(f"record: {netlist} is missing, so there is no placement to draw")
+        # A run stopped in routing leaves only the placement dump
+        netlist = os.path.join(committed, "placement.tsv")
+    if not os.path.isfile(netlist):
+        print(f"record: neither routed.json nor placement.tsv is in {committed}, so there is no placement to draw")
         return 1
 
     os.makedirs(args.destination, exist_ok=True)

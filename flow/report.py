@@ -511,6 +511,30 @@ def command_pnr(args):
     return 1 if failures else 0
 
 
+def unfinished_notes(directory):
+    """What a run that did not finish routing got to: exit status, placement estimate, last router line."""
+    notes = []
+    status_path = os.path.join(directory, "exit-status")
+    if os.path.isfile(status_path):
+        with open(status_path) as handle:
+            status = handle.read().strip()
+        notes.append("nextpnr stopped at the time limit (exit status 124)" if status == "124"
+                     else f"nextpnr exit status {status or '(none)'}")
+    log = os.path.join(directory, "nextpnr.log")
+    if not os.path.isfile(log):
+        return notes + ["no nextpnr log"]
+    with open(log, errors="replace") as handle:
+        lines = [line.rstrip() for line in handle]
+    routing = next((index for index, line in enumerate(lines) if line.startswith("Info: Routing globals")), None)
+    if routing is None:
+        return notes + ["routing did not start"]
+    estimates = [line for line in lines[:routing] if FMAX.match(line)]
+    notes += ["placement estimate: " + line.split(": ", 1)[1] for line in estimates]
+    router = [line for line in lines[routing:] if "iter=" in line or re.match(r"^Info:\s+\d+ \|", line)]
+    notes.append("last router line: " + (router[-1].split(": ", 1)[-1].strip() if router else "none"))
+    return notes
+
+
 def command_seeds(args):
     targets = read_clock_table(args.clocks, args.grade)
     results = {}
@@ -523,6 +547,7 @@ def command_seeds(args):
         except ReportError as error:
             figures, failures = None, [str(error)]
             text = f"Place and route, seed {seed}\n\nResult: FAIL\n  {error}"
+            text += "".join(f"\n  {note}" for note in unfinished_notes(directory))
         with open(os.path.join(directory, "summary.txt"), "w") as handle:
             handle.write(text + "\n")
         results[seed] = (figures, failures)

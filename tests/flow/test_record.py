@@ -49,3 +49,22 @@ class Record(unittest.TestCase):
     def test_missing_run_fails(self):
         shutil.rmtree(os.path.join(self.pnr, "seed-1"))
         self.assertNotEqual(record(self.pnr, self.destination).returncode, 0)
+
+    def test_stopped_run_is_drawn_from_its_placement_dump(self):
+        run = os.path.join(self.pnr, "seed-1")
+        os.remove(os.path.join(run, "routed.json"))
+        with open(os.path.join(run, "placement.tsv"), "w") as handle:
+            handle.write("core.qr.lane[0].x\tTRELLIS_FF\t12\t30\ncore.cov.y\tTRELLIS_COMB\t40\t8\n")
+        result = record(self.pnr, self.destination)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        with open(os.path.join(self.destination, "summary.txt")) as handle:
+            text = handle.read()
+        self.assertIn("core.qr", text)
+        self.assertIn("core.cov", text)
+
+    def test_unreadable_placement_dump_fails(self):
+        run = os.path.join(self.pnr, "seed-1")
+        os.remove(os.path.join(run, "routed.json"))
+        with open(os.path.join(run, "placement.tsv"), "w") as handle:
+            handle.write("core.qr.lane[0].x\tTRELLIS_FF\ttwelve\t30\n")
+        self.assertNotEqual(record(self.pnr, self.destination).returncode, 0)

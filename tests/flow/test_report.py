@@ -209,3 +209,21 @@ class NextpnrRun(unittest.TestCase):
         _, failures = report.run_directory(run, report.read_clock_table(CLOCKS, 7), 7, "static", LPF,
                                            report.read_crossing_list(CROSSINGS, 7))
         self.assertTrue(any("arch.speed" in failure for failure in failures), failures)
+
+
+class StoppedRun(unittest.TestCase):
+    def test_run_stopped_in_routing_fails_and_says_how_far_it_got(self):
+        run = os.path.join(tempfile.mkdtemp(prefix="flowtest-"), "seed-1")
+        os.makedirs(run)
+        with open(os.path.join(run, "exit-status"), "w") as handle:
+            handle.write("124\n")
+        with open(os.path.join(run, "nextpnr.log"), "w") as handle:
+            handle.write("Info: Max frequency for clock '$glbnet$clk_core': 42.43 MHz (FAIL at 90.00 MHz)\n"
+                         "Info: Routing globals...\n"
+                         "Info:     iter=3 wires=1626872 overused=84261 overuse=89466 archfail=NA\n")
+        notes = report.unfinished_notes(run)
+        self.assertIn("nextpnr stopped at the time limit (exit status 124)", notes)
+        self.assertTrue(any("42.43 MHz" in note for note in notes))
+        self.assertTrue(notes[-1].startswith("last router line: iter=3"))
+        with self.assertRaises(report.ReportError):
+            analyse(run)
