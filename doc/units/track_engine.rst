@@ -146,7 +146,7 @@ is formed every cycle.
 Microcode
 ---------
 
-The ROM holds 1,024 words of 72 bits, of which 516 are used.
+The ROM holds 1,024 words of 72 bits, of which 560 are used.
 
 .. table:: Microcode word
 
@@ -154,7 +154,7 @@ The ROM holds 1,024 words of 72 bits, of which 516 are used.
    Bits     Field      Meaning
    =======  =========  ===============================================================
    71:69    op         0 control, 1 MUL, 2 ADD, 3 FMA, 4 RECIP, 5 CMP, 6 SEL
-   68:67    wait       idle cycles before the next word
+   68:67    mark       control words only: 1 END, 2 LOOP, 3 STATUS
    66, 65   na, nb     negate operand a, operand b
    64:63    kind       0 no observation, 1 observation obs, 2 loop observation k − obs,
                        3 as 2 and only for a live observation
@@ -165,12 +165,17 @@ The ROM holds 1,024 words of 72 bits, of which 516 are used.
    29:17    c          operand c of FMA
    16:4     d          destination; for CMP bits 7:4 hold the relation (bit 7 ≠ instead
                        of >, bit 6 invert, bits 5:4 set, AND, OR)
-   3:0      fetch      control words only: bit 0 NEXT, bit 1 AGAIN, bit 2 ROWS
+   3:0      fetch      control words only: bit 0 NEXT, bit 1 AGAIN, bit 2 ROWS, bit 3 a WAIT
+                       whose value is not 0
    =======  =========  ===============================================================
 
-The fetch bits let the sequencer form the next ROM address from registers and
-three ROM bits, because the ROM output is not registered and the address must
-be ready in the same cycle.
+The mark and fetch bits repeat what op, sub and value say, and they are zero
+in every operation word. The sequencer reads a control word from them alone
+and never decodes op or sub, because the ROM output is not registered, comes
+out of the block RAM about 4.1 ns after the clock edge, and the next address
+must be ready in the same cycle. Operations therefore carry no wait of their
+own, and every idle cycle comes from a WAIT word (an operation followed by n
+idle cycles is the operation and a WAIT of n − 1).
 
 An operation of kind 1 to 3 issues only for an observation below the track's
 count, and kind 3 only for a live one. Otherwise its cycle passes with no
@@ -182,13 +187,17 @@ effect, so the timing of the program never changes.
    Op       Action
    =======  =================================================================
    END      the program ends
-   WAIT     idle for value cycles after this word
+   WAIT     idle for value cycles after this word (at most 1,023)
    LOOP     k = 0, the loop runs count + stages − 1 passes (16 for the pose table)
    NEXT     k + 1, and back to word value while passes remain
    AGAIN    back to word value four times (the five iterations)
    STATUS   status_valid with the code; the program ends unless the code is 0
    ROWS     waits for the emitter to be free and starts it
    =======  =================================================================
+
+The number of passes is formed in the cycle after the LOOP word, so a LOOP
+word is never followed at once by its NEXT word. The generator refuses such a
+program.
 
 .. table:: Address modes of an operand field
 
@@ -294,7 +303,8 @@ by word on a model of the issue, read and write cycles of the datapath, for the
 tracks of the model's own triangulation and builder check (16, 9, 4, 1 and 6
 observations), and compares status codes, features and row records with the
 words of ``model.triangulation`` and ``model.builder``. It ends with the usual
-summary line.
+summary line. The generator itself refuses a program whose mark and fetch bits
+disagree with the op, sub and value fields of any word.
 
 Resources
 ---------
@@ -308,7 +318,7 @@ Resources
    ======  ======  =====  ======  ==========  ==================
 
 The block RAMs are the three register file copies (six), the pose memory
-(two), the row buffer (one) and the ROM (four, because 516 words do not fit
+(two), the row buffer (one) and the ROM (four, because 560 words do not fit
 in 512). The multipliers are those of the one fp36_mul. The slowest path runs
 from the operand registers through the negation into the compare, mostly in
 routing. The unit meets the 90 MHz core clock but not the 120 MHz
@@ -344,6 +354,41 @@ unchanged. Three other changes measured larger and were left out: counting
 the last live observation as the beats arrive, one register for both load
 words and select results, and comparing the raw words with a both-zero
 correction in place of the zeroed magnitudes.
+
+With the synthesis recipe that maps without wide LUTs, the unit as described
+so far reached only 108.93, 114.16 and 113.87 MHz on seeds 1 to 3. Its
+slowest paths ran from the ROM output through five LUTs and the pc + 1 adder
+into the next-address register, and through up to six LUTs into the hold flag
+and the loop counters. The block RAM's output comes about 4.1 ns after the
+clock edge, but the LUT mapper treats it like any register output and puts
+the ROM bits at the start of long cones. We changed the sequencer as follows,
+without moving a cycle:
+
+* control words are read from the mark and fetch bits alone (see Microcode),
+  and operations carry no wait field, so the ROM grew from 516 to 560 words in
+  the same four block RAMs;
+* pc + 1 is formed from the pc register instead of from the ROM address;
+* the hold count is loaded from every word without a hold, and the hold flag
+  follows from bit 3 (the count has 10 bits, and the generator refuses a
+  longer WAIT);
+* the number of passes of a loop is formed in the cycle after its LOOP word;
+* the register terms of the fetch and of the control actions are kept as nets
+  of their own, so that the ROM bits enter only the last LUTs.
+
+.. table:: track_engine, Makefile synthesis recipe and nextpnr out of context (grade 8, 120 MHz)
+
+   ==========  ============  =====  =====  ======  ==========  ========================
+   Sequencer   TRELLIS_COMB  LUT4   FF     DP16KD  MULT18X18D  Seeds 1, 2, 3 (MHz)
+   ==========  ============  =====  =====  ======  ==========  ========================
+   before      3,131         3,049  2,530  13      4           108.93, 114.16, 113.87
+   after       3,141         3,059  2,515  13      4           121.24, 122.47, 125.19
+   ==========  ============  =====  =====  ======  ==========  ========================
+
+The slowest path is now in the datapath again on all three seeds, from an
+operand register through the operand select and negation and the magnitude
+compare into the compare result (8.25 ns on seed 1), so that path sets the
+margin for any later change. ``make tb-eng`` gives the same words, status
+pulses and cycle counts per track on all three seeds as before the change.
 
 Testbench
 ---------

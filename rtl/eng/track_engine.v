@@ -53,8 +53,7 @@ module track_engine (
 
     localparam [2:0] OP_CTRL = 3'd0, OP_MUL = 3'd1, OP_ADD = 3'd2, OP_FMA = 3'd3, OP_RECIP = 3'd4,
                      OP_CMP = 3'd5, OP_SEL = 3'd6;
-    localparam [2:0] C_END = 3'd0, C_WAIT = 3'd1, C_LOOP = 3'd2, C_NEXT = 3'd3, C_AGAIN = 3'd4,
-                     C_STATUS = 3'd5, C_ROWS = 3'd6;
+    localparam [1:0] MARK_END = 2'd1, MARK_LOOP = 2'd2, MARK_STATUS = 2'd3;
     localparam [1:0] MODE_ABS = 2'd0, MODE_OBS = 2'd1, MODE_TEMP = 2'd2;
 
     localparam [2:0] ST_EMPTY = 3'd0, ST_LOAD = 3'd1, ST_POSE = 3'd2, ST_READY = 3'd3, ST_BEATS = 3'd4,
@@ -123,10 +122,10 @@ module track_engine (
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [71:0] instruction;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [10:0] hold;
+    reg   [9:0] hold;
     reg   [4:0] k;
-    reg   [4:0] trip;
     reg   [2:0] stages;
+    reg         loop_setup;
     reg         more;
     reg   [2:0] iteration;
     reg         building;
@@ -136,65 +135,90 @@ module track_engine (
     reg         row_start;
 
     wire  [2:0] op         = instruction[71:69];
-    wire  [1:0] wait_field = instruction[68:67];
-    wire  [2:0] sub        = instruction[58:56];
-    wire [10:0] value      = instruction[53:43];
+    wire  [1:0] mark       = instruction[68:67];
+    wire  [9:0] value      = instruction[52:43];
     wire        is_ctrl    = op == OP_CTRL;
 
-    // Bits 2:0 of a control word mark rows, again and next, so the fetch
-    // address depends on registers and three ROM bits only.
+    // The ROM output leaves the block RAM late and is not registered, so the
+    // sequencer never decodes op or sub. It reads a control word from bits
+    // that are zero in every operation word: bits 2:0 mark NEXT, AGAIN and
+    // ROWS, bit 3 a WAIT with a count other than 0, and the mark field END,
+    // LOOP and STATUS. Only ROWS waits for the emitter, so the other control
+    // words issue whenever issue_go is high. We keep the register terms as
+    // nets of their own, because the LUT mapper takes the ROM output for an
+    // early signal and would otherwise bury it deep in the logic cones.
     reg         hold_zero;
-    reg   [9:0] pc_next;
-    wire        issue_ok   = run && hold_zero && !(instruction[2] && emitter_reading);
-    wire        ctrl_issue = issue_ok && is_ctrl;
-    wire        taken      = run && hold_zero && ((instruction[0] && more) || (instruction[1] && iteration != 3'd4));
-    wire  [9:0] rom_address = program_start ? program_entry :
-                              taken ? value[9:0] :
-                              issue_ok ? pc_next : pc;
+    wire  [9:0] pc_next = pc + 10'd1;
+
+    (* keep *) wire       issue_go   = run && hold_zero;
+    (* keep *) wire       stall_go   = issue_go && emitter_reading;
+    (* keep *) wire       fetch_go   = issue_go && !program_start;
+    (* keep *) wire       fetch_hold = fetch_go && emitter_reading;
+    (* keep *) wire       next_go    = fetch_go && more;
+    (* keep *) wire       again_go   = fetch_go && iteration != 3'd4;
+    (* keep *) wire [9:0] fetch_base = program_start ? program_entry : fetch_go ? pc_next : pc;
+
+    (* keep *) wire       issue_ok   = issue_go && !(instruction[2] && stall_go);
+    (* keep *) wire       taken      = (instruction[0] && next_go) || (instruction[1] && again_go);
+    (* keep *) wire [9:0] step_address = (instruction[2] && fetch_hold) ? pc : fetch_base;
+    wire  [9:0] rom_address = taken ? value : step_address;
+
+    (* keep *) wire       do_end     = issue_go && mark == MARK_END;
+    (* keep *) wire       do_loop    = issue_go && mark == MARK_LOOP;
+    (* keep *) wire       do_status  = issue_go && mark == MARK_STATUS;
+    (* keep *) wire       do_next    = issue_go && instruction[0];
+    (* keep *) wire       do_again   = issue_go && instruction[1];
+    (* keep *) wire       do_rows    = issue_go && instruction[2] && !emitter_reading;
 
     // The flags settle long before the status word issues, so the code is
     // formed a cycle ahead and the ROM output sees only a register.
     wire        few = live_count < 5'd2;
     reg   [2:0] code;
-    wire        program_end = ctrl_issue && (sub == C_END || (sub == C_STATUS && code != 3'd0));
+    (* keep *) wire       code_stop   = code != 3'd0;
+    // END, or STATUS with a code other than 0
+    (* keep *) wire       program_end = issue_go && mark[0] && (!mark[1] || code_stop);
 
     always @(posedge clk)
         code <= few ? 3'd1 : flags[FLAG_SING] ? 3'd2 : flags[FLAG_BEHIND] ? 3'd3 : flags[FLAG_LARGE] ? 3'd4 : 3'd0;
 
-    wire [10:0] hold_next = (is_ctrl && sub == C_WAIT) ? value : {9'd0, wait_field};
-
     always @(posedge clk) begin
         instruction <= microcode[rom_address];
         pc <= rom_address;
-        pc_next <= rom_address + 10'd1;
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             run <= 1'b0;
-            hold <= 11'd0;
-            hold_zero <= 1'b1;
-        end else if (program_start) begin
+        else if (program_start)
             run <= 1'b1;
-            hold <= 11'd0;
-            hold_zero <= 1'b1;
-        end else if (program_end) begin
+        else if (program_end)
             run <= 1'b0;
-        end else if (!hold_zero) begin
-            hold <= hold - 11'd1;
-            hold_zero <= hold == 11'd1;
-        end else if (issue_ok) begin
-            hold <= hold_next;
-            hold_zero <= hold_next == 11'd0;
-        end
     end
 
-    // Loop counters; `built` tells the emitter which observations have their row words
-    wire  [4:0] k_next = k + 5'd1;
+    // Hold counter. The count is loaded from every word without a hold and
+    // read only after a WAIT word with bit 3 set.
+    (* keep *) wire       hold_done  = rst || program_start || (!hold_zero && hold == 10'd1);
+
+    always @(posedge clk) begin
+        hold_zero <= hold_done || (hold_zero && !(issue_go && instruction[3]));
+        hold <= hold_zero ? value : hold - 10'd1;
+    end
+
+    // Loop counters; `built` tells the emitter which observations have their row words.
+    // The passes of a loop are counted from the cycle after its LOOP word,
+    // which is never followed at once by its NEXT word. The next values are
+    // kept apart from the control word decode for the same reason as above.
+    wire  [4:0] trip = loop_count + {2'd0, stages} - 5'd1;
+    (* keep *) wire [4:0] k_next         = k + 5'd1;
+    (* keep *) wire       more_next      = k_next + 5'd1 < trip;
+    (* keep *) wire       more_first     = loop_count + {2'd0, stages} > 5'd2;
+    (* keep *) wire [4:0] built_next     = (k_next > {2'd0, stages}) ? k_next - {2'd0, stages} : 5'd0;
+    (* keep *) wire [2:0] iteration_next = (iteration == 3'd4) ? 3'd0 : iteration + 3'd1;
 
     always @(posedge clk) begin
         if (rst) begin
             k <= 5'd0;
+            loop_setup <= 1'b0;
             iteration <= 3'd0;
             building <= 1'b0;
             built <= 5'd0;
@@ -203,37 +227,31 @@ module track_engine (
             status_code <= 3'd0;
         end else begin
             program_done <= program_end;
-            status_valid <= 1'b0;
-            if (ctrl_issue) begin
-                case (sub)
-                    C_LOOP: begin
-                        k <= 5'd0;
-                        stages <= value[2:0];
-                        trip <= loop_count + {2'd0, value[2:0]} - 5'd1;
-                        more <= loop_count + {2'd0, value[2:0]} > 5'd2;
-                    end
-                    C_NEXT: begin
-                        k <= k_next;
-                        more <= k_next + 5'd1 < trip;
-                        if (building)
-                            built <= (k_next > {2'd0, stages}) ? k_next - {2'd0, stages} : 5'd0;
-                    end
-                    C_AGAIN:
-                        iteration <= (iteration == 3'd4) ? 3'd0 : iteration + 3'd1;
-                    C_STATUS: begin
-                        status_valid <= 1'b1;
-                        status_code <= code;
-                    end
-                    C_ROWS: begin
-                        building <= 1'b1;
-                        built <= 5'd0;
-                    end
-                    C_END: begin
-                        building <= 1'b0;
-                        built <= 5'd16;
-                    end
-                    default: ;
-                endcase
+            status_valid <= do_status;
+            loop_setup <= do_loop;
+            if (do_loop) begin
+                k <= 5'd0;
+                stages <= value[2:0];
+            end
+            if (do_next) begin
+                k <= k_next;
+                more <= more_next;
+            end else if (loop_setup) begin
+                more <= more_first;
+            end
+            if (do_next && building)
+                built <= built_next;
+            if (do_again)
+                iteration <= iteration_next;
+            if (do_status)
+                status_code <= code;
+            if (do_rows) begin
+                building <= 1'b1;
+                built <= 5'd0;
+            end
+            if (do_end) begin
+                building <= 1'b0;
+                built <= 5'd16;
             end
         end
     end
@@ -704,7 +722,7 @@ module track_engine (
 
     // The emitter starts a cycle after the rows word to keep it off the ROM output
     always @(posedge clk)
-        row_start <= ctrl_issue && sub == C_ROWS && !rst;
+        row_start <= do_rows && !rst;
     wire        emit_dead = !emit_live[emit_n];
     wire        room = {1'b0, fifo_count} + {3'd0, inflight} < FIFO_DEPTH;
     wire        emit_step = emitting && room && ({1'b0, emit_n} < built);

@@ -186,13 +186,12 @@ class Engine:
             self.settle(t)
             word = self.words[pc]
             opcode = word >> 69
-            wait = (word >> 67) & 3
             na, nb = (word >> 66) & 1, (word >> 65) & 1
             kind, obs = (word >> 63) & 3, (word >> 59) & 15
             flag = (word >> 56) & 7
             a, b, c, d = (word >> 43) & 0x1FFF, (word >> 30) & 0x1FFF, (word >> 17) & 0x1FFF, (word >> 4) & 0x1FFF
             issued = t
-            t += 1 + wait
+            t += 1
             pc += 1
             if opcode == 0:
                 value = a & 0x7FF

@@ -654,7 +654,7 @@ def operand(x):
     return field(x.out if x.out is not None else x.reg)
 
 
-def encode(op, wait, obs_kind=0, obs=0):
+def encode(op, obs_kind=0, obs=0):
     for x in (op.a, op.c):
         ref = x if isinstance(x, Ref) else (None if x is None else (x.out or x.reg))
         if ref is not None and (ref.mode == POSE or (ref.mode == ABS and ref.field >= POSE_BASE)):
@@ -667,24 +667,47 @@ def encode(op, wait, obs_kind=0, obs=0):
         relation, invert, mode = op.relation
         d = (relation << 3) | (int(invert) << 2) | mode
     flag = op.flag or 0
-    word = (OPCODES[op.kind] << 69) | (wait << 67) | (int(op.na) << 66) | (int(op.nb) << 65)
+    word = (OPCODES[op.kind] << 69) | (int(op.na) << 66) | (int(op.nb) << 65)
     word |= (obs_kind << 63) | (obs << 59) | (flag << 56)
     word |= (operand(op.a) << 43) | (operand(op.b) << 30) | (operand(op.c) << 17) | (d << 4) | spare
     return word
 
 
-# Bits 3:0 of a control word mark the words that redirect or stall the fetch,
-# so the sequencer need not decode them on the ROM output path.
+# The sequencer reads a control word from bits that are zero in every
+# operation word, so that it need not decode op and sub on the ROM output
+# path: bits 2:0 mark NEXT, AGAIN and ROWS, bit 3 a WAIT of one cycle or more,
+# and bits 68:67 END, LOOP and STATUS. Operations therefore carry no wait of
+# their own, and every idle cycle comes from a WAIT word.
 FETCH_BITS = {"next": 1, "again": 2, "rows": 4}
+HOLD_BIT = 8
+HOLD_LIMIT = 1024
+MARKS = {"end": 1, "loop": 2, "status": 3}
 
 
-def ctrl(kind, value=0, wait=0):
-    return ((OPCODES["ctrl"] << 69) | (wait << 67) | (CTRL[kind] << 56) | (value << 43)
-            | FETCH_BITS.get(kind, 0))
+def ctrl(kind, value=0):
+    if kind == "wait" and value >= HOLD_LIMIT:
+        raise RuntimeError("a WAIT of %d cycles, the hold counter takes %d at most" % (value, HOLD_LIMIT - 1))
+    word = (OPCODES["ctrl"] << 69) | (MARKS.get(kind, 0) << 67) | (CTRL[kind] << 56) | (value << 43)
+    return word | FETCH_BITS.get(kind, 0) | (HOLD_BIT if kind == "wait" and value else 0)
+
+
+def check_sequencer_bits(words):
+    """Raise unless every word's sequencer bits agree with its op, sub and value fields."""
+    kinds = {code: name for name, code in CTRL.items()}
+    for address, word in enumerate(words):
+        bits = (word & 15) | (((word >> 67) & 3) << 4)
+        expected = 0
+        if word >> 69 == OPCODES["ctrl"]:
+            kind = kinds[(word >> 56) & 7]
+            value = (word >> 43) & 0x7FF
+            expected = (FETCH_BITS.get(kind, 0) | (HOLD_BIT if kind == "wait" and value else 0)
+                        | (MARKS.get(kind, 0) << 4))
+        if bits != expected:
+            raise RuntimeError("word %d: sequencer bits %#x, expected %#x" % (address, bits, expected))
 
 
 def emit_ops(words, placed, length, obs_kind_of):
-    """Words for (time, op) pairs over `length` cycles, the idle cycles as wait fields or wait words."""
+    """Words for (time, op) pairs over `length` cycles, the idle cycles as wait words."""
     placed = sorted(placed, key=lambda pair: pair[0])
     cursor = 0
     if placed and placed[0][0] > 0:
@@ -696,10 +719,8 @@ def emit_ops(words, placed, length, obs_kind_of):
         following = placed[index + 1][0] if index + 1 < len(placed) else length
         gap = following - t
         kind, obs = obs_kind_of(op, t)
-        if gap - 1 <= 3:
-            words.append(encode(op, gap - 1, kind, obs))
-        else:
-            words.append(encode(op, 0, kind, obs))
+        words.append(encode(op, kind, obs))
+        if gap > 1:
             words.append(ctrl("wait", gap - 2))
         cursor = following
     return cursor
@@ -747,6 +768,8 @@ class Assembler:
 
         emit_ops(self.words, [(op.time % period, op) for op in block.ops], period - 1,
                  obs_kind_of)
+        if self.here() == start:
+            raise RuntimeError("%s: the sequencer needs a word between LOOP and NEXT" % block.name)
         self.words.append(ctrl("next", start))
         tail = drain(block.ops, period)
         if tail > 0:
@@ -787,6 +810,7 @@ def build():
     asm.ctrl("end")
     if len(asm.words) > ROM_DEPTH:
         raise RuntimeError("microcode needs %d words, the ROM holds %d" % (len(asm.words), ROM_DEPTH))
+    check_sequencer_bits(asm.words)
     return asm.words, entries, asm.report
 
 
