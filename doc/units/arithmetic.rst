@@ -13,8 +13,8 @@ their own pipelines to them.
    ==========  ===============================  =======  ==========  =====  =====  =====
    Module      Ports                            Latency  MULT18X18D  LUT4   CCU2C  FF
    ==========  ===============================  =======  ==========  =====  =====  =====
-   fp36_add    clk, a[35:0], b[35:0], y, sat    7        0           478    69     388
-   fp36_sub    same as fp36_add                 7        0           477    69     388
+   fp36_add    clk, a[35:0], b[35:0], y, sat    7        0           344    63     383
+   fp36_sub    same as fp36_add                 7        0           346    63     383
    fp36_mul    clk, a[35:0], b[35:0], y, sat    6        4           118    75     430
    fp36_rmul   clk, c[25:0], a[35:0], y, sat    5        2           114    55     266
    fp36_recip  clk, a[35:0], y, sat             30       0           81     441    2,272
@@ -27,7 +27,7 @@ result in cycle t + latency. The cell counts are from synth_ecp5 of the module
 alone. For fp36_add, fp36_sub and fp36_recip they are those of the synthesis
 step of ``make ooc UNIT=name``, which reads every source of ``rtl/files.f``
 and flattens the unit. A CCU2C takes the place of two LUT4, so the adder comes
-to 616 LUT4 equivalents and the reciprocal to 963. ABC maps the adder
+to 470 LUT4 equivalents and the reciprocal to 963. ABC maps the adder
 differently when unrelated lines change (we saw 616 to 650 for the same
 logic), so a figure a few per cent under a budget is no margin.
 
@@ -53,9 +53,9 @@ Adder
 The adder orders its operands by magnitude with one 35-bit compare of the raw
 exponent and fraction fields, and shifts the smaller significand right into a
 31-bit field that keeps a guard, a round and a sticky bit below the larger
-one. One carry chain adds or subtracts, the leading zeros of the 32-bit sum
-are counted in one stage and removed in the next, and the rounding stage
-follows.
+one. One carry chain adds or subtracts. The sum is normalized by whole
+nibbles in one stage and by up to three more places in the next two, and the
+rounding stage follows.
 
 An exponent of 255 is read as 254 with every fraction bit set, but only after
 the compare: the swap forces the fraction bits to one and the exponent
@@ -67,24 +67,39 @@ operand it is cleared at the input of the shifter. When both operands are zero
 the larger one gets no hidden bit, its stray fraction bits land below the
 range and the result is flushed to +0.
 
-Each of the five shift steps ORs the bits it drops into bit 0, so the sticky
-bit is formed from the bits shifted out. In a subtraction this keeps the
-lowest bit of the difference set whenever bits were lost, so a result that
-lies just below a tie is never rounded as a tie. When the exponents differ by
-one or less nothing is lost and the difference is exact, however many leading
-zeros it has. Three or more leading zeros occur only then, and the two lowest
-sum bits are clear, so the count leaves them out.
+Each shift step ORs the bits it drops into bit 0, so the sticky bit is formed
+from the bits shifted out. In a subtraction this keeps the lowest bit of the
+difference set whenever bits were lost, so a result that lies just below a
+tie is never rounded as a tie. A distance of 32 or more clears the field and
+sets the sticky bit alone, which is what the shift would give. When the
+exponents differ by one or less nothing is lost and the difference is exact,
+however many leading zeros it has. Three or more leading zeros occur only
+then, and the two lowest sum bits are clear, so the count leaves them out.
 
-The add or subtract is one 32-bit chain with the operation as a run-time
-control (see Carry chain below), in place of an adder, a subtractor and a
-multiplexer. Rounding adds the increment to exponent and fraction together,
-so a carry out of the fraction raises the exponent without a second
-incrementer. Stage 6 writes a sum whose exponent is 255 or more as the
-largest magnitude with the round bit cleared. At exponent 254 with every
-fraction bit set the increment is dropped and ``sat`` is raised, which leaves
-the largest magnitude in place. An exponent of 0 before rounding is flushed
-unless the rounding carry lifts it to 1. That case cannot arise in the adder,
-because a sum below 2⁻¹²⁶ is exact.
+Most of the adder's logic is in its two shifters, and each of them makes its
+last step on the inputs of the carry chain that follows it. A CCU2C half is a
+LUT4 whose output is the propagate term, and its generate term is
+``INIT[3:0]`` on A and B alone. With A as one addend, D as the select and B
+and C as two neighbouring bits of the other addend, a half adds A to the bit
+that D selects, and its function at C = D = 0 is still A, the right generate
+term. The add chain so makes the alignment step by one place, and the
+rounding chain makes the normalization step by one place. The exponent
+distance takes the same trick the other way round. Its propagate term
+depends only on the two raw exponents, whatever their order, so only the
+generate term needs the larger exponent from the swap.
+
+The exponent after normalization is kept one low, and the rounding chain
+adds the one back at the hidden bit position, so the exponent stage needs a
+single subtraction of the leading zero count and its sign is the flush
+verdict. A sum at exponent 255 or more takes one more off in that
+subtraction and has its fraction set to all ones in the rounding chain,
+which leaves the largest magnitude. A flushed result clears every input of
+the rounding chain, the hidden one included, so the output register has no
+reset for it. Its only set and reset is the case of a sum that rounds up from
+the largest magnitude: the rounding carry reaches exponent 255, and the
+register writes the largest magnitude back and ``sat`` is raised. An exponent
+of 0 or less before rounding is flushed. A rounding carry cannot lift such a
+sum into the range, because a sum below 2⁻¹²⁶ is exact.
 
 .. table:: Adder stages
 
@@ -92,12 +107,12 @@ because a sum below 2⁻¹²⁶ is exact.
    Stage  Work
    =====  ===========================================================
    1      operand registers, exponent 0 and 255 flags
-   2      magnitude compare, swap, exponent distance
-   3      alignment shift, sticky bit
-   4      32-bit add or subtract on one carry chain
-   5      leading zero count
-   6      normalization shift, exponent, range verdicts, overflow
-   7      rounding increment of exponent and fraction, flush, output register
+   2      magnitude compare, swap, exponent distance on one chain
+   3      alignment shift by 16, 8, 4 and 2, sticky bit
+   4      alignment step by 1 and 32-bit add or subtract on one chain
+   5      leading zero nibbles, shift by whole nibbles, overflow
+   6      shift by 2, exponent less the count, flush verdict, round bit
+   7      shift by 1 and rounding increment on one chain, output register
    =====  ===========================================================
 
 The subtractor is the adder with the sign of ``b`` flipped. That is exactly
@@ -252,8 +267,18 @@ and a multiplexer, or to one chain behind a LUT a bit that inverts ``b``. The
 CCU2C cell of the ECP5 can take that inversion on its C input, which Yosys
 ties to a constant. ``add_sub_chain`` therefore places the CCU2C cells itself
 and wires the control to C, and a dummy first bit with a = 1 and b = 0
-supplies the carry in of the subtraction. The adder uses one 32-bit chain and
-the reciprocal one 29-bit chain a stage.
+supplies the carry in of the subtraction. The reciprocal uses one 29-bit chain
+a stage.
+
+The adder places its own chains with ``fp36_add_carry`` (Adder above). nextpnr
+puts a cell in front of every chain to feed its constant carry in and one
+behind it to bring the last carry out, four logic cells a chain. The first
+half of each adder chain has a propagate term of 0 and ignores the carry that
+comes in, so the compare and the exponent distance share one chain, and so
+do the exponent subtraction and the rounding. The add chain stands alone. We
+did not join chains further, because nextpnr times the carry through every
+joined part, and a chain running through four stages took the unit from
+161.5 to 132.9 MHz.
 
 The cells sit under ```ifdef SYNTHESIS``, which Yosys defines, and simulation
 and lint see the behavioural a ± b in their place. The primitive testbench
@@ -275,16 +300,16 @@ Timing
 Each primitive was placed and routed alone with nextpnr-ecp5 (version 0.11.1,
 out of context, LFE5U-85F, CABGA381, speed grade 8) against a 120 MHz clock,
 seed 1, after synthesis with Yosys 0.69. The rows of fp36_add, fp36_sub and
-fp36_recip were measured again with ``make ooc UNIT=name`` after the two were
-reworked (last paragraph). The other rows were not rerun.
+fp36_recip were measured again with ``make ooc UNIT=name`` after their
+reworks (last two paragraphs). The other rows were not rerun.
 
 .. table:: Out-of-context maximum frequency, grade 8
 
    ==========  ==========  ==================================================
    Module      Fmax (MHz)  Limiting path
    ==========  ==========  ==================================================
-   fp36_add    150.2       compare, swap and exponent distance, stage 2
-   fp36_sub    143.1       leading zero count less one, stage 5
+   fp36_add    171.7       compare and exponent distance into s2_far, stage 2
+   fp36_sub    166.9       compare and exponent distance into s2_far, stage 2
    fp36_mul    173.5       MULT18X18D partial product
    fp36_rmul   176.7       MULT18X18D partial product
    fp36_recip  209.5       last remainder sign into the rounding chain, stage 30
@@ -304,3 +329,11 @@ to 963. The adder lost speed and still clears 120 MHz. It is now limited by
 the compare chain that feeds the exponent distance in stage 2. The reciprocal
 gained speed, because its flush verdict no longer waits for the rounding
 carry.
+
+The adder was reworked a second time, again with the same results and
+latency. Shift steps made by the chain inputs, the nibble normalization with
+its count taken into the one exponent subtraction, the distance on the
+compare chain and the joined chains took it from 624 to 484 logic cells in
+nextpnr (602 to 470 LUT4 equivalents) and from 388 to 383 flip-flops, and
+from 142.7 to 171.7 MHz. The subtractor went from 627 to 486 logic cells and
+from 148.7 to 166.9 MHz. Its stage 2 is again the limit.
