@@ -157,8 +157,8 @@ $(BUILD)/ooc/%/exit-status: $(BUILD)/ooc/%/inputs.sha256
 	echo $$status > $@
 
 # Place and route, committed seed first. The whole design takes the HeAP
-# placer, because the static placer's strict legalisation does not converge
-# at this fill (runs/pnr-grade8-4). The units keep the static placer and
+# placer, because the static placer's strict legalisation did not finish at
+# this fill in up to 115 minutes (runs/pnr-grade8-3). The units keep the static placer and
 # router1.
 PNR_SEED := 1
 PNR_SEEDS := $(PNR_SEED) 2 3 4
