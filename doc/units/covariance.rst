@@ -330,15 +330,29 @@ rotation, and the one that brings the lane results back to their memories,
 is built from steps of 1, 2 and 4 memories with one 2:1 select a bit each,
 which packs into fewer logic cells than a ``LANES``-to-1 select. Every
 memory gets its own lane read address and has one registered write port. The
-copies and the step 5 mover read and write one word of one memory. A copy
-write and a lane write never meet in one memory in one cycle, so both share
-the write port, and a copy read takes the lane address of its memory because
-the lanes are idle while it runs. The one exception is the mover, which
-reads its row buffer while the lanes read B, so the block that holds the
-buffers has a second read address for it. The simulation reports a copy
-write that meets a lane write, and a copy read that meets a valid lane read.
-As in the banks, the lane data of a memory is the OR of its block registers,
-each cleared unless the lane address points at it.
+copies and the step 5 mover read and write one word of one memory. As in
+the banks, the lane data of a memory is the OR of its block registers, each
+cleared unless the lane address points at it and a valid lane or a copy
+reads that memory.
+
+Apart from the step 5 mover, a copy never runs beside the lanes, and the
+unit uses that to share their paths instead of giving the copies selects of
+their own:
+
+* A copy write never meets a lane write in any memory in the same cycle, so
+  it enters the result rotation in place of lane 0, with its memory as the
+  rotation, and takes the write address sum with a zero stride.
+* A copy read never meets a valid lane read, so it takes the read address
+  sum of every memory, and the other memories' lane data is cleared. The
+  copy word is then the OR of the six lane data registers.
+* The mover is the one exception. It reads its row buffer while the lanes
+  read B, so the block that holds the buffers has a second read address for
+  it. No valid lane reads that block while the mover runs, so the mover's
+  word is the OR of the six buffer registers.
+
+The simulation reports a copy write that meets a lane write, a copy read
+that meets a valid lane read, and a mover read that meets a valid lane read
+of the buffer block.
 
 A matrix whose rows and columns are both walked by the lanes is stored
 skewed: element (r, c) of A (111 + 1 rows, 96 columns) lies in memory
@@ -397,12 +411,14 @@ the distributed RAM needed:
   once more behind the block, so it meets the operand register at cycle 5 as
   before.
 * g for step 6 shares that read port (word ⌊q / 6⌋ in the store of lane
-  q mod 6) and passes the same register and then the lane select, so step 6
-  takes four cycles a word instead of two.
+  q mod 6) and passes the same register, so step 6 takes four cycles a
+  word instead of two. The other lanes' stores are cleared during step 6,
+  so the word is the OR of the six registers instead of a 6-to-1 select.
 * W is read for the broadcast of step 5 and registered behind the block, so
   it reaches the broadcast register two cycles after the request instead of
   one. The row setup of step 5 waits one cycle more for it, and the fetches
-  inside a row are at least 9 slots ahead of their use.
+  inside a row are at least 9 slots ahead of their use. Only the store of
+  the lane that is fetched is read, and the word is again an OR.
 * K is read one cycle after ``group`` changes. The scan's factor reads
   address the entry after the current one, and steps 1 and 2 take their
   pivot in the second cycle of their setup instead of the first.
@@ -629,3 +645,57 @@ a phase, a registered pivot check, a one-hot phase). Each removed the path
 it aimed at, but the next worst path was again in the sequencer, mostly
 routing, and each cost 350 to 480 logic cells, so none was kept
 (runs/ooc-grade8-3).
+
+The unit's own logic (the sequencer, the addresses, the selects and the copy
+paths, without the lanes and the reciprocal) was then made smaller without
+moving any cycle at the ports. We traced every LUT4 and carry cell of the
+synthesized netlist forward to the registers it feeds and summed it by
+register. About a quarter of the own logic went into the two rotations, the
+lane data ORs and the bank ORs, which stay. The rest was spread over the
+copy paths, which had their own selects beside the lane paths, and over
+address sums that each phase formed with adders of its own. The changes are:
+
+* The copies share the lane paths, as described under Workspace.
+* A single-word read of the g or W stores clears the other lanes' outputs,
+  so the word is an OR instead of a 6-to-1 select.
+* The base addresses of the issue word are carried as a row part and a
+  column part. The read base is summed once behind the issue register and
+  the write base in the first cycle of its delay, instead of one adder for
+  each phase.
+* Each lane mask comes from one subtraction, limit minus base, and a limit
+  one higher shifts the mask by one lane.
+* The bank address walks down a column share one adder, the addresses of
+  the partner terms of the marginalization are stepped when they are read
+  instead of all six at the end of each row, the fold of S adds one offset,
+  the uninformed-row test makes one magnitude compare and one equality test,
+  and the workspace rows of the sync stream come from a table.
+
+The table counts both netlists with the Makefile's recipe and the present
+primitives (the one before was synthesized with the same recipe outside the
+Makefile) and routes them with the flags of ``make ooc``. Seed 3 of the
+netlist before was not routed with the present adder. With the adder before
+it, seed 3 reached 102.6 MHz (runs/ooc-grade8-4).
+
+.. table:: Shared paths, 6 lanes, out of context
+
+   =========================  ============  ============
+   Item                       Before        After
+   =========================  ============  ============
+   TRELLIS_COMB (packer)      17,351        15,887
+   LUT4 (packer)              16,541        15,233
+   TRELLIS_FF                 15,222        15,194
+   DP16KD                     69            69
+   MULT18X18D                 24            24
+   Fmax, seed 1               109.8 MHz     116.6 MHz
+   Fmax, seed 2               103.4 MHz     105.3 MHz
+   Fmax, seed 3                             105.5 MHz
+   =========================  ============  ============
+
+The worst paths after the change are again in the sequencer (``group`` into
+``issue_valid``, ``sweep`` into ``issue_y``, ``v`` into ``copy_bank_addr``).
+
+The own logic fell by about 1,300 LUT4 equivalents in Yosys (from about
+9,850 to 8,570), most of it in the copy paths (270), the issue addresses
+(210), the rotations (180, the copy write select), the lane masks (140), the
+fold of S (130) and the per-memory addresses (100). The testbench of the unit
+and the core testbenches pass unchanged.

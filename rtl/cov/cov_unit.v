@@ -108,6 +108,7 @@ module cov_unit #(
     localparam integer FOLD_Q3_VALUE = (NC + W) / W;
     localparam integer NS_NEXT_VALUE = NS + 1;
     localparam integer NS_LAST_VALUE = NS - 1;
+    localparam integer NS_VALUE      = NS;
     localparam integer YB_VALUE      = YB;
     localparam integer BUFB_VALUE    = BUFB;
     localparam integer NCW_VALUE     = NCW;
@@ -270,19 +271,19 @@ module cov_unit #(
         begin
             if (row + 7'd1 < HALF_NC) begin
                 r = {1'b0, remainder} + FOLD_R1;
-                q = quotient + FOLD_Q1;
+                q = FOLD_Q1;
             end else if (row + 7'd1 == HALF_NC) begin
                 r = {1'b0, remainder} + FOLD_R2;
-                q = quotient + FOLD_Q2;
+                q = FOLD_Q2;
             end else begin
                 r = {1'b0, remainder} + FOLD_R3;
-                q = quotient - FOLD_Q3;
+                q = 13'd0 - FOLD_Q3;
             end
             if (r >= LANES4) begin
                 r = r - LANES4;
                 q = q + 13'd1;
             end
-            fold_step = {q, r[2:0]};
+            fold_step = {quotient + q, r[2:0]};
         end
     endfunction
 
@@ -350,12 +351,14 @@ module cov_unit #(
     reg   [35:0] issue_y;
     reg    [1:0] issue_side;        // 0 bank, 1..3 anchor terms
     reg    [2:0] issue_rrot;
-    reg   [11:0] issue_rbase;
+    reg   [11:0] issue_rrow;        // base address, row and column parts
+    reg    [5:0] issue_rcol;
     reg    [1:0] issue_rstride;
     reg    [2:0] issue_rsplit;
     reg    [2:0] issue_dest;
     reg    [2:0] issue_wrot;
-    reg   [12:0] issue_wbase;
+    reg   [12:0] issue_wrow;
+    reg    [6:0] issue_wcol;
     reg    [1:0] issue_wstride;
     reg    [2:0] issue_wsplit;
     reg    [4:0] issue_gaddr;
@@ -382,6 +385,7 @@ module cov_unit #(
     reg    [4:0] w_fetch_addr;
     reg    [7:0] row_lane_base;     // first element j of a step 5 slot
     wire  [35:0] w_shared [0:W-1];
+    reg   [35:0] w_any;             // W word of the broadcast, OR of the lanes
     wire         dx_issue, dx_push;
     wire         dx_pop;
     reg   [35:0] dx_fifo [0:7];
@@ -402,7 +406,7 @@ module cov_unit #(
     wire   [1:0] pass_read;
     wire  [12:0] pass_raddr [0:1];
     reg   [35:0] bank_q [0:1];      // read data, 3 cycles after the request
-    reg   [35:0] bank_q_late [0:1];
+    reg   [35:0] bank_side_1;       // finished bank's read data, one cycle late
 
     assign pass_read[0]  = cur ? wread_en : bread_en;
     assign pass_read[1]  = cur ? bread_en : wread_en;
@@ -443,7 +447,6 @@ module cov_unit #(
 
             always @(posedge clk) begin
                 bank_q[bank] <= block_or[BANK_BLOCKS];
-                bank_q_late[bank] <= bank_q[bank];
             end
         end
     endgenerate
@@ -451,33 +454,64 @@ module cov_unit #(
     // ------------------------------------------------------------------
     // Workspace: W memories of WS_BLOCKS blocks. Each memory has one read
     // address from the lanes and one registered write port. Writes come from
-    // the lanes or from the copy streams, never both into one memory in one
-    // cycle. A serial read takes the lane address of its memory while the
-    // lanes are idle, except that the step 5 mover reads its row buffer
-    // beside the lane reads, so the buffer block has a second address.
+    // the lanes or from the copy streams, never both in one cycle. A serial
+    // read takes the lane addresses while the lanes are idle, except that
+    // the step 5 mover reads its row buffer beside the lane reads, so the
+    // buffer block has a second address.
     // ------------------------------------------------------------------
     reg  [11:0] lread_addr  [0:W-1];
+    reg  [W-1:0] lane_on;           // memory read by a valid lane or the serial port
+    wire [W-1:0] buffer_lane_select;
     reg  [11:0] mwrite_addr [0:W-1];
     reg  [35:0] mwrite_data [0:W-1];
     reg  [W-1:0] mwrite_en;
     reg         sread_buffer_1, sread_buffer_2, sread_buffer_3;
-    reg   [2:0] sread_memory_1, sread_memory_2, sread_memory_3;
+    reg   [2:0] sread_memory_1;
     reg   [8:0] sread_addr_1;
-    reg  [35:0] sread_q;
+    reg         sread_buffer_4;
+    reg  [35:0] buffer_word;
+    wire [35:0] sread_q;            // serial word, 4 cycles after the request
+    reg         pivot_bad;          // sread_q is negative or zero
     reg  [35:0] lane_word [0:W-1];  // lane port data of each memory
     wire [35:0] lane_pick [0:W-1];
     wire [35:0] buffer_pick [0:W-1];
+    reg  [35:0] lane_any, buffer_any, lane_word_any;
+    integer     any_memory;
+
+    // sign and exponent of a word that is negative or zero
+    function not_positive;
+        input [8:0] top;
+        not_positive = top[8] || top[7:0] == 8'd0;
+    endfunction
+
+    // A valid lane never reads the buffer block while the mover reads a
+    // buffer, so the other memories' buffer words are then clear.
+    always @(*) begin
+        lane_any      = 36'd0;
+        buffer_any    = 36'd0;
+        lane_word_any = 36'd0;
+        for (any_memory = 0; any_memory < W; any_memory = any_memory + 1) begin
+            lane_any      = lane_any | lane_pick[any_memory];
+            buffer_any    = buffer_any | buffer_pick[any_memory];
+            lane_word_any = lane_word_any | lane_word[any_memory];
+        end
+    end
 
     always @(posedge clk) begin
         sread_buffer_1 <= sread_en && sread_buffer;
         sread_buffer_2 <= sread_buffer_1;
         sread_buffer_3 <= sread_buffer_2;
         sread_memory_1 <= sread_memory;
-        sread_memory_2 <= sread_memory_1;
-        sread_memory_3 <= sread_memory_2;
         sread_addr_1   <= sread_addr[8:0];
-        sread_q        <= sread_buffer_3 ? buffer_pick[sread_memory_3] : lane_pick[sread_memory_3];
+        sread_buffer_4 <= sread_buffer_3;
+        buffer_word    <= buffer_any;
+        pivot_bad      <= not_positive(sread_buffer_3 ? buffer_any[35:27] : lane_any[35:27]);
     end
+
+    // The serial word is taken from the lane data registers, so that it
+    // shares their OR trees, and only the pivot check has a register of
+    // its own.
+    assign sread_q = sread_buffer_4 ? buffer_word : lane_word_any;
 
     generate
         for (memory = 0; memory < W; memory = memory + 1) begin : workspace
@@ -487,6 +521,7 @@ module cov_unit #(
             reg  [35:0] block_r [0:WS_BLOCKS-1];
             reg  [35:0] buffer_r;
             wire [35:0] block_or [0:WS_BLOCKS];
+            wire        buffer_here = sread_buffer_1 && sread_memory_1 == memory;
 
             // lane data, the OR of the cleared block registers
             assign block_or[0] = 36'd0;
@@ -495,22 +530,21 @@ module cov_unit #(
                 wire [8:0] raddr;
 
                 if (block == BUF_BLOCK) begin : buffer_port
-                    assign raddr = (sread_buffer_1 && sread_memory_1 == memory) ? sread_addr_1
-                                                                                 : lread_addr[memory][8:0];
+                    assign raddr = buffer_here ? sread_addr_1 : lread_addr[memory][8:0];
                     always @(posedge clk)
                         buffer_r <= block_q[block];
                 end else begin : lane_port
                     assign raddr = lread_addr[memory][8:0];
                 end
 
-                assign lselect_1[block] = lread_addr[memory][11:9] == block;
+                assign lselect_1[block] = lread_addr[memory][11:9] == block && lane_on[memory];
 
                 // The buffer block's output also feeds the serial read, so
-                // only its lane copy is cleared, in the fabric. Every other
-                // block is cleared by its output reset.
+                // its lane copy is cleared in the fabric as well. Every other
+                // block is cleared by its output reset alone.
                 cov_ram ram (
                     .clk           (clk),
-                    .read_select   (block == BUF_BLOCK || lselect_1[block]),
+                    .read_select   (lselect_1[block] || (block == BUF_BLOCK && buffer_here)),
                     .write_enable  (mwrite_en[memory] && mwrite_addr[memory][11:9] == block),
                     .write_address (mwrite_addr[memory][8:0]),
                     .write_data    (mwrite_data[memory]),
@@ -528,6 +562,7 @@ module cov_unit #(
             end
 
             assign lane_pick[memory]   = block_or[WS_BLOCKS];
+            assign buffer_lane_select[memory] = lselect_1[BUF_BLOCK];
             assign buffer_pick[memory] = buffer_r;
 
             always @(posedge clk)
@@ -536,27 +571,38 @@ module cov_unit #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // Lane port addresses, one a memory, registered
+    // Lane port addresses, one a memory, registered. A memory's lane data
+    // is cleared unless a valid lane or the serial port reads it. A serial
+    // read is never issued beside a lane read, so it takes the base address
+    // of every memory, and the serial word is the OR of the lane data.
     // ------------------------------------------------------------------
+    wire [11:0] issue_rbase = issue_rrow + {6'd0, issue_rcol};
+    wire        serial_read = sread_en && !sread_buffer;
+    wire [11:0] read_base   = serial_read ? sread_addr : issue_rbase;
+    wire  [1:0] read_stride = serial_read ? 2'd0 : issue_rstride;
+    wire  [2:0] read_split  = serial_read ? 3'd0 : issue_rsplit;
+
     generate
         for (memory = 0; memory < W; memory = memory + 1) begin : read_addresses
-            wire serial_here = sread_en && !sread_buffer && sread_memory == memory;
-
-            always @(posedge clk)
-                if (serial_here)
-                    lread_addr[memory] <= sread_addr;
-                else
-                    lread_addr[memory] <= issue_rbase
-                        + stride_offset(lane_of(memory, issue_rrot), issue_rstride)
-                        + ((memory < issue_rsplit) ? 12'd1 : 12'd0);
-
-            // synthesis translate_off
-            always @(posedge clk)
-                if (serial_here && issue_valid[lane_of(memory, issue_rrot)])
-                    $display("%t cov_unit: serial read meets a lane read in memory %0d", $time, memory);
-            // synthesis translate_on
+            always @(posedge clk) begin
+                lane_on[memory]    <= serial_read ? sread_memory == memory : issue_valid[lane_of(memory, issue_rrot)];
+                lread_addr[memory] <= read_base
+                    + stride_offset(lane_of(memory, issue_rrot), read_stride)
+                    + ((memory < read_split) ? 12'd1 : 12'd0);
+            end
         end
     endgenerate
+
+    // The OR of the memories' read data is only right if these never meet,
+    // so a testbench stops on either
+    // synthesis translate_off
+    always @(posedge clk)
+        if (!rst && sread_buffer_1 && |buffer_lane_select)
+            $fatal(1, "%t cov_unit: buffer read meets a lane read of the buffer block", $time);
+    always @(posedge clk)
+        if (!rst && serial_read && |issue_valid)
+            $fatal(1, "%t cov_unit: serial read meets a lane read", $time);
+    // synthesis translate_on
 
     // ------------------------------------------------------------------
     // Operand pipeline
@@ -625,9 +671,12 @@ module cov_unit #(
         .out ({amode_add, negate_add, slot_add, side_add})
     );
 
-    cov_delay #(.WIDTH(36), .DEPTH(T_ADD - 3)) side_delay (
+    always @(posedge clk)
+        bank_side_1 <= bank_q[cur];
+
+    cov_delay #(.WIDTH(36), .DEPTH(T_ADD - 4)) side_delay (
         .clk (clk),
-        .in  (bank_q[cur]),
+        .in  (bank_side_1),
         .out (bank_side_add)
     );
 
@@ -641,12 +690,24 @@ module cov_unit #(
     wire   [4:0] gaddr_r;
     wire         zero_r;
 
-    cov_delay #(.WIDTH(W + 3 + 3 + 3 + 3 + 13 + 2 + 2 + 5 + 1), .DEPTH(T_RES)) result_delay (
+    cov_delay #(.WIDTH(W + 3 + 3 + 3 + 3 + 2 + 2 + 5 + 1), .DEPTH(T_RES)) result_delay (
         .clk (clk),
-        .in  ({issue_wmask, issue_dest, issue_wrot, issue_wsplit, issue_pair, issue_wbase,
+        .in  ({issue_wmask, issue_dest, issue_wrot, issue_wsplit, issue_pair,
                issue_wstride, issue_pair_sign, issue_gaddr, issue_zero}),
-        .out ({wmask_r, dest_r, wrot_r, wsplit_r, pair_r, wbase_r,
+        .out ({wmask_r, dest_r, wrot_r, wsplit_r, pair_r,
                wstride_r, pair_sign_r, gaddr_r, zero_r})
+    );
+
+    // write base, summed in the first cycle of the delay
+    reg  [12:0] wbase_1;
+
+    always @(posedge clk)
+        wbase_1 <= issue_wrow + {6'd0, issue_wcol};
+
+    cov_delay #(.WIDTH(13), .DEPTH(T_RES - 1)) wbase_delay (
+        .clk (clk),
+        .in  (wbase_1),
+        .out (wbase_r)
     );
 
     // ------------------------------------------------------------------
@@ -710,16 +771,24 @@ module cov_unit #(
     wire [11:0] swrite_addr;
     wire [35:0] swrite_data;
 
+    // A serial write is never issued beside a lane write, so it enters the
+    // rotation in place of lane 0 and takes its memory as the rotation.
+    wire        serial_write = swrite_en;
+    wire  [2:0] write_rotation = serial_write ? swrite_memory : wrot_r;
+    wire [11:0] write_base     = serial_write ? swrite_addr : wbase_r[11:0];
+    wire  [1:0] write_stride   = serial_write ? 2'd0 : wstride_r;
+    wire  [2:0] write_split    = serial_write ? 3'd0 : wsplit_r;
+
     // Memory m takes lane m - wrot, by steps of 1, 2 and 4 as for op_x
     wire [36*W-1:0] result_rotation [0:3];
 
     generate
         for (lane = 0; lane < W; lane = lane + 1) begin : result_words
-            assign result_rotation[0][36*lane +: 36] = lane_result[lane];
+            assign result_rotation[0][36*lane +: 36] = (lane == 0 && serial_write) ? swrite_data : lane_result[lane];
         end
         for (step_bit = 0; step_bit < 3; step_bit = step_bit + 1) begin : result_steps
             for (memory = 0; memory < W; memory = memory + 1) begin : memories
-                assign result_rotation[step_bit + 1][36*memory +: 36] = wrot_r[step_bit]
+                assign result_rotation[step_bit + 1][36*memory +: 36] = write_rotation[step_bit]
                     ? result_rotation[step_bit][36*(((memory + W - ((1 << step_bit) % W)) % W)) +: 36]
                     : result_rotation[step_bit][36*memory +: 36];
             end
@@ -730,25 +799,20 @@ module cov_unit #(
             wire lane_here   = (dest_r == D_WS) && wmask_r[lane_of(memory, wrot_r)];
 
             always @(posedge clk) begin
-                mwrite_en[memory] <= serial_here || lane_here;
-                if (serial_here) begin
-                    mwrite_addr[memory] <= swrite_addr;
-                    mwrite_data[memory] <= swrite_data;
-                end else begin
-                    mwrite_addr[memory] <= wbase_r[11:0]
-                        + stride_offset(lane_of(memory, wrot_r), wstride_r)
-                        + ((memory < wsplit_r) ? 12'd1 : 12'd0);
-                    mwrite_data[memory] <= result_rotation[3][36*memory +: 36];
-                end
+                mwrite_en[memory]   <= serial_here || lane_here;
+                mwrite_addr[memory] <= write_base
+                    + stride_offset(lane_of(memory, write_rotation), write_stride)
+                    + ((memory < write_split) ? 12'd1 : 12'd0);
+                mwrite_data[memory] <= result_rotation[3][36*memory +: 36];
             end
-
-            // synthesis translate_off
-            always @(posedge clk)
-                if (serial_here && lane_here)
-                    $display("%t cov_unit: write collision in memory %0d", $time, memory);
-            // synthesis translate_on
         end
     endgenerate
+
+    // synthesis translate_off
+    always @(posedge clk)
+        if (!rst && serial_write && dest_r == D_WS && |wmask_r)
+            $fatal(1, "%t cov_unit: serial write meets a lane write", $time);
+    // synthesis translate_on
 
     always @(posedge clk)
         if (dest_r == D_REG && wmask_r[0])
@@ -873,7 +937,6 @@ module cov_unit #(
     reg  [35:0] bc_next, bc_now;
 
     reg         w_fetch_1, w_fetch_2;
-    reg   [2:0] w_fetch_lane_1, w_fetch_lane_2;
 
     always @(posedge clk) begin
         fetch_1 <= fetch_source;
@@ -881,10 +944,8 @@ module cov_unit #(
         fetch_3 <= fetch_2;
         w_fetch_1      <= w_fetch;
         w_fetch_2      <= w_fetch_1;
-        w_fetch_lane_1 <= w_fetch_lane;
-        w_fetch_lane_2 <= w_fetch_lane_1;
         if (w_fetch_2)
-            bc_next <= w_shared[w_fetch_lane_2];
+            bc_next <= w_any;
         else if (fetch_2 == F_FACTOR)
             bc_next <= factor_data;
         else if (fetch_2 == F_HELD)
@@ -920,6 +981,11 @@ module cov_unit #(
     // operand and broadcast paths. g is written only by the pivots and read
     // by steps 5 and 6, and a W word is read at least one cycle after its
     // write, so neither block sees a read of the word being written.
+    // A single-word read (g of step 6, W of the broadcast) clears the other
+    // lanes' outputs, so the word is the OR of the six registers.
+    wire         g_single;
+    wire   [2:0] g_single_lane;
+
     generate
         for (lane = 0; lane < W; lane = lane + 1) begin : stores
             wire [35:0] g_q, w_q;
@@ -927,7 +993,7 @@ module cov_unit #(
 
             cov_ram g_store (
                 .clk           (clk),
-                .read_select   (1'b1),
+                .read_select   (!g_single || g_single_lane == lane),
                 .write_enable  (g_write && g_lane == lane),
                 .write_address ({5'd0, g_addr}),
                 .write_data    (g_data),
@@ -937,7 +1003,7 @@ module cov_unit #(
 
             cov_ram w_store (
                 .clk           (clk),
-                .read_select   (1'b1),
+                .read_select   (w_fetch_lane == lane),
                 .write_enable  (dest_r == D_WBUF && wmask_r[lane]),
                 .write_address ({4'd0, gaddr_r}),
                 .write_data    (lane_result[lane]),
@@ -955,6 +1021,18 @@ module cov_unit #(
             assign w_shared[lane] = w_hold;
         end
     endgenerate
+
+    reg [35:0] g_any;
+    integer any_lane;
+
+    always @(*) begin
+        g_any = 36'd0;
+        w_any = 36'd0;
+        for (any_lane = 0; any_lane < W; any_lane = any_lane + 1) begin
+            g_any = g_any | g_shared[any_lane];
+            w_any = w_any | w_shared[any_lane];
+        end
+    end
 
     // ------------------------------------------------------------------
     // Sequencer
@@ -986,21 +1064,19 @@ module cov_unit #(
     localparam P_MOUT   = 5'd24;    // marginalization stream
     localparam P_START  = 5'd25;    // decide the pass of a taken command
 
+    // Lane t is inside when base + t < limit, that is when limit - base > t,
+    // so one subtraction serves every lane of a mask.
+    function [W-1:0] lanes_above;
+        input [9:0] room;
+        integer t;
+        for (t = 0; t < W; t = t + 1)
+            lanes_above[t] = !room[9] && (room[8:0] > t[8:0]);
+    endfunction
+
     function [W-1:0] lanes_below;
         input [7:0] base;
         input [7:0] limit;
-        integer t;
-        for (t = 0; t < W; t = t + 1)
-            lanes_below[t] = ({1'b0, base} + t[8:0] < {1'b0, limit});
-    endfunction
-
-    function [W-1:0] lanes_within;
-        input [7:0] base;
-        input [7:0] low;
-        input [7:0] limit;
-        integer t;
-        for (t = 0; t < W; t = t + 1)
-            lanes_within[t] = ({1'b0, base} + t[8:0] >= {1'b0, low}) && ({1'b0, base} + t[8:0] < {1'b0, limit});
+        lanes_below = lanes_above({2'b00, limit} - {2'b00, base});
     endfunction
 
     // value times a constant, as shifts and adds
@@ -1100,7 +1176,7 @@ module cov_unit #(
     reg   [2:0] ya_low_mod;
     reg         ya_valid, ya_zero, ya_last;
     reg   [1:0] ya_kind;             // 0 bank, 1 PII, 2 V
-    reg   [6:0] ya_low;
+    reg   [3:0] ya_low;
     reg  [12:0] ya_z;
     reg         yb_valid, yb_zero, yb_last;
     reg   [1:0] yb_kind;
@@ -1114,6 +1190,27 @@ module cov_unit #(
     reg   [6:0] dx_sent;
 
     wire  [6:0] mr_row = (group < 3) ? base_b + group : base_a + group - 7'd3;
+
+    // Packed index of (u, c) for the column c = head_col of partner term
+    // group, stepped from that of (u - 1, c) when row u reads it. The step
+    // of each term is decoded with the row.
+    localparam [6:0] NS7 = NS_VALUE[6:0];
+    reg         head_first;
+    reg   [5:0] head_down;
+    reg   [6:0] head_step;
+    wire [12:0] head_next = head_z[group[2:0]]
+                            + (head_first ? 13'd0 : head_down[group[2:0]] ? {6'd0, head_step} : 13'd1);
+
+    // Packed index of the next element of a walk: down column c while the
+    // row r is below the limit, else the next word. The three walks share
+    // the adder down the column, and the tests only select the sum, to keep
+    // them off the carry chain.
+    localparam [6:0] COPY_LAST = NS_LAST - CI;
+    wire        walk_down   = (phase == P_SYX && v < u) || (phase == P_COPY && v + CI < u)
+                              || (phase == P_MPRE && v < mr_row);
+    wire  [6:0] walk_step   = ((phase == P_COPY) ? COPY_LAST : NS_LAST) - v;
+    wire [12:0] walk_far    = zcount + {6'd0, walk_step};
+    wire [12:0] zcount_walk = walk_down ? walk_far : zcount + 13'd1;
     wire  [6:0] anchor_base = 7'd18 + {1'b0, anchor, 2'b00} + {2'b00, anchor, 1'b0};
     reg   [2:0] anchor_memory;
     reg   [4:0] anchor_word;
@@ -1137,6 +1234,22 @@ module cov_unit #(
     assign init_ready = (phase == P_INIT) && (u == v) && (u < 15) && !rst;
     assign w_shared_addr = w_fetch_addr;
     assign g_read_addr   = (phase == P_ZVEC) ? gd[3:0] : gaddr_2;
+    assign g_single      = phase == P_ZVEC;
+    assign g_single_lane = gm;
+
+    // Workspace row of P'_II (a 15-wide row) or of Phi P, as a table. The
+    // low index is below 15 whenever the row is used.
+    function [11:0] sync_row;
+        input       narrow;
+        input [3:0] low;
+        reg   [4:0] t;
+        begin
+            sync_row = 12'd0;
+            for (t = 5'd0; t < 5'd16; t = t + 5'd1)
+                if (low == t[3:0])
+                    sync_row = narrow ? PB + scale({3'b000, t}, QCW) : VB + scale({3'b000, t}, XCW);
+        end
+    endfunction
 
     // source of a state index in the augmentation into slot s
     function [6:0] source_of;
@@ -1196,7 +1309,8 @@ module cov_unit #(
         input         xsel;
         input  [35:0] y;
         input   [2:0] rrot;
-        input  [11:0] rbase;
+        input  [11:0] rrow;
+        input   [5:0] rcol;
         input   [1:0] rstride;
         input   [2:0] rsplit;
         begin
@@ -1207,7 +1321,8 @@ module cov_unit #(
             issue_ysel    <= Y_SHARED;
             issue_y       <= y;
             issue_rrot    <= rrot;
-            issue_rbase   <= rbase;
+            issue_rrow    <= rrow;
+            issue_rcol    <= rcol;
             issue_rstride <= rstride;
             issue_rsplit  <= rsplit;
         end
@@ -1217,43 +1332,65 @@ module cov_unit #(
         input   [2:0] dest;
         input [W-1:0] wmask;
         input   [2:0] wrot;
-        input  [12:0] wbase;
+        input  [12:0] wrow;
+        input   [6:0] wcol;
         input   [1:0] wstride;
         input   [2:0] wsplit;
         begin
             issue_dest    <= dest;
             issue_wmask   <= wmask;
             issue_wrot    <= wrot;
-            issue_wbase   <= wbase;
+            issue_wrow    <= wrow;
+            issue_wcol    <= wcol;
             issue_wstride <= wstride;
             issue_wsplit  <= wsplit;
         end
     endtask
 
+    // Lane masks of the sweeps. A limit one higher shifts the mask by one
+    // lane, since base + t < limit + 1 when base + t - 1 < limit.
+    wire   [9:0] room_states = NS_VALUE[9:0] - {2'b00, slot_index};
+    wire   [9:0] room_group  = {3'b000, group} - {2'b00, slot_index};
+    wire   [9:0] room_pivots = {3'b000, pivots} - {2'b00, slot_index};
+    wire [W-1:0] below_states  = lanes_above(room_states);
+    wire [W-1:0] below_states1 = {below_states[W-2:0], !room_states[9]};
+    wire [W-1:0] below_group   = lanes_above(room_group);
+    wire [W-1:0] below_group1  = {below_group[W-2:0], !room_group[9]};
+    wire [W-1:0] below_pivots  = lanes_above(room_pivots);
+    wire [W-1:0] within_pivots = below_pivots & ~below_group;
+
+    // column part of the S addresses of steps 2 and 3
+    wire  [5:0] slot_column = {1'b0, slot_base} + {1'b0, slot};
+
     // broadcast of the current sweep: the fetched value is taken at slot 0
     wire [35:0] bc_value = (slot == 5'd0) ? bc_next : bc_now;
 
-    // g of step 6, from the store of lane q mod 6
-    wire [35:0] g_read = g_shared[gm];
+    // g of step 6, read from the store of lane q mod 6 alone
+    wire [35:0] g_read = g_any;
 
     integer h;
 
     // d_k against the uninformed-row threshold, the fp36 compare d >= dmin
     // registered with the factor word. An exponent of 255 reads as the
-    // largest value, as in the model.
+    // largest value, as in the model. Such a d_k is at least every threshold
+    // and at most only the largest one, so otherwise the word itself is
+    // compared, once.
+    localparam [34:0] LARGEST = {8'd254, {27{1'b1}}};
+
     function [34:0] magnitude;
         input [34:0] value;
-        magnitude = (value[34:27] == 8'd255) ? {8'd254, {27{1'b1}}} : value;
+        magnitude = (value[34:27] == 8'd255) ? LARGEST : value;
     endfunction
 
-    reg         dmin_sign, dmin_zero;
+    reg         dmin_sign, dmin_zero, dmin_largest;
     reg  [34:0] dmin_key;
     reg  [35:0] factor_q;
     reg         informed;
-    wire [34:0] factor_key = magnitude(factor_data[34:0]);
+    wire        key_below  = factor_data[34:0] < dmin_key;
+    wire        d_top      = factor_data[34:27] == 8'd255;
     wire        d_zero     = factor_data[34:27] == 8'd0;
-    wire        d_at_least = factor_key >= dmin_key;
-    wire        d_at_most  = factor_key <= dmin_key;
+    wire        d_at_least = d_top || !key_below;
+    wire        d_at_most  = d_top ? dmin_largest : (key_below || factor_data[34:0] == dmin_key);
 
     always @(posedge clk) begin
         factor_q <= factor_data;
@@ -1314,6 +1451,7 @@ module cov_unit #(
                 dmin_sign   <= update_dmin[35];
                 dmin_zero   <= update_dmin[34:27] == 8'd0;
                 dmin_key    <= magnitude(update_dmin[34:0]);
+                dmin_largest <= magnitude(update_dmin[34:0]) == LARGEST;
                 base_a      <= 7'd18 + {1'b0, cmd_slot, 2'b00} + {2'b00, cmd_slot, 1'b0};
                 base_b      <= 7'd18 + {1'b0, cmd_anchor, 2'b00} + {2'b00, cmd_anchor, 1'b0};
             end
@@ -1403,7 +1541,7 @@ module cov_unit #(
                 copy_bank_en   <= 1'b1;
                 copy_bank_addr <= zcount;
                 copy_bank_data <= (u == v && u < 15) ? init_data : 36'd0;
-                zcount <= zcount + 13'd1;
+                zcount <= zcount_walk;
                 if (v == NS - 1) begin
                     if (u == NS - 1)
                         go_wait(8'd8, P_DONE);
@@ -1426,7 +1564,7 @@ module cov_unit #(
             bcopy_addr   <= gb + {7'd0, ud};
             um <= add_mod(um, 3'd1);
             ud <= (um == W - 1) ? ud + 5'd1 : ud;
-            zcount <= (v < u) ? zcount + NS - {6'd0, v} - 13'd1 : zcount + 13'd1;
+            zcount <= zcount_walk;
             if (v == NS - 1) begin
                 v      <= 7'd0;
                 um     <= 3'd0;
@@ -1489,10 +1627,10 @@ module cov_unit #(
                     held_addr    <= hcount;
                 end
             end else begin
-                issue_lanes(lanes_below(slot_index, NS), (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
-                            X_MEMORY, bc_value, cm, XB + rb + {7'd0, slot}, 2'd0, 3'd0);
+                issue_lanes(below_states, (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
+                            X_MEMORY, bc_value, cm, XB + rb, {1'b0, slot}, 2'd0, 3'd0);
                 if (sweep == 14)
-                    issue_write(D_WS, lanes_below(slot_index, NS), gm, VB + gb + {8'd0, slot}, 2'd0, 3'd0);
+                    issue_write(D_WS, below_states, gm, VB + gb, {2'b00, slot}, 2'd0, 3'd0);
                 if (slot == 5'd0 && sweep != 14) begin
                     fetch_source <= F_HELD;
                     held_read    <= 1'b1;
@@ -1539,13 +1677,13 @@ module cov_unit #(
                 end
             end else begin
                 if (sweep != 15)
-                    issue_lanes(lanes_below(slot_index, group + 8'd1), (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
-                                X_MEMORY, bc_value, cm, VB + slot_words2 + {7'd0, cd}, 2'd2, 3'd0);
+                    issue_lanes(below_group1, (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
+                                X_MEMORY, bc_value, cm, VB + slot_words2, {1'b0, cd}, 2'd2, 3'd0);
                 else begin
-                    issue_lanes(lanes_below(slot_index, group + 8'd1), A_SUM, 1'b0,
-                                X_MEMORY, ONE, gm, QB + slot_words3 + {7'd0, gd}, 2'd3, 3'd0);
-                    issue_write(D_WS, lanes_below(slot_index, group + 8'd1), gm,
-                                PB + slot_words3 + {8'd0, gd}, 2'd3, 3'd0);
+                    issue_lanes(below_group1, A_SUM, 1'b0,
+                                X_MEMORY, ONE, gm, QB + slot_words3, {1'b0, gd}, 2'd3, 3'd0);
+                    issue_write(D_WS, below_group1, gm,
+                                PB + slot_words3, {2'b00, gd}, 2'd3, 3'd0);
                 end
                 if (slot == 5'd0 && sweep < 14) begin
                     fetch_source <= F_HELD;
@@ -1598,7 +1736,7 @@ module cov_unit #(
                 y0_v_split <= sy_v;
                 y0_su    <= source_of(u, base_a - 7'd3);
                 y0_sv    <= source_of(v, base_a - 7'd3);
-                zcount <= zcount + 13'd1;
+                zcount <= zcount_walk;
                 if (v == NS - 1) begin
                     u    <= u + 7'd1;
                     v    <= u + 7'd1;
@@ -1618,17 +1756,17 @@ module cov_unit #(
             ya_last  <= y0_last && y0_valid;
             if (y0_su < 15 && y0_sv < 15) begin
                 ya_kind       <= 2'd1;
-                ya_low        <= (y0_su < y0_sv) ? y0_su : y0_sv;
+                ya_low        <= (y0_su < y0_sv) ? y0_su[3:0] : y0_sv[3:0];
                 ya_high_split <= split_small((y0_su < y0_sv) ? y0_sv[3:0] : y0_su[3:0]);
                 ya_low_mod    <= lane_small((y0_su < y0_sv) ? y0_su[3:0] : y0_sv[3:0]);
             end else if (y0_su < 15) begin
                 ya_kind       <= 2'd2;
-                ya_low        <= y0_su;
+                ya_low        <= y0_su[3:0];
                 ya_high_split <= y0_v_split;
                 ya_low_mod    <= lane_small(y0_su[3:0]);
             end else if (y0_sv < 15) begin
                 ya_kind       <= 2'd2;
-                ya_low        <= y0_sv;
+                ya_low        <= y0_sv[3:0];
                 ya_high_split <= y0_u_split;
                 ya_low_mod    <= lane_small(y0_sv[3:0]);
             end else
@@ -1641,7 +1779,7 @@ module cov_unit #(
             yb_last   <= ya_last;
             yb_kind   <= ya_kind;
             yb_memory <= add_mod(ya_low_mod, ya_high_split[2:0]);
-            yb_row    <= (ya_kind == 2'd1) ? PB + scale({1'b0, ya_low}, QCW) : VB + scale({1'b0, ya_low}, XCW);
+            yb_row    <= sync_row(ya_kind == 2'd1, ya_low);
             yb_column <= ya_high_split[7:3];
 
             // stage 3: requests
@@ -1730,7 +1868,7 @@ module cov_unit #(
             bcopy_addr   <= gb + {7'd0, ud};
             {ud, um}     <= state_step(um, ud, block_offset[2], block_offset[5]);
             block_offset <= {block_offset[4:0], block_offset[5]};
-            zcount <= (v + CI < u) ? zcount + NS - CI - {6'd0, v} - 13'd1 : zcount + 13'd1;
+            zcount <= zcount_walk;
             if (v == NC - 1) begin
                 v      <= 7'd0;
                 um     <= FIRST_M;
@@ -1767,10 +1905,10 @@ module cov_unit #(
                     first_slot(8'd0);
                 end
             end else begin
-                issue_lanes(lanes_below(slot_index, NS), (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
-                            X_MEMORY, (sweep == 7'd0) ? ONE : bc_value, cm, slot_words + {7'd0, cd}, 2'd1, 3'd0);
+                issue_lanes(below_states, (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
+                            X_MEMORY, (sweep == 7'd0) ? ONE : bc_value, cm, slot_words, {1'b0, cd}, 2'd1, 3'd0);
                 if (sweep + 7'd1 == sweeps)
-                    issue_write(D_WS, lanes_below(slot_index, NS), gm, slot_words + {8'd0, gd}, 2'd1, 3'd0);
+                    issue_write(D_WS, below_states, gm, {1'b0, slot_words}, {2'b00, gd}, 2'd1, 3'd0);
                 if (slot == 5'd0 && sweep + 7'd1 < sweeps) begin
                     fetch_source <= F_FACTOR;
                     factor_read  <= 1'b1;
@@ -1834,19 +1972,19 @@ module cov_unit #(
                     rb <= scale(row_index, NCW);
             end else begin
                 if (sweep + 7'd1 != sweeps) begin
-                    issue_lanes((slot < slot_count) ? lanes_within(slot_index, {1'd0, group}, {1'd0, pivots}) : {W{1'b0}},
+                    issue_lanes((slot < slot_count) ? within_pivots : {W{1'b0}},
                                 (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
-                                X_MEMORY, (sweep == 7'd0) ? ONE : bc_value, rm, rb + {7'd0, slot_base} + {7'd0, slot}, 2'd0, 3'd0);
+                                X_MEMORY, (sweep == 7'd0) ? ONE : bc_value, rm, rb, slot_column, 2'd0, 3'd0);
                     if (sweep + 7'd2 == sweeps)
                         issue_write(D_WS,
-                                    ((slot < slot_count) ? lanes_within(slot_index, {1'd0, group}, {1'd0, pivots}) : {W{1'b0}})
+                                    ((slot < slot_count) ? within_pivots : {W{1'b0}})
                                     & ~((slot == 5'd0) ? diag_mask : {W{1'b0}}),
-                                    zr, SB + zq[11:0] + {7'd0, slot_base} + {7'd0, slot}, 2'd0, zr);
+                                    zr, SB + zq[11:0], {1'b0, slot_column}, 2'd0, zr);
                 end else begin
                     issue_lanes((slot == 5'd0) ? diag_mask : {W{1'b0}},
-                                A_SUM, 1'b0, X_ONE, bc_value, rm, rb, 2'd0, 3'd0);
+                                A_SUM, 1'b0, X_ONE, bc_value, rm, rb, 6'd0, 2'd0, 3'd0);
                     issue_write(D_WS, (slot == 5'd0) ? diag_mask : {W{1'b0}},
-                                zr, SB + zq[11:0] + {7'd0, slot_base} + {7'd0, slot}, 2'd0, zr);
+                                zr, SB + zq[11:0], {1'b0, slot_column}, 2'd0, zr);
                 end
                 if (slot == 5'd0 && sweep + 7'd2 < sweeps) begin
                     fetch_source <= F_FACTOR;
@@ -1923,14 +2061,14 @@ module cov_unit #(
                     sq         <= zq + {8'd0, d_word};
             end else begin
                 if (sweep == 7'd0)
-                    issue_lanes((slot < slot_count) ? lanes_within(slot_index, {1'd0, group}, {1'd0, pivots}) : {W{1'b0}},
-                                A_ZERO, 1'b0, X_MEMORY, ONE, zr, SB + zq[11:0] + {7'd0, slot_base} + {7'd0, slot}, 2'd0, zr);
+                    issue_lanes((slot < slot_count) ? within_pivots : {W{1'b0}},
+                                A_ZERO, 1'b0, X_MEMORY, ONE, zr, SB + zq[11:0], slot_column, 2'd0, zr);
                 else
-                    issue_lanes((slot < slot_count) ? lanes_within(slot_index, {1'd0, group}, {1'd0, pivots}) : {W{1'b0}},
-                                A_SUM, 1'b1, X_MEMORY, bc_value, pr, SB + pq[11:0] + {7'd0, slot_base} + {7'd0, slot}, 2'd0, pr);
+                    issue_lanes((slot < slot_count) ? within_pivots : {W{1'b0}},
+                                A_SUM, 1'b1, X_MEMORY, bc_value, pr, SB + pq[11:0], slot_column, 2'd0, pr);
                 if (sweep == group)
-                    issue_write(D_WS, (slot < slot_count) ? lanes_within(slot_index, {1'd0, group}, {1'd0, pivots}) : {W{1'b0}},
-                                zr, SB + zq[11:0] + {7'd0, slot_base} + {7'd0, slot}, 2'd0, zr);
+                    issue_write(D_WS, (slot < slot_count) ? within_pivots : {W{1'b0}},
+                                zr, SB + zq[11:0], {1'b0, slot_column}, 2'd0, zr);
                 if (slot == 5'd0 && sweep != group) begin
                     fetch_source <= F_BANK;
                     wread_en     <= 1'b1;
@@ -1983,9 +2121,9 @@ module cov_unit #(
                 4'd3: begin
                     if (v < pivots) begin
                         issue_lanes({{(W-1){1'b0}}, 1'b1}, A_ZERO, 1'b0, X_MEMORY, g_now,
-                                    sr, SB + sq[11:0], 2'd0, 3'd0);
+                                    sr, SB + sq[11:0], 6'd0, 2'd0, 3'd0);
                         issue_slot <= SPARE_SLOT;
-                        issue_write(D_BANK, {{(W-1){1'b0}}, 1'b1}, 3'd0, lrow2 + {6'd0, group}, 2'd0, 3'd0);
+                        issue_write(D_BANK, {{(W-1){1'b0}}, 1'b1}, 3'd0, lrow2, group, 2'd0, 3'd0);
                         v     <= v + 7'd1;
                         lrow2 <= lrow2 + {6'd0, v};
                         sr    <= add_mod(sr, 3'd1);
@@ -2053,13 +2191,13 @@ module cov_unit #(
                 end
             end else begin
                 if (sweep == 7'd0)
-                    issue_lanes(lanes_below(slot_index, NS + 1), A_ZERO, 1'b0, X_MEMORY, ONE,
-                                gm, slot_words + {7'd0, gd}, 2'd1, 3'd0);
+                    issue_lanes(below_states1, A_ZERO, 1'b0, X_MEMORY, ONE,
+                                gm, slot_words, {1'b0, gd}, 2'd1, 3'd0);
                 else
-                    issue_lanes(lanes_below(slot_index, NS + 1), A_SUM, 1'b1, X_MEMORY, bc_value,
-                                cm, slot_words + {7'd0, cd}, 2'd1, 3'd0);
+                    issue_lanes(below_states1, A_SUM, 1'b1, X_MEMORY, bc_value,
+                                cm, slot_words, {1'b0, cd}, 2'd1, 3'd0);
                 if (sweep == group)
-                    issue_write(D_WS, lanes_below(slot_index, NS + 1), gm, slot_words + {8'd0, gd}, 2'd1, 3'd0);
+                    issue_write(D_WS, below_states1, gm, {1'b0, slot_words}, {2'b00, gd}, 2'd1, 3'd0);
                 if (slot == 5'd0 && sweep != group) begin
                     fetch_source <= F_BANK;
                     wread_en     <= 1'b1;
@@ -2101,9 +2239,9 @@ module cov_unit #(
             step  <= (step == 4'd3) ? 4'd0 : step + 4'd1;
             g_now <= g_read;
             if (step == 4'd3) begin
-            issue_lanes({{(W-1){1'b0}}, 1'b1}, A_ZERO, 1'b0, X_MEMORY, g_now, add_mod(YROW_M, gm), YB + {7'd0, gd}, 2'd0, 3'd0);
+            issue_lanes({{(W-1){1'b0}}, 1'b1}, A_ZERO, 1'b0, X_MEMORY, g_now, add_mod(YROW_M, gm), YB, {1'b0, gd}, 2'd0, 3'd0);
             issue_slot <= SPARE_SLOT;
-            issue_write(D_BANK, {{(W-1){1'b0}}, 1'b1}, 3'd0, LB_Z + {6'd0, group}, 2'd0, 3'd0);
+            issue_write(D_BANK, {{(W-1){1'b0}}, 1'b1}, 3'd0, LB_Z, group, 2'd0, 3'd0);
             group <= group + 7'd1;
             gm    <= add_mod(gm, 3'd1);
             gd    <= (gm == W - 1) ? gd + 5'd1 : gd;
@@ -2130,10 +2268,10 @@ module cov_unit #(
                     wread_addr   <= LB_Z;
                 end
             end else begin
-                issue_lanes(lanes_below(slot_index, NS), (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
-                            X_MEMORY, bc_value, cm, slot_words + {7'd0, cd}, 2'd1, 3'd0);
+                issue_lanes(below_states, (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
+                            X_MEMORY, bc_value, cm, slot_words, {1'b0, cd}, 2'd1, 3'd0);
                 if (sweep + 7'd1 == sweeps)
-                    issue_write(D_WS, lanes_below(slot_index, NS), 3'd0, DXB + {8'd0, slot}, 2'd0, 3'd0);
+                    issue_write(D_WS, below_states, 3'd0, DXB, {2'b00, slot}, 2'd0, 3'd0);
                 if (slot == 5'd0 && sweep + 7'd1 < sweeps) begin
                     fetch_source <= F_BANK;
                     wread_en     <= 1'b1;
@@ -2193,10 +2331,10 @@ module cov_unit #(
                                 (anchor_valid && ((u >= 12 && u <= 14) ||
                                  (u >= CI && uo >= 3 && live[uc] && uc != anchor))) ? A_SIDE : A_ZERO,
                                 1'b0, X_MEMORY, (u >= CI && !live[uc]) ? 36'd0 : ONE,
-                                um, DXB + {7'd0, ud}, 2'd0, 3'd0);
+                                um, DXB, {1'b0, ud}, 2'd0, 3'd0);
                     issue_slot <= SPARE_SLOT;
                     issue_side <= (u < CI) ? u[1:0] - 2'd3 : uo[1:0] - 2'd2;
-                    issue_write(D_WS, {{(W-1){1'b0}}, 1'b1}, um, DXB + {8'd0, ud}, 2'd0, 3'd0);
+                    issue_write(D_WS, {{(W-1){1'b0}}, 1'b1}, um, DXB, {2'b00, ud}, 2'd0, 3'd0);
                     um <= add_mod(um, 3'd1);
                     ud <= (um == W - 1) ? ud + 5'd1 : ud;
                     u  <= u + 7'd1;
@@ -2237,13 +2375,13 @@ module cov_unit #(
                 end
                 4'd1, 4'd6: begin       // W of the next row
                     if (!mv_busy) begin
-                        issue_lanes(lanes_below(slot_index, {1'd0, pivots}), A_ZERO, 1'b0, X_MEMORY, ONE,
+                        issue_lanes(below_pivots, A_ZERO, 1'b0, X_MEMORY, ONE,
                                     (step == 4'd1) ? row_mod : add_mod(row_mod, 3'd1),
-                                    ((step == 4'd1) ? row_words : row_words + NCW) + {7'd0, slot}, 2'd0, 3'd0);
+                                    (step == 4'd1) ? row_words : row_words + NCW, {1'b0, slot}, 2'd0, 3'd0);
                         issue_ysel  <= Y_LOCAL;
                         issue_slot  <= SPARE_SLOT;
                         issue_gaddr <= {(step == 4'd1) ? par : ~par, slot[3:0]};
-                        issue_write(D_WBUF, lanes_below(slot_index, {1'd0, pivots}), 3'd0, 13'd0, 2'd0, 3'd0);
+                        issue_write(D_WBUF, below_pivots, 3'd0, 13'd0, 7'd0, 2'd0, 3'd0);
                         if (slot + 5'd1 == NCW) begin
                             first_slot(8'd0);
                             if (step == 4'd1) begin
@@ -2295,7 +2433,7 @@ module cov_unit #(
                 end
                 4'd4: begin             // main sweeps over q
                     issue_lanes(lanes_below(row_lane_base, NS), (sweep == 7'd0) ? A_ZERO : A_SUM, 1'b0,
-                                X_MEMORY, bc_value, add_mod(row_mod, cm), row_words + slot_words + {7'd0, cd}, 2'd1, 3'd0);
+                                X_MEMORY, bc_value, add_mod(row_mod, cm), row_words + slot_words, {1'b0, cd}, 2'd1, 3'd0);
                     if (slot == 5'd0 && sweep + 7'd1 < pivots) begin
                         w_fetch      <= 1'b1;
                         w_fetch_lane <= add_mod(cm, 3'd1);
@@ -2320,8 +2458,8 @@ module cov_unit #(
                 end
                 4'd7: begin             // P' = P - acc into the row buffer
                     issue_lanes(lanes_below(row_lane_base, NS), A_NEGSUM, 1'b0, X_MEMORY, ONE,
-                                3'd0, BUFB + {6'd0, par, 5'd0} + {7'd0, slot}, 2'd0, 3'd0);
-                    issue_write(D_WS, lanes_below(row_lane_base, NS), 3'd0, BUFB + {7'd0, par, 5'd0} + {8'd0, slot}, 2'd0, 3'd0);
+                                3'd0, BUFB + {6'd0, par, 5'd0}, {1'b0, slot}, 2'd0, 3'd0);
+                    issue_write(D_WS, lanes_below(row_lane_base, NS), 3'd0, BUFB + {7'd0, par, 5'd0}, {2'b00, slot}, 2'd0, 3'd0);
                     if (slot + 5'd1 == slots) begin
                         first_slot(8'd0);
                         group     <= group + 7'd1;
@@ -2420,7 +2558,7 @@ module cov_unit #(
             bcopy_addr   <= gb + {7'd0, vd};
             vm <= add_mod(vm, 3'd1);
             vd <= (vm == W - 1) ? vd + 5'd1 : vd;
-            zcount <= (v < mr_row) ? zcount + NS - {6'd0, v} - 13'd1 : zcount + 13'd1;
+            zcount <= zcount_walk;
             if (v == NS - 1) begin
                 v      <= 7'd0;
                 vm     <= 3'd0;
@@ -2447,6 +2585,10 @@ module cov_unit #(
         P_MOUT: begin
             case (step)
                 4'd0: begin             // row decode
+                    head_first <= u == 7'd0;
+                    head_step  <= NS7 - u;
+                    for (h = 0; h < 6; h = h + 1)
+                        head_down[h] <= u <= head_col[h];
                     row_in_a <= (u >= CI) && (uc == slot_a);
                     row_pick <= 3'd0;
                     row_sign <= 2'd0;
@@ -2467,12 +2609,13 @@ module cov_unit #(
                 4'd1: begin             // partner terms R(u, b_beta), R(u, a_beta)
                     issue_lanes({{(W-1){1'b0}}, 1'b1}, A_SIDE, 1'b0, X_MEMORY,
                                 (row_sign == 2'd1) ? ONE : (row_sign == 2'd2) ? MINUS_ONE : 36'd0,
-                                col_mod[group[2:0]], row_base + {7'd0, col_div[group[2:0]]}, 2'd0, 3'd0);
+                                col_mod[group[2:0]], row_base, {1'b0, col_div[group[2:0]]}, 2'd0, 3'd0);
                     issue_slot <= SPARE_SLOT;
-                    issue_write(D_REG, {{(W-1){1'b0}}, 1'b1}, 3'd0, 13'd0, 2'd0, 3'd0);
+                    issue_write(D_REG, {{(W-1){1'b0}}, 1'b1}, 3'd0, 13'd0, 7'd0, 2'd0, 3'd0);
                     issue_pair <= group[2:0];
                     bread_en   <= 1'b1;
-                    bread_addr <= head_z[group[2:0]];
+                    bread_addr <= head_next;
+                    head_z[group[2:0]] <= head_next;
                     group <= group + 7'd1;
                     if (group == 7'd5) begin
                         step   <= 4'd2;
@@ -2487,9 +2630,9 @@ module cov_unit #(
                 4'd2: begin             // elements of row u
                     issue_lanes({{(W-1){1'b0}}, 1'b1}, A_SIDE, 1'b0, X_MEMORY,
                                 (row_sign == 2'd1) ? ONE : (row_sign == 2'd2) ? MINUS_ONE : 36'd0,
-                                vm, row_base + {7'd0, vd}, 2'd0, 3'd0);
+                                vm, row_base, {1'b0, vd}, 2'd0, 3'd0);
                     issue_slot <= SPARE_SLOT;
-                    issue_write(D_PAIR, {{(W-1){1'b0}}, 1'b1}, 3'd0, zcount, 2'd0, 3'd0);
+                    issue_write(D_PAIR, {{(W-1){1'b0}}, 1'b1}, 3'd0, zcount, 7'd0, 2'd0, 3'd0);
                     issue_zero <= row_in_a || (v >= CI && vc == slot_a);
                     if (v >= 12 && (v < CI || (vo >= 3 && moving_mask[vc]))) begin
                         issue_pair      <= (slot_a != slot_b) ? v_axis : v_axis + 3'd3;
@@ -2500,7 +2643,7 @@ module cov_unit #(
                     end
                     bread_en   <= 1'b1;
                     bread_addr <= zcount;
-                    zcount <= zcount + 13'd1;
+                    zcount <= zcount_walk;
                     vm <= add_mod(vm, 3'd1);
                     vd <= (vm == W - 1) ? vd + 5'd1 : vd;
                     if (v >= CI) begin
@@ -2518,9 +2661,6 @@ module cov_unit #(
                         end
                         rs_row <= rs_row + (NS - {6'd0, u});
                         step   <= 4'd0;
-                        // packed index of (u + 1, c) from that of (u, c)
-                        for (h = 0; h < 6; h = h + 1)
-                            head_z[h] <= head_z[h] + ((u < head_col[h]) ? {6'd0, NS_LAST - u} : 13'd1);
                         if (u == NS - 1)
                             go_wait(T_RES2 + 4, P_DONE);
                     end
@@ -2614,7 +2754,7 @@ module cov_unit #(
                     copy_bank_en   <= 1'b1;
                     copy_bank_addr <= scopy_addr_d;
                     copy_bank_data <= scopy_zero_d ? 36'd0
-                                      : scopy_from_bank_d ? bank_q_late[cur] : sread_q;
+                                      : scopy_from_bank_d ? bank_side_1 : sread_q;
                 end
                 C_DX: begin
                     dx_fifo[dx_wp] <= sread_q;
@@ -2623,7 +2763,7 @@ module cov_unit #(
                 C_ANCHOR:
                     anchor_term[scopy_addr_d[1:0]] <= sread_q;
                 C_PIVOT: begin
-                    if (sread_q[35] || sread_q[34:27] == 8'd0) begin
+                    if (pivot_bad) begin
                         update_rejected <= 1'b1;
                         flip            <= 1'b0;
                         phase           <= P_DONE;
