@@ -30,9 +30,11 @@ and calls it). It lints the RTL with Verilator, runs every testbench registered
 in `tb/*.mk`, the Python model tests (`tests/model`, `tests/arith`,
 `tests/engine`) and the flow tests, synthesizes the whole design with Yosys
 `synth_ecp5` (the large units of `flow/synth_blocks.tsv` on their own, then
-joined, with adders and compares of up to 8 bits mapped to LUTs), packs it
-with `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381, and runs the
-planted faults of `flow/mutations.tsv`. The steps run side by side
+joined, with adders and compares of up to 8 bits mapped to LUTs, no wide
+LUTs, and sync resets folded into the LUTs where D comes from logic), packs
+it with `nextpnr-ecp5 --pack-only` for the LFE5U-85F in CABGA381, checks the
+pins and the flip-flop census, and runs the planted faults of
+`flow/mutations.tsv`. The steps run side by side
 (`flow/steps.py`) and the planted faults last. Its last line is
 `N passed, N failed`.
 
@@ -76,10 +78,10 @@ record names its own commit.
 | Core log-record source | RTL, 11 cases pass | `make tb-core-log` |
 | Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
 | Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 66 cases pass, 8 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
-| Whole-design synthesis and packing | fits: 75,005 logic cells and 72,042 LUT4 of 83,640, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-2` (b393eaf) |
-| Units out of context after the area work | see below | `runs/ooc-grade8-3` |
+| Whole-design synthesis and packing | fits: 69,888 logic cells and 67,357 LUT4 of 83,640, 64,378 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-4` (2c2e4fe), `runs/synth-whole-3` (a81fc97) |
+| Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71) |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
-| Place and route of the whole design | no legal placement with either placer | `runs/pnr-grade8-3` (b393eaf) |
+| Place and route of the whole design | placed on 4 seeds, routing does not converge | `runs/pnr-grade8-4` (cca92a1) |
 | Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
@@ -107,32 +109,39 @@ of the pair cycles, against the 2 % in the frame budget. The engine model
 has since been changed to pass on the rows of rank-deficient tracks, as the
 projection unit does (6ffa459); the accuracy runs were not repeated.
 
-Out-of-context timing on grade 8, committed seed. The units changed for the
-fit come from `runs/ooc-grade8-3`, with the synthesis recipe that maps short
-adders to LUTs, and the others from `runs/ooc-grade8-2` (8fe598a) and
-`runs/ooc-grade8-1` (946994c):
+Out-of-context timing on grade 8 with the committed synthesis recipe (no
+wide LUTs, sync resets folded), from `runs/ooc-grade8-4` (b91d68c), seeds 1
+to 3 where three are given. The track engine's row is from `runs/eng-timing-1`
+(c5fbf71), the adder's rows from `runs/fp36-area-1` (e6c733c) and the
+covariance unit's from `runs/cov-area-2` (2c2e4fe). The rows of
+`runs/ooc-grade8-4` predate the smaller adder, which the QR array, the
+projection and the IMU unit contain.
 
-| Unit | LUT4 | FF | EBR | MULT18X18D | Target MHz | Achieved MHz |
-|---|---|---|---|---|---|---|
-| link_rx | 806 | 609 | 2 | 0 | 133.00 | 161.45 |
-| link_tx | 596 | 225 | 0 | 0 | 133.00 | 194.86 |
-| msg_dispatch | 231 | 305 | 0 | 0 | 120.00 | 220.36 |
-| control | 2227 | 2450 | 0 | 0 | 67.00 | 129.50 |
-| hram | 1627 | 874 | 3 | 0 | 133.00 | 144.86 |
-| track_store | 2986 | 1451 | 29 | 0 | 120.00 | 132.75 |
-| imu_prop | 3022 | 2126 | 6 | 4 | 120.00 | 130.60 |
-| null_proj | 4266 | 3746 | 8 | 8 | 120.00 | 138.22 |
-| track_engine | 2791 | 2533 | 13 | 4 | 120.00 | 117.37 (missed) |
-| core_log | 1363 | 585 | 5 | 0 | 120.00 | 122.90 |
-| cov_unit | 17570 | 15305 | 69 | 24 | 120.00 | 109.57 (missed, 109.57 to 114.93 on 3 seeds) |
-| qr_array, 10 lanes | 25988 | 26032 | 40 | 48 | 120.00 | 122.70 (110.05 to 122.70 on 3 seeds) |
-| fp36_add | 616 | 388 | 0 | 0 | 120.00 | 150.20 |
-| fp36_sub | 615 | 388 | 0 | 0 | 120.00 | 143.14 |
-| fp36_mul | 268 | 430 | 0 | 4 | 120.00 | 171.12 |
-| fp36_rmul | 224 | 266 | 0 | 2 | 120.00 | 178.76 |
-| fp36_recip | 963 | 2272 | 0 | 0 | 120.00 | 209.47 |
-| fp36_recip_iter | 175 | 178 | 0 | 0 | 120.00 | 155.42 |
-| fp36_coef | 82 | 65 | 0 | 0 | 120.00 | 212.63 |
+| Unit | Logic cells | LUT4 | FF | EBR | MULT18X18D | Target MHz | Achieved MHz |
+|---|---|---|---|---|---|---|---|
+| link_rx | 1,002 | 940 | 609 | 2 | 0 | 133.00 | 148.72 |
+| link_tx | 605 | 587 | 225 | 0 | 0 | 133.00 | 178.60 |
+| msg_dispatch | 260 | 250 | 305 | 0 | 0 | 120.00 | 241.84 |
+| control | 2,216 | 2,146 | 2,450 | 0 | 0 | 67.00 | 129.58 |
+| hram | 1,798 | 1,668 | 873 | 3 | 0 | 133.00 | 130.65 (missed) |
+| track_store | 3,058 | 3,016 | 1,451 | 29 | 0 | 120.00 | 116.69, 122.28, 119.57 (missed on 2) |
+| imu_prop | 3,131 | 3,025 | 2,126 | 6 | 4 | 120.00 | 120.29, 124.89, 123.73 |
+| null_proj | 4,424 | 4,278 | 3,738 | 8 | 8 | 120.00 | 125.28, 123.75, 126.25 |
+| track_engine | 3,141 | 3,059 | 2,515 | 13 | 4 | 120.00 | 121.24, 122.47, 125.19 |
+| core_log | 1,549 | 1,499 | 585 | 5 | 0 | 120.00 | 125.85 |
+| cov_unit | 15,887 | 15,233 | 15,194 | 69 | 24 | 120.00 | 116.62, 105.33, 105.46 (missed) |
+| qr_array, 10 lanes | 27,599 | 26,433 | 26,032 | 40 | 48 | 120.00 | 103.67, 97.55, 105.13 (missed) |
+| fp36_add | 484 | 470 | 383 | 0 | 0 | 120.00 | 171.67, 167.45, 164.96 |
+| fp36_sub | 486 | 472 | 383 | 0 | 0 | 120.00 | 166.86, 167.48, 162.97 |
+| fp36_mul | 343 | 313 | 430 | 0 | 4 | 120.00 | 168.86 |
+| fp36_rmul | 285 | 259 | 266 | 0 | 2 | 120.00 | 183.22 |
+| fp36_recip | 1,079 | 961 | 2,272 | 0 | 0 | 120.00 | 203.33 |
+| fp36_recip_iter | 189 | 175 | 178 | 0 | 0 | 120.00 | 159.01 |
+| fp36_coef | 104 | 98 | 65 | 0 | 0 | 120.00 | 210.88 |
+
+Every unit still runs above its own clock. Most of the loss against the
+earlier recipe comes from leaving out wide LUTs: the QR array reaches
+122.64 MHz on seed 1 with wide LUTs and folded resets (same record).
 
 Full-load cycle counts measured in simulation of the units alone: QR array
 at 10 lanes 1,495,429 cycles for 2,784 dense rows (16.62 ms at 90 MHz,
@@ -156,38 +165,53 @@ Missed targets
    because with 12 the filter needed 92,763 logic cells of 83,640
    (`runs/synth-whole-1`). The worst full-load frame now lands 31.38 ms after
    its frame event, 1.9 ms inside the deadline, against 27.96 ms with 12
-   lanes (`runs/full-load-2`). The design packs to 89.7 % of the logic cells
-   and 97.6 % of the block RAMs (`runs/synth-whole-2`).
-2. The whole design has not been placed: nextpnr finds no legal placement
-   (`runs/pnr-grade8-3`). The static placer's strict legalisation did not
-   finish in up to 115 minutes on four seeds, and the HeAP placer, with and
-   without its attempt limit and with the small control sets moved into
-   LUTs, stops with no legal place for some flip-flops. With cells deleted
-   from the netlist, placement still failed at 81 % of the logic cells, at
-   88 % of the block RAMs and without the registers behind the block RAMs,
-   and succeeded at 58 %, so the design must come down by a fifth or more,
-   mainly in the covariance unit's control and the QR array's own logic.
-   Until then no clock of the whole design, no crossing of the core and no
-   floorplan has been checked by a tool, and the release runs that need a
-   bitstream cannot run.
-3. Covariance unit out-of-context frequency: 109.57, 111.93 and 114.93 MHz
-   on seeds 1 to 3 against the 120 MHz target (`runs/ooc-grade8-3`), limited
-   by its sequencer (phase, pivot or group into the issue registers).
-4. QR array out-of-context frequency at 10 lanes: 122.70, 114.89 and 110.05
-   MHz on seeds 1 to 3 against 120 (`runs/ooc-grade8-3`), limited by the
-   vectoring candidates through the oldest-slot chain and the slot encoder.
-   A pipelined arbiter reached 121.08, 123.69 and 111.09 MHz but added 1,635
-   logic cells to the flattened unit, so it is not in (same record).
-5. Track engine out-of-context frequency: 117.37 MHz on seed 1 against 120
-   (`runs/ooc-grade8-3`), limited by the microcode ROM into the hold counter.
+   lanes (`runs/full-load-2`). The design packs to 83.6 % of the logic cells
+   and 97.6 % of the block RAMs (`runs/synth-whole-4`).
+2. The whole design places but does not route (`runs/pnr-grade8-4`, cca92a1).
+   With the sync resets folded into the LUTs (`runs/synth-whole-3`), the
+   HeAP placer reaches a legal placement on all four seeds, but router2's
+   congestion does not converge: the overused wires fall for four
+   iterations to between 74,965 and 86,012 and then rise again on every
+   seed, to between 94,053 and 116,826 when the seeds stop at their
+   100-minute limit. The overuse is spread over the whole device and over
+   every kind of general wire, with no hot spot, so the device runs out of
+   routing as a whole. router1 had routed a fifth of the arcs after 38
+   minutes, and a netlist at 85 % of the logic cells behaved like the one
+   at 91 %. The placer's own estimate of the core clock is 40 to 42 MHz
+   against 90. The requirements' estimate for the whole engine is 53,900
+   LUTs (64 %), and the covariance unit and the QR array account for most
+   of the excess. The design must shrink well below 85 % before it can
+   route. It is now at 83.6 % (`runs/synth-whole-4`, 2c2e4fe), not yet
+   placed. Until then no clock of the whole design, no crossing of the core
+   and no floorplan has been checked by a tool, and the release runs that
+   need a bitstream cannot run.
+3. Covariance unit out-of-context frequency: 116.62, 105.33 and 105.46 MHz
+   on seeds 1 to 3 against the 120 MHz target (`runs/cov-area-2`), limited
+   by its sequencer (group, sweep or v counter into the issue and copy
+   address registers).
+4. QR array out-of-context frequency at 10 lanes: 103.67, 97.55 and 105.13
+   MHz on seeds 1 to 3 against 120 (`runs/ooc-grade8-4`), through the group
+   decode of the next pivot, the frame clear of the pivot flags and the
+   oldest-slot chain. The loss against 122.70 MHz with the earlier recipe
+   comes mostly from mapping without wide LUTs, which routes better in the
+   whole design (same record and `runs/pnr-grade8-4`). A pipelined vectoring
+   arbiter was measured and left out for its 1,635 logic cells
+   (`runs/ooc-grade8-3`).
+5. HyperRAM unit out-of-context frequency: 130.65 MHz against 133 on seed 1
+   (`runs/ooc-grade8-4`, 144.86 with the earlier recipe), through the log
+   writer's head pointer and its space and fill compares. Its clock is 100
+   MHz.
 6. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
    `tb/known_misses.tsv` and reported as known misses by `make tb-imu`. The
    whole pose path still stays far inside the 200 µs requirement.
-7. Track store at 280 slots: 117.8 MHz out of context against 120 before its
-   slot table moved to block RAM (the grade 7 target is 100 MHz). The
-   280-slot store has been simulated and linted since, not synthesized.
+7. Track store out-of-context frequency: 116.69, 122.28 and 119.57 MHz on
+   seeds 1 to 3 against 120 with 256 slots (`runs/ooc-grade8-4`), through
+   the slot walk into the pending flags and the append stage's slot into the
+   track count. The 280-slot store reached 117.8 MHz before its slot table
+   moved to block RAM and has been simulated and linted since, not
+   synthesized (the grade 7 target is 100 MHz).
 8. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
    float64 scaled fold with positions first gives glide 1.117 too
    (`runs/pivot-order-1`), so the positions-first order and the
@@ -198,8 +222,8 @@ Missed targets
 9. Block RAM per unit exceeds the requirements' estimates, because block
    RAMs now hold most delay lines and small stores: the QR array takes 40
    (24 in the estimate), the covariance unit 69 (56), each projection unit 8
-   (4), the track store 29 and each track engine 13 (the ROM's 516 words
-   just miss two blocks).
+   (4), the track store 29 and each track engine 13 (the ROM's 560 words
+   take four blocks).
 Parts not built or not run
 
 10. Grade 7, the 75 MHz core and the 280-track store at grade 7 have not been
@@ -294,3 +318,18 @@ Deviations and weaknesses
 32. The track engines rely on their microcode generator never placing a pose
     field on operands a and c, whose address path no longer reaches the pose
     memory. The generator refuses such a program, and no test plants one.
+33. The fp36 adder (`runs/fp36-area-1`) makes the last shift steps through the
+    inputs of its carry chains, which rests on the Yosys and nextpnr model of
+    the CCU2C and has not been tried on a device. Its equivalence with the
+    earlier adder was proven with ABC outside the repository; in CI only
+    `tb-fp36` and `tb-fp36-netlist` check it.
+34. The track engine's timing fix relies on Yosys keeping the wires marked
+    `keep` in its sequencer, and no flow check guards that.
+35. The covariance unit's copy streams share the lane paths and rest on three
+    schedule rules (no serial write beside a lane write, no serial read
+    beside a valid lane read, no buffer-block lane read beside a mover read).
+    The RTL stops a simulation on a breach, but nothing checks them in the
+    netlist or proves them.
+36. The reset folding of the synthesis recipe is checked by its count in
+    `make pack`, not by an equivalence check of the netlist. The testbenches
+    run on the RTL, except `tb-fp36-netlist`.
