@@ -444,19 +444,40 @@ Out-of-context result
 ---------------------
 
 ``make ooc UNIT=hram`` synthesizes ``hram_unit`` alone and places and routes it
-with ``nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8`` on
-seed 1 at 133 MHz, a third above the hram clock. ``hram_phy`` and the two FIFOs
-are not part of it. The controller, writer and reader together stay under the
-1,800 LUTs and 4 RAMs that the requirements estimate for the unit.
+with ``nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8`` at
+133 MHz, a third above the hram clock. ``hram_phy`` and the two FIFOs are not
+part of it. The controller, writer and reader together take 1,737 LUTs and 3
+block RAMs, under the 1,800 LUTs and 4 RAMs that the requirements estimate for
+the unit.
 
-.. table:: hram_unit alone, grade 8, seed 1
+.. table:: hram_unit alone, grade 8, synthesis without wide LUTs and with folded resets
 
-   ==========  ====  ===  ===  =======  ==========
-   Unit        LUT4  FF   EBR  Asked    Achieved
-   ==========  ====  ===  ===  =======  ==========
-   hram_unit   1648  874  3    133 MHz  152.0 MHz
-   ==========  ====  ===  ===  =======  ==========
+   ==========  ============  =====  ===  ===  =======  ======  ======  ======
+   Unit        TRELLIS_COMB  LUT4   FF   EBR  Asked    Seed 1  Seed 2  Seed 3
+   ==========  ============  =====  ===  ===  =======  ======  ======  ======
+   hram_unit   1,871         1,737  896  3    133 MHz  154.54  159.77  151.68
+   ==========  ============  =====  ===  ===  =======  ======  ======  ======
 
-The same sources synthesized alone and placed on seeds 2, 3 and 4 reached
-154.3, 155.6 and 147.9 MHz. The worst path of seed 1 is the writer's staging
-head pointer (6.6 ns).
+Achieved MHz. Four decisions are taken from registers rather than from the
+pointer and counter arithmetic of the same cycle, and none of them moves a
+cycle at the unit's ports:
+
+.. table:: Registered decisions
+
+   ===========  ===============  ===================================================
+   Block        Register         Holds
+   ===========  ===============  ===================================================
+   writer       ``full``         head minus tail is 1,024, worked out for each of
+                                 the head's three moves (hold, advance, back to the
+                                 last commit) from compares on the present pointers
+   writer       ``final_due``    the record's next body word is its last
+   controller   ``at_last`` ...  the clock number decodes of the clock being set up,
+                                 loaded one clock ahead
+   reader       ``half_last``    the last word index of each half of the buffer
+   ===========  ===============  ===================================================
+
+The writer's ``full`` flag is what keeps the 11-bit pointer subtraction out
+of the loop from the head pointer through the staging write decision back
+into itself. The worst paths now are the block fill compare into the head
+pointer (seeds 1 and 3, 6.47 and 6.59 ns) and the burst length into the
+writer's offer (seed 2, 6.26 ns).

@@ -121,7 +121,30 @@ module hram_ctrl #(
     assign write_next = fetch && !calibrating;
 
     wire [8:0] next_clock = clock_number + 9'd1;
-    wire       data_clock = next_clock >= FIRST_DATA;
+
+    // Decodes of the clock being set up are registered one clock ahead,
+    // which keeps the clock counter's adder off the paths into the pins.
+    // They are loaded in S_LEAD and on every clock of S_CLOCK.
+    wire [8:0] load_clock = state == S_LEAD ? 9'd1 : next_clock;
+    wire [8:0] load_next = state == S_LEAD ? 9'd2 : clock_number + 9'd2;
+    reg        at_last;
+    reg        to_second;
+    reg        to_third;
+    reg        to_data;
+    reg        to_rwds;
+    reg        to_capture;
+    reg        to_fetch;
+
+    always @(posedge clk)
+        if (state == S_LEAD || state == S_CLOCK) begin
+            at_last <= load_clock == last_clock;
+            to_second <= load_next == 9'd2;
+            to_third <= load_next == 9'd3;
+            to_data <= load_next >= FIRST_DATA;
+            to_rwds <= load_next == FIRST_DATA - 9'd1;
+            to_capture <= load_next == FIRST_DATA;
+            to_fetch <= load_next >= FETCH_FIRST && load_next + 9'd2 <= last_clock;
+        end
 
     // command-address word: read, memory space, linear burst, word address
     wire [47:0] new_command = {!engine_write, 1'b0, 1'b1, 9'd0, engine_address[22:3], 13'd0, engine_address[2:0]};
@@ -191,7 +214,7 @@ module hram_ctrl #(
 
                 // registers hold clock clock_number, set up the next one
                 S_CLOCK:
-                    if (clock_number == last_clock) begin
+                    if (at_last) begin
                         ck_enable <= 1'b0;
                         dq_drive <= 1'b0;
                         rwds_drive <= 1'b0;
@@ -200,16 +223,16 @@ module hram_ctrl #(
                         // Write data are taken two clocks ahead into write_word,
                         // which keeps the writer's buffer output off the pin path.
                         clock_number <= next_clock;
-                        fetch <= writing && next_clock >= FETCH_FIRST && next_clock + 9'd2 <= last_clock;
-                        if (next_clock == 9'd2)
+                        fetch <= writing && to_fetch;
+                        if (to_second)
                             dq_out <= command[31:16];
-                        else if (next_clock == 9'd3)
+                        else if (to_third)
                             dq_out <= command[15:0];
-                        else if (!data_clock) begin
+                        else if (!to_data) begin
                             // host takes RWDS one clock before the write data
                             dq_drive <= 1'b0;
                             rwds_out <= 2'b00;
-                            rwds_drive <= writing && next_clock == FIRST_DATA - 9'd1;
+                            rwds_drive <= writing && to_rwds;
                         end else if (writing) begin
                             dq_out <= write_word;
                             dq_drive <= 1'b1;
@@ -217,7 +240,7 @@ module hram_ctrl #(
                             rwds_drive <= 1'b1;
                         end
 
-                        if (!writing && next_clock == FIRST_DATA)
+                        if (!writing && to_capture)
                             capture_open <= 1'b1;
                     end
 

@@ -72,6 +72,7 @@ module log_dump #(
     reg [1:0]  full;
     reg [23:0] half_offset [0:1];
     reg [8:0]  half_bytes [0:1];
+    reg [6:0]  half_last [0:1];
 
     reg [31:0] buffer [0:255];
     reg [31:0] buffer_q;
@@ -205,6 +206,7 @@ module log_dump #(
         if (read_done && fill_left == 9'd0 && fill_active) begin
             half_offset[fill_half] <= fill_offset;
             half_bytes[fill_half] <= fill_bytes;
+            half_last[fill_half] <= fill_bytes[8:2] - 7'd1;
         end
 
     // sender
@@ -214,7 +216,7 @@ module log_dump #(
     reg [6:0] send_word;
 
     wire [8:0] send_bytes = half_bytes[send_half];
-    wire [6:0] last_word = send_bytes[8:2] - 7'd1;
+    wire [6:0] last_word = half_last[send_half];
     wire       take = log_valid && log_ready;
     wire       data_phase = send_state == SEND_DATA && send_index == 2'd2;
     wire [6:0] send_word_next = send_word + {6'd0, take && data_phase};

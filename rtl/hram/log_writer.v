@@ -53,13 +53,16 @@ module log_writer #(
 
     reg [1:0]  state;
     reg [7:0]  remaining;
+    reg        final_due;
+    reg        full;
 
     wire       word_start = rec_data[35];
     wire       word_last = rec_data[34];
     wire [7:0] word_count = rec_data[23:16];
 
-    wire        space = head - tail != 11'd1024;
-    wire        needs_fill = {1'b0, head[9:0]} + {3'd0, word_count} > 11'd1023;
+    wire        space = !full;
+    wire [9:0]  block_room = ~head[9:0];
+    wire        needs_fill = {2'd0, word_count} > block_room;
     wire [1:0]  unused_kind = rec_data[33:32];
 
     // input side
@@ -105,6 +108,29 @@ module log_writer #(
         if (stage_write)
             stage[head[9:0]] <= stage_word;
 
+    // head moves back to the last commit on a flush or a dropped record
+    wire body_word = rec_valid && !word_start && space;
+    wire body_drop = rec_valid && word_start || body_word && (final_due != word_last);
+    wire rewind = rec_flush || state == S_BODY && body_drop;
+    wire [10:0] head_step = head + 11'd1;
+
+    // The buffer-full flag is registered to keep the pointer subtraction out
+    // of the head loop. Its next value is taken for each of the three head
+    // moves from compares on the present pointers.
+    wire tail_step = write_next && half;
+    wire [10:0] used = head - tail;
+    wire [10:0] committed = commit - tail;
+
+    always @(posedge clk)
+        if (rst)
+            full <= 1'b0;
+        else if (rewind)
+            full <= !tail_step && committed == 11'd1024;
+        else if (stage_write)
+            full <= !tail_step && used == 11'd1023;
+        else
+            full <= full && !tail_step;
+
     always @(posedge clk) begin
         if (rst) begin
             state <= S_HUNT;
@@ -118,8 +144,10 @@ module log_writer #(
             if (state != S_FILL)
                 state <= S_HUNT;
         end else begin
-            if (stage_write)
-                head <= head + 11'd1;
+            if (rewind)
+                head <= commit;
+            else if (stage_write)
+                head <= head_step;
 
             case (state)
                 S_HUNT:
@@ -132,6 +160,7 @@ module log_writer #(
                             state <= S_FILL;
                         else if (space) begin
                             remaining <= word_count;
+                            final_due <= word_count == 8'd1;
                             state <= S_BODY;
                         end
                     end else if (rec_valid)
@@ -140,25 +169,21 @@ module log_writer #(
                 // fill words are whole on their own and commit at once
                 S_FILL:
                     if (space) begin
-                        commit <= head + 11'd1;
+                        commit <= head_step;
                         if (head[9:0] == 10'h3FF)
                             state <= S_HUNT;
                     end
 
                 S_BODY:
-                    if (rec_valid && word_start) begin
-                        head <= commit;
+                    if (body_drop) begin
                         dropped <= dropped + 16'd1;
-                        state <= S_HUNT;
-                    end else if (rec_valid && space) begin
+                        state <= word_start || word_last ? S_HUNT : S_SKIP;
+                    end else if (body_word) begin
                         remaining <= remaining - 8'd1;
-                        if (remaining == 8'd1 && word_last) begin
-                            commit <= head + 11'd1;
+                        final_due <= remaining == 8'd2;
+                        if (final_due) begin
+                            commit <= head_step;
                             state <= S_HUNT;
-                        end else if (remaining == 8'd1 || word_last) begin
-                            head <= commit;
-                            dropped <= dropped + 16'd1;
-                            state <= word_last ? S_HUNT : S_SKIP;
                         end
                     end
 
