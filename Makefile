@@ -156,18 +156,21 @@ $(BUILD)/ooc/%/exit-status: $(BUILD)/ooc/%/inputs.sha256
 	  --report $(@D)/report.json --log $(@D)/nextpnr.log --quiet || status=$$?; \
 	echo $$status > $@
 
-# Place and route, committed seed first. The whole design takes the HeAP
-# placer, because the static placer's strict legalisation did not finish at
-# this fill in up to 115 minutes (runs/pnr-grade8-3). The units keep the static placer and
-# router1.
+# Place and route, committed seed first. The whole design takes the static
+# placer. Its strict legalisation did not finish before the sync resets were
+# folded (runs/pnr-grade8-3), and now it places in about 35 minutes and leaves
+# 11 % less wire than HeAP on the same netlist (runs/pnr-grade8-5). The units
+# keep router1.
 PNR_SEED := 1
 PNR_SEEDS := $(PNR_SEED) 2 3 4
-PNR_PLACER := heap
+PNR_PLACER := static
 # router1 had routed about a tenth of the 330,706 arcs after 18 minutes
 PNR_ROUTER := router2
 # A seed is stopped after PNR_TIME_LIMIT. The placement is written before
 # routing starts, so a stopped run can still be drawn.
-PNR_TIME_LIMIT := 100m
+PNR_TIME_LIMIT := 230m
+PNR_THREADS := 1
+PNR_OPTIONS :=
 
 pnr: $(BUILD)/synth/$(TOP).json
 	$(MAKE) --no-print-directory -j$(words $(PNR_SEEDS)) $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/exit-status)
@@ -184,7 +187,7 @@ $(BUILD)/pnr/seed-%/exit-status: $(BUILD)/pnr/inputs.sha256
 	status=0; \
 	PLACEMENT_TSV=$(@D)/placement.tsv timeout $(PNR_TIME_LIMIT) \
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --lpf $(LPF) --json $(BUILD)/synth/$(TOP).json \
-	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --threads 1 --seed $* --pre-route flow/placement_dump.py \
+	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --threads $(PNR_THREADS) $(PNR_OPTIONS) --seed $* --pre-route flow/placement_dump.py \
 	  --write $(@D)/routed.json \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log --quiet || status=$$?; \
 	echo $$status > $@
