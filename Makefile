@@ -203,6 +203,8 @@ $(BUILD)/$(TOP).bit: $(BUILD)/pnr/seed-$(PNR_SEED)/exit-status
 record:
 	test -n "$(RUN)" || { echo "record: give RUN=name"; exit 1; }
 	$(PYTHON) flow/record.py $(BUILD)/pnr runs/$(RUN) --committed $(PNR_SEED)
+	$(PYTHON) flow/wire_demand.py $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed-$(PNR_SEED)/placement.tsv \
+	  --out runs/$(RUN)/wire-demand.txt
 
 # Continuous integration
 # Continuous integration. The mutants run last because their baseline runs

@@ -532,6 +532,11 @@ def unfinished_notes(directory):
     notes += ["placement estimate: " + line.split(": ", 1)[1] for line in estimates]
     router = [line for line in lines[routing:] if "iter=" in line or re.match(r"^Info:\s+\d+ \|", line)]
     notes.append("last router line: " + (router[-1].split(": ", 1)[-1].strip() if router else "none"))
+    overuse = [(int(match.group(2)), int(match.group(1))) for match in
+               (re.search(r"iter=(\d+) .*overused=(\d+)", line) for line in router) if match]
+    if overuse:
+        fewest, iteration = min(overuse)
+        notes.append(f"fewest overused wires: {fewest} at iteration {iteration} of {len(overuse)}")
     return notes
 
 

@@ -220,10 +220,13 @@ class StoppedRun(unittest.TestCase):
         with open(os.path.join(run, "nextpnr.log"), "w") as handle:
             handle.write("Info: Max frequency for clock '$glbnet$clk_core': 42.43 MHz (FAIL at 90.00 MHz)\n"
                          "Info: Routing globals...\n"
-                         "Info:     iter=3 wires=1626872 overused=84261 overuse=89466 archfail=NA\n")
+                         "Info:     iter=1 wires=1462877 overused=125596 overuse=154492 archfail=NA\n"
+                         "Info:     iter=2 wires=1626872 overused=84261 overuse=89466 archfail=NA\n"
+                         "Info:     iter=3 wires=1653011 overused=90310 overuse=96118 archfail=NA\n")
         notes = report.unfinished_notes(run)
         self.assertIn("nextpnr stopped at the time limit (exit status 124)", notes)
         self.assertTrue(any("42.43 MHz" in note for note in notes))
-        self.assertTrue(notes[-1].startswith("last router line: iter=3"))
+        self.assertTrue(notes[-2].startswith("last router line: iter=3"))
+        self.assertEqual(notes[-1], "fewest overused wires: 84261 at iteration 2 of 3")
         with self.assertRaises(report.ReportError):
             analyse(run)
