@@ -245,11 +245,11 @@ start a new track behind the walk.
 The walk uses only cycles that the append and the copy leave free, so it adds
 no wait to either. A slot takes two walk turns. In the first, taken when the
 copy is not in READ and the slot is in none of stages R, D and W nor in the
-copy, port B and the first-frame memory are read into registers. In the
-second, a hit is cleared through the write port. If by then the write port
-is busy, or the slot has entered stage R or the copy, the slot is read again
-in a later turn. After each clear the walk rests one cycle. A walk of
-256 slots takes at least 512 cycles (5.7 µs).
+copy, port B is read, and the slot's count and first frame are compared with
+the freed frame into a register. In the second, a hit is cleared through the
+write port. If by then the write port is busy, or the slot has entered stage R
+or the copy, the slot is read again in a later turn. After each clear the walk
+rests one cycle. A walk of 256 slots takes at least 512 cycles (5.7 µs).
 
 After a reset the same walk clears every slot, one a cycle, before any port
 opens.
@@ -354,6 +354,69 @@ that clears every slot. The walk takes ``SLOTS`` cycles, and
 The read port keeps working but returns words that mean nothing. The memories
 themselves are not cleared.
 
+Early compares and late updates
+-------------------------------
+
+The handshakes, the pending bits and the walk all decide from slot compares,
+and at 120 MHz with four-input LUTs a compare cannot sit in front of a
+handshake or a 256-way decode in the same cycle. The store therefore makes
+these compares a cycle early, against the value that each register will hold
+after the edge, and keeps each result in a register. None of them
+moves a port by a cycle, and the stalls, the copy and the walk keep the
+cycles described above.
+
+.. table:: Registers that hold early results
+
+   ============================  ==============================================
+   Register                      Content
+   ============================  ==============================================
+   r_match_d, r_match_w          the slot in stage R equals the slot in D, in W
+   copy_match_d, copy_match_w    the copy's slot equals the slot in D, in W
+   walk_near_r, walk_near_copy   the walk's slot equals the slot in stage R, in
+                                 the copy (read by the check after a turn)
+   count_b, used_b               the count of the word read through port B,
+                                 and whether it is not zero
+   same_generation_b             the word's generation equals the copy's
+   same_first_b                  the word's first frame equals the freed frame
+                                 (two halves)
+   queue_held                    the queue head of the previous cycle
+   queue_empty, queue_after      the entry queue is empty, and the read
+                                 pointer plus one
+   set_late, clear_late          the previous cycle's pending set and clear,
+                                 with their slots
+   ============================  ==============================================
+
+The pending bits take each set and clear one cycle late, so the inputs of
+the 256 flip-flops decode registers only. Each lookup, the repeat test of a
+batch entry and the pending bit of a new observation, applies the late set
+and clear by comparison and so sees exactly the bits that an immediate
+update would give. The 256-way lookup of a new observation's slot is the
+last signal to arrive, so it selects between the two values of
+``r_pending`` formed without it. Stage R's pending register is no longer
+looked up while its slot is held. It applies this cycle's set and clear to
+itself.
+
+The walk's slot does not move between a turn and its check, so the clash test
+of the check can be compared in the turn. Port B's word is tested as it is
+registered, in parts that each take a few bits. The copy's generation holds
+from the pop through DECIDE, and the walk's frame changes only while the walk
+is idle, when no check follows in the next cycle, so each test sees the
+generation and the frame that a test behind the register would see.
+
+The entry queue's block output arrives 4.26 ns after the clock edge, too
+late for a slot compare behind it. The copy pops at most once in three
+cycles, so the head that a pop takes has been in the block output for a
+cycle, and the copy takes it from ``queue_held``. A head written in the cycle
+before the pop comes from the bypass register, as before. Because the queue
+never holds more than 255 entries, the empty flag is kept as a register and
+stepped from the enqueue and the pop.
+
+A header waits for the filling flag alone. No entry is queued and the copy is
+idle whenever no batch fills a buffer, so this is the same test as before.
+
+Each event counter forms its next backlog with and without an event from its
+own registers, and the event, which comes late, only selects between them.
+
 Relation to the pipeline model
 ------------------------------
 
@@ -366,6 +429,9 @@ sets its pending bit on arrival, which is before any later observation can
 reach stage R. The copy decides one cycle after its slot table read and
 writes each word two cycles after reading it, which only lengthens the copy.
 The walk is not in the model. It takes no cycle that the modelled logic needs.
+The pending register itself lags the model's bits by a cycle, but every read
+of it applies the late set and clear, so the pending stall falls in the
+model's cycles.
 The model's table has no bypass, and the write register of the block RAM
 ports does not add one. It only gives the block's read what the model's read
 sees, every write of earlier cycles, so an observation and a copy that meet
@@ -441,6 +507,54 @@ test into the port B address (seed 2). Seed 1 is ``make ooc UNIT=track_store``, 
 and 3 were placed and routed by hand from the same netlist. The 280-slot
 store has not been run out of context with the block RAM table.
 
+With the synthesis recipe that maps without wide LUTs and folds the sync
+resets, the same RTL fell to 116.69, 122.28 and 119.57 MHz. On seeds 1 and
+2 the worst path ran from the reset walk flags through the batch entry
+handshake and the set decode into the pending bits (ten LUTs), and on seed 3
+from stage R's slot through the busy compare and the header acceptance into
+a buffer's track count (nine LUTs). The early compares and late updates
+above remove both. The paths that came forward once these were cut are
+handled the same way: the queue's block output into the copy's busy compare,
+port B's block output through the walk's hit test, the queue pointers
+through the empty compare into the bypass flag, and port B's word through
+the copy's generation test into the dropped-entry counter.
+
+.. table:: Out-of-context timing with the early compares, 120 MHz target
+
+   ====  ========  ========  ===================================================
+   Seed  Before    After     Limiting path after
+   ====  ========  ========  ===================================================
+   1     116.69    133.83    block output of buffer 1 through its row select
+                             into its read register (7.47 ns)
+   2     122.28    131.42    block output of the observation memory through
+                             its row select into the copy word (7.61 ns)
+   3     119.57    137.49    port B's block output through the copy's
+                             generation test (7.27 ns)
+   ====  ========  ========  ===================================================
+
+.. table:: Track store alone, grade 8, 256 slots, with the early compares
+
+   ==================  ======  =====
+   Resource            Before  After
+   ==================  ======  =====
+   TRELLIS_COMB        3,058   2,905
+   LUT4                3,016   2,863
+   TRELLIS_FF          1,451   1,490
+   DP16KD              29      29
+   ==================  ======  =====
+
+The logic shrinks mainly because stage R's held slot is no longer looked up in
+the pending bits. The flip-flops grow by 39. The registers of the early
+compares and late updates add about 49, and port B's word is now kept as 9
+bits of count and test results instead of 18 bits of state and first frame.
+Every seed is now limited by a block output, which arrives 4.26 ns after the
+clock edge, and two to four LUTs behind it. The lookup of a new observation's
+pending bit limited several seeds of intermediate netlists (7.39 to 8.10 ns)
+and has had one LUT level taken out since. Its slack in the final runs is not
+reported. Its select comes from the ``obs_slot`` port, which the
+out-of-context run does not time, so in the core the dispatcher's output
+register adds to it.
+
 Checks
 ------
 
@@ -454,4 +568,7 @@ Icarus run at 256 slots fails (4 failed cases each). Before the table moved
 into block RAMs, the RTL was also run in a smoke test with random traffic,
 moving live ranges, concurrent walks and a reset during a copy, against a
 message-order reference kept outside the repository. That test was not
-repeated. The netlist has not been simulated.
+repeated. The early compares and late updates were run in lockstep with the
+RTL that preceded them, both driven by the same random traffic outside the
+repository at 256 and 280 slots, and every port agreed in every cycle. The
+netlist has not been simulated.

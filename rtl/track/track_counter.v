@@ -12,16 +12,17 @@ module track_counter (
     wire step = backlog != 3'd0 && gap == 2'd0;
 
     // Events that come closer together wait in the backlog, which saturates
-    // at seven. The store never produces a burst that long.
+    // at seven. The store never produces a burst that long. The event selects
+    // between two backlogs formed from flops, because it comes late.
+    wire [2:0] with_event    = step || backlog == 3'd7 ? backlog : backlog + 3'd1;
+    wire [2:0] without_event = step ? backlog - 3'd1 : backlog;
+
     always @(posedge clk) begin
         if (rst) begin
             backlog <= 3'd0;
             gap     <= 2'd0;
         end else begin
-            if (event_in && !step && backlog != 3'd7)
-                backlog <= backlog + 3'd1;
-            else if (step && !event_in)
-                backlog <= backlog - 3'd1;
+            backlog <= event_in ? with_event : without_event;
 
             if (step)
                 gap <= 2'd2;

@@ -79,6 +79,10 @@ module track_store #(
     (* no_rw_check *) reg [17:0] table_b [0:SLOTS-1];
     reg  [SLOTS-1:0] pending;
     reg  [SLOTS-1:0] pending_next;
+    reg                  set_late;
+    reg  [SLOT_BITS-1:0] set_late_slot;
+    reg                  clear_late;
+    reg  [SLOT_BITS-1:0] clear_late_slot;
 
     reg  [57:0] obs_memory [0:SLOTS*DEPTH-1];
     reg  [71:0] buffer_zero [0:TRACKS*DEPTH-1];
@@ -87,13 +91,18 @@ module track_store #(
     reg  [ENTRY_BITS-1:0] queue [0:255];
     reg  [8:0]            queue_write;
     reg  [8:0]            queue_read;
+    reg  [8:0]            queue_after;
+    reg                   queue_empty;
     reg  [ENTRY_BITS-1:0] queue_memory_out;
     reg  [ENTRY_BITS-1:0] queue_bypass_entry;
     reg                   queue_bypass;
+    reg  [ENTRY_BITS-1:0] queue_held;
 
     // append stages
     reg                  r_full;
     reg                  r_pending;
+    reg                  r_match_d;
+    reg                  r_match_w;
     reg  [SLOT_BITS-1:0] r_slot;
     reg  [4:0]           r_generation;
     reg  [7:0]           r_frame;
@@ -124,14 +133,18 @@ module track_store #(
     // batch copy
     reg  [2:0]           copy_phase;
     reg  [SLOT_BITS-1:0] copy_slot;
+    reg                  copy_match_d;
+    reg                  copy_match_w;
     reg  [4:0]           copy_generation;
     reg                  copy_cut;
     reg                  copy_invalid;
     reg                  copy_keep;
     reg  [4:0]           copy_count;
     reg  [3:0]           copy_index;
-    reg  [9:0]           state_b;
-    reg  [7:0]           first_b;
+    reg  [4:0]           count_b;
+    reg                  used_b;
+    reg                  same_generation_b;
+    reg  [1:0]           same_first_b;
 
     reg                  batch_open;
     reg                  batch_broken;
@@ -164,6 +177,8 @@ module track_store #(
     reg                  walk_pause;
     reg  [SLOT_BITS-1:0] walk_slot;
     reg  [7:0]           walk_frame;
+    reg                  walk_near_r;
+    reg                  walk_near_copy;
 
     reg                  read_pending;
     reg                  read_select;
@@ -176,7 +191,7 @@ module track_store #(
     wire init_active = walk_active && walk_init;
 
     // stage R
-    wire r_busy  = d_full && d_slot == r_slot || w_full && w_slot == r_slot;
+    wire r_busy  = d_full && r_match_d || w_full && r_match_w;
     wire r_waits = r_pending || r_busy;
     wire r_moves = r_full && !r_waits;
 
@@ -230,9 +245,9 @@ module track_store #(
     wire copy_clear = done_fire && !copy_invalid && (copy_keep || copy_cut);
 
     // batch acceptance
-    wire queue_empty = queue_write == queue_read;
-    wire copy_free   = copy_phase == C_IDLE && queue_empty && !filling;
-    wire header_ok   = copy_free && occupied != 2'd2 && stream_open;
+    // No entry is queued or copied while no batch fills a buffer, so a header
+    // waits for the previous copy by the filling flag alone.
+    wire header_ok   = !filling && occupied != 2'd2 && stream_open;
 
     wire ports_open   = !rst && !init_active;
     wire header_ready = ports_open && header_ok;
@@ -250,53 +265,70 @@ module track_store #(
     wire pending_clear = done_fire && !copy_invalid;
     wire pending_set   = enqueue && entry_fits;
 
+    // The pending bits take each set and clear a cycle late, so that their
+    // 256 inputs decode only flops. A lookup applies the late set and clear
+    // by comparison and sees the bits as they would be with no delay.
+    wire [SLOT_BITS-1:0] set_slot = batch_slot[SLOT_BITS-1:0];
+    wire [SLOT_BITS-1:0] new_slot = obs_slot[SLOT_BITS-1:0];
+
+    wire set_bit  = pending[set_slot] && !(clear_late && clear_late_slot == set_slot) ||
+                    set_late && set_late_slot == set_slot;
+
     // A slot listed again while its first entry waits for the copy is
     // dropped. Copying it later would let an observation sent after the
     // batch slip in once the first copy has released the slot.
-    wire entry_repeat = pending[batch_slot[SLOT_BITS-1:0]] &&
-                        !(pending_clear && copy_slot == batch_slot[SLOT_BITS-1:0]);
+    wire entry_repeat = set_bit && !(pending_clear && copy_slot == set_slot);
     wire entry_bad    = !entry_fits || entry_repeat;
 
     wire [ENTRY_BITS-1:0] entry_in = {entry_bad, batch_position >= TRACK_LIMIT,
                                       batch_generation, batch_slot[SLOT_BITS-1:0]};
 
-    // The queue head is read a cycle ahead so that the copy registers come
-    // from the fabric, not from the block RAM output.
-    wire       pop        = copy_phase == C_IDLE && !queue_empty;
-    wire [8:0] read_next  = queue_read + {8'd0, pop};
-    wire [ENTRY_BITS-1:0] queue_head = queue_bypass ? queue_bypass_entry : queue_memory_out;
+    // The queue is read a cycle ahead, and its output is registered once more
+    // because the block output is too slow for the copy's compares. The copy
+    // pops at most once in three cycles, so a popped head has been held for a
+    // cycle unless it was written in the cycle before, which the bypass gives.
+    wire       pop          = copy_phase == C_IDLE && !queue_empty;
+    wire       queue_single = queue_write == queue_after;
+    wire [8:0] read_next    = pop ? queue_after : queue_read;
+    wire [ENTRY_BITS-1:0] block_head = queue_bypass ? queue_bypass_entry : queue_memory_out;
+    wire [ENTRY_BITS-1:0] queue_head = queue_bypass ? queue_bypass_entry : queue_held;
 
     always @(posedge clk) begin
         if (enqueue)
             queue[queue_write[7:0]] <= entry_in;
         queue_memory_out   <= queue[read_next[7:0]];
-        queue_bypass       <= enqueue && queue_write == read_next;
+        queue_bypass       <= enqueue && (pop ? queue_single : queue_empty);
         queue_bypass_entry <= entry_in;
+        queue_held         <= block_head;
     end
 
     // The pending bit of the slot in stage R is kept in its own register, so
-    // that the 256-way lookup ends at a flop and not in the stall logic. Both
-    // candidates are looked up in the current bits, this cycle's set and
-    // clear are applied by comparison, and the handshake selects last.
-    wire [SLOT_BITS-1:0] set_slot = batch_slot[SLOT_BITS-1:0];
-    wire [SLOT_BITS-1:0] new_slot = obs_slot[SLOT_BITS-1:0];
-
-    wire new_pending  = pending_set && set_slot == new_slot ||
-                        pending[new_slot] && !(pending_clear && copy_slot == new_slot);
+    // that the 256-way lookup ends at a flop and not in the stall logic. A new
+    // slot is looked up, a held one keeps its register, and the late and
+    // current sets and clears are applied by comparison. The lookup comes
+    // last, so it selects between the two results formed without it.
+    wire new_cleared  = clear_late && clear_late_slot == new_slot ||
+                        pending_clear && copy_slot == new_slot;
+    wire new_set      = pending_set && set_slot == new_slot ||
+                        set_late && set_late_slot == new_slot &&
+                        !(pending_clear && copy_slot == new_slot);
     wire held_pending = pending_set && set_slot == r_slot ||
-                        pending[r_slot] && !(pending_clear && copy_slot == r_slot);
+                        r_pending && !(pending_clear && copy_slot == r_slot);
+
+    wire r_pending_if_set   = obs_take ? new_set || !new_cleared : held_pending;
+    wire r_pending_if_clear = obs_take ? new_set : held_pending;
 
     always @* begin
         pending_next = pending;
-        if (pending_clear)
-            pending_next[copy_slot] = 1'b0;
-        if (pending_set)
-            pending_next[set_slot] = 1'b1;
+        if (clear_late)
+            pending_next[clear_late_slot] = 1'b0;
+        if (set_late)
+            pending_next[set_late_slot] = 1'b1;
     end
 
     // copy engine
-    wire copy_busy  = d_full && d_slot == copy_slot || w_full && w_slot == copy_slot;
-    wire copy_match = state_b[4:0] != 5'd0 && state_b[9:5] == copy_generation;
+    wire copy_busy  = d_full && copy_match_d || w_full && copy_match_w;
+    wire copy_match = used_b && same_generation_b;
     wire copy_takes = copy_phase == C_DECIDE && !copy_cut && copy_match;
     wire copy_drops = copy_phase == C_READ && copy_invalid ||
                       copy_phase == C_DECIDE && !copy_cut && !copy_match;
@@ -305,6 +337,19 @@ module track_store #(
 
     wire finish = filling && !batch_open && queue_empty &&
                   (copy_phase == C_IDLE || done_fire);
+
+    // The copy's busy test and the walk's clash test are compared a cycle
+    // ahead in the same way. The walk slot does not move between a turn and
+    // its check.
+    wire [SLOT_BITS-1:0] head_slot  = queue_head[SLOT_BITS-1:0];
+    wire                 copy_loads = !rst && pop;
+
+    always @(posedge clk) begin
+        copy_match_d   <= copy_loads ? head_slot == r_slot : copy_slot == r_slot;
+        copy_match_w   <= copy_loads ? head_slot == d_slot : copy_slot == d_slot;
+        walk_near_r    <= obs_take ? new_slot == walk_slot : r_slot == walk_slot;
+        walk_near_copy <= copy_loads ? head_slot == walk_slot : copy_slot == walk_slot;
+    end
 
     wire [SLOT_BITS+3:0] copy_address = {copy_slot, copy_index};
     wire [SLOT_BITS+3:0] w_address    = {w_slot, w_index};
@@ -315,14 +360,14 @@ module track_store #(
                       copy_phase != C_IDLE && copy_slot == walk_slot;
     wire walk_turn  = walk_active && !walk_init && !walk_check && !walk_pause &&
                       copy_phase != C_READ && !walk_near;
-    wire walk_hit   = walk_check && state_b[4:0] != 5'd0 && first_b == walk_frame;
+    wire walk_hit   = walk_check && used_b && &same_first_b;
 
     // A hit is written only if the write port is free and neither stage R
     // nor the copy has taken the slot since the walk read it, otherwise the
     // slot is read again. Stage D cannot hold it, because stage R did not
     // when the walk read.
-    wire walk_clash = w_full || copy_clear || r_full && r_slot == walk_slot ||
-                      copy_phase != C_IDLE && copy_slot == walk_slot;
+    wire walk_clash = w_full || copy_clear || r_full && walk_near_r ||
+                      copy_phase != C_IDLE && walk_near_copy;
     wire walk_expire = walk_hit && !walk_clash;
     wire walk_step   = init_active || walk_check && (!walk_hit || walk_expire);
     wire walk_end    = walk_slot == LAST_SLOT;
@@ -343,12 +388,27 @@ module track_store #(
     reg  [SLOT_BITS-1:0] port_b_slot;
     reg  [17:0]          table_b_word;
 
-    wire [17:0] word_b = written_we && written_slot == port_b_slot ? written_word : table_b_word;
+    wire        written_b  = written_we && written_slot == port_b_slot;
+    wire [4:0]  count_next = written_b ? written_word[4:0] : table_b_word[4:0];
+
+    // The copy's generation test and the walk's first frame test are made in
+    // parts as the word is registered. The copy's generation holds from the
+    // pop through DECIDE. A new walk frame is taken only while the walk is
+    // idle, and no check follows in the next cycle, so the frame compared is
+    // always the walk's own.
+    wire [3:0] written_tests = {written_word[4:0] != 5'd0,
+                                written_word[9:5] == copy_generation,
+                                written_word[17:14] == walk_frame[7:4],
+                                written_word[13:10] == walk_frame[3:0]};
+    wire [3:0] block_tests   = {table_b_word[4:0] != 5'd0,
+                                table_b_word[9:5] == copy_generation,
+                                table_b_word[17:14] == walk_frame[7:4],
+                                table_b_word[13:10] == walk_frame[3:0]};
 
     always @(posedge clk) begin
         port_b_slot <= port_b_next;
-        state_b     <= word_b[9:0];
-        first_b     <= word_b[17:10];
+        count_b     <= count_next;
+        {used_b, same_generation_b, same_first_b} <= written_b ? written_tests : block_tests;
     end
 
     // slot table write port
@@ -427,6 +487,11 @@ module track_store #(
             r_y          <= obs_y;
         end
 
+        // Stage R's busy test compares the slots a cycle ahead, with the slot
+        // that stage R will hold, so the stream handshake starts at flops.
+        r_match_d <= !obs_take || new_slot == r_slot;
+        r_match_w <= obs_take ? new_slot == d_slot : r_slot == d_slot;
+
         d_slot           <= r_slot;
         d_generation     <= r_generation;
         d_old_generation <= word_a[9:5];
@@ -452,7 +517,11 @@ module track_store #(
             copy_phase   <= C_IDLE;
             queue_write  <= 9'd0;
             queue_read   <= 9'd0;
+            queue_after  <= 9'd1;
+            queue_empty  <= 1'b1;
             pending      <= {SLOTS{1'b0}};
+            set_late     <= 1'b0;
+            clear_late   <= 1'b0;
             r_pending    <= 1'b0;
             batch_open   <= 1'b0;
             batch_broken <= 1'b0;
@@ -491,9 +560,15 @@ module track_store #(
                     batch_listed   <= batch_position == 8'hFE;
                 end
             end
+            // The queue holds at most 255 entries, so the write pointer never
+            // comes round to the read pointer, and the empty flag follows from
+            // the enqueue and the pop alone.
             if (enqueue)
                 queue_write <= queue_write + 9'd1;
             queue_read <= read_next;
+            if (pop)
+                queue_after <= queue_after + 9'd1;
+            queue_empty <= !enqueue && (pop ? queue_single : queue_empty);
 
             // copy phases
             case (copy_phase)
@@ -509,7 +584,7 @@ module track_store #(
                         copy_phase <= C_DECIDE;
                 C_DECIDE: begin
                     copy_keep  <= copy_takes;
-                    copy_count <= state_b[4:0];
+                    copy_count <= count_b;
                     copy_index <= 4'd0;
                     copy_phase <= copy_takes ? C_WORDS : C_DONE;
                 end
@@ -532,8 +607,12 @@ module track_store #(
             if (copy_phase == C_READ && copy_invalid)
                 copy_keep <= 1'b0;
 
-            pending   <= pending_next;
-            r_pending <= obs_take ? new_pending : held_pending;
+            pending         <= pending_next;
+            set_late        <= pending_set;
+            set_late_slot   <= set_slot;
+            clear_late      <= pending_clear;
+            clear_late_slot <= copy_slot;
+            r_pending       <= pending[new_slot] ? r_pending_if_set : r_pending_if_clear;
 
             // copy words, two cycles behind the read
             first_valid    <= copy_read;
