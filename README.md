@@ -79,7 +79,7 @@ record names its own commit.
 | Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
 | Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 66 cases pass, 8 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
 | Whole-design synthesis and packing | fits: 69,888 logic cells and 67,357 LUT4 of 83,640, 64,378 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-4` (2c2e4fe), `runs/synth-whole-3` (a81fc97) |
-| Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71) |
+| Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71), `runs/hram-timing-1` (ea711ec), `runs/track-timing-1` (2e35728) |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
 | Place and route of the whole design | placed on 4 seeds, routing does not converge | `runs/pnr-grade8-4` (cca92a1) |
 | Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
@@ -112,8 +112,10 @@ projection unit does (6ffa459); the accuracy runs were not repeated.
 Out-of-context timing on grade 8 with the committed synthesis recipe (no
 wide LUTs, sync resets folded), from `runs/ooc-grade8-4` (b91d68c), seeds 1
 to 3 where three are given. The track engine's row is from `runs/eng-timing-1`
-(c5fbf71), the adder's rows from `runs/fp36-area-1` (e6c733c) and the
-covariance unit's from `runs/cov-area-2` (2c2e4fe). The rows of
+(c5fbf71), the adder's rows from `runs/fp36-area-1` (e6c733c), the
+covariance unit's from `runs/cov-area-2` (2c2e4fe), the HyperRAM unit's from
+`runs/hram-timing-1` (ea711ec) and the track store's from
+`runs/track-timing-1` (2e35728). The rows of
 `runs/ooc-grade8-4` predate the smaller adder, which the QR array, the
 projection and the IMU unit contain.
 
@@ -123,8 +125,8 @@ projection and the IMU unit contain.
 | link_tx | 605 | 587 | 225 | 0 | 0 | 133.00 | 178.60 |
 | msg_dispatch | 260 | 250 | 305 | 0 | 0 | 120.00 | 241.84 |
 | control | 2,216 | 2,146 | 2,450 | 0 | 0 | 67.00 | 129.58 |
-| hram | 1,798 | 1,668 | 873 | 3 | 0 | 133.00 | 130.65 (missed) |
-| track_store | 3,058 | 3,016 | 1,451 | 29 | 0 | 120.00 | 116.69, 122.28, 119.57 (missed on 2) |
+| hram | 1,871 | 1,737 | 896 | 3 | 0 | 133.00 | 154.54, 159.77, 151.68 |
+| track_store | 2,905 | 2,863 | 1,490 | 29 | 0 | 120.00 | 133.83, 131.42, 137.49 |
 | imu_prop | 3,131 | 3,025 | 2,126 | 6 | 4 | 120.00 | 120.29, 124.89, 123.73 |
 | null_proj | 4,424 | 4,278 | 3,738 | 8 | 8 | 120.00 | 125.28, 123.75, 126.25 |
 | track_engine | 3,141 | 3,059 | 2,515 | 13 | 4 | 120.00 | 121.24, 122.47, 125.19 |
@@ -197,97 +199,87 @@ Missed targets
    whole design (same record and `runs/pnr-grade8-4`). A pipelined vectoring
    arbiter was measured and left out for its 1,635 logic cells
    (`runs/ooc-grade8-3`).
-5. HyperRAM unit out-of-context frequency: 130.65 MHz against 133 on seed 1
-   (`runs/ooc-grade8-4`, 144.86 with the earlier recipe), through the log
-   writer's head pointer and its space and fill compares. Its clock is 100
-   MHz.
-6. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
+5. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
    `tb/known_misses.tsv` and reported as known misses by `make tb-imu`. The
    whole pose path still stays far inside the 200 µs requirement.
-7. Track store out-of-context frequency: 116.69, 122.28 and 119.57 MHz on
-   seeds 1 to 3 against 120 with 256 slots (`runs/ooc-grade8-4`), through
-   the slot walk into the pending flags and the append stage's slot into the
-   track count. The 280-slot store reached 117.8 MHz before its slot table
-   moved to block RAM and has been simulated and linted since, not
-   synthesized (the grade 7 target is 100 MHz).
-8. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
+6. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
    float64 scaled fold with positions first gives glide 1.117 too
    (`runs/pivot-order-1`), so the positions-first order and the
    near-threshold pivots of near-degenerate frames are the suspected cause,
    not shown. With slot-order rows the engine was within 5 % on six of ten
    (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
    (1.052) and mixed (1.174) with positions first.
-9. Block RAM per unit exceeds the requirements' estimates, because block
+7. Block RAM per unit exceeds the requirements' estimates, because block
    RAMs now hold most delay lines and small stores: the QR array takes 40
    (24 in the estimate), the covariance unit 69 (56), each projection unit 8
    (4), the track store 29 and each track engine 13 (the ROM's 560 words
    take four blocks).
 Parts not built or not run
 
-10. Grade 7, the 75 MHz core and the 280-track store at grade 7 have not been
-    run. With the cycles of the grade 8 full-load run, 75 MHz would land the
+8. Grade 7, the 75 MHz core and the 280-track store at grade 7 have not been
+    run. The 280-slot store has been simulated and linted, not synthesized. With the cycles of the grade 8 full-load run, 75 MHz would land the
     worst update 35.7 ms after its frame event, 2.4 ms late, and the plan's
     widening to 14 QR lanes would add about 11,000 logic cells and 16 block
     RAMs, more than the 8,600 and 5 that the device has left (specification,
     frame budget).
-11. The release runs: the full-load frames run through the core
+9. The release runs: the full-load frames run through the core
     (`tb-core-full`, `runs/full-load-1` and `runs/full-load-2`) at 90 MHz
     only, not at 75 MHz and not through the link and control domain. The netlist smoke test, line
     coverage of 90 % and the four-state run of the whole design are not
     built.
-12. At the top level, `full_load_frame`, `batches_0p5ms_apart`,
+10. At the top level, `full_load_frame`, `batches_0p5ms_apart`,
     `generation_wrap` and `late_batch_next_frame_observations` are not run.
     The last three run at the core's ports (`tb-core-cases`), the first in
     `tb-core-full`. The top-level batch cases are scaled to 1 ms frames.
-13. `make pnr` of the top level without the core (`runs/pnr-grade8-2`) failed
+11. `make pnr` of the top level without the core (`runs/pnr-grade8-2`) failed
     its crossing check on seventeen listed crossings that matched no routed
     path. nextpnr does not time the 200 MHz DDR gearing, so its budget in
     `doc/timing_budget.rst` is not checked by a tool.
-14. The HyperRAM status outputs (initialized, calibration result, dropped
+12. The HyperRAM status outputs (initialized, calibration result, dropped
     records, dump open) reach no register, and their unused-signal warnings
     are waived in `flow/lint.vlt`.
-15. Two counters that the documents name have no register: the track
+13. Two counters that the documents name have no register: the track
     store's cut tracks and its observations beyond the sixteenth. Tracks that
     the triangulation rejects are not counted in a register either.
 
 Deviations and weaknesses
 
-16. Full load every frame (96 finished tracks of 16 observations) needs
+14. Full load every frame (96 finished tracks of 16 observations) needs
     96 × 16 = 1,536 active tracks, while the requirements allow 256. The model
     trajectories slow_pan and figure_eight therefore use 1,536 slots; the
     engine and its store keep 256.
-17. The edge-clock assignment is the mirror of the plan: RX on edge clock 0 of
+15. The edge-clock assignment is the mirror of the plan: RX on edge clock 0 of
     bank 6 with CLKDIV_L0, TX data on edge clock 1 of bank 7 with CLKDIV_L1
     (review row 10). It depends on instance name order in `link_phy_tx`.
-18. A core reset waits a fixed 20.48 µs after its response instead of until
+16. A core reset waits a fixed 20.48 µs after its response instead of until
     TX has taken the response (review row 18). A tx side blocked longer loses
     the response, and the host must repeat the tag.
-19. The HyperRAM read-delay calibration runs only after a reset, so it does
+17. The HyperRAM read-delay calibration runs only after a reset, so it does
     not follow temperature, and the device timing in the model is assumed.
-20. The HyperRAM and common-block testbenches (`tb-hram`, `tb-common`), the
+18. The HyperRAM and common-block testbenches (`tb-hram`, `tb-common`), the
     IMU microcode check and the track engine's generator check were written by
     the authors of their RTL. The iterative reciprocal has no testbench of its
     own in CI: its author compared it with the pipelined one on every 27-bit
     fraction outside the repository, and `tb-eng` checks it inside the
     engines. All other unit testbenches were written from the documents by
     someone else.
-21. The link-rules Murphi model runs in two configurations to stay under five
+19. The link-rules Murphi model runs in two configurations to stay under five
     minutes, so a register request queued behind a batch is not checked, and
     no model has a liveness check. The track store's free-frame walk is not
     modelled.
-22. The float64 study of the pivot order (`runs/pivot-order-1`) still shows
+20. The float64 study of the pivot order (`runs/pivot-order-1`) still shows
     deviations of 10 % and more on about one frame in ten of the mixed
     trajectory and on start-up frames, where more than the three rotation
     directions are nearly unobservable. A pivot skip below the uninformed
     threshold was not tried.
-23. Multi-bit Gray sampling across clocks is not simulated with delays. It
+21. Multi-bit Gray sampling across clocks is not simulated with delays. It
     rests on the routed-delay bounds of the crossing list.
-24. The QR array's read-after-write guard between rows is not exercised by
+22. The QR array's read-after-write guard between rows is not exercised by
     any test, and its `row_error` check is covered only by a scratch
     testbench outside the repository.
-25. Several block RAMs are mapped without read-during-write logic: the
+23. Several block RAMs are mapped without read-during-write logic: the
     covariance unit's banks, workspace and g, W and pivot stores, the QR
     lanes' delay blocks, and the log slots of the core log. That their
     schedules never read a word in the cycle it is written is argued in the
@@ -295,41 +287,48 @@ Deviations and weaknesses
     runs, not proven, and `tb-cov` does not exercise the write-to-read
     margins. The track store's slot table does forward the word written in
     the same cycle; its testbench makes such a read unknown only under Icarus.
-26. The engine starts from a fixed rest state (identity orientation, zero
+24. The engine starts from a fixed rest state (identity orientation, zero
     velocity, position and biases, the diagonal of the trajectories' initial
     sigmas). There is no gravity alignment and no message to set the start.
-27. The core judges a batch missed when it is not on the batch stream at the
+25. The core judges a batch missed when it is not on the batch stream at the
     next frame event; a batch still inside the RX message FIFO at that moment
     is missed, which the interface specification does not allow for.
-28. The live range assumes consecutive frame ids, so a lost frame event
+26. The live range assumes consecutive frame ids, so a lost frame event
     leaves a gap that the track store treats as live.
-29. In the full-load runs the QR array's time for the same 2,784 rows fell
+27. In the full-load runs the QR array's time for the same 2,784 rows fell
     from 16.83 ms in the first frame to 12.47 ms in the sixth at 10 lanes
     (13.42 to 10.24 ms at 12), which was not looked into.
-30. The core model of the testbenches stops on a rank-deficient track and on
+28. The core model of the testbenches stops on a rank-deficient track and on
     a rejected update, so `TRACKS_REJECTED` and `UPDATES_REJECTED` are not
     checked, and the cut-slot clearing is checked only by `tb-core-cases`'
     own model.
-31. The committed QR testbench cannot run a 2,784-row frame (it holds 65,536
+29. The committed QR testbench cannot run a 2,784-row frame (it holds 65,536
     row words and times out a frame at 500,000 cycles), so the array's
     full-load cycle counts in `doc/units/qr_array.rst` come from a copy with
     both limits raised, which is not in the repository. `tb-core-full` runs
     full-load frames through the array.
-32. The track engines rely on their microcode generator never placing a pose
+30. The track engines rely on their microcode generator never placing a pose
     field on operands a and c, whose address path no longer reaches the pose
     memory. The generator refuses such a program, and no test plants one.
-33. The fp36 adder (`runs/fp36-area-1`) makes the last shift steps through the
+31. The fp36 adder (`runs/fp36-area-1`) makes the last shift steps through the
     inputs of its carry chains, which rests on the Yosys and nextpnr model of
     the CCU2C and has not been tried on a device. Its equivalence with the
     earlier adder was proven with ABC outside the repository; in CI only
     `tb-fp36` and `tb-fp36-netlist` check it.
-34. The track engine's timing fix relies on Yosys keeping the wires marked
+32. The track engine's timing fix relies on Yosys keeping the wires marked
     `keep` in its sequencer, and no flow check guards that.
-35. The covariance unit's copy streams share the lane paths and rest on three
+33. The covariance unit's copy streams share the lane paths and rest on three
     schedule rules (no serial write beside a lane write, no serial read
     beside a valid lane read, no buffer-block lane read beside a mover read).
     The RTL stops a simulation on a breach, but nothing checks them in the
     netlist or proves them.
-36. The reset folding of the synthesis recipe is checked by its count in
+34. The reset folding of the synthesis recipe is checked by its count in
     `make pack`, not by an equivalence check of the netlist. The testbenches
     run on the RTL, except `tb-fp36-netlist`.
+35. The HyperRAM unit's and the track store's timing changes
+    (`runs/hram-timing-1`, `runs/track-timing-1`) were compared cycle by cycle
+    with the RTL before them on random traffic by testbenches outside the
+    repository. In CI only `tb-hram`, `tb-track` and the core and top-level
+    testbenches check them. The track store's pending-bit lookup for a new
+    observation takes its select from the `obs_slot` port, which the
+    out-of-context runs do not time.
