@@ -188,8 +188,10 @@ references are those of the order of arithmetic.
    Phase              Work
    =================  ==========================================================
    scan               reads every d_k through the factor port, lists the
-                      informed pivots K and counts m, forms recip(d_k), reads
-                      r̄_{K[q],96}. With m = 0 the pass ends here.
+                      informed pivots K and counts m, reads r̄_{K[q],96},
+                      then reads d_k of each pivot again and forms
+                      recip(d_k). With m = 0 the pass ends after the first
+                      reads.
    copy               copies P(i, σ(j)) for every row i and column j of the
                       clone block into the A region of the workspace
    step 1             one group for each q: lanes over rows, sweeps over j
@@ -209,6 +211,17 @@ references are those of the order of arithmetic.
                       is formed first, 6 words a cycle, into a small store.
    correction         streams the 111 words of δx on the dx port
    =================  ==========================================================
+
+The scan and step 3 share one iterative reciprocal (``fp36_recip_iter``).
+Its result appears ``FP36_RECIP_LAT`` cycles after the start, as with a
+pipelined one, but it takes a new operand only while its idle output is high,
+which is 15 cycles after its last start. The scan therefore lists K and reads
+the residual column at one word a cycle first, and then reads the d_k of the
+pivots again, one every 15 cycles. The reciprocals come back in the order of
+K and are written to the recip(d_k) vector of the bank (see the memory map).
+A pivot of step 3 reads D_q only while the reciprocal is idle. It always is
+by then, because every pivot waits for its own result, and the simulation
+stops on a start while the reciprocal is busy.
 
 Step 3 rejects the update when D_q has its sign bit set or a zero exponent.
 update_rejected then pulses with done, no correction is sent and the bank
@@ -419,8 +432,9 @@ the distributed RAM needed:
   one. The row setup of step 5 waits one cycle more for it, and the fetches
   inside a row are at least 9 slots ahead of their use. Only the store of
   the lane that is fetched is read, and the word is again an OR.
-* K is read one cycle after ``group`` changes. The scan's factor reads
-  address the entry after the current one, and steps 1 and 2 take their
+* K is read one cycle after ``group`` changes. The scan's reads of the
+  residual column address the entry after the current one, its second reads
+  of d_k (15 cycles apart) the current one, and steps 1 and 2 take their
   pivot in the second cycle of their setup instead of the first.
 
 g is written only by the pivots of step 3 and read only by steps 5 and 6, W
@@ -501,7 +515,10 @@ cycle described under Operation was added, which lengthens every pass by one
 cycle. The block reads of the small stores later added 303 cycles to the
 update at both lane counts, 111 in the row setups of step 5 and 2m in step 6.
 That difference was measured in Verilator with m = 96 against the RTL before
-the change, and the tables below include it.
+the change, and the tables below include it. The iterative reciprocal
+lengthened the scan by 1,429 cycles at both lane counts, measured in the
+same way, because the 96 reciprocals now start 15 cycles apart instead of one
+a cycle. The tables include that as well.
 
 The multiply-adds of the update, counted from the order of arithmetic, are
 506,160 for A, 294,880 for S, 152,000 for the factorization with its
@@ -514,8 +531,8 @@ square.
    ====================  ==========  ==========  ==========
    Pass                  Cycles      90 MHz      75 MHz
    ====================  ==========  ==========  ==========
-   update, 6 lanes       434,469      4.83 ms
-   update, 8 lanes       357,413                  4.77 ms
+   update, 6 lanes       435,898      4.84 ms
+   update, 8 lanes       358,842                  4.78 ms
    sync and augment      14,793       0.16 ms     0.20 ms
    marginalize           7,923        0.09 ms     0.11 ms
    ====================  ==========  ==========  ==========
@@ -525,7 +542,7 @@ square.
    =================  ==========
    Phase              Cycles
    =================  ==========
-   scan               238
+   scan               1,667
    copy               10,677
    step 1             88,965
    step 2             57,129
@@ -541,11 +558,11 @@ square.
 The lanes are busy for 80 % of the update at 6 lanes and 73 % at 8 lanes
 (2.08 M multiply-adds). "Others" is the residual row and the correction
 stream. The losses are the copy of the clone block, the pivot work of
-step 3, and the groups of steps 2, 3 and 5 that have fewer chains than lanes
-times 9 slots. The update fits the plan's 4.9 ms at 90 MHz. At grade 7 the
-8 lanes take 4.77 ms against the plan's 4.4 ms. That is within the slack of
-the frame budget but must be confirmed by the first full-load measurement. A
-snapshot during a pass delays nothing.
+step 3, the reciprocals of the scan, and the groups of steps 2, 3 and 5
+that have fewer chains than lanes times 9 slots. The update fits the plan's
+4.9 ms at 90 MHz. At grade 7 the 8 lanes take 4.78 ms against the plan's
+4.4 ms. That is within the slack of the frame budget but must be confirmed
+by the first full-load measurement. A snapshot during a pass delays nothing.
 
 Timing
 ------
@@ -699,3 +716,45 @@ The own logic fell by about 1,300 LUT4 equivalents in Yosys (from about
 (210), the rotations (180, the copy write select), the lane masks (140), the
 fold of S (130) and the per-memory addresses (100). The testbench of the unit
 and the core testbenches pass unchanged.
+
+The pipelined reciprocal was then replaced by the iterative one described
+under Update, and the tags that followed the scan's reciprocals through
+their latency by a counter, because the results come back in order. Two
+sequencer paths were changed with it. The operand and write fields of the
+issue word are loaded in every cycle, where they were held behind one
+enable over 66 registers, and the partner addresses ``head_z`` of the
+marginalization are kept in registers, where Yosys had registered their
+write address from the next value of ``group``. Neither moves a cycle. The
+table counts the netlists with the Makefile's recipe and routes them with
+the flags of ``make ooc`` (runs/cov-area-3).
+
+.. table:: Iterative reciprocal, 6 lanes, out of context
+
+   =========================  ============  ============  ============
+   Item                       Before        Reciprocal    Reciprocal
+                                            alone         and paths
+   =========================  ============  ============  ============
+   TRELLIS_COMB (packer)      15,887        15,040        15,079
+   LUT4 (packer)              15,233        14,478        14,521
+   TRELLIS_FF                 15,194        12,894        12,865
+   DP16KD                     69            69            69
+   MULT18X18D                 24            24            24
+   Fmax, seed 1               116.6 MHz     100.6 MHz     108.3 MHz
+   Fmax, seed 2               105.3 MHz     111.2 MHz     113.4 MHz
+   Fmax, seed 3               105.5 MHz     117.1 MHz     110.9 MHz
+   =========================  ============  ============  ============
+
+The reciprocal saves 847 logic cells and 2,300 flip-flops, and the two
+paths cost 39 logic cells back. The seeds of one netlist spread by up to
+17 MHz, while the means over the three seeds are 109.1, 109.6 and
+110.8 MHz, so the columns do not differ in speed by this measure. No seed
+meets 120 MHz. The worst routed paths are still in the sequencer
+(``group`` into ``issue_wmask`` through a lane mask, ``phase`` into
+``copy_bank_addr``, ``u`` into ``copy_bank_data``), with 6 to 7 ns of
+routing in 9 ns. Counted on the synthesized netlist, 29 of the
+sequencer's register groups sit nine LUT levels behind another register.
+In netlists built only to count the levels, with every loop-end compare
+replaced by a register and the phase by a one-hot code, the deepest paths
+were still nine levels. Local fixes therefore move the worst path rather
+than remove it, and 120 MHz will likely need a sequencer that decodes each
+step a cycle ahead.

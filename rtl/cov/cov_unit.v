@@ -844,26 +844,39 @@ module cov_unit #(
     // ------------------------------------------------------------------
     // Reciprocal, shared by the scan and the pivots
     // ------------------------------------------------------------------
+    // The iterative reciprocal takes a new operand only while idle is high,
+    // which is RECIP_GAP cycles after its last start. The scan issues its
+    // operands exactly that far apart, and a pivot waits for idle.
+    localparam [7:0] RECIP_GAP = 8'd15;
+
     reg         recip_valid;
     reg  [35:0] recip_in;
-    reg   [6:0] recip_tag;
     wire [35:0] recip_out;
     wire        recip_sat;
+    wire        recip_idle;
     wire        recip_done;
-    wire  [6:0] recip_done_tag;
+    reg   [6:0] recip_results;      // scan results written so far
 
-    fp36_recip reciprocal (
-        .clk (clk),
-        .a   (recip_in),
-        .y   (recip_out),
-        .sat (recip_sat)
+    fp36_recip_iter reciprocal (
+        .clk   (clk),
+        .start (recip_valid),
+        .a     (recip_in),
+        .y     (recip_out),
+        .sat   (recip_sat),
+        .idle  (recip_idle)
     );
 
-    cov_delay #(.WIDTH(8), .DEPTH(`FP36_RECIP_LAT)) recip_delay (
+    cov_delay #(.WIDTH(1), .DEPTH(`FP36_RECIP_LAT)) recip_delay (
         .clk (clk),
-        .in  ({recip_valid, recip_tag}),
-        .out ({recip_done, recip_done_tag})
+        .in  (recip_valid),
+        .out (recip_done)
     );
+
+    // synthesis translate_off
+    always @(posedge clk)
+        if (!rst && recip_valid && !recip_idle)
+            $fatal(1, "%t cov_unit: reciprocal started while busy", $time);
+    // synthesis translate_on
 
     // ------------------------------------------------------------------
     // Copy streams: requests carry a descriptor that meets the data
@@ -885,13 +898,18 @@ module cov_unit #(
     reg         scopy_from_bank;
     reg         scopy_zero;
     reg  [12:0] scopy_addr;
+    localparam K_DIAG     = 2'd0;   // factor copy kinds
+    localparam K_RESIDUAL = 2'd1;
+    localparam K_RECIP    = 2'd2;
+
     reg         fcopy_en;           // from the factor, 2 cycles
-    reg         fcopy_kind;
+    reg   [1:0] fcopy_kind;
     reg   [6:0] fcopy_index;
 
     wire        bcopy_en_d, hcopy_en_d, scopy_en_d, fcopy_en_d;
     wire  [2:0] bcopy_memory_d, scopy_dest_d, hcopy_memory_d;
-    wire        bcopy_bank_d, scopy_from_bank_d, scopy_zero_d, fcopy_kind_d;
+    wire        bcopy_bank_d, scopy_from_bank_d, scopy_zero_d;
+    wire  [1:0] fcopy_kind_d;
     wire [11:0] bcopy_addr_d;
     wire [12:0] scopy_addr_d;
     wire [11:0] hcopy_addr_d;
@@ -915,7 +933,7 @@ module cov_unit #(
         .out ({scopy_en_d, scopy_dest_d, scopy_from_bank_d, scopy_zero_d, scopy_addr_d})
     );
 
-    cov_delay #(.WIDTH(1 + 1 + 7), .DEPTH(3)) fcopy_delay (
+    cov_delay #(.WIDTH(1 + 2 + 7), .DEPTH(3)) fcopy_delay (
         .clk (clk),
         .in  ({fcopy_en, fcopy_kind, fcopy_index}),
         .out ({fcopy_en_d, fcopy_kind_d, fcopy_index_d})
@@ -1154,6 +1172,9 @@ module cov_unit #(
     // marginalization state
     reg   [6:0] base_a, base_b;
     reg   [6:0] head_col [0:5];
+    // head_z is kept in registers. Mapped as a memory, its write address
+    // was registered from the next value of group, ten LUTs deep.
+    (* mem2reg *)
     reg  [12:0] head_z [0:5];
     reg  [11:0] row_base;
     reg   [2:0] col_mod [0:5];
@@ -1418,6 +1439,26 @@ module cov_unit #(
         issue_pair_sign <= 2'd0;
         issue_zero      <= 1'b0;
         issue_ysel      <= Y_SHARED;
+
+        // The operand and write fields are loaded in every cycle, because
+        // only a valid lane or a set write mask uses them. Holding them put
+        // one enable over 66 registers across the unit, and that net ended
+        // the worst routed paths.
+        issue_amode     <= A_ZERO;
+        issue_negate    <= 1'b0;
+        issue_xsel      <= X_MEMORY;
+        issue_y         <= bc_value;
+        issue_rrot      <= 3'd0;
+        issue_rrow      <= 12'd0;
+        issue_rcol      <= 6'd0;
+        issue_rstride   <= 2'd0;
+        issue_rsplit    <= 3'd0;
+        issue_wrot      <= 3'd0;
+        issue_wrow      <= 13'd0;
+        issue_wcol      <= 7'd0;
+        issue_wstride   <= 2'd0;
+        issue_wsplit    <= 3'd0;
+
         fetch_source    <= F_NONE;
         w_fetch         <= 1'b0;
         factor_read     <= 1'b0;
@@ -1479,6 +1520,7 @@ module cov_unit #(
                 3'd2: begin
                     phase    <= P_SCAN;
                     pivots   <= 7'd0;
+                    recip_results <= 7'd0;
                     pivots_m <= 3'd0;
                     pivots_d <= 5'd0;
                     scan_m   <= 3'd0;
@@ -1803,7 +1845,7 @@ module cov_unit #(
         end
 
         // --------------------------------------------------------------
-        // Update: pivots, reciprocals of d and residual column
+        // Update: pivots, residual column and reciprocals of d
         // --------------------------------------------------------------
         P_SCAN: begin
             case (step)
@@ -1812,12 +1854,12 @@ module cov_unit #(
                     factor_row  <= group;
                     factor_col  <= group;
                     fcopy_en    <= 1'b1;
-                    fcopy_kind  <= 1'b0;
+                    fcopy_kind  <= K_DIAG;
                     fcopy_index <= group;
                     group       <= group + 7'd1;
                     if (group == NC - 1) begin
                         step       <= 4'd1;
-                        wait_count <= `FP36_RECIP_LAT + 8;
+                        wait_count <= 8'd8;
                         group      <= 7'd0;
                     end
                 end
@@ -1837,21 +1879,40 @@ module cov_unit #(
                     factor_row  <= kentry[6:0];
                     factor_col  <= NC;
                     fcopy_en    <= 1'b1;
-                    fcopy_kind  <= 1'b1;
+                    fcopy_kind  <= K_RESIDUAL;
                     fcopy_index <= group;
                     group       <= group + 7'd1;
                     if (group + 7'd1 == pivots) begin
-                        go_wait(8'd6, P_COPY);
-                        u      <= 7'd0;
-                        v      <= 7'd0;
-                        um     <= FIRST_M;
-                        ud     <= FIRST_D;
-                        block_offset <= 6'd1;
-                        gm     <= 3'd0;
-                        gb     <= 12'd0;
-                        zcount <= CI;
-                        zrow   <= CI;
+                        step       <= 4'd3;
+                        wait_count <= 8'd1;
+                        group      <= 7'd0;
                     end
+                end
+
+                // d_k once more, one word every RECIP_GAP cycles
+                4'd3: begin
+                    if (wait_count == 8'd0) begin
+                        factor_read <= 1'b1;
+                        factor_row  <= kentry[6:0];
+                        factor_col  <= kentry[6:0];
+                        fcopy_en    <= 1'b1;
+                        fcopy_kind  <= K_RECIP;
+                        group       <= group + 7'd1;
+                        wait_count  <= RECIP_GAP - 8'd1;
+                        if (group + 7'd1 == pivots) begin
+                            go_wait(`FP36_RECIP_LAT + 8, P_COPY);
+                            u      <= 7'd0;
+                            v      <= 7'd0;
+                            um     <= FIRST_M;
+                            ud     <= FIRST_D;
+                            block_offset <= 6'd1;
+                            gm     <= 3'd0;
+                            gb     <= 12'd0;
+                            zcount <= CI;
+                            zrow   <= CI;
+                        end
+                    end else
+                        wait_count <= wait_count - 8'd1;
                 end
                 default: ;
             endcase
@@ -2094,7 +2155,7 @@ module cov_unit #(
         P_PIVOT: begin
             case (step)
                 4'd0: begin
-                    if (wait_count == 8'd0) begin
+                    if (wait_count == 8'd0 && recip_idle) begin
                         sread_en     <= 1'b1;
                         sread_memory <= d_memory;
                         sread_addr   <= d_addr;
@@ -2722,30 +2783,37 @@ module cov_unit #(
         copy_bank_en <= (phase == P_INIT) && (u != v || u >= 15 || init_valid);
 
         if (fcopy_en_d) begin
-            if (!fcopy_kind_d) begin
-                scan_m   <= add_mod(scan_m, 3'd1);
-                scan_d   <= (scan_m == W - 1) ? scan_d + 5'd1 : scan_d;
-                scan_six <= (scan_six == 3'd5) ? 3'd0 : scan_six + 3'd1;
-                if (informed) begin
-                    klist[pivots] <= {scan_six, scan_d, scan_m, fcopy_index_d};
-                    pivots_m      <= add_mod(pivots_m, 3'd1);
-                    pivots_d      <= (pivots_m == W - 1) ? pivots_d + 5'd1 : pivots_d;
-                    recip_valid   <= 1'b1;
-                    recip_in      <= factor_q;
-                    recip_tag     <= pivots;
-                    pivots        <= pivots + 7'd1;
+            case (fcopy_kind_d)
+                K_DIAG: begin
+                    scan_m   <= add_mod(scan_m, 3'd1);
+                    scan_d   <= (scan_m == W - 1) ? scan_d + 5'd1 : scan_d;
+                    scan_six <= (scan_six == 3'd5) ? 3'd0 : scan_six + 3'd1;
+                    if (informed) begin
+                        klist[pivots] <= {scan_six, scan_d, scan_m, fcopy_index_d};
+                        pivots_m      <= add_mod(pivots_m, 3'd1);
+                        pivots_d      <= (pivots_m == W - 1) ? pivots_d + 5'd1 : pivots_d;
+                        pivots        <= pivots + 7'd1;
+                    end
                 end
-            end else begin
-                copy_bank_en   <= 1'b1;
-                copy_bank_addr <= LB_RES + {6'd0, fcopy_index_d};
-                copy_bank_data <= factor_q;
-            end
+                K_RESIDUAL: begin
+                    copy_bank_en   <= 1'b1;
+                    copy_bank_addr <= LB_RES + {6'd0, fcopy_index_d};
+                    copy_bank_data <= factor_q;
+                end
+                default: begin
+                    recip_valid <= 1'b1;
+                    recip_in    <= factor_q;
+                end
+            endcase
         end
 
-        if (recip_done && phase == P_SCAN) begin
+        // The scan's reciprocals come back in the order of K, some of them
+        // in the wait that follows the scan. A pivot takes its own in step 3.
+        if (recip_done && phase != P_PIVOT) begin
             copy_bank_en   <= 1'b1;
-            copy_bank_addr <= LB_RD + {6'd0, recip_done_tag};
+            copy_bank_addr <= LB_RD + {6'd0, recip_results};
             copy_bank_data <= recip_out;
+            recip_results  <= recip_results + 7'd1;
         end
 
         if (scopy_en_d) begin
