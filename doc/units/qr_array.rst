@@ -100,13 +100,14 @@ The factor memories are never cleared. Instead the array keeps one bit a
 pivot row that says whether a rotation burst has written that row in this
 frame. The first burst at pivot k that is not an identity step writes every
 r̄_kj (j > k), so until then the row is all zero. A burst reads its pivot's
-bit when it is taken, sets it a cycle later (the row behind reads it no
-sooner than COOL cycles after the burst), and passes it to the lanes with the
-issue, and a lane
+bit when it is taken and passes it to the lanes with the issue, and a lane
 then holds the output of its factor block at zero through the block's
 synchronous output reset, exactly as if the row had been cleared. The factor
-read port does the same. frame_start clears the 96 weights and the 96 bits in
-512 cycles, during which idle is low and row_ready stays low. The clear is
+read port does the same. The bit is set two cycles after the take, through a
+registered write, and the row behind reads it no sooner than COOL cycles
+after the burst. frame_start clears the 96 weights and the 96 bits in 512
+cycles, during which idle is low and row_ready stays low. The clear writes go
+through the same registers, a cycle behind the clear counter. The clear is
 kept at 512 cycles, so the port timing is that of a full clear.
 
 Lane pipeline
@@ -123,6 +124,14 @@ flip-flop lines, which cost no logic cells. The word x'_{k+1} is taken from the
 capture lane by a multiplexer over the lanes behind the registered lane
 number, and the factor read word is an OR of the lanes and of d_k, which are
 zero unless selected.
+
+Each lane registers its own copy of the issue group and pivot (stage 1) and
+of the write-back group and pivot (stage 27), and forms the factor addresses
+behind these copies straight into its block. The copies are kept apart, as
+are the coefficient registers, because Yosys otherwise merges them and
+shares the lanes' base tables across the device. The factor read port keeps
+a table and adder of its own, because with one adder for both the read
+select ahead of it was merged across the lanes in the same way.
 
 The lane reads r̄_kj at issue and x_j five cycles later, so that x_j comes out
 of its block just in time for the subtractor at stage 8 and needs no delay
@@ -147,7 +156,8 @@ flip-flop stages, which costs no logic cells.
    Stage    Work
    =======  ==============================================================
    0        issue: slot, group, pivot, pass
-   1        factor memory address
+   1        factor memory address, lane of column k + 1 decoded
+   2        first group: lanes below column k + 1 dropped from the enables
    2        factor block output
    3        r̄_kj in a fabric register
    6        row memory address
@@ -170,10 +180,11 @@ Vectoring pipeline
 ~~~~~~~~~~~~~~~~~~
 
 The vectoring takes a row every third cycle and has two full multipliers,
-whose operands are chosen by the cycle phase (start in phase 0). Each
+whose operands are chosen by the cycle phase (start in phase 0), through
+select flip-flops that are decoded from the phase a cycle ahead. Each
 multiplier is used once in each phase, so the six products of a vectoring
-never collide. The rmul c_x x_k runs on a full multiplier with the
-coefficient padded by ten zero bits, which gives the same rounded result.
+never collide. The rmul c_x x_k runs on a full multiplier with the coefficient
+padded by ten zero bits, which gives the same rounded result.
 
 .. table:: Vectoring stages, counted from start
 
@@ -222,14 +233,15 @@ same pivot. These rules give every factor element and every d_k the same
 sequence of updates as folding the rows one after another, so the result is
 exactly that of the sequential fold.
 
-Each slot keeps its next pivot, the pivot that the row behind may rotate up
-to (done_next) and its count of vectored pivots. After a burst the slot's
-number goes down a COOL-cycle delay line, and at its end done_next takes the
-slot's pivot. Because a row never gets ahead of the row in front of it, the
-rules reduce to compares for inequality between neighbouring slots (done_next
-of the row ahead against the pivot, and the two vectoring counts). A
-vectoring writes its count back as the pivot it started with plus one, from
-the vectoring pipeline or from the skip, so no count is read back through a
+Each slot keeps its next pivot, the pivot that the row behind may rotate up to
+(done_next) and its count of vectored pivots. After a burst the slot's number
+goes down a COOL-cycle delay line, whose last stage decodes it one-hot, and at
+its end done_next takes the slot's pivot. Because a row never gets ahead of
+the row in front of it, the rules reduce to compares for inequality between
+neighbouring slots (done_next of the row ahead against the pivot, and the two
+vectoring counts). A vectoring writes its count back as the pivot it started
+with plus one, from the vectoring pipeline or from the skip, with the sum
+formed in a register ahead of the write, so no count is read back through a
 slot multiplexer. The two writes never fall in the same cycle (a skip is
 written in phase 1 and d_k never is), and qr_vector does not elaborate with
 latencies that would break this.
@@ -238,19 +250,29 @@ Two arbiters pick the oldest eligible row: one for rotation bursts (one pick a
 cycle, through a candidate and a next register) and one for vectoring (one
 start every third cycle). Both isolate the first eligible slot at or after
 the head with one 64-bit carry chain over the requests after the head
-followed by all requests, rather than a priority chain.
+followed by all requests, rather than a priority chain. The vectoring
+search is registered one-hot, and the candidate's slot number, pivot and
+zero flag are formed from that register in the next cycle, so a start in
+phase 0 takes the search of phase 1. Eligibility only grows between the
+search and the start, except through the start itself, and the slot started
+last is masked out of the search, so the candidate is still eligible when it
+starts. The extra cycle delays a row's vectoring by one cycle a pivot on
+average. The identity and form flags of each slot's coefficients are kept in
+flip-flops and selected with the rotation candidate, so the length of a burst
+is known when it is taken, without a read of the coefficient memory. An
+identity step never reads s̄ or coef(c̄), so a skip writes only the flags.
 
-The result is a wavefront. One pivot of one row takes at least about 90
-cycles from the first issue of the previous pivot (15 to the capture, a few in
+The result is a wavefront. One pivot of one row takes at least about 90 cycles
+from the first issue of the previous pivot (15 to the capture, four to six in
 the vectoring arbiter, 66 in the vectoring pipeline, 5 in the pick), so a row
 needs at least 8,600 cycles to cross all 96 pivots. The lanes, on the other
-hand, finish a row's work in about 530 cycles at 10 lanes (420 at 12), so
-some 16 rows at different pivots are needed to keep them busy. The early
-pivots give each row long bursts (ten groups at pivot 0 with 10 lanes) and
-the late pivots short ones (one group from pivot 90 on), so rows near the end
-of the factor fill the gaps that rows near the start leave. In a full-load
-run at 12 lanes the ring held 31 or 32 rows throughout, and a row stayed
-about 13,700 cycles, the rest being the wait for the lanes.
+hand, finish a row's work in about 530 cycles at 10 lanes (420 at 12), so some
+16 rows at different pivots are needed to keep them busy. The early pivots
+give each row long bursts (ten groups at pivot 0 with 10 lanes) and the late
+pivots short ones (one group from pivot 90 on), so rows near the end of the
+factor fill the gaps that rows near the start leave. In a full-load run at 12
+lanes the ring held 31 or 32 rows throughout, and a row stayed about 13,700
+cycles, the rest being the wait for the lanes.
 
 Memory map
 ----------
@@ -339,12 +361,16 @@ time only.
 
 Lane use is the useful pair count (4,656 less the 276 of the anchor pivots, a
 row) over lanes times cycles. The counts are 1.5 % (10 lanes), 1.6 % (11),
-1.8 % (12) and 1.9 % (14) above 2,784 rows times the issue cycles of a row.
-The difference is the time the first row needs to cross all pivots and the
-last one to drain, and the second-form passes. Against the plan's dense
-figure of 12.96 M pairs the 12-lane frame runs at 91 % and the 10-lane frame
-at 87 %. The 12-lane count is the same before and after the delay lines were
-changed, cycle for cycle.
+1.8 % (12) and 1.9 % (14) above 2,784 rows times the issue cycles of a row. The
+difference is the time the first row needs to cross all pivots and the last
+one to drain, and the second-form passes. Against the plan's dense figure of
+12.96 M pairs the 12-lane frame runs at 91 % and the 10-lane frame at 87 %.
+The 12-lane count is the same before and after the delay lines were changed,
+cycle for cycle. The counts predate the registered vectoring search, which
+delays each vectoring start by a cycle on average, and were not run again. In
+the core's full-load frames the array then took at most 0.1 % more cycles
+than in the earlier full-load run (1,515,066 against 1,514,877 in the longest
+frame).
 
 A row needs 96 vectorings, which take 288 cycles of the pipeline at one start
 every third cycle, so the pipeline is about 70 % busy at full load and does
@@ -397,24 +423,29 @@ qr_array and qr_vector, the d_k banks, the pivot-written bits and the two
 15-stage broadcast delays.
 
 The build flow's run (``make ooc UNIT=qr_array``, nextpnr-ecp5 0.11.1, static
-placer, 120 MHz) placed and routed the 10-lane array on three seeds.
+placer, 120 MHz, synthesis without wide LUTs and with sync resets folded)
+placed and routed the 10-lane array on three seeds. The table gives the
+array before and after the timing changes of the critical path table below
+(the rows from 99.67 on), which cost 124 logic cells (24,651 to 24,775) and
+205 flip-flops (25,927 to 26,132).
 
 .. table:: qr_array, 10 lanes, out of context
 
-   ====  ========  ==========================================================
-   Seed  Fmax      Limiting path
-   ====  ========  ==========================================================
-   1     122.70    vectoring eligibility, oldest-slot chain, slot encoder
-   2     114.89    the same
-   3     110.05    the same
-   ====  ========  ==========================================================
+   ====  ========  ========  =================================================
+   Seed  Before    After     Limiting path after
+   ====  ========  ========  =================================================
+   1     105.04    123.44    factor read: block output, group OR, final OR
+   2     99.67     122.17    the same
+   3     108.01    118.55    the same
+   ====  ========  ========  =================================================
 
-Before the slot number was encoded ahead of the register, the same RTL gave
-118.98, 121.92 and 111.23 MHz on seeds 1 to 3, limited on seeds 1 and 3 by
-the path from the candidate through the encoder and the x_k and δ slot
-memories into qr_vector (8.4 ns, of which 7.1 ns routing). The array meets
-the 90 MHz core clock on every seed, and the 120 MHz out-of-context target on
-seed 1 only. The 26,000 flip-flops placed without trouble.
+After the changes the factor read port is the worst endpoint on every seed,
+at 8.10 to 8.44 ns, of which 4.26 ns is the block's output delay. The next
+endpoints are at 7.88 to 8.12 ns, in the rounding of the fp36 rotation
+multiply. With the earlier recipe (wide LUTs, no reset folding) the array
+before these changes reached 122.70, 114.89 and 110.05 MHz, limited by the
+vectoring search. The array meets the 90 MHz core clock on every seed. The
+26,000 flip-flops placed without trouble.
 
 Twelve lanes
 ~~~~~~~~~~~~
@@ -565,9 +596,28 @@ figures above.
                      OR (4.1 ns block, 4.1 ns routing)
    10      111.23    vectoring candidate through the slot          slot number encoded ahead of the
                      encoder and slot memories into qr_vector      candidate register
-   10      110.05    vector_ok through the oldest-slot chain and   not fixed
-                     the slot encoder
+   10      110.05    vector_ok through the oldest-slot chain and   search registered one-hot, slot number
+                     the slot encoder                              formed from it a cycle later
+   10      99.67     frame clear counter and burst take into the   write enable, address and value
+                     write enable of the pivot-written bits        registered
+   10      113.13    next pivot through the group and lane         lanes dropped at stage 2, lane decoded
+                     decode into the first-group mask              from cur_pivot at stage 1
+   10      123.21    phase compare into the vectoring operands     operand selects decoded a cycle ahead
+   10      103.42    coefficient memory read into cur_last         identity and form flags in flip-flops
+   10      110.64    count increment into the vectoring counts     count formed in a register ahead
+   10      113.46    factor_ready into the d_k read address        read select from factor_ready alone
+   10      122.85    COOL line slot compare into done_next         one-hot decode in the line's last stage
+   10      111.35    issue group into the factor address, base     kept copies of group and pivot in each
+                     tables shared across lanes                    lane, address formed behind them
+   10      118.55    factor read: block output, group OR, final    not fixed (port latency)
+                     OR
+   10      123.17    rounding of an fp36 rotation multiply         not fixed (in the primitive)
    ======  ========  ===========================================  =============================================
+
+The rows from 99.67 on were read from the ten worst endpoints of each run,
+from the detailed timing report of nextpnr, so some of them were second or
+third behind the worst path of their run (113.13, 123.21 and 122.85 MHz).
+The last two rows are the worst endpoints left after the changes.
 
 The per-lane copies of the coefficient and select registers, kept from
 merging with a keep attribute on their always block, an r̄ write address
@@ -576,6 +626,5 @@ cycle ahead brought the array to 109.30 to 112.13 MHz on three seeds with
 46,458 logic cells and 28,230 FF (the QR timing run record), the column
 before in the resource table. The smaller own logic, the d_k reset and the
 grouped factor OR then gave 116.74 MHz on seed 1 with the same primitives,
-and 121.49 MHz with the current ones. The array meets the 90 MHz core clock,
-and the 120 MHz out-of-context target only in that one run. Only the worst
-path of each run was read, so the paths just behind it are not known.
+and 121.49 MHz with the current ones. The rows above the 10-lane rows were
+found from the worst path of each run alone.

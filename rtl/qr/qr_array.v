@@ -43,6 +43,10 @@ module qr_array #(
     localparam [31:0] LANES_LESS  = LANES - 1;
     localparam [3:0]  LAST_LANE   = LANES_LESS[3:0];
 
+    // First pivot whose burst starts in the last group
+    localparam [31:0] LAST_FIRST  = LANES * (GROUPS - 1);
+    localparam [6:0]  LAST_PIVOT  = LAST_FIRST[6:0];
+
     // Lane pipeline stages, counted from issue
     localparam R_LAT    = `FP36_RMUL_LAT;
     localparam A_LAT    = `FP36_ADD_LAT;
@@ -100,6 +104,44 @@ module qr_array #(
             for (n = 1; n <= 96; n = n + 1) begin
                 if ({25'd0, column} == n)
                     lane_of = lane;
+                lane = (lane == LAST_LANE) ? 4'd0 : lane + 4'd1;
+            end
+        end
+    endfunction
+
+    // Group and lane of column k + 1, as tables of the pivot k. Indexing by
+    // the pivot keeps the increment out of the decode, which halves its depth.
+    function [GROUP_BITS-1:0] pivot_group;
+        input [6:0] pivot;
+        integer n;
+        reg   [3:0] lane;
+        reg   [GROUP_BITS-1:0] group;
+        begin
+            pivot_group = {GROUP_BITS{1'b0}};
+            lane        = 4'd0;
+            group       = {GROUP_BITS{1'b0}};
+            for (n = 0; n < 96; n = n + 1) begin
+                if ({25'd0, pivot} == n)
+                    pivot_group = group;
+                if (lane == LAST_LANE) begin
+                    lane  = 4'd0;
+                    group = group + GROUP_ONE;
+                end else
+                    lane = lane + 4'd1;
+            end
+        end
+    endfunction
+
+    function [3:0] pivot_lane;
+        input [6:0] pivot;
+        integer n;
+        reg   [3:0] lane;
+        begin
+            pivot_lane = 4'd0;
+            lane       = 4'd0;
+            for (n = 0; n < 96; n = n + 1) begin
+                if ({25'd0, pivot} == n)
+                    pivot_lane = lane;
                 lane = (lane == LAST_LANE) ? 4'd0 : lane + 4'd1;
             end
         end
@@ -189,7 +231,11 @@ module qr_array #(
     reg  [35:0] x_mem    [0:SLOTS-1];
     reg  [35:0] w_mem    [0:SLOTS-1];
     reg  [25:0] cx_mem   [0:SLOTS-1];
-    reg  [53:0] coef_mem [0:SLOTS-1];   // identity, form, s̄, coef(c̄)
+    reg  [51:0] coef_mem [0:SLOTS-1];   // s̄, coef(c̄)
+
+    // The identity and form flags of a slot's coefficients sit in flip-flops,
+    // so the take of a burst decides its length without a memory read
+    reg  [SLOTS-1:0] coef_identity, coef_form;
 
     // Loader
     reg  [6:0]           word;
@@ -233,11 +279,10 @@ module qr_array #(
     reg                  cur_valid, cur_pass, cur_form, cur_identity;
     reg  [SLOT_BITS-1:0] cur_slot;
     reg  [6:0]           cur_pivot;
-    reg  [GROUP_BITS-1:0] cur_group, cur_first, cur_end;
+    reg  [GROUP_BITS-1:0] cur_group;
+    reg                  cur_at_first;
     reg  [25:0]          cur_cx, cur_sbar, cur_cbar;
-    reg  [LANES-1:0]     cur_first_mask;
     reg                  cur_fresh, cur_catch;
-    reg  [3:0]           cur_catch_lane;
 
     // Pivot rows written in this frame, one bit a pivot in distributed
     // memory. The factor memories are never cleared, so the lanes read a row
@@ -248,6 +293,7 @@ module qr_array #(
     reg  [SLOT_BITS-1:0] next_slot;
     reg  [SLOTS-1:0]     next_onehot, cur_onehot;
     reg  [6:0]           next_pivot;
+    reg                  next_identity, next_form;
 
     reg  cur_last;
     wire cur_finish = cur_valid && cur_last;
@@ -332,6 +378,8 @@ module qr_array #(
                 next_slot  <= encode(cand);
                 next_onehot <= cand;
                 next_pivot <= cand_pivot;
+                next_identity <= |(cand & coef_identity);
+                next_form     <= |(cand & coef_form);
             end else if (take_next)
                 next_valid <= 1'b0;
         end
@@ -339,10 +387,11 @@ module qr_array #(
 
     // Burst of groups for one row and pivot. cur_last marks the burst's last
     // issue a cycle ahead, because take_next fans out to every cur register.
-    wire [53:0] next_coef  = coef_mem[next_slot];
-    wire [GROUP_BITS-1:0] next_first = group_of(next_pivot + 7'd1);
-    wire [3:0]  next_lane  = lane_of(next_pivot + 7'd1);
-    wire [LANES-1:0] next_mask = group_mask(next_first);
+    // A burst runs to the last group, except an identity step, which ends
+    // after its first issue.
+    wire [51:0] next_coef  = coef_mem[next_slot];
+    wire [GROUP_BITS-1:0] next_first = pivot_group(next_pivot);
+    wire        next_at_end = next_pivot >= LAST_PIVOT;
 
     always @(posedge clk) begin
         if (rst)
@@ -353,63 +402,69 @@ module qr_array #(
             cur_onehot   <= next_onehot;
             cur_pivot    <= next_pivot;
             cur_group    <= next_first;
-            cur_first    <= next_first;
-            cur_end      <= next_coef[53] ? next_first : LAST_GROUP;
+            cur_at_first <= 1'b1;
             cur_pass     <= 1'b0;
-            cur_identity <= next_coef[53];
-            cur_form     <= next_coef[52];
+            cur_identity <= next_identity;
+            cur_form     <= next_form;
             cur_sbar     <= next_coef[51:26];
             cur_cbar     <= next_coef[25:0];
             cur_cx       <= cx_mem[next_slot];
-            cur_last     <= (next_coef[53] || next_first == LAST_GROUP) && !next_coef[52];
+            cur_last     <= (next_identity || next_at_end) && !next_form;
             cur_fresh    <= !pivot_written[next_pivot];
             cur_catch    <= next_pivot != 7'd95;
-            cur_catch_lane <= next_lane;
-            for (i = 0; i < LANES; i = i + 1)
-                cur_first_mask[i] <= next_mask[i] && {28'd0, next_lane} <= i;
         end else if (cur_finish)
             cur_valid <= 1'b0;
         else if (cur_valid) begin
             if (cur_form && !cur_pass) begin
                 cur_pass <= 1'b1;
-                cur_last <= cur_group == cur_end;
+                cur_last <= cur_group == LAST_GROUP;
             end else begin
-                cur_pass  <= 1'b0;
-                cur_group <= cur_group + GROUP_ONE;
-                cur_last  <= cur_group + GROUP_ONE == cur_end && !cur_form;
+                cur_pass     <= 1'b0;
+                cur_at_first <= 1'b0;
+                cur_group    <= cur_group + GROUP_ONE;
+                cur_last     <= cur_group == LAST_GROUP - GROUP_ONE && !cur_form;
             end
         end
     end
 
-    // A burst marks its pivot a cycle after it is taken, from the cur
-    // registers, which keeps the memory read of next_coef off the write
-    // enable. The next read of that bit, by the row behind, is at least COOL
-    // cycles later.
-    reg cur_taken;
+    // A burst marks its pivot two cycles after it is taken, from the cur
+    // registers and then through a register, so that neither the read of
+    // next_coef nor the clear address reaches the write enable. The next read
+    // of that bit, by the row behind, is at least COOL cycles later. The
+    // weights d_k are cleared from the same registers.
+    reg       cur_taken, written_write, written_value, clear_word;
+    reg [6:0] written_addr;
 
-    always @(posedge clk)
-        cur_taken <= !rst && take_next;
-
-    wire       written_write = clearing ? clear_addr < 9'd96 : cur_taken && !cur_identity;
-    wire [6:0] written_addr  = clearing ? clear_addr[6:0] : cur_pivot;
+    always @(posedge clk) begin
+        cur_taken     <= !rst && take_next;
+        clear_word    <= !rst && clearing && clear_addr < 9'd96;
+        written_write <= !rst && (clearing ? clear_addr < 9'd96 : cur_taken && !cur_identity);
+        written_addr  <= clearing ? clear_addr[6:0] : cur_pivot;
+        written_value <= !clearing;
+    end
 
     always @(posedge clk)
         if (written_write)
-            pivot_written[written_addr] <= !clearing;
+            pivot_written[written_addr] <= written_value;
 
-    // Lanes active in this issue, and whether x_{k+1} is captured. The masks
-    // of the first group are formed when the burst is loaded.
-    reg [LANES-1:0] active;
-    reg             catch;
+    // Lanes active in this issue, and whether x_{k+1} is captured. In the
+    // first group the lanes below column k + 1 are dropped from the enables at
+    // stage 2. The lane of column k + 1 is decoded from cur_pivot into a
+    // register at stage 1, which keeps the decode off the take of a burst.
+    wire [LANES-1:0] active = cur_valid ? group_mask(cur_group) : {LANES{1'b0}};
+    wire             catch  = cur_valid && !cur_pass && cur_at_first && cur_catch;
 
-    always @(*) begin
-        if (!cur_valid)
-            active = {LANES{1'b0}};
-        else if (cur_group == cur_first)
-            active = cur_first_mask;
-        else
-            active = group_mask(cur_group);
-        catch = cur_valid && !cur_pass && cur_group == cur_first && cur_catch;
+    reg  [3:0]           first_lane;
+    reg                  first_issue;
+    reg  [SLOT_BITS-1:0] first_slot;
+    reg  [LANES-1:0]     first_keep;
+
+    always @(posedge clk) begin
+        first_lane  <= pivot_lane(cur_pivot);
+        first_issue <= cur_at_first;
+        first_slot  <= cur_slot;
+        for (i = 0; i < LANES; i = i + 1)
+            first_keep[i] <= !first_issue || {28'd0, first_lane} <= i;
     end
 
     // Broadcast pipeline. The enables stay in flip-flops with a reset, and
@@ -429,9 +484,9 @@ module qr_array #(
     wire [6:0]           r_pivot, x_pivot;
     wire [25:0]          b_coef;
 
-    qr_delay #(.WIDTH(SLOT_BITS + 4), .DELAY(S_X)) slot_delay (
+    qr_delay #(.WIDTH(SLOT_BITS + 4), .DELAY(S_X - 1)) slot_delay (
         .clk (clk),
-        .in  ({cur_slot, cur_catch_lane}),
+        .in  ({first_slot, first_lane}),
         .out ({x_slot, x_lane})
     );
 
@@ -473,7 +528,11 @@ module qr_array #(
         else begin
             line_active[1] <= active;
             line_write[1]  <= write_now;
-            for (i = 2; i <= S_R; i = i + 1) begin
+            line_active[2] <= line_active[1];
+            line_write[2]  <= line_write[1];
+            line_active[3] <= line_active[2] & first_keep;
+            line_write[3]  <= line_write[2] & first_keep;
+            for (i = 4; i <= S_R; i = i + 1) begin
                 line_active[i] <= line_active[i-1];
                 line_write[i]  <= line_write[i-1];
             end
@@ -607,55 +666,59 @@ module qr_array #(
         cap_data <= lane_x[36*x_lane +: 36];
     end
 
-    // Vectoring, one start every third cycle. The slot started last is
-    // masked out of the lagging eligibility word. The candidate's slot number
-    // is encoded ahead of its register, which keeps the encoder out of the
-    // path from the candidate through the slot memories into qr_vector.
+    // Vectoring, one start every third cycle. The oldest-slot search is
+    // registered one-hot, and the candidate's slot number, pivot and skip
+    // flag are formed from that register a cycle later, so a start in phase 0
+    // takes the search of phase 1. The slot started last is masked out of the
+    // eligibility word, which lags the slot state by a cycle.
     reg  [1:0]           phase;
-    reg                  vcand_valid;
-    reg  [SLOTS-1:0]     vcand, started;
+    reg                  vsearch_valid, vcand_valid, vcand_skip;
+    reg  [SLOTS-1:0]     vsearch, vcand, started;
     reg  [SLOT_BITS-1:0] vcand_slot;
     reg                  skip_q;
-    reg  [SLOT_BITS-1:0] skip_slot;
-    reg  [6:0]           vcand_pivot, skip_pivot;
+    reg  [6:0]           vcand_pivot, skip_count;
+    reg  [6:0]           vsearch_pivot;
 
     wire [SLOTS:0]       vector_new = oldest(vector_ok & ~started, after_head);
     wire [SLOT_BITS-1:0] vpick_slot = vcand_slot;
     wire vec_go    = phase == 2'd0 && vcand_valid;
-    wire vec_skip  = |(vcand & (x_zero | w_zero));
-    wire vec_start = vec_go && !vec_skip;
+    wire vec_start = vec_go && !vcand_skip;
 
     always @(*) begin
-        vcand_pivot = 7'd0;
+        vsearch_pivot = 7'd0;
         for (i = 0; i < SLOTS; i = i + 1)
-            vcand_pivot = vcand_pivot | (vcand[i] ? vdone[i] : 7'd0);
+            vsearch_pivot = vsearch_pivot | (vsearch[i] ? vdone[i] : 7'd0);
     end
 
     wire                 cx_write, d_written, vec_form;
     wire [SLOT_BITS-1:0] cx_slot, d_slot;
-    wire [6:0]           d_pivot;
+    wire [6:0]           d_count;
     wire [25:0]          cx_word, vec_sbar, vec_cbar;
     wire [35:0]          d_word;
     wire                 vec_sat;
 
     always @(posedge clk) begin
         if (rst) begin
-            phase       <= 2'd0;
-            vcand_valid <= 1'b0;
-            vcand       <= {SLOTS{1'b0}};
-            vcand_slot  <= {SLOT_BITS{1'b0}};
-            started     <= {SLOTS{1'b0}};
-            skip_q      <= 1'b0;
+            phase         <= 2'd0;
+            vsearch_valid <= 1'b0;
+            vsearch       <= {SLOTS{1'b0}};
+            vcand_valid   <= 1'b0;
+            vcand         <= {SLOTS{1'b0}};
+            started       <= {SLOTS{1'b0}};
+            skip_q        <= 1'b0;
         end else begin
-            phase       <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-            vcand_valid <= vector_new[SLOTS];
-            vcand       <= vector_new[SLOTS-1:0];
-            vcand_slot  <= encode(vector_new[SLOTS-1:0]);
-            started     <= vec_go ? vcand : {SLOTS{1'b0}};
-            skip_q      <= vec_go && vec_skip;
+            phase         <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            vsearch_valid <= vector_new[SLOTS];
+            vsearch       <= vector_new[SLOTS-1:0];
+            vcand_valid   <= vsearch_valid;
+            vcand         <= vsearch;
+            started       <= vec_go ? vcand : {SLOTS{1'b0}};
+            skip_q        <= vec_go && vcand_skip;
         end
-        skip_slot  <= vpick_slot;
-        skip_pivot <= vcand_pivot;
+        vcand_slot  <= encode(vsearch);
+        vcand_pivot <= vsearch_pivot;
+        vcand_skip  <= |(vsearch & (x_zero | w_zero));
+        skip_count  <= vcand_pivot + 7'd1;
     end
 
     qr_vector #(
@@ -674,16 +737,16 @@ module qr_array #(
         .cx            (cx_word),
         .d_written     (d_written),
         .d_slot        (d_slot),
-        .d_pivot       (d_pivot),
+        .d_count       (d_count),
         .done          (vec_done),
         .done_slot     (vec_done_slot),
         .done_sbar     (vec_sbar),
         .done_cbar     (vec_cbar),
         .done_form_two (vec_form),
         .done_weight   (vec_done_weight),
-        .clear_write   (clearing && clear_addr < 9'd96),
-        .clear_addr    (clear_addr[6:0]),
-        .read_factor   (read_now),
+        .clear_write   (clear_word),
+        .clear_addr    (written_addr),
+        .read_factor   (factor_ready),
         .read_diagonal (factor_col == factor_row),
         .read_pivot    (factor_row),
         .d_word        (d_word),
@@ -695,9 +758,7 @@ module qr_array #(
         if (cx_write)
             cx_mem[cx_slot] <= cx_word;
         if (vec_done)
-            coef_mem[vec_done_slot] <= {1'b0, vec_form, vec_sbar, vec_cbar};
-        else if (skip_q)
-            coef_mem[skip_slot] <= {1'b1, 53'd0};
+            coef_mem[vec_done_slot] <= {vec_sbar, vec_cbar};
         if (vec_done)
             w_mem[vec_done_slot] <= vec_done_weight;
         else if (w_hold_valid)
@@ -804,29 +865,33 @@ module qr_array #(
 
     // A slot cools for COOL cycles after its last issue. The slot number
     // travels down a delay line, and at its end the slot's pivot becomes
-    // visible to the row behind.
-    reg  [COOL:1]        cool_valid;
+    // visible to the row behind. The number is decoded into a one-hot
+    // register in the line's last stage, so no slot compare follows it.
+    reg  [COOL-1:1]      cool_valid;
+    reg  [SLOTS-1:0]     cool_onehot;
     wire [SLOT_BITS-1:0] cool_slot;
 
-    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL), .STYLE("register")) cool_delay (
+    qr_delay #(.WIDTH(SLOT_BITS), .DELAY(COOL - 1), .STYLE("register")) cool_delay (
         .clk (clk),
         .in  (cur_slot),
         .out (cool_slot)
     );
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (rst)
-            cool_valid <= {COOL{1'b0}};
+            cool_valid <= {(COOL-1){1'b0}};
         else
-            cool_valid <= {cool_valid[COOL-1:1], cur_finish};
-
-    wire cool_done = cool_valid[COOL];
+            cool_valid <= {cool_valid[COOL-2:1], cur_finish};
+        for (i = 0; i < SLOTS; i = i + 1)
+            cool_onehot[i] <= !rst && cool_valid[COOL-1] && cool_slot == i[SLOT_BITS-1:0];
+    end
 
     // The vectored-pivot count is written by a skip (phase 1) or by
     // d_written, which qr_vector never raises in phase 1, so both share one
-    // value. Both carry the pivot that was started, so no count is read back.
-    // The slot of a skip is the one-hot word started.
-    wire [6:0] vdone_value = (d_written ? d_pivot : skip_pivot) + 7'd1;
+    // value. Both carry the pivot that was started plus one, formed into a
+    // register ahead of the write, so no count is read back. The slot of a
+    // skip is the one-hot word started.
+    wire [6:0] vdone_value = d_written ? d_count : skip_count;
     wire [6:0]           pivot_value = cur_pivot + 7'd1;
 
     always @(posedge clk) begin
@@ -838,7 +903,7 @@ module qr_array #(
             end
             if ((d_written && d_slot == i[SLOT_BITS-1:0]) || (skip_q && started[i]))
                 vdone[i] <= vdone_value;
-            if (cool_done && cool_slot == i[SLOT_BITS-1:0])
+            if (cool_onehot[i])
                 done_next[i] <= pivot[i];
             if (cur_finish && cur_onehot[i])
                 pivot[i] <= pivot_value;
@@ -882,11 +947,16 @@ module qr_array #(
                 if (vec_go && vcand[i])
                     vector_wait[i] <= 1'b0;
             for (i = 0; i < SLOTS; i = i + 1)
-                if (skip_q && started[i])
-                    coef_ready[i] <= 1'b1;
+                if (skip_q && started[i]) begin
+                    coef_ready[i]    <= 1'b1;
+                    coef_identity[i] <= 1'b1;
+                    coef_form[i]     <= 1'b0;
+                end
             if (vec_done) begin
-                coef_ready[vec_done_slot] <= 1'b1;
-                w_zero[vec_done_slot]     <= vec_done_weight[34:27] == 8'd0;
+                coef_ready[vec_done_slot]    <= 1'b1;
+                coef_identity[vec_done_slot] <= 1'b0;
+                coef_form[vec_done_slot]     <= vec_form;
+                w_zero[vec_done_slot]        <= vec_done_weight[34:27] == 8'd0;
             end
             if (cap_valid) begin
                 x_zero[cap_slot]      <= cap_data[34:27] == 8'd0;
@@ -897,8 +967,7 @@ module qr_array #(
             for (i = 0; i < SLOTS; i = i + 1)
                 if (take_cand && cand[i])
                     coef_ready[i] <= 1'b0;
-            if (cool_done)
-                cooling[cool_slot] <= 1'b0;
+            cooling <= cooling & ~cool_onehot;
             for (i = 0; i < SLOTS; i = i + 1)
                 if (cur_finish && cur_onehot[i]) begin
                     cooling[i] <= 1'b1;
@@ -906,8 +975,10 @@ module qr_array #(
                 end
 
             // Finished row
+            for (i = 0; i < SLOTS; i = i + 1)
+                if (pop && head_onehot[i])
+                    busy[i] <= 1'b0;
             if (pop) begin
-                busy[head]  <= 1'b0;
                 head        <= head + 1'b1;
                 head_onehot <= {head_onehot[SLOTS-2:0], head_onehot[SLOTS-1]};
             end

@@ -97,18 +97,32 @@ module qr_lane #(
     (* no_rw_check *) reg [35:0] factor_mem [0:511];
     (* no_rw_check *) reg [35:0] row_mem    [0:(1 << (SLOT_BITS + GROUP_BITS)) - 1];
 
-    reg  [8:0]           r_addr;
     reg  [SLOT_BITS+GROUP_BITS-1:0] x_addr;
     reg                  r_fresh;
     reg  [35:0]          r_read, x_read, r_data, x_data;
 
-    wire [8:0] r_read_addr = read_factor ? base(read_group) + {2'b00, read_pivot} : r_addr;
-    wire       r_zero      = read_factor ? !read_select : r_fresh;
+    // Factor addresses. The broadcast group and pivot are registered in each
+    // lane, and the address is formed behind them into the block, so that
+    // the sum stays in the lane. The keep stops Yosys from merging the copies
+    // of the lanes, whose base tables it would then share across the device.
+    reg  [GROUP_BITS-1:0] issue_group_copy, back_group;
+    reg  [6:0]            issue_pivot_copy, back_pivot;
 
+    (* keep *)
     always @(posedge clk) begin
-        r_addr  <= base(issue_group) + {2'b00, issue_pivot};
-        r_fresh <= issue_fresh;
+        issue_group_copy <= issue_group;
+        issue_pivot_copy <= issue_pivot;
+        back_group       <= r_group;
+        back_pivot       <= r_pivot;
     end
+
+    wire [8:0] r_issue_addr = base(issue_group_copy) + {2'b00, issue_pivot_copy};
+    wire [8:0] r_read_addr  = read_factor ? base(read_group) + {2'b00, read_pivot} : r_issue_addr;
+    wire [8:0] r_back_addr  = base(back_group) + {2'b00, back_pivot};
+    wire       r_zero       = read_factor ? !read_select : r_fresh;
+
+    always @(posedge clk)
+        r_fresh <= issue_fresh;
 
     // The row word is read five stages after the factor word, so that it
     // reaches the subtractor at stage 8 without a delay line. The later read
@@ -179,13 +193,7 @@ module qr_lane #(
                       .y(p_two), .sat(p_two_sat));
     fp36_add  add_r  (.clk(clk), .a(r_at_add), .b(p_two), .y(r_sum), .sat(r_sum_sat));
 
-    // Write back, r̄ at stage 27 and x at stage 15. The r̄ address is formed
-    // a stage ahead.
-    reg  [8:0] r_back_addr;
-
-    always @(posedge clk)
-        r_back_addr <= base(r_group) + {2'b00, r_pivot};
-
+    // Write back, r̄ at stage 27 and x at stage 15
     always @(posedge clk) begin
         if (r_write)
             factor_mem[r_back_addr] <= r_sum;

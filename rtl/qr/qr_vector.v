@@ -23,10 +23,10 @@ module qr_vector #(
     output wire [SLOT_BITS-1:0] cx_slot,
     output wire [25:0]          cx,
 
-    // d_k written back, twenty-two cycles after start
+    // d_k written back, twenty-two cycles after start, with the pivot plus one
     output wire                 d_written,
     output wire [SLOT_BITS-1:0] d_slot,
-    output wire [6:0]           d_pivot,
+    output wire [6:0]           d_count,
 
     // Result
     output wire                 done,
@@ -39,7 +39,7 @@ module qr_vector #(
     // Weight memory clear and read
     input  wire                 clear_write,
     input  wire [6:0]           clear_addr,
-    input  wire                 read_factor,
+    input  wire                 read_factor,  // factor port owns the read, pipeline idle
     input  wire                 read_diagonal,
     input  wire [6:0]           read_pivot,
     output wire [35:0]          d_word,       // a cycle after the read, zero off the diagonal
@@ -128,6 +128,12 @@ module qr_vector #(
             weight_slot[slot[0]] <= weight;
     end
 
+    // Vectored count for the array, formed a stage ahead of d_written
+    reg [6:0] count_rec;
+
+    always @(posedge clk)
+        count_rec <= pivot[T_REC-1] + 7'd1;
+
     // Weight memory, one read port shared with the factor read. It is kept out
     // of block RAM, where the array has no block to spare. It is built as six
     // banks of 16 words and a case on the bank number, which takes fewer LUTs
@@ -198,20 +204,30 @@ module qr_vector #(
     localparam PH_B1 = 1;
     localparam PH_B2 = (T_M3 + 1) % 3;
 
-    wire [31:0] phase_word = {30'd0, phase};
+    // The selects are decoded a cycle ahead into flip-flops, so the phase
+    // compare is off the operand paths
+    wire [1:0]  phase_next = rst ? 2'd0 : (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    wire [31:0] phase_word = {30'd0, phase_next};
+    reg         select_a2, select_b1, select_b2;
+
+    always @(posedge clk) begin
+        select_a2 <= phase_word == PH_A2;
+        select_b1 <= phase_word == PH_B1;
+        select_b2 <= phase_word == PH_B2;
+    end
 
     always @(*) begin
-        if (phase_word == PH_A2) begin
+        if (select_a2) begin
             a_in_a = {cx_m2, 10'd0};
             a_in_b = t3_m2;
         end else begin
             a_in_a = dk_m3;
             a_in_b = g;
         end
-        if (phase_word == PH_B1) begin
+        if (select_b1) begin
             b_in_a = weight;
             b_in_b = x_line[0];
-        end else if (phase_word == PH_B2) begin
+        end else if (select_b2) begin
             b_in_a = t3_m3;
             b_in_b = g;
         end else begin
@@ -267,7 +283,7 @@ module qr_vector #(
     assign cx            = cx_word;
     assign d_written     = valid[T_REC];
     assign d_slot        = slot[T_REC];
-    assign d_pivot       = pivot[T_REC];
+    assign d_count       = count_rec;
     assign done          = valid[T_END];
     assign done_slot     = slot[T_END];
     assign done_sbar     = sbar_line[T_END];
