@@ -113,11 +113,11 @@ Out-of-context timing on grade 8 with the committed synthesis recipe (no
 wide LUTs, sync resets folded), from `runs/ooc-grade8-4` (b91d68c), seeds 1
 to 3 where three are given. The track engine's row is from `runs/eng-timing-1`
 (c5fbf71), the adder's rows from `runs/fp36-area-1` (e6c733c), the
-covariance unit's from `runs/cov-area-2` (2c2e4fe), the HyperRAM unit's from
+covariance unit's from `runs/cov-area-3` (9b84aae), the QR array's from
+`runs/qr-timing-2` (73ab204), the HyperRAM unit's from
 `runs/hram-timing-1` (ea711ec) and the track store's from
-`runs/track-timing-1` (2e35728). The rows of
-`runs/ooc-grade8-4` predate the smaller adder, which the QR array, the
-projection and the IMU unit contain.
+`runs/track-timing-1` (2e35728). The rows of `runs/ooc-grade8-4` predate
+the smaller adder, which the projection and the IMU unit contain.
 
 | Unit | Logic cells | LUT4 | FF | EBR | MULT18X18D | Target MHz | Achieved MHz |
 |---|---|---|---|---|---|---|---|
@@ -131,8 +131,8 @@ projection and the IMU unit contain.
 | null_proj | 4,424 | 4,278 | 3,738 | 8 | 8 | 120.00 | 125.28, 123.75, 126.25 |
 | track_engine | 3,141 | 3,059 | 2,515 | 13 | 4 | 120.00 | 121.24, 122.47, 125.19 |
 | core_log | 1,549 | 1,499 | 585 | 5 | 0 | 120.00 | 125.85 |
-| cov_unit | 15,887 | 15,233 | 15,194 | 69 | 24 | 120.00 | 116.62, 105.33, 105.46 (missed) |
-| qr_array, 10 lanes | 27,599 | 26,433 | 26,032 | 40 | 48 | 120.00 | 103.67, 97.55, 105.13 (missed) |
+| cov_unit | 15,079 | 14,521 | 12,865 | 69 | 24 | 120.00 | 108.25, 113.38, 110.86 (missed) |
+| qr_array, 10 lanes | 24,775 | 23,777 | 26,132 | 40 | 48 | 120.00 | 123.44, 122.17, 118.55 (missed on 1) |
 | fp36_add | 484 | 470 | 383 | 0 | 0 | 120.00 | 171.67, 167.45, 164.96 |
 | fp36_sub | 486 | 472 | 383 | 0 | 0 | 120.00 | 166.86, 167.48, 162.97 |
 | fp36_mul | 343 | 313 | 430 | 0 | 4 | 120.00 | 168.86 |
@@ -141,20 +141,22 @@ projection and the IMU unit contain.
 | fp36_recip_iter | 189 | 175 | 178 | 0 | 0 | 120.00 | 159.01 |
 | fp36_coef | 104 | 98 | 65 | 0 | 0 | 120.00 | 210.88 |
 
-Every unit still runs above its own clock. Most of the loss against the
-earlier recipe comes from leaving out wide LUTs: the QR array reaches
-122.64 MHz on seed 1 with wide LUTs and folded resets (same record).
+Every unit still runs above its own clock.
 
 Full-load cycle counts measured in simulation of the units alone: QR array
 at 10 lanes 1,495,429 cycles for 2,784 dense rows (16.62 ms at 90 MHz,
-1,187,596 at 12 lanes), covariance update at m = 96 about 434,484 cycles
-(4.83 ms), a 16-observation track in a track engine 11,904 cycles. Through
+1,187,596 at 12 lanes), covariance update at m = 96 about 435,898 cycles
+(4.84 ms), a 16-observation track in a track engine 11,904 cycles. Through
 the connected core in real time, six full-load frames (96 tracks of 16
 observations, batches 10 ms after their frame events) applied their updates
 27.05 to 31.38 ms after the frame event, within the 33.3 ms deadline, with
 the QR array taking 12.47 to 16.83 ms for 2,784 rows and the worst pose 371
 cycles against the 400 of its budget (`runs/full-load-2`, b393eaf). With 12
-lanes the same frames took 24.81 to 27.96 ms (`runs/full-load-1`).
+lanes the same frames took 24.81 to 27.96 ms (`runs/full-load-1`). Since
+then the QR array's vectoring search has made its full-load frames up to
+0.1 % longer, with the worst frame still at 31.38 ms (`runs/qr-timing-2`,
+without the covariance change), and the covariance unit's iterative
+reciprocal adds 1,429 cycles (16 µs) to each update (`runs/cov-area-3`).
 
 ## Known issues
 
@@ -187,18 +189,19 @@ Missed targets
    placed. Until then no clock of the whole design, no crossing of the core
    and no floorplan has been checked by a tool, and the release runs that
    need a bitstream cannot run.
-3. Covariance unit out-of-context frequency: 116.62, 105.33 and 105.46 MHz
-   on seeds 1 to 3 against the 120 MHz target (`runs/cov-area-2`), limited
-   by its sequencer (group, sweep or v counter into the issue and copy
-   address registers).
-4. QR array out-of-context frequency at 10 lanes: 103.67, 97.55 and 105.13
-   MHz on seeds 1 to 3 against 120 (`runs/ooc-grade8-4`), through the group
-   decode of the next pivot, the frame clear of the pivot flags and the
-   oldest-slot chain. The loss against 122.70 MHz with the earlier recipe
-   comes mostly from mapping without wide LUTs, which routes better in the
-   whole design (same record and `runs/pnr-grade8-4`). A pipelined vectoring
-   arbiter was measured and left out for its 1,635 logic cells
-   (`runs/ooc-grade8-3`).
+3. Covariance unit out-of-context frequency: 108.25, 113.38 and 110.86 MHz
+   on seeds 1 to 3 against the 120 MHz target (`runs/cov-area-3`), limited
+   by its sequencer. The worst paths have 6 to 8 ns of routing in 9 to 10
+   ns, and 29 sequencer register groups are nine LUT levels deep. Replacing
+   the loop-end compares by registers and making the phase one-hot left
+   them nine levels deep in trial netlists, so the sequencer must decode
+   each step a cycle ahead, which has not been tried. Seeds of one netlist
+   differ by up to 17 MHz.
+4. QR array out-of-context frequency at 10 lanes: 123.44, 122.17 and 118.55
+   MHz on seeds 1 to 3 against 120 (`runs/qr-timing-2`). Seed 3 misses only
+   on the factor read port (8.44 ns, 4.26 ns of it the block RAM's output
+   delay), whose two-cycle latency the port fixes. The next endpoints, at
+   about 123 MHz, are the rounding stage of `fp36_rmul`.
 5. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
