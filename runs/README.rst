@@ -13,7 +13,8 @@ After ``make pnr`` the figures of all four seeds are copied with::
 
     make record RUN=grade8-core-closure
 
-which writes ``runs/NAME/summary.txt`` and ``runs/NAME/placement.png``. The
+which writes ``runs/NAME/summary.txt``, ``runs/NAME/placement.png`` and
+``runs/NAME/wire-demand.txt``. The
 summary holds the commit the run came from (with a note when the checkout had
 local changes), the side-by-side seed table, each seed's utilisation, clock,
 hold, crossing and worst-path report, and the colour legend of the picture.
@@ -21,7 +22,10 @@ The picture shows every placed cell of the committed seed as one square a
 tile, coloured by the first level of its instance name (``qr``, ``cov`` and so
 on), so a floorplan region that moved between two records can be seen at a
 glance. It is a palette PNG of about 500 x 400 pixels and must stay under
-100 kB, which ``flow/record.py`` checks.
+100 kB, which ``flow/record.py`` checks. The wire demand is the
+half-perimeter length of every net of the committed seed's placement, summed
+by the unit that drives it and by fanout, so a record of a congested run
+shows which units ask for the most routing.
 
 A run record holds nothing that the tools did not print. When a figure is
 needed that the summary does not carry, the command that produced it goes
