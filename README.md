@@ -70,7 +70,7 @@ record names its own commit.
 | HyperRAM controller, log writer, dump | RTL, 1,200 checks pass | `make tb-hram` |
 | fp36 primitives | RTL, 400,000 vectors pass, 20,000 through the synthesized adder and reciprocal | `make tb-fp36`, `make tb-fp36-netlist` |
 | QR Givens array, 10 lanes | RTL, 74,512 checks pass, also at 11, 12 and 14 lanes | `make tb-qr`, `LANES=n tb/qr_array/run.sh` |
-| Covariance unit, 6 lanes, column map σ, `update_dmin` port | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-area-1`, `runs/cov-timing-1` |
+| Covariance unit, 6 lanes, column map σ, `update_dmin` port | RTL, 105,926 checks pass | `make tb-cov`, `runs/cov-area-3`, `runs/cov-timing-1` |
 | Null-space projection | RTL, 12 cases pass | `make tb-proj` |
 | Track store, 256 slots | RTL, 72 cases pass | `make tb-track` |
 | Track engine (triangulation and builder rows), two instances | RTL, 51 cases pass | `make tb-eng` |
@@ -78,10 +78,10 @@ record names its own commit.
 | Core log-record source | RTL, 11 cases pass | `make tb-core-log` |
 | Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
 | Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 66 cases pass, 8 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
-| Whole-design synthesis and packing | fits: 69,888 logic cells and 67,357 LUT4 of 83,640, 64,378 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-4` (2c2e4fe), `runs/synth-whole-3` (a81fc97) |
-| Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71), `runs/hram-timing-1` (ea711ec), `runs/track-timing-1` (2e35728) |
+| Whole-design synthesis and packing | fits: 69,001 logic cells and 66,562 LUT4 of 83,640, 62,316 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-5` (73ab204), `runs/synth-whole-4` (2c2e4fe) |
+| Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71), `runs/hram-timing-1` (ea711ec), `runs/track-timing-1` (2e35728), `runs/cov-area-3` (9b84aae), `runs/qr-timing-2` (73ab204) |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
-| Place and route of the whole design | placed on 4 seeds, routing does not converge | `runs/pnr-grade8-4` (cca92a1) |
+| Place and route of the whole design | placed on 4 seeds with the static placer, routing does not converge | `runs/pnr-grade8-5` (e91d61e), `runs/pnr-grade8-4` (cca92a1) |
 | Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
@@ -149,14 +149,11 @@ at 10 lanes 1,495,429 cycles for 2,784 dense rows (16.62 ms at 90 MHz,
 (4.84 ms), a 16-observation track in a track engine 11,904 cycles. Through
 the connected core in real time, six full-load frames (96 tracks of 16
 observations, batches 10 ms after their frame events) applied their updates
-27.05 to 31.38 ms after the frame event, within the 33.3 ms deadline, with
-the QR array taking 12.47 to 16.83 ms for 2,784 rows and the worst pose 371
-cycles against the 400 of its budget (`runs/full-load-2`, b393eaf). With 12
-lanes the same frames took 24.81 to 27.96 ms (`runs/full-load-1`). Since
-then the QR array's vectoring search has made its full-load frames up to
-0.1 % longer, with the worst frame still at 31.38 ms (`runs/qr-timing-2`,
-without the covariance change), and the covariance unit's iterative
-reciprocal adds 1,429 cycles (16 µs) to each update (`runs/cov-area-3`).
+27.07 to 31.39 ms after the frame event, within the 33.3 ms deadline, with
+the QR array taking 12.48 to 16.83 ms for 2,784 rows and the worst pose 371
+cycles against the 400 of its budget (`runs/full-load-3`, 73ab204). With 12
+lanes and the earlier QR and covariance units the same frames took 24.81 to
+27.96 ms (`runs/full-load-1`).
 
 ## Known issues
 
@@ -167,28 +164,33 @@ Missed targets
 
 1. The QR array has 10 pair lanes instead of the plan's 12 (review row 22),
    because with 12 the filter needed 92,763 logic cells of 83,640
-   (`runs/synth-whole-1`). The worst full-load frame now lands 31.38 ms after
+   (`runs/synth-whole-1`). The worst full-load frame now lands 31.39 ms after
    its frame event, 1.9 ms inside the deadline, against 27.96 ms with 12
-   lanes (`runs/full-load-2`). The design packs to 83.6 % of the logic cells
-   and 97.6 % of the block RAMs (`runs/synth-whole-4`).
-2. The whole design places but does not route (`runs/pnr-grade8-4`, cca92a1).
-   With the sync resets folded into the LUTs (`runs/synth-whole-3`), the
-   HeAP placer reaches a legal placement on all four seeds, but router2's
-   congestion does not converge: the overused wires fall for four
-   iterations to between 74,965 and 86,012 and then rise again on every
-   seed, to between 94,053 and 116,826 when the seeds stop at their
-   100-minute limit. The overuse is spread over the whole device and over
-   every kind of general wire, with no hot spot, so the device runs out of
-   routing as a whole. router1 had routed a fifth of the arcs after 38
-   minutes, and a netlist at 85 % of the logic cells behaved like the one
-   at 91 %. The placer's own estimate of the core clock is 40 to 42 MHz
-   against 90. The requirements' estimate for the whole engine is 53,900
-   LUTs (64 %), and the covariance unit and the QR array account for most
-   of the excess. The design must shrink well below 85 % before it can
-   route. It is now at 83.6 % (`runs/synth-whole-4`, 2c2e4fe), not yet
-   placed. Until then no clock of the whole design, no crossing of the core
-   and no floorplan has been checked by a tool, and the release runs that
-   need a bitstream cannot run.
+   lanes (`runs/full-load-3`, `runs/full-load-1`). The design packs to 82.5 %
+   of the logic cells and 97.6 % of the block RAMs (`runs/synth-whole-5`).
+2. The whole design does not route, after three different attempts. The
+   static placer found no legal placement while the sync resets stayed on
+   the flip-flops (`runs/pnr-grade8-3`). With the resets folded into the
+   LUTs, HeAP placed the design and router2 did not converge, the overused
+   wires falling to 74,965 at best and then rising on every seed
+   (`runs/pnr-grade8-4`, cca92a1). The static placer leaves 11 % less wire,
+   and on its placement router2 came down to 42,088 overused wires at best
+   (seed 4), then rose again on every seed (`runs/pnr-grade8-5`, e91d61e,
+   83.7 % of the logic cells). router1 on the same placement left 245,337
+   of 319,056 arcs unrouted after 47 minutes, a count flat for its last 27.
+   A probe netlist with one projection and track engine path deleted, at
+   75 % of the logic cells, stalled at 16,089 overused wires with router2
+   and at 41,308 unrouted arcs with router1. There the covariance unit's
+   nets hold 55 % of the remaining overuse against 31 % of the wire length,
+   spread over the memory crossbars between its six lanes and its workspace
+   and bank blocks, and the overuse is densest in the tile rows beside the
+   block RAM rows, of whose 208 blocks the design uses 203 against the
+   plan's 130. The placer's estimate of the core clock is about 50 MHz
+   against 90. The covariance unit's memory organisation must change, the
+   block RAM use come down and the design shrink further (82.5 % now,
+   `runs/synth-whole-5`) before it can route. Until then no clock of the
+   whole design, no crossing of the core and no floorplan has been checked
+   by a tool, and the release runs that need a bitstream cannot run.
 3. Covariance unit out-of-context frequency: 108.25, 113.38 and 110.86 MHz
    on seeds 1 to 3 against the 120 MHz target (`runs/cov-area-3`), limited
    by its sequencer. The worst paths have 6 to 8 ns of routing in 9 to 10
