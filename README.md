@@ -81,7 +81,7 @@ record names its own commit.
 | Whole-design synthesis and packing | fits: 69,001 logic cells and 66,562 LUT4 of 83,640, 62,316 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-5` (73ab204), `runs/synth-whole-4` (2c2e4fe) |
 | Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71), `runs/hram-timing-1` (ea711ec), `runs/track-timing-1` (2e35728), `runs/cov-area-3` (9b84aae), `runs/qr-timing-2` (73ab204) |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
-| Place and route of the whole design | placed on 4 seeds with the static placer, routing does not converge | `runs/pnr-grade8-5` (e91d61e), `runs/pnr-grade8-4` (cca92a1) |
+| Place and route of the whole design | placed on 4 seeds with the static placer, routing does not converge | `runs/pnr-grade8-6` (73ab204), `runs/pnr-grade8-5` (e91d61e) |
 | Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
@@ -176,8 +176,10 @@ Missed targets
    (`runs/pnr-grade8-4`, cca92a1). The static placer leaves 11 % less wire,
    and on its placement router2 came down to 42,088 overused wires at best
    (seed 4), then rose again on every seed (`runs/pnr-grade8-5`, e91d61e,
-   83.7 % of the logic cells). router1 on the same placement left 245,337
-   of 319,056 arcs unrouted after 47 minutes, a count flat for its last 27.
+   83.7 % of the logic cells), and the netlist at 82.5 % did the same
+   (43,260 at best, `runs/pnr-grade8-6`, 73ab204). router1 on the
+   placement of e91d61e, seed 2, left 245,337 of 319,056 arcs unrouted
+   after 47 minutes, a count flat for its last 27.
    A probe netlist with one projection and track engine path deleted, at
    75 % of the logic cells, stalled at 16,089 overused wires with router2
    and at 41,308 unrouted arcs with router1. There the covariance unit's
