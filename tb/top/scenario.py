@@ -30,25 +30,52 @@ BODY_RATE = np.array([0.3, 1.5, -0.8])
 ACCELERATION = np.array([6.0, -4.0, 2.0])
 
 # Tracks: slots, generation, first landmark, cameras, motion frames observed,
-# and the batch (motion frame, delay after the strobe in frame periods or ns,
-# corrupted, entries as (slot, generation))
+# whether the host corrupts their CRC, and the batch (motion frame, delay
+# after the strobe in frame periods or ns or the scaled gap behind the batch
+# before, corrupted, entries as (slot, generation))
 TRACKS = [
     dict(slots=[40, 41, 42, 43], generation=1, landmark=0, frames=[0, 1, 2]),
     dict(slots=[50, 51, 52, 53], generation=1, landmark=4, frames=[4, 5, 6]),
     dict(slots=[50, 51, 52], generation=2, landmark=8, frames=[7, 8, 9]),
     dict(slots=[60, 61, 62, 63], generation=1, landmark=11, frames=[10, 11, 12]),
     dict(slots=[80, 81, 82, 83], generation=1, landmark=4, frames=[14, 15, 17]),
+    dict(slots=[90, 91], generation=1, landmark=6, frames=[17, 18, 19, 20]),
+    dict(slots=[94, 95], generation=1, landmark=12, frames=[18, 19, 20]),
+    dict(slots=[17], generation=1, landmark=2, frames=[2]),
+] + [
+    dict(slots=[17], generation=1 + n, landmark=2, frames=[2 + n], corrupt=True) for n in range(1, 16)
+] + [
+    dict(slots=[17], generation=17, landmark=9, frames=[18, 19, 20, 21, 22, 23, 24]),
+    dict(slots=[20, 21, 22], generation=1, landmark=0, frames=[19, 20, 21]),
+    dict(slots=[30, 31], generation=1, landmark=14, frames=[20, 21, 22]),
+    dict(slots=[20, 21, 22], generation=2, landmark=3, frames=[22, 23, 24]),
 ]
+
+# Timing of the review cases, scaled with the frame period as the late
+# limit is (33.3 ms to 1 ms): the batch of motion frame 21 at strobe + 29 ms,
+# the strobe of frame 22 right behind it, and the batch of frame 22 0.5 ms
+# (15 us) after the batch of frame 21.
+LATE_FRAMES = 29.0 / 33.3
+BATCH_GAP_NS = 500_000 / 33.3
+EARLY_FRAME = 22
+EARLY_STROBE_NS = 4_000
+EARLY_OBSERVATION_NS = 4_000
 BATCHES = [
     dict(frame=2, delay_ns=250_000, corrupt=False, entries=[(40, 1), (41, 1), (42, 1), (43, 1)]),
     dict(frame=6, delay_ns=250_000, corrupt=True, entries=[(50, 1), (51, 1), (52, 1), (53, 1)]),
     dict(frame=9, delay_ns=250_000, corrupt=False, entries=[(50, 2), (51, 2), (52, 2), (53, 2)]),
     dict(frame=12, delay_frames=0.8, corrupt=False, entries=[(60, 1), (61, 1), (62, 1), (63, 1)]),
     dict(frame=17, delay_frames=0.8, corrupt=False, entries=[(80, 1), (81, 1), (82, 1), (83, 1)]),
+    dict(frame=20, delay_ns=250_000, corrupt=False, entries=[(90, 1), (91, 1), (94, 1), (95, 1)]),
+    dict(frame=21, delay_frames=LATE_FRAMES, corrupt=False, entries=[(20, 1), (21, 1), (22, 1)]),
+    dict(frame=22, delay_gap=True, corrupt=False, entries=[(30, 1), (31, 1)]),
+    dict(frame=24, delay_ns=250_000, corrupt=False, entries=[(20, 2), (21, 2), (22, 2), (17, 17)]),
 ]
-MOTION_FRAMES = 19
+MOTION_FRAMES = 27
 STROBE_AFTER_DRDY = {1, 2}      # motion frames whose strobes come 1 us after a data-ready edge
 DEFAULT_OFFSET_NS = 124_000
+# later strobes in idle times of the IMU unit, so that the frame before is open
+LATE_OFFSET_NS = {23: 400_000, 24: 650_000, 26: 650_000}
 
 
 def rotation(angle_vector):
@@ -95,8 +122,15 @@ def generate(out, seed, drdy_ns, frame_ns):
     words.append(imu_word(REST_TEMPERATURE, [0, 0, 0], rest))
     (out / "imu.hex").write_text("".join("%028x\n" % w for w in words))
 
-    offsets = [0 if j in STROBE_AFTER_DRDY else DEFAULT_OFFSET_NS for j in range(MOTION_FRAMES)]
-    (out / "offsets.hex").write_text("".join("%08x\n" % o for o in offsets))
+    # the strobe of the early frame comes 4 us after the late batch of the
+    # frame before, and its observations 4 us after its strobe
+    late_batch_ns = DEFAULT_OFFSET_NS + LATE_FRAMES * frame_ns
+    offsets = [0 if j in STROBE_AFTER_DRDY else LATE_OFFSET_NS.get(j, DEFAULT_OFFSET_NS)
+               for j in range(MOTION_FRAMES)]
+    offsets[EARLY_FRAME] = int(round(late_batch_ns - frame_ns + EARLY_STROBE_NS))
+    (out / "offsets.hex").write_text("".join("%08x\n" % (o & 0xFFFFFFFF) for o in offsets))
+    early = [EARLY_OBSERVATION_NS if j == EARLY_FRAME else 0 for j in range(MOTION_FRAMES)]
+    (out / "early.hex").write_text("".join("%08x\n" % o for o in early))
 
     # landmarks 1.5 to 3 m in front of cameras 0 and 1 at the motion start
     rig_rotation, rig_position = trajectory.camera_rig()
@@ -121,13 +155,17 @@ def generate(out, seed, drdy_ns, frame_ns):
                 p_wc = p_wb + r_wb @ rig_position[camera]
                 x = r_wc.T @ (landmark - p_wc)
                 u, v = core_vectors.fixed(x[0] / x[2]), core_vectors.fixed(x[1] / x[2])
-                observations.append((slot << 72) | (track["generation"] << 64) | (j << 56) | (camera << 48)
+                observations.append((int(track.get("corrupt", False)) << 87)
+                                    | (slot << 72) | (track["generation"] << 64) | (j << 56) | (camera << 48)
                                     | (u << 24) | v)
     (out / "observations.hex").write_text("".join("%022x\n" % w for w in observations))
 
     batch_words = []
     for batch in BATCHES:
-        delay = batch.get("delay_ns", int(batch.get("delay_frames", 0) * frame_ns))
+        if batch.get("delay_gap"):
+            delay = int(round(BATCH_GAP_NS - EARLY_STROBE_NS))
+        else:
+            delay = int(round(batch.get("delay_ns", batch.get("delay_frames", 0) * frame_ns)))
         batch_words.append((batch["frame"] << 24) | (int(batch["corrupt"]) << 16) | len(batch["entries"]))
         batch_words.append(delay)
         batch_words += [(slot << 16) | (generation << 8) for slot, generation in batch["entries"]]
@@ -275,7 +313,7 @@ class Checker:
                        for i in range(payload[1])]
             late = frame in self.frame_stamps and \
                 (stamp - self.frame_stamps[frame]) * TICK_NS >= LATE_LIMIT_CYCLES * CORE_NS
-            if model.processing is not None:
+            if model.processing is not None and event[2] not in self.queued_sends:
                 model.complete()
             model.batch(frame, entries, late)
             if model.processing is not None and self.injection_of.get(event[2]) is None:
@@ -319,14 +357,27 @@ class Checker:
         # The poses show where an update's correction went in: the first pose
         # after the batch with the injection flag. A batch without one is
         # completed at once, which gives the same state as a rejected update.
-        sends = sorted(t for t, corrupt, _ in run.batches if not corrupt)
+        # A batch of the next frame that comes before that pose waits in the
+        # second buffer, and the flagged poses go to the two batches in turn.
+        sends = sorted((t, payload[0]) for t, corrupt, payload in run.batches if not corrupt)
         self.injection_of = {}
-        for index, send in enumerate(sends):
-            following = sends[index + 1] if index + 1 < len(sends) else float("inf")
+        self.queued_sends = set()
+        outstanding = []
+        for index, (send, frame) in enumerate(sends):
+            following = sends[index + 1][0] if index + 1 < len(sends) else float("inf")
+            if outstanding and not (len(outstanding) == 1 and frame == (outstanding[0][1] + 1) % 256):
+                outstanding = []
+            if outstanding:
+                self.queued_sends.add(send)
+            outstanding.append((send, frame))
             flagged = [n for n in sorted(run.poses) if n in run.drdy and send < run.drdy[n][0] < following
                        and run.poses[n][9] & 0x04]
-            self.injection_of[send] = flagged[0] if flagged else None
-        injection = None
+            for earlier, _ in outstanding:
+                self.injection_of[earlier] = None
+            for (earlier, _), n in zip(list(outstanding), flagged):
+                self.injection_of[earlier] = n
+                outstanding.pop(0)
+        injections = []
 
         # A frame event between the last sample before the injection and the
         # injection's own sample may come before or after the correction, which
@@ -351,10 +402,13 @@ class Checker:
                 load = first_after[reset_stamps[segment]]
                 started = False
                 branch = None
+                injections = []
                 segment += 1
             kind = event[0]
             if kind == "batch":
-                injection = self.injection_of.get(event[2])
+                own = self.injection_of.get(event[2])
+                injections = injections + [own] if event[2] in self.queued_sends else [own]
+            injection = injections[0] if injections else None
             if kind != "sample":
                 if not started and kind in ("report", "frame"):
                     continue
@@ -377,6 +431,7 @@ class Checker:
             rtl = run.poses.get(n)
             chosen_reports = deferred
             if model.processing is not None and n == injection:
+                injections.pop(0)
                 model.complete()
                 expected = self.sample_pose(model, n, stamp, data)
                 if branch is not None and rtl is not None and \

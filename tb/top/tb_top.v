@@ -134,6 +134,7 @@ module tb_top;
     reg  [7:0] host_byte = 8'hC5;
     reg  [7:0] host_sequence = 8'd0;
     integer    host_frames_sent = 0;
+    integer    host_frames_corrupted = 0;
 
     initial begin : host_transmit
         real    edge_time;
@@ -221,6 +222,7 @@ module tb_top;
             host_tail = host_tail + 11 + length;
             host_sequence = host_sequence + 8'd1;
             host_frames_sent = host_frames_sent + 1;
+            if (corrupt) host_frames_corrupted = host_frames_corrupted + 1;
         end
     endtask
 
@@ -294,6 +296,9 @@ module tb_top;
     integer    poses_injected = 0;
     integer    poses_late = 0;
     integer    injected_sample = 0;
+    integer    injection_sample [0:63];
+    reg  [7:0] injection_applied [0:63];
+    reg        injection_late [0:63];
     reg [15:0] last_pose_number = 16'd0;
     reg        have_pose = 1'b0;
     integer    pose_seen [0:4095];
@@ -331,6 +336,7 @@ module tb_top;
     real       strobe_time [0:4095];
     reg  [3:0] group_duplicates [0:1023];
     integer    strobe_groups = 0;
+    integer    strobe_started = -1;
 
     function [47:0] payload_stamp(input integer first);
         payload_stamp = {parse_payload[first], parse_payload[first + 1], parse_payload[first + 2],
@@ -395,6 +401,9 @@ module tb_top;
                          number, drdy_edges);
             end
             if (flags[2]) begin
+                injection_sample[poses_injected % 64] = number;
+                injection_applied[poses_injected % 64] = parse_payload[10];
+                injection_late[poses_injected % 64] = flags[3];
                 poses_injected = poses_injected + 1;
                 injected_sample = number;
             end
@@ -798,6 +807,7 @@ module tb_top;
                 #(grid * 1.0 * frame_period_ns + offset - $realtime);
             if (strobe_enable) begin
                 group = strobe_groups % 1024;
+                strobe_started = strobe_groups;
                 for (camera = 0; camera < 4; camera = camera + 1) begin
                     strobe_time[4 * group + camera] = $realtime;
                     cam_strobe[camera] = 1'b1;
@@ -833,6 +843,9 @@ module tb_top;
     reg  [31:0] batch_word [0:1023];
     integer     batches_sent = 0;
     real        batch_sent_time [0:63];
+    integer     batch_end_index [0:63];
+    integer     observation_end_index [0:255];
+    integer     observation_delay_ns [0:255];
     integer     batch_sent_frame [0:63];
     integer     batch_sent_corrupt [0:63];
 
@@ -843,24 +856,39 @@ module tb_top;
         integer entry;
         integer count;
         integer end_index;
+        integer last_end;
         real    send_time;
         relative = 0;
         forever begin
-            while (motion_group < 0 || relative >= motion_frames || last_announced_group < motion_group + relative)
-                #1000.0;
+            // a frame with an observation delay is not announced first: its
+            // observations go out that long after its first strobe
+            while (motion_group < 0 || relative >= motion_frames
+                   || (observation_delay_ns[relative] == 0 && last_announced_group < motion_group + relative)
+                   || (observation_delay_ns[relative] != 0 && strobe_started < motion_group + relative))
+                #(observation_delay_ns[relative % 256] != 0 ? 100.0 : 1000.0);
             group = motion_group + relative;
+            if (observation_delay_ns[relative] != 0) begin
+                send_time = strobe_time[4 * (group % 1024)] + observation_delay_ns[relative];
+                if (send_time > $realtime) #(send_time - $realtime);
+            end
+            last_end = -1;
             for (index = 0; index < 1024 && observation_word[index] !== {88{1'b1}}; index = index + 1)
                 if (observation_word[index][63:56] == relative) begin
+                    // bit 87 marks an observation sent with a corrupted CRC
                     for (entry = 0; entry < 11; entry = entry + 1)
                         frame_payload[entry] = observation_word[index][87 - 8 * entry -: 8];
+                    frame_payload[0][7] = 1'b0;
                     frame_payload[3] = group % 256;
-                    host_send(8'h01, 11, 1'b0, end_index);
+                    host_send(8'h01, 11, observation_word[index][87], end_index);
+                    if (!observation_word[index][87]) last_end = end_index;
                     if (record_fd != 0)
-                        $fdisplay(record_fd, "obs %0.3f %h%h%h%h%h%h%h%h%h%h%h", $realtime, frame_payload[0],
+                        $fdisplay(record_fd, "%0s %0.3f %h%h%h%h%h%h%h%h%h%h%h",
+                                  observation_word[index][87] ? "badobs" : "obs", $realtime, frame_payload[0],
                                   frame_payload[1], frame_payload[2], frame_payload[3], frame_payload[4],
                                   frame_payload[5], frame_payload[6], frame_payload[7], frame_payload[8],
                                   frame_payload[9], frame_payload[10]);
                 end
+            observation_end_index[relative] = last_end;
             index = 0;
             while (batch_word[index] !== 32'hFFFF_FFFF && index < 1000) begin
                 count = batch_word[index][15:0];
@@ -876,6 +904,7 @@ module tb_top;
                     end
                     host_send(8'h02, 2 + 3 * count, batch_word[index][16 +: 8] != 0, end_index);
                     batch_sent_time[batches_sent % 64] = $realtime;
+                    batch_end_index[batches_sent % 64] = end_index;
                     batch_sent_frame[batches_sent % 64] = group;
                     batch_sent_corrupt[batches_sent % 64] = batch_word[index][16 +: 8] != 0;
                     batches_sent = batches_sent + 1;
@@ -901,6 +930,10 @@ module tb_top;
             batch_word[index] = 32'hFFFF_FFFF;
         end
         for (index = 0; index < 5; index = index + 1) sizes[index] = 36'd0;
+        for (index = 0; index < 256; index = index + 1) begin
+            observation_delay_ns[index] = 0;
+            observation_end_index[index] = -1;
+        end
         if ($value$plusargs("stimulus=%s", stimulus_path)) begin
             $readmemh({stimulus_path, "/sizes.hex"}, sizes);
             imu_table_size = sizes[0];
@@ -909,6 +942,7 @@ module tb_top;
             imu_rest = imu_table[imu_table_size];
             motion_weight = sizes[4];
             $readmemh({stimulus_path, "/offsets.hex"}, group_offset_ns);
+            $readmemh({stimulus_path, "/early.hex"}, observation_delay_ns);
             if (sizes[2] != 0) $readmemh({stimulus_path, "/observations.hex"}, observation_word);
             if (sizes[3] != 0) $readmemh({stimulus_path, "/batches.hex"}, batch_word);
         end

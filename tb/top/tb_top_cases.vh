@@ -12,6 +12,7 @@
     localparam [15:0] RX_LOCK_LOSSES = 16'h0118;
     localparam [15:0] TX_FRAMES = 16'h0124;
     localparam [15:0] TX_ABORTS = 16'h0128;
+    localparam [15:0] OBS_NOT_LIVE = 16'h012C;
     localparam [15:0] BATCHES_MISSED = 16'h0130;
     localparam [15:0] LATE_UPDATES = 16'h0134;
     localparam [15:0] ENTRIES_DROPPED = 16'h0140;
@@ -330,6 +331,31 @@
     // right after it, a batch lost to a CRC error and its slots reused, a
     // late batch whose update overlaps the next frame's sync, and log dumps
 
+    // end of a host frame on the line, from its last byte, once it has gone out
+    function real host_end(input integer end_index);
+        host_end = end_index >= 0 && host_head > end_index ? host_byte_time[end_index % 65536] + 10.0 : 1.0e18;
+    endfunction
+
+    task wait_on_line(input integer end_index);
+        while (end_index >= 0 && host_head <= end_index) #10.0;
+    endtask
+
+    // A correction went in after the record of the sample before the first
+    // flagged pose, because that sample's pose went out without the flag. A
+    // host message whose last byte is 2 us ahead of that record was taken by
+    // the core before the update ended.
+    function real injection_after(input integer injection);
+        injection_after = drdy_time[(injection_sample[injection % 64] - 1) % 4096] + 14500.0;
+    endfunction
+
+    task wait_injections(input integer count, input real limit_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (poses_injected < count && $realtime < start + limit_ns) #1000.0;
+        end
+    endtask
+
     task motion_cases;
         integer    first_period;
         integer    injected_before;
@@ -343,8 +369,16 @@
         reg [31:0] missed_before;
         reg [31:0] dropped_before;
         reg [31:0] late_count_before;
+        reg [31:0] not_live_before;
+        integer    corrupted_before;
         real       injection_time;
+        integer    earlier;
+        integer    group;
+        real       gap;
+        real       bound;
         begin
+            register_read(OBS_NOT_LIVE, not_live_before);
+
             // the short baselines of CI need a small pixel noise (PIXEL_WEIGHT
             // is 1/sigma squared), set before the motion frames
             register_write(PIXEL_WEIGHT, motion_weight[31:0]);
@@ -404,12 +438,16 @@
             // batch of motion frame 6 dropped for its CRC, its slots restarted
             // with a new generation in frames 7 to 9 except slot 53, whose
             // stale entry in the batch of frame 9 is dropped and counted
+            // the corrupted observations of slot 17 count as well
+            corrupted_before = host_frames_corrupted;
             register_read(RX_CRC_ERRORS, crc_before);
             register_read(ENTRIES_DROPPED, dropped_before);
             injected_before = poses_injected;
             wait_batches(2, 6000000.0);
             #20000.0;
-            expect_read(RX_CRC_ERRORS, crc_before + 1, "RX_CRC_ERRORS after the corrupted batch");
+            $display("  %0d corrupted host frames since the count was read", host_frames_corrupted - corrupted_before);
+            expect_read(RX_CRC_ERRORS, crc_before + host_frames_corrupted - corrupted_before,
+                        "RX_CRC_ERRORS after the corrupted frames");
             register_read(BATCHES_MISSED, missed_before);
             while (strobe_groups <= batch_sent_frame[1] + 1) #1000.0;
             #100000.0;
@@ -520,6 +558,111 @@
             check(value === 32'h0000_0009, text);
             check(sequence_restarts == restarts_before, "tx sequence restarted");
             end_case("late_batch_after_relock");
+
+            // Observations of motion frame 18, of two tracks continued from
+            // frame 17 and two new ones, go out while the late update of frame
+            // 17 still runs, and all four are batched with frame 20
+            earlier = poses_injected - 1;
+            group = motion_group + 18;
+            wait_on_line(observation_end_index[18]);
+            time_mark = host_end(observation_end_index[18]);
+            bound = injection_after(earlier);
+            if (time_mark > 1.0e17) $display("  the observations of frame %0d have not gone out", motion_group + 18);
+            $sformat(text, "observations of frame %0d on the line by %0.3f us, update of frame %0d in after %0.3f us",
+                     group, time_mark / 1000.0, injection_applied[earlier % 64], bound / 1000.0);
+            $display("  %0s", text);
+            check(injection_applied[earlier % 64] == (group - 1) % 256 && time_mark + 2000.0 < bound, text);
+            register_read(ENTRIES_DROPPED, dropped_before);
+            injected_before = poses_injected;
+            late_before = poses_late;
+            wait_batches(6, 3000000.0);
+            wait_injection(injected_before, 1500000.0);
+            $sformat(text, "update of frame %0d: %0d injection and %0d late flags, last applied %0d",
+                     batch_sent_frame[5], poses_injected - injected_before, poses_late - late_before,
+                     last_applied_frame);
+            $display("  %0s", text);
+            check(poses_injected == injected_before + 1 && poses_late == late_before
+                  && batch_sent_frame[5] == group + 2 && last_applied_frame == (group + 2) % 256, text);
+            expect_read(OBS_NOT_LIVE, not_live_before, "OBS_NOT_LIVE over the motion frames");
+            expect_read(ENTRIES_DROPPED, dropped_before, "ENTRIES_DROPPED after the batch of frame 20");
+            end_case("late_batch_next_frame_observations");
+
+            // Batch of motion frame 21 at strobe + 29 ms scaled, the strobe of
+            // frame 22 right behind it, and the batch of frame 22 0.5 ms scaled
+            // (15 us) later, taken while the update of 21 runs. Slots 20 to 22
+            // of the batch of 21 are restarted in frame 22 and batched with 24.
+            register_read(LATE_UPDATES, late_count_before);
+            injected_before = poses_injected;
+            late_before = poses_late;
+            group = motion_group + 21;
+            wait_batches(8, 4000000.0);
+            wait_on_line(batch_end_index[7]);
+            time_mark = host_end(batch_end_index[6]);
+            gap = host_end(batch_end_index[7]) - time_mark;
+            $sformat(text, "batch of frame %0d on the line %0.3f us after the batch of frame %0d, strobe of frame %0d %0.3f us after it",
+                     batch_sent_frame[7], gap / 1000.0, batch_sent_frame[6], group + 1,
+                     (strobe_time[4 * ((group + 1) % 1024)] - time_mark) / 1000.0);
+            $display("  %0s", text);
+            check(batch_sent_frame[6] == group && batch_sent_frame[7] == group + 1 && gap > 14000.0 && gap < 16000.0
+                  && strobe_time[4 * ((group + 1) % 1024)] > time_mark
+                  && strobe_time[4 * ((group + 1) % 1024)] < time_mark + gap - 4000.0, text);
+            wait_injections(injected_before + 2, 3000000.0);
+            if (poses_injected >= injected_before + 1) begin
+                bound = injection_after(injected_before);
+                $sformat(text, "batch of frame %0d in by %0.3f us, update of frame %0d in after %0.3f us, applied %0d late %0b",
+                         group + 1, (time_mark + gap) / 1000.0, group, bound / 1000.0,
+                         injection_applied[injected_before % 64], injection_late[injected_before % 64]);
+                $display("  %0s", text);
+                check(injection_applied[injected_before % 64] == group % 256 && injection_late[injected_before % 64]
+                      && time_mark + gap + 2000.0 < bound, text);
+            end
+            $sformat(text, "%0d updates after the two batches, %0d late flags, last applied %0d", poses_injected - injected_before,
+                     poses_late - late_before, last_applied_frame);
+            $display("  %0s", text);
+            check(poses_injected == injected_before + 2 && poses_late == late_before + 1
+                  && injection_applied[(injected_before + 1) % 64] == (group + 1) % 256
+                  && !injection_late[(injected_before + 1) % 64], text);
+            expect_read(LATE_UPDATES, late_count_before + 1, "LATE_UPDATES after the batches of 21 and 22");
+
+            // slots 20 to 22 in their new generation and slot 17 in
+            // generation 17, batched with frame 24
+            register_read(ENTRIES_DROPPED, dropped_before);
+            injected_before = poses_injected;
+            wait_batches(9, 4000000.0);
+            wait_injection(injected_before, 1500000.0);
+            $sformat(text, "update of frame %0d: %0d injection flags, last applied %0d", batch_sent_frame[8],
+                     poses_injected - injected_before, last_applied_frame);
+            $display("  %0s", text);
+            check(poses_injected == injected_before + 1 && batch_sent_frame[8] == group + 3
+                  && last_applied_frame == (group + 3) % 256, text);
+            expect_read(ENTRIES_DROPPED, dropped_before, "ENTRIES_DROPPED after the batch of frame 24");
+            end_case("batches_0p5ms_apart");
+
+            // Slot 17 held generation 1 from motion frame 2, and generation 17
+            // came in frame 18 while the update of frame 17 ran. Frame 2 was
+            // still live then, so with a 4-bit generation the new track would
+            // have taken the old observation, which the model comparison of
+            // the update of frame 24 would show.
+            time_mark = host_end(observation_end_index[18]);
+            bound = injection_after(earlier);
+            if (time_mark > 1.0e17) $display("  the observations of frame %0d have not gone out", motion_group + 18);
+            $sformat(text, "slot 17 generation 17 on the line by %0.3f us, update of frame %0d in after %0.3f us",
+                     time_mark / 1000.0, injection_applied[earlier % 64], bound / 1000.0);
+            $display("  %0s", text);
+            check(injection_applied[earlier % 64] == (motion_group + 17) % 256 && time_mark + 2000.0 < bound, text);
+            expect_read(OBS_NOT_LIVE, not_live_before, "OBS_NOT_LIVE after the batch of frame 24");
+
+            // dump the log, so that the model check compares the snapshots of
+            // the updates of frames 17 to 24 as well
+            #300000.0;
+            status_before = log_status_messages;
+            register_write(CONTROL, 32'h0000_0300);
+            wait_log_status(status_before + 1, 4000000.0);
+            $sformat(text, "dump after the update of frame 24: %0d status messages, status %0d at offset %0d",
+                     log_status_messages - status_before, log_last_status, log_last_offset);
+            $display("  %0s", text);
+            check(log_status_messages == status_before + 1 && log_last_status == 8'd0, text);
+            end_case("generation_wrap");
         end
     endtask
 

@@ -77,7 +77,7 @@ record names its own commit.
 | IMU propagation | RTL, 28 cases pass, 5 known misses | `make tb-imu` |
 | Core log-record source | RTL, 11 cases pass | `make tb-core-log` |
 | Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
-| Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 66 cases pass, 8 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
+| Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 69 cases pass, 11 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
 | Whole-design synthesis and packing | fits: 69,001 logic cells and 66,562 LUT4 of 83,640, 62,316 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-5` (73ab204), `runs/synth-whole-4` (2c2e4fe) |
 | Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71), `runs/hram-timing-1` (ea711ec), `runs/track-timing-1` (2e35728), `runs/cov-area-3` (9b84aae), `runs/qr-timing-2` (73ab204) |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
@@ -232,14 +232,19 @@ Parts not built or not run
     RAMs, more than the 8,600 and 5 that the device has left (specification,
     frame budget).
 9. The release runs: the full-load frames run through the core
-    (`tb-core-full`, `runs/full-load-1` and `runs/full-load-2`) at 90 MHz
+    (`tb-core-full`, `runs/full-load-1` to `runs/full-load-3`) at 90 MHz
     only, not at 75 MHz and not through the link and control domain. The netlist smoke test, line
     coverage of 90 % and the four-state run of the whole design are not
     built.
-10. At the top level, `full_load_frame`, `batches_0p5ms_apart`,
-    `generation_wrap` and `late_batch_next_frame_observations` are not run.
-    The last three run at the core's ports (`tb-core-cases`), the first in
-    `tb-core-full`. The top-level batch cases are scaled to 1 ms frames.
+10. At the top level `full_load_frame` is not run, because a full-load
+    frame takes about 2.5 M core cycles. It runs at the core's ports in
+    `tb-core-full`. The top-level batch cases are scaled to 1 ms frames, and
+    in `batches_0p5ms_apart` the frame period between the two batches is
+    shortened to 0.875 ms so that the second batch still follows its strobe.
+    The ports cannot show whether a finished-track buffer still holds unread
+    tracks, so that case checks arrival order and that both batches are
+    applied. The slot-120 (sixteen observations) and stale-slot parts of the
+    core's `generation_wrap` case are not in the top-level case.
 11. `make pnr` of the top level without the core (`runs/pnr-grade8-2`) failed
     its crossing check on seventeen listed crossings that matched no routed
     path. nextpnr does not time the 200 MHz DDR gearing, so its budget in
