@@ -17,12 +17,12 @@ with open(args.list) as handle:
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 3:
+        if len(fields) != 4 or not fields[2].isdigit():
             print(f"{args.list}: unparsed line '{line.strip()}'")
             print("0 passed, 1 failed")
             sys.exit(1)
         if fields[0] == args.target:
-            listed[fields[1]] = fields[2]
+            listed[fields[1]] = (int(fields[2]), fields[3])
 
 try:
     lines = open(args.log).read().splitlines()
@@ -31,7 +31,10 @@ except OSError as error:
     print("0 passed, 1 failed")
     sys.exit(1)
 
-passed, failed, known = [], [], []
+# A listed miss stays a known miss only while its worst figure is within the
+# ceiling of the list, so a case that gets worse fails.
+passed, failed, known, over = [], [], [], []
+figures = {}
 for line in lines:
     match = re.match(r"^(PASS|FAIL) (.+?)(:.*)?$", line)
     if not match:
@@ -40,18 +43,27 @@ for line in lines:
     if verdict == "PASS":
         passed.append(case)
     elif case in listed:
-        known.append(case)
+        worst = re.search(r"\bworst (\d+)\b", match.group(3) or "")
+        if not worst:
+            over.append(f"listed miss gives no worst figure: {case}")
+            continue
+        figures[case] = int(worst.group(1))
+        if figures[case] > listed[case][0]:
+            over.append(f"listed miss over its ceiling: {case}, worst {figures[case]} against {listed[case][0]}")
+        else:
+            known.append(case)
     else:
         failed.append(case)
 
-problems = [f"unlisted failure: {case}" for case in failed]
+problems = [f"unlisted failure: {case}" for case in failed] + over
 problems += [f"listed miss now passes, remove it from the list: {case}" for case in listed if case in passed]
-problems += [f"listed miss did not run: {case}" for case in listed if case not in passed and case not in known]
+problems += [f"listed miss did not run: {case}" for case in listed
+             if case not in passed and case not in known and case not in figures]
 if not passed and not known:
     problems.append("no case ran")
 
 for case in known:
-    print(f"KNOWN MISS {case}: {listed[case]}")
+    print(f"KNOWN MISS {case}: worst {figures[case]}, ceiling {listed[case][0]}, {listed[case][1]}")
 for problem in problems:
     print(f"FAIL {problem}")
 print(f"{len(known)} known misses, listed in {args.list} and the README")
