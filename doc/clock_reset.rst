@@ -110,8 +110,8 @@ starts when PLL A reports lock. The receive sequence starts when the control
 unit's clock monitor reports that the host clock runs. Until then the
 receive edge clock and divider run freely, because the monitor watches the
 divided clock and would never see the host clock come back through a stopped
-edge clock. The whole receive sequence stops the clock for 16 control cycles,
-well inside the monitor's 64-cycle loss limit.
+edge clock. The whole receive sequence stops the clock for 24 control cycles
+(three steps of eight), well inside the monitor's 64-cycle loss limit.
 
 HyperRAM clock
 ~~~~~~~~~~~~~~
@@ -150,8 +150,9 @@ crossing relies on one.
                  core                                                held               ``control.regs``
    rx, core, tx  ctrl       event counters                           Gray counters      ``control.count_sync``
    rx, core      ctrl       rx locked, core status                   two-flop           ``control.status_sync_bits``
+   ctrl          core       link up                                  two-flop           ``core.link_sync``
    rx            ctrl       divide-by-16 of clk_rx                   two-flop           ``control.monitor``
-   ctrl          hram       log enable, dump toggle                  two-flop           hram controller
+   ctrl          hram       log enable, dump toggle                  two-flop           ``hram.control_sync``
    pins          ctrl       data ready, strobes                      two-flop           ``control.spi``,
                                                                                         ``control.strobes``
    PLL A         ctrl       lock                                     two-flop           ``pll_a_lock_to_ctrl``
@@ -160,10 +161,6 @@ crossing relies on one.
                  rx_edge    reset
    hram          hram_q     CK enable                                falling edge       ``hram_io.ck_gear``
    ============  =========  =======================================  =================  ==========================
-
-The log record FIFO and the synchronizers of log enable and dump toggle
-belong to the HyperRAM controller and its FIFO, which are not yet in the top
-level, so they have no row in ``flow/crossings.tsv`` yet.
 
 Each FIFO instance contains four crossings: the write pointer into the read
 domain, the read pointer back, and the two flags of the flush handshake.
@@ -331,9 +328,6 @@ What each lone reset does
                                                    of the rx domain stop.
    ctrl    Only with every other domain.           .
    ======  ======================================  ===============================================
-
-The hram entries describe the HyperRAM controller's side of the crossings,
-which that unit must implement when it joins the top level.
 
 What was checked
 ----------------

@@ -83,7 +83,25 @@ Messages
 
 Numbers are big-endian. An fp36 value takes five bytes with the 36 bits right
 aligned. Image coordinates are undistorted normalized coordinates (x/z, y/z)
-as signed 24-bit fixed point with 21 fraction bits.
+as signed 24-bit fixed point with 21 fraction bits, in the frame of the camera
+that saw them.
+
+The image assumes the camera rig below, and the host must match it. The body
+frame has x forward, y left and z up, and a camera frame has x to the right,
+y down and z along the optical axis. A camera's rotation into the body is
+R_bc = Rz(yaw) Ry(pitch) B, where B takes camera x to body −y, y to body −z
+and z to body x. The rig is fixed in the image.
+
+.. table:: Camera rig (body frame)
+
+   ======  =============  ==========  ====================
+   Camera  Yaw            Pitch down  Position (m)
+   ======  =============  ==========  ====================
+   0       35°            10°         (0.08, 0.05, 0.02)
+   1       −35°           10°         (0.08, −0.05, 0.02)
+   2       100°           25°         (0.02, 0.09, 0.00)
+   3       −100°          25°         (0.02, −0.09, 0.00)
+   ======  =============  ==========  ====================
 
 .. table:: Host to engine
 
@@ -105,7 +123,7 @@ as signed 24-bit fixed point with 21 fraction bits.
    Type    Name         Payload
    ======  ===========  ======================================================
    0x81    pose         sample time (6), sample count (2), flags (2), last
-                        applied frame id (1), reserved (1), position (3 × 5),
+                        applied frame id (1), reserved (1, zero), position (3 × 5),
                         quaternion w, x, y, z (4 × 5), velocity (3 × 5).
                         62 bytes.
    0x82    frame        frame id (1), camera mask (1), status (1), last
@@ -121,7 +139,8 @@ The engine sends at most 510 bytes in one frame, so a pose waits at most
 
 Pose flags: bit 0 inertial-only (the link is down or no update has been
 applied for two frames), bit 1 saturation seen since the last pose, bit 2 an
-update was injected since the last pose, bit 3 a late update was applied.
+update was injected since the last pose, bit 3 a late update was applied,
+other bits zero.
 
 Frame status: bits 3:0 the strobes of a camera that came twice inside the
 grouping window (saturating at 15), bit 4 inertial-only as in the pose flags

@@ -470,11 +470,12 @@ Measured from the data-ready edge to the last bit of the pose frame:
    Step                                              Time
    ================================================  ========
    SPI burst, 14 bytes at 8.33 MHz                   14.5 µs
-   Merge crossing into the core, mean integration    5 µs
-   (at most 400 cycles at 90 MHz, 480 at 75 MHz)
+   Merge crossing into the core, mean integration    4.4 µs
+   (at most 400 cycles at 90 MHz, 480 at 75 MHz)     (6.4 µs at 75 MHz)
    Crossing to TX, wait behind one frame of 510 B    5.2 µs
    Pose frame, 72 bytes at 100 MB/s                  0.7 µs
-   Total                                             about 26 µs of 200 µs
+   Total                                             about 25 µs (27 µs at
+                                                     75 MHz) of 200 µs
    ================================================  ========
 
 Resets

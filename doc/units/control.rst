@@ -21,7 +21,7 @@ Requests arrive from the core dispatcher over the four-phase exchange of the
 host link section, and the response goes back on the acknowledge. The control
 domain synchronizes ``reg_req``, reads the request fields, sets the response
 fields one cycle before it raises ``reg_ack``, and lowers ``reg_ack`` when it
-sees ``reg_req`` low.
+sees ``reg_req`` low. An address that is not a multiple of four is unmapped.
 
 .. table:: Response status
 
@@ -35,7 +35,9 @@ sees ``reg_req`` low.
    ======  ========  ==========================================================
 
 A read returns the register's contents. A write returns the contents from
-before the write, and a refused write returns the current contents. A read
+before the write, and a refused write returns the current contents. An
+operation other than 0 and 1 is refused (2) at any address, mapped or not,
+and returns data zero. A read
 of ``CONTROL`` returns the log enable in bit 8 and zero elsewhere.
 
 Repeated tags
@@ -84,7 +86,7 @@ all the same (the tx domain was already in reset), the host repeats the tag
 and receives the kept response without a second reset.
 
 Bit 8 sets the log enable level and a write with bit 9 set toggles
-``dump_toggle``. The hram domain starts a dump on every change of the
+``dump_toggle``. Log enable is 0 after a control reset. The hram domain starts a dump on every change of the
 synchronized toggle.
 
 Counters

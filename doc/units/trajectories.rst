@@ -79,18 +79,7 @@ clock with its own rate error of up to ±30 ppm. Each camera sees the scene at
 its own strobe time, while the filter takes the whole frame at the frame time,
 which is the rule of the specification.
 
-.. table:: Camera rig (body frame)
-
-   ======  =============  ==========  ====================
-   Camera  Yaw            Pitch down  Position (m)
-   ======  =============  ==========  ====================
-   0       35°            10°         (0.08, 0.05, 0.02)
-   1       −35°           10°         (0.08, −0.05, 0.02)
-   2       100°           25°         (0.02, 0.09, 0.00)
-   3       −100°          25°         (0.02, −0.09, 0.00)
-   ======  =============  ==========  ====================
-
-The camera frame has z along the optical axis, x to the right and y down. The
+The cameras sit as in the camera rig of the interface section (messages). The
 image is 640 × 480 pixels at a focal length of 500 pixels, so a landmark is
 seen when its normalized coordinates lie within ±0.64 and ±0.48 and its depth
 is between 0.4 m and 15 m. Observations carry white noise of 0.002 in

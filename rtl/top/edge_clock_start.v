@@ -3,7 +3,7 @@
 // starts in a fixed phase to the edge clock. The sequence reruns whenever
 // clock_good drops. With IDLE_RUNNING set the edge clock and divider run
 // while clock_good is low, so a monitor on the divided clock can see the
-// source return, and each stop is 16 cycles at most.
+// source return, and each stop is 24 cycles.
 module edge_clock_start #(
     parameter IDLE_RUNNING = 0
 ) (

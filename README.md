@@ -191,8 +191,8 @@ Missed targets
    against 90. The covariance unit's memory organisation must change, the
    block RAM use come down and the design shrink further (82.5 % now,
    `runs/synth-whole-5`) before it can route. Until then no clock of the
-   whole design, no crossing of the core and no floorplan has been checked
-   by a tool, and the release runs that need a bitstream cannot run.
+   whole design and no crossing of the core has been checked by a tool, and
+   the release runs that need a bitstream cannot run.
 3. Covariance unit out-of-context frequency: 108.25, 113.38 and 110.86 MHz
    on seeds 1 to 3 against the 120 MHz target (`runs/cov-area-3`), limited
    by its sequencer. The worst paths have 6 to 8 ns of routing in 9 to 10
@@ -209,7 +209,8 @@ Missed targets
 5. IMU pose latency: five testbench cases exceed the 400-cycle budget of the
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
-   `tb/known_misses.tsv` and reported as known misses by `make tb-imu`. The
+   `tb/known_misses.tsv`, each with its figure as a ceiling, and `make tb-imu`
+   reports them as known misses and fails when one exceeds its ceiling. The
    whole pose path still stays far inside the 200 µs requirement.
 6. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
    float64 scaled fold with positions first gives glide 1.117 too
@@ -255,43 +256,46 @@ Parts not built or not run
 13. Two counters that the documents name have no register: the track
     store's cut tracks and its observations beyond the sixteenth. Tracks that
     the triangulation rejects are not counted in a register either.
+14. The floorplan, which the requirements list in the hand-off and against
+    which the grade 7 image reports its moved regions, is not built, because
+    the whole design does not route (item 2).
 
 Deviations and weaknesses
 
-14. Full load every frame (96 finished tracks of 16 observations) needs
+15. Full load every frame (96 finished tracks of 16 observations) needs
     96 × 16 = 1,536 active tracks, while the requirements allow 256. The model
     trajectories slow_pan and figure_eight therefore use 1,536 slots; the
     engine and its store keep 256.
-15. The edge-clock assignment is the mirror of the plan: RX on edge clock 0 of
+16. The edge-clock assignment is the mirror of the plan: RX on edge clock 0 of
     bank 6 with CLKDIV_L0, TX data on edge clock 1 of bank 7 with CLKDIV_L1
     (review row 10). It depends on instance name order in `link_phy_tx`.
-16. A core reset waits a fixed 20.48 µs after its response instead of until
+17. A core reset waits a fixed 20.48 µs after its response instead of until
     TX has taken the response (review row 18). A tx side blocked longer loses
     the response, and the host must repeat the tag.
-17. The HyperRAM read-delay calibration runs only after a reset, so it does
+18. The HyperRAM read-delay calibration runs only after a reset, so it does
     not follow temperature, and the device timing in the model is assumed.
-18. The HyperRAM and common-block testbenches (`tb-hram`, `tb-common`), the
+19. The HyperRAM and common-block testbenches (`tb-hram`, `tb-common`), the
     IMU microcode check and the track engine's generator check were written by
     the authors of their RTL. The iterative reciprocal has no testbench of its
     own in CI: its author compared it with the pipelined one on every 27-bit
     fraction outside the repository, and `tb-eng` checks it inside the
     engines. All other unit testbenches were written from the documents by
     someone else.
-19. The link-rules Murphi model runs in two configurations to stay under five
+20. The link-rules Murphi model runs in two configurations to stay under five
     minutes, so a register request queued behind a batch is not checked, and
     no model has a liveness check. The track store's free-frame walk is not
     modelled.
-20. The float64 study of the pivot order (`runs/pivot-order-1`) still shows
+21. The float64 study of the pivot order (`runs/pivot-order-1`) still shows
     deviations of 10 % and more on about one frame in ten of the mixed
     trajectory and on start-up frames, where more than the three rotation
     directions are nearly unobservable. A pivot skip below the uninformed
     threshold was not tried.
-21. Multi-bit Gray sampling across clocks is not simulated with delays. It
+22. Multi-bit Gray sampling across clocks is not simulated with delays. It
     rests on the routed-delay bounds of the crossing list.
-22. The QR array's read-after-write guard between rows is not exercised by
+23. The QR array's read-after-write guard between rows is not exercised by
     any test, and its `row_error` check is covered only by a scratch
     testbench outside the repository.
-23. Several block RAMs are mapped without read-during-write logic: the
+24. Several block RAMs are mapped without read-during-write logic: the
     covariance unit's banks, workspace and g, W and pivot stores, the QR
     lanes' delay blocks, and the log slots of the core log. That their
     schedules never read a word in the cycle it is written is argued in the
@@ -299,45 +303,45 @@ Deviations and weaknesses
     runs, not proven, and `tb-cov` does not exercise the write-to-read
     margins. The track store's slot table does forward the word written in
     the same cycle; its testbench makes such a read unknown only under Icarus.
-24. The engine starts from a fixed rest state (identity orientation, zero
+25. The engine starts from a fixed rest state (identity orientation, zero
     velocity, position and biases, the diagonal of the trajectories' initial
     sigmas). There is no gravity alignment and no message to set the start.
-25. The core judges a batch missed when it is not on the batch stream at the
+26. The core judges a batch missed when it is not on the batch stream at the
     next frame event; a batch still inside the RX message FIFO at that moment
     is missed, which the interface specification does not allow for.
-26. The live range assumes consecutive frame ids, so a lost frame event
+27. The live range assumes consecutive frame ids, so a lost frame event
     leaves a gap that the track store treats as live.
-27. In the full-load runs the QR array's time for the same 2,784 rows fell
+28. In the full-load runs the QR array's time for the same 2,784 rows fell
     from 16.83 ms in the first frame to 12.47 ms in the sixth at 10 lanes
     (13.42 to 10.24 ms at 12), which was not looked into.
-28. The core model of the testbenches stops on a rank-deficient track and on
+29. The core model of the testbenches stops on a rank-deficient track and on
     a rejected update, so `TRACKS_REJECTED` and `UPDATES_REJECTED` are not
     checked, and the cut-slot clearing is checked only by `tb-core-cases`'
     own model.
-29. The committed QR testbench cannot run a 2,784-row frame (it holds 65,536
+30. The committed QR testbench cannot run a 2,784-row frame (it holds 65,536
     row words and times out a frame at 500,000 cycles), so the array's
     full-load cycle counts in `doc/units/qr_array.rst` come from a copy with
     both limits raised, which is not in the repository. `tb-core-full` runs
     full-load frames through the array.
-30. The track engines rely on their microcode generator never placing a pose
+31. The track engines rely on their microcode generator never placing a pose
     field on operands a and c, whose address path no longer reaches the pose
     memory. The generator refuses such a program, and no test plants one.
-31. The fp36 adder (`runs/fp36-area-1`) makes the last shift steps through the
+32. The fp36 adder (`runs/fp36-area-1`) makes the last shift steps through the
     inputs of its carry chains, which rests on the Yosys and nextpnr model of
     the CCU2C and has not been tried on a device. Its equivalence with the
     earlier adder was proven with ABC outside the repository; in CI only
     `tb-fp36` and `tb-fp36-netlist` check it.
-32. The track engine's timing fix relies on Yosys keeping the wires marked
+33. The track engine's timing fix relies on Yosys keeping the wires marked
     `keep` in its sequencer, and no flow check guards that.
-33. The covariance unit's copy streams share the lane paths and rest on three
+34. The covariance unit's copy streams share the lane paths and rest on three
     schedule rules (no serial write beside a lane write, no serial read
     beside a valid lane read, no buffer-block lane read beside a mover read).
     The RTL stops a simulation on a breach, but nothing checks them in the
     netlist or proves them.
-34. The reset folding of the synthesis recipe is checked by its count in
+35. The reset folding of the synthesis recipe is checked by its count in
     `make pack`, not by an equivalence check of the netlist. The testbenches
     run on the RTL, except `tb-fp36-netlist`.
-35. The HyperRAM unit's and the track store's timing changes
+36. The HyperRAM unit's and the track store's timing changes
     (`runs/hram-timing-1`, `runs/track-timing-1`) were compared cycle by cycle
     with the RTL before them on random traffic by testbenches outside the
     repository. In CI only `tb-hram`, `tb-track` and the core and top-level
