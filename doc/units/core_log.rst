@@ -188,6 +188,15 @@ without a last flag, the writer takes and discards values until it sees one.
 previous snapshot has been taken, because the records still to come would
 carry the new frame and time.
 
+The state record always comes first. The writer starts no chunk until the
+state stream of the snapshot has ended (its last value taken, whether or not
+the state record was kept), and until then the covariance stream waits, even
+when its values arrive before the first state value. The covariance unit
+holds its words and loses none, but its next command after a bank change
+waits until the snapshot has ended (covariance section, snapshot). A core
+reset or a ``snapshot_start`` pulse makes the chunks wait for the next state
+stream.
+
 Reader and order
 ----------------
 

@@ -352,6 +352,7 @@ module core_log (
     reg [35:0] snap_previous;
     reg [7:0]  snap_frame;
     reg [47:0] snap_time;
+    reg        state_finished;
 
     reg  [9:0] snap_free;
     wire       chunk_short = snap_chunk == 5'd27;
@@ -359,7 +360,9 @@ module core_log (
     // compares on the low byte, so they stay out of carry chains
     wire       snap_plenty = snap_free[9:8] != 2'd0;
     wire       state_go = state_valid && (snap_plenty || snap_free[7:0] > 8'd147);
-    wire       cov_go = !state_valid && cov_valid && (snap_plenty || snap_free[7:0] > chunk_length[7:0]);
+    // Chunks wait until the snapshot's state stream has ended, so the state
+    // record comes first even when the state values are late.
+    wire       cov_go = state_finished && cov_valid && (snap_plenty || snap_free[7:0] > chunk_length[7:0]);
 
     wire        value_valid = snap_cov ? cov_valid : state_valid;
     wire [35:0] value = snap_cov ? cov_data : state_data;
@@ -424,7 +427,13 @@ module core_log (
             snap_state <= SNAP_IDLE;
             snap_cov <= 1'b0;
             snap_chunk <= 5'd0;
+            state_finished <= 1'b0;
         end else begin
+            if (value_take && value_last)
+                state_finished <= !snap_cov;
+            else if (snapshot_start)
+                state_finished <= 1'b0;
+
             if (value_short)
                 snap_head <= snap_commit;
             else if (snap_write)
