@@ -157,6 +157,8 @@ crossing relies on one.
                                                                                         ``control.strobes``
    PLL A         ctrl       lock                                     two-flop           ``pll_a_lock_to_ctrl``
    any           any        reset assertion and release              reset_sync         ``*_reset_sync``
+   ctrl          core, tx,  lone reset notices                       two-flop           ``reset_notice_to_*``
+                 hram, rx
    ctrl          tx_edge,   ECLKSYNCB stop, divider and gearing      sequenced, static  ``*_edge_start``
                  rx_edge    reset
    hram          hram_q     CK enable                                falling edge       ``hram_io.ck_gear``
@@ -228,8 +230,14 @@ asserts every domain's reset at once, without a clock, and each domain leaves
 reset on the third rising edge of its own clock after the cause is gone. The
 core domain leaves it on the 64th edge instead, because its delay lines of
 valid bits (up to about 40 deep, behind the reciprocals) have no reset of
-their own and are cleared only by the idle inputs they see during the reset.
-All logic inside a domain uses its reset synchronously.
+their own and are cleared by the idle inputs they see during the reset. They
+must be empty when the units start. While they drain, the reset gates off
+every memory write that they carry, except into scratch words that are
+written again before they are read. Valid and last bits that shift only
+inside one phase of a unit, such as the stages of the covariance unit's sync
+output stream, are cleared on entry to that phase. Every other control
+register uses its domain's reset synchronously or is loaded when its state
+is entered, and data registers have no reset.
 
 .. table:: Reset sources of each domain
 
@@ -237,9 +245,10 @@ All logic inside a domain uses its reset synchronously.
    Domain  Reset input of its ``reset_sync``                            Lone reset
    ======  ===========================================================  ===========================
    ctrl    ``system_reset``                                             none
-   core    ``system_reset``, CONTROL bit 0                              register request
-   hram    ``system_reset``, CONTROL bit 1                              register request
-   tx      ``system_reset``, CONTROL bit 2, TX edge start not finished  register request
+   core    ``system_reset``, CONTROL bit 0 after the lead               register request
+   hram    ``system_reset``, CONTROL bit 1 after the lead               register request
+   tx      ``system_reset``, CONTROL bit 2 after the lead, TX edge      register request
+           start not finished
    rx      ``system_reset``, RX edge start not finished                 loss of the host clock
    hram_q  none, it holds only the CK ODDRX1F fed from hram             .
    ======  ===========================================================  ===========================
@@ -247,44 +256,89 @@ All logic inside a domain uses its reset synchronously.
 A CONTROL write that asks for a reset is answered first. The control unit
 queues the response and waits 1,024 control cycles (20.5 µs) before it
 asserts the request for 64 control cycles, so the response has left the
-response FIFO even behind a full 510-byte frame (5.1 µs). A repeated request
-tag is answered from the kept response and does not reset again.
+response FIFO even behind a full 510-byte frame (5.1 µs). The request is
+announced to the crossings 8 control cycles before it reaches the domain's
+``reset_sync`` (see the flush of a crossing below). A repeated request tag
+is answered from the kept response and does not reset again.
 
 The rx domain. The control unit declares the host clock lost after 64
 control cycles without an edge of the divided rx clock, and running again
-after 8,192 control cycles (164 µs) of steady edges. The rx domain is in
-reset from the loss until the clock has run that long and the receive edge
-start has finished (40 control cycles more). The word aligner then relocks on
-the idle stream.
+after 8,192 control cycles (164 µs) of steady edges. The loss is announced
+like a CONTROL reset. The rx domain's reset follows the notice by 9 control
+cycles (the lead and one cycle of the receive edge start) and lasts until the
+clock has run that long and the receive edge start has finished (40 control
+cycles more). The word aligner then relocks on the idle stream.
 
 Flush of a crossing
 ~~~~~~~~~~~~~~~~~~~
 
 A lone reset must not leave the other side of a FIFO with a pointer that no
 longer matches. Resetting only one side's Gray pointer would make the other
-side see stale entries as valid. Every ``async_fifo`` and ``handshake_sync``
-therefore runs a flush handshake (``flush_control``) whenever either side is
-in reset, and both sides leave it together:
+side see stale entries as valid. Every ``async_fifo`` therefore runs a flush
+handshake (``flush_control``) whenever either side is in reset or halted, and
+both sides leave it together. ``handshake_sync``, a one-word crossing of the
+common blocks, runs the same handshake, but ``msckf_top`` does not instantiate
+it: the register exchange is the four-phase handshake of ``msg_dispatch`` and
+``ctrl_regs``. The handshake runs as follows:
 
-1. The write side raises ``request`` while it is in reset or while it sees
-   the read side in reset. From then on it ignores the read pointer.
+1. The write side raises ``request`` while it is in reset, while
+   ``wr_halt`` is high or while it sees the read side's hold flag, which the
+   read side raises in reset and while ``rd_halt`` is high. From then on the
+   write side ignores the read pointer.
 2. The read side sees ``request``, clears its pointer and output words, and
    raises ``acknowledge``. From then on it ignores the write pointer.
 3. The write side sees ``acknowledge`` and clears its own pointer.
-4. When neither side is in reset any more and the write pointer reads zero,
-   the write side drops ``request``. The cleared pointer was launched at
-   least one write cycle earlier, so it arrives first.
+4. When neither side is in reset or halted any more and the write pointer
+   reads zero, the write side drops ``request``. The cleared pointer was
+   launched at least one write cycle earlier, so it arrives first.
 5. The read side sees ``request`` drop and drops ``acknowledge``. It leaves
    the flush.
 6. The write side sees ``acknowledge`` drop and leaves the flush.
 
 A side clears its pointer only while the other side ignores it, so the
 multi-bit jump to zero is never sampled. ``wr_flush`` and ``rd_flush`` are high
-from the start of a side's own reset or its first sight of the partner's flag
-until its last step, and while they are high ``wr_ready`` and ``rd_valid`` are
-low. A port therefore never accepts a word while the logic on either side is
-in reset, and the first cycle after a reset ends is still inside the flush.
-Words that were in the FIFO are lost, which is the intent of a reset.
+from the start of a side's own reset or halt or its first sight of the
+partner's flag until its last step, and while they are high ``wr_ready`` and
+``rd_valid`` are low. The first cycle after a reset ends is still inside the
+flush. Words that were in the FIFO are lost, which is the intent of a reset.
+
+The partner's flag arrives through a synchronizer, up to four cycles after
+that side's reset has begun, too late to stop a transfer in those cycles.
+Every lone reset is therefore announced, and the halt inputs stop the far
+side of each crossing before the reset begins. The control unit's reset
+outputs (CONTROL bits 0 to 2 and the loss of the host clock) are notices.
+``msckf_top`` passes each notice through a two-flop synchronizer into the
+clocks of the far sides, where it drives their halt inputs. The domain's
+reset request is the notice delayed by 8 control cycles (160 ns). Every
+notice lasts 64 control cycles or more, so it is still high when the reset
+rises. A system reset needs no notice, because it sets every ``reset_sync``
+at once.
+
+.. table:: Halt inputs
+
+   =====================  ==============================  ==============================
+   Crossing               ``wr_halt``                     ``rd_halt``
+   =====================  ==============================  ==============================
+   ``rx_to_core_fifo``    core notice, in rx              rx notice, in core
+   ``pose_fifo``,         tx notice, in core              core notice, in tx
+   ``frame_fifo``,
+   ``response_fifo``
+   ``log_fifo``           tx notice, in hram              hram notice, in tx
+   ``ctrl_to_core_fifo``  core notice, in ctrl            none
+   ``core_to_hram_fifo``  hram notice, in core            core notice, in hram
+   =====================  ==============================  ==============================
+
+A notice arrives at the first flop of its synchronizer within the two-flop
+bound, less than one far-side period, and reaches the far side's logic one
+or two edges later, or three if the first flop resolves late. The far side
+therefore accepts nothing from four of its periods after the notice on,
+53 ns into core at grade 7 and 40 ns into a 100 MHz domain, well inside the
+160 ns lead. So a port never accepts a word while the logic on either side is
+in reset. The one exception is a far side whose clock stops, which only the
+rx clock does without a system reset. If the host clock pauses for less than
+the loss limit across a core reset's lead and returns while the core is in
+reset, ``link_rx`` can still write at the first two rx edges, and the flush
+drops those words.
 
 Each side uses its flush to drop a partial message. ``link_tx`` ends a frame
 whose source flushes with zero bytes for the rest of the length and an
@@ -319,15 +373,17 @@ What each lone reset does
            clock keeps running, because the        response. hram: source 3 flushes and the log
            gearing is reset only with its          reader drops a partial message. The host sees
            divider.                                a cut frame fail its CRC.
-   rx      ``link_rx`` loses alignment and         core: ``rx_to_core_fifo`` flushes once the rx
-           relocks after the reset. The ring is    clock runs again. While the clock is stopped
-           cleared.                                the write side cannot signal, so the core
-                                                   drains the words already queued, and the
-                                                   flush then makes the dispatcher drop a
+   rx      ``link_rx`` loses alignment and         core: ``rx_to_core_fifo`` flushes from the
+           relocks after the reset. The ring is    notice on and ends the flush once the rx
+           cleared.                                clock runs again. The words still queued
+                                                   are dropped, and the dispatcher drops a
                                                    partial message. ctrl: link down, counters
                                                    of the rx domain stop.
    ctrl    Only with every other domain.           .
    ======  ======================================  ===============================================
+
+The other domains' sides flush from the notice on, 8 control cycles before
+the reset itself.
 
 What was checked
 ----------------
@@ -336,13 +392,26 @@ The testbench ``tb/common/tb_common.v`` runs ``async_fifo`` and
 ``handshake_sync`` between two unrelated clocks in three period pairs
 (10.0/13.3 ns, 17.0/7.0 ns and 10.0/10.1 ns) with random stalls on both
 sides. It resets each side alone in mid-traffic with both pointers away from
-zero and words in flight, resets both sides together, offers a transfer in the
-first cycle after every reset, and checks order, loss only across a flush,
-the flush and ready rules above and that the FIFO fills. It also checks
-``reset_sync``. ``tb/common/tb_ecp5_models.v`` checks the PLL settings above
-and the gearing of both link PHYs in a loopback. The simulation is zero-delay,
-so it cannot show a multi-bit pointer being sampled in mid-change. That part
-rests on the delay bounds and the report checker.
+zero and words in flight, announcing the reset to the other side's halt input
+one cycle ahead, resets both sides together in the same instant, offers a
+transfer in the first cycle after every reset, and checks order, loss only
+across a flush, the flush and ready rules above and that the FIFO fills. Then
+a word is offered in every write cycle and the reader is always ready, with
+the write and read clocks at 11.1 and 10.0 ns and the other way round, and
+each side is reset alone twelve times for one to six of its cycles, at points
+spread over the other side's clock period. A single transfer at either port
+while the other side is in reset fails the testbench, and it prints how many
+words were taken that way. It also checks ``reset_sync``.
+``tb/common/tb_ecp5_models.v`` checks the PLL settings above and the gearing
+of both link PHYs in a loopback. The simulation is zero-delay, so it cannot
+show a multi-bit pointer being sampled in mid-change. That part rests on the
+delay bounds and the report checker.
+
+``make sync-inputs``, part of ``make test``, flattens ``msckf_top`` with every
+``sync_bit`` kept as a cell and traces each bit of its ``data_in`` to its
+driver, which must be a flip-flop, a pin, a constant or the lock output of a
+PLL. A gate in front of the first flop could pass a glitch, for example while
+two of its inputs change in one launch cycle.
 
 The top level, with the units that exist so far (link receiver and
 transmitter, dispatcher, control unit), was synthesized with Yosys and placed

@@ -76,7 +76,10 @@ domains. The response is written into the response FIFO before the exchange
 ends (host link section). The bank waits 1,024 control cycles (20.48 µs) after
 the exchange has ended and then raises the requested reset outputs together
 for 64 control cycles (1.28 µs). The delay lets the response leave the tx
-arbiter before the reset flushes its FIFO. A response has been sent, its own
+arbiter before the reset flushes its FIFO. The top level takes these
+outputs as notices to the far sides of the domain's crossings and delays
+each into the domain's reset by 8 control cycles (clock and reset plan,
+flush of a crossing). A response has been sent, its own
 18-byte frame included, after at most a frame in progress (510 bytes and an
 idle byte, 5.11 µs), one pose (0.73 µs) and one frame announcement (0.39 µs),
 about 6.4 µs in all. No other request is executed from the end of the

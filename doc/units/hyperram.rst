@@ -427,18 +427,23 @@ log that it builds from the records it sent, placed as the writer places them,
 checks the offsets, message lengths, ``last`` flags and status of every dump,
 that no word is read outside or across a message, that no control output is
 unknown after the first reset, that the unit's ports take nothing during the
-hram reset, and that the partner sides of both FIFOs take
-nothing from three of their own cycles after the reset until the flush ends.
-In the first two cycles the partner sides still see the FIFO before its flush,
-and a word taken there is lost with the flush. The tx side is a word-level
-parser, not ``link_tx``.
+hram reset, and that the partner sides of both FIFOs (the core side of the
+record FIFO and the tx side of the log FIFO) take nothing from the arrival of
+the hram reset notice in their own clock, or from the first cycle of the reset
+if that comes earlier, until their flush ends. Records arrive on the core side
+throughout the notice and the reset, and every word taken in that window is
+counted and printed. The lone core and hram resets are made as in the top
+level: a notice in a 50 MHz control clock drives the far sides' halt inputs
+through two-flop synchronizers, and the reset request follows 8 control cycles
+later. The tx side is a word-level parser, not ``link_tx``.
 
 Not covered: the real DELAYF tap delays and I/O timing (the simulation models
 are zero-delay apart from the model's tCKD and the DELAYF model's 25 ps a tap),
 a device that pauses a linear read at a row boundary (the model never pauses,
-and the controller would end such a read short), a tx reset during a dump, the
-full 16 MiB ring (the unit testbench uses 64 KiB), and Verilator runs of these
-testbenches.
+and the controller would end such a read short), the hram side of the record
+FIFO during the core reset (the FIFO is empty by then), a tx reset during a
+dump, the full 16 MiB ring (the unit testbench uses 64 KiB), and Verilator runs
+of these testbenches.
 
 Out-of-context result
 ---------------------

@@ -2,13 +2,15 @@
 // Pointers cross through two-flop synchronizers, one Gray bit changing per
 // word. A reset of either side starts the flush handshake of flush_control,
 // which clears both pointers while the other side ignores them, so no stale
-// entry is ever seen as valid.
+// entry is ever seen as valid. wr_halt and rd_halt announce a reset of the
+// other side and start the flush ahead of it.
 module async_fifo #(
     parameter WIDTH = 8,
     parameter ADDR_BITS = 4
 ) (
     input              wr_clk,
     input              wr_rst,
+    input              wr_halt,
     input              wr_valid,
     output             wr_ready,
     input  [WIDTH-1:0] wr_data,
@@ -16,6 +18,7 @@ module async_fifo #(
 
     input              rd_clk,
     input              rd_rst,
+    input              rd_halt,
     output             rd_valid,
     input              rd_ready,
     output [WIDTH-1:0] rd_data,
@@ -58,11 +61,13 @@ module async_fifo #(
     flush_control flush (
         .wr_clk(wr_clk),
         .wr_rst(wr_rst),
+        .wr_halt(wr_halt),
         .wr_idle(write_binary == {ADDR_BITS+1{1'b0}}),
         .wr_clear(write_clear),
         .wr_flush(wr_flush),
         .rd_clk(rd_clk),
         .rd_rst(rd_rst),
+        .rd_halt(rd_halt),
         .rd_clear(read_clear),
         .rd_flush(rd_flush)
     );

@@ -4,16 +4,20 @@
 // the write side then clears its own pointer and drops request once its own
 // reset and the read side's reset are over, and both sides leave the flush
 // when acknowledge has dropped. A side never clears its pointer while the
-// other side is still reading it.
+// other side is still reading it. A halt input announces the other side's
+// reset and acts on the flush like this side's own reset, so the side stops
+// in the same cycle instead of a synchronizer delay later.
 module flush_control (
     input  wr_clk,
     input  wr_rst,
+    input  wr_halt,
     input  wr_idle,
     output wr_clear,
     output wr_flush,
 
     input  rd_clk,
     input  rd_rst,
+    input  rd_halt,
     output rd_clear,
     output rd_flush
 );
@@ -43,7 +47,7 @@ module flush_control (
     );
 
     always @(posedge wr_clk)
-        if (wr_rst || read_hold_w) begin
+        if (wr_rst || wr_halt || read_hold_w) begin
             request <= 1'b1;
             release_wait <= 1'b0;
         end else if (request && acknowledge_w && wr_idle) begin
@@ -54,7 +58,7 @@ module flush_control (
         end
 
     assign wr_clear = request && acknowledge_w;
-    assign wr_flush = wr_rst || request || release_wait;
+    assign wr_flush = wr_rst || wr_halt || request || release_wait;
 
     // read side
 
@@ -65,7 +69,7 @@ module flush_control (
     );
 
     always @(posedge rd_clk) begin
-        if (rd_rst)
+        if (rd_rst || rd_halt)
             read_hold <= 1'b1;
         else if (request_r)
             read_hold <= 1'b0;
@@ -73,6 +77,6 @@ module flush_control (
     end
 
     assign rd_clear = request_r;
-    assign rd_flush = rd_rst || read_hold || acknowledge || request_r;
+    assign rd_flush = rd_rst || rd_halt || read_hold || acknowledge || request_r;
 
 endmodule

@@ -2,12 +2,14 @@
 // The source toggles request with the word held in a register, the
 // destination toggles acknowledge when it takes the word, and the word is
 // never changed while the two toggles differ. Resets flush both sides
-// through the same handshake as the FIFO.
+// through the same handshake as the FIFO, and src_halt and dst_halt start
+// that flush ahead of an announced reset of the other side.
 module handshake_sync #(
     parameter WIDTH = 32
 ) (
     input              src_clk,
     input              src_rst,
+    input              src_halt,
     input              src_valid,
     output             src_ready,
     input  [WIDTH-1:0] src_data,
@@ -15,6 +17,7 @@ module handshake_sync #(
 
     input              dst_clk,
     input              dst_rst,
+    input              dst_halt,
     output             dst_valid,
     input              dst_ready,
     output [WIDTH-1:0] dst_data,
@@ -37,11 +40,13 @@ module handshake_sync #(
     flush_control flush (
         .wr_clk(src_clk),
         .wr_rst(src_rst),
+        .wr_halt(src_halt),
         .wr_idle(!request),
         .wr_clear(source_clear),
         .wr_flush(src_flush),
         .rd_clk(dst_clk),
         .rd_rst(dst_rst),
+        .rd_halt(dst_halt),
         .rd_clear(destination_clear),
         .rd_flush(dst_flush)
     );

@@ -2,7 +2,8 @@
 // I/O gearing. PLL A makes the link TX and HyperRAM clocks, PLL B the core
 // and control clocks, and the link RX runs on the host's forwarded clock.
 // Every domain has its own reset synchronizer, and the control domain can
-// reset the core, hram and tx domains alone.
+// reset the core, hram and tx domains alone after announcing the reset to
+// the far sides of their crossings.
 module msckf_top #(
     parameter CORE_MHZ    = 90,
     parameter LATE_CYCLES = 10000 * CORE_MHZ
@@ -174,12 +175,63 @@ module msckf_top #(
     wire tx_reset;
     wire rx_reset;
 
+    wire core_notice;
+    wire hram_notice;
+    wire tx_notice;
+    wire rx_notice;
     wire core_request;
     wire hram_request;
     wire tx_request;
     wire rx_clock_away;
     wire tx_ready;
     wire rx_ready;
+
+    // Lone reset lead. The control unit's reset outputs are notices, which
+    // flush the far sides of the domain's crossings at once. The reset
+    // request is the notice delayed by RESET_LEAD control cycles, so every far
+    // side has seen the notice through its synchronizer and stopped before the
+    // reset rises. A notice lasts at least 64 control cycles, so it is still
+    // high then.
+    localparam RESET_LEAD = 8;
+
+    reg [4*RESET_LEAD-1:0] reset_delay;
+
+    initial reset_delay = {4*RESET_LEAD{1'b0}};
+
+    always @(posedge clk_ctrl)
+        reset_delay <= {reset_delay[4*RESET_LEAD-5:0], rx_notice, tx_notice, hram_notice, core_notice};
+
+    assign {rx_clock_away, tx_request, hram_request, core_request} = reset_delay[4*RESET_LEAD-1 -: 4];
+
+    // notices in the far sides' clocks
+    wire rx_notice_core;
+    wire tx_notice_core;
+    wire hram_notice_core;
+    wire core_notice_tx;
+    wire hram_notice_tx;
+    wire core_notice_hram;
+    wire tx_notice_hram;
+    wire core_notice_rx;
+
+    sync_bit #(.WIDTH(3)) reset_notice_to_core (
+        .clk(clk_core),
+        .data_in({rx_notice, tx_notice, hram_notice}),
+        .data_out({rx_notice_core, tx_notice_core, hram_notice_core})
+    );
+
+    sync_bit #(.WIDTH(2)) reset_notice_to_tx (
+        .clk(clk_tx),
+        .data_in({hram_notice, core_notice}),
+        .data_out({hram_notice_tx, core_notice_tx})
+    );
+
+    sync_bit #(.WIDTH(2)) reset_notice_to_hram (
+        .clk(clk_hram),
+        .data_in({tx_notice, core_notice}),
+        .data_out({tx_notice_hram, core_notice_hram})
+    );
+
+    sync_bit reset_notice_to_rx (.clk(clk_rx), .data_in(core_notice), .data_out(core_notice_rx));
 
     reset_sync ctrl_reset_sync (.clk(clk_ctrl), .reset_in(system_reset), .reset_out(ctrl_reset));
     // The core's delay lines of valid bits (up to about 40 deep) have no reset
@@ -266,10 +318,10 @@ module msckf_top #(
     wire        core_message_flush;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) rx_to_core_fifo (
-        .wr_clk(clk_rx), .wr_rst(rx_reset),
+        .wr_clk(clk_rx), .wr_rst(rx_reset), .wr_halt(core_notice_rx),
         .wr_valid(rx_message_valid), .wr_ready(rx_message_ready), .wr_data(rx_message_data),
         .wr_flush(rx_message_flush),
-        .rd_clk(clk_core), .rd_rst(core_reset),
+        .rd_clk(clk_core), .rd_rst(core_reset), .rd_halt(rx_notice_core),
         .rd_valid(core_message_valid), .rd_ready(core_message_ready), .rd_data(core_message_data),
         .rd_flush(core_message_flush)
     );
@@ -376,34 +428,34 @@ module msckf_top #(
     wire [3:0]   source_flush;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) pose_fifo (
-        .wr_clk(clk_core), .wr_rst(core_reset),
+        .wr_clk(clk_core), .wr_rst(core_reset), .wr_halt(tx_notice_core),
         .wr_valid(pose_valid), .wr_ready(pose_ready), .wr_data(pose_data), .wr_flush(pose_flush),
-        .rd_clk(clk_tx), .rd_rst(tx_reset),
+        .rd_clk(clk_tx), .rd_rst(tx_reset), .rd_halt(core_notice_tx),
         .rd_valid(source_valid[0]), .rd_ready(source_ready[0]), .rd_data(source_data[35:0]),
         .rd_flush(source_flush[0])
     );
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(4)) frame_fifo (
-        .wr_clk(clk_core), .wr_rst(core_reset),
+        .wr_clk(clk_core), .wr_rst(core_reset), .wr_halt(tx_notice_core),
         .wr_valid(frame_valid), .wr_ready(frame_ready), .wr_data(frame_data), .wr_flush(frame_flush),
-        .rd_clk(clk_tx), .rd_rst(tx_reset),
+        .rd_clk(clk_tx), .rd_rst(tx_reset), .rd_halt(core_notice_tx),
         .rd_valid(source_valid[1]), .rd_ready(source_ready[1]), .rd_data(source_data[71:36]),
         .rd_flush(source_flush[1])
     );
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(4)) response_fifo (
-        .wr_clk(clk_core), .wr_rst(core_reset),
+        .wr_clk(clk_core), .wr_rst(core_reset), .wr_halt(tx_notice_core),
         .wr_valid(response_valid), .wr_ready(response_ready), .wr_data(response_data),
         .wr_flush(response_flush),
-        .rd_clk(clk_tx), .rd_rst(tx_reset),
+        .rd_clk(clk_tx), .rd_rst(tx_reset), .rd_halt(core_notice_tx),
         .rd_valid(source_valid[2]), .rd_ready(source_ready[2]), .rd_data(source_data[107:72]),
         .rd_flush(source_flush[2])
     );
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(7)) log_fifo (
-        .wr_clk(clk_hram), .wr_rst(hram_reset),
+        .wr_clk(clk_hram), .wr_rst(hram_reset), .wr_halt(tx_notice_hram),
         .wr_valid(log_valid), .wr_ready(log_ready), .wr_data(log_data), .wr_flush(log_flush),
-        .rd_clk(clk_tx), .rd_rst(tx_reset),
+        .rd_clk(clk_tx), .rd_rst(tx_reset), .rd_halt(hram_notice_tx),
         .rd_valid(source_valid[3]), .rd_ready(source_ready[3]), .rd_data(source_data[143:108]),
         .rd_flush(source_flush[3])
     );
@@ -481,18 +533,18 @@ module msckf_top #(
         .event_data(event_data),
         .event_flush(event_flush),
         .link_up(link_up),
-        .rx_reset(rx_clock_away),
-        .core_reset(core_request),
-        .hram_reset(hram_request),
-        .tx_reset(tx_request),
+        .rx_reset(rx_notice),
+        .core_reset(core_notice),
+        .hram_reset(hram_notice),
+        .tx_reset(tx_notice),
         .log_enable(log_enable),
         .dump_toggle(dump_toggle)
     );
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) ctrl_to_core_fifo (
-        .wr_clk(clk_ctrl), .wr_rst(ctrl_reset),
+        .wr_clk(clk_ctrl), .wr_rst(ctrl_reset), .wr_halt(core_notice),
         .wr_valid(event_valid), .wr_ready(event_ready), .wr_data(event_data), .wr_flush(event_flush),
-        .rd_clk(clk_core), .rd_rst(core_reset),
+        .rd_clk(clk_core), .rd_rst(core_reset), .rd_halt(1'b0),
         .rd_valid(core_event_valid), .rd_ready(core_event_ready), .rd_data(core_event_data),
         .rd_flush(core_event_flush)
     );
@@ -603,10 +655,10 @@ module msckf_top #(
     wire        record_flush;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) core_to_hram_fifo (
-        .wr_clk(clk_core), .wr_rst(core_reset),
+        .wr_clk(clk_core), .wr_rst(core_reset), .wr_halt(hram_notice_core),
         .wr_valid(core_record_valid), .wr_ready(core_record_ready), .wr_data(core_record_data),
         .wr_flush(core_record_flush),
-        .rd_clk(clk_hram), .rd_rst(hram_reset),
+        .rd_clk(clk_hram), .rd_rst(hram_reset), .rd_halt(core_notice_hram),
         .rd_valid(record_valid), .rd_ready(record_ready), .rd_data(record_data), .rd_flush(record_flush)
     );
 

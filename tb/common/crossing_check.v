@@ -19,7 +19,8 @@ module crossing_check #(
     input             rd_flush,
 
     input             stall_write,
-    input             stall_read
+    input             stall_read,
+    input             every_cycle
 );
 
     integer passed = 0;
@@ -48,16 +49,18 @@ module crossing_check #(
     integer    words_read = 0;
     integer    words_since_flush = 0;
 
-    // cycles for which the other side has been in reset, counted in own clock
-    integer    rd_rst_age_w = 0;
-    integer    wr_rst_age_r = 0;
+    // transfers while the other side is in reset, each of them a lost word
+    integer    writes_in_read_reset = 0;
+    integer    reads_in_write_reset = 0;
 
     always @(posedge wr_clk) begin
         if (wr_ready && wr_flush) fail_ready_in_flush <= 1;
         if (wr_rst && !wr_flush) fail_flush_in_reset <= 1;
         if (wr_rst_last && !wr_rst && wr_valid && wr_ready) fail_accept_after_reset <= 1;
-        rd_rst_age_w <= rd_rst ? rd_rst_age_w + 1 : 0;
-        if (rd_rst_age_w > 4 && wr_valid && wr_ready) fail_write_during_read_reset <= 1;
+        if (rd_rst && wr_valid && wr_ready) begin
+            fail_write_during_read_reset <= 1;
+            writes_in_read_reset = writes_in_read_reset + 1;
+        end
 
         wr_flush_seen <= wr_flush;
         if (wr_flush) begin
@@ -71,7 +74,7 @@ module crossing_check #(
 
         // an access is offered in the first cycle after a reset ends
         wr_rst_last <= wr_rst;
-        if (wr_rst_last && !wr_rst)
+        if (wr_rst_last && !wr_rst || every_cycle)
             wr_valid <= 1;
         else
             wr_valid <= !stall_write && ($random(seed_w) % 4 != 0);
@@ -85,8 +88,10 @@ module crossing_check #(
         if (rd_valid && rd_flush) fail_valid_in_flush <= 1;
         if (rd_rst && !rd_flush) fail_flush_in_reset <= 1;
         if (rd_rst_last && !rd_rst && rd_valid && rd_ready) fail_accept_after_reset <= 1;
-        wr_rst_age_r <= wr_rst ? wr_rst_age_r + 1 : 0;
-        if (wr_rst_age_r > 4 && rd_valid && rd_ready) fail_read_during_write_reset <= 1;
+        if (wr_rst && rd_valid && rd_ready) begin
+            fail_read_during_write_reset <= 1;
+            reads_in_write_reset = reads_in_write_reset + 1;
+        end
 
         if (rd_flush)
             rd_flush_since_word <= 1;
@@ -110,7 +115,7 @@ module crossing_check #(
         end
 
         rd_rst_last <= rd_rst;
-        if (rd_rst_last && !rd_rst)
+        if (rd_rst_last && !rd_rst || every_cycle)
             rd_ready <= 1;
         else
             rd_ready <= !stall_read && ($random(seed_r) % 3 != 0);
@@ -133,6 +138,8 @@ module crossing_check #(
 
     task finish(input integer expected_tail);
         begin
+            $display("  %0s: %0d words written while the read side was in reset, %0d read while the write side was",
+                     NAME, writes_in_read_reset, reads_in_write_reset);
             result(!fail_ready_in_flush, "wr_ready low while flushing");
             result(!fail_valid_in_flush, "rd_valid low while flushing");
             result(!fail_flush_in_reset, "flush high during own reset");

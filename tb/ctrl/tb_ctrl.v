@@ -16,7 +16,7 @@ module tb_ctrl;
     integer case_errors = 0;
 
     task check(input ok, input [8*120-1:0] what);
-        if (!ok) begin
+        if (ok !== 1'b1) begin
             case_errors = case_errors + 1;
             $display("  mismatch: %0s", what);
         end
@@ -87,9 +87,9 @@ module tb_ctrl;
     wire [35:0] record_data;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(4)) ctrl_to_core_fifo (
-        .wr_clk(clk_ctrl), .wr_rst(ctrl_rst), .wr_valid(event_valid), .wr_ready(event_ready),
+        .wr_clk(clk_ctrl), .wr_rst(ctrl_rst), .wr_halt(1'b0), .wr_valid(event_valid), .wr_ready(event_ready),
         .wr_data(event_data), .wr_flush(event_flush),
-        .rd_clk(clk_core), .rd_rst(core_rst), .rd_valid(record_valid), .rd_ready(record_ready),
+        .rd_clk(clk_core), .rd_rst(core_rst), .rd_halt(1'b0), .rd_valid(record_valid), .rd_ready(record_ready),
         .rd_data(record_data), .rd_flush(record_flush));
 
     reg [35:0] record_word [0:4095][0:9];
@@ -416,6 +416,23 @@ module tb_ctrl;
         access(8'h08, 0, 16'h002C, 0);
         expect_response(8'h08, 0, 16'h002C, 32'h3, "UPDATE_DMIN high default");
         end_case("update_dmin_default");
+
+        // A high word written first after the control reset takes the
+        // default's low word
+        start_case;
+        access(8'h30, 1, 16'h0024, 32'h4);
+        access(8'h31, 0, 16'h0020, 0);
+        $sformat(text, "PIXEL_WEIGHT low %h after its high word alone, expected 87424000", response_data);
+        check(response_data === 32'h8742_4000, text);
+        access(8'h32, 1, 16'h002C, 32'h3);
+        access(8'h33, 0, 16'h0028, 0);
+        $sformat(text, "UPDATE_DMIN low %h after its high word alone, expected a83126e9", response_data);
+        check(response_data === 32'hA831_26E9, text);
+        access(8'h34, 1, 16'h0020, 32'h8742_4000);
+        access(8'h35, 1, 16'h0024, 32'h4);
+        access(8'h36, 1, 16'h0028, 32'hA831_26E9);
+        access(8'h37, 1, 16'h002C, 32'h3);
+        end_case("parameter_high_word_first");
 
         // Register reads and writes
         start_case;
@@ -997,6 +1014,28 @@ module tb_ctrl;
         $display("  %0d records dropped across the flush", value - counter_start[(EVENTS_DROPPED - 16'h0144) / 4]);
         check(value != counter_start[(EVENTS_DROPPED - 16'h0144) / 4], "EVENTS_DROPPED did not step");
         end_case("event_flush");
+
+        // Low words staged before a control reset are gone after it
+        start_case;
+        access(8'h38, 1, 16'h0020, 32'h1357_9BDF);
+        access(8'h39, 1, 16'h0028, 32'h2468_ACE0);
+        @(posedge clk_ctrl) #1 ctrl_rst = 1;
+        repeat (5) @(posedge clk_ctrl);
+        #1 ctrl_rst = 0;
+        repeat (20) @(posedge clk_ctrl);
+        access(8'h3A, 0, 16'h0020, 0);
+        expect_response(8'h3A, 0, 16'h0020, 32'h8742_4000, "PIXEL_WEIGHT low after the reset");
+        access(8'h3B, 0, 16'h0028, 0);
+        expect_response(8'h3B, 0, 16'h0028, 32'hA831_26E9, "UPDATE_DMIN low after the reset");
+        access(8'h3C, 1, 16'h0024, 32'h4);
+        access(8'h3D, 0, 16'h0020, 0);
+        $sformat(text, "PIXEL_WEIGHT low %h after the default high word, expected 87424000", response_data);
+        check(response_data === 32'h8742_4000, text);
+        access(8'h3E, 1, 16'h002C, 32'h3);
+        access(8'h3F, 0, 16'h0028, 0);
+        $sformat(text, "UPDATE_DMIN low %h after the default high word, expected a83126e9", response_data);
+        check(response_data === 32'hA831_26E9, text);
+        end_case("parameter_low_word_across_reset");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "ctrl_top testbench failed");

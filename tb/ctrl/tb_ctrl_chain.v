@@ -22,7 +22,7 @@ module tb_ctrl_chain;
     reg [8*120-1:0] text;
 
     task check(input ok, input [8*120-1:0] what);
-        if (!ok) begin
+        if (ok !== 1'b1) begin
             case_errors = case_errors + 1;
             $display("  mismatch: %0s", what);
         end
@@ -60,9 +60,9 @@ module tb_ctrl_chain;
                            .data(wr_data), .flush(wr_flush));
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) rx_to_core_fifo (
-        .wr_clk(clk_rx), .wr_rst(rx_rst), .wr_valid(wr_valid), .wr_ready(wr_ready),
+        .wr_clk(clk_rx), .wr_rst(rx_rst), .wr_halt(1'b0), .wr_valid(wr_valid), .wr_ready(wr_ready),
         .wr_data(wr_data), .wr_flush(wr_flush),
-        .rd_clk(clk_core), .rd_rst(core_rst), .rd_valid(rx_valid), .rd_ready(rx_ready),
+        .rd_clk(clk_core), .rd_rst(core_rst), .rd_halt(1'b0), .rd_valid(rx_valid), .rd_ready(rx_ready),
         .rd_data(rx_data), .rd_flush(rx_flush));
 
     wire        obs_valid, batch_valid;
@@ -93,9 +93,9 @@ module tb_ctrl_chain;
     wire [35:0] tx_data;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(4)) response_fifo (
-        .wr_clk(clk_core), .wr_rst(core_rst), .wr_valid(rsp_valid), .wr_ready(rsp_ready),
+        .wr_clk(clk_core), .wr_rst(core_rst), .wr_halt(1'b0), .wr_valid(rsp_valid), .wr_ready(rsp_ready),
         .wr_data(rsp_data), .wr_flush(rsp_flush),
-        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_valid(tx_valid), .rd_ready(tx_ready),
+        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_halt(1'b0), .rd_valid(tx_valid), .rd_ready(tx_ready),
         .rd_data(tx_data), .rd_flush(tx_flush));
 
     wire event_valid, event_flush;

@@ -28,7 +28,7 @@ run() {
   vvp -n "$@" > "$log" 2>&1
   status=$?
   set -e
-  grep -E '^FAIL|^tCKD|^tap|records logged' "$log" || true
+  grep -E '^FAIL|^tCKD|^tap|records logged|^words taken from' "$log" || true
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
   if [ -z "$summary" ]; then
     echo "$log: no summary line, simulator exit status $status"

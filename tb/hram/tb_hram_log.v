@@ -25,11 +25,12 @@ module tb_hram_log;
         end
     endtask
 
-    // clocks: hram and its quadrature copy, core at 90 MHz, tx slightly off 100 MHz
+    // clocks: hram and its quadrature copy, core at 90 MHz, tx slightly off 100 MHz, ctrl at 50 MHz
     reg clk_hram = 1'b0;
     reg clk_hram_q = 1'b0;
     reg clk_core = 1'b0;
     reg clk_tx = 1'b0;
+    reg clk_ctrl = 1'b0;
     always #5 clk_hram = !clk_hram;
     initial begin
         #2.5;
@@ -37,18 +38,43 @@ module tb_hram_log;
     end
     always #5.55 clk_core = !clk_core;
     always #5.03 clk_tx = !clk_tx;
+    always #10 clk_ctrl = !clk_ctrl;
+
+    // Lone resets as msckf_top makes them. A notice from the control domain
+    // halts the far sides through their synchronizers, and the reset request
+    // follows RESET_LEAD control cycles later.
+    localparam RESET_LEAD = 8;
+    localparam NOTICE_CYCLES = 64;
+
+    reg system_reset = 1'b1;
+    reg core_notice = 1'b0;
+    reg hram_notice = 1'b0;
+    reg [2*RESET_LEAD-1:0] reset_delay = {2*RESET_LEAD{1'b0}};
+    wire core_request;
+    wire hram_request;
+
+    always @(posedge clk_ctrl)
+        reset_delay <= {reset_delay[2*RESET_LEAD-3:0], hram_notice, core_notice};
+
+    assign {hram_request, core_request} = reset_delay[2*RESET_LEAD-1 -: 2];
+
+    // notices in the far sides' clocks
+    wire hram_notice_core;
+    wire hram_notice_tx;
+    wire core_notice_hram;
+
+    sync_bit reset_notice_to_core (.clk(clk_core), .data_in(hram_notice), .data_out(hram_notice_core));
+    sync_bit reset_notice_to_tx (.clk(clk_tx), .data_in(hram_notice), .data_out(hram_notice_tx));
+    sync_bit reset_notice_to_hram (.clk(clk_hram), .data_in(core_notice), .data_out(core_notice_hram));
 
     // resets
-    reg  core_reset_in = 1'b1;
-    reg  hram_reset_in = 1'b1;
-    reg  tx_reset_in = 1'b1;
     wire core_reset;
     wire hram_reset;
     wire tx_reset;
 
-    reset_sync core_reset_sync (.clk(clk_core), .reset_in(core_reset_in), .reset_out(core_reset));
-    reset_sync hram_reset_sync (.clk(clk_hram), .reset_in(hram_reset_in), .reset_out(hram_reset));
-    reset_sync tx_reset_sync (.clk(clk_tx), .reset_in(tx_reset_in), .reset_out(tx_reset));
+    reset_sync core_reset_sync (.clk(clk_core), .reset_in(system_reset || core_request), .reset_out(core_reset));
+    reset_sync hram_reset_sync (.clk(clk_hram), .reset_in(system_reset || hram_request), .reset_out(hram_reset));
+    reset_sync tx_reset_sync (.clk(clk_tx), .reset_in(system_reset), .reset_out(tx_reset));
 
     // record FIFO, core to hram
     wire        core_valid;
@@ -61,9 +87,9 @@ module tb_hram_log;
     wire        rec_flush;
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) core_to_hram_fifo (
-        .wr_clk(clk_core), .wr_rst(core_reset),
+        .wr_clk(clk_core), .wr_rst(core_reset), .wr_halt(hram_notice_core),
         .wr_valid(core_valid), .wr_ready(core_ready), .wr_data(core_data), .wr_flush(core_flush),
-        .rd_clk(clk_hram), .rd_rst(hram_reset),
+        .rd_clk(clk_hram), .rd_rst(hram_reset), .rd_halt(core_notice_hram),
         .rd_valid(rec_valid), .rd_ready(rec_ready), .rd_data(rec_data), .rd_flush(rec_flush)
     );
 
@@ -78,10 +104,11 @@ module tb_hram_log;
     wire [35:0] tx_data;
     wire        tx_flush;
 
+    // the tx domain is reset only with the others here, so wr_halt stays low
     async_fifo #(.WIDTH(36), .ADDR_BITS(7)) log_fifo (
-        .wr_clk(clk_hram), .wr_rst(hram_reset),
+        .wr_clk(clk_hram), .wr_rst(hram_reset), .wr_halt(1'b0),
         .wr_valid(log_valid), .wr_ready(log_ready), .wr_data(log_data), .wr_flush(log_flush),
-        .rd_clk(clk_tx), .rd_rst(tx_reset),
+        .rd_clk(clk_tx), .rd_rst(tx_reset), .rd_halt(hram_notice_tx),
         .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(tx_data), .rd_flush(tx_flush)
     );
 
@@ -389,27 +416,35 @@ module tb_hram_log;
     // ------------------------------------------------------------------
     // port rules during resets
     integer hram_reset_transfers = 0;
-    integer core_side_late = 0;
-    integer tx_side_late = 0;
-    integer hram_reset_age = 0;
-    integer core_reset_seen = 0;
-    integer tx_reset_seen = 0;
 
     always @(posedge clk_hram)
         if (hram_reset && ((rec_valid && rec_ready) || (log_valid && log_ready)))
             hram_reset_transfers = hram_reset_transfers + 1;
 
-    // the partner sides learn of the reset through the flush synchronizers
+    // Partner sides take nothing from the notice's arrival in their own
+    // clock, or from the first cycle of the reset if that comes first, until
+    // their flush ends.
+    reg     core_side_window = 1'b0;
+    reg     tx_side_window = 1'b0;
+    integer core_side_taken = 0;
+    integer tx_side_taken = 0;
+
     always @(posedge clk_core) begin
-        core_reset_seen = hram_reset ? core_reset_seen + 1 : 0;
-        if (core_reset_seen > 3 && core_valid && core_ready)
-            core_side_late = core_side_late + 1;
+        core_side_window = hram_notice_core || hram_reset || (core_side_window && core_flush);
+        if (core_side_window && core_valid && core_ready) begin
+            core_side_taken = core_side_taken + 1;
+            $display("%0t core side: word %h taken %0s", $time, core_data,
+                     hram_reset ? "in the hram reset" : "after the hram notice");
+        end
     end
 
     always @(posedge clk_tx) begin
-        tx_reset_seen = hram_reset ? tx_reset_seen + 1 : 0;
-        if (tx_reset_seen > 3 && tx_valid && tx_ready)
-            tx_side_late = tx_side_late + 1;
+        tx_side_window = hram_notice_tx || hram_reset || (tx_side_window && tx_flush);
+        if (tx_side_window && tx_valid && tx_ready) begin
+            tx_side_taken = tx_side_taken + 1;
+            $display("%0t tx side: word %h taken %0s", $time, tx_data,
+                     hram_reset ? "in the hram reset" : "after the hram notice");
+        end
     end
 
     // no unknown control output once the first reset has ended
@@ -536,9 +571,7 @@ module tb_hram_log;
 
         // power-up with every domain in reset
         #100;
-        core_reset_in = 1'b0;
-        tx_reset_in = 1'b0;
-        hram_reset_in = 1'b0;
+        system_reset = 1'b0;
         log_enable = 1'b1;
         logging = 1'b1;
         #3000;
@@ -599,13 +632,12 @@ module tb_hram_log;
         queue_records(3000);
         #20_000;
         records_before = records_cut;
-        @(posedge clk_core);
-        core_reset_in = 1'b1;
-        #1000;
-        queue_stop = 1 << 30;
+        @(posedge clk_ctrl);
+        core_notice <= 1'b1;
+        repeat (NOTICE_CYCLES) @(posedge clk_ctrl);
+        core_notice <= 1'b0;
         // the next record is offered from the first cycle after the reset
-        @(posedge clk_core);
-        core_reset_in = 1'b0;
+        queue_stop = 1 << 30;
         settle;
         check(records_cut == records_before + 1, "core reset: the cut record is dropped by the core side");
         full_dump("core reset in mid-record");
@@ -618,14 +650,15 @@ module tb_hram_log;
         request_dump;
         queue_records(6000);
         while (messages < received_before + 3) @(posedge clk_tx);
+        queue_records(3000);
         #1500;
-        @(posedge clk_hram);
-        check(current_open, "hram reset: the reset comes in mid-message");
+        @(posedge clk_ctrl);
+        check(current_open, "hram reset: the notice comes in mid-message");
         received_before = messages_cut;
-        hram_reset_in = 1'b1;
+        hram_notice <= 1'b1;
         restart_pending = 1'b1;
-        #1280;
-        hram_reset_in = 1'b0;
+        repeat (NOTICE_CYCLES) @(posedge clk_ctrl);
+        hram_notice <= 1'b0;
         // a dump request and a record in the first cycle after the reset
         while (hram_reset) @(posedge clk_hram);
         dump_toggle = !dump_toggle;
@@ -636,7 +669,7 @@ module tb_hram_log;
             check(message_status[status_index] == 8'd2, "hram reset: status aborted");
         end
         check(hram_reset_transfers == 0, "hram reset: no transfer on the unit's ports during the reset");
-        check(core_side_late == 0 && tx_side_late == 0, "hram reset: partner sides take nothing once the flush is seen");
+        check(core_side_taken == 0 && tx_side_taken == 0, "hram reset: partner sides take nothing from the notice to the flush end");
         check(messages_cut == received_before + 1, "hram reset: the message in progress is cut by the flush");
         tx_rate = 100;
 
@@ -660,6 +693,8 @@ module tb_hram_log;
         check(!calibration_failed, "input delay calibrated after each reset");
         $display("%0d records logged, %0d cut, %0d messages, %0d cut by a flush, %0d device transactions",
                  records_logged, records_cut, messages, messages_cut, device.transactions);
+        $display("words taken from the hram notice to the flush end: %0d by the core side, %0d by the tx side",
+                 core_side_taken, tx_side_taken);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1);

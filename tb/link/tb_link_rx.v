@@ -17,7 +17,7 @@ module tb_link_rx;
     integer case_errors = 0;
 
     task check(input ok, input [8*72-1:0] what);
-        if (!ok) begin
+        if (ok !== 1'b1) begin
             case_errors = case_errors + 1;
             $display("  mismatch: %0s", what);
         end
@@ -78,9 +78,9 @@ module tb_link_rx;
     );
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) rx_to_core_fifo (
-        .wr_clk(clk_rx), .wr_rst(rx_rst), .wr_valid(msg_valid), .wr_ready(msg_ready),
+        .wr_clk(clk_rx), .wr_rst(rx_rst), .wr_halt(1'b0), .wr_valid(msg_valid), .wr_ready(msg_ready),
         .wr_data(msg_data), .wr_flush(msg_flush),
-        .rd_clk(clk_core), .rd_rst(core_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
+        .rd_clk(clk_core), .rd_rst(core_rst), .rd_halt(1'b0), .rd_valid(rd_valid), .rd_ready(rd_ready),
         .rd_data(rd_data), .rd_flush(rd_flush)
     );
 

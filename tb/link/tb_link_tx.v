@@ -22,7 +22,7 @@ module tb_link_tx;
     integer case_errors = 0;
 
     task check(input ok, input [8*80-1:0] what);
-        if (!ok) begin
+        if (ok !== 1'b1) begin
             case_errors = case_errors + 1;
             $display("  mismatch: %0s", what);
         end
@@ -72,24 +72,24 @@ module tb_link_tx;
                           .data(wr_data[143:108]), .flush(wr_flush[3]));
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(5)) pose_fifo (
-        .wr_clk(clk_core), .wr_rst(core_rst), .wr_valid(wr_valid[0]), .wr_ready(wr_ready[0]),
+        .wr_clk(clk_core), .wr_rst(core_rst), .wr_halt(1'b0), .wr_valid(wr_valid[0]), .wr_ready(wr_ready[0]),
         .wr_data(wr_data[35:0]), .wr_flush(wr_flush[0]),
-        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_valid(src_valid[0]), .rd_ready(src_ready[0]),
+        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_halt(1'b0), .rd_valid(src_valid[0]), .rd_ready(src_ready[0]),
         .rd_data(src_data[35:0]), .rd_flush(src_flush[0]));
     async_fifo #(.WIDTH(36), .ADDR_BITS(4)) frame_fifo (
-        .wr_clk(clk_core), .wr_rst(core_rst), .wr_valid(wr_valid[1]), .wr_ready(wr_ready[1]),
+        .wr_clk(clk_core), .wr_rst(core_rst), .wr_halt(1'b0), .wr_valid(wr_valid[1]), .wr_ready(wr_ready[1]),
         .wr_data(wr_data[71:36]), .wr_flush(wr_flush[1]),
-        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_valid(src_valid[1]), .rd_ready(src_ready[1]),
+        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_halt(1'b0), .rd_valid(src_valid[1]), .rd_ready(src_ready[1]),
         .rd_data(src_data[71:36]), .rd_flush(src_flush[1]));
     async_fifo #(.WIDTH(36), .ADDR_BITS(4)) response_fifo (
-        .wr_clk(clk_core), .wr_rst(core_rst), .wr_valid(wr_valid[2]), .wr_ready(wr_ready[2]),
+        .wr_clk(clk_core), .wr_rst(core_rst), .wr_halt(1'b0), .wr_valid(wr_valid[2]), .wr_ready(wr_ready[2]),
         .wr_data(wr_data[107:72]), .wr_flush(wr_flush[2]),
-        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_valid(src_valid[2]), .rd_ready(src_ready[2]),
+        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_halt(1'b0), .rd_valid(src_valid[2]), .rd_ready(src_ready[2]),
         .rd_data(src_data[107:72]), .rd_flush(src_flush[2]));
     async_fifo #(.WIDTH(36), .ADDR_BITS(7)) log_fifo (
-        .wr_clk(clk_hram), .wr_rst(hram_rst), .wr_valid(wr_valid[3]), .wr_ready(wr_ready[3]),
+        .wr_clk(clk_hram), .wr_rst(hram_rst), .wr_halt(1'b0), .wr_valid(wr_valid[3]), .wr_ready(wr_ready[3]),
         .wr_data(wr_data[143:108]), .wr_flush(wr_flush[3]),
-        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_valid(src_valid[3]), .rd_ready(src_ready[3]),
+        .rd_clk(clk_tx), .rd_rst(tx_rst), .rd_halt(1'b0), .rd_valid(src_valid[3]), .rd_ready(src_ready[3]),
         .rd_data(src_data[143:108]), .rd_flush(src_flush[3]));
 
     link_tx transmitter (
