@@ -336,9 +336,10 @@ class EngineBackend:
     # sample path
 
     def propagate_mean(self, state, gyro0, accel0, gyro1, accel1, dt):
-        c = self.arith.const
-        return imu.propagate_mean(self.arith, self.imu, self._mean(state), c(gyro0), c(accel0), c(gyro1),
-                                  c(accel1), self._interval(dt))
+        gyro0, accel0 = imu.measured_words(self.arith, self.imu, gyro0, accel0)
+        gyro1, accel1 = imu.measured_words(self.arith, self.imu, gyro1, accel1)
+        return imu.propagate_mean(self.arith, self.imu, self._mean(state), gyro0, accel0, gyro1, accel1,
+                                  self._interval(dt))
 
     def accumulate_transition(self, pair, aux, dt):
         self.samples += 1

@@ -5,6 +5,11 @@ import numpy as np
 IMU_SIZE = 15
 TICK_SECONDS = 1.0 / 50e6
 
+# IMU full scale ±2000 °/s (16.4 counts per °/s) and ±16 g (2048 counts per g)
+GYRO_SCALE = np.pi / 180.0 / 16.4      # rad/s per count
+ACCEL_SCALE = 9.80665 / 2048.0         # m/s² per count
+COUNT_MIN, COUNT_MAX = -32768, 32767
+
 # q ⊗ b: term t of every component multiplies q[t] by b[PERMUTE[c][t]]
 PERMUTE = np.array([[0, 1, 2, 3], [1, 0, 3, 2], [2, 3, 0, 1], [3, 2, 1, 0]])
 RIGHT_SIGNS = np.array([[1, -1, -1, -1], [1, 1, 1, -1], [1, -1, 1, 1], [1, 1, -1, 1]])
@@ -36,7 +41,7 @@ class MeanState:
 class Constants:
     """The unit's constant words, each rounded once from its float64 value."""
 
-    def __init__(self, arith, noise):
+    def __init__(self, arith, noise, gyro_scale=GYRO_SCALE, accel_scale=ACCEL_SCALE):
         c = arith.const
         self.zero = c(0.0)
         self.half = c(0.5)
@@ -47,11 +52,33 @@ class Constants:
         self.tick = c(TICK_SECONDS)
         self.gravity = c(np.array([0.0, 0.0, -9.81]))
         self.noise = c(np.asarray(noise, dtype=np.float64))
+        self.gyro_scale = c(gyro_scale)
+        self.accel_scale = c(accel_scale)
 
 
 def interval(arith, k, ticks):
     """Interval in seconds from a count of 20 ns ticks."""
     return arith.mul(arith.const(float(ticks)), k.tick)
+
+
+# IMU counts
+
+def counts(values, scale):
+    """Nearest 16-bit signed count of each value, clipped at full scale as the IMU does."""
+    rounded = np.round(np.asarray(values, dtype=np.float64) / scale)
+    return np.clip(rounded, COUNT_MIN, COUNT_MAX).astype(np.int64)
+
+
+def sample_words(arith, k, gyro_counts, accel_counts):
+    """Gyro and accelerometer words of one sample: each count, converted exactly, times its scale word."""
+    c = arith.const
+    return (arith.mul(c(np.asarray(gyro_counts, dtype=np.float64)), k.gyro_scale),
+            arith.mul(c(np.asarray(accel_counts, dtype=np.float64)), k.accel_scale))
+
+
+def measured_words(arith, k, gyro, accel):
+    """Words of a sample given in rad/s and m/s², through the counts of the IMU's full scale."""
+    return sample_words(arith, k, counts(gyro, GYRO_SCALE), counts(accel, ACCEL_SCALE))
 
 
 def chain(arith, terms):

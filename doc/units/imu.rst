@@ -41,24 +41,49 @@ recompute it at any time.
 
 .. table:: Constant words, each rounded once from its real value
 
-   ==========  ====================================================
-   Name        Value
-   ==========  ====================================================
-   HALF        0.5
-   ONE         1
-   TWO         2
-   THREE       3
-   SIXTH       1/6
-   TICK        2 × 10⁻⁸ s, one count of the 50 MHz timestamp
-   G           (0, 0, −9.81) m/s²
-   N_0..N_14   Q_d densities: gyro noise², gyro bias walk²,
-               accelerometer noise², accelerometer bias walk²
-               (three words each), then 0 for position
-   ==========  ====================================================
+   ===========  ====================================================
+   Name         Value
+   ===========  ====================================================
+   HALF         0.5
+   ONE          1
+   TWO          2
+   THREE        3
+   SIXTH        1/6
+   TICK         2 × 10⁻⁸ s, one count of the 50 MHz timestamp
+   G            (0, 0, −9.81) m/s²
+   GYRO_SCALE   π / (180 · 16.4) rad/s a count, word 0x3_A8B7_D787
+                (1.06422515 × 10⁻³)
+   ACCEL_SCALE  9.80665 / 2048 m/s² a count, word 0x3_B9CE_809D
+                (4.78840331 × 10⁻³)
+   N_0..N_14    Q_d densities: gyro noise², gyro bias walk²,
+                accelerometer noise², accelerometer bias walk²
+                (three words each), then 0 for position
+   ===========  ====================================================
 
-A sample's gyro and accelerometer words are converted from the IMU's counts
-by the scale of its range. A step length comes from timestamps: the interval
-in counts n (an integer below 2²⁸) is converted exactly and dt = n · TICK.
+A sample's gyro and accelerometer words are the IMU's 16-bit signed counts,
+converted exactly, times GYRO_SCALE or ACCEL_SCALE. The two scale words
+assume the IMU is set to ±2000 °/s (16.4 counts per °/s) and ±16 g (2048
+counts per g of 9.80665 m/s²), so that full scale is 34.9 rad/s and
+156.9 m/s². The scale words are not short binary fractions, so the product
+is rounded, and a sample word lies within about 2⁻²⁷ (relative) of count
+times scale.
+
+We chose the usual top setting because its cost is small. The
+trajectories reach 6.5 rad/s (fast_rotation) and 15.4 m/s² (mixed) on one
+axis, which leaves a margin of five on the gyro and ten on the
+accelerometer. One count is 1.06 × 10⁻³ rad/s or 4.8 × 10⁻³ m/s². Rounding
+to it adds noise of a count over √12, which is 5 % and 2 % of the white
+noise of one 1 kHz sample in the trajectories' IMU model (6.3 × 10⁻³ rad/s
+and 6.3 × 10⁻² m/s²). The total noise grows by about 0.1 %, and that
+white noise, at six counts and more, keeps the rounding error uncorrelated.
+±1000 °/s and ±8 g would halve a rounding noise that is already far below
+the sensor noise, at half the margin. The bit-exact model rounds each float
+sample of a trajectory to the nearest count, clips it to −32,768 .. 32,767
+as the IMU does, and converts the count as above (``model.imu.counts`` and
+``model.imu.sample_words``).
+
+A step length comes from timestamps: the interval in counts n (an integer
+below 2²⁸) is converted exactly and dt = n · TICK.
 
 Mean integration
 ----------------
@@ -291,13 +316,11 @@ A relative address is a word offset below 8 and a slot base is a multiple of
    ROTATION     30          43      R(q) after init
    ===========  ==========  ======  =================================================
 
-The ROM holds 505 of its 512 words. The MEAN count includes the six products
-that scale the IMU counts and the step length n · TICK. A gyro or
-accelerometer word is the count, converted exactly, times the scale word of
-its range (constant entries GYRO_SCALE and ACCEL_SCALE). That single rounding
-gives the word of the exact physical value whenever the scale has at most 12
-significant bits, as a power of two has. The scale words and the four noise
-densities are generator options and are fixed in the ROM's constant table.
+The ROM holds 505 of its 512 words. The MEAN count includes the products
+that scale the counts of both samples and the step length n · TICK. The
+scale words and the four noise densities are generator options
+(``--gyro-scale``, ``--accel-scale`` and ``--noise``, with the scales of the
+constant table above as defaults) and are fixed in the ROM's constant table.
 
 The loop engine issues one multiply-add a cycle. It reads the two factors,
 multiplies, reads the accumulator when the product comes out, adds, and
@@ -308,6 +331,10 @@ comes round again at the earliest 15 issues later, while it needs only 10, so
 the engine never waits on its own results. Products with a structural zero
 are not skipped: the engine runs the full 15 × 15 Φ, because adding +0 leaves
 a word unchanged and the cycles are there.
+
+The result lines of the sequencer and of the loop engine have no reset. They
+drain during the core reset, and neither the register file nor the engine's
+stores take a write while rst is high.
 
 .. table:: Engine jobs
 
@@ -420,7 +447,9 @@ them. The engine stops issuing, and once its last product has been written
 runs and its pose goes out as usual. The frame event's jobs then finish, and
 the sample's PHI, COMMIT and fold follow. MEAN touches neither Φ, Q_d, the
 running pair nor T, and the frame's step lengths have been used by then, so
-both results are those of the two requests in order. The frame event's four
+both results are those of the two requests in order. Frame reports and stray
+words are taken and dropped while the jobs run, as from idle, so that one
+ahead of a sample does not hold it back. The frame event's four
 programs take about 440 cycles, and a sample that arrives within them waits
 for the first engine job. The control domain queues a frame event stamped
 before a sample's data-ready edge at least one SPI burst (14.5 µs, 1,300 core
@@ -444,7 +473,9 @@ the sample. After word 110:
 The Φ_held pass reads the held pair through the same port as the covariance
 unit, and it stops in every cycle in which held_read is high. A sample that
 arrives after word 110 waits for the end of the correction, at most about 840
-cycles, and its pose then misses the 400-cycle budget by that much.
+cycles, and its pose then misses the 400-cycle budget by that much. In the
+core it can wait up to 18 cycles more, while the sequencer reads the IMU
+state for the log snapshot.
 
 An augmentation copies the pending clone into its slot and clears
 pending_valid. Init writes the 16 state words, fills the Φ block of the

@@ -9,6 +9,7 @@ python3 rtl/imu/imu_microcode.py [--report] [scale and noise options]
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -83,7 +84,6 @@ CONST = {name: index for index, name in enumerate(CONSTANT_NAMES)}
 
 def fp36_word(x):
     """fp36 word of a float, rounded once to nearest even (as model.fp36.from_float)."""
-    import math
     if x == 0.0:
         return 0
     sign = 1 if x < 0 else 0
@@ -646,7 +646,8 @@ def write_header(rom, entries, constants):
         handle.write("\n".join(lines) + "\n")
 
 
-DEFAULTS = dict(gyro_scale=2.0 ** -14, accel_scale=2.0 ** -11,
+# IMU full scale ±2000 °/s (16.4 counts per °/s) and ±16 g (2048 counts per g)
+DEFAULTS = dict(gyro_scale=math.pi / 180.0 / 16.4, accel_scale=9.80665 / 2048.0,
                 noise=(1.7e-4 ** 2, 2.0e-5 ** 2, 2.0e-3 ** 2, 3.0e-4 ** 2))
 
 

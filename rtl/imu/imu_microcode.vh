@@ -39,8 +39,8 @@ function [35:0] constant_word;
         4'd5: constant_word = 36'h3e2aaaaab; // SIXTH
         4'd6: constant_word = 36'h32abcc771; // TICK
         4'd7: constant_word = 36'hc11cf5c29; // G2
-        4'd8: constant_word = 36'h388000000; // GYRO_SCALE
-        4'd9: constant_word = 36'h3a0000000; // ACCEL_SCALE
+        4'd8: constant_word = 36'h3a8b7d787; // GYRO_SCALE
+        4'd9: constant_word = 36'h3b9ce809d; // ACCEL_SCALE
         4'd10: constant_word = 36'h32f83fc5a; // N_GYRO
         4'd11: constant_word = 36'h2fdbe6fed; // N_GYRO_WALK
         4'd12: constant_word = 36'h368637bd0; // N_ACCEL
