@@ -26,7 +26,7 @@ TESTBENCHES :=
 RELEASE_RUNS :=
 -include $(sort $(wildcard tb/*.mk))
 
-.PHONY: all lint synth pack ooc pnr bit test accuracy model release record clean FORCE
+.PHONY: all lint sync-inputs synth pack ooc pnr bit test accuracy model release record clean FORCE
 .PHONY: testbenches testbench-missing release-runs-missing model-tests flow-tests mutants clean-checkout
 
 all: test
@@ -52,6 +52,25 @@ $(BUILD)/lint/inputs.sha256: FORCE
 
 $(BUILD)/lint/%.log: $(BUILD)/lint/inputs.sha256
 	verilator --lint-only -Wall --top-module $* $(RTL_INCLUDES) $(LINT_CONFIG) -v $(ECP5_CELLS) $(RTL_FILES) 2>&1 | tee $@
+
+# Synchronizer inputs. The design is flattened with every sync_bit kept as a
+# cell, and each bit of its data_in must come straight from a flip-flop, a pin,
+# a constant or a PLL lock output, because a gate in front of the capture flop
+# can pass a glitch across.
+SYNC_INPUTS := $(BUILD)/sync_inputs
+
+sync-inputs: $(SYNC_INPUTS)/$(TOP).json
+	$(PYTHON) flow/sync_inputs.py $< --top $(TOP) | tee $(SYNC_INPUTS)/report.txt
+
+$(SYNC_INPUTS)/inputs.sha256: FORCE
+	test -n "$(RTL_FILES)" || { echo "rtl/files.f lists no source file"; exit 1; }
+	$(PYTHON) flow/stamp.py $@ Makefile rtl/files.f $(RTL_FILES) $(RTL_HEADERS) --tool "yosys -V"
+
+$(SYNC_INPUTS)/$(TOP).json: $(SYNC_INPUTS)/inputs.sha256
+	$(YOSYS) -q -l $(SYNC_INPUTS)/yosys.log \
+	  -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_verilog $(RTL_INCLUDES) $(RTL_FILES); \
+	      hierarchy -check -top $(TOP); setattr -mod -set keep_hierarchy 1 sync_bit \$$paramod*sync_bit*; \
+	      proc; flatten; opt_clean; select =$(TOP); write_json -selected $@"
 
 # Synthesis, bottom up. The large blocks are synthesized alone and side by
 # side, the rest of the design around them as black boxes, and the netlists
@@ -209,7 +228,7 @@ record:
 # Continuous integration
 # Continuous integration. The mutants run last because their baseline runs
 # reuse the build folders of the other steps.
-TEST_GROUPS = lint $(if $(TESTBENCHES),$(TESTBENCHES),testbench-missing) \
+TEST_GROUPS = lint sync-inputs $(if $(TESTBENCHES),$(TESTBENCHES),testbench-missing) \
 	$(if $(wildcard tests/model/run.py),model-tests) flow-tests "synth pack"
 
 test:

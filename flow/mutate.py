@@ -335,8 +335,13 @@ def locate(row, root="."):
         lines = handle.read().split("\n")
     if 0 < row["line"] <= len(lines) and lines[row["line"] - 1] == row["original"]:
         return row["line"], lines
-    places = [index + 1 for index, line in enumerate(lines) if line == row["original"]]
-    return (places[0], lines) if len(places) == 1 else (None, lines)
+    # A moved line that occurs several times is taken at the place nearest to
+    # its recorded number, unless two places are equally near.
+    places = sorted((abs(index + 1 - row["line"]), index + 1) for index, line in enumerate(lines)
+                    if line == row["original"])
+    if not places or (len(places) > 1 and places[0][0] == places[1][0]):
+        return None, lines
+    return places[0][1], lines
 
 
 def copy_tree(destination):
@@ -373,7 +378,7 @@ def run_check(directory, check, log, timeout):
 def run_row(row, timeout):
     number, lines = locate(row)
     if number is None:
-        return row, "STALE", f"line {row['line']} of {row['file']} is gone or no longer unique; remove the row and draw another"
+        return row, "STALE", f"line {row['line']} of {row['file']} is gone, or moved and equally near two copies; remove the row and draw another"
     if not builds(row["file"], row["mutated"], number, os.path.join("build", "mutants", row["id"] + "-build")):
         return row, "NO-BUILD", "the fault does not build; remove the row and draw another"
 

@@ -1,4 +1,5 @@
-# Design review and protocol cases at the ports of msckf_core, against the bit-exact model
+# Design review and protocol cases at the ports of msckf_core, against the bit-exact model,
+# then core resets placed in the sync output stream and starts from random flop values
 TESTBENCHES += tb-core-cases
 
 tb-core-cases:

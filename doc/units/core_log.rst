@@ -420,9 +420,10 @@ Python generator builds the tap words, the snapshot values and the expected
 records, with a packing of its own for the fp36 values. The Verilog bench runs
 the four taps as independent streams with their own gaps, so taps often fire
 in the same cycle. It offers the state and covariance values with random gaps
-from the cycle after ``snapshot_start``, and it takes the record FIFO words
-with a random ready, long full periods, a flush or a core reset. The checker
-then parses every word that the FIFO took.
+from the cycle after ``snapshot_start``, or holds the state values back for a
+set number of cycles while the covariance values wait. It takes the record
+FIFO words with a random ready, long full periods, a flush or a core reset.
+The checker then parses every word that the FIFO took.
 
 Every record must be whole, of a known type and equal word for word to the
 next expected record of its own source. Each source must keep its order,
@@ -457,6 +458,11 @@ after the first reset.
                          periods
    snapshots_full        50 %, full      two snapshots back to back
                          periods
+   state_held_back       always          two snapshots whose covariance values wait
+                                         from the first cycle, the state values held
+                                         back 9,500 cycles and 1 cycle; the state
+                                         record must come first, then chunks 0 to 27;
+                                         paced taps, no drop allowed
    flush_mid_chunk       80 %            a 12-cycle flush inside a chunk record
    flush_mid_batch       always          a 7-cycle flush inside a 90-entry batch
    oversize_batch        always          batches of 253 entries (dropped) and 252

@@ -51,6 +51,13 @@ map sections follow.
 The packed index of element (i, j), i ≤ j, is 111i − i(i − 1)/2 + (j − i).
 A pass in progress has priority over the snapshot on a bank's read port.
 
+A reset returns the unit to idle from any point of a pass. The lane and copy
+delays have no reset and drain during it, and no bank, workspace, small store
+or FIFO takes a write while rst is high. The lanes' slot stores still can,
+which is harmless because every chain starts from zero. The stage bits of the
+sync output stream are cleared when a pass enters that stream, so its first
+words are always its own.
+
 Order of arithmetic
 -------------------
 

@@ -178,16 +178,27 @@ the open frame's batch:
 6. Covariance command 2 (update) with ``UPDATE_DMIN`` of frame k. The unit
    reads the factor and sends the correction straight to imu_prop's dx port,
    with ``live_slots`` from the slot table.
-7. If a correction was sent, wait until imu_prop is idle, which is the end
-   of the injection. Frame k then becomes the last applied frame, and a late
-   batch is counted and flagged. A rejected update, or one with no informed
-   pivot, sends no correction and changes neither.
+7. Wait until imu_prop is idle, which is the end of the injection when a
+   correction was sent. If one was sent, frame k then becomes the last
+   applied frame, and a late batch is counted and flagged. A rejected update,
+   or one with no informed pivot, sends no correction and changes neither.
 8. Snapshot, after every update pass (a rejected one and one with no
    informed pivot included): ``snapshot_start`` to the log with frame k's id
-   and time, ``snap_request`` to the covariance unit, and the 128 state words
-   (IMU q, v, p, b_g, b_a, then the 16 clone slots of 7 words) from the clone
-   port. The covariance words follow from the covariance unit's snap port.
+   and time, and the 128 state words (IMU q, v, p, b_g, b_a, then the 16
+   clone slots of 7 words, zero for a slot without a live clone) from the
+   clone port. Once the log has taken the first state word,
+   ``snap_request`` goes to the covariance unit, whose words follow from its
+   snap port. The log writes the state record first, and the covariance unit
+   keeps its bank held while its snapshot waits, so it is asked only then.
 9. Close frame k.
+
+The 16 IMU words of the snapshot must all be the state after the injection.
+From the first correction word (or from ``done`` when none is sent) until
+the last of them has been read, the sequencer holds ``imu_state_hold``, and
+the core closes the event stream while the hold is set and imu_prop is idle.
+The IMU words are read in 16 consecutive cycles into a buffer of the
+sequencer and go to the log from there, so the stream is closed for at most
+18 cycles, and a sample that arrives meanwhile runs its MEAN that much later.
 
 Closing a frame:
 
@@ -357,7 +368,7 @@ LUT4 counts exclude the CCU2C carry cells, which are listed apart.
    ===================  =======  =======  =======  =====  ======  ==========
    Block                LUT4     CCU2C    FF       EBR    DPR16   MULT18X18D
    ===================  =======  =======  =======  =====  ======  ==========
-   frame_sequencer      771      63       753      0      0       0
+   frame_sequencer      853      65       771      0      9       0
    track_feeder         259      9        86       0      0       0
    row_merge            183      4        81       0      0       0
    event_tap            52       0        379      0      0       0
@@ -365,7 +376,7 @@ LUT4 counts exclude the CCU2C carry cells, which are listed apart.
    msckf_core           66,463   10,221   62,522   121    1,281   100
    ===================  =======  =======  =======  =====  ======  ==========
 
-The sequencer's own blocks are about 1,650 LUT4. The core total is set by
+The sequencer's own blocks are about 1,730 LUT4. The core total is set by
 the QR array, the covariance unit and the two projections. Its 66,463 LUT4
 and 10,221 CCU2C (two LUT4 positions each) come to about 86,900 LUT4
 positions, more than the device's 83,640, before the engines and the log are
@@ -422,9 +433,9 @@ which samples come before the injection.
 The checker compares every pose message and every frame announcement word for
 word, checks that the log's pose and frame records carry the payloads of the
 messages sent, and unpacks the state and covariance records of every update
-pass and compares all 128 and 6,216 values with the model. State words of
-clone slots without a live clone are not compared, since this section leaves
-them as they were. At the end of every case the six counters of
+pass and compares all 128 and 6,216 values with the model. The seven state
+words of a clone slot without a live clone must be zero instead of the
+model's. At the end of every case the six counters of
 ``core_count_gray`` must equal the model's counts. No port may be ready while
 ``rst`` is high, and no control output may be unknown after the first reset.
 
@@ -493,8 +504,8 @@ section and the counterexamples of the protocol models that reach the core.
 It drives the core testbench's module with its own command script and takes
 the scenario, the core model and the checker from the core testbench. The
 model gets one change of its own: a batch of more than 96 entries clears the
-slots of its cut entries, which the core model leaves untouched. The six cases
-run in one simulation without a reset between them, so the counters are
+slots of its cut entries, which the core model leaves untouched. The eight
+cases run in one simulation without a reset between them, so the counters are
 cumulative and all six are compared with the model at the end of every case.
 Frames are as short as their records allow, as in the core testbench.
 
@@ -536,15 +547,46 @@ failure rather than as a case that no longer tests anything.
                                        91 empty slots, then four tracks past the 96th), two
                                        observations of frames that are not live, and the four
                                        cut slots listed again two frames later
+   sample_at_injection_end             a sample offered as soon as the IMU unit has taken the
+                                       last correction word, so that it waits at the head of
+                                       the event stream while the injection ends, and in the
+                                       next update a sample offered 6 cycles after
+                                       ``snapshot_start`` (both offered before the state
+                                       record); the model folds both after the injection, so
+                                       the 16 IMU words of each state record must be the
+                                       injected state
+   batch_held_over_two_frames          the header of frame k's batch taken and its entries held
+                                       back over frame events k + 1 and k + 2, with k + 2
+                                       offered 40,000 cycles after k + 1 (held at the head of
+                                       the stream at least 5,000 cycles, so frame k was still
+                                       open); frame k is closed while k + 2 waits and k + 1 at
+                                       k + 2's event, so ``BATCHES_MISSED`` must step by
+                                       exactly 2
    ==================================  ==========================================================
 
-Seed 2718 passes all six. Every pose (196), announcement (62) and snapshot of
-the 15 update passes is equal to the model word for word. The run takes
-5.9 M cycles, 130 to 170 s of simulation and 2.5 to 3.3 minutes in all with
+Seed 2718 passes all eight. Every pose (238), announcement (74) and snapshot
+of the 17 update passes is equal to the model word for word. The run takes
+6.7 M cycles, 85 to 100 s of simulation and 2.2 to 2.5 minutes in all with
 the build. In ``store_pipeline`` the core took the second observation of slot
 11 in the cycle after the first, the batch header in the cycle after the
 observation of slot 3, and the last 14 observations in consecutive cycles
 while the copy ran.
+
+The same simulation binary then runs two more command scripts. The first
+places a core reset of 64 cycles in the covariance unit's sync output stream
+(``P_SYOUT``), with its first edge in the last, the second last and the third
+last cycle of the stream, and 3,000 cycles before its end. The testbench
+measures the length of the stream on a sync pass before the first reset,
+recognizes the stream by the covariance unit's phase register, and reports an
+error when it cannot place a reset. Each of these cases begins with a plain
+reset. After the placed reset the core must take five frames of four tracks
+and a batch, with every pose, announcement and snapshot equal to the model
+started from the reset state. The second script runs two updates after a
+reset of 64 cycles, with every flop and memory of the design given a random
+start value (``--x-initial unique``, ``+verilator+rand+reset+2``) on the
+Verilator seeds 1 to 4 (``START_SEEDS``). Every output must equal the model's,
+so both updates must be applied whatever the start state. The two scripts run
+beside the review cases, on a second core.
 
 Not covered here: a batch that waits on the batch stream at a frame event,
 since the command script drives one stream at a time; a track of rank below 3

@@ -7,7 +7,11 @@ on the two LVDS pairs with a forwarded clock that drifts against the
 oscillator, a decoder turns the engine's transmit pairs back into checked
 frames, ``tb_imu_slave`` answers the SPI bursts, four strobes are pulsed and
 ``hyperram_model`` stands in for the device. Every case prints ``PASS`` or
-``FAIL`` with its name and the run ends with the usual summary line.
+``FAIL`` with its name and the run ends with the usual summary line. The one
+look inside is a watch on the ports of the seven FIFOs (``crossing_watch``),
+which counts every word written while the FIFO's read side is in reset and
+every word read while its write side is, because the flush drops such a word
+and the ports cannot tell it from a word lost by design.
 
 The filter core is connected, so the engine sends a pose for every IMU
 sample and an announcement for every frame, logs its streams and snapshots
@@ -21,7 +25,8 @@ file against the bit-exact model.
 * the scenario generator, which writes the motion stimulus;
 * one Verilator build (``--binary --timing``);
 * seed 1 with every case, the motion frames included;
-* seeds 2 and 3 without the motion frames (``+short``);
+* seeds 2 and 3 without the motion frames (``+short``), which run the two
+  cut-batch cases instead;
 * Icarus with the four-state check, cut to the link start-up and one pose
   (``+brief``), because Icarus takes about 8 minutes a simulated millisecond
   of the whole design;
@@ -32,8 +37,10 @@ Verilator, so only one seed runs them in CI to keep ``make tb-top`` near
 5 minutes. ``SEEDS`` and ``SHORT_SEEDS`` choose the seeds of both kinds.
 
 ``make tb-top-long`` runs the Verilator build at the real sensor rates with a
-36 ms soak and without the motion frames, outside CI. It has not been run
-since the core was connected.
+36 ms soak and without the motion frames, outside CI. It leaves out the
+cut-batch cases too, whose outages of one and two frame periods would take
+about 0.2 s of simulated time there. It has not been run since the core was
+connected.
 
 Stimulus
 --------
@@ -264,7 +271,8 @@ count 1 to 255). Sample records must carry the counts served at their stamp,
 pose and frame records must equal a pose or announcement received, message
 records carry a kind word of 1 to 3 and stamps that never decrease except to
 zero after a core reset, and every state and covariance snapshot must equal
-the model's snapshot of that frame value for value. A snapshot made after the
+the model's snapshot of that frame value for value. The state words of a clone
+slot without a live clone must be zero instead. A snapshot made after the
 last complete dump is not in the log and is not asked for.
 
 Cases
@@ -281,6 +289,17 @@ show is therefore the read held in the register handshake, which is executed
 when that hold ends. With the core connected a response can wait behind a log
 frame, a pose and an announcement (6.4 µs in the control unit section), so a
 reset may come 14 µs after its response arrives.
+
+A reset asked for with ``CONTROL`` comes about 21 µs after the request's
+last byte on the line. In the two message stream cases, which run after the
+motion frames because a core reset empties the clone window that those frames
+start from, the host sends observations of a frame that is not live, which
+the core drops and logs, so
+that words pass ``rx_to_core_fifo`` into the core and ``core_to_hram_fifo``
+into the hram domain in bursts, one 22-byte frame every 220 ns. The stream
+starts 30 ns later at each of the eight resets, so over the eight the reset
+meets every point of that frame. Each reset is printed with its time and the
+words taken across it.
 
 The core reset is timed from two figures of the first runs. A pose ends on
 the line 19.44 µs after its data-ready edge when nothing is queued ahead of
@@ -396,6 +415,23 @@ reset then falls about 19.0 µs after that edge, in the middle of the pose.
                                        generation 17, in the batch of frame 24,   have started, ``OBS_NOT_LIVE`` unchanged, a
                                        and a track in each frame between with     dump after the update of 24, complete
                                        its observation corrupted
+   batch_cut_one_strobe_in_outage      seeds without the motion frames only: a    exactly one strobe group in the outage and
+                                       batch of 255 entries for the open frame    none between the restart and the reads after
+                                       300 µs after its strobe, the host clock    the relock, ``BATCHES_MISSED`` one more than
+                                       stopped 1 µs after its last byte while     before the batch after the relock and two more 300 µs
+                                       the entries drain, one strobe in the 1.1   after the next strobe, ``BATCHES_CUT`` one
+                                       ms outage, relock, one more frame          more after the relock and after the next frame
+   batch_cut_two_strobes_in_outage     the same for the frame of that next        two strobe groups in the outage,
+                                       strobe, with two strobes in a 2.1 ms       ``BATCHES_MISSED`` two more than before the
+                                       outage                                     batch after the relock and three more after
+                                                                                  the next strobe, ``BATCHES_CUT`` one more
+   core_resets_in_message_stream       after the motion frames, eight             every request answered, no word written into
+                                       ``CONTROL`` 0x101 requests, each with      a FIFO whose read side is in reset and none
+                                       observations of a frame that is not live   read from one whose write side is, ``ID``
+                                       sent back to back from 17 µs to 26 µs      read 100 µs later
+                                       after the request's last byte, the stream
+                                       starting 30 ns later each time
+   hram_resets_in_message_stream       the same with ``CONTROL`` 0x102            the same, and eight RESET# pulses
    imu_and_strobes                     sensors from after the CRC case to the     ``IMU_SAMPLES`` equals the data-ready edges,
                                        end                                        ``IMU_OVERRUNS`` 0, ``FRAMES`` and
                                                                                   ``STROBE_DUPLICATES`` equal the groups and
@@ -403,7 +439,7 @@ reset then falls about 19.0 µs after that edge, in the middle of the pose.
                                                                                   burst an edge, the motion table not overrun
    pose_stream                         the whole run                              every pose well formed, one pose for every
                                                                                   data-ready edge and burst but those lost to
-                                                                                  the core reset, no count gap elsewhere, all
+                                                                                  the core resets, no count gap elsewhere, all
                                                                                   stamps within one cycle
    frame_announcements                 the whole run                              one well-formed announcement for every strobe
                                                                                   group, with its mask, duplicates and strobe
@@ -414,6 +450,9 @@ reset then falls about 19.0 µs after that edge, in the middle of the pose.
                                                                                   frames ended with the inverted CRC since the
                                                                                   last tx reset
    hyperram_device_rules               the whole run                              no error counted by the device model
+   crossings_closed_in_reset           the whole run                              no word written into any FIFO whose read
+                                                                                  side is in reset and none read from one
+                                                                                  whose write side is
    brief_pose                          Icarus only, data-ready every 100 µs       the first pose arrives, none missing
                                        from the link start-up
    four_state_outputs                  Icarus only                                from 200 ns after reset_n is high and both
@@ -439,6 +478,13 @@ and leaves the window only when frame 17 closes, so with a 4-bit generation
 the observation of frame 18 would have joined the old track of slot 17. The
 track store would then clear the slot in the walk of frame 2, and the update
 of frame 24 would differ from the model's, which keeps the 5-bit generation.
+
+In the cut-batch cases the control unit declares the host clock lost 64
+control cycles after the stop, and its reset notice flushes the core's side
+of the message FIFO at once, so the dispatcher cuts the batch before the
+first strobe of the outage. Every frame event then closes the frame before
+it as missed, once: the open frame at the first strobe of the outage, the
+next one at the second strobe or at the frame after the relock.
 
 The FIFO pointers are not read from inside the design. The testbench counts
 the words that must have passed each FIFO since its last flush (two a

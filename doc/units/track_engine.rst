@@ -102,7 +102,9 @@ While rst is high clone_ready, track_ready and row_valid are low, and
 status_valid is low from the first clock edge with rst high. The pose table,
 the track in progress and its rows are lost, and the engine takes a table load
 first. The constants are ROM contents of the register file and survive a
-reset.
+reset. The result lines have no reset and drain during it, and the register
+file's write port is closed while rst is high, so no result or load reaches
+the memories then.
 
 Datapath
 --------

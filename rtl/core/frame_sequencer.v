@@ -35,6 +35,7 @@ module frame_sequencer #(
     output reg [7:0]   imu_clone_addr,
     input      [35:0]  imu_clone_data,
     input              imu_busy,
+    output reg         imu_state_hold,
     output     [15:0]  imu_live_slots,
     output reg         imu_late_update,
     input              correction_taken,
@@ -221,8 +222,17 @@ module frame_sequencer #(
 
     assign inertial_only = !link_up || frames_since_update == 2'd2;
 
-    // Clone port reader: clone table to the engines, or state words to the log
-    localparam [2:0] R_IDLE = 3'd0, R_ISSUE = 3'd1, R_WAIT = 3'd2, R_CAPTURE = 3'd3, R_OFFER = 3'd4;
+    // The open frame is being closed from the cycle that takes the close
+    // request until S_CLOSE clears open_valid, and no request is raised for it
+    // meanwhile.
+    wire open_closing = (state == S_IDLE && settle == 2'b00 && close_request) || state == S_CLOSE;
+
+    // Clone port reader: clone table to the engines, or state words to the log.
+    // The 16 IMU words of a snapshot are read back to back into a buffer while
+    // imu_prop is held idle, so that no sample can change the state between
+    // them and the hold lasts only as long as the burst.
+    localparam [2:0] R_IDLE = 3'd0, R_ISSUE = 3'd1, R_WAIT = 3'd2, R_CAPTURE = 3'd3, R_OFFER = 3'd4,
+                     R_BURST = 3'd5, R_FILL = 3'd6;
     reg  [2:0] reader;
     reg        reader_state_mode;
     reg        reader_go_table, reader_go_state, reader_finished;
@@ -232,6 +242,14 @@ module frame_sequencer #(
     reg  [1:0] engine_taken;
     wire       reader_last = reader_state_mode ? reader_index == 8'd127 : reader_index == 8'd111;
     wire [7:0] reader_next = reader_index + 8'd1;
+
+    // IMU state buffer
+    reg  [35:0] state_words [0:15];
+    reg  [3:0]  burst_index, fill_index;
+    reg  [1:0]  burst_returns;
+    wire        burst_take = reader == R_BURST && imu_clone_ready;
+    wire        state_words_read = burst_take && burst_index == 4'd15;
+    wire        buffered = reader_state_mode && reader_index[7:4] == 4'd0;
 
     function [7:0] state_address;
         input [3:0] index;
@@ -243,7 +261,7 @@ module frame_sequencer #(
         endcase
     endfunction
 
-    assign imu_clone_read = reader == R_ISSUE;
+    assign imu_clone_read = reader == R_ISSUE || reader == R_BURST;
     assign engine_clone_valid = (reader == R_OFFER && !reader_state_mode) ? ~engine_taken : 2'b00;
     assign engine_clone_last = reader_last;
     assign state_valid = reader == R_OFFER && reader_state_mode;
@@ -253,6 +271,17 @@ module frame_sequencer #(
     wire [1:0] engine_now = engine_taken | (engine_clone_valid & engine_clone_ready);
     wire       offer_done = reader_state_mode ? state_ready : engine_now == 2'b11;
 
+    // burst data follows each read by two cycles
+    always @(posedge clk) begin
+        burst_returns <= rst ? 2'b00 : {burst_returns[0], burst_take};
+        if (burst_returns[1])
+            state_words[fill_index] <= imu_clone_data;
+        if (reader == R_IDLE)
+            fill_index <= 4'd0;
+        else if (burst_returns[1])
+            fill_index <= fill_index + 4'd1;
+    end
+
     always @(posedge clk) begin
         reader_finished <= 1'b0;
         if (rst) begin
@@ -261,20 +290,38 @@ module frame_sequencer #(
             case (reader)
                 R_IDLE:
                     if (reader_go_table || reader_go_state) begin
-                        reader <= R_ISSUE;
+                        reader <= reader_go_state ? R_BURST : R_ISSUE;
                         reader_state_mode <= reader_go_state;
                         reader_index <= 8'd0;
                         reader_slot  <= 4'd0;
                         reader_word  <= 3'd0;
+                        burst_index  <= 4'd0;
                         imu_clone_addr <= reader_go_state ? state_address(4'd0) : 8'd0;
                     end
+                R_BURST:
+                    if (imu_clone_ready) begin
+                        burst_index <= burst_index + 4'd1;
+                        imu_clone_addr <= state_address(burst_index + 4'd1);
+                        if (burst_index == 4'd15)
+                            reader <= R_FILL;
+                    end
+                R_FILL:
+                    if (burst_returns[1] && fill_index == 4'd15)
+                        reader <= R_CAPTURE;
                 R_ISSUE:
                     if (imu_clone_ready)
                         reader <= R_WAIT;
                 R_WAIT:
                     reader <= R_CAPTURE;
                 R_CAPTURE: begin
-                    engine_clone_data <= imu_clone_data;
+                    // a slot that is not live has words from before the
+                    // last reset or marginalization, so the log gets zeros
+                    if (buffered)
+                        engine_clone_data <= state_words[reader_index[3:0]];
+                    else if (reader_state_mode && !slot_used[reader_slot])
+                        engine_clone_data <= 36'd0;
+                    else
+                        engine_clone_data <= imu_clone_data;
                     engine_taken <= 2'b00;
                     reader <= R_OFFER;
                 end
@@ -285,12 +332,12 @@ module frame_sequencer #(
                         if (reader_last) begin
                             reader <= R_IDLE;
                             reader_finished <= 1'b1;
+                        end else if (reader_state_mode && reader_next < 8'd16) begin
+                            reader <= R_CAPTURE;
                         end else begin
                             reader <= R_ISSUE;
                             // slot s, word w sits at 8s + w
-                            if (reader_state_mode && reader_next < 8'd16) begin
-                                imu_clone_addr <= state_address(reader_next[3:0]);
-                            end else if (reader_state_mode && reader_next == 8'd16) begin
+                            if (reader_state_mode && reader_next == 8'd16) begin
                                 imu_clone_addr <= 8'd0;
                             end else if (reader_word == 3'd6) begin
                                 reader_word <= 3'd0;
@@ -338,6 +385,7 @@ module frame_sequencer #(
             pending_arrived <= 1'b0;
             pending_late <= 1'b0;
             close_request <= 1'b0;
+            imu_state_hold <= 1'b0;
             frames_since_update <= 2'd2;
             last_frame   <= 8'hFF;
             settle       <= 2'b00;
@@ -430,18 +478,23 @@ module frame_sequencer #(
                 S_UPDATE_CMD:
                     if (cov_cmd_ready)
                         state <= S_UPDATE_WAIT;
+                // The hold starts with the correction, or with the end of a pass
+                // that sends none, and imu_prop then stays idle from the end of
+                // its current request until the IMU words have been read.
                 S_UPDATE_WAIT: begin
                     if (correction_taken)
                         correction_seen <= 1'b1;
+                    if (correction_taken || cov_done)
+                        imu_state_hold <= 1'b1;
                     if (cov_done) begin
                         update_rejected <= cov_update_rejected;
                         state <= S_INJECT;
                     end
                 end
+                // imu_prop goes idle at the end of the injection, or of the
+                // request it is serving when no correction was sent
                 S_INJECT:
-                    // imu_prop stays busy from the last correction word to the
-                    // end of the injection
-                    if (!imu_busy || !correction_seen) begin
+                    if (!imu_busy) begin
                         if (correction_seen) begin
                             last_frame <= batch_frame_id;
                             frames_since_update <= 2'd0;
@@ -451,7 +504,6 @@ module frame_sequencer #(
                         snapshot_start   <= 1'b1;
                         snapshot_frame   <= batch_frame_id;
                         snapshot_time    <= batch_time;
-                        cov_snap_request <= 1'b1;
                         reader_go_state  <= 1'b1;
                         state <= S_SNAPSHOT;
                     end
@@ -528,6 +580,16 @@ module frame_sequencer #(
                 default: state <= S_IDLE;
             endcase
 
+            if (state_words_read)
+                imu_state_hold <= 1'b0;
+
+            // The covariance words are asked for once the log has taken the
+            // first state word, because the log writes the state record
+            // first and the covariance unit's bank stays held while its
+            // snapshot waits.
+            if (reader == R_OFFER && reader_state_mode && reader_index == 8'd0 && state_ready)
+                cov_snap_request <= 1'b1;
+
             // elapsed time since each frame event, saturating
             if (open_elapsed != 20'hFFFFF && state != S_AUGMENT)
                 open_elapsed <= open_elapsed + 20'd1;
@@ -568,10 +630,10 @@ module frame_sequencer #(
                 pending_late         <= 1'b0;
                 if (frames_since_update != 2'd2)
                     frames_since_update <= frames_since_update + 2'd1;
-                if (open_valid && !open_started && !open_available)
+                if (open_valid && !open_started && !open_available && !open_closing)
                     close_request <= 1'b1;
             end
-            if (frame_waiting && pending_flag && open_valid && !open_started)
+            if (frame_waiting && pending_flag && open_valid && !open_started && !open_closing)
                 close_request <= 1'b1;
             if (open_started)
                 close_request <= 1'b0;

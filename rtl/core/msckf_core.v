@@ -71,12 +71,16 @@ module msckf_core #(
     wire        imu_event_ready;
     wire        events_enable;
     wire        announce_busy;
+    wire        imu_busy, imu_state_hold;
     wire        report_start = event_data[35] && event_data[34:32] == 3'd3;
     wire        frame_start_word = event_data[35] && event_data[34:32] == 3'd2;
 
     // A report waits at the head of the stream while the last announcement is
-    // still going out, so that its fields are not overwritten.
-    wire        event_open = events_enable && !(report_start && announce_busy);
+    // still going out, so that its fields are not overwritten. An idle
+    // imu_prop takes nothing while the sequencer holds the IMU state for a
+    // snapshot.
+    wire        event_open = events_enable && !(report_start && announce_busy)
+                             && !(imu_state_hold && !imu_busy);
     wire        imu_event_valid = event_valid && event_open;
     assign      event_ready = imu_event_ready && event_open;
     wire        event_taken = event_valid && event_ready;
@@ -109,7 +113,7 @@ module msckf_core #(
     wire        imu_clone_read, imu_clone_ready;
     wire  [7:0] imu_clone_addr;
     wire [35:0] imu_clone_data;
-    wire        imu_busy, imu_sat;
+    wire        imu_sat;
     wire [15:0] imu_live_slots;
     wire        imu_late_update;
     wire        inertial_only;
@@ -332,7 +336,7 @@ module msckf_core #(
         .imu_augment_slot (imu_augment_slot),
         .imu_clone_read (imu_clone_read), .imu_clone_ready (imu_clone_ready),
         .imu_clone_addr (imu_clone_addr), .imu_clone_data (imu_clone_data),
-        .imu_busy (imu_busy), .imu_live_slots (imu_live_slots),
+        .imu_busy (imu_busy), .imu_state_hold (imu_state_hold), .imu_live_slots (imu_live_slots),
         .imu_late_update (imu_late_update), .correction_taken (correction_taken),
         .cov_cmd_valid (cov_cmd_valid), .cov_cmd_ready (cov_cmd_ready), .cov_cmd_op (cov_cmd_op),
         .cov_cmd_slot (cov_cmd_slot), .cov_cmd_anchor (cov_cmd_anchor),
@@ -394,20 +398,26 @@ module msckf_core #(
         .dropped (unused_log_dropped)
     );
 
-    // Status: saturation is sticky until the core reset. A row of the wrong
-    // length in the array is reported the same way, because the factor of
-    // that frame cannot be trusted either.
+    // Status, every bit from a flop because the control domain takes each one
+    // through a two-flop synchronizer. Saturation is sticky until the core
+    // reset. A row of the wrong length in the array is reported the same way,
+    // because the factor of that frame cannot be trusted either.
     reg saturated;
+    reg inertial_status;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             saturated <= 1'b0;
-        else if (imu_sat || cov_sat || qr_sat || qr_row_error || |engine_sat ||
-                 |(proj_status_valid & proj_status_sat))
-            saturated <= 1'b1;
+            inertial_status <= 1'b1;
+        end else begin
+            if (imu_sat || cov_sat || qr_sat || qr_row_error || |engine_sat ||
+                |(proj_status_valid & proj_status_sat))
+                saturated <= 1'b1;
+            inertial_status <= inertial_only;
+        end
     end
 
-    assign core_status = {running, saturated, inertial_only};
+    assign core_status = {running, saturated, inertial_status};
 
     // Counters 0x012C .. 0x0140
     wire [15:0] missed_gray, late_gray, rejected_gray, updates_rejected_gray;

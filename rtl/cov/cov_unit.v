@@ -415,11 +415,15 @@ module cov_unit #(
 
     wire snap_accept = snap_issue && !pass_read[snap_bank];
 
+    // The result and copy delays have no reset and drain during the reset,
+    // so no bank, workspace, small store or FIFO takes a write while rst is
+    // high. Only the lanes' slot stores can, and every chain starts from zero.
+
     genvar bank, block, memory, lane, step_bit;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : banks
             wire [12:0] raddr = pass_read[bank] ? pass_raddr[bank] : snap_addr;
-            wire        write = bwrite_en && (cur != bank);
+            wire        write = bwrite_en && (cur != bank) && !rst;
             wire [35:0] block_q [0:BANK_BLOCKS-1];
             reg  [35:0] block_r [0:BANK_BLOCKS-1];
             wire [35:0] block_or [0:BANK_BLOCKS];
@@ -545,7 +549,7 @@ module cov_unit #(
                 cov_ram ram (
                     .clk           (clk),
                     .read_select   (lselect_1[block] || (block == BUF_BLOCK && buffer_here)),
-                    .write_enable  (mwrite_en[memory] && mwrite_addr[memory][11:9] == block),
+                    .write_enable  (mwrite_en[memory] && mwrite_addr[memory][11:9] == block && !rst),
                     .write_address (mwrite_addr[memory][8:0]),
                     .write_data    (mwrite_data[memory]),
                     .read_address  (raddr),
@@ -1012,7 +1016,7 @@ module cov_unit #(
             cov_ram g_store (
                 .clk           (clk),
                 .read_select   (!g_single || g_single_lane == lane),
-                .write_enable  (g_write && g_lane == lane),
+                .write_enable  (g_write && g_lane == lane && !rst),
                 .write_address ({5'd0, g_addr}),
                 .write_data    (g_data),
                 .read_address  ({5'd0, g_read_addr}),
@@ -1022,7 +1026,7 @@ module cov_unit #(
             cov_ram w_store (
                 .clk           (clk),
                 .read_select   (w_fetch_lane == lane),
-                .write_enable  (dest_r == D_WBUF && wmask_r[lane]),
+                .write_enable  (dest_r == D_WBUF && wmask_r[lane] && !rst),
                 .write_address ({4'd0, gaddr_r}),
                 .write_data    (lane_result[lane]),
                 .read_address  ({4'd0, w_shared_addr}),
@@ -1751,7 +1755,12 @@ module cov_unit #(
                             sy_v      <= 8'd0;
                             zcount    <= 13'd0;
                             y0_valid  <= 1'b0;
+                            y0_last   <= 1'b0;
                             y0_done   <= 1'b0;
+                            ya_valid  <= 1'b0;
+                            ya_last   <= 1'b0;
+                            yb_valid  <= 1'b0;
+                            yb_last   <= 1'b0;
                         end
                     end else begin
                         sweep <= sweep + 7'd1;
@@ -2782,7 +2791,7 @@ module cov_unit #(
         // --------------------------------------------------------------
         copy_bank_en <= (phase == P_INIT) && (u != v || u >= 15 || init_valid);
 
-        if (fcopy_en_d) begin
+        if (fcopy_en_d && !rst) begin
             case (fcopy_kind_d)
                 K_DIAG: begin
                     scan_m   <= add_mod(scan_m, 3'd1);
@@ -2809,14 +2818,14 @@ module cov_unit #(
 
         // The scan's reciprocals come back in the order of K, some of them
         // in the wait that follows the scan. A pivot takes its own in step 3.
-        if (recip_done && phase != P_PIVOT) begin
+        if (recip_done && phase != P_PIVOT && !rst) begin
             copy_bank_en   <= 1'b1;
             copy_bank_addr <= LB_RD + {6'd0, recip_results};
             copy_bank_data <= recip_out;
             recip_results  <= recip_results + 7'd1;
         end
 
-        if (scopy_en_d) begin
+        if (scopy_en_d && !rst) begin
             case (scopy_dest_d)
                 C_BANK: begin
                     copy_bank_en   <= 1'b1;
@@ -2921,7 +2930,7 @@ module cov_unit #(
         end
         if (snap_accept)
             snap_addr <= snap_addr + 13'd1;
-        if (snap_arrive) begin
+        if (snap_arrive && !rst) begin
             snap_fifo[snap_wp] <= bank_q[snap_bank];
             snap_wp <= snap_wp + 3'd1;
         end

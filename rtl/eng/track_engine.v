@@ -495,13 +495,15 @@ module track_engine (
         selected <= flags[operand_flag] ? a_operand : b_operand;
     end
 
-    // Write port: one result a cycle by the schedule, loads only while no program runs
+    // Write port: one result a cycle by the schedule, loads only while no
+    // program runs. The result lines have no reset, so the port is closed
+    // while rst is high.
     reg         load_write;
     reg  [10:0] load_address;
     reg  [35:0] load_data;
 
     always @(*) begin
-        write_enable = 1'b1;
+        write_enable = !rst;
         write_address = load_address;
         write_data = load_data;
         if (sel_write) begin
@@ -520,7 +522,7 @@ module track_engine (
             write_address = recip_address;
             write_data = recip_y;
         end else begin
-            write_enable = load_write;
+            write_enable = load_write && !rst;
         end
     end
 

@@ -502,9 +502,10 @@ module imu_prop (
     );
 
     assign engine_write_data = add_y;
-    assign x_write = engine_write && engine_destination == D_X;
-    assign t_write = engine_write && engine_destination == D_T;
-    assign h_write = engine_write && engine_destination == D_H;
+    // The result lines have no reset, so the stores take no write while rst is high
+    assign x_write = engine_write && engine_destination == D_X && !rst;
+    assign t_write = engine_write && engine_destination == D_T && !rst;
+    assign h_write = engine_write && engine_destination == D_H && !rst;
 
     // Read ports
     wire clone_port_busy = program_run || (engine_run && (job == JOB_VECTOR || job == JOB_AUGMENT
@@ -623,10 +624,17 @@ module imu_prop (
     wire        sample_waiting = event_valid && start_word && event_kind == 3'd1;
     wire        dx_interleave = state == ST_DX && sample_waiting && dx_word == 3'd0 && !dx_finished;
     wire [13:0] step = step_word(step_pointer);
-    wire        nest_take = state == ST_STEP && activity == ACT_FRAME && step_launched
-                            && step[13:12] == STEP_JOB && sample_waiting && !sample_deferred && !nesting;
+    wire        frame_jobs = state == ST_STEP && activity == ACT_FRAME && step_launched
+                             && step[13:12] == STEP_JOB;
+    wire        nest_take = frame_jobs && sample_waiting && !sample_deferred && !nesting;
+
+    // Report and stray words are dropped during a frame event's jobs as well
+    // as from idle, so that a sample behind them can still nest.
+    wire        record_word = start_word && (event_kind == 3'd1 || event_kind == 3'd2);
+    wire        drop_take = frame_jobs && event_valid && !record_word;
     wire        take_event = (idle && !init_valid && !take_augment && !take_dx && event_valid
-                              && !(start_word && frame_blocked)) || dx_interleave || nest_take;
+                              && !(start_word && frame_blocked)) || dx_interleave || nest_take
+                             || drop_take;
 
     // No port takes a transfer while the unit is in reset
     assign event_ready = !rst && (take_event || (state == ST_EVENT && !(start_word && word_index != 3'd0)));
@@ -681,7 +689,7 @@ module imu_prop (
         pose_start <= 1'b0;
         pose_dropped <= 1'b0;
 
-        if (take_event || (state == ST_EVENT && event_ready && event_valid)) begin
+        if ((take_event && !drop_take) || (state == ST_EVENT && event_ready && event_valid)) begin
             if (state == ST_EVENT || start_word) begin
                 case (word_index)
                     3'd0: begin
@@ -964,7 +972,7 @@ module imu_prop (
 
     // Register file write port
     always @(*) begin
-        rf_write = 1'b1;
+        rf_write = !rst;
         if (micro_mul_write) begin
             rf_write_address = micro_mul_address;
             rf_write_data = mul_y;
@@ -975,7 +983,7 @@ module imu_prop (
             rf_write_address = engine_write_address;
             rf_write_data = add_y;
         end else begin
-            rf_write = direct_write;
+            rf_write = direct_write && !rst;
             rf_write_address = direct_address;
             rf_write_data = direct_data;
         end

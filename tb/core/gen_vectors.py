@@ -809,9 +809,9 @@ def check_case(case, run):
         for name in ("state", "covariance"):
             w, g = want[name], got[name]
             for i, value in enumerate(w):
-                # clone slots without a live clone are left free by the specification
+                # every word of a slot without a live clone must read zero
                 if name == "state" and i >= 16 and (i - 16) // 7 not in want["live"]:
-                    continue
+                    value = 0
                 if i >= len(g) or g[i] != value:
                     problems.append("snapshot %d %s value %d: expected %09x got %s"
                                     % (n, name, i, value, "%09x" % g[i] if i < len(g) else "none"))

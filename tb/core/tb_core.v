@@ -50,7 +50,7 @@ module tb_core;
     .record_flush(record_flush),
     .link_up(link_up), .core_status(core_status), .core_count_gray(core_count_gray));
 
-  integer cycle = 0, last_output = 0, stall = 0, snaps = 0, seed, out, fd, code, started = 0;
+  integer cycle = 0, last_output = 0, stall = 0, snaps = 0, seed, out, fd, code, started = 0, reset_cycles;
   reg [1023:0] dir;
   reg [127:0] command;
   reg [63:0] a0, a1, a2, a3, a4, a5, a6, a7;
@@ -86,6 +86,17 @@ module tb_core;
       $fdisplay(out, "error unknown control output at cycle %0d", cycle);
   end
 
+  // Length of the covariance unit's sync output stream (P_SYOUT), the longest
+  // seen so far, for placing a core reset in its last cycles.
+  integer sync_run = 0, sync_longest = 0;
+  always @(negedge clk)
+    if (dut.cov.phase == dut.cov.P_SYOUT)
+      sync_run = sync_run + 1;
+    else begin
+      if (sync_run > sync_longest) sync_longest = sync_run;
+      sync_run = 0;
+    end
+
   task gap(input integer n);
     begin
       repeat (n) @(negedge clk);
@@ -115,7 +126,8 @@ module tb_core;
     end
   endtask
 
-  integer begun;
+  integer begun, stream, target;
+  reg seen;
   initial begin
     if (!$value$plusargs("dir=%s", dir)) dir = "build/tbcore";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -126,7 +138,9 @@ module tb_core;
       $display("no command script in %0s", dir);
       $finish;
     end
-    repeat (8) @(negedge clk);
+    // from a random start of the flops the reset must last the 64 cycles of the reset plan
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 8;
+    repeat (reset_cycles) @(negedge clk);
     rst = 1'b0;
     started = 1;
     @(negedge clk);
@@ -203,6 +217,53 @@ module tb_core;
         gap(a0);
         rst = 1'b0;
         {event_flush, pose_flush, frame_flush, record_flush} = 4'h0;
+      end else if (command == "syncreset") begin
+        // a core reset of a1 cycles whose first edge closes the a0-th last cycle of the next sync output stream
+        code = $fscanf(fd, "%h %h", a0, a1);
+        target = sync_longest - a0 + 1;
+        begun = cycle;
+        stream = 0;
+        seen = 1'b0;
+        while (!seen && sync_longest > 0 && target > 0 && cycle - begun < TIMEOUT) begin
+          if (dut.cov.phase == dut.cov.P_SYOUT) begin
+            stream = stream + 1;
+            seen = stream == target;
+          end else
+            stream = 0;
+          if (!seen) @(negedge clk);
+        end
+        if (!seen) begin
+          $fdisplay(out, "error reset not placed in a sync output stream (longest %0d cycles, cycle %0d)",
+                    sync_longest, cycle);
+          $display("reset not placed in a sync output stream at cycle %0d", cycle);
+        end
+        $fdisplay(out, "reset %0d", cycle);
+        rst = 1'b1;
+        {event_flush, pose_flush, frame_flush, record_flush} = 4'hF;
+        gap(a1);
+        rst = 1'b0;
+        {event_flush, pose_flush, frame_flush, record_flush} = 4'h0;
+      end else if (command == "waitcorrection") begin
+        // until the IMU unit takes the last correction word of an update
+        begun = cycle;
+        seen = 1'b0;
+        while (!seen && cycle - begun < TIMEOUT) begin
+          #1;
+          seen = dut.dx_valid && dut.dx_ready && dut.dx_last;
+          @(negedge clk);
+        end
+        if (!seen) timed_out("correction");
+      end else if (command == "waitsnapstart") begin
+        // until a0 cycles after the sequencer starts a snapshot
+        code = $fscanf(fd, "%h", a0);
+        begun = cycle;
+        seen = 1'b0;
+        while (!seen && cycle - begun < TIMEOUT) begin
+          seen = dut.snapshot_start;
+          @(negedge clk);
+        end
+        if (!seen) timed_out("snapshot start");
+        gap(a0);
       end else if (command == "quiet") begin
         code = $fscanf(fd, "%h", a0);
         begun = cycle;

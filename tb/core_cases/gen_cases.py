@@ -103,6 +103,35 @@ class CaseScript(core.Script):
         self.current()["conditions"].append(dict(kind="span", first=first, second=second, low=low, high=high,
                                                  text=text))
 
+    def complete_with_sample(self, mark, *trigger):
+        """The update in progress, with a sample offered once the testbench command `trigger` returns and
+        mark `mark` set: the model folds the sample after the injection, so the state record must hold the
+        injected state."""
+        before = len(self.model.snapshots)
+        self.model.complete()
+        assert len(self.model.snapshots) > before and self.model.injected, "no correction in the scenario"
+        self.current()["snapshots"].append(self.model.snapshots[-1])
+        self.emit(*trigger)
+        offered = self.mark(mark)
+        self.sample()
+        self.emit("waitsnap", sum(len(c["snapshots"]) for c in self.cases))
+        return offered
+
+    def tracked_frames(self, tracks, count, new=True):
+        """count frames of three samples each, every track observed in each; returns the last frame."""
+        for f in range(count):
+            self.samples(3)
+            frame = self.frame_event()
+            for slot, landmark in tracks:
+                self.track(slot, landmark, frame, new=new and f == 0)
+        self.samples(2)
+        return frame
+
+    def sync_reset(self, placement, cycles=64):
+        """A core reset whose first edge closes the placement-th last cycle of the next sync output stream."""
+        self.emit("syncreset", placement, cycles)
+        self.model.reset()
+
     def write(self, out):
         super().write(out)
         expected = json.loads((out / "expected.json").read_text())
@@ -136,8 +165,8 @@ def build(seed):
         s.track(slot, landmark, following, new=True)
     for slot, landmark in second:
         s.track(slot, landmark, following)
-    # the frame event and the observations above take about 10,800 cycles
-    s.emit("wait", HALF_MS - 10_800)
+    # the frame event, its report and the observations above take about 900 cycles
+    s.emit("wait", HALF_MS - 900)
     offered = s.mark(11)
     s.batch(following, [slot for slot, _ in second])
     taken = s.mark(12)
@@ -352,7 +381,96 @@ def build(seed):
     s.complete()
     s.samples(2)
     s.quiet()
+
+    # a sample waiting at the head of the event stream while the injection ends, then one offered six cycles
+    # after the snapshot starts: both are folded after the injection, and the state record holds the
+    # injected state
+    s.case("sample_at_injection_end", STALLED)
+    tracks = list(zip(range(140, 144), [4, 12, 5, 13]))
+    frame = s.tracked_frames(tracks, 5)
+    s.batch(frame, [slot for slot, _ in tracks])
+    sent = s.mark(10)
+    offered = s.complete_with_sample(11, "waitcorrection")
+    s.before_snapshot(offered, sent, "first sample offered before the state record")
+    frame = s.tracked_frames(tracks, 4)
+    s.batch(frame, [slot for slot, _ in tracks])
+    sent = s.mark(12)
+    offered = s.complete_with_sample(13, "waitsnapstart", 6)
+    s.before_snapshot(offered, sent, "second sample offered before the state record")
+    s.samples(2)
+    s.quiet()
+
+    # the header of frame k's batch taken and its entries held back over frame events k + 1 and k + 2, so
+    # frame k is closed as missed while k + 2 waits at the head of the stream and frame k + 1 at k + 2's event.
+    # Frame event k + 2 comes long after k + 1's clone is ready, so it is held only while frame k stays open.
+    s.case("batch_held_over_two_frames", STALLED)
+    tracks = list(zip(range(150, 154), [6, 14, 7, 15]))
+    frame = s.tracked_frames(tracks, 1)
+    entries = [(slot, s.generation[slot]) for slot, _ in tracks]
+    words = core.message_words(2, [(frame << 24) | (len(entries) << 16)]
+                               + [(slot << 16) | (g << 8) for slot, g in entries])
+    s.emit("tap", words[0])
+    s.emit("bat", 0, 1, frame, len(entries), 0, 0, 0, 0)
+    s.frame_event()
+    s.emit("wait", 40_000)
+    offered = s.mark(10)
+    s.frame_event(after=40_000)
+    taken = s.mark(11)
+    s.span(offered, taken, 5_000, 10 ** 9, "frame event k + 2 held at the head of the stream")
+    s.model.batch(frame, entries)
+    for w in words[1:]:
+        s.emit("tap", w)
+    for i, (slot, g) in enumerate(entries):
+        s.emit("bat", 0, 0, frame, len(entries), slot, g, int(i == len(entries) - 1), 0)
+    s.samples(2)
+    s.quiet()
     return s
+
+
+def build_sync_resets(seed):
+    """Core resets in the last cycles and in the middle of a sync output stream, each followed by a fresh
+    start and an update."""
+    s = CaseScript(seed)
+    s.case("sync_output_length", STALLED)
+    s.samples(2)
+    s.frame_event()
+    s.samples(2)
+    s.quiet()
+    tracks = list(zip(range(20, 24), [0, 8, 1, 9]))
+    for name, placement in (("last", 1), ("second_last", 2), ("third_last", 3), ("middle", 3000)):
+        # each case starts from the reset state, so that a failure stays in its own case
+        s.case("reset_in_sync_output_" + name, STALLED)
+        s.reset(64)
+        s.samples(2)
+        s.frame_event()
+        s.sync_reset(placement)
+        frame = s.tracked_frames(tracks, 5)
+        s.batch(frame, [slot for slot, _ in tracks])
+        s.complete()
+        s.samples(2)
+        s.quiet()
+    return s
+
+
+def build_start(seed):
+    """Two updates from the reset state, run from random flop values."""
+    s = CaseScript(seed)
+    s.case("random_start", STALLED)
+    tracks = list(zip(range(30, 34), [2, 10, 3, 11]))
+    # the motion needs six samples before five frames give the tracks a baseline
+    s.samples(6)
+    frame = s.tracked_frames(tracks, 5)
+    s.batch(frame, [slot for slot, _ in tracks])
+    s.complete()
+    frame = s.tracked_frames(tracks, 4)
+    s.batch(frame, [slot for slot, _ in tracks])
+    s.complete()
+    s.samples(2)
+    s.quiet()
+    return s
+
+
+SCRIPTS = dict(review=build, sync_resets=build_sync_resets, start=build_start)
 
 
 # Checker
@@ -437,11 +555,12 @@ def main():
     parser.add_argument("mode", choices=("generate", "check"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--script", choices=sorted(SCRIPTS), default="review")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     if args.mode == "generate":
         out.mkdir(parents=True, exist_ok=True)
-        script = build(args.seed)
+        script = SCRIPTS[args.script](args.seed)
         script.write(out)
         print("+cases=%d" % len(script.cases))
         return 0

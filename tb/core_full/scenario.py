@@ -308,9 +308,9 @@ def compare_snapshot(want, got):
     for name in ("state", "covariance"):
         w, g = want[name], got[name]
         for i, value in enumerate(w):
-            # clone slots without a live clone are left free by the specification
+            # every word of a slot without a live clone must read zero
             if name == "state" and i >= 16 and (i - 16) // 7 not in want["live"]:
-                continue
+                value = 0
             if i >= len(g) or g[i] != value:
                 return "%s value %d: expected %09x got %s" % (name, i, value, "%09x" % g[i] if i < len(g) else "none")
         if len(g) != len(w):

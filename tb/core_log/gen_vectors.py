@@ -211,12 +211,12 @@ class Scenario:
         values = self.random.normal(0, 1, n) * 10.0 ** self.random.integers(-6, 3, n)
         return fp36.from_float(values)[0]
 
-    def snapshot(self, case, gap, state_gap=0, cov_gap=0):
+    def snapshot(self, case, gap, state_gap=0, cov_gap=0, state_delay=0):
         stamp = self.stamp - 2_000
         state = [int(w) for w in self.random_words(STATE_VALUES)]
         covariance = [int(w) for w in self.random_words(COV_VALUES)]
         case.snapshots.append(dict(delay=gap, frame=self.frame, stamp=stamp, state=state, covariance=covariance,
-                                   state_gap=state_gap, cov_gap=cov_gap))
+                                   state_gap=state_gap, cov_gap=cov_gap, state_delay=state_delay))
         case.expected[SNAPSHOT].extend(snapshot_records(self.frame, stamp, state, covariance))
 
     def new_case(self, name, **settings):
@@ -303,6 +303,15 @@ def build(seed):
     for i in range(60):
         s.pose(case, s.gap(200))
 
+    # the state values held back while the covariance values wait from the first cycle: 9,500 cycles as
+    # behind a sample's programs in imu_prop, then one cycle, with paced taps; no drop allowed
+    case = s.new_case("state_held_back")
+    s.snapshot(case, 20, state_delay=9_500)
+    s.snapshot(case, 50, state_gap=1, state_delay=1)
+    for i in range(12):
+        s.sample(case, 2500 if i else 10)
+        s.pose(case, 2500 if i else 400)
+
     # a flush of the record FIFO in the middle of a chunk record
     case = s.new_case("flush_mid_chunk", ready_low=20, flush_after=3000, flush_length=12, drops=True)
     s.snapshot(case, 10)
@@ -354,7 +363,8 @@ def write(scenario, out):
             taps[stream].extend(case.taps[stream])
             counts.append(len(case.taps[stream]))
         for snap in case.snapshots:
-            snapshots.append((snap["delay"], snap["frame"], snap["stamp"], snap["state_gap"], snap["cov_gap"]))
+            snapshots.append((snap["delay"], snap["frame"], snap["stamp"], snap["state_gap"], snap["cov_gap"],
+                              snap["state_delay"]))
             state.extend(snap["state"])
             covariance.extend(snap["covariance"])
         st = case.settings
@@ -364,7 +374,7 @@ def write(scenario, out):
         with open(out / ("tap%d.hex" % stream), "w") as f:
             f.write("".join("%04x%09x\n" % (d, w) for d, w in taps[stream]) or "0\n")
     with open(out / "snap.hex", "w") as f:
-        f.write("".join("%04x%02x%012x%02x%02x\n" % s for s in snapshots) or "0\n")
+        f.write("".join("%04x%02x%012x%02x%02x%04x\n" % s for s in snapshots) or "0\n")
     with open(out / "state.hex", "w") as f:
         f.write("".join("%09x\n" % w for w in state) or "0\n")
     with open(out / "cov.hex", "w") as f:

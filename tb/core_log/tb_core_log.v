@@ -46,7 +46,7 @@ module tb_core_log;
   reg [51:0]  tap_mem [0:4*MAX_TAPS-1];
   reg [51:0]  tap_load [0:MAX_TAPS-1];
   reg [383:0] case_mem [0:MAX_CASES-1];
-  reg [87:0]  snap_mem [0:MAX_SNAPS-1];
+  reg [103:0] snap_mem [0:MAX_SNAPS-1];
   reg [35:0]  state_mem [0:MAX_SNAPS*128-1];
   reg [35:0]  cov_mem [0:MAX_SNAPS*6216-1];
 
@@ -77,7 +77,7 @@ module tb_core_log;
 
   // snapshot pointers
   integer snap_ptr, snap_end, state_ptr, cov_ptr, state_left, cov_left, state_gap, cov_gap;
-  integer snap_phase, snap_wait, state_hold, cov_hold;
+  integer snap_phase, snap_wait, state_hold, cov_hold, state_delay;
 
   task load_taps(input integer stream, input [1023:0] name);
     integer k;
@@ -140,20 +140,22 @@ module tb_core_log;
     if (running && !in_reset) begin
       case (snap_phase)
         0: if (snap_ptr < snap_end) begin
-             snap_wait = snap_mem[snap_ptr][87:72];
-             state_gap = snap_mem[snap_ptr][15:8];
-             cov_gap = snap_mem[snap_ptr][7:0];
+             snap_wait = snap_mem[snap_ptr][103:88];
+             state_gap = snap_mem[snap_ptr][31:24];
+             cov_gap = snap_mem[snap_ptr][23:16];
+             state_delay = snap_mem[snap_ptr][15:0];
              snap_phase = 1;
            end
         1: if (snap_wait > 0) snap_wait = snap_wait - 1;
            else begin
              snapshot_start <= 1'b1;
-             snapshot_frame <= snap_mem[snap_ptr][71:64];
-             snapshot_time <= snap_mem[snap_ptr][63:16];
+             snapshot_frame <= snap_mem[snap_ptr][87:80];
+             snapshot_time <= snap_mem[snap_ptr][79:32];
              state_left = 128;
              cov_left = 6216;
-             // the values follow the pulse, from the next cycle on
-             state_hold = 2;
+             // the values follow the pulse, from the next cycle on, and the
+             // state values may be held back further
+             state_hold = 2 + state_delay;
              cov_hold = 2;
              snap_phase = 2;
            end
@@ -265,6 +267,7 @@ module tb_core_log;
     snap_base = 0;
     snap_ptr = 0; snap_end = 0; snap_phase = 0; state_ptr = 0; cov_ptr = 0;
     state_left = 0; cov_left = 0; state_hold = 0; cov_hold = 0; state_gap = 0; cov_gap = 0;
+    state_delay = 0;
     flush_left = 0; reset_left = 0; words_out = 0; case_cycle = 0;
     ready_low = 0; full_every = 0; full_length = 0; flush_after = 0; flush_length = 0; reset_after = 0;
     event_repeats = 0;

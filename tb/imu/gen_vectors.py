@@ -245,7 +245,7 @@ class Script:
         self.model.flags["late"] = True
         self.emit("late")
 
-    def sample(self, ticks=TICKS_PER_SAMPLE, now=False, expect=True, settle=True, queued=False):
+    def sample(self, ticks=TICKS_PER_SAMPLE, now=False, expect=True, settle=True, queued=False, behind=False):
         jitter = int(self.random.integers(-40, 41))
         self.stamp += ticks + jitter
         gyro, accel = self.motion.counts((ticks + jitter) / 50e6)
@@ -258,7 +258,7 @@ class Script:
         if state is not None:
             self.emit("pose", tag, *self.model.pose_words(state, self.stamp, self.number, self.inertial,
                                                                self.last_frame))
-        self.emit("eventnow" if now else "event", tag, len(record), *record)
+        self.emit("eventnow" if now else "eventbehind" if behind else "event", tag, len(record), *record)
         self.number += 1
         # At 1 kHz the unit is idle again long before the next sample, so a
         # sample is queued only when it is, unless a case says otherwise.
@@ -273,9 +273,9 @@ class Script:
         self.emit("event", 0, 6, *frame_record(self.frame_id, stamp))
         return taken
 
-    def report(self):
+    def report(self, stamp=None):
         strobes = [self.stamp + 100 * c for c in range(4)]
-        record = report_record(self.frame_id, self.stamp + 100_000, strobes)
+        record = report_record(self.frame_id, self.stamp + 100_000 if stamp is None else stamp, strobes)
         self.emit("event", 0, len(record), *record)
 
     def stray(self):
@@ -541,6 +541,29 @@ def build(seed):
     s.emit("idle")
     s.check_state()
     s.end()
+
+    # frame report at the close of a 50 us strobe window, while the frame
+    # event's engine jobs run, and a sample right behind it or 20 us later
+    for delay, slot in ((0, 10), (1_800, 11)):
+        s.case("sample_behind_frame_report_%d" % delay, CLEAN)
+        s.sample()
+        s.emit("idle")
+        stamp = s.stamp + 11_000
+        s.frame(after=11_000)
+        s.emit("wait", 4_500)
+        s.report(stamp=stamp + 2_500)
+        s.emit("wait", delay)
+        s.sample(settle=False, behind=True)
+        s.emit("idle")
+        s.check_held()
+        s.check_pending()
+        s.release()
+        s.augment(slot)
+        s.check_slot(slot)
+        s.sample()
+        s.emit("idle")
+        s.check_state()
+        s.end()
 
     s.emit("done")
     return s

@@ -462,7 +462,7 @@ module tb_imu_prop;
             end else if (op == "stall") begin
                 status = $fscanf(fd, "%h %h %h %h %h %h", stall_event, stall_init, stall_dx, stall_pose, stall_held,
                                  stall_clone);
-            end else if (op == "event" || op == "eventnow") begin
+            end else if (op == "event" || op == "eventnow" || op == "eventbehind") begin
                 status = $fscanf(fd, "%h %h", tag, count);
                 for (i = 0; i < count; i = i + 1) begin
                     status = $fscanf(fd, "%h", word);
@@ -472,6 +472,11 @@ module tb_imu_prop;
                 end
                 if (tag > 0)
                     arrival[tag % 4096] = -1;
+                // the latency of a record behind other words counts from its entry into the stream
+                if (tag > 0 && op == "eventbehind") begin
+                    arrival[tag % 4096] = cycle;
+                    stall_mark[tag % 4096] = tb_stalls;
+                end
                 if (op == "eventnow")
                     ev_gap = 0;
                 ev_tail = ev_tail + count;

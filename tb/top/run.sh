@@ -117,14 +117,18 @@ icarus_run() {
     echo $(( $(date +%s) - begin )) > "$log.time"
 }
 
-# two workers, one core each: the first seed with motion and the seeds
-# without on one, the other seeds with motion and Icarus on the other
+# two workers, one core each: the first seed with motion and the first seed
+# without on one, the other seeds with motion, Icarus and the other seeds
+# without on the other
 long_extra=""
 [ "$LONG" = 1 ] && long_extra="+long +short +time_limit_us=80000"
 first_seed=${SEEDS%% *}
 other_seeds=${SEEDS#"$first_seed"}
-(verilator_run $first_seed "$long_extra"; for seed in $SHORT_SEEDS; do verilator_run $seed "+short"; done) &
-(for seed in $other_seeds; do verilator_run $seed "$long_extra"; done; if [ "$LONG" != 1 ]; then icarus_run; fi) &
+first_short=${SHORT_SEEDS%% *}
+other_short=${SHORT_SEEDS#"$first_short"}
+(verilator_run $first_seed "$long_extra"; for seed in $first_short; do verilator_run $seed "+short"; done) &
+(for seed in $other_seeds; do verilator_run $seed "$long_extra"; done; if [ "$LONG" != 1 ]; then icarus_run; fi
+ for seed in $other_short; do verilator_run $seed "+short"; done) &
 wait
 
 records=""

@@ -348,6 +348,8 @@ class Checker:
         compared = frames_compared = 0
         started = False
         segment = 0
+        # a core reset clears the model, but its snapshots are still in the log
+        earlier_snapshots = []
         first_after = {}
         for reset_stamp in reset_stamps:
             later = [n for n in run.pose_order if round((run.drdy[n][0] - offset) / TICK_NS) > reset_stamp]
@@ -398,6 +400,7 @@ class Checker:
             while segment < len(reset_stamps) and stamp > reset_stamps[segment]:
                 if model.processing is not None:
                     model.complete()
+                earlier_snapshots += model.snapshots
                 model.reset()
                 load = first_after[reset_stamps[segment]]
                 started = False
@@ -468,6 +471,7 @@ class Checker:
                     "%d poses compared with the model" % compared)
         self.result("announcement_bit_exact", frame_problems + ([] if frames_compared else ["none compared"]),
                     "%d announcements compared" % frames_compared)
+        model.snapshots = earlier_snapshots + model.snapshots
         return model
 
     # log dumps: block and record framing, then the contents
@@ -585,8 +589,9 @@ class Checker:
                 problems.append("snapshot of frame %d: chunks %s" % (got["frame"], got["chunks"][:30]))
             for name in ("state", "covariance"):
                 for i, value in enumerate(want[name]):
+                    # every word of a slot without a live clone must read zero
                     if name == "state" and i >= 16 and (i - 16) // 7 not in want["live"]:
-                        continue
+                        value = 0
                     if i >= len(got[name]) or got[name][i] != value:
                         problems.append("snapshot of frame %d, %s value %d: expected %09x, got %s"
                                         % (got["frame"], name, i, value,

@@ -89,7 +89,7 @@ module tb_top;
     reg [8*160-1:0] text;
 
     task check(input ok, input [8*160-1:0] what);
-        if (!ok) begin
+        if (ok !== 1'b1) begin
             case_errors = case_errors + 1;
             $display("  mismatch at %0.3f us: %0s", $realtime / 1000.0, what);
         end
@@ -968,6 +968,73 @@ module tb_top;
     always @(posedge hram_reset_n) hram_reset_rise_time = $realtime;
 
     // ------------------------------------------------------------------
+    // Transfers at the ports of the seven FIFOs while the other side is in
+    // reset. These are the only signals read from inside the design.
+
+    crossing_watch #(.NAME("rx_to_core_fifo")) rx_to_core_watch (
+        .wr_clk(dut.rx_to_core_fifo.wr_clk), .wr_rst(dut.rx_to_core_fifo.wr_rst),
+        .wr_valid(dut.rx_to_core_fifo.wr_valid), .wr_ready(dut.rx_to_core_fifo.wr_ready),
+        .rd_clk(dut.rx_to_core_fifo.rd_clk), .rd_rst(dut.rx_to_core_fifo.rd_rst),
+        .rd_valid(dut.rx_to_core_fifo.rd_valid), .rd_ready(dut.rx_to_core_fifo.rd_ready)
+    );
+
+    crossing_watch #(.NAME("pose_fifo")) pose_watch (
+        .wr_clk(dut.pose_fifo.wr_clk), .wr_rst(dut.pose_fifo.wr_rst),
+        .wr_valid(dut.pose_fifo.wr_valid), .wr_ready(dut.pose_fifo.wr_ready),
+        .rd_clk(dut.pose_fifo.rd_clk), .rd_rst(dut.pose_fifo.rd_rst),
+        .rd_valid(dut.pose_fifo.rd_valid), .rd_ready(dut.pose_fifo.rd_ready)
+    );
+
+    crossing_watch #(.NAME("frame_fifo")) frame_watch (
+        .wr_clk(dut.frame_fifo.wr_clk), .wr_rst(dut.frame_fifo.wr_rst),
+        .wr_valid(dut.frame_fifo.wr_valid), .wr_ready(dut.frame_fifo.wr_ready),
+        .rd_clk(dut.frame_fifo.rd_clk), .rd_rst(dut.frame_fifo.rd_rst),
+        .rd_valid(dut.frame_fifo.rd_valid), .rd_ready(dut.frame_fifo.rd_ready)
+    );
+
+    crossing_watch #(.NAME("response_fifo")) response_watch (
+        .wr_clk(dut.response_fifo.wr_clk), .wr_rst(dut.response_fifo.wr_rst),
+        .wr_valid(dut.response_fifo.wr_valid), .wr_ready(dut.response_fifo.wr_ready),
+        .rd_clk(dut.response_fifo.rd_clk), .rd_rst(dut.response_fifo.rd_rst),
+        .rd_valid(dut.response_fifo.rd_valid), .rd_ready(dut.response_fifo.rd_ready)
+    );
+
+    crossing_watch #(.NAME("log_fifo")) log_watch (
+        .wr_clk(dut.log_fifo.wr_clk), .wr_rst(dut.log_fifo.wr_rst),
+        .wr_valid(dut.log_fifo.wr_valid), .wr_ready(dut.log_fifo.wr_ready),
+        .rd_clk(dut.log_fifo.rd_clk), .rd_rst(dut.log_fifo.rd_rst),
+        .rd_valid(dut.log_fifo.rd_valid), .rd_ready(dut.log_fifo.rd_ready)
+    );
+
+    crossing_watch #(.NAME("ctrl_to_core_fifo")) ctrl_to_core_watch (
+        .wr_clk(dut.ctrl_to_core_fifo.wr_clk), .wr_rst(dut.ctrl_to_core_fifo.wr_rst),
+        .wr_valid(dut.ctrl_to_core_fifo.wr_valid), .wr_ready(dut.ctrl_to_core_fifo.wr_ready),
+        .rd_clk(dut.ctrl_to_core_fifo.rd_clk), .rd_rst(dut.ctrl_to_core_fifo.rd_rst),
+        .rd_valid(dut.ctrl_to_core_fifo.rd_valid), .rd_ready(dut.ctrl_to_core_fifo.rd_ready)
+    );
+
+    crossing_watch #(.NAME("core_to_hram_fifo")) core_to_hram_watch (
+        .wr_clk(dut.core_to_hram_fifo.wr_clk), .wr_rst(dut.core_to_hram_fifo.wr_rst),
+        .wr_valid(dut.core_to_hram_fifo.wr_valid), .wr_ready(dut.core_to_hram_fifo.wr_ready),
+        .rd_clk(dut.core_to_hram_fifo.rd_clk), .rd_rst(dut.core_to_hram_fifo.rd_rst),
+        .rd_valid(dut.core_to_hram_fifo.rd_valid), .rd_ready(dut.core_to_hram_fifo.rd_ready)
+    );
+
+    // words written while the read side was in reset and read while the
+    // write side was, over all seven FIFOs
+    function integer words_into_reset(input integer dummy);
+        words_into_reset = rx_to_core_watch.writes + pose_watch.writes + frame_watch.writes
+                           + response_watch.writes + log_watch.writes + ctrl_to_core_watch.writes
+                           + core_to_hram_watch.writes;
+    endfunction
+
+    function integer words_out_of_reset(input integer dummy);
+        words_out_of_reset = rx_to_core_watch.reads + pose_watch.reads + frame_watch.reads
+                             + response_watch.reads + log_watch.reads + ctrl_to_core_watch.reads
+                             + core_to_hram_watch.reads;
+    endfunction
+
+    // ------------------------------------------------------------------
     // Four-state check of the control outputs once reset_n is high and both
     // PLL models have locked. Every domain leaves reset within three of its
     // own cycles, so the check starts 200 ns after the later of the two.
@@ -999,5 +1066,40 @@ module tb_top;
     // Cases
 
     `include "tb_top_cases.vh"
+
+endmodule
+
+// Counts the transfers of one FIFO that happen while the other side is in
+// reset: a write at a write clock edge with rd_rst high, a read at a read
+// clock edge with wr_rst high
+module crossing_watch #(
+    parameter NAME = "fifo"
+) (
+    input wr_clk,
+    input wr_rst,
+    input wr_valid,
+    input wr_ready,
+    input rd_clk,
+    input rd_rst,
+    input rd_valid,
+    input rd_ready
+);
+
+    integer writes = 0;
+    integer reads = 0;
+
+    always @(posedge wr_clk)
+        if (wr_valid === 1'b1 && wr_ready === 1'b1 && rd_rst === 1'b1) begin
+            if (writes < 3)
+                $display("  %0s: word written at %0.3f us while the read side is in reset", NAME, $realtime / 1000.0);
+            writes = writes + 1;
+        end
+
+    always @(posedge rd_clk)
+        if (rd_valid === 1'b1 && rd_ready === 1'b1 && wr_rst === 1'b1) begin
+            if (reads < 3)
+                $display("  %0s: word read at %0.3f us while the write side is in reset", NAME, $realtime / 1000.0);
+            reads = reads + 1;
+        end
 
 endmodule

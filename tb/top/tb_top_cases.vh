@@ -10,6 +10,7 @@
     localparam [15:0] RX_CRC_ERRORS = 16'h0104;
     localparam [15:0] RX_SEQUENCE_GAPS = 16'h0114;
     localparam [15:0] RX_LOCK_LOSSES = 16'h0118;
+    localparam [15:0] BATCHES_CUT = 16'h0120;
     localparam [15:0] TX_FRAMES = 16'h0124;
     localparam [15:0] TX_ABORTS = 16'h0128;
     localparam [15:0] OBS_NOT_LIVE = 16'h012C;
@@ -189,8 +190,8 @@
 
     // windows in which a lone core reset and its init may lose samples and
     // reports, and windows with the host clock stopped
-    real    loss_from [0:7];
-    real    loss_to [0:7];
+    real    loss_from [0:31];
+    real    loss_to [0:31];
     integer loss_windows = 0;
     real    down_from [0:7];
     real    down_to [0:7];
@@ -323,6 +324,69 @@
             $display("  %0s", text);
             check(unexplained == 0 && duplicated == 0 && announcement_errors == 0 && announcements > 0
                   && missing <= 2 * loss_windows, text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Lone resets in a stream of host messages
+
+    // Observations of a frame that is not live, back to back until end_time.
+    // The core drops each one and logs it as a message record, so words pass
+    // rx_to_core_fifo and core_to_hram_fifo all the time.
+    task stream_observations(input real end_time);
+        integer end_index;
+        integer entry;
+        begin
+            frame_payload[0] = 8'h00;
+            frame_payload[1] = 8'd200;
+            frame_payload[2] = 8'd1;
+            frame_payload[3] = (strobe_groups + 128) % 256;
+            for (entry = 4; entry < 11; entry = entry + 1) frame_payload[entry] = entry;
+            while ($realtime < end_time) begin
+                host_send(8'h01, 11, 1'b0, end_index);
+                while (host_tail - host_head > 2 && $realtime < end_time) #5.0;
+            end
+        end
+    endtask
+
+    // The reset of a CONTROL request comes about 21 us after its last byte
+    // on the line. The stream covers 17 to 26 us after that byte and starts
+    // 30 ns later at every step, so that over eight steps the reset meets
+    // every point of a 22-byte observation frame.
+    real domain_reset_time = 0.0;
+    always @(posedge dut.core_reset or posedge dut.hram_reset) domain_reset_time = $realtime;
+
+    task resets_in_stream(input [31:0] bits, input integer steps);
+        integer    step;
+        integer    words_before;
+        real       request_end;
+        reg  [7:0] request_tag;
+        begin
+            for (step = 0; step < steps; step = step + 1) begin
+                words_before = words_into_reset(0) + words_out_of_reset(0);
+                wait_host_idle;
+                request_tag = new_tag(0);
+                register_post(request_tag, 8'd1, CONTROL, bits, 1'b0);
+                wait_on_line(sent_end[request_tag]);
+                request_end = host_end(sent_end[request_tag]);
+                while ($realtime < request_end + 17000.0 + 30.0 * step) #1.0;
+                stream_observations(request_end + 26000.0);
+                wait_response(request_tag, 10000);
+                reset_response_time = response_time[request_tag];
+                $sformat(text, "reset request %h: answered %0b, status %0d", bits, last_answered, last_status);
+                check(last_answered && last_status == 8'd0, text);
+                if (bits[0]) begin
+                    if (record_fd != 0) $fdisplay(record_fd, "corereset %0.3f", reset_response_time);
+                    loss_from[loss_windows] = reset_response_time - 10000.0;
+                    loss_to[loss_windows] = reset_response_time + 120000.0 + drdy_period_ns;
+                    loss_windows = loss_windows + 1;
+                end
+                $display("  reset %0d at %0.3f us, %0.3f us after the request, %0d words taken across it", step,
+                         domain_reset_time / 1000.0, (domain_reset_time - request_end) / 1000.0,
+                         words_into_reset(0) + words_out_of_reset(0) - words_before);
+                // the control unit takes the next request only 64 cycles after the pulse
+                #5000.0;
+            end
         end
     endtask
 
@@ -666,6 +730,89 @@
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // A batch of the open frame cut by a host clock stop while its entries
+    // drain into the core, with one or two strobes in the outage, the relock
+    // and one more frame. The loss of the host clock flushes the core's side
+    // of the message FIFO at once, so BATCHES_CUT steps then and the open
+    // frame is closed as missed once, by the first strobe of the outage.
+
+    task batch_cut_cases;
+        integer    outage_strobes;
+        integer    open_group;
+        integer    groups_at_stop;
+        integer    groups_at_restart;
+        integer    end_index;
+        integer    entry;
+        integer    missed_after_relock;
+        integer    missed_after_next;
+        reg [31:0] missed_before;
+        reg [31:0] cut_before;
+        begin
+            // a frame is open 300 us after its strobe
+            open_group = strobe_groups;
+            while (strobe_groups <= open_group) #1000.0;
+            while ($realtime < strobe_time[4 * (open_group % 1024)] + 300000.0) #1000.0;
+
+            for (outage_strobes = 1; outage_strobes <= 2; outage_strobes = outage_strobes + 1) begin
+                missed_after_relock = outage_strobes;
+                missed_after_next = outage_strobes == 1 ? 2 : 3;
+                register_read(BATCHES_MISSED, missed_before);
+                register_read(BATCHES_CUT, cut_before);
+
+                // 255 entries, the clock stopped 1 us after the last byte
+                frame_payload[0] = open_group % 256;
+                frame_payload[1] = 8'd255;
+                for (entry = 0; entry < 255; entry = entry + 1) begin
+                    frame_payload[2 + 3 * entry] = 8'd0;
+                    frame_payload[3 + 3 * entry] = entry;
+                    frame_payload[4 + 3 * entry] = 8'd1;
+                end
+                host_send(8'h02, 2 + 3 * 255, 1'b0, end_index);
+                wait_on_line(end_index);
+                #(host_end(end_index) + 1000.0 - $realtime);
+                host_clock_stopped = 1'b1;
+                host_drop_queue = 1'b1;
+                stop_time = $realtime;
+                groups_at_stop = strobe_groups;
+
+                // relock 100 us after the last strobe of the outage
+                #(outage_strobes * 1.0 * frame_period_ns + 100000.0);
+                host_clock_stopped = 1'b0;
+                restart_time = $realtime;
+                groups_at_restart = strobe_groups;
+                if (record_fd != 0) $fdisplay(record_fd, "linkdown %0.3f %0.3f", stop_time, restart_time);
+                down_from[down_windows] = stop_time;
+                down_to[down_windows] = restart_time;
+                down_windows = down_windows + 1;
+                while ($realtime < restart_time + 175000.0) #1000.0;
+                expect_read(16'h0000, ID_VALUE, "ID after relock");
+                register_read(BATCHES_MISSED, value);
+                $sformat(text, "BATCHES_MISSED %0d after the relock, %0d before the batch, expected %0d (%0d strobes with the clock stopped)",
+                         value, missed_before, missed_before + missed_after_relock, groups_at_restart - groups_at_stop);
+                $display("  %0s", text);
+                check(value == missed_before + missed_after_relock && groups_at_restart - groups_at_stop == outage_strobes,
+                      text);
+                expect_read(BATCHES_CUT, cut_before + 1, "BATCHES_CUT after the relock");
+                $sformat(text, "%0d strobe groups between the restart and the reads after the relock",
+                         strobe_groups - groups_at_restart);
+                check(strobe_groups == groups_at_restart, text);
+
+                // one more frame, open for the next pass
+                open_group = strobe_groups;
+                while (strobe_groups <= open_group) #1000.0;
+                while ($realtime < strobe_time[4 * (open_group % 1024)] + 300000.0) #1000.0;
+                register_read(BATCHES_MISSED, value);
+                $sformat(text, "BATCHES_MISSED %0d after the next frame, %0d before the batch, expected %0d", value,
+                         missed_before, missed_before + missed_after_next);
+                $display("  %0s", text);
+                check(value == missed_before + missed_after_next, text);
+                expect_read(BATCHES_CUT, cut_before + 1, "BATCHES_CUT after the next frame");
+                end_case(outage_strobes == 1 ? "batch_cut_one_strobe_in_outage" : "batch_cut_two_strobes_in_outage");
+            end
+        end
+    endtask
+
     initial begin : watchdog
         if ($value$plusargs("time_limit_us=%d", time_limit_us)) ;
         #(time_limit_us * 1000.0);
@@ -980,6 +1127,9 @@
 
         if (!short_run && imu_table_size != 0) motion_cases;
 
+        // the outage must span one and then two frame periods, too long for the long run
+        if (short_run && !long_run) batch_cut_cases;
+
         // long run: register traffic with a wandering host clock over
         // more than one frame period of the sensors
         if (long_run) begin
@@ -993,6 +1143,34 @@
             end
             end_case("long_soak");
         end
+
+        // Lone core and hram resets while host messages stream through the
+        // core into the log: no FIFO takes or gives a word while the other
+        // side is in reset. They come after the motion frames, because a core
+        // reset empties the clone window that the motion frames start from.
+        count_before = words_into_reset(0);
+        other_before = words_out_of_reset(0);
+        resets_in_stream(32'h0000_0101, 8);
+        #100000.0;
+        expect_read(16'h0000, ID_VALUE, "ID after the core resets");
+        $sformat(text, "%0d words written into a FIFO whose read side was in reset and %0d read from one whose write side was, over eight core resets",
+                 words_into_reset(0) - count_before, words_out_of_reset(0) - other_before);
+        $display("  %0s", text);
+        check(words_into_reset(0) == count_before && words_out_of_reset(0) == other_before, text);
+        end_case("core_resets_in_message_stream");
+
+        count_before = words_into_reset(0);
+        other_before = words_out_of_reset(0);
+        pulses_before = hram_reset_pulses;
+        resets_in_stream(32'h0000_0102, 8);
+        #20000.0;
+        $sformat(text, "%0d RESET# pulses for eight hram resets", hram_reset_pulses - pulses_before);
+        check(hram_reset_pulses == pulses_before + 8, text);
+        $sformat(text, "%0d words written into a FIFO whose read side was in reset and %0d read from one whose write side was, over eight hram resets",
+                 words_into_reset(0) - count_before, words_out_of_reset(0) - other_before);
+        $display("  %0s", text);
+        check(words_into_reset(0) == count_before && words_out_of_reset(0) == other_before, text);
+        end_case("hram_resets_in_message_stream");
 
         // sensors: stop, let the last burst finish, compare the counters
         drdy_enable = 0;
@@ -1028,6 +1206,17 @@
         $sformat(text, "HyperRAM model: %0d errors in %0d transactions", ram.errors, hram_transactions);
         check(ram.errors == 0, text);
         end_case("hyperram_device_rules");
+
+        // every FIFO over the whole run
+        $display("  words written while the read side was in reset / read while the write side was: rx_to_core %0d/%0d, pose %0d/%0d, frame %0d/%0d, response %0d/%0d, log %0d/%0d, ctrl_to_core %0d/%0d, core_to_hram %0d/%0d",
+                 rx_to_core_watch.writes, rx_to_core_watch.reads, pose_watch.writes, pose_watch.reads,
+                 frame_watch.writes, frame_watch.reads, response_watch.writes, response_watch.reads,
+                 log_watch.writes, log_watch.reads, ctrl_to_core_watch.writes, ctrl_to_core_watch.reads,
+                 core_to_hram_watch.writes, core_to_hram_watch.reads);
+        $sformat(text, "%0d FIFO words written into a read-side reset, %0d read in a write-side reset, over the run",
+                 words_into_reset(0), words_out_of_reset(0));
+        check(words_into_reset(0) == 0 && words_out_of_reset(0) == 0, text);
+        end_case("crossings_closed_in_reset");
 
         end
 

@@ -73,3 +73,15 @@ class Table(unittest.TestCase):
         self.assertEqual(mutate.locate(row, folder)[0], 2)
         row["original"] = "if (x != y) b;"
         self.assertIsNone(mutate.locate(row, folder)[0])
+
+    def test_repeated_line_is_taken_nearest_its_number(self):
+        folder = tempfile.mkdtemp(prefix="flowtest-")
+        os.makedirs(os.path.join(folder, "rtl"))
+        with open(os.path.join(folder, "rtl", "unit.v"), "w") as handle:
+            handle.write("a\nb;\nnew\nnew\nif (r) b;\nc\nd\ne\nif (r) b;\n")
+        row = {"file": "rtl/unit.v", "line": 3, "original": "if (r) b;"}
+        self.assertEqual(mutate.locate(row, folder)[0], 5)
+        row["line"] = 8
+        self.assertEqual(mutate.locate(row, folder)[0], 9)
+        row["line"] = 7
+        self.assertIsNone(mutate.locate(row, folder)[0])
