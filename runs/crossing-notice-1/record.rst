@@ -57,9 +57,11 @@ added and listed in ``flow/crossings.tsv``. The loss of the host clock is
 announced the same way, so the core now drops the words still queued in
 ``rx_to_core_fifo`` when the loss is declared instead of draining them.
 
-Whole-design synthesis in ``make test`` with all of this commit's changes:
-69,180 logic cells, 66,729 LUT4 and 62,384 flip-flops, against 69,001,
-66,562 and 62,316 in ``runs/synth-whole-5``.
+Whole-design synthesis in ``make test`` on a clean clone of 3fb11cb, which
+also holds the core changes of the same session: 69,201 logic cells, 66,750
+LUT4 and 62,386 flip-flops, against 69,001, 66,562 and 62,316 in
+``runs/synth-whole-5``. This unit's own share, synthesized alone on top of
+3da52cc, was 48 flip-flops more (the delay and the four synchronizers).
 
 Not checked
 -----------

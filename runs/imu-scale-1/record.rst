@@ -19,7 +19,10 @@ with this record. Command, from a copy of that ``model/`` tree::
     python3 -m model.trajectory --out TRAJ --jobs 4
     python3 -m model.engine --folder TRAJ --variants engine,reference --jobs 3 --out accuracy.txt
 
-2,981 s on three processes. ``accuracy.txt`` here is its output.
+2,981 s on three processes. ``accuracy.txt`` here is its output. The copy
+differed from the committed ``model/imu.py`` in one line: its ``counts``
+returned the rounded counts as floats instead of int64, which gave
+bit-identical positions on a 3 s cut of fast_rotation (9,003 values).
 
 Result
 ------

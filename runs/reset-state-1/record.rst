@@ -61,6 +61,6 @@ Four random seeds only, and which seed meets which fault moves with every
 RTL change. The clone words of slots that are not live are never written
 after a reset, so a snapshot's state record shows what those words held
 before it. The area and timing of the added ``rst`` terms were seen only in
-the whole-design synthesis of ``make test`` (69,180 logic cells with all of
-this commit's changes, against 69,001 in ``runs/synth-whole-5``), not out of
-context. No four-state run of the core was made.
+the whole-design synthesis of ``make test`` (69,201 logic cells on a clean
+clone of 3fb11cb with all of the session's changes, against 69,001 in
+``runs/synth-whole-5``), not out of context. No four-state run of the core was made.

@@ -29,11 +29,15 @@ Before the mends::
     tb-imu: FAIL latency sample_behind_frame_report_0: 1 of 3 poses over 400 cycles, worst 6321
     tb-imu: FAIL latency sample_behind_frame_report_1800: 1 of 3 poses over 400 cycles, worst 4521
     tb-top: BATCHES_MISSED 4 after the next frame, 1 before the batch, expected 3
+    tb-core-cases, batch_held_over_two_frames, re-arm blocks removed: counter missed: expected 56 got 57
     sync-inputs: control.status_sync_bits.data_in[1]: driven by $logic_or ... net core_status[0], core.inertial_only
 
 After: ``tb-ctrl`` 29 passed, ``tb-imu`` 32 passed with the two new cases at
-382 and 372 cycles of 400, and ``sync-inputs`` passes on 42 synchronizers
-and 401 input bits.
+382 and 372 cycles of 400, ``batch_held_over_two_frames`` passes with 56,
+and ``sync-inputs`` passes on 42 synchronizers and 401 input bits. The
+``tb-core-cases`` line was taken on the mended code with the two re-arm
+blocks removed from a copy, because the case was written after the
+crossing change below.
 
 Cause and fix
 -------------
@@ -61,10 +65,16 @@ crossings' lone resets are announced (``runs/crossing-notice-1``), the loss
 of the host clock flushes the core's side of the message FIFO at once, the
 batch is cut before the outage's strobe, and these cases no longer reach the
 fault. Their expected counts follow the new order (one more missed frame
-after the relock with one strobe in the outage).
+after the relock with one strobe in the outage), and the core-level case
+``batch_held_over_two_frames`` now shows the fault: the header of a batch of
+frame k arrives, its entries are held back, and frame events k + 1 and
+k + 2 follow 40,000 cycles apart, so k is closed while k + 2 waits.
 
 Not checked
 -----------
 
 A report that waits behind a busy frame announcement (``announce_busy``)
-still holds the samples behind it while the frame FIFO stays full.
+still holds the samples behind it while the frame FIFO stays full. The
+re-arm by a frame event (``open_valid && !open_started && !open_available``)
+is blocked as well, but no test reaches it: removing that block alone left
+``tb-core-cases`` passing.

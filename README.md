@@ -26,8 +26,9 @@ make test
 ```
 
 This is what CI runs (`.ci/run` checks the tools, installs what is missing
-and calls it). It lints the RTL with Verilator, runs every testbench registered
-in `tb/*.mk`, the Python model tests (`tests/model`, `tests/arith`,
+and calls it). It lints the RTL with Verilator, checks that every synchronizer
+input comes straight from a flip-flop (`flow/sync_inputs.py`), runs every
+testbench registered in `tb/*.mk`, the Python model tests (`tests/model`, `tests/arith`,
 `tests/engine`) and the flow tests, synthesizes the whole design with Yosys
 `synth_ecp5` (the large units of `flow/synth_blocks.tsv` on their own, then
 joined, with adders and compares of up to 8 bits mapped to LUTs, no wide
@@ -64,9 +65,9 @@ record names its own commit.
 | Protocol models of the link rules and the track-store pipeline | 3 passed (15.4 M, 16 k and 840 k states) | `make model` on 1482b2e, `doc/protocol_models.rst` |
 | fp36 bit-exact model and unit models | 22 tests pass | `python3 -m tests.arith.run` |
 | Float64 reference, trajectories, schedule model | 9 tests pass, schedule model within 5 % on 10 of 10 | `runs/pivot-order-1` (accuracy.txt) |
-| Bit-exact engine model | 21 tests pass, accuracy below | `runs/accuracy-1.rst` |
+| Bit-exact engine model | 25 tests pass, accuracy below | `runs/imu-scale-1`, `runs/accuracy-1.rst` |
 | Anchor-relative covariance | 0.5 mm off float64 after 1 km, against 1.37 m for absolute positions | `runs/precision-1.rst` |
-| Link RX and TX, dispatcher, control domain | RTL, 69 cases pass | `make tb-link`, `make tb-ctrl` |
+| Link RX and TX, dispatcher, control domain | RTL, 71 cases pass | `make tb-link`, `make tb-ctrl` |
 | HyperRAM controller, log writer, dump | RTL, 1,200 checks pass | `make tb-hram` |
 | fp36 primitives | RTL, 400,000 vectors pass, 20,000 through the synthesized adder and reciprocal | `make tb-fp36`, `make tb-fp36-netlist` |
 | QR Givens array, 10 lanes | RTL, 74,512 checks pass, also at 11, 12 and 14 lanes | `make tb-qr`, `LANES=n tb/qr_array/run.sh` |
@@ -74,40 +75,42 @@ record names its own commit.
 | Null-space projection | RTL, 12 cases pass | `make tb-proj` |
 | Track store, 256 slots | RTL, 72 cases pass | `make tb-track` |
 | Track engine (triangulation and builder rows), two instances | RTL, 51 cases pass | `make tb-eng` |
-| IMU propagation | RTL, 28 cases pass, 5 known misses | `make tb-imu` |
-| Core log-record source | RTL, 11 cases pass | `make tb-core-log` |
-| Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and 6 design review cases pass | `make tb-core`, `make tb-core-cases` |
-| Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 69 cases pass, 11 of them design review cases, and 120 checks of the common blocks | `make tb-top`, `make tb-common` |
-| Whole-design synthesis and packing | fits: 69,001 logic cells and 66,562 LUT4 of 83,640, 62,316 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `runs/synth-whole-5` (73ab204), `runs/synth-whole-4` (2c2e4fe) |
+| IMU propagation | RTL, 32 cases pass, 5 known misses within their ceilings | `make tb-imu` |
+| Core log-record source | RTL, 12 cases pass | `make tb-core-log` |
+| Filter core with frame sequencer, bit-exact against the model | RTL, 5 cases and a core reset bench of 7, and 17 in `tb-core-cases`: 8 review cases, 5 placed in a sync output stream and 4 random start states | `make tb-core`, `make tb-core-cases`, `runs/reset-state-1` |
+| Top level with the core connected, bit-exact poses, announcements and snapshots | RTL, 82 cases pass, 11 of them design review cases, and 130 checks of the common blocks | `make tb-top`, `make tb-common`, `runs/crossing-notice-1` |
+| Synchronizer inputs, each straight from a flip-flop, pin, constant or PLL lock | 42 synchronizers, 401 input bits | `make sync-inputs` |
+| Whole-design synthesis and packing | fits: 69,201 logic cells and 66,750 LUT4 of 83,640, 62,386 flip-flops, 203 of 208 block RAMs, 100 of 156 multipliers | `make test` on 3fb11cb, `runs/synth-whole-5` (73ab204) |
 | Units out of context with the current recipe | see below | `runs/ooc-grade8-4` (b91d68c), `runs/eng-timing-1` (c5fbf71), `runs/hram-timing-1` (ea711ec), `runs/track-timing-1` (2e35728), `runs/cov-area-3` (9b84aae), `runs/qr-timing-2` (73ab204) |
 | Planted faults | 7 of 7 caught, 3 equivalent listed | `runs/mutants-2` |
 | Place and route of the whole design | placed on 4 seeds with the static placer, routing does not converge | `runs/pnr-grade8-6` (73ab204), `runs/pnr-grade8-5` (e91d61e) |
 | Place and route of the top level without the core | every clock met on 4 seeds, crossing check fails | `runs/pnr-grade8-2` (b56bb00) |
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
-reference, full trajectories, `runs/accuracy-1.rst`):
+reference, full trajectories), with every IMU sample taken through the
+16-bit counts and scale words of the ROM (`runs/imu-scale-1`), and before
+that on float samples (`runs/accuracy-1.rst`):
 
-| Trajectory | float64 RMS (m) | fp36 engine RMS (m) | Ratio | Within 5 % |
-|---|---|---|---|---|
-| walk | 0.2189 | 0.1794 | 0.819 | yes |
-| head_turns | 0.1003 | 0.1006 | 1.003 | yes |
-| standing | 0.0106 | 0.0093 | 0.880 | yes |
-| fast_rotation | 0.1150 | 0.1156 | 1.005 | yes |
-| crouch_stand | 0.0181 | 0.0180 | 0.996 | yes |
-| stairs | 0.0388 | 0.0399 | 1.029 | yes |
-| slow_pan | 0.0089 | 0.0089 | 1.010 | yes |
-| figure_eight | 0.0220 | 0.0221 | 1.002 | yes |
-| glide | 0.5263 | 0.5650 | 1.074 | no |
-| mixed | 0.2437 | 0.2459 | 1.009 | yes |
+| Trajectory | float64 RMS (m) | fp36 engine RMS (m) | Ratio | Within 5 % | Ratio on float samples |
+|---|---|---|---|---|---|
+| walk | 0.2189 | 0.2274 | 1.039 | yes | 0.819 |
+| head_turns | 0.1003 | 0.1019 | 1.016 | yes | 1.003 |
+| standing | 0.0106 | 0.0108 | 1.027 | yes | 0.880 |
+| fast_rotation | 0.1150 | 0.1156 | 1.006 | yes | 1.005 |
+| crouch_stand | 0.0181 | 0.0175 | 0.965 | yes | 0.996 |
+| stairs | 0.0388 | 0.0474 | 1.221 | no | 1.029 |
+| slow_pan | 0.0089 | 0.0089 | 1.011 | yes | 1.010 |
+| figure_eight | 0.0220 | 0.0221 | 1.002 | yes | 1.002 |
+| glide | 0.5263 | 0.5729 | 1.089 | no | 1.074 |
+| mixed | 0.2437 | 0.2413 | 0.990 | yes | 1.009 |
 
-A ratio below 1 counts as within 5 %. Nine of ten are within 5 %, which meets
-the bar of nine. Glide misses (1.074) and is listed under the known issues. The nine were run on
-top of 30d0ab9 with the engine as committed in 946994c, and figure_eight was
-run alone on ed0ed75 because the first run's figure_eight job had stopped.
-On the full-load frames of figure_eight the three-product form took 0.203 %
-of the pair cycles, against the 2 % in the frame budget. The engine model
-has since been changed to pass on the rows of rank-deficient tracks, as the
-projection unit does (6ffa459); the accuracy runs were not repeated.
+A ratio below 1 counts as within 5 %. Eight of ten are within 5 %, which
+misses the bar of nine (known issue 6). The count path is on the model of
+the commit that carries `runs/imu-scale-1`. The float-sample column is from
+`runs/accuracy-1.rst` (on top of 30d0ab9 and ed0ed75); the model of 3da52cc
+reproduced it on walk, head_turns, mixed, stairs and fast_rotation. On the
+full-load frames of figure_eight the three-product form took 0.203 % of the
+pair cycles, against the 2 % in the frame budget.
 
 Out-of-context timing on grade 8 with the committed synthesis recipe (no
 wide LUTs, sync resets folded), from `runs/ooc-grade8-4` (b91d68c), seeds 1
@@ -151,7 +154,8 @@ the connected core in real time, six full-load frames (96 tracks of 16
 observations, batches 10 ms after their frame events) applied their updates
 27.07 to 31.39 ms after the frame event, within the 33.3 ms deadline, with
 the QR array taking 12.48 to 16.83 ms for 2,784 rows and the worst pose 371
-cycles against the 400 of its budget (`runs/full-load-3`, 73ab204). With 12
+cycles against the 400 of its budget (`runs/full-load-3`, 73ab204, and the
+same figures in `runs/full-load-4`, 3fb11cb). With 12
 lanes and the earlier QR and covariance units the same frames took 24.81 to
 27.96 ms (`runs/full-load-1`).
 
@@ -166,8 +170,8 @@ Missed targets
    because with 12 the filter needed 92,763 logic cells of 83,640
    (`runs/synth-whole-1`). The worst full-load frame now lands 31.39 ms after
    its frame event, 1.9 ms inside the deadline, against 27.96 ms with 12
-   lanes (`runs/full-load-3`, `runs/full-load-1`). The design packs to 82.5 %
-   of the logic cells and 97.6 % of the block RAMs (`runs/synth-whole-5`).
+   lanes (`runs/full-load-4`, `runs/full-load-1`). The design packs to 82.7 %
+   of the logic cells and 97.6 % of the block RAMs (`make test` on 3fb11cb).
 2. The whole design does not route, after three different attempts. The
    static placer found no legal placement while the sync resets stayed on
    the flip-flops (`runs/pnr-grade8-3`). With the resets folded into the
@@ -189,8 +193,8 @@ Missed targets
    block RAM rows, of whose 208 blocks the design uses 203 against the
    plan's 130. The placer's estimate of the core clock is about 50 MHz
    against 90. The covariance unit's memory organisation must change, the
-   block RAM use come down and the design shrink further (82.5 % now,
-   `runs/synth-whole-5`) before it can route. Until then no clock of the
+   block RAM use come down and the design shrink further (82.7 % now,
+   `make test` on 3fb11cb) before it can route. Until then no clock of the
    whole design and no crossing of the core has been checked by a tool, and
    the release runs that need a bitstream cannot run.
 3. Covariance unit out-of-context frequency: 108.25, 113.38 and 110.86 MHz
@@ -210,13 +214,23 @@ Missed targets
    pose latency (419 to 817 cycles), when a sample arrives just behind a
    frame event or during a correction's injection. They are listed in
    `tb/known_misses.tsv`, each with its figure as a ceiling, and `make tb-imu`
-   reports them as known misses and fails when one exceeds its ceiling. The
-   whole pose path still stays far inside the 200 µs requirement.
-6. Accuracy: the bit-exact engine misses 5 % on glide (ratio 1.074). The
-   float64 scaled fold with positions first gives glide 1.117 too
-   (`runs/pivot-order-1`), so the positions-first order and the
-   near-threshold pivots of near-degenerate frames are the suspected cause,
-   not shown. With slot-order rows the engine was within 5 % on six of ten
+   reports them as known misses and fails when one exceeds its ceiling. In
+   the core a sample can also wait up to 18 cycles while the sequencer reads
+   the IMU state for a snapshot after a correction, which `tb-imu` (the unit
+   alone) does not show, so the sample behind a correction can take about
+   828 cycles there. The whole pose path still stays far inside the 200 µs
+   requirement.
+6. Accuracy: the bit-exact engine is within 5 % on eight of ten
+   trajectories, against the bar of nine. With the samples taken through
+   the IMU counts it misses on stairs (1.221) and glide (1.089)
+   (`runs/imu-scale-1`). On float samples it missed on glide alone (1.074).
+   The stairs figure scatters between about 0.96 and 1.22 when the float
+   samples are moved by noise of up to half a count, while the float64
+   reference moves by under 3 %, so the engine's sensitivity is the
+   suspected cause, not the scale words. The float64 scaled fold with
+   positions first gives glide 1.117 too (`runs/pivot-order-1`), so the
+   positions-first order and the near-threshold pivots of near-degenerate
+   frames are the suspected source of that sensitivity, not shown. With slot-order rows the engine was within 5 % on six of ten
    (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
    (1.052) and mixed (1.174) with positions first.
 7. Block RAM per unit exceeds the requirements' estimates, because block
@@ -233,7 +247,7 @@ Parts not built or not run
     RAMs, more than the 8,600 and 5 that the device has left (specification,
     frame budget).
 9. The release runs: the full-load frames run through the core
-    (`tb-core-full`, `runs/full-load-1` to `runs/full-load-3`) at 90 MHz
+    (`tb-core-full`, `runs/full-load-1` to `runs/full-load-4`) at 90 MHz
     only, not at 75 MHz and not through the link and control domain. The netlist smoke test, line
     coverage of 90 % and the four-state run of the whole design are not
     built.
@@ -348,3 +362,32 @@ Deviations and weaknesses
     testbenches check them. The track store's pending-bit lookup for a new
     observation takes its select from the `obs_slot` port, which the
     out-of-context runs do not time.
+37. A lone reset is announced to the far sides of its crossings 8 control
+    cycles ahead (`runs/crossing-notice-1`), but a far side whose clock has
+    stopped cannot see the notice. If the host clock pauses for less than
+    the 64-cycle loss limit across a core reset's lead and returns during the
+    reset, `link_rx` can write at its first two rx edges while the core is
+    in reset, and the flush drops those words. The notice synchronizers have
+    no routed delays yet. `tb-hram` resets neither tx alone nor the core
+    with records waiting on the hram side, and its random rates run faster
+    than their names (`$random % 100` can be negative).
+38. A frame report that waits behind a busy frame announcement
+    (`announce_busy`) still holds the samples behind it while the frame FIFO
+    stays full. The sequencer's re-arm of a close request by a frame event
+    (`open_valid && !open_started && !open_available`) is blocked while the
+    open frame is being closed, but no test reaches that case, which is
+    believed unreachable from the core's ports and not proven.
+39. `random_start` in `tb-core-cases` runs four seeds of random flop and
+    memory contents, and which seed meets which fault moves with every RTL
+    change. No four-state run of the core is made. The added `rst` gating of
+    the write ports was seen only in the whole-design synthesis, not out of
+    context (69,201 logic cells with it, `make test` on 3fb11cb).
+40. The top-level cut-batch cases no longer reach the double count of
+    `BATCHES_MISSED` that they once showed, because the loss of the host
+    clock now cuts the batch before the outage's strobe. The core-level case
+    `batch_held_over_two_frames` shows it.
+41. The IMU scale words (±2000 °/s and ±16 g) are written in two places,
+    the generator's defaults and `model/imu.py`, and only
+    `tests/engine/test_imu_counts.py` ties them, by checking that the
+    model's words equal the ROM's. An IMU set to another full scale needs a
+    new ROM image.
