@@ -114,9 +114,10 @@ pair cycles, against the 2 % in the frame budget.
 
 Out-of-context timing on grade 8 with the committed synthesis recipe (no
 wide LUTs, sync resets folded), from `runs/ooc-grade8-4` (b91d68c), seeds 1
-to 3 where three are given. The track engine's row is from `runs/eng-timing-1`
-(c5fbf71), the adder's rows from `runs/fp36-area-1` (e6c733c), the
-covariance unit's from `runs/cov-area-3` (9b84aae), the QR array's from
+to 3 where three are given. The rows of the covariance unit, the track
+engine and the IMU unit are from `runs/ooc-reset-gating-1` (3fb11cb), the
+core log's from `runs/snapshot-order-1` (seeds 1 to 4), the adder's rows
+from `runs/fp36-area-1` (e6c733c), the QR array's from
 `runs/qr-timing-2` (73ab204), the HyperRAM unit's from
 `runs/hram-timing-1` (ea711ec) and the track store's from
 `runs/track-timing-1` (2e35728). The rows of `runs/ooc-grade8-4` predate
@@ -130,11 +131,11 @@ the smaller adder, which the projection and the IMU unit contain.
 | control | 2,216 | 2,146 | 2,450 | 0 | 0 | 67.00 | 129.58 |
 | hram | 1,871 | 1,737 | 896 | 3 | 0 | 133.00 | 154.54, 159.77, 151.68 |
 | track_store | 2,905 | 2,863 | 1,490 | 29 | 0 | 120.00 | 133.83, 131.42, 137.49 |
-| imu_prop | 3,131 | 3,025 | 2,126 | 6 | 4 | 120.00 | 120.29, 124.89, 123.73 |
+| imu_prop | 2,993 | 2,899 | 2,123 | 6 | 4 | 120.00 | 121.01, 125.38, 126.50 |
 | null_proj | 4,424 | 4,278 | 3,738 | 8 | 8 | 120.00 | 125.28, 123.75, 126.25 |
-| track_engine | 3,141 | 3,059 | 2,515 | 13 | 4 | 120.00 | 121.24, 122.47, 125.19 |
-| core_log | 1,549 | 1,499 | 585 | 5 | 0 | 120.00 | 125.85 |
-| cov_unit | 15,079 | 14,521 | 12,865 | 69 | 24 | 120.00 | 108.25, 113.38, 110.86 (missed) |
+| track_engine | 2,988 | 2,914 | 2,510 | 13 | 4 | 120.00 | 120.03, 116.90, 129.70 (missed on 1) |
+| core_log | 1,542 | 1,492 | 586 | 5 | 0 | 120.00 | 127.42, 120.05, 125.77, 123.29 |
+| cov_unit | 15,080 | 14,510 | 12,865 | 69 | 24 | 120.00 | 101.18, 105.72, 103.20 (missed) |
 | qr_array, 10 lanes | 24,775 | 23,777 | 26,132 | 40 | 48 | 120.00 | 123.44, 122.17, 118.55 (missed on 1) |
 | fp36_add | 484 | 470 | 383 | 0 | 0 | 120.00 | 171.67, 167.45, 164.96 |
 | fp36_sub | 486 | 472 | 383 | 0 | 0 | 120.00 | 166.86, 167.48, 162.97 |
@@ -197,14 +198,17 @@ Missed targets
    `make test` on 3fb11cb) before it can route. Until then no clock of the
    whole design and no crossing of the core has been checked by a tool, and
    the release runs that need a bitstream cannot run.
-3. Covariance unit out-of-context frequency: 108.25, 113.38 and 110.86 MHz
-   on seeds 1 to 3 against the 120 MHz target (`runs/cov-area-3`), limited
-   by its sequencer. The worst paths have 6 to 8 ns of routing in 9 to 10
+3. Covariance unit out-of-context frequency: 101.18, 105.72 and 103.20 MHz
+   on seeds 1 to 3 against the 120 MHz target (`runs/ooc-reset-gating-1`,
+   3fb11cb; 111.32, 97.30 and 105.33 on 3da52cc, 108.25, 113.38 and 110.86
+   in `runs/cov-area-3`), limited by its sequencer. The worst paths have 6 to 8 ns of routing in 9 to 10
    ns, and 29 sequencer register groups are nine LUT levels deep. Replacing
    the loop-end compares by registers and making the phase one-hot left
    them nine levels deep in trial netlists, so the sequencer must decode
    each step a cycle ahead, which has not been tried. Seeds of one netlist
-   differ by up to 17 MHz.
+   differ by up to 17 MHz. The track engine also misses on one seed of three
+   (116.90 MHz on 3fb11cb, 119.22 on 3da52cc), on its microcode block RAM's
+   path into its own address.
 4. QR array out-of-context frequency at 10 lanes: 123.44, 122.17 and 118.55
    MHz on seeds 1 to 3 against 120 (`runs/qr-timing-2`). Seed 3 misses only
    on the factor read port (8.44 ns, 4.26 ns of it the block RAM's output
