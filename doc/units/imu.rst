@@ -615,21 +615,27 @@ leading-one search by halving (3,306).
 Checks
 ------
 
-Two checks were run during the design, and neither is part of the
-repository's test targets yet. The first runs the generated ROM cycle by
-cycle on ``model.fp36`` words and compares MEAN, PHI, COMMIT, the clone step,
-INJECT_POSE and the IMU injection with ``model.imu`` on 20 random states (280
-comparisons, all equal). The second is an Icarus testbench of ``imu_prop``
-against ``model.imu``. It runs init, 23 samples, seven frame events (three of
-them with a sample arriving 60, 1,200 and 6,000 cycles behind, one waiting
-3,000 cycles for the release of the previous pair), six augmentations, a
-correction with the held pair pending and one without, the inertial-only and
-late-update flags, a pose dropped while the pose port is blocked, and a core
-reset in the middle of a sample's fold followed by a new init. The pose port
-stalls at random, the event and correction words come with random gaps, and
-the held port is read at random while the Φ_held pass runs. It compares
-every word of the 20 pose messages, the seven held pairs (450 words each),
-the pending clone before and after the correction that passes Φ_held, and
-the clone slots after every augmentation and correction, 41 checks in all,
-and all pass with five different random seeds. Flushes of the pose
-FIFO, saturation, dx_last before word 110 and the grade 7 clock were not run.
+The unit is checked by ``make tb-imu``, which is part of ``make test``. It is
+an Icarus testbench of ``imu_prop`` against ``model.imu`` with the ROM's own
+scale and noise words, and it runs 19 cases: clean and stalled sample streams,
+frame events with frame reports and stray words dropped, a sample arriving 60,
+1,200 and 6,000 cycles behind a frame event, corrections with and without the
+held pair pending (the held port read at random while the Φ_held pass runs),
+samples queued with a correction, right behind it and 40, 100 and 300 cycles
+into it, heavy stalls, records queued back to back, a core reset in the middle
+of a sample's fold followed by a record or an init, and a sample behind a frame
+report (``sample_behind_frame_report``) at once and 1,800 cycles later. The
+inertial-only, injected and late-update flags are checked in the pose words.
+
+Every case compares each word of its pose messages, held pairs, pending clone
+and clone slots with the model, and every case but ``queued_records`` also
+checks the pose latency against the 400-cycle budget, 37 checks in all. Five
+latency checks are known misses, each with a ceiling in
+``tb/known_misses.tsv`` that ``flow/tb_verdict.py`` applies, so the target
+fails when a miss grows past its ceiling. ``make test`` runs seed 1. Seeds 2
+to 5 pass every word check, but on each of them the latency of
+``sample_during_correction_100`` and ``sample_during_correction_300`` lies
+above its ceiling (440 and 428 cycles on seed 2, against 431 and 419).
+Flushes of the pose FIFO, saturation, dx_last before word 110 and the grade 7
+clock are not run. The generated ROM is not run cycle by cycle against
+``model.imu`` by any test target.

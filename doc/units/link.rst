@@ -353,11 +353,10 @@ Resets
    hram    The log FIFO flushes and a log frame in progress is aborted.
    ======  ==============================================================
 
-The flush of a FIFO runs on both of its clocks. When the rx clock stops, the
-rx reset is asserted at once but the flush reaches the core side only when
-the clock runs again, still inside the rx reset. A batch that was half drained
-into the FIFO at that moment therefore stays open at the dispatcher for the
-length of the outage and is cut when the clock returns.
+The flush of a FIFO runs on both of its clocks. When the host clock stops,
+the loss is declared after 64 control cycles and announced. The core side of
+the rx-to-core FIFO flushes from the notice, so the dispatcher cuts a batch in
+progress then, and the rx reset follows 9 control cycles later.
 
 Out-of-context results
 ----------------------
