@@ -169,8 +169,8 @@ and takes effect when its high word is written.
                                     default 100000 (2 ms)
    0x0020   PIXEL_WEIGHT      RW    fp36 1/σ² of a coordinate, two words,
                                     default 250,000 (σ = 0.002)
-   0x0028   UPDATE_DMIN       RW    fp36 uninformed-row threshold, two words,
-                                    default 1e-3
+   0x0028   UPDATE_DMIN       RW    fp36 pivot threshold of the update, two
+                                    words, default 0 (every pivot used)
    0x0100+  counters          R     listed in the control unit section
    =======  ================  ====  ============================================
 

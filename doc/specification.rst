@@ -192,9 +192,16 @@ Compressed measurement
 
 After the last row the factor holds R̄ over the 96 clone columns, the residual
 column r̄ (column 96) and D. The compressed measurement is R̄ δx_C = r̄ with
-noise covariance D⁻¹. A pivot whose d_k is zero or below the uninformed-row
-threshold (register ``UPDATE_DMIN``) carries no information and its row is left
-out of the update.
+noise covariance D⁻¹. The update uses every pivot whose d_k is not zero.
+
+A small d_k does not mean a row without information. When the first row to
+reach pivot k has a very small x_k, the whole rest of that row is absorbed
+there, so r̄_k holds the row's information on every later column and the
+residual, scaled by 1/x_k, while d_k = δx_k² is small. Leaving such a row out
+loses that information, and which rows fall below a fixed threshold changes
+with inputs far below the sensor noise. The register ``UPDATE_DMIN`` can still
+leave out the pivots below a given d_k, and its default is zero, which keeps
+them all.
 
 Unit streams
 ------------
@@ -226,10 +233,12 @@ clones, so the clone columns have three dependent directions, and in exact
 arithmetic the fold finds them at the last three columns in which every null
 direction has an invertible block. Those are the orientation columns of the
 last observed slot, and with positions first nothing informative follows
-them. The three pivots then come out with a d_k of rounding size and are left
-out of the update. With orientation first, rows would be absorbed into such a
-pivot in mid-row and take the information of the following position columns
-with them. Factor column k therefore stands for state index C + k + 3 when
+them. The three pivots then come out with a small d_k, which holds only what
+the linearization at the clones' own estimates lets the rows say about a
+common rotation, as it does in the float64 filter. With orientation first,
+rows would be absorbed into such a pivot in mid-row, and the following
+position columns would reach the update only through r̄ elements divided by
+an x_k of rounding size. Factor column k therefore stands for state index C + k + 3 when
 k mod 6 < 3 and C + k − 3 otherwise, with C = 15.
 
 The builder writes each observation's two rows unwhitened, with δ = 1/σ² from

@@ -64,9 +64,8 @@ the value. Reads return the value in use, never a staged low word. Both values
 travel to the core inside every frame event, so a write takes effect at the
 next frame event. After a control reset ``PIXEL_WEIGHT`` is 250,000
 (0x4_8742_4000, a pixel noise of 0.002 in normalized coordinates) and
-``UPDATE_DMIN`` is 1e-3 (0x3_A831_26E9), the defaults of the register map,
-and the staged low words are the defaults' low words (0x8742_4000,
-0xA831_26E9).
+``UPDATE_DMIN`` is zero, the defaults of the register map, and the staged low
+words are the defaults' low words (0x8742_4000 and zero).
 
 Reset requests
 ~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ map sections follow.
    factor_col          out   7
    factor_data         in    36    two cycles after factor_read
    factor_ready        in    1     the factor may be read
-   update_dmin         in    36    uninformed-row threshold (fp36), the UPDATE_DMIN
+   update_dmin         in    36    pivot threshold (fp36), the UPDATE_DMIN
                                    register, sampled when an update command is taken
    dx_valid            out   1     update: correction, 111 words in state order,
    dx_ready            in    1     absolute form (anchor δp added back)
@@ -581,7 +581,7 @@ more before it is rotated to its memory. The sequencer never divides by
 ``LANES``. Every index that it needs by ``LANES`` is carried as a quotient
 and remainder pair and stepped with the index, for example in the list K, in
 the row counters of step 5 and in the sync stream, and the anchor's position
-is divided by repeated subtraction while a pass starts. The uninformed-row
+is divided by repeated subtraction while a pass starts. The pivot threshold
 compare is registered with the factor word, one cycle before the scan uses
 it.
 
@@ -691,7 +691,7 @@ address sums that each phase formed with adders of its own. The changes are:
 * The bank address walks down a column share one adder, the addresses of
   the partner terms of the marginalization are stepped when they are read
   instead of all six at the end of each row, the fold of S adds one offset,
-  the uninformed-row test makes one magnitude compare and one equality test,
+  the pivot threshold test makes one magnitude compare and one equality test,
   and the workspace rows of the sync stream come from a table.
 
 The table counts both netlists with the Makefile's recipe and the present

@@ -1395,7 +1395,7 @@ module cov_unit #(
 
     integer h;
 
-    // d_k against the uninformed-row threshold, the fp36 compare d >= dmin
+    // d_k against the pivot threshold, the fp36 compare d >= dmin
     // registered with the factor word. An exponent of 255 reads as the
     // largest value, as in the model. Such a d_k is at least every threshold
     // and at most only the largest one, so otherwise the word itself is

@@ -139,8 +139,8 @@ module ctrl_regs #(
             strobe_window <= 32'd100000;
             pixel_weight  <= 36'h487424000;
             pixel_low     <= 32'h87424000;
-            update_dmin   <= 36'h3A83126E9;
-            dmin_low      <= 32'hA83126E9;
+            update_dmin   <= 36'd0;
+            dmin_low      <= 32'd0;
             log_enable    <= 1'b0;
             dump_toggle   <= 1'b0;
             reset_pending <= 3'd0;

@@ -11,7 +11,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model import builder, covupdate, engine, fastfp, fp36, imu, trajectory, triangulation  # noqa: E402
+from model import builder, covupdate, engine, fastfp, fp36, imu, schedule, trajectory, triangulation  # noqa: E402
 
 IMU_SIZE = imu.IMU_SIZE
 SLOTS = 16
@@ -21,7 +21,7 @@ LAST = 1 << 34
 TICKS_PER_SAMPLE = 500_000
 MICROCODE = ROOT / "rtl" / "imu" / "imu_microcode.vh"
 PIXEL_WEIGHT = fp36.word(250_000.0)
-UPDATE_DMIN = fp36.word(1e-3)
+UPDATE_DMIN = fp36.word(schedule.DEFAULT_UPDATE_DMIN)
 COORDINATE_SCALE = 1 << 21
 
 

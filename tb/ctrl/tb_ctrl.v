@@ -409,12 +409,12 @@ module tb_ctrl;
         expect_response(8'h00, 0, 16'h0000, 32'h4D53434B, "ID with tag 0 after the control reset");
         end_case("first_request_tag_zero");
 
-        // UPDATE_DMIN default 1e-3 as fp36, 0x3_A831_26E9
+        // UPDATE_DMIN default zero
         start_case;
         access(8'h07, 0, 16'h0028, 0);
-        expect_response(8'h07, 0, 16'h0028, 32'hA831_26E9, "UPDATE_DMIN low default");
+        expect_response(8'h07, 0, 16'h0028, 32'h0, "UPDATE_DMIN low default");
         access(8'h08, 0, 16'h002C, 0);
-        expect_response(8'h08, 0, 16'h002C, 32'h3, "UPDATE_DMIN high default");
+        expect_response(8'h08, 0, 16'h002C, 32'h0, "UPDATE_DMIN high default");
         end_case("update_dmin_default");
 
         // A high word written first after the control reset takes the
@@ -426,12 +426,12 @@ module tb_ctrl;
         check(response_data === 32'h8742_4000, text);
         access(8'h32, 1, 16'h002C, 32'h3);
         access(8'h33, 0, 16'h0028, 0);
-        $sformat(text, "UPDATE_DMIN low %h after its high word alone, expected a83126e9", response_data);
-        check(response_data === 32'hA831_26E9, text);
+        $sformat(text, "UPDATE_DMIN low %h after its high word alone, expected 00000000", response_data);
+        check(response_data === 32'h0, text);
         access(8'h34, 1, 16'h0020, 32'h8742_4000);
         access(8'h35, 1, 16'h0024, 32'h4);
-        access(8'h36, 1, 16'h0028, 32'hA831_26E9);
-        access(8'h37, 1, 16'h002C, 32'h3);
+        access(8'h36, 1, 16'h0028, 32'h0);
+        access(8'h37, 1, 16'h002C, 32'h0);
         end_case("parameter_high_word_first");
 
         // Register reads and writes
@@ -1026,15 +1026,15 @@ module tb_ctrl;
         access(8'h3A, 0, 16'h0020, 0);
         expect_response(8'h3A, 0, 16'h0020, 32'h8742_4000, "PIXEL_WEIGHT low after the reset");
         access(8'h3B, 0, 16'h0028, 0);
-        expect_response(8'h3B, 0, 16'h0028, 32'hA831_26E9, "UPDATE_DMIN low after the reset");
+        expect_response(8'h3B, 0, 16'h0028, 32'h0, "UPDATE_DMIN low after the reset");
         access(8'h3C, 1, 16'h0024, 32'h4);
         access(8'h3D, 0, 16'h0020, 0);
         $sformat(text, "PIXEL_WEIGHT low %h after the default high word, expected 87424000", response_data);
         check(response_data === 32'h8742_4000, text);
-        access(8'h3E, 1, 16'h002C, 32'h3);
+        access(8'h3E, 1, 16'h002C, 32'h0);
         access(8'h3F, 0, 16'h0028, 0);
-        $sformat(text, "UPDATE_DMIN low %h after the default high word, expected a83126e9", response_data);
-        check(response_data === 32'hA831_26E9, text);
+        $sformat(text, "UPDATE_DMIN low %h after the default high word, expected 00000000", response_data);
+        check(response_data === 32'h0, text);
         end_case("parameter_low_word_across_reset");
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -872,8 +872,8 @@
         expect_read(STROBE_WINDOW, 32'd100000, "STROBE_WINDOW default");
         expect_read(PIXEL_WEIGHT, 32'h8742_4000, "PIXEL_WEIGHT low default");
         expect_read(PIXEL_WEIGHT + 16'd4, 32'h0000_0004, "PIXEL_WEIGHT high default");
-        expect_read(UPDATE_DMIN, 32'hA831_26E9, "UPDATE_DMIN low default");
-        expect_read(UPDATE_DMIN + 16'd4, 32'h0000_0003, "UPDATE_DMIN high default");
+        expect_read(UPDATE_DMIN, 32'h0000_0000, "UPDATE_DMIN low default");
+        expect_read(UPDATE_DMIN + 16'd4, 32'h0000_0000, "UPDATE_DMIN high default");
         register_write(STROBE_WINDOW, TEST_WINDOW);
         check(last_data == 32'd100000, "STROBE_WINDOW write does not return the old value");
         expect_read(STROBE_WINDOW, TEST_WINDOW, "STROBE_WINDOW");
