@@ -64,8 +64,8 @@ record names its own commit.
 | Specification, interface, clock and reset plan, pin plan, timing budgets, review table | written | `doc/` |
 | Protocol models of the link rules and the track-store pipeline | 3 passed (15.4 M, 16 k and 840 k states) | `make model` on 1482b2e, `doc/protocol_models.rst` |
 | fp36 bit-exact model and unit models | 22 tests pass | `python3 -m tests.arith.run` |
-| Float64 reference, trajectories, schedule model | 9 tests pass, schedule model within 5 % on 10 of 10 | `runs/pivot-order-1` (accuracy.txt) |
-| Bit-exact engine model | 25 tests pass, accuracy below | `runs/imu-scale-1`, `runs/accuracy-1.rst` |
+| Float64 reference, trajectories, schedule model | 9 tests pass, schedule model within 5 % on 10 of 10 | `runs/update-threshold-1` (float64.txt) |
+| Bit-exact engine model | 25 tests pass, within 5 % of float64 on 9 of 10 | `runs/update-threshold-1` |
 | Anchor-relative covariance | 0.5 mm off float64 after 1 km, against 1.37 m for absolute positions | `runs/precision-1.rst` |
 | Link RX and TX, dispatcher, control domain | RTL, 71 cases pass | `make tb-link`, `make tb-ctrl` |
 | HyperRAM controller, log writer, dump | RTL, 1,200 checks pass | `make tb-hram` |
@@ -88,27 +88,24 @@ record names its own commit.
 
 Accuracy of the bit-exact engine (position RMS ratio to the float64
 reference, full trajectories), with every IMU sample taken through the
-16-bit counts and scale words of the ROM (`runs/imu-scale-1`), and before
-that on float samples (`runs/accuracy-1.rst`):
+16-bit counts and scale words of the ROM and every pivot with a non-zero
+d_k used in the update (`runs/update-threshold-1`, `make accuracy`):
 
-| Trajectory | float64 RMS (m) | fp36 engine RMS (m) | Ratio | Within 5 % | Ratio on float samples |
-|---|---|---|---|---|---|
-| walk | 0.2189 | 0.2274 | 1.039 | yes | 0.819 |
-| head_turns | 0.1003 | 0.1019 | 1.016 | yes | 1.003 |
-| standing | 0.0106 | 0.0108 | 1.027 | yes | 0.880 |
-| fast_rotation | 0.1150 | 0.1156 | 1.006 | yes | 1.005 |
-| crouch_stand | 0.0181 | 0.0175 | 0.965 | yes | 0.996 |
-| stairs | 0.0388 | 0.0474 | 1.221 | no | 1.029 |
-| slow_pan | 0.0089 | 0.0089 | 1.011 | yes | 1.010 |
-| figure_eight | 0.0220 | 0.0221 | 1.002 | yes | 1.002 |
-| glide | 0.5263 | 0.5729 | 1.089 | no | 1.074 |
-| mixed | 0.2437 | 0.2413 | 0.990 | yes | 1.009 |
+| Trajectory | float64 RMS (m) | fp36 engine RMS (m) | Ratio | Within 5 % |
+|---|---|---|---|---|
+| walk | 0.2189 | 0.2214 | 1.011 | yes |
+| head_turns | 0.1003 | 0.1003 | 1.000 | yes |
+| standing | 0.0106 | 0.0108 | 1.026 | yes |
+| fast_rotation | 0.1150 | 0.1153 | 1.003 | yes |
+| crouch_stand | 0.0181 | 0.0178 | 0.979 | yes |
+| stairs | 0.0388 | 0.0407 | 1.050 | no |
+| slow_pan | 0.0089 | 0.0090 | 1.011 | yes |
+| figure_eight | 0.0220 | 0.0220 | 0.998 | yes |
+| glide | 0.5263 | 0.5276 | 1.003 | yes |
+| mixed | 0.2437 | 0.2290 | 0.940 | yes |
 
-A ratio below 1 counts as within 5 %. Eight of ten are within 5 %, which
-misses the bar of nine (known issue 6). The count path is on the model of
-the commit that carries `runs/imu-scale-1`. The float-sample column is from
-`runs/accuracy-1.rst` (on top of 30d0ab9 and ed0ed75); the model of 3da52cc
-reproduced it on walk, head_turns, mixed, stairs and fast_rotation. On the
+A ratio below 1 counts as within 5 %. Nine of ten are within 5 %, which
+meets the bar of nine. Stairs misses at 1.0504 (known issue 6). On the
 full-load frames of figure_eight the three-product form took 0.203 % of the
 pair cycles, against the 2 % in the frame budget.
 
@@ -224,19 +221,12 @@ Missed targets
    alone) does not show, so the sample behind a correction can take about
    828 cycles there. The whole pose path still stays far inside the 200 µs
    requirement.
-6. Accuracy: the bit-exact engine is within 5 % on eight of ten
-   trajectories, against the bar of nine. With the samples taken through
-   the IMU counts it misses on stairs (1.221) and glide (1.089)
-   (`runs/imu-scale-1`). On float samples it missed on glide alone (1.074).
-   The stairs figure scatters between about 0.96 and 1.22 when the float
-   samples are moved by noise of up to half a count, while the float64
-   reference moves by under 3 %, so the engine's sensitivity is the
-   suspected cause, not the scale words. The float64 scaled fold with
-   positions first gives glide 1.117 too (`runs/pivot-order-1`), so the
-   positions-first order and the near-threshold pivots of near-degenerate
-   frames are the suspected source of that sensitivity, not shown. With slot-order rows the engine was within 5 % on six of ten
-   (`runs/accuracy-1.rst`). The float64 scaled fold also misses on stairs
-   (1.052) and mixed (1.174) with positions first.
+6. Accuracy: the bit-exact engine misses 5 % on stairs at 1.0504
+   (`runs/update-threshold-1`), the one miss that the bar of nine allows.
+   The float64 schedule model gives 1.028 there, so about 2 % belongs to
+   the engine's own fold and rounding, which has not been taken apart.
+   Under count-level noise of the samples stairs stays between 1.031 and
+   1.050.
 7. Block RAM per unit exceeds the requirements' estimates, because block
    RAMs now hold most delay lines and small stores: the QR array takes 40
    (24 in the estimate), the covariance unit 69 (56), each projection unit 8
@@ -306,8 +296,8 @@ Deviations and weaknesses
 21. The float64 study of the pivot order (`runs/pivot-order-1`) still shows
     deviations of 10 % and more on about one frame in ten of the mixed
     trajectory and on start-up frames, where more than the three rotation
-    directions are nearly unobservable. A pivot skip below the uninformed
-    threshold was not tried.
+    directions are nearly unobservable. That study ran with the earlier
+    pivot threshold of 1e-3.
 22. Multi-bit Gray sampling across clocks is not simulated with delays. It
     rests on the routed-delay bounds of the crossing list.
 23. The QR array's read-after-write guard between rows is not exercised by
